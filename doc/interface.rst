@@ -1,0 +1,689 @@
+.. ===========================================================================
+.. interface.rst : ports, protocols and registers of Hanley-ARS
+.. ===========================================================================
+
+==========================================
+Hanley-ARS Interface Specification
+==========================================
+
+1. Design
+=========
+
+Hanley-ARS takes cells from four access devices, spreads them over four
+slices and 32 fabric links, and returns cells received on those links to
+the devices in per-source order. Every port of both levels is synchronous
+to ``clk_core`` except the register ring, which runs on ``clk_ring``.
+
+This document gives what is seen at the ports and registers of the top
+level ``hanley_ars`` and of the partition ``ars_slice``, with every rule a
+testbench needs to predict the design cycle by cycle. The internal
+pipeline is given only where it decides an observable outcome.
+
+1.1 Conventions
+---------------
+
+Cycle *n* is the ``clk_core`` period that starts at rising edge *n*. A
+signal "in cycle *n*" is its value during that period, which a receiver
+samples at edge *n + 1*. A register "written in cycle *n*" shows its new
+value from cycle *n + 1*. A transfer on a valid/ready port happens in a
+cycle in which both are high.
+
+Cycle *S* is the first cycle after the initial table sweep (section 8.2).
+Every periodic schedule below counts from *S*, and the age of a cycle is
+written *k = n - S*. Because the top and the four slices leave reset in the
+same cycle, *S* is common to all of them. It is seen at the ports as the
+first cycle in which ``dev_in0_ready`` is high.
+
+The cell is 512 bits. Word *k* of a cell is bits ``64k+63 : 64k``, and
+word 0 is the header (section 3).
+
+2. Ports
+========
+
+2.1 Top level
+-------------
+
+The top-level ports are listed in the following table. Bus widths are per
+port, and ``<i>`` and ``<e>`` run from 0 to 3.
+
+=====================  =====  ======  =====  ========================================
+Port                   Dir    Bits    Edge   Function
+=====================  =====  ======  =====  ========================================
+``clk_core``           in     1       west   core clock, 800 MHz
+``clk_ring``           in     1       west   register ring clock, 100 MHz
+``rst_core_n``         in     1       west   core reset, active low
+``rst_ring_n``         in     1       west   ring reset, active low
+``dev_in<i>_valid``    in     1       north  ingress cell valid
+``dev_in<i>_data``     in     512     north  ingress cell
+``dev_in<i>_ready``    out    1       north  ingress ready, a register output
+``dev_out<e>_valid``   out    1       north  egress cell valid
+``dev_out<e>_data``    out    512     north  egress cell
+``dev_out<e>_ready``   in     1       north  egress ready
+``lnk_tx_data``        out    2048    south  64 bits per link, link *n* at ``64n+63 : 64n``
+``lnk_tx_valid``       out    32      south  beat valid, bit *n* for link *n*
+``lnk_tx_first``       out    32      south  first beat of a cell, or restart code
+``lnk_tx_credit``      in     32      south  credit pulse from the link partner
+``lnk_rx_data``        in     2048    south  64 bits per link
+``lnk_rx_valid``       in     32      south  beat valid
+``lnk_rx_first``       in     32      south  first beat of a cell, or restart code
+``lnk_rx_credit``      out    32      south  credit pulse to the link partner
+``ring_in_data``       in     8       west   ring byte in
+``ring_in_valid``      in     1       west   ring byte valid
+``ring_out_data``      out    8       east   ring byte out
+``ring_out_valid``     out    1       east   ring byte valid
+``scan_en``            in     1       west   scan shift enable
+``scan_mode``          in     1       west   scan mode
+``scan_in``            in     256     west   scan chain inputs
+``scan_out``           out    256     east   scan chain outputs
+=====================  =====  ======  =====  ========================================
+
+Link *n* belongs to slice *n / 8* as its local link *n mod 8*. Scan chains
+0 to 63 are the top's own (63 is its ring-clock chain), and chains
+``64 + 48s`` to ``111 + 48s`` are those of slice *s*. In the RTL the scan
+outputs are tied low, and the chains are stitched by the flow.
+
+2.2 Partition
+-------------
+
+The partition ``ars_slice`` has the ports below. Its link, ring, scan,
+clock and reset ports behave as the top's of the same name, for its eight
+links.
+
+=====================  =====  ======  =====  ========================================
+Port                   Dir    Bits    Edge   Function
+=====================  =====  ======  =====  ========================================
+``clk_core``           in     1       north  core clock
+``clk_ring``           in     1       north  ring clock
+``rst_core_n``         in     1       north  core reset, raw
+``rst_ring_n``         in     1       north  ring reset, raw
+``cin_valid``          in     1       north  transmit cell from the top crossbar
+``cin_data``           in     512     north  transmit cell
+``cin_credit``         out    1       north  pulse: one transmit slot freed
+``cin_nolink``         out    1       north  no usable link, or not ready
+``cout_valid``         out    1       north  received cell to the egress buffer
+``cout_data``          out    512     north  received cell
+``cout_credit``        in     1       north  pulse: one egress buffer entry freed
+``gload_valid``        out    1       north  group-load report valid
+``gload_dest``         out    9       north  destination of the report
+``gload_load``         out    4       north  group load of the destination
+``lnk_tx_data``        out    512     south  link transmit data
+``lnk_tx_valid``       out    8       south  link transmit valid
+``lnk_tx_first``       out    8       south  link transmit first
+``lnk_tx_credit``      in     8       south  link transmit credit pulse
+``lnk_rx_data``        in     512     south  link receive data
+``lnk_rx_valid``       in     8       south  link receive valid
+``lnk_rx_first``       in     8       south  link receive first
+``lnk_rx_credit``      out    8       south  link receive credit pulse
+``ring_in_data``       in     8       north  ring byte in
+``ring_in_valid``      in     1       north  ring byte valid
+``ring_out_data``      out    8       north  ring byte out
+``ring_out_valid``     out    1       north  ring byte valid
+``scan_en``            in     1       north  scan shift enable
+``scan_mode``          in     1       north  scan mode
+``scan_in``            in     48      north  scan chain inputs
+``scan_out``           out    48      north  scan chain outputs
+=====================  =====  ======  =====  ========================================
+
+Every partition port is registered inside the partition, and every top
+signal to a partition comes from a register in the top. Chain 47 of the
+partition is its ring-clock chain.
+
+3. Cell header
+==============
+
+The header is word 0 of the cell. Its fields are given in the following
+table. The design reads only the destination on ingress, and the source,
+destination, sequence, first flag and load report on receive. All other
+bits, and every other word, are carried unchanged.
+
+=======  ================  ===================================================
+Bits     Field             Meaning
+=======  ================  ===================================================
+8:0      destination       one of 512 fabric destinations
+17:9     source            one of 512 fabric sources
+29:18    sequence          per source and destination, modulo 4096
+30       first             the source starts a new sequence at 0
+31       reserved          carried unchanged
+40:32    report_dest       receive only: destination of the load report
+44:41    report_load       receive only: downstream load, 0 to 15
+45       report_valid      receive only
+63:46    reserved          carried unchanged
+=======  ================  ===================================================
+
+4. Device ports
+===============
+
+4.1 Ingress
+-----------
+
+``dev_in<i>`` is a valid/ready port. The device may raise valid at any
+time and must hold the cell until the transfer. ``dev_in<i>_ready`` comes
+from a register and does not depend on ``dev_in<i>_valid`` in the same
+cycle. It is low while the core is in reset and until cycle *S*. A
+two-entry buffer behind the port lets ready stay high at one cell per
+cycle when nothing waits.
+
+4.2 Egress
+----------
+
+``dev_out<e>`` is a valid/ready port. Valid and data come from registers.
+Once valid is high it stays high, with the data unchanged, until the
+transfer. The device may hold ready high or low for any time, and ready
+may depend on nothing of the design. Egress port *e* carries the cells
+received on the links of slice *e*, in the order of section 9.
+
+5. Link ports
+=============
+
+5.1 Beats and cells
+-------------------
+
+Each link carries one 64-bit beat per cycle. A cell is eight beats on
+consecutive cycles, word 0 first, with ``first`` high on beat 0 only and
+``valid`` high on all eight. The combination ``first = 1, valid = 0`` is
+the restart code. ``first = 0, valid = 0`` is idle.
+
+A transmitter starts a cell only with a credit in hand. Each pulse on the
+credit line (one cycle high) gives one credit, that is, one cell.
+
+5.2 Receiver rules
+------------------
+
+The design's receiver on each link follows these rules. The same rules
+are expected of the link partner.
+
+=========================  ================================================
+Beat seen                  Action
+=========================  ================================================
+first, valid               starts a cell; a partial cell in progress is
+                           discarded
+valid, not first           next beat of the cell in progress; ignored if
+                           none is in progress (after reset, after a
+                           discard, or after beat 7)
+restart code               a partial cell is discarded; the transmit credits
+                           of this link's transmit side are set to zero;
+                           receive credits already granted on this link are
+                           taken back into the free pool (section 9.2)
+idle                       nothing; a cell in progress stays in progress
+=========================  ================================================
+
+A cell is complete when its beat 7 arrives. Only complete cells are
+delivered. A first beat that arrives when the link has no credit
+outstanding is a protocol error: the cell is dropped and counted.
+
+5.3 Reset and restart
+---------------------
+
+While ``clk_core`` logic is in reset, and from then until cycle *S*, every
+``lnk_tx`` link sends the restart code, no ``lnk_rx_credit`` pulse is
+given, and ``lnk_rx`` beats are ignored. From cycle *S*, credits are
+granted on each link whose receive side does not see the restart code in
+that cycle (section 9.2). Transmit credits start at zero and are built
+only from the partner's pulses.
+
+5.4 Timing at the link ports
+----------------------------
+
+=======================================================  =================
+Event                                                    Cycle
+=======================================================  =================
+credit pulse on ``lnk_tx_credit[L]`` in cycle *x*        usable from *x+2*
+word 0 of a cell read from the transmit buffer in *t*    beat 0 in *t+2*
+beat 7 of a cell on ``lnk_rx`` in cycle *b*              header queued at
+                                                         the end of *b+2*
+slot of a received cell freed in cycle *f*               credit pulse in
+                                                         *f+1* or later
+=======================================================  =================
+
+6. Register ring
+================
+
+6.1 Frames
+----------
+
+The ring carries frames of six bytes on consecutive ``clk_ring`` cycles
+with ``valid`` high: a command byte, an address byte, and four data bytes,
+least significant first. Frames are separated by at least one idle cycle.
+The command byte is given in the following table.
+
+=====  =========  ===========================================================
+Bits   Field      Meaning
+=====  =========  ===========================================================
+2:0    hop        nodes still to pass before the addressed one
+3      write      1 for a write, 0 for a read
+4      done       set by the node that performed the access
+5      error      set with done if the address is not a register of the node
+7:6    reserved   sent as 0, carried unchanged
+=====  =========  ===========================================================
+
+The ring runs from ``ring_in`` through the top's node, then the nodes of
+slices 0, 1, 2 and 3, to ``ring_out``. The top's node is reached with hop 0
+and slice *s* with hop *s + 1*.
+
+6.2 Node behaviour
+------------------
+
+A node forwards every byte one ``clk_ring`` cycle later, except for a
+frame with done = 0 and hop = 0, which it takes. A frame with done = 0 and
+hop other than 0 leaves with hop decreased by one. A frame with done = 1
+is forwarded unchanged.
+
+A node that takes a frame performs the access in the core domain and then
+sends the frame on with done set. A read replaces the four data bytes
+with the register's value. A write keeps them. An address that the node
+does not hold sets error and returns data 0. The response leaves the node
+a few ``clk_ring`` cycles after the frame's last byte, because the access
+crosses into ``clk_core`` through a four-phase handshake. A frame with hop
+5 or more passes every node and leaves with done = 0.
+
+The ring master must send one frame and wait for it at ``ring_out``
+before it sends the next. A frame sent while another is on the ring may
+be lost.
+
+6.3 Top registers
+-----------------
+
+The top's node holds the following registers. Addresses are in the
+address byte. Reserved bits read 0 and ignore writes.
+
+========  ======================  ====  ======  ==========================================
+Address   Name                    Type  Reset   Function
+========  ======================  ====  ======  ==========================================
+0x00      ``STATUS``              RO    0       bit 0: initial sweep done; bits 7:4:
+                                                slice *s* has a usable link
+0x01      ``EPOCH_LENGTH``        RW    1024    bits 15:0, core cycles per epoch; a
+                                                value below 1024 is stored as 1024
+0x02      ``SCRATCH``             RW    0       bits 31:0, no function
+0x10+i    ``INGRESS_CELLS<i>``    RO    0       cells accepted on ``dev_in<i>``,
+                                                wrapping at 2^32
+0x14+e    ``EGRESS_CELLS<e>``     RO    0       cells sent on ``dev_out<e>``,
+                                                wrapping at 2^32
+========  ======================  ====  ======  ==========================================
+
+6.4 Slice registers
+-------------------
+
+Each slice's node holds the following registers.
+
+========  ======================  ====  ======  ==========================================
+Address   Name                    Type  Reset   Function
+========  ======================  ====  ======  ==========================================
+0x00      ``STATUS``              W1C   0       bit 0: initial sweep done (RO);
+                                                bit 1: no usable link (RO);
+                                                bits 31:2 reserved
+0x01      ``LINK_ENABLE``         RW    0xFF    bits 7:0, link *L* may be chosen
+0x02      ``EPOCH_LENGTH``        RW    1024    as the top's
+0x03      ``HOLD_TIMEOUT``        RW    1024    bits 11:0, cycles; 0 is taken as 1
+0x04      ``IDLE_TIMEOUT``        RW    4095    bits 11:0, cycles; 0 is taken as 1
+0x10      ``TX_CELLS``            RO    0       cells started on the slice's links
+0x11      ``RX_CELLS``            RO    0       complete cells received
+0x12      ``RX_DROPS``            RO    0       partial cells discarded, and cells
+                                                dropped for want of a credit
+0x13      ``FLUSHES``             RO    0       contexts released across a gap
+                                                (hold cap, window, first flag)
+0x14      ``TIMEOUTS``            RO    0       contexts reclaimed by the hold timer
+0x15      ``LATE_CELLS``          RO    0       cells behind their context's
+                                                expected number
+========  ======================  ====  ======  ==========================================
+
+Counters wrap at 2^32. ``STATUS`` bits that are sticky are cleared by
+writing 1. Stepping A has none. A write to a register takes effect in the
+core cycle in which the core side of the handshake performs it, and a
+read samples the register in that cycle.
+
+7. Resets
+=========
+
+7.1 Core reset alone
+--------------------
+
+``rst_core_n`` is asserted asynchronously and released through a
+two-flop synchronizer at each level, so the top and every slice leave
+reset in the same cycle, two cycles after the release. While the core is
+in reset and until cycle *S*:
+
+- ``dev_in<i>_ready`` is low, and ``dev_out<e>_valid`` is low.
+- Every ``lnk_tx`` link sends the restart code, and no ``lnk_rx_credit``
+  pulse is given. ``lnk_rx`` beats are ignored.
+- Every core register, counter and queue returns to its reset value.
+  Cells inside the design are lost.
+- The ring keeps running. A frame taken by a node waits in the node until
+  the core leaves reset, and is then performed (section 7.3).
+
+After the release, every load-table and group-load row is written with
+the initial entry, all zeros (load 0, age 0 on every link and slice), in
+128 cycles, all macros in parallel. Cycle *S* follows the last row write.
+
+7.2 Ring reset alone
+--------------------
+
+While ``rst_ring_n`` is asserted, ``ring_out_valid`` is low, and bytes on
+``ring_in`` are lost, including a frame in progress. A frame that a node
+had taken is handled as follows: if its request has reached the core
+domain, the access is performed there and only the response is lost; if
+not, the access is not performed. After the release, each node waits for
+the core side's acknowledge to fall before it takes the next frame, so
+an access in the first ring cycle after the release is taken and
+performed. The core domain is not disturbed.
+
+7.3 Accesses that meet a core reset
+-----------------------------------
+
+A frame taken while the core side of its node is in reset is performed
+once the core leaves reset (registers hold their reset values by then).
+If the core reset arrives while an access is in the handshake, the access
+may be performed once before the reset and once after it. Every register
+write is idempotent, so the outcome is the written value.
+
+8. Transmit
+===========
+
+8.1 Pipeline
+------------
+
+A cell accepted on ``dev_in<i>`` in cycle 0, with no other cell waiting,
+passes the stages below. The first beat leaves in cycle 12.
+
+=====  ==========================================  =====================
+Cycle  Stage                                       Level
+=====  ==========================================  =====================
+0      accepted into the ingress buffer            top
+1      G1: group-load read                         top
+2      G2: aging and ranking                       top
+3      A: slice allocation                         top
+4      crossbar bank output register               top
+5      ``cin_valid`` at the slice port             port
+6      S1: load-table read                         slice
+7      S2: aging and exclude mask                  slice
+8      S3: link select, slot and rotation          slice
+9      transmit buffer write                       slice
+10     word 0 read                                 slice
+11     transmit crossbar into the link register    slice
+12     beat 0 on ``lnk_tx``                        port
+=====  ==========================================  =====================
+
+The stages G1, G2 and A of one ingress port hold one cell each. A cell
+enters G1 when G1 is empty or its cell moves on. A cell that is not
+granted in A waits there, and the cells behind it wait in G2, G1 and the
+ingress buffer. A waiting cell keeps the group loads read in its first
+cycle in G1 and the ranking made in its first cycle in G2.
+
+8.2 Group-load tables
+---------------------
+
+Each ingress port has its own copy of the group-load table. An entry
+holds, for one destination and each slice *s*, a 4-bit load and a 4-bit
+age. The copy is two 128 x 64 macros: destination *d* is in macro
+*d[8]*, row *d[7:1]*, and byte ``4*d[0] + s`` holds slice *s*'s load in
+bits 3:0 and age in bits 7:4.
+
+G1 reads the row of its cell's destination. The read sees every write of
+earlier cycles and none of its own cycle.
+
+Each slice sends a report at most once every four cycles (section 8.6). A
+report arriving at a slice port in cycle *x* is written into all four
+copies with a byte mask, load as reported and age 0, in the first cycle
+*w > x* with *(w - S) mod 4 = s*.
+
+8.3 Aging
+---------
+
+The epoch is ``EPOCH_LENGTH`` cycles. An epoch counter at each level
+starts at 0 in cycle *S*, and an epoch boundary falls in each cycle in
+which it reaches ``EPOCH_LENGTH - 1``, after which it starts again at 0.
+Boundaries therefore fall at cycles *S + m * EPOCH_LENGTH - 1* while the
+register is unchanged. At each level an
+ager sweeps every macro of its tables once per epoch, adding one to every
+age, saturating at 15. A macro's sweep starts at the epoch boundary, or
+when its previous sweep ends if that is later. The sweep of one macro
+proceeds one row at a time, rows 0 to 127:
+
+- The ager reads a row in a cycle *c* in which no lookup (G1 or S1) and no
+  refresh read (section 8.6) uses that macro's read port, and its
+  write-back of the previous row is done.
+- It writes the row back in the first cycle *w > c* in which no report
+  writes that macro. Reports never wait for the ager.
+- Every byte that a report wrote into that row in cycles *c* to *w - 1*
+  is dropped from the write-back, so a report is never overwritten.
+
+Ages therefore never run fast, and can run slow under heavy lookups to
+one macro.
+
+The aged load *A* of a byte with load *l* and age *a* is:
+
+- 15 if *l* = 15 and *a* < 15;
+- otherwise the lesser of 14 and *l + max(0, a - 2)*.
+
+Only a report can make a link or slice read 15.
+
+8.4 Group select and allocation
+-------------------------------
+
+In G2, for each slice *s*, the cell's rank value is
+*A(s) + occupancy(s)*, where *occupancy(s)* is 64 minus the top's credit
+count for slice *s* in that cycle. Slices are ranked by increasing value.
+Ties go to the first slice at or after slice *i* (the ingress port's own
+index) in the order *i, i+1, i+2, i+3* modulo 4.
+
+In A, the ingress ports are taken in a rotating order *p, p+1, p+2, p+3*
+modulo 4. Each port with a cell in A takes the best-ranked slice that is
+not yet taken in this cycle, has a credit count of at least one, and is
+usable. A port whose ranked slices are all unavailable waits. The
+pointer *p* is 0 after reset and advances by one in every cycle in which
+at least one cell is granted.
+
+The top's credit count for each slice is 64 after reset. A grant in cycle
+*a* lowers it from cycle *a + 1*. A ``cin_credit`` pulse in cycle *x*
+raises it from cycle *x + 2*. A slice is usable in cycle *n* if its
+``cin_nolink`` was low in cycle *n - 1*.
+
+A cell granted slice *s* in cycle *a* is at slice *s*'s ``cin`` port in
+cycle *a + 2*.
+
+8.5 Link select
+---------------
+
+S1, in the cycle after ``cin_valid``, reads the load-table row of the
+cell's destination *d*: macro *d[8:7]*, row *d[6:0]*, byte *L* for link
+*L* (load in bits 3:0, age in bits 7:4). It sees every report written in
+earlier cycles and none of its own cycle.
+
+S2 computes the aged load *A(L)* of each link (section 8.3). A link whose
+``LINK_ENABLE`` bit is 0 in that cycle reads 15 and is excluded.
+
+S3 takes, for each link not excluded, *depth(L) + A(L)*, and chooses the
+least. Ties go to the first link at or after the rotating start *r*, in
+the order *r, r+1, ..., r+7* modulo 8. After a choice, *r* becomes the
+chosen link plus one, modulo 8; *r* is 0 after reset. In the same cycle
+the chosen link's depth counter is raised by one, visible from the next
+cycle.
+
+*depth(L)* counts the cells chosen for link *L* whose word 0 has not yet
+been read from the transmit buffer. The read of word 0 in cycle *t* lowers
+it from cycle *t + 1*.
+
+If every link is excluded, S3 holds its cell, the cells behind it wait in
+S2, S1 and the ``cin`` input, and ``cin_nolink`` is high. While it holds,
+the held cell takes the current ``LINK_ENABLE`` as its exclude mask in
+each cycle, and chooses by its aged loads once a link is enabled.
+``cin_nolink`` in cycle *n* is high if ``LINK_ENABLE`` was 0 in cycle
+*n - 1*, and during reset and until cycle *S*. The slice accepts up to
+eight cells on ``cin`` beyond the one in S3 while it holds.
+
+8.6 Group-load reports
+----------------------
+
+A slice sends a report on ``gload_*`` in cycles with *k mod 4 = 1*:
+
+- In cycles with *k mod 8 = 1*, the report is for the destination whose
+  cell was in S2 in the previous cycle, with the least aged load among its
+  enabled links (15 if none is enabled). With no cell in S2 that cycle,
+  no report is sent.
+- In cycles with *k mod 8 = 5*, the report is for the refresh destination
+  *q*, from the row read by the refresh reader in the cycle with
+  *k mod 8 = 3*, aged as in S2 in the cycle with *k mod 8 = 4*. The
+  refresh read is skipped when S1 reads the same macro in that cycle; no
+  report is then sent and *q* stays. After a report, *q* advances by one
+  modulo 512. *q* is 0 at cycle *S*.
+
+Every top entry is therefore renewed within 4,096 cycles unless lookups
+keep its macro busy.
+
+8.7 Transmit buffer and link start
+----------------------------------
+
+A chosen cell takes a free slot from the 64 of the transmit buffer and is
+written one cycle after S3, word *k* in macro *(k + rot) mod 8*. In
+cycle *t*, link *L* can read only macro *(t + L) mod 8*, so its reads of
+a cell must start in a cycle with *(t + L) mod 8 = rot*.
+
+Each link keeps *E(L)*, the earliest cycle at which its next cell could
+start after the cells already given to it. When S3 chooses link *L* in
+cycle *c*, the cell gets the start cycle *s = max(c + 2, E(L))*, the
+rotation *rot = (s + L) mod 8*, and *E(L)* becomes *s + 8*.
+
+Each link sends its cells in the order chosen. Link *L* reads word 0 of
+its next cell in the first cycle *t ≥ s* with *(t + L) mod 8 = rot* in
+which it holds a transmit credit and is not reading an earlier cell. The
+start takes one credit. Words 1 to 7 follow in the next seven cycles, and
+the slot is freed after word 7. The ``cin_credit`` pulse for that slot is
+in cycle *t + 8*.
+
+9. Receive
+==========
+
+9.1 Receive buffer
+------------------
+
+A cell received on local link *L* takes a slot of the 64-slot receive
+buffer at its first beat. Each beat is written in the macro that link *L*
+owns in that cycle, so the cell's rotation is set by the cycle of its
+first beat. A discarded or dropped cell's slot returns to the pool.
+
+9.2 Receive credits
+-------------------
+
+The slice keeps, for each link, the number of credits granted and not yet
+used by a first beat (outstanding). Free slots that are not reserved by an
+outstanding credit form the free pool.
+
+In each cycle from *S*, if the pool is not empty, one credit is granted
+on the link with the fewest outstanding among the links whose receive
+side does not see the restart code in that cycle. Ties go to the lowest
+link index. At most one pulse per link per cycle is given. A restart code
+on link *L* sets its outstanding count to zero and returns those slots to
+the pool. At most 56 cells are held for reordering (section 9.4), so at
+least eight slots are always free or in use by cells on their way out,
+and every link keeps at least one credit outstanding once the partner is
+running.
+
+9.3 Header queue
+----------------
+
+Complete cells enter the header queue in the order of their beat 7, and
+cells completing in one cycle in link order. Each entry holds the cell's
+slot, source, destination, sequence and first flag. The reorder engine
+takes one operation per cycle from the queue, or one step of a release
+already begun.
+
+A context's hold timer expiry enters the queue as an operation at the end
+of the cycle in which it expires, behind every header that entered at or
+before that edge.
+
+9.4 Reorder contexts
+--------------------
+
+The slice has 64 contexts. A context holds a source and destination, the
+expected sequence number *e*, a window of 16 held positions, and one
+timer. A header is matched with the context of its source and
+destination. Its offset is *o = (sequence - e) mod 4096*. The outcome of
+each case is given in the following table.
+
+===============================  ===========================================
+Case                             Outcome
+===============================  ===========================================
+no context, one free             the lowest free context is taken, *e* set to
+                                 sequence + 1, and the cell released
+no context, none free            the cell is released; no context is taken
+first flag set                   held cells are released in order, then the
+                                 cell; *e* becomes sequence + 1
+*o* = 0                          the cell is released, then the held cells
+                                 from *e + 1* onwards while consecutive, one
+                                 per cycle; *e* moves past the last released
+1 ≤ *o* ≤ 16, position free      the cell is held in position *o*
+1 ≤ *o* ≤ 16, position taken     the cell is released (a duplicate); the
+                                 held cell stays
+17 ≤ *o* < 2048                  held cells are released in order, then the
+                                 cell; *e* becomes sequence + 1
+*o* ≥ 2048                       the cell is late and is released; *e* is
+                                 unchanged
+expiry operation                 held cells are released in order, and the
+                                 context is freed
+===============================  ===========================================
+
+At most 56 cells are held in the slice. Before a cell would become the
+57th, the context that has held longest (the greatest hold timer value,
+lowest index on ties) releases its held cells in order across its gap, and
+the header is then taken again as a new operation.
+
+"Released in order" means every held cell of the context in increasing
+offset, one per cycle, after which *e* is one past the last released
+cell.
+
+The timer of a context with cells held counts cycles from the operation
+that held its first cell, and restarts whenever *e* advances while cells
+are still held. When it reaches ``HOLD_TIMEOUT``, one expiry operation is
+queued. The timer of a context with nothing held counts cycles since its
+last operation, and at ``IDLE_TIMEOUT`` the context is freed at once.
+
+9.5 Egress
+----------
+
+Released cells leave on ``cout`` in release order, one per cycle, each
+using one of the six credits that the top's egress buffer gives to the
+slice. The slice's credit count is 6 after reset, is lowered by each cell
+sent, and is raised two cycles after a ``cout_credit`` pulse. The top
+frees an egress buffer entry when its cell is transferred on
+``dev_out<e>`` and pulses ``cout_credit`` in the next cycle. When no
+credit is left, the reorder engine waits.
+
+10. Requests that meet
+======================
+
+The outcome where two requests meet on one resource is given in the
+following table.
+
+==============================================  ================================
+Requests                                        Outcome
+==============================================  ================================
+a load report and an S1 lookup on one row in    the lookup reads the old entry;
+one cycle                                       lookups from the next cycle see
+                                                the report
+the ager and a report on one row                the report's byte is kept; the
+                                                ager's write-back drops it
+two ingress ports ranking one slice first in    the port earlier in the
+one cycle                                       rotating order gets it; the
+                                                other takes its next usable
+                                                slice or waits
+a header and a hold expiry on one context       the one that entered the header
+                                                queue first is taken first
+a restart code during a cell                    the partial cell is discarded
+                                                and its slot returns to the pool
+a ring access during a core reset               performed after the reset
+                                                (section 7.3)
+a ring access during a ring reset               lost, or performed without a
+                                                response (section 7.2)
+a report and a report for one destination      the later overwrites the
+from two links in one cycle                     earlier; the queue order is
+                                                link order
+a refresh read and the ager on one macro        the refresh read goes first
+==============================================  ================================
+
+11. Stepping B
+==============
+
+Stepping B changes two things, both in metal. In S2, a link whose aged
+load reads 15 is excluded unless every link reads 15 (a disabled link
+reads 15). Bit 2 of each slice's ``STATUS`` becomes a sticky flag, set
+when an expiry operation releases a context that still held cells, and
+cleared by writing 1.
