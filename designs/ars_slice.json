@@ -34,7 +34,10 @@
     "files": [
       "rtl/top/*.sv",
       "tb/ars_tb_pkg.sv",
+      "tb/ars_link_partner.sv",
+      "tb/ars_device_port.sv",
       "tb/ars_ref_model.sv",
+      "tb/ars_ring_master.sv",
       "tb/hanley_ars_tb.sv"
     ],
     "inc": [],

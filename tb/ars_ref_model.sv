@@ -1,0 +1,1615 @@
+// ============================================================================
+// ars_ref_model.sv : cycle-level reference model of Hanley-ARS
+// ============================================================================
+
+package ars_model_pkg;
+
+  import ars_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Records
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    cell_t           data;
+    int              dest;
+    int              accepted;
+    logic [31:0]     gbytes;
+    logic [3:0][1:0] order;
+  } top_cell_t;
+
+  typedef struct {
+    cell_t           data;
+    int              dest;
+    int              accepted;
+    logic [63:0]     row;
+    logic [7:0][3:0] aged;
+    logic [7:0]      excluded;
+  } slice_cell_t;
+
+  typedef struct {
+    cell_t data;
+    int    start;
+    int    rot;
+    int    accepted;
+  } link_job_t;
+
+  typedef struct {
+    cell_t data;
+    int    first_beat;
+    int    accepted;
+  } link_send_t;
+
+  typedef struct {
+    bit    expiry;
+    int    ctx_index;
+    cell_t data;
+    int    enqueue;
+  } queue_op_t;
+
+  typedef struct {
+    int dest;
+    int link;
+    int load;
+    int write_from;
+  } load_report_t;
+
+  typedef struct {
+    int dest;
+    int load;
+    int write_at;
+  } group_report_t;
+
+  typedef struct {
+    bit          due;
+    bit          active;
+    bit          have_row;
+    int          row;
+    int          read_cycle;
+    logic [63:0] snapshot;
+    logic [7:0]  masked;
+  } ager_t;
+
+  // Timing choices where the specification names a stage but not the edge
+  // inside it. Each is one number so that a reading can be changed in one
+  // place once the RTL shows which the design takes.
+  localparam int REPORT_WRITE_DELAY = 3;   // beat 7 in b, first load-table write in b+3
+  localparam int DEV_OUT_SLACK      = 12;  // cycles an egress cell may lead its release
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+
+  class ars_ref_model;
+
+    // ------------------------------------------------------------------------
+    // Candidate bookkeeping
+    // ------------------------------------------------------------------------
+
+    bit    failed;
+    string message;
+    bit    write_landed;
+    int    landed_cycle;
+    string landings;
+
+    // ------------------------------------------------------------------------
+    // Time base and registers
+    // ------------------------------------------------------------------------
+
+    int         cyc;
+    bit         rst_prev;
+    bit         was_reset;
+    bit         open;
+    int         start_cycle;
+
+    int         top_epoch_length;
+    int         top_epoch_count;
+    int         slice_epoch_length [SLICES];
+    int         slice_epoch_count  [SLICES];
+    logic [7:0] link_enable        [SLICES];
+    logic [7:0] link_enable_prev1  [SLICES];
+    logic [7:0] link_enable_prev2  [SLICES];
+    int         hold_timeout       [SLICES];
+    int         idle_timeout       [SLICES];
+
+    int unsigned ingress_cells [PORTS];
+    int unsigned egress_cells  [PORTS];
+    int unsigned tx_cells      [SLICES];
+    int unsigned rx_cells      [SLICES];
+    int unsigned rx_drops      [SLICES];
+    int unsigned flushes       [SLICES];
+    int unsigned flushes_empty [SLICES];
+    int unsigned timeouts      [SLICES];
+    int unsigned timeouts_empty[SLICES];
+    int unsigned late_cells    [SLICES];
+    int unsigned ager_races    [SLICES];
+
+    // ------------------------------------------------------------------------
+    // Top: ingress pipeline, credits, group-load tables
+    // ------------------------------------------------------------------------
+
+    top_cell_t   in_buffer [PORTS][$];
+    top_cell_t   g1 [PORTS];
+    bit          g1_valid [PORTS];
+    bit          g1_new   [PORTS];
+    top_cell_t   g2 [PORTS];
+    bit          g2_valid [PORTS];
+    bit          g2_new   [PORTS];
+    top_cell_t   ga [PORTS];
+    bit          ga_valid [PORTS];
+    bit          granted  [PORTS];
+    int          grant_slice [PORTS];
+    int          alloc_pointer;
+    int          top_credit [SLICES];
+    int          top_credit_back [SLICES][$];
+    top_cell_t   cin_flight [SLICES][$];
+    int          cin_arrive [SLICES][$];
+
+    logic [63:0]   group_table [PORTS][2][TABLE_ROWS];
+    ager_t         group_ager  [PORTS][2];
+    group_report_t group_reports [SLICES][$];
+
+    // ------------------------------------------------------------------------
+    // Slices: link select, transmit links, load tables
+    // ------------------------------------------------------------------------
+
+    logic [63:0]  load_table [SLICES][4][TABLE_ROWS];
+    ager_t        load_ager  [SLICES][4];
+    load_report_t report_queue [SLICES][$];
+
+    slice_cell_t cin_queue [SLICES][$];
+    slice_cell_t s1 [SLICES];
+    bit          s1_valid [SLICES];
+    bit          s1_new   [SLICES];
+    slice_cell_t s2 [SLICES];
+    bit          s2_valid [SLICES];
+    bit          s2_new   [SLICES];
+    slice_cell_t s3 [SLICES];
+    bit          s3_valid [SLICES];
+    bit          s3_new   [SLICES];
+    bit          s3_chose [SLICES];
+    int          depth  [SLICES][LINKS];
+    int          rotate [SLICES];
+    int          earliest [SLICES][LINKS];
+
+    bit          s2_last_valid [SLICES];
+    int          s2_last_dest  [SLICES];
+    int          s2_last_load  [SLICES];
+    int          refresh_dest  [SLICES];
+    bit          refresh_read  [SLICES];
+    logic [63:0] refresh_row   [SLICES];
+    int          refresh_load  [SLICES];
+
+    link_job_t   link_jobs  [ALL_LINKS][$];
+    link_send_t  link_sends [ALL_LINKS][$];
+    int          tx_credit  [ALL_LINKS];
+    int          tx_credit_due [ALL_LINKS][$];
+    int          link_free_at  [ALL_LINKS];
+
+    // ------------------------------------------------------------------------
+    // Slices: receive framing, credits, header queue, reorder
+    // ------------------------------------------------------------------------
+
+    bit          frame_busy  [ALL_LINKS];
+    int          frame_beats [ALL_LINKS];
+    cell_t       frame_cell  [ALL_LINKS];
+    int          outstanding [ALL_LINKS];
+    int          granted_count [ALL_LINKS];
+    int          used_count [ALL_LINKS];
+    int          used_hist [4][ALL_LINKS];
+    bit          restart_hist [4][ALL_LINKS];
+    int          rx_started  [SLICES];
+    int          rx_released [SLICES];
+    int          rx_lost     [SLICES];
+
+    queue_op_t   header_wait [SLICES][$];
+    queue_op_t   header_queue [SLICES][$];
+    int          expiry_fired [SLICES][$];
+
+    bit          ctx_valid  [SLICES][CONTEXTS];
+    int          ctx_source [SLICES][CONTEXTS];
+    int          ctx_dest   [SLICES][CONTEXTS];
+    int          ctx_expect [SLICES][CONTEXTS];
+    logic [15:0] ctx_held   [SLICES][CONTEXTS];
+    int          ctx_slot   [SLICES][CONTEXTS][WINDOW];
+    int          ctx_hold_start [SLICES][CONTEXTS];
+    int          ctx_last_op    [SLICES][CONTEXTS];
+    bit          ctx_fired  [SLICES][CONTEXTS];
+    int          held_total [SLICES];
+    cell_t       held_cell  [SLICES][RX_SLOTS];
+    int          held_free  [SLICES][$];
+
+    cell_t       release_list [SLICES][$];
+    bit          retake_valid [SLICES];
+    queue_op_t   retake_op    [SLICES];
+    int          egress_credit [SLICES];
+    int          egress_credit_back [SLICES][$];
+    cell_t       expect_out  [SLICES][$];
+    cell_t       early_out   [SLICES][$];
+    int          early_at    [SLICES][$];
+
+    // ========================================================================
+    // Construction, copy, failure
+    // ========================================================================
+
+    function new();
+      failed       = 0;
+      message      = "";
+      write_landed = 0;
+      landed_cycle = -1;
+      landings     = "";
+      rst_prev     = 0;
+      was_reset    = 0;
+      reset_state();
+    endfunction
+
+    function ars_ref_model clone();
+      ars_ref_model copy;
+      copy = new this;
+      return copy;
+    endfunction
+
+    function void fail(string text);
+      if (!failed) begin
+        failed  = 1;
+        message = $sformatf("cycle %0d (S+%0d): %s", cyc, cyc - start_cycle, text);
+      end
+    endfunction
+
+    // ========================================================================
+    // Reset
+    // ========================================================================
+
+    function void reset_state();
+      open             = 0;
+      start_cycle      = 0;
+      top_epoch_length = MIN_EPOCH;
+      top_epoch_count  = 0;
+      alloc_pointer    = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        in_buffer[i].delete();
+        g1_valid[i]      = 0;
+        g1_new[i]        = 0;
+        g2_valid[i]      = 0;
+        g2_new[i]        = 0;
+        ga_valid[i]      = 0;
+        granted[i]       = 0;
+        ingress_cells[i] = 0;
+        egress_cells[i]  = 0;
+        for (int m = 0; m < 2; m++) begin
+          group_ager[i][m] = '{default: '0};
+          for (int r = 0; r < TABLE_ROWS; r++) group_table[i][m][r] = '0;
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        slice_epoch_length[s] = MIN_EPOCH;
+        slice_epoch_count[s]  = 0;
+        link_enable[s]        = 8'hff;
+        link_enable_prev1[s]  = 8'hff;
+        link_enable_prev2[s]  = 8'hff;
+        hold_timeout[s]       = 1024;
+        idle_timeout[s]       = 4095;
+        tx_cells[s]           = 0;
+        rx_cells[s]           = 0;
+        rx_drops[s]           = 0;
+        flushes[s]            = 0;
+        flushes_empty[s]      = 0;
+        timeouts[s]           = 0;
+        timeouts_empty[s]     = 0;
+        late_cells[s]         = 0;
+        ager_races[s]         = 0;
+        top_credit[s]         = TX_SLOTS;
+        top_credit_back[s].delete();
+        cin_flight[s].delete();
+        cin_arrive[s].delete();
+        group_reports[s].delete();
+        report_queue[s].delete();
+        cin_queue[s].delete();
+        s1_valid[s]           = 0;
+        s1_new[s]             = 0;
+        s2_valid[s]           = 0;
+        s2_new[s]             = 0;
+        s3_valid[s]           = 0;
+        s3_new[s]             = 0;
+        s3_chose[s]           = 0;
+        rotate[s]             = 0;
+        s2_last_valid[s]      = 0;
+        refresh_dest[s]       = 0;
+        refresh_read[s]       = 0;
+        for (int L = 0; L < LINKS; L++) begin
+          depth[s][L]    = 0;
+          earliest[s][L] = 0;
+        end
+        for (int m = 0; m < 4; m++) begin
+          load_ager[s][m] = '{default: '0};
+          for (int r = 0; r < TABLE_ROWS; r++) load_table[s][m][r] = '0;
+        end
+        rx_started[s]  = 0;
+        rx_released[s] = 0;
+        rx_lost[s]     = 0;
+        header_wait[s].delete();
+        header_queue[s].delete();
+        expiry_fired[s].delete();
+        for (int c = 0; c < CONTEXTS; c++) begin
+          ctx_valid[s][c] = 0;
+          ctx_held[s][c]  = '0;
+          ctx_fired[s][c] = 0;
+        end
+        held_total[s] = 0;
+        held_free[s].delete();
+        for (int k = 0; k < RX_SLOTS; k++) held_free[s].push_back(k);
+        release_list[s].delete();
+        retake_valid[s]  = 0;
+        egress_credit[s] = EGRESS_CREDITS;
+        egress_credit_back[s].delete();
+        expect_out[s].delete();
+        early_out[s].delete();
+        early_at[s].delete();
+      end
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        link_jobs[l].delete();
+        link_sends[l].delete();
+        tx_credit[l] = 0;
+        tx_credit_due[l].delete();
+        link_free_at[l] = 0;
+        frame_busy[l]   = 0;
+        frame_beats[l]  = 0;
+        outstanding[l]   = 0;
+        granted_count[l] = 0;
+        used_count[l]    = 0;
+        for (int h = 0; h < 4; h++) begin
+          used_hist[h][l]    = 0;
+          restart_hist[h][l] = 0;
+        end
+      end
+    endfunction
+
+    // ========================================================================
+    // Register ring
+    // ========================================================================
+
+    function void apply_write(int node, int addr, logic [31:0] data);
+      int s;
+      if (node == 0) begin
+        if (addr == TOP_EPOCH_LENGTH)
+          top_epoch_length = (data[15:0] < MIN_EPOCH) ? MIN_EPOCH : int'(data[15:0]);
+        return;
+      end
+      s = node - 1;
+      case (addr)
+        SL_LINK_ENABLE:  link_enable[s] = data[7:0];
+        SL_EPOCH_LENGTH: slice_epoch_length[s] = (data[15:0] < MIN_EPOCH) ? MIN_EPOCH : int'(data[15:0]);
+        SL_HOLD_TIMEOUT: hold_timeout[s] = (data[11:0] == 0) ? 1 : int'(data[11:0]);
+        SL_IDLE_TIMEOUT: idle_timeout[s] = (data[11:0] == 0) ? 1 : int'(data[11:0]);
+        default: ;
+      endcase
+    endfunction
+
+    // Value a read of this cycle returns; 0 when the node holds no such
+    // register. SCRATCH is kept by the bench.
+    function bit read_register(int node, int addr, output logic [31:0] value);
+      int s;
+      value = '0;
+      if (node == 0) begin
+        if (addr == TOP_STATUS) begin
+          value[0] = open;
+          for (int t = 0; t < SLICES; t++) value[4 + t] = open && (link_enable_prev1[t] != 0);
+          return 1;
+        end
+        if (addr == TOP_EPOCH_LENGTH) begin
+          value = top_epoch_length;
+          return 1;
+        end
+        if (addr >= TOP_INGRESS && addr < TOP_INGRESS + PORTS) begin
+          value = ingress_cells[addr - TOP_INGRESS];
+          return 1;
+        end
+        if (addr >= TOP_EGRESS && addr < TOP_EGRESS + PORTS) begin
+          value = egress_cells[addr - TOP_EGRESS];
+          return 1;
+        end
+        return (addr == TOP_SCRATCH);
+      end
+      s = node - 1;
+      case (addr)
+        SL_STATUS: begin
+          value[0] = open;
+          value[1] = !open || (link_enable_prev1[s] == 0);
+        end
+        SL_LINK_ENABLE:  value = link_enable[s];
+        SL_EPOCH_LENGTH: value = slice_epoch_length[s];
+        SL_HOLD_TIMEOUT: value = hold_timeout[s];
+        SL_IDLE_TIMEOUT: value = idle_timeout[s];
+        SL_TX_CELLS:     value = tx_cells[s];
+        SL_RX_CELLS:     value = rx_cells[s];
+        SL_RX_DROPS:     value = rx_drops[s];
+        SL_FLUSHES:      value = flushes[s];
+        SL_TIMEOUTS:     value = timeouts[s];
+        SL_LATE_CELLS:   value = late_cells[s];
+        default:         return 0;
+      endcase
+      return 1;
+    endfunction
+
+    // ========================================================================
+    // Landing probes
+    // ========================================================================
+
+    // A load report in the header of a cell whose beat 7 is in cycle b
+    function int probe_report_cycle(int beat7_cycle);
+      return beat7_cycle + REPORT_WRITE_DELAY;
+    endfunction
+
+    // A group-load report at slice s's gload port in cycle x
+    function int probe_group_cycle(int s, int x);
+      int w;
+      w = x + 1;
+      while (((w - start_cycle) % 4) != s) w++;
+      return w;
+    endfunction
+
+    // ========================================================================
+    // One core cycle
+    // ========================================================================
+
+    function void step(ars_obs o);
+      cyc = int'(o.cycle);
+      if (o.rst) begin
+        // The cycle in which the reset falls still shows the old state
+        if (!rst_prev && open) run_cycle(o);
+        else if (rst_prev) check_closed(o);
+        reset_state();
+        rst_prev  = 1;
+        was_reset = 1;
+        return;
+      end
+      rst_prev = 0;
+      if (!open) begin
+        if (!was_reset) return;
+        if (!o.in_ready[0]) begin
+          check_closed(o);
+          return;
+        end
+        open        = 1;
+        start_cycle = cyc;
+        for (int i = 1; i < PORTS; i++)
+          if (!o.in_ready[i]) fail($sformatf("dev_in%0d_ready low in cycle S", i));
+      end
+      run_cycle(o);
+    endfunction
+
+    // Ports while the core is in reset and until cycle S
+    function void check_closed(ars_obs o);
+      for (int i = 0; i < PORTS; i++) begin
+        if (o.in_ready[i])  fail($sformatf("dev_in%0d_ready high before cycle S", i));
+        if (o.out_valid[i]) fail($sformatf("dev_out%0d_valid high before cycle S", i));
+      end
+      if (o.tx_first != '1 || o.tx_valid != '0)
+        fail($sformatf("lnk_tx not sending the restart code before cycle S (first %h valid %h)",
+                       o.tx_first, o.tx_valid));
+      if (o.rx_credit != '0)
+        fail($sformatf("lnk_rx_credit %h before cycle S", o.rx_credit));
+    endfunction
+
+    function void run_cycle(ars_obs o);
+      int k;
+      k = cyc - start_cycle;
+      begin_cycle();
+      top_decide();
+      for (int s = 0; s < SLICES; s++) slice_decide(s, k);
+      top_write();
+      for (int s = 0; s < SLICES; s++) slice_write(s);
+      check_links(o);
+      take_ingress(o);
+      take_receive(o);
+      for (int s = 0; s < SLICES; s++) reorder_step(s);
+      check_egress(o);
+      top_advance();
+      for (int s = 0; s < SLICES; s++) slice_advance(s);
+      end_cycle();
+    endfunction
+
+    // ========================================================================
+    // Start of cycle: credits, epochs, timers
+    // ========================================================================
+
+    function void begin_cycle();
+      for (int s = 0; s < SLICES; s++) begin
+        while (top_credit_back[s].size() != 0 && top_credit_back[s][0] <= cyc) begin
+          void'(top_credit_back[s].pop_front());
+          top_credit[s]++;
+        end
+        while (egress_credit_back[s].size() != 0 && egress_credit_back[s][0] <= cyc) begin
+          void'(egress_credit_back[s].pop_front());
+          egress_credit[s]++;
+        end
+        reorder_timers(s);
+      end
+      for (int l = 0; l < ALL_LINKS; l++)
+        while (tx_credit_due[l].size() != 0 && tx_credit_due[l][0] <= cyc) begin
+          void'(tx_credit_due[l].pop_front());
+          tx_credit[l]++;
+        end
+    endfunction
+
+    // ========================================================================
+    // Top: ranking, allocation, group-load lookup
+    // ========================================================================
+
+    function void top_decide();
+      bit   taken [SLICES];
+      bit   usable [SLICES];
+      int   value [SLICES];
+      bit   lookup [PORTS][2];
+      int   p;
+      int   d;
+
+      for (int s = 0; s < SLICES; s++) begin
+        taken[s]  = 0;
+        usable[s] = (cyc - 1 >= start_cycle) && (link_enable_prev2[s] != 0);
+      end
+
+      // G2 ranking in the cell's first cycle there
+      for (int i = 0; i < PORTS; i++) begin
+        if (g2_valid[i] && g2_new[i]) begin
+          int list [SLICES];
+          for (int s = 0; s < SLICES; s++)
+            value[s] = aged_load(g2[i].gbytes[8*s +: 8]) + (TX_SLOTS - top_credit[s]);
+          for (int j = 0; j < SLICES; j++) list[j] = (i + j) % SLICES;
+          for (int a = 1; a < SLICES; a++)
+            for (int b = a; b > 0 && value[list[b]] < value[list[b-1]]; b--) begin
+              int t;
+              t         = list[b];
+              list[b]   = list[b-1];
+              list[b-1] = t;
+            end
+          for (int j = 0; j < SLICES; j++) g2[i].order[j] = list[j][1:0];
+          g2_new[i] = 0;
+        end
+      end
+
+      // A: rotating port order
+      for (int j = 0; j < PORTS; j++) begin
+        p = (alloc_pointer + j) % PORTS;
+        granted[p] = 0;
+        if (!ga_valid[p]) continue;
+        for (int r = 0; r < SLICES; r++) begin
+          int s;
+          s = ga[p].order[r];
+          if (taken[s] || top_credit[s] < 1 || !usable[s]) continue;
+          taken[s]       = 1;
+          granted[p]     = 1;
+          grant_slice[p] = s;
+          break;
+        end
+      end
+
+      // G1 lookup in the cell's first cycle there
+      for (int i = 0; i < PORTS; i++) begin
+        lookup[i][0] = 0;
+        lookup[i][1] = 0;
+        if (g1_valid[i] && g1_new[i]) begin
+          logic [63:0] row;
+          d   = g1[i].dest;
+          row = group_table[i][d >> 8][(d >> 1) & 127];
+          g1[i].gbytes = (d & 1) ? row[63:32] : row[31:0];
+          lookup[i][d >> 8] = 1;
+          g1_new[i] = 0;
+        end
+      end
+
+      // Ager reads on free ports
+      for (int i = 0; i < PORTS; i++)
+        for (int m = 0; m < 2; m++)
+          ager_read(group_ager[i][m], !lookup[i][m], group_table[i][m]);
+    endfunction
+
+    // ========================================================================
+    // Slice: select loop, link starts, lookups, reports
+    // ========================================================================
+
+    function void slice_decide(int s, int k);
+      bit          used [4];
+      logic [7:0]  excluded;
+      int          d;
+
+      for (int m = 0; m < 4; m++) used[m] = 0;
+
+      // S3
+      s3_chose[s] = 0;
+      if (s3_valid[s]) begin
+        int best;
+        int best_value;
+        excluded = s3_new[s] ? s3[s].excluded : ~link_enable[s];
+        s3_new[s] = 0;
+        best       = -1;
+        best_value = 1 << 30;
+        for (int j = 0; j < LINKS; j++) begin
+          int L;
+          int v;
+          L = (rotate[s] + j) % LINKS;
+          if (excluded[L]) continue;
+          v = depth[s][L] + int'(s3[s].aged[L]);
+          if (v < best_value) begin
+            best       = L;
+            best_value = v;
+          end
+        end
+        if (best >= 0) begin
+          link_job_t job;
+          int        start;
+          start                 = (cyc + 2 > earliest[s][best]) ? cyc + 2 : earliest[s][best];
+          job.data              = s3[s].data;
+          job.start             = start;
+          job.rot               = (start + best) % 8;
+          job.accepted          = s3[s].accepted;
+          earliest[s][best]     = start + 8;
+          link_jobs[s*LINKS + best].push_back(job);
+          depth[s][best]++;
+          rotate[s]   = (best + 1) % LINKS;
+          s3_chose[s] = 1;
+        end
+      end
+
+      // Link starts
+      for (int L = 0; L < LINKS; L++) begin
+        int l;
+        l = s*LINKS + L;
+        if (link_jobs[l].size() == 0) continue;
+        if (cyc < link_jobs[l][0].start) continue;
+        if (((cyc + L) % 8) != link_jobs[l][0].rot) continue;
+        if (tx_credit[l] < 1 || cyc < link_free_at[l]) continue;
+        begin
+          link_send_t send;
+          send.data       = link_jobs[l][0].data;
+          send.first_beat = cyc + 2;
+          send.accepted   = link_jobs[l][0].accepted;
+          link_sends[l].push_back(send);
+          void'(link_jobs[l].pop_front());
+          tx_credit[l]--;
+          depth[s][L]--;
+          link_free_at[l] = cyc + 8;
+          tx_cells[s]++;
+          top_credit_back[s].push_back(cyc + 10);
+        end
+      end
+
+      // S1 lookup in the cell's first cycle there
+      if (s1_valid[s] && s1_new[s]) begin
+        d = s1[s].dest;
+        s1[s].row = load_table[s][d >> 7][d & 127];
+        used[d >> 7] = 1;
+        s1_new[s] = 0;
+      end
+
+      // Refresh reader
+      if ((k % 8) == 3) begin
+        d = refresh_dest[s];
+        refresh_read[s] = !used[d >> 7];
+        if (refresh_read[s]) begin
+          refresh_row[s] = load_table[s][d >> 7][d & 127];
+          used[d >> 7]   = 1;
+        end
+      end
+
+      for (int m = 0; m < 4; m++)
+        ager_read(load_ager[s][m], !used[m], load_table[s][m]);
+
+      // S2 in the cell's first cycle there
+      if (s2_valid[s] && s2_new[s]) begin
+        for (int L = 0; L < LINKS; L++)
+          s2[s].aged[L] = link_enable[s][L] ? 4'(aged_load(s2[s].row[8*L +: 8])) : 4'd15;
+        s2[s].excluded = ~link_enable[s];
+        s2_new[s] = 0;
+      end
+
+      // Group-load reports
+      if ((k % 8) == 1 && s2_last_valid[s])
+        send_group_report(s, s2_last_dest[s], s2_last_load[s]);
+      if ((k % 8) == 4)
+        refresh_load[s] = least_enabled(s, refresh_row[s]);
+      if ((k % 8) == 5 && refresh_read[s]) begin
+        send_group_report(s, refresh_dest[s], refresh_load[s]);
+        refresh_dest[s] = (refresh_dest[s] + 1) % 512;
+      end
+
+      s2_last_valid[s] = s2_valid[s];
+      if (s2_valid[s]) begin
+        int least;
+        least = 15;
+        for (int L = 0; L < LINKS; L++)
+          if (int'(s2[s].aged[L]) < least) least = int'(s2[s].aged[L]);
+        s2_last_dest[s] = s2[s].dest;
+        s2_last_load[s] = least;
+      end
+    endfunction
+
+    function int least_enabled(int s, logic [63:0] row);
+      int least;
+      least = 15;
+      for (int L = 0; L < LINKS; L++)
+        if (link_enable[s][L] && aged_load(row[8*L +: 8]) < least) least = aged_load(row[8*L +: 8]);
+      return least;
+    endfunction
+
+    function void send_group_report(int s, int dest, int load);
+      group_report_t r;
+      r.dest     = dest;
+      r.load     = load;
+      r.write_at = probe_group_cycle(s, cyc);
+      group_reports[s].push_back(r);
+    endfunction
+
+    // ========================================================================
+    // Table writes: reports, then ager write-backs
+    // ========================================================================
+
+    function void top_write();
+      bit written [2];
+      written[0] = 0;
+      written[1] = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (group_reports[s].size() == 0 || group_reports[s][0].write_at != cyc) continue;
+        begin
+          group_report_t r;
+          int            m;
+          int            row;
+          int            b;
+          r   = group_reports[s].pop_front();
+          m   = r.dest >> 8;
+          row = (r.dest >> 1) & 127;
+          b   = 4*(r.dest & 1) + s;
+          written[m] = 1;
+          for (int i = 0; i < PORTS; i++) begin
+            group_table[i][m][row][8*b +: 8] = {4'd0, 4'(r.load)};
+            ager_mask(group_ager[i][m], row, b, s);
+          end
+        end
+      end
+      for (int i = 0; i < PORTS; i++)
+        for (int m = 0; m < 2; m++)
+          if (!written[m]) ager_write(group_ager[i][m], group_table[i][m]);
+    endfunction
+
+    function void slice_write(int s);
+      bit written [4];
+      for (int m = 0; m < 4; m++) written[m] = 0;
+      if (report_queue[s].size() != 0 && report_queue[s][0].write_from <= cyc) begin
+        load_report_t r;
+        int           m;
+        r = report_queue[s].pop_front();
+        m = r.dest >> 7;
+        load_table[s][m][r.dest & 127][8*r.link +: 8] = {4'd0, 4'(r.load)};
+        ager_mask(load_ager[s][m], r.dest & 127, r.link, s);
+        written[m] = 1;
+      end
+      for (int m = 0; m < 4; m++)
+        if (!written[m]) ager_write(load_ager[s][m], load_table[s][m]);
+    endfunction
+
+    // ========================================================================
+    // Ager of one macro
+    // ========================================================================
+
+    function void ager_read(ref ager_t a, input bit port_free, ref logic [63:0] rows [TABLE_ROWS]);
+      if (a.have_row) return;
+      if (!a.active) begin
+        if (!a.due) return;
+        a.active = 1;
+        a.due    = 0;
+        a.row    = 0;
+      end
+      if (!port_free) return;
+      a.snapshot   = rows[a.row];
+      a.masked     = '0;
+      a.have_row   = 1;
+      a.read_cycle = cyc;
+    endfunction
+
+    function void ager_mask(ref ager_t a, input int row, input int b, input int s);
+      if (a.have_row && a.row == row) begin
+        a.masked[b] = 1;
+        ager_races[s]++;
+      end
+    endfunction
+
+    function void ager_write(ref ager_t a, ref logic [63:0] rows [TABLE_ROWS]);
+      logic [63:0] value;
+      if (!a.have_row || a.read_cycle >= cyc) return;
+      value = rows[a.row];
+      for (int b = 0; b < 8; b++)
+        if (!a.masked[b]) value[8*b +: 8] = aged_entry(a.snapshot[8*b +: 8]);
+      rows[a.row] = value;
+      a.have_row  = 0;
+      a.row++;
+      if (a.row == TABLE_ROWS) a.active = 0;
+    endfunction
+
+    // ========================================================================
+    // Link transmit check, beat by beat
+    // ========================================================================
+
+    function void check_links(ars_obs o);
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        bit    valid;
+        bit    first;
+        word_t data;
+        valid = 0;
+        first = 0;
+        data  = '0;
+        while (link_sends[l].size() != 0 && link_sends[l][0].first_beat + 7 < cyc)
+          void'(link_sends[l].pop_front());
+        if (link_sends[l].size() != 0 && link_sends[l][0].first_beat <= cyc) begin
+          int b;
+          b     = cyc - link_sends[l][0].first_beat;
+          valid = 1;
+          first = (b == 0);
+          data  = cell_word(link_sends[l][0].data, b);
+        end
+        if (o.tx_valid[l] == valid && o.tx_first[l] == first && (!valid || o.tx_data[l] == data))
+          continue;
+        if (valid && first)
+          fail($sformatf("link %0d: expected beat 0 of cell %08h (accepted in %0d), saw valid %0d first %0d tag %08h%s",
+                         l, cell_tag(link_sends[l][0].data), link_sends[l][0].accepted,
+                         o.tx_valid[l], o.tx_first[l], o.tx_data[l][63:32], where_is(o.tx_data[l])));
+        else if (valid)
+          fail($sformatf("link %0d: beat %0d of cell %08h wrong (valid %0d first %0d data %h, expected %h)",
+                         l, cyc - link_sends[l][0].first_beat, cell_tag(link_sends[l][0].data),
+                         o.tx_valid[l], o.tx_first[l], o.tx_data[l], data));
+        else
+          fail($sformatf("link %0d: expected idle, saw valid %0d first %0d header %h%s",
+                         l, o.tx_valid[l], o.tx_first[l], o.tx_data[l], where_is(o.tx_data[l])));
+      end
+    endfunction
+
+    // Where the model has a cell whose header matches, for the message
+    function string where_is(word_t header);
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        foreach (link_jobs[l][j])
+          if (cell_word(link_jobs[l][j].data, 0) == header)
+            return $sformatf(" (model: queued on link %0d, start %0d, rotation %0d, credits %0d)",
+                             l, link_jobs[l][j].start, link_jobs[l][j].rot, tx_credit[l]);
+        foreach (link_sends[l][j])
+          if (cell_word(link_sends[l][j].data, 0) == header)
+            return $sformatf(" (model: sending on link %0d from %0d)", l, link_sends[l][j].first_beat);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (s3_valid[s] && cell_word(s3[s].data, 0) == header) return $sformatf(" (model: in S3 of slice %0d)", s);
+        if (s2_valid[s] && cell_word(s2[s].data, 0) == header) return $sformatf(" (model: in S2 of slice %0d)", s);
+        if (s1_valid[s] && cell_word(s1[s].data, 0) == header) return $sformatf(" (model: in S1 of slice %0d)", s);
+        foreach (cin_queue[s][j])
+          if (cell_word(cin_queue[s][j].data, 0) == header) return $sformatf(" (model: at cin of slice %0d)", s);
+        foreach (cin_flight[s][j])
+          if (cell_word(cin_flight[s][j].data, 0) == header) return $sformatf(" (model: granted to slice %0d)", s);
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        if (ga_valid[i] && cell_word(ga[i].data, 0) == header) return $sformatf(" (model: in A of port %0d)", i);
+        if (g2_valid[i] && cell_word(g2[i].data, 0) == header) return $sformatf(" (model: in G2 of port %0d)", i);
+        if (g1_valid[i] && cell_word(g1[i].data, 0) == header) return $sformatf(" (model: in G1 of port %0d)", i);
+      end
+      return "";
+    endfunction
+
+    // ========================================================================
+    // Ingress transfers and link credits
+    // ========================================================================
+
+    function void take_ingress(ars_obs o);
+      for (int i = 0; i < PORTS; i++) begin
+        if (o.in_valid[i] && o.in_ready[i]) begin
+          top_cell_t c;
+          c.data     = o.in_data[i];
+          c.dest     = cell_dest(o.in_data[i]);
+          c.accepted = cyc;
+          c.gbytes   = '0;
+          c.order    = '0;
+          in_buffer[i].push_back(c);
+          ingress_cells[i]++;
+        end
+      end
+      for (int l = 0; l < ALL_LINKS; l++)
+        if (o.tx_credit[l]) tx_credit_due[l].push_back(cyc + 2);
+    endfunction
+
+    // ========================================================================
+    // Receive: framing, credits, header and report queues
+    // ========================================================================
+
+    function void take_receive(ars_obs o);
+      int pulses [SLICES];
+      for (int s = 0; s < SLICES; s++) pulses[s] = 0;
+
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        int s;
+        s = l / LINKS;
+        if (o.rx_first[l] && !o.rx_valid[l]) begin
+          if (frame_busy[l]) begin
+            rx_drops[s]++;
+            rx_lost[s]++;
+          end
+          frame_busy[l]    = 0;
+          outstanding[l]   = 0;
+          granted_count[l] = used_count[l];
+          for (int h = 0; h < 4; h++) used_hist[h][l] = used_count[l];
+          tx_credit[l]     = 0;
+          tx_credit_due[l].delete();
+        end
+        else if (o.rx_valid[l] && o.rx_first[l]) begin
+          if (frame_busy[l]) begin
+            rx_drops[s]++;
+            rx_lost[s]++;
+          end
+          if (outstanding[l] < 1)
+            fail($sformatf("link %0d: bench sent a first beat without a credit", l));
+          outstanding[l]--;
+          used_count[l]++;
+          rx_started[s]++;
+          frame_busy[l]  = 1;
+          frame_beats[l] = 1;
+          frame_cell[l]  = '0;
+          frame_cell[l][63:0] = o.rx_data[l];
+        end
+        else if (o.rx_valid[l] && frame_busy[l]) begin
+          frame_cell[l][64*frame_beats[l] +: 64] = o.rx_data[l];
+          frame_beats[l]++;
+          if (frame_beats[l] == 8) begin
+            queue_op_t op;
+            frame_busy[l] = 0;
+            rx_cells[s]++;
+            op.expiry  = 0;
+            op.ctx_index = -1;
+            op.data    = frame_cell[l];
+            op.enqueue = cyc + 2;
+            header_wait[s].push_back(op);
+            if (cell_report_valid(frame_cell[l])) begin
+              load_report_t r;
+              r.dest       = cell_report_dest(frame_cell[l]);
+              r.link       = l % LINKS;
+              r.load       = cell_report_load(frame_cell[l]);
+              r.write_from = probe_report_cycle(cyc);
+              report_queue[s].push_back(r);
+            end
+          end
+        end
+        if (o.rx_credit[l]) begin
+          pulses[s]++;
+          check_credit_choice(l);
+          outstanding[l]++;
+          granted_count[l]++;
+        end
+      end
+
+      for (int s = 0; s < SLICES; s++) begin
+        int total;
+        if (pulses[s] > 1) fail($sformatf("slice %0d granted %0d receive credits in one cycle", s, pulses[s]));
+        total = 0;
+        for (int L = 0; L < LINKS; L++) total += outstanding[s*LINKS + L];
+        if (total + rx_started[s] - rx_released[s] - rx_lost[s] > RX_SLOTS + 2)
+          fail($sformatf("slice %0d: %0d receive credits outstanding with %0d cells in its buffer",
+                         s, total, rx_started[s] - rx_released[s] - rx_lost[s]));
+      end
+
+      for (int h = 3; h > 0; h--)
+        for (int l = 0; l < ALL_LINKS; l++) begin
+          used_hist[h][l]    = used_hist[h-1][l];
+          restart_hist[h][l] = restart_hist[h-1][l];
+        end
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        used_hist[0][l]    = used_count[l];
+        restart_hist[0][l] = o.rx_first[l] && !o.rx_valid[l];
+      end
+    endfunction
+
+    // A credit goes to the link with the fewest outstanding, lowest index on
+    // ties. The design knows its own grants at once but sees first beats
+    // through its port registers, one to three cycles late, so any of those
+    // views is accepted.
+    function void check_credit_choice(int l);
+      int s;
+      s = l / LINKS;
+      for (int h = 0; h < 3; h++) begin
+        bit fits;
+        int mine;
+        fits = !restart_hist[h][l];
+        mine = granted_count[l] - used_hist[h][l];
+        for (int L = 0; L < LINKS && fits; L++) begin
+          int m;
+          int theirs;
+          m = s*LINKS + L;
+          if (m == l || restart_hist[h][m]) continue;
+          theirs = granted_count[m] - used_hist[h][m];
+          if (theirs < mine || (theirs == mine && m < l)) fits = 0;
+        end
+        if (fits) return;
+      end
+      fail($sformatf("link %0d got a receive credit but does not have the fewest outstanding (%0d %0d %0d %0d %0d %0d %0d %0d)",
+                     l, outstanding[s*8], outstanding[s*8+1], outstanding[s*8+2], outstanding[s*8+3],
+                     outstanding[s*8+4], outstanding[s*8+5], outstanding[s*8+6], outstanding[s*8+7]));
+    endfunction
+
+    // ========================================================================
+    // Reorder contexts
+    // ========================================================================
+
+    // Idle frees and hold expiries, on the state at the start of the cycle
+    function void reorder_timers(int s);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (!ctx_valid[s][c]) continue;
+        if (ctx_held[s][c] == 0) begin
+          if (cyc - ctx_last_op[s][c] >= idle_timeout[s]) ctx_valid[s][c] = 0;
+        end
+        else if (!ctx_fired[s][c] && cyc - ctx_hold_start[s][c] >= hold_timeout[s]) begin
+          ctx_fired[s][c] = 1;
+          expiry_fired[s].push_back(c);
+        end
+      end
+    endfunction
+
+    function void reorder_step(int s);
+      if (egress_credit[s] == 0) return;
+      if (release_list[s].size() == 0) begin
+        if (retake_valid[s]) begin
+          retake_valid[s] = 0;
+          reorder_op(s, retake_op[s]);
+        end
+        else if (header_queue[s].size() != 0) begin
+          reorder_op(s, header_queue[s].pop_front());
+        end
+      end
+      if (release_list[s].size() != 0) begin
+        expect_out[s].push_back(release_list[s].pop_front());
+        egress_credit[s]--;
+        rx_released[s]++;
+      end
+    endfunction
+
+    function void reorder_op(int s, queue_op_t op);
+      int c;
+      int seq;
+      int offset;
+
+      if (op.expiry) begin
+        c = op.ctx_index;
+        if (!ctx_valid[s][c]) begin
+          timeouts_empty[s]++;
+          return;
+        end
+        if (ctx_held[s][c] != 0) timeouts[s]++;
+        else timeouts_empty[s]++;
+        flush_context(s, c);
+        ctx_valid[s][c] = 0;
+        return;
+      end
+
+      seq = cell_sequence(op.data);
+      c   = find_context(s, cell_source(op.data), cell_dest(op.data));
+
+      if (c < 0) begin
+        for (int f = 0; f < CONTEXTS; f++)
+          if (!ctx_valid[s][f]) begin
+            ctx_valid[s][f]   = 1;
+            ctx_source[s][f]  = cell_source(op.data);
+            ctx_dest[s][f]    = cell_dest(op.data);
+            ctx_expect[s][f]  = (seq + 1) % 4096;
+            ctx_held[s][f]    = '0;
+            ctx_fired[s][f]   = 0;
+            ctx_last_op[s][f] = cyc;
+            break;
+          end
+        release_list[s].push_back(op.data);
+        return;
+      end
+
+      ctx_last_op[s][c] = cyc;
+
+      if (cell_first(op.data)) begin
+        count_flush(s, c);
+        flush_context(s, c);
+        release_list[s].push_back(op.data);
+        ctx_expect[s][c] = (seq + 1) % 4096;
+        return;
+      end
+
+      offset = (seq - ctx_expect[s][c] + 4096) % 4096;
+
+      if (offset == 0) begin
+        release_list[s].push_back(op.data);
+        ctx_expect[s][c] = (ctx_expect[s][c] + 1) % 4096;
+        while (ctx_held[s][c][ctx_expect[s][c] & 15]) begin
+          release_held(s, c, ctx_expect[s][c] & 15);
+          ctx_expect[s][c] = (ctx_expect[s][c] + 1) % 4096;
+        end
+        if (ctx_held[s][c] != 0) begin
+          ctx_hold_start[s][c] = cyc;
+          ctx_fired[s][c]      = 0;
+        end
+      end
+      else if (offset <= WINDOW) begin
+        int pos;
+        pos = seq & 15;
+        if (ctx_held[s][c][pos]) begin
+          release_list[s].push_back(op.data);
+        end
+        else if (held_total[s] >= HOLD_CAP) begin
+          int oldest;
+          oldest = -1;
+          for (int x = 0; x < CONTEXTS; x++)
+            if (ctx_valid[s][x] && ctx_held[s][x] != 0 &&
+                (oldest < 0 || ctx_hold_start[s][x] < ctx_hold_start[s][oldest]))
+              oldest = x;
+          flushes[s]++;
+          flush_context(s, oldest);
+          retake_valid[s] = 1;
+          retake_op[s]    = op;
+        end
+        else begin
+          int slot;
+          slot = held_free[s].pop_front();
+          held_cell[s][slot] = op.data;
+          if (ctx_held[s][c] == 0) begin
+            ctx_hold_start[s][c] = cyc;
+            ctx_fired[s][c]      = 0;
+          end
+          ctx_held[s][c][pos]     = 1;
+          ctx_slot[s][c][pos]     = slot;
+          held_total[s]++;
+        end
+      end
+      else if (offset < 2048) begin
+        count_flush(s, c);
+        flush_context(s, c);
+        release_list[s].push_back(op.data);
+        ctx_expect[s][c] = (seq + 1) % 4096;
+      end
+      else begin
+        late_cells[s]++;
+        release_list[s].push_back(op.data);
+      end
+    endfunction
+
+    function int find_context(int s, int source, int dest);
+      for (int c = 0; c < CONTEXTS; c++)
+        if (ctx_valid[s][c] && ctx_source[s][c] == source && ctx_dest[s][c] == dest) return c;
+      return -1;
+    endfunction
+
+    function void count_flush(int s, int c);
+      if (ctx_held[s][c] != 0) flushes[s]++;
+      else flushes_empty[s]++;
+    endfunction
+
+    // Every held cell in increasing offset; the expected number moves past
+    // the last one
+    function void flush_context(int s, int c);
+      int last;
+      last = 0;
+      for (int o = 1; o <= WINDOW; o++) begin
+        int pos;
+        pos = (ctx_expect[s][c] + o) & 15;
+        if (ctx_held[s][c][pos]) begin
+          release_held(s, c, pos);
+          last = o;
+        end
+      end
+      ctx_expect[s][c] = (ctx_expect[s][c] + last) % 4096;
+    endfunction
+
+    function void release_held(int s, int c, int pos);
+      int slot;
+      slot = ctx_slot[s][c][pos];
+      release_list[s].push_back(held_cell[s][slot]);
+      held_free[s].push_back(slot);
+      ctx_held[s][c][pos] = 0;
+      held_total[s]--;
+    endfunction
+
+    // ========================================================================
+    // Egress order
+    // ========================================================================
+
+    function void check_egress(ars_obs o);
+      for (int e = 0; e < PORTS; e++) begin
+        if (o.out_valid[e] && o.out_ready[e]) begin
+          egress_cells[e]++;
+          egress_credit_back[e].push_back(cyc + 3);
+          early_out[e].push_back(o.out_data[e]);
+          early_at[e].push_back(cyc);
+        end
+        while (early_out[e].size() != 0 && expect_out[e].size() != 0) begin
+          cell_t seen;
+          cell_t want;
+          seen = early_out[e].pop_front();
+          want = expect_out[e].pop_front();
+          void'(early_at[e].pop_front());
+          if (seen != want) begin
+            fail($sformatf("dev_out%0d: cell %08h (source %0d sequence %0d) where the model releases %08h (source %0d sequence %0d)",
+                           e, cell_tag(seen), cell_source(seen), cell_sequence(seen),
+                           cell_tag(want), cell_source(want), cell_sequence(want)));
+            return;
+          end
+        end
+        if (early_out[e].size() != 0 && cyc - early_at[e][0] > DEV_OUT_SLACK)
+          fail($sformatf("dev_out%0d: cell %08h (source %0d sequence %0d) that the model has not released",
+                         e, cell_tag(early_out[e][0]), cell_source(early_out[e][0]), cell_sequence(early_out[e][0])));
+      end
+    endfunction
+
+    // ========================================================================
+    // Pipeline moves
+    // ========================================================================
+
+    function void top_advance();
+      bit any;
+      any = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (granted[i]) begin
+          int s;
+          s = grant_slice[i];
+          cin_flight[s].push_back(ga[i]);
+          cin_arrive[s].push_back(cyc + 2);
+          top_credit[s]--;
+          ga_valid[i] = 0;
+          granted[i]  = 0;
+          any         = 1;
+        end
+        if (!ga_valid[i] && g2_valid[i]) begin
+          ga[i]       = g2[i];
+          ga_valid[i] = 1;
+          g2_valid[i] = 0;
+        end
+        if (!g2_valid[i] && g1_valid[i]) begin
+          g2[i]       = g1[i];
+          g2_valid[i] = 1;
+          g2_new[i]   = 1;
+          g1_valid[i] = 0;
+        end
+        if (!g1_valid[i] && in_buffer[i].size() != 0) begin
+          g1[i]       = in_buffer[i].pop_front();
+          g1_valid[i] = 1;
+          g1_new[i]   = 1;
+        end
+      end
+      if (any) alloc_pointer = (alloc_pointer + 1) % PORTS;
+    endfunction
+
+    function void slice_advance(int s);
+      if (s3_chose[s]) s3_valid[s] = 0;
+      if (!s3_valid[s] && s2_valid[s]) begin
+        s3[s]       = s2[s];
+        s3_valid[s] = 1;
+        s3_new[s]   = 1;
+        s2_valid[s] = 0;
+      end
+      if (!s2_valid[s] && s1_valid[s]) begin
+        s2[s]       = s1[s];
+        s2_valid[s] = 1;
+        s2_new[s]   = 1;
+        s1_valid[s] = 0;
+      end
+      while (cin_arrive[s].size() != 0 && cin_arrive[s][0] <= cyc) begin
+        slice_cell_t c;
+        top_cell_t   t;
+        t = cin_flight[s].pop_front();
+        void'(cin_arrive[s].pop_front());
+        c.data     = t.data;
+        c.dest     = t.dest;
+        c.accepted = t.accepted;
+        c.row      = '0;
+        c.aged     = '0;
+        c.excluded = '0;
+        cin_queue[s].push_back(c);
+      end
+      if (!s1_valid[s] && cin_queue[s].size() != 0) begin
+        s1[s]       = cin_queue[s].pop_front();
+        s1_valid[s] = 1;
+        s1_new[s]   = 1;
+      end
+    endfunction
+
+    // ========================================================================
+    // End of cycle: queue entries, epoch counters, register history
+    // ========================================================================
+
+    function void end_cycle();
+      for (int s = 0; s < SLICES; s++) begin
+        while (header_wait[s].size() != 0 && header_wait[s][0].enqueue <= cyc)
+          header_queue[s].push_back(header_wait[s].pop_front());
+        while (expiry_fired[s].size() != 0) begin
+          queue_op_t op;
+          op.expiry  = 1;
+          op.ctx_index = expiry_fired[s].pop_front();
+          op.data    = '0;
+          op.enqueue = cyc;
+          header_queue[s].push_back(op);
+        end
+      end
+
+      // Epoch boundaries; a sweep may read from the next cycle on
+      if (top_epoch_count >= top_epoch_length - 1) begin
+        top_epoch_count = 0;
+        for (int i = 0; i < PORTS; i++)
+          for (int m = 0; m < 2; m++) group_ager[i][m].due = 1;
+      end
+      else top_epoch_count++;
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_epoch_count[s] >= slice_epoch_length[s] - 1) begin
+          slice_epoch_count[s] = 0;
+          for (int m = 0; m < 4; m++) load_ager[s][m].due = 1;
+        end
+        else slice_epoch_count[s]++;
+        link_enable_prev2[s] = link_enable_prev1[s];
+        link_enable_prev1[s] = link_enable[s];
+      end
+    endfunction
+
+    // ========================================================================
+    // Drain state, for the end of a run
+    // ========================================================================
+
+    function bit idle(output string what);
+      for (int i = 0; i < PORTS; i++)
+        if (in_buffer[i].size() != 0 || g1_valid[i] || g2_valid[i] || ga_valid[i]) begin
+          what = $sformatf("port %0d still holds cells", i);
+          return 0;
+        end
+      for (int s = 0; s < SLICES; s++) begin
+        if (cin_queue[s].size() != 0 || s1_valid[s] || s2_valid[s] || s3_valid[s] || cin_flight[s].size() != 0) begin
+          what = $sformatf("slice %0d select pipeline still holds cells", s);
+          return 0;
+        end
+        if (held_total[s] != 0 || release_list[s].size() != 0 || header_queue[s].size() != 0 ||
+            header_wait[s].size() != 0 || expect_out[s].size() != 0) begin
+          what = $sformatf("slice %0d: %0d held, %0d queued, %0d released and not seen on dev_out%0d",
+                           s, held_total[s], header_queue[s].size(), expect_out[s].size(), s);
+          return 0;
+        end
+      end
+      for (int l = 0; l < ALL_LINKS; l++)
+        if (link_jobs[l].size() != 0 || link_sends[l].size() != 0) begin
+          what = $sformatf("link %0d still has %0d cells to send (credits %0d)", l,
+                           link_jobs[l].size() + link_sends[l].size(), tx_credit[l]);
+          return 0;
+        end
+      what = "";
+      return 1;
+    endfunction
+
+    // ========================================================================
+    // Digest, to merge candidates that reached one state
+    // ========================================================================
+
+    local longint unsigned hash;
+
+    function void mix(longint unsigned v);
+      hash = (hash ^ v) * 64'h100000001b3;
+      hash = hash ^ (hash >> 29);
+    endfunction
+
+    function void mix_cell(cell_t c);
+      mix(c[63:0]);
+      mix(c[511:448]);
+    endfunction
+
+    function longint unsigned digest();
+      hash = 64'hcbf29ce484222325;
+      mix(open);
+      mix(start_cycle);
+      mix(top_epoch_length);
+      mix(top_epoch_count);
+      mix(alloc_pointer);
+      for (int i = 0; i < PORTS; i++) begin
+        mix(in_buffer[i].size());
+        mix({g1_valid[i], g2_valid[i], ga_valid[i], g1_new[i], g2_new[i]});
+        if (g1_valid[i]) mix_cell(g1[i].data);
+        if (g2_valid[i]) begin
+          mix_cell(g2[i].data);
+          mix(g2[i].gbytes);
+          mix(g2[i].order);
+        end
+        if (ga_valid[i]) begin
+          mix_cell(ga[i].data);
+          mix(ga[i].order);
+        end
+        for (int m = 0; m < 2; m++) begin
+          mix({group_ager[i][m].due, group_ager[i][m].active, group_ager[i][m].have_row});
+          mix(group_ager[i][m].row);
+          mix(group_ager[i][m].masked);
+          for (int r = 0; r < TABLE_ROWS; r++) mix(group_table[i][m][r]);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        mix(slice_epoch_length[s]);
+        mix(slice_epoch_count[s]);
+        mix({link_enable[s], link_enable_prev1[s], link_enable_prev2[s]});
+        mix(hold_timeout[s]);
+        mix(idle_timeout[s]);
+        mix(top_credit[s]);
+        mix(top_credit_back[s].size());
+        mix(cin_flight[s].size());
+        foreach (cin_flight[s][j]) mix_cell(cin_flight[s][j].data);
+        mix(group_reports[s].size());
+        foreach (group_reports[s][j]) mix({group_reports[s][j].dest, group_reports[s][j].load});
+        mix(report_queue[s].size());
+        mix(cin_queue[s].size());
+        mix({s1_valid[s], s2_valid[s], s3_valid[s], s1_new[s], s2_new[s], s3_new[s]});
+        if (s1_valid[s]) mix_cell(s1[s].data);
+        if (s2_valid[s]) begin
+          mix_cell(s2[s].data);
+          mix(s2[s].aged);
+          mix(s2[s].excluded);
+        end
+        if (s3_valid[s]) begin
+          mix_cell(s3[s].data);
+          mix(s3[s].aged);
+          mix(s3[s].excluded);
+        end
+        mix(rotate[s]);
+        for (int L = 0; L < LINKS; L++) begin
+          mix(depth[s][L]);
+          mix(earliest[s][L]);
+        end
+        mix({s2_last_valid[s], refresh_read[s]});
+        mix(s2_last_dest[s]);
+        mix(s2_last_load[s]);
+        mix(refresh_dest[s]);
+        mix(refresh_row[s]);
+        mix(refresh_load[s]);
+        for (int m = 0; m < 4; m++) begin
+          mix({load_ager[s][m].due, load_ager[s][m].active, load_ager[s][m].have_row});
+          mix(load_ager[s][m].row);
+          mix(load_ager[s][m].masked);
+          for (int r = 0; r < TABLE_ROWS; r++) mix(load_table[s][m][r]);
+        end
+        mix(header_queue[s].size());
+        mix(held_total[s]);
+        mix(release_list[s].size());
+        mix(egress_credit[s]);
+        mix(expect_out[s].size());
+        for (int c = 0; c < CONTEXTS; c++) begin
+          mix(ctx_valid[s][c]);
+          if (ctx_valid[s][c]) begin
+            mix(ctx_expect[s][c]);
+            mix(ctx_held[s][c]);
+            mix(ctx_hold_start[s][c]);
+            mix(ctx_last_op[s][c]);
+          end
+        end
+      end
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        mix(link_jobs[l].size());
+        foreach (link_jobs[l][j]) begin
+          mix_cell(link_jobs[l][j].data);
+          mix(link_jobs[l][j].start);
+          mix(link_jobs[l][j].rot);
+        end
+        mix(link_sends[l].size());
+        foreach (link_sends[l][j]) mix(link_sends[l][j].first_beat);
+        mix(tx_credit[l]);
+        mix(tx_credit_due[l].size());
+        mix(link_free_at[l]);
+      end
+      return hash;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Candidate set
+  // ==========================================================================
+
+  // A ring write reaches the core through a synchronizer, some cycles after
+  // the frame's last byte and before the response leaves the ring. The set
+  // holds one model for every cycle of that window in which the write could
+  // have landed, drops those that disagree with the ports, and merges those
+  // that reach one state.
+  class ars_model_set;
+
+    ars_ref_model cands [$];
+    string        last_message;
+    bit           failed;
+    bit           window_open;
+    int           window_node;
+    int           window_addr;
+    logic [31:0]  window_data;
+    int           max_cands;
+    int           forks;
+
+    function new();
+      ars_ref_model m;
+      m = new();
+      cands.push_back(m);
+      failed      = 0;
+      window_open = 0;
+      max_cands   = 1;
+      forks       = 0;
+    endfunction
+
+    function ars_ref_model primary();
+      return cands[0];
+    endfunction
+
+    function void open_write(int node, int addr, logic [31:0] data);
+      window_open = 1;
+      window_node = node;
+      window_addr = addr;
+      window_data = data;
+      forks++;
+      foreach (cands[i]) cands[i].write_landed = 0;
+    endfunction
+
+    // must_land is 0 after a ring reset, where the write may be lost
+    function void close_write(bit must_land);
+      if (!window_open) return;
+      window_open = 0;
+      foreach (cands[i])
+        if (!cands[i].write_landed && must_land) begin
+          cands[i].apply_write(window_node, window_addr, window_data);
+          cands[i].write_landed = 1;
+          cands[i].landed_cycle = cands[i].cyc + 1;
+        end
+      merge();
+    endfunction
+
+    // Keep the candidates whose register reads the value the ring returned
+    function void require(int node, int addr, logic [31:0] value);
+      ars_ref_model kept [$];
+      foreach (cands[i]) begin
+        logic [31:0] v;
+        void'(cands[i].read_register(node, addr, v));
+        if (v == value) kept.push_back(cands[i]);
+        else last_message = $sformatf("cycle %0d: candidate reads %h where the ring returned %h", cands[i].cyc, v, value);
+      end
+      if (kept.size() == 0) failed = 1;
+      else cands = kept;
+    endfunction
+
+    function void merge();
+      longint unsigned seen [$];
+      ars_ref_model    kept [$];
+      foreach (cands[i]) begin
+        longint unsigned d;
+        bit              dup;
+        d   = cands[i].digest();
+        dup = 0;
+        foreach (seen[j]) if (seen[j] == d) dup = 1;
+        if (!dup) begin
+          seen.push_back(d);
+          kept.push_back(cands[i]);
+        end
+      end
+      cands = kept;
+    endfunction
+
+    function void step(ars_obs o);
+      ars_ref_model kept [$];
+      if (window_open) begin
+        int n;
+        n = cands.size();
+        for (int i = 0; i < n; i++)
+          if (!cands[i].write_landed) begin
+            ars_ref_model c;
+            c = cands[i].clone();
+            c.apply_write(window_node, window_addr, window_data);
+            c.write_landed = 1;
+            c.landed_cycle = int'(o.cycle);
+            c.landings     = {c.landings, $sformatf(" %0d", o.cycle)};
+            cands.push_back(c);
+          end
+      end
+      foreach (cands[i]) begin
+        cands[i].step(o);
+        if (!cands[i].failed) kept.push_back(cands[i]);
+        else last_message = cands[i].message;
+      end
+      if (kept.size() == 0) begin
+        failed = 1;
+        return;
+      end
+      cands = kept;
+      if (cands.size() > max_cands) max_cands = cands.size();
+      if (!window_open && cands.size() > 1 && (o.cycle % 64) == 0) merge();
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1243 @@
+// ============================================================================
+// hanley_ars_tb.sv : self-checking top-level testbench of Hanley-ARS
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hanley_ars_tb;
+
+  import ars_tb_pkg::*;
+  import ars_model_pkg::*;
+  import ars_link_pkg::*;
+  import ars_port_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets, run selection
+  // ==========================================================================
+
+  string test;
+  real   core_period;
+  real   ring_period;
+  int    seed;
+  int    max_cycles;
+
+  logic  clk_core;
+  logic  clk_ring;
+  logic  rst_core_n;
+  logic  rst_ring_n;
+
+  initial begin
+    test        = "workload";
+    core_period = 1.25;
+    seed        = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    // Every ring period stays within 1% of the specified 10 ns; the small
+    // offsets move the ring edges across the core edges from run to run.
+    case (test)
+      "reorder":    ring_period = 9.93;
+      "aging":      ring_period = 10.07;
+      "core_reset": ring_period = 9.96;
+      "ring_reset": ring_period = 10.04;
+      default:      ring_period = 10.0;
+    endcase
+    void'($urandom(seed * 7919 + test.len() * 104729));
+  end
+
+  initial begin
+    clk_core = 1'b0;
+    #(0.001);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #(0.37);
+    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic          in_valid  [PORTS];
+  cell_t         in_data   [PORTS];
+  logic          in_ready  [PORTS];
+  logic          out_valid [PORTS];
+  cell_t         out_data  [PORTS];
+  logic          out_ready [PORTS];
+  logic [2047:0] lnk_tx_data;
+  logic [31:0]   lnk_tx_valid;
+  logic [31:0]   lnk_tx_first;
+  logic [31:0]   lnk_tx_credit;
+  logic [2047:0] lnk_rx_data;
+  logic [31:0]   lnk_rx_valid;
+  logic [31:0]   lnk_rx_first;
+  logic [31:0]   lnk_rx_credit;
+  logic [7:0]    ring_in_data;
+  logic          ring_in_valid;
+  logic [7:0]    ring_out_data;
+  logic          ring_out_valid;
+  logic [255:0]  scan_out;
+
+  hanley_ars dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .dev_in0_valid  (in_valid[0]),
+    .dev_in0_data   (in_data[0]),
+    .dev_in0_ready  (in_ready[0]),
+    .dev_in1_valid  (in_valid[1]),
+    .dev_in1_data   (in_data[1]),
+    .dev_in1_ready  (in_ready[1]),
+    .dev_in2_valid  (in_valid[2]),
+    .dev_in2_data   (in_data[2]),
+    .dev_in2_ready  (in_ready[2]),
+    .dev_in3_valid  (in_valid[3]),
+    .dev_in3_data   (in_data[3]),
+    .dev_in3_ready  (in_ready[3]),
+    .dev_out0_valid (out_valid[0]),
+    .dev_out0_data  (out_data[0]),
+    .dev_out0_ready (out_ready[0]),
+    .dev_out1_valid (out_valid[1]),
+    .dev_out1_data  (out_data[1]),
+    .dev_out1_ready (out_ready[1]),
+    .dev_out2_valid (out_valid[2]),
+    .dev_out2_data  (out_data[2]),
+    .dev_out2_ready (out_ready[2]),
+    .dev_out3_valid (out_valid[3]),
+    .dev_out3_data  (out_data[3]),
+    .dev_out3_ready (out_ready[3]),
+    .lnk_tx_data    (lnk_tx_data),
+    .lnk_tx_valid   (lnk_tx_valid),
+    .lnk_tx_first   (lnk_tx_first),
+    .lnk_tx_credit  (lnk_tx_credit),
+    .lnk_rx_data    (lnk_rx_data),
+    .lnk_rx_valid   (lnk_rx_valid),
+    .lnk_rx_first   (lnk_rx_first),
+    .lnk_rx_credit  (lnk_rx_credit),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (256'd0),
+    .scan_out       (scan_out)
+  );
+
+  ars_ring_master u_ring (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  ars_model_set      models;
+  ars_obs            obs;
+  ars_link_partner   partner [ALL_LINKS];
+  ars_ingress_driver source  [PORTS];
+  ars_egress_sink    sink    [PORTS];
+
+  int          cycle;
+  bit          reset_seen;
+  logic [3:0]  first_transfers;
+  int          first_credit [ALL_LINKS];
+  int          first_beat   [ALL_LINKS];
+  int unsigned next_tag;
+  bit          finishing;
+
+  // Scoreboard: every cell by its tag
+  int          cell_kind  [int unsigned];
+  int          cell_port  [int unsigned];
+  int          cell_born  [int unsigned];
+  bit          cell_lost  [int unsigned];
+  bit          cell_done  [int unsigned];
+  int          tx_out;
+  int          rx_out;
+  int          lost_count;
+
+  // Figures
+  int          window_from;
+  int          window_to;
+  int          tx_window [SLICES];
+  int          rx_window [SLICES];
+  int          worst_latency;
+  int          latency_cells;
+
+  // Transmit traffic
+  bit          tx_on;
+  int          tx_rate [PORTS];
+  int          tx_dest_lo;
+  int          tx_dest_hi;
+  int          tx_special [$];
+  int          tx_special_rate;
+
+  // Receive traffic
+  bit          rx_on [SLICES];
+  int          rx_rate [SLICES];
+  int          rx_flows;
+  bit          rx_pin;
+  int          rx_skew [ALL_LINKS];
+  int          rx_jitter;
+  int          rx_backlog;
+  bit          rx_link_pause [ALL_LINKS];
+  int          rx_report_rate;
+  int          rx_report_lo;
+  int          rx_report_hi;
+  int          rx_report_load;
+  int          flow_seq [SLICES][64];
+  int          flow_next [SLICES];
+
+  // Ring accesses as the core side sees them
+  int          ring_seen_sent;
+  int          ring_seen_started;
+  bit          ring_track;
+  int          ring_node;
+  int          ring_addr;
+  logic [31:0] ring_data;
+  bit          ring_must_land;
+  logic [31:0] ring_low;
+  logic [31:0] ring_high;
+  logic [31:0] scratch;
+  logic [31:0] scratch_other;
+
+  // ==========================================================================
+  // Failure and messages
+  // ==========================================================================
+
+  function automatic void bench_fail(string text);
+    $display("BENCH FAIL: %s: %s", test, text);
+    $error("%s", text);
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Cells
+  // ==========================================================================
+
+  function automatic cell_t random_cell();
+    cell_t c;
+    for (int k = 0; k < 16; k++) c[32*k +: 32] = $urandom;
+    c[511:480] = next_tag;
+    next_tag++;
+    return c;
+  endfunction
+
+  function automatic cell_t make_tx_cell(int dest);
+    cell_t c;
+    c       = random_cell();
+    c[8:0]  = dest[8:0];
+    return c;
+  endfunction
+
+  function automatic cell_t make_rx_cell(int source, int dest, int seq_number, bit first,
+                                         bit rep_valid, int rep_dest, int rep_load);
+    cell_t c;
+    c = random_cell();
+    c[63:0] = make_header(dest, source, seq_number, first, rep_dest, rep_load, rep_valid, c[63:46]);
+    c[31]   = $urandom_range(1);
+    return c;
+  endfunction
+
+  // A receive cell with a random load report, or none
+  function automatic cell_t make_rx_traffic(int source, int dest, int seq_number, bit first);
+    bit rep;
+    rep = ($urandom_range(999) < rx_report_rate);
+    return make_rx_cell(source, dest, seq_number, first, rep,
+                        $urandom_range(rx_report_hi, rx_report_lo), $urandom_range(rx_report_load));
+  endfunction
+
+  function automatic void send_rx(int link, cell_t c, int delay);
+    partner[link].queue_cell(c, cycle + delay);
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic void expect_cell(cell_t c, int kind, int port);
+    int unsigned tag;
+    tag = cell_tag(c);
+    cell_kind[tag] = kind;
+    cell_port[tag] = port;
+    cell_born[tag] = cycle;
+  endfunction
+
+  function automatic void deliver_cell(cell_t c, int kind, int port, int where);
+    int unsigned tag;
+    tag = cell_tag(c);
+    if (!cell_kind.exists(tag)) begin
+      if (cell_lost.exists(tag))
+        bench_fail($sformatf("cell %08h, lost in a core reset, came out on %s %0d", tag,
+                             kind == 1 ? "link" : "dev_out", where));
+      else if (cell_done.exists(tag))
+        bench_fail($sformatf("cell %08h came out twice (%s %0d)", tag, kind == 1 ? "link" : "dev_out", where));
+      else
+        bench_fail($sformatf("unknown cell %08h on %s %0d", tag, kind == 1 ? "link" : "dev_out", where));
+      return;
+    end
+    if (cell_kind[tag] != kind)
+      bench_fail($sformatf("cell %08h went the wrong way (%s %0d)", tag, kind == 1 ? "link" : "dev_out", where));
+    if (kind == 2 && cell_port[tag] != port)
+      bench_fail($sformatf("cell %08h received on slice %0d left on dev_out%0d", tag, cell_port[tag], port));
+    if (kind == 1 && test == "latency") begin
+      int latency;
+      latency = (where - 7) - cell_born[tag];
+      if (latency > worst_latency) worst_latency = latency;
+      latency_cells++;
+    end
+    cell_kind.delete(tag);
+    cell_port.delete(tag);
+    cell_born.delete(tag);
+    cell_done[tag] = 1;
+  endfunction
+
+  function automatic void lose_in_flight();
+    foreach (cell_kind[tag]) begin
+      cell_lost[tag] = 1;
+      lost_count++;
+    end
+    cell_kind.delete();
+    cell_port.delete();
+    cell_born.delete();
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle bench: sample, model, scoreboard, drivers
+  // ==========================================================================
+
+  function automatic void sample();
+    obs.cycle = cycle;
+    obs.rst   = !rst_core_n;
+    for (int i = 0; i < PORTS; i++) begin
+      obs.in_ready[i]  = in_ready[i];
+      obs.in_valid[i]  = in_valid[i];
+      obs.in_data[i]   = in_data[i];
+      obs.out_valid[i] = out_valid[i];
+      obs.out_ready[i] = out_ready[i];
+      obs.out_data[i]  = out_data[i];
+    end
+    obs.tx_valid  = lnk_tx_valid;
+    obs.tx_first  = lnk_tx_first;
+    obs.tx_credit = lnk_tx_credit;
+    obs.rx_valid  = lnk_rx_valid;
+    obs.rx_first  = lnk_rx_first;
+    obs.rx_credit = lnk_rx_credit;
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      obs.tx_data[l] = lnk_tx_data[64*l +: 64];
+      obs.rx_data[l] = lnk_rx_data[64*l +: 64];
+    end
+  endfunction
+
+  function automatic void ring_events_before();
+    if (u_ring.frames_sent != ring_seen_sent) begin
+      ring_seen_sent = u_ring.frames_sent;
+      if (ring_track && !models.window_open) models.open_write(ring_node, ring_addr, ring_data);
+      void'(models.primary().read_register(ring_node, ring_addr, ring_low));
+    end
+  endfunction
+
+  function automatic void ring_events_after();
+    if (u_ring.responses_started != ring_seen_started) begin
+      ring_seen_started = u_ring.responses_started;
+      models.close_write(ring_must_land);
+      void'(models.primary().read_register(ring_node, ring_addr, ring_high));
+      if (ring_node != 0 && ring_addr == SL_FLUSHES) ring_high += models.primary().flushes_empty[ring_node - 1];
+      if (ring_node != 0 && ring_addr == SL_TIMEOUTS) ring_high += models.primary().timeouts_empty[ring_node - 1];
+    end
+  endfunction
+
+  function automatic void transmit_traffic();
+    for (int i = 0; i < PORTS; i++) begin
+      int dest;
+      if (!tx_on || source[i].queue.size() >= 2) continue;
+      if (tx_rate[i] < 1000 && $urandom_range(999) >= tx_rate[i]) continue;
+      if (tx_special.size() != 0 && $urandom_range(999) < tx_special_rate)
+        dest = tx_special[$urandom_range(tx_special.size() - 1)];
+      else
+        dest = $urandom_range(tx_dest_hi, tx_dest_lo);
+      source[i].queue.push_back(make_tx_cell(dest));
+    end
+  endfunction
+
+  function automatic void receive_traffic();
+    for (int s = 0; s < SLICES; s++) begin
+      int f;
+      int l;
+      if (!rx_on[s]) continue;
+      if (rx_rate[s] < 1000 && $urandom_range(999) >= rx_rate[s]) continue;
+      f = flow_next[s];
+      flow_next[s] = (flow_next[s] + 1) % rx_flows;
+      if (rx_pin) l = s*LINKS + (f % LINKS);
+      else l = s*LINKS + $urandom_range(LINKS - 1);
+      if (rx_link_pause[l] || partner[l].backlog() >= rx_backlog) continue;
+      send_rx(l, make_rx_traffic(64*s + f, 400 + s, flow_seq[s][f], flow_seq[s][f] == 0),
+              rx_skew[l] + (rx_jitter > 0 ? $urandom_range(rx_jitter) : 0));
+      flow_seq[s][f] = (flow_seq[s][f] + 1) % 4096;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    ars_ref_model lead;
+    bit           open_now;
+
+    sample();
+    ring_events_before();
+    models.step(obs);
+    if (models.failed)
+      bench_fail($sformatf("model mismatch at %s", models.last_message));
+    ring_events_after();
+    lead     = models.primary();
+    open_now = lead.open && !obs.rst;
+
+    // Device ports
+    for (int i = 0; i < PORTS; i++) begin
+      if (source[i].step(cycle, in_ready[i])) expect_cell(source[i].data, 1, i);
+      if (out_valid[i] && out_ready[i]) begin
+        deliver_cell(out_data[i], 2, i, i);
+        rx_out++;
+        if (cycle >= window_from && cycle < window_to) rx_window[i]++;
+      end
+      sink[i].step(cycle, out_valid[i], out_data[i], open_now);
+      if (sink[i].error != "") bench_fail(sink[i].error);
+    end
+
+    // Link partners
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      partner[l].step(cycle, lnk_tx_valid[l], lnk_tx_first[l], lnk_tx_data[64*l +: 64], lnk_rx_credit[l]);
+      if (partner[l].error != "") bench_fail(partner[l].error);
+      while (partner[l].received.size() != 0) begin
+        int at;
+        at = partner[l].received_at.pop_front();
+        deliver_cell(partner[l].received.pop_front(), 1, l / LINKS, at);
+        tx_out++;
+        if (at - 7 >= window_from && at - 7 < window_to) tx_window[l / LINKS]++;
+      end
+      while (partner[l].sent.size() != 0 && partner[l].sent_at[0] <= cycle) begin
+        cell_t c;
+        c = partner[l].sent.pop_front();
+        void'(partner[l].sent_at.pop_front());
+        expect_cell(c, 2, l / LINKS);
+        if (!open_now) begin
+          cell_lost[cell_tag(c)] = 1;
+          cell_kind.delete(cell_tag(c));
+          lost_count++;
+        end
+      end
+    end
+
+    // A core reset loses every cell inside the design
+    if (obs.rst && !reset_seen) lose_in_flight();
+    reset_seen = obs.rst;
+
+    // First transfers after cycle S
+    if (obs.rst) begin
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        first_credit[l] = -1;
+        first_beat[l]   = -1;
+      end
+    end
+    else if (lead.open) begin
+      if (lead.start_cycle == cycle)
+        for (int i = 0; i < PORTS; i++) first_transfers[i] = in_valid[i] && in_ready[i];
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        if (first_credit[l] < 0 && lnk_rx_credit[l]) first_credit[l] = cycle;
+        if (first_beat[l] < 0 && lnk_rx_valid[l] && lnk_rx_first[l]) first_beat[l] = cycle;
+      end
+    end
+
+    transmit_traffic();
+    receive_traffic();
+
+    for (int i = 0; i < PORTS; i++) begin
+      in_valid[i]  <= source[i].valid;
+      in_data[i]   <= source[i].data;
+      out_ready[i] <= sink[i].ready;
+    end
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      lnk_tx_credit[l]          <= partner[l].credit_out;
+      lnk_rx_valid[l]           <= partner[l].valid_out;
+      lnk_rx_first[l]           <= partner[l].first_out;
+      lnk_rx_data[64*l +: 64]   <= partner[l].data_out;
+    end
+
+    cycle++;
+    if (cycle > max_cycles) bench_fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+  end
+
+  // ==========================================================================
+  // Ring accesses
+  // ==========================================================================
+
+  function automatic bit model_register(int node, int addr);
+    if (node == 0) return addr == TOP_EPOCH_LENGTH;
+    return addr == SL_LINK_ENABLE || addr == SL_EPOCH_LENGTH ||
+           addr == SL_HOLD_TIMEOUT || addr == SL_IDLE_TIMEOUT;
+  endfunction
+
+  function automatic bit counter_register(int node, int addr);
+    if (node == 0) return addr >= TOP_INGRESS;
+    return addr >= SL_TX_CELLS;
+  endfunction
+
+  // One frame and its response. The response must show done, the hop count
+  // used up, the node's verdict on the address and the data of section 6.
+  task automatic ring_access(input int node, input bit write, input int addr, input logic [31:0] data,
+                             output logic [31:0] value);
+    logic [7:0]  command;
+    logic [31:0] want;
+    bit          exists;
+    bit          got;
+    logic [7:0]  response [6];
+
+    ring_node      = node;
+    ring_addr      = addr;
+    ring_data      = data;
+    ring_track     = write && model_register(node, addr);
+    ring_must_land = 1;
+    command        = {2'b00, 1'b0, 1'b0, write, 3'(node)};
+    u_ring.send(command, 8'(addr), data);
+    u_ring.wait_response(200, got);
+    if (!got) bench_fail($sformatf("no ring response to %s of node %0d address %02h",
+                                   write ? "write" : "read", node, addr));
+    @(posedge clk_core);
+    @(posedge clk_core);
+    response = u_ring.response;
+    value    = {response[5], response[4], response[3], response[2]};
+    exists   = models.primary().read_register(node, addr, want);
+    if (node == 0 && addr == TOP_SCRATCH) want = scratch;
+
+    if (response[0] != {2'b00, !exists, 1'b1, write, 3'd0} || response[1] != 8'(addr))
+      bench_fail($sformatf("ring response %02h %02h to command %02h address %02h", response[0], response[1],
+                           command, addr));
+    if (!exists) begin
+      if (value != 0) bench_fail($sformatf("ring error response carries data %h", value));
+      return;
+    end
+    if (write) begin
+      if (value != data) bench_fail($sformatf("ring write response data %h, sent %h", value, data));
+      if (node == 0 && addr == TOP_SCRATCH) scratch = data;
+      return;
+    end
+    if (counter_register(node, addr)) begin
+      if (value < ring_low || value > ring_high)
+        bench_fail($sformatf("node %0d register %02h reads %0d, model %0d to %0d", node, addr, value,
+                             ring_low, ring_high));
+    end
+    else if (node == 0 && addr == TOP_SCRATCH) begin
+      if (value != scratch && value != scratch_other)
+        bench_fail($sformatf("SCRATCH reads %h, expected %h", value, scratch));
+      scratch = value;
+    end
+    else if (model_register(node, addr)) begin
+      // Candidates that differ only in when an earlier write landed are
+      // settled by the value read
+      models.require(node, addr, value);
+      if (models.failed)
+        bench_fail($sformatf("node %0d register %02h reads %h, no model candidate agrees (%s)", node, addr,
+                             value, models.last_message));
+    end
+    else if (value != want)
+      bench_fail($sformatf("node %0d register %02h reads %h, model %h", node, addr, value, want));
+  endtask
+
+  task automatic ring_write(int node, int addr, logic [31:0] data);
+    logic [31:0] value;
+    ring_access(node, 1, addr, data, value);
+  endtask
+
+  task automatic ring_read(int node, int addr);
+    logic [31:0] value;
+    ring_access(node, 0, addr, 0, value);
+  endtask
+
+  // A frame whose hop count passes every node
+  task automatic ring_pass_through(int hop);
+    bit got;
+    ring_track = 0;
+    u_ring.send({2'b00, 1'b0, 1'b0, 1'b0, 3'(hop)}, 8'h02, 32'h1234_5678);
+    u_ring.wait_response(200, got);
+    if (!got) bench_fail("no ring response to a frame with hop 5 or more");
+    if (u_ring.response[0] != {5'b00000, 3'(hop - 5)} || u_ring.response[2] != 8'h78)
+      bench_fail($sformatf("frame with hop %0d left as %02h", hop, u_ring.response[0]));
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_open();
+    int limit;
+    limit = 0;
+    while (!(models.primary().open && rst_core_n)) begin
+      @(posedge clk_core);
+      limit++;
+      if (limit > 2000) bench_fail("cycle S never came: dev_in0_ready stayed low");
+    end
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_cycles(12);
+    @(posedge clk_ring);
+    #0.2;
+    rst_ring_n = 1'b1;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    wait_open();
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b0;
+    wait_cycles(cycles);
+    #0.1;
+    rst_core_n = 1'b1;
+  endtask
+
+  // Receive traffic on the slices from first_slice up
+  function automatic void start_receive(bit pin, int flows, int rate, int jitter, int first_slice);
+    rx_pin     = pin;
+    rx_flows   = flows;
+    rx_jitter  = jitter;
+    rx_backlog = 2;
+    for (int s = first_slice; s < SLICES; s++) begin
+      rx_on[s]   = 1;
+      rx_rate[s] = rate;
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    tx_on = 0;
+    for (int s = 0; s < SLICES; s++) rx_on[s] = 0;
+  endfunction
+
+  // Drain: every cell that went in must come out, and the model must agree
+  // that nothing is left inside
+  task automatic drain(int limit);
+    string what;
+    int    waited;
+    stop_traffic();
+    for (int i = 0; i < PORTS; i++) begin
+      sink[i].rate       = 1000;
+      sink[i].stall_from = 0;
+      sink[i].stall_to   = 0;
+    end
+    waited = 0;
+    while (1) begin
+      bit queues_empty;
+      wait_cycles(16);
+      waited += 16;
+      queues_empty = 1;
+      for (int i = 0; i < PORTS; i++) if (source[i].queue.size() != 0 || source[i].valid) queues_empty = 0;
+      for (int l = 0; l < ALL_LINKS; l++) if (partner[l].backlog() != 0) queues_empty = 0;
+      if (queues_empty && cell_kind.size() == 0 && models.primary().idle(what)) break;
+      if (waited > limit) begin
+        string list;
+        int    shown;
+        list  = "";
+        shown = 0;
+        foreach (cell_kind[tag]) begin
+          if (shown < 6) list = {list, $sformatf(" %08h(%s, born %0d)", tag, cell_kind[tag] == 1 ? "tx" : "rx",
+                                                 cell_born[tag])};
+          shown++;
+        end
+        void'(models.primary().idle(what));
+        bench_fail($sformatf("%0d cells never came out after %0d cycles of drain:%s; model: %s",
+                             cell_kind.size(), waited, list, what));
+      end
+    end
+  endtask
+
+  function automatic void print_summary();
+    ars_ref_model m;
+    m = models.primary();
+    $display("cells: %0d transmit, %0d receive, %0d lost in resets; model candidates at most %0d over %0d ring writes",
+             tx_out, rx_out, lost_count, models.max_cands, models.forks);
+    $display("reorder: flushes %0d %0d %0d %0d, timeouts %0d %0d %0d %0d, late %0d %0d %0d %0d; ager and report races %0d",
+             m.flushes[0], m.flushes[1], m.flushes[2], m.flushes[3],
+             m.timeouts[0], m.timeouts[1], m.timeouts[2], m.timeouts[3],
+             m.late_cells[0], m.late_cells[1], m.late_cells[2], m.late_cells[3],
+             m.ager_races[0] + m.ager_races[1] + m.ager_races[2] + m.ager_races[3]);
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Every register of every node, against the model after reset
+  task automatic check_registers();
+    ring_read(0, TOP_STATUS);
+    ring_read(0, TOP_EPOCH_LENGTH);
+    ring_read(0, TOP_SCRATCH);
+    ring_write(0, TOP_SCRATCH, 32'hA5C3_0F1E);
+    ring_read(0, TOP_SCRATCH);
+    ring_write(0, TOP_EPOCH_LENGTH, 32'd17);
+    ring_read(0, TOP_EPOCH_LENGTH);
+    ring_read(0, 8'h07);
+    for (int s = 1; s <= SLICES; s++) begin
+      ring_read(s, SL_STATUS);
+      ring_read(s, SL_LINK_ENABLE);
+      ring_read(s, SL_HOLD_TIMEOUT);
+      ring_read(s, SL_IDLE_TIMEOUT);
+    end
+    ring_read(2, SL_EPOCH_LENGTH);
+    ring_write(3, SL_STATUS, 32'hffff_ffff);
+    ring_read(3, SL_STATUS);
+    ring_read(4, 8'h3c);
+    ring_pass_through(5);
+    ring_pass_through(7);
+  endtask
+
+  task automatic check_counters();
+    for (int i = 0; i < PORTS; i++) begin
+      ring_read(0, TOP_INGRESS + i);
+      ring_read(0, TOP_EGRESS + i);
+    end
+    for (int s = 1; s <= SLICES; s++) begin
+      ring_read(s, SL_TX_CELLS);
+      ring_read(s, SL_RX_CELLS);
+    end
+  endtask
+
+  // Isolated cells on an idle fabric, through every port and link
+  task automatic run_latency();
+    max_cycles = 12000;
+    power_up();
+    fork
+      check_registers();
+      begin
+        for (int n = 0; n < 64; n++) begin
+          int port;
+          port = n % PORTS;
+          source[port].queue.push_back(make_tx_cell($urandom_range(511)));
+          wait_cycles(40);
+        end
+      end
+    join
+    drain(2000);
+    check_counters();
+    $display("FIGURE first_word_cycles %0d", worst_latency);
+    if (latency_cells != 64) bench_fail($sformatf("%0d of 64 latency cells measured", latency_cells));
+  endtask
+
+  // Sustained traffic on every port in both directions
+  task automatic run_workload();
+    max_cycles  = 20000;
+    power_up();
+    tx_on = 1;
+    start_receive(1, 32, 1000, 0, 0);
+    rx_backlog = 3;
+    window_from = cycle + 1000;
+    window_to   = cycle + 5000;
+    wait_cycles(5200);
+    drain(3000);
+    check_counters();
+    begin
+      int least;
+      least = 1 << 30;
+      for (int s = 0; s < SLICES; s++) begin
+        if (tx_window[s] < least) least = tx_window[s];
+        if (rx_window[s] < least) least = rx_window[s];
+      end
+      $display("steady state over %0d cycles: transmit %0d %0d %0d %0d, receive %0d %0d %0d %0d",
+               window_to - window_from, tx_window[0], tx_window[1], tx_window[2], tx_window[3],
+               rx_window[0], rx_window[1], rx_window[2], rx_window[3]);
+      $display("FIGURE cells_per_kcycle %0d", (least * 1000) / (window_to - window_from));
+    end
+  endtask
+
+  // Random egress back-pressure, slow link partners and skewed links
+  task automatic run_backpressure();
+    max_cycles = 30000;
+    power_up();
+    for (int i = 0; i < PORTS; i++) begin
+      sink[i].rate = 350 + 150 * i;
+      tx_rate[i]   = 800;
+    end
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      partner[l].set_slots(2 + l % 5);
+      partner[l].drain_max = 40;
+      rx_skew[l]           = 3 * (l % 7);
+    end
+    tx_on          = 1;
+    rx_report_rate = 400;
+    start_receive(0, 12, 700, 6, 0);
+    wait_cycles(2000);
+    sink[1].stall_from = cycle + 10;
+    sink[1].stall_to   = cycle + 700;
+    sink[3].stall_from = cycle + 300;
+    sink[3].stall_to   = cycle + 500;
+    wait_cycles(3000);
+    drain(6000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reorder: directed cases on slice 0, skewed random traffic on the others
+  // --------------------------------------------------------------------------
+
+  // Cells of one flow, in the order given, on one link of slice 0
+  task automatic flow_cells(int link, int src, int dest, int from, int to, int delay);
+    for (int q = from; q <= to; q++)
+      send_rx(link, make_rx_cell(src, dest, q % 4096, q == 0, 0, 0, 0), delay);
+  endtask
+
+  task automatic wait_quiet(int s, int limit);
+    int waited;
+    waited = 0;
+    while (1) begin
+      bit busy;
+      busy = 0;
+      for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
+      if (!busy && models.primary().header_queue[s].size() == 0 && models.primary().expect_out[s].size() == 0)
+        break;
+      wait_cycles(8);
+      waited += 8;
+      if (waited > limit) bench_fail($sformatf("slice %0d did not settle within %0d cycles", s, limit));
+    end
+  endtask
+
+  task automatic run_reorder();
+    int ctx;
+    int hold_from;
+    max_cycles = 40000;
+    power_up();
+    ring_write(1, SL_IDLE_TIMEOUT, 900);
+
+    // Skewed random receive traffic and transmit traffic on the other slices
+    tx_on      = 1;
+    for (int i = 0; i < PORTS; i++) tx_rate[i] = 500;
+    for (int l = 0; l < ALL_LINKS; l++) rx_skew[l] = (l % 2) ? 24 : 0;
+    start_receive(0, 10, 600, 4, 1);
+
+    // Crossed skew: each link holds one flow's cells behind the other's gap
+    flow_cells(0, 100, 7, 0, 3, 0);
+    flow_cells(0, 101, 7, 0, 3, 0);
+    wait_quiet(0, 400);
+    flow_cells(0, 100, 7, 5, 12, 0);
+    flow_cells(0, 101, 7, 4, 4, 0);
+    flow_cells(3, 101, 7, 5, 12, 0);
+    flow_cells(3, 100, 7, 4, 4, 0);
+    wait_quiet(0, 600);
+
+    // Hold cap: eight flows hold eight cells each behind a missing cell
+    for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 0, 0, 0);
+    wait_quiet(0, 400);
+    for (int f = 0; f < 8; f++) flow_cells((f + 1) % 8, 110 + f, 9, 2, 9, 0);
+    for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 1, 1, 220);
+    wait_quiet(0, 1500);
+
+    // Context exhaustion: sixty new flows, then each sends two cells swapped
+    for (int f = 0; f < 60; f++) flow_cells(f % 8, 200 + f, 11, 0, 0, 0);
+    wait_quiet(0, 800);
+    for (int f = 0; f < 60; f++) begin
+      flow_cells(f % 8, 200 + f, 11, 2, 2, 0);
+      flow_cells(f % 8, 200 + f, 11, 1, 1, 0);
+    end
+    wait_quiet(0, 1500);
+
+    // Hold timeouts
+    ring_write(1, SL_HOLD_TIMEOUT, 200);
+    flow_cells(1, 300, 13, 0, 1, 0);
+    wait_quiet(0, 400);
+    flow_cells(1, 300, 13, 3, 5, 0);
+    flow_cells(2, 300, 13, 2, 2, 450);
+    flow_cells(2, 300, 13, 6, 7, 460);
+    wait_cycles(500);
+    wait_quiet(0, 1500);
+
+    // A header and an expiry on one context: the gap is filled while the
+    // egress port stalls, so the header waits in the queue when the timer
+    // expires, and must still be taken first
+    flow_cells(4, 310, 15, 0, 0, 0);
+    wait_quiet(0, 400);
+    flow_cells(4, 310, 15, 2, 3, 0);
+    ctx = -1;
+    for (int w = 0; w < 200 && ctx < 0; w++) begin
+      wait_cycles(1);
+      ctx = models.primary().find_context(0, 310, 15);
+      if (ctx >= 0 && models.primary().ctx_held[0][ctx] == 0) ctx = -1;
+    end
+    if (ctx < 0) bench_fail("the expiry case never held its cells");
+    hold_from = models.primary().ctx_hold_start[0][ctx];
+    wait_cycles(hold_from + 110 - cycle);
+    sink[0].stall_from = cycle + 1;
+    sink[0].stall_to   = hold_from + 330;
+    flow_cells(5, 311, 15, 0, 11, 0);
+    wait_cycles(hold_from + 160 - cycle);
+    flow_cells(6, 310, 15, 1, 1, 0);
+    wait_cycles(hold_from + 200 - cycle);
+    if (models.primary().header_queue[0].size() < 2)
+      bench_fail("the expiry case did not find the header queue full at the expiry");
+    wait_quiet(0, 1500);
+
+    // Window, late, duplicate and first-flag cases on one flow
+    flow_cells(2, 320, 17, 0, 2, 0);
+    flow_cells(2, 320, 17, 20, 20, 0);
+    flow_cells(2, 320, 17, 5, 5, 0);
+    flow_cells(2, 320, 17, 23, 23, 0);
+    flow_cells(2, 320, 17, 23, 23, 0);
+    flow_cells(2, 320, 17, 22, 22, 0);
+    flow_cells(2, 320, 17, 21, 21, 0);
+    flow_cells(2, 320, 17, 0, 0, 0);
+    flow_cells(2, 320, 17, 3, 3, 0);
+    flow_cells(2, 320, 17, 0, 0, 0);
+    wait_quiet(0, 800);
+
+    drain(3000);
+    ring_read(1, SL_LATE_CELLS);
+    ring_read(1, SL_TX_CELLS);
+    ring_read(1, SL_RX_CELLS);
+    check_reorder_counters(0);
+  endtask
+
+  // A flush or expiry of a context with nothing held may or may not count
+  task automatic check_reorder_counters(int s);
+    ring_read(s + 1, SL_FLUSHES);
+    ring_read(s + 1, SL_TIMEOUTS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Aging: destinations 0 to 127 only for 20 epochs, then stale and
+  // unreachable-looking entries read back through link choices
+  // --------------------------------------------------------------------------
+
+  localparam int STALE_DEST = 300;
+  localparam int HIGH_DEST  = 460;
+
+  // A cell on link L of slice s that carries one load report; each link
+  // has its own flow so that the cells need no reordering
+  function automatic void send_report(int s, int L, int dest, int load);
+    int q;
+    q = flow_seq[s][40 + L];
+    flow_seq[s][40 + L] = (q + 1) % 4096;
+    send_rx(s*LINKS + L, make_rx_cell(500 + L, 402, q, q == 0, 1, dest, load), 0);
+  endfunction
+
+  task automatic report_burst(int s, int dest, logic [7:0] loads_of_15);
+    for (int L = 0; L < LINKS; L++) send_report(s, L, dest, loads_of_15[L] ? 15 : 0);
+  endtask
+
+  task automatic run_aging();
+    int epoch_start;
+    max_cycles = 40000;
+    power_up();
+    epoch_start = cycle;
+
+    tx_on          = 1;
+    tx_dest_lo     = 0;
+    tx_dest_hi     = 127;
+    rx_report_rate = 700;
+    rx_report_lo   = 0;
+    rx_report_hi   = 127;
+    start_receive(1, 24, 800, 0, 0);
+
+    // The stale destination is reported on two links per epoch for four
+    // epochs, then never again; the other gets 15 on even links in epoch 6
+    for (int e = 0; e < 20; e++) begin
+      wait_cycles(epoch_start + e * MIN_EPOCH + 200 - cycle);
+      if (e < 4) begin
+        for (int s = 0; s < SLICES; s++)
+          for (int j = 0; j < 2; j++) send_report(s, 2*e + j, STALE_DEST, 3*e + j);
+      end
+      if (e == 6)
+        for (int s = 0; s < SLICES; s++) report_burst(s, HIGH_DEST, 8'h55);
+    end
+
+    // Phase 2: both read back, with the ager and report race aimed at the
+    // rows that slice 1's ager is about to take
+    wait_cycles(epoch_start + 20 * MIN_EPOCH - cycle);
+    tx_dest_hi      = 255;
+    tx_special      = '{STALE_DEST, HIGH_DEST};
+    tx_special_rate = 60;
+    for (int e = 20; e < 23; e++) begin
+      for (int b = 0; b < 6; b++) begin
+        ars_ref_model m;
+        int           row;
+        m = models.primary();
+        wait_cycles(120);
+        row = m.load_ager[1][1].row;
+        report_burst(1, 128 + (row + 6) % 128, 8'h7f);
+      end
+      wait_cycles(epoch_start + (e + 1) * MIN_EPOCH - cycle);
+    end
+    drain(4000);
+    check_counters();
+    if (models.primary().ager_races[1] == 0) bench_fail("no report met the ager on its row");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Links disabled one by one and enabled again in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_links();
+    logic [7:0] masks [8];
+    max_cycles = 40000;
+    power_up();
+    tx_on          = 1;
+    rx_report_rate = 0;
+    start_receive(1, 16, 700, 0, 0);
+    wait_cycles(400);
+
+    masks = '{8'hfe, 8'hfc, 8'hf8, 8'hf0, 8'he0, 8'hc0, 8'h80, 8'h00};
+    foreach (masks[j]) begin
+      ring_write(2, SL_LINK_ENABLE, masks[j]);
+      wait_cycles(120);
+    end
+    ring_read(0, TOP_STATUS);
+    ring_read(2, SL_STATUS);
+    wait_cycles(200);
+
+    // A partner restarts a link of the idle slice
+    rx_link_pause[8] = 1;
+    while (partner[8].backlog() != 0) wait_cycles(1);
+    wait_cycles(20);
+    partner[8].restart(6);
+    wait_cycles(60);
+    rx_link_pause[8] = 0;
+
+    ring_write(2, SL_LINK_ENABLE, 8'h0f);
+    wait_cycles(200);
+    ring_write(2, SL_LINK_ENABLE, 8'hff);
+    ring_write(3, SL_LINK_ENABLE, 8'h00);
+    wait_cycles(150);
+    ring_write(3, SL_LINK_ENABLE, 8'h81);
+    wait_cycles(150);
+    ring_write(3, SL_LINK_ENABLE, 8'hff);
+    ring_write(1, SL_LINK_ENABLE, 8'h5a);
+    wait_cycles(200);
+    ring_write(1, SL_LINK_ENABLE, 8'hff);
+    ring_read(0, TOP_STATUS);
+    wait_cycles(300);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone in mid-traffic, link partners running on
+  // --------------------------------------------------------------------------
+
+  task automatic core_reset_case(int length);
+    // A ring write that the top's node holds until the core is back
+    fork
+      begin
+        wait_cycles(3);
+        ring_write(2, SL_HOLD_TIMEOUT, 700 + length);
+      end
+      core_reset(length);
+    join
+    wait_open();
+    first_cycle_ports();
+  endtask
+
+  // Every device port transfers in cycle S, and every link partner sends
+  // in the cycle after its first credit
+  task automatic first_cycle_ports();
+    wait_cycles(60);
+    if (first_transfers != 4'hf)
+      bench_fail($sformatf("dev_in ports %b did not transfer in cycle S", ~first_transfers));
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      if (first_credit[l] < 0) bench_fail($sformatf("link %0d: no receive credit after the reset", l));
+      if (first_beat[l] != first_credit[l] + 1)
+        bench_fail($sformatf("link %0d: first credit in %0d, first beat in %0d", l, first_credit[l], first_beat[l]));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    max_cycles = 40000;
+    power_up();
+    tx_on = 1;
+    for (int i = 0; i < PORTS; i++) sink[i].rate = 900;
+    start_receive(0, 12, 900, 3, 0);
+    wait_cycles(1500);
+    core_reset_case(25);
+    wait_cycles(1200);
+    core_reset_case(40);
+    ring_read(2, SL_HOLD_TIMEOUT);
+    wait_cycles(800);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset alone: in a frame, and while a node handles one
+  // --------------------------------------------------------------------------
+
+  task automatic ring_reset_pulse(int ring_cycles);
+    @(posedge clk_ring);
+    #0.2;
+    rst_ring_n = 1'b0;
+    repeat (ring_cycles) @(posedge clk_ring);
+    #0.2;
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] value;
+    max_cycles = 40000;
+    power_up();
+    tx_on = 1;
+    start_receive(0, 12, 600, 0, 0);
+    ring_write(0, TOP_SCRATCH, 32'h1111_2222);
+    wait_cycles(300);
+
+    // Cut inside a frame: the write is lost
+    u_ring.send({5'b00001, 3'd0}, 8'(TOP_SCRATCH), 32'h3333_4444, 3);
+    ring_reset_pulse(4);
+    ring_read(0, TOP_SCRATCH);
+    if (scratch != 32'h1111_2222) bench_fail("a frame cut by the ring reset was performed");
+
+    // Cut while the node handles a frame: lost, or performed without a
+    // response; the next access, in the first ring cycle after the reset,
+    // is taken and performed after it
+    ring_node      = 4;
+    ring_addr      = SL_LINK_ENABLE;
+    ring_data      = 32'h3c;
+    ring_track     = 1;
+    u_ring.send({5'b00001, 3'd4}, 8'(SL_LINK_ENABLE), 32'h3c);
+    repeat (2) @(posedge clk_ring);
+    ring_reset_pulse(3);
+    ring_read_after_reset(4, SL_LINK_ENABLE);
+
+    scratch_other = 32'h5555_6666;
+    ring_track    = 0;
+    u_ring.send({5'b00001, 3'd0}, 8'(TOP_SCRATCH), 32'h5555_6666);
+    repeat (3) @(posedge clk_ring);
+    ring_reset_pulse(5);
+    ring_read(0, TOP_SCRATCH);
+    scratch_other = 0;
+
+    ring_write(4, SL_LINK_ENABLE, 8'hff);
+    ring_write(0, TOP_SCRATCH, 32'h7777_8888);
+    ring_read(0, TOP_SCRATCH);
+    wait_cycles(400);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // A read whose frame enters in the first ring cycle after a reset, while
+  // a write to the same register may still land; the value read settles
+  // which of the model's candidates stay
+  task automatic ring_read_after_reset(int node, int addr);
+    bit          got;
+    logic [31:0] value;
+    ring_node      = node;
+    ring_addr      = addr;
+    ring_must_land = 0;
+    u_ring.send({5'b00000, 3'(node)}, 8'(addr), 0);
+    u_ring.wait_response(200, got);
+    if (!got) bench_fail("no ring response to the access in the first ring cycle after the reset");
+    @(posedge clk_core);
+    @(posedge clk_core);
+    value = {u_ring.response[5], u_ring.response[4], u_ring.response[3], u_ring.response[2]};
+    if (value != 32'hff && value != 32'h3c)
+      bench_fail($sformatf("LINK_ENABLE reads %h after a write cut by the ring reset", value));
+    models.require(node, addr, value);
+    if (models.failed) bench_fail($sformatf("no model candidate reads %h: %s", value, models.last_message));
+    ring_must_land = 1;
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  initial begin
+    models = new();
+    obs    = new();
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      partner[l]       = new(l);
+      rx_skew[l]       = 0;
+      rx_link_pause[l] = 0;
+      first_credit[l]  = -1;
+      first_beat[l]    = -1;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      source[i]  = new(i);
+      sink[i]    = new(i);
+      tx_rate[i] = 1000;
+      in_valid[i]  = 1'b0;
+      in_data[i]   = '0;
+      out_ready[i] = 1'b1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      rx_on[s]     = 0;
+      rx_rate[s]   = 1000;
+      flow_next[s] = 0;
+      for (int f = 0; f < 64; f++) flow_seq[s][f] = 0;
+    end
+    lnk_tx_credit     = '0;
+    lnk_rx_valid      = '0;
+    lnk_rx_first      = '0;
+    lnk_rx_data       = '0;
+    rst_core_n        = 1'b0;
+    rst_ring_n        = 1'b0;
+    cycle             = 0;
+    reset_seen        = 0;
+    next_tag          = 32'h0100_0000;
+    finishing         = 0;
+    tx_out            = 0;
+    rx_out            = 0;
+    lost_count        = 0;
+    window_from       = 1 << 30;
+    window_to         = 1 << 30;
+    worst_latency     = 0;
+    latency_cells     = 0;
+    tx_on             = 0;
+    tx_dest_lo        = 0;
+    tx_dest_hi        = 511;
+    tx_special_rate   = 0;
+    rx_flows          = 16;
+    rx_pin            = 0;
+    rx_jitter         = 0;
+    rx_backlog        = 2;
+    rx_report_rate    = 500;
+    rx_report_lo      = 0;
+    rx_report_hi      = 511;
+    rx_report_load    = 15;
+    ring_seen_sent    = 0;
+    ring_seen_started = 0;
+    ring_track        = 0;
+    ring_must_land    = 1;
+    scratch           = 0;
+    scratch_other     = 0;
+    max_cycles        = 50000;
+    for (int s = 0; s < SLICES; s++) begin
+      tx_window[s] = 0;
+      rx_window[s] = 0;
+    end
+
+    #1;
+    case (test)
+      "latency":      run_latency();
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "reorder":      run_reorder();
+      "aging":        run_aging();
+      "links":        run_links();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      default:        bench_fail($sformatf("no run named %s", test));
+    endcase
+    print_summary();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
