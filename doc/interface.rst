@@ -73,13 +73,13 @@ Port                   Dir    Bits    Edge   Function
 ``ring_out_valid``     out    1       east   ring byte valid
 ``scan_en``            in     1       west   scan shift enable
 ``scan_mode``          in     1       west   scan mode
-``scan_in``            in     256     west   scan chain inputs
-``scan_out``           out    256     east   scan chain outputs
+``scan_in``            in     288     west   scan chain inputs
+``scan_out``           out    288     east   scan chain outputs
 =====================  =====  ======  =====  ========================================
 
 Link *n* belongs to slice *n / 8* as its local link *n mod 8*. Scan chains
-0 to 63 are the top's own (63 is its ring-clock chain), and chains
-``64 + 48s`` to ``111 + 48s`` are those of slice *s*. In the RTL the scan
+0 to 95 are the top's own (95 is its ring-clock chain), and chains
+``96 + 48s`` to ``143 + 48s`` are those of slice *s*. In the RTL the scan
 outputs are tied low, and the chains are stitched by the flow.
 
 2.2 Partition
@@ -339,7 +339,10 @@ read samples the register in that cycle.
 
 ``rst_core_n`` is asserted asynchronously and released through a
 two-flop synchronizer at each level, so the top and every slice leave
-reset in the same cycle, two cycles after the release. While the core is
+reset in the same cycle, two cycles after the release. In silicon a
+release close to a clock edge can leave one level a cycle behind another.
+That moves only the phase of the group-load report schedule (section 8.2),
+and no cell is lost. While the core is
 in reset and until cycle *S*:
 
 - ``dev_in<i>_ready`` is low, and ``dev_out<e>_valid`` is low.
@@ -507,8 +510,8 @@ S2, S1 and the ``cin`` input, and ``cin_nolink`` is high. While it holds,
 the held cell takes the current ``LINK_ENABLE`` as its exclude mask in
 each cycle, and chooses by its aged loads once a link is enabled.
 ``cin_nolink`` in cycle *n* is high if ``LINK_ENABLE`` was 0 in cycle
-*n - 1*, and during reset and until cycle *S*. The slice accepts up to
-eight cells on ``cin`` beyond the one in S3 while it holds.
+*n - 1*, and during reset and until cycle *S*. While S3 holds, the slice
+keeps every cell that the top sent before it saw ``cin_nolink``.
 
 8.6 Group-load reports
 ----------------------
@@ -593,7 +596,8 @@ before that edge.
 9.4 Reorder contexts
 --------------------
 
-The slice has 64 contexts. A context holds a source and destination, the
+The slice has N_CTX contexts (section 9 of the plan gives the number). A
+context holds a source and destination, the
 expected sequence number *e*, a window of 16 held positions, and one
 timer. A header is matched with the context of its source and
 destination. Its offset is *o = (sequence - e) mod 4096*. The outcome of

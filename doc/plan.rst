@@ -487,10 +487,10 @@ against the edge lengths are given in the following table.
 =============  ======  ================================  ===========  ===========
 Edge           Pins    Groups                            Length (um)  Edge (um)
 =============  ======  ================================  ===========  ===========
-Slice north    1,155   ``cin`` 515 over the west half,   110.9        203.04
+Slice north    1,163   ``cin`` 515 over the west half,   111.6        203.04
                        ``cout`` and ``gload`` 528 over
                        the east half, ring, scan,
-                       clocks and resets 112
+                       clocks and resets 120
 Slice south    1,072   transmit 536 under the west       102.9        203.04
                        half, receive 536 under the
                        east half
@@ -498,8 +498,8 @@ Top north      4,112   ``dev_in`` 2,056 in the middle,   394.8        824.16
                        ``dev_out<e>`` 514 above each
                        egress buffer
 Top south      4,288   under each slice's own pins       411.6        824.16
-Top west       271     clocks, resets, ring in, scan in  26.0         61.29
-Top east       265     ring out, scan out                25.4         61.29
+Top west       303     clocks, resets, ring in, scan in  29.1         61.29
+Top east       297     ring out, scan out                28.5         61.29
 =============  ======  ================================  ===========  ===========
 
 Within a slice the transmit pins of links 0 to 7 are in link order, and so
@@ -520,15 +520,15 @@ wires are counted in the following table.
 Wires at the cut between slice 1's ``cin`` pins and block   Count
 ==========================================================  =======
 Banks of slices 0 and 1                                     1,026
-Scan inputs of slices 1 to 3 and outputs of slice 0         176
+Scan inputs of slices 1 to 3 and outputs of slice 0         192
 G1 and G2 wires of ports 0 and 1                            100
 Reports, credits and no-link flags of slices 0 and 1        32
 Ring, scan enable, scan mode and resets                     16
-Total                                                       1,350
+Total                                                       1,366
 ==========================================================  =======
 
 The strip offers 1,277 M4 tracks and 855 M6 tracks (after the M6 supply
-stripes) across its 61.29 um, which is 2,132 tracks. The cut uses 63% of
+stripes) across its 61.29 um, which is 2,132 tracks. The cut uses 64% of
 them, inside the 70% that global routing takes as routable. At the
 group-load macros M4 is blocked over the macro height and its halos,
 leaving about 1,390 tracks for at most 700 wires. The top's global-route
@@ -709,20 +709,20 @@ the pitch and reaches the top's 14 mV at about 50 um.
 
 Scan chains hold at most 400 flops, each within one clock domain, and are
 stitched by location after the first global placement. The chain split of
-each level is given in the following table. The top's 256 scan pins carry
-80 chains of its own and 44 for each slice.
+each level is given in the following table. The top's 288 scan pins carry
+96 chains of its own and 48 for each slice.
 
 =======  ================  ===============  =====================  ===============
 Level    ``clk_core``      ``clk_ring``     Core flops (estimate)  Per chain
 =======  ================  ===============  =====================  ===============
-Slice    chains 0 to 42    chain 43         13,200 at 64           307 at 64,
-                                            contexts, 15,200 at    354 at 96
+Slice    chains 0 to 46    chain 47         13,200 at 64           281 at 64,
+                                            contexts, 15,200 at    324 at 96
                                             96
-Top      chains 0 to 78    chain 79         25,300                 320
+Top      chains 0 to 94    chain 95         25,300                 267
 =======  ================  ===============  =====================  ===============
 
-At the top, chains 0 to 79 are the top's own, and chains 80 + 44\ *s* to
-123 + 44\ *s* are those of slice *s*. The ring chains hold about 100 flops
+At the top, chains 0 to 95 are the top's own, and chains 96 + 48\ *s* to
+143 + 48\ *s* are those of slice *s*. The ring chains hold about 100 flops
 each. Flops are ``SDFHx1_ASAP7_75t_R``, which has only an inverted
 output, so a chain inverts at every flop. The two flops of every
 synchronizer stay off the chains, so that no chain runs into a
