@@ -1,0 +1,113 @@
+# =============================================================================
+# config.mk : flow settings of the slice partition
+# =============================================================================
+
+FLOW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME      = ars_slice
+export PLATFORM         = asap7
+export VERILOG_FILES    = $(FLOW_ROOT)/build/flow/ars_slice/synth/ars_slice.v
+export SDC_FILE         = $(FLOW_ROOT)/constraints/ars_slice.func.sdc
+
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export REGISTER_FILES   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(REGISTER_FILES)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(REGISTER_FILES)
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Every step sees every setting, so that the pins placed with the floorplan
+# are not placed again in the placement step.
+export KEEP_VARS        = 1
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline 2:1, long edges north and south, on the site and row grid, sized
+# for 56% utilization with scan flops and spares
+export DIE_AREA         = 0 0 244.62 122.31
+export CORE_AREA        = 0 0 244.62 122.31
+
+export FOOTPRINT_TCL    = $(FLOW_ROOT)/flow/scripts/slice_pins.tcl
+export PIN_LAYER_H      = M4
+export PIN_LAYER_V      = M5
+export SLICE_PIN_CENTRE = 14.0
+
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE     = *.stage1?_* *.out_sync?_*
+
+# -----------------------------------------------------------------------------
+# Macro placement
+# -----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/scripts/slice_macros.tcl
+export SLICE_TX_MACROS     = u_tx.u_buffer.*
+export SLICE_RX_MACROS     = u_rx.u_buffer.*
+export SLICE_TABLE_MACROS  = u_tx.u_table.*
+export SLICE_LINK_BAND     = 5.94
+export SLICE_MACRO_HALO    = 1.0
+export MACRO_PLACE_HALO    = 1.0 1.0
+export SLICE_CHANNEL       = 8.0
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+# The rows in the channels between facing macros are too short for the
+# standard insertion, so each gets a tap at both ends.
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_TAPCELL_TCL  = $(FLOW_ROOT)/flow/scripts/channel_taps.tcl
+export SHORT_ROW         = 14.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+export PDN_TCL          = $(FLOW_ROOT)/flow/scripts/slice_pdn.tcl
+export GRID_M5_PITCH    = 5.4
+export GRID_M6_PITCH    = 5.4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains of at most 400 flops, 0 to 46 on clk_core and 47 on clk_ring
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/after_global_place.tcl
+export SCAN_STITCH_TCL       = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS           = clk_core 0-46 clk_ring 47
+export SCAN_CHAIN_LIMIT      = 400
+export SCAN_BAND             = 5.4
+
+# Spares: a 12 x 6 lattice, so that every site is within 25 um of a
+# cluster in x plus y, and six clusters each next to S2 and next to the
+# reorder timers and status register.
+export SPARES_TCL            = $(FLOW_ROOT)/flow/scripts/spares.tcl
+export SPARE_LATTICE         = 12 6 0 0 244.62 122.31
+export SPARE_BANDS           =
+export SPARE_REACH           = 25.0
+export SPARE_CLOCK           = clk_core
+export SPARE_DENSE_SPACING   = 4.0
+export SPARE_DENSE           = {u_tx.u_select.s2_* u_tx.u_select.s3_*} 6 \
+                               {u_rx.u_reorder.g_context*timer*} 3 {u_regs.*} 3
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 0
+export PLACE_TNS_PERCENT     = 100

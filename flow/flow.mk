@@ -1,0 +1,170 @@
+# =============================================================================
+# flow.mk : synthesis, floorplan and placement of both levels
+# =============================================================================
+
+FLOW_BUILD   := build/flow
+FLOW_THREADS ?= 8
+FLOW_CPUS    ?= 0-7
+PIN           = taskset -c $(FLOW_CPUS)
+
+include tools/flow.mk
+
+flow_dir     = $(FLOW_BUILD)/$(1)
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_keys    = $(FLOW_BUILD)/$(1)/keys
+
+.PHONY: synth-slice synth-top place-slice place-top ci-flow early check-floorplan flow-force
+
+flow-force:
+
+# -----------------------------------------------------------------------------
+# Content keys
+# -----------------------------------------------------------------------------
+
+# A key file changes only when the content it is made from changes, so a
+# stage reruns from the first one whose inputs were edited, not touched.
+# write_key FILE, COMMAND
+write_key = mkdir -p $(dir $(1)) && { $(2); } | sha256sum > $(1).new && \
+            { cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); }
+
+# copy_if_changed SOURCE, TARGET
+copy_if_changed = mkdir -p $(dir $(2)) && { cmp -s $(1) $(2) || cp -f $(1) $(2); }
+
+stage_title_design    = Design
+stage_title_floorplan = Floorplan
+stage_title_macros    = Macro placement
+stage_title_taps      = Taps
+stage_title_grid      = Power grid
+stage_title_placement = Placement
+
+# -----------------------------------------------------------------------------
+# One level
+# -----------------------------------------------------------------------------
+
+# level_rules LEVEL, RTL FOLDERS, BLOCK VIEWS
+define level_rules
+
+$(1)_config  := flow/$(1)/config.mk
+$(1)_results := $(call flow_results,$(1))
+$(1)_keys    := $(call flow_keys,$(1))
+$(1)_synth   := $(call flow_dir,$(1))/synth
+$(1)_rtl     := $$(sort $$(foreach folder,common $(2),$$(wildcard rtl/$$(folder)/*.sv)))
+$(1)_router   = SDC=constraints/$(1).func.sdc CORNERS='slow fast' \
+                LIBS_slow='$$(LIBS_slow) $$(filter %_slow.lib,$(3))' \
+                LIBS_fast='$$(LIBS_fast) $$(filter %_fast.lib,$(3))'
+
+# Synthesis
+$$($(1)_keys)/synth.key: flow-force
+	@$$(call write_key,$$@,cat $$($(1)_rtl) constraints/$(1).func.sdc tools/synth.tcl)
+
+$$($(1)_synth)/$(1).v: $$($(1)_keys)/synth.key $(filter %_slow.lib,$(3))
+	@mkdir -p $$($(1)_synth)
+	$$(call SYNTHESIZE,$(1),$$($(1)_synth),$(filter %_slow.lib,$(3))) > $$($(1)_synth).log 2>&1 || \
+	  { tail -40 $$($(1)_synth).log; exit 1; }
+
+$$($(1)_results)/1_2_yosys.v: $$($(1)_synth)/$(1).v
+	@$$(call copy_if_changed,$$<,$$@)
+
+$$($(1)_results)/1_2_yosys.sdc: constraints/$(1).func.sdc
+	@$$(call copy_if_changed,$$<,$$@)
+
+# Stage keys: the design's settings, the stage's settings and its scripts
+$$($(1)_keys)/%.key: flow-force
+	@$$(call write_key,$$@,python3 scripts/stage_key.py $$($(1)_config) Design '$$(stage_title_$$*)')
+
+# Floorplan, macros, taps and grid
+$$($(1)_results)/1_synth.odb: $$($(1)_results)/1_2_yosys.v $$($(1)_results)/1_2_yosys.sdc \
+                             $$($(1)_keys)/design.key $(3)
+	$$(call ORFS,$(1),do-1_synth)
+
+$$($(1)_results)/2_1_floorplan.odb: $$($(1)_results)/1_synth.odb $$($(1)_keys)/floorplan.key
+	$$(call ORFS,$(1),do-2_1_floorplan)
+
+$$($(1)_results)/2_2_floorplan_macro.odb: $$($(1)_results)/2_1_floorplan.odb $$($(1)_keys)/macros.key
+	$$(call ORFS,$(1),do-2_2_floorplan_macro)
+
+$$($(1)_results)/2_3_floorplan_tapcell.odb: $$($(1)_results)/2_2_floorplan_macro.odb $$($(1)_keys)/taps.key
+	$$(call ORFS,$(1),do-2_3_floorplan_tapcell)
+
+$$($(1)_results)/2_4_floorplan_pdn.odb: $$($(1)_results)/2_3_floorplan_tapcell.odb $$($(1)_keys)/grid.key
+	$$(call ORFS,$(1),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# Placement
+$$($(1)_results)/3_3_place_gp.odb: $$($(1)_results)/2_4_floorplan_pdn.odb $$($(1)_keys)/placement.key
+	$$(call ORFS,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$$($(1)_results)/3_5_place_dp.odb: $$($(1)_results)/3_3_place_gp.odb
+	$$(call ORFS,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$$($(1)_results)/3_place_report.log: $$($(1)_results)/3_5_place_dp.odb
+	$$(call ROUTER_SCRIPT,flow/scripts/report_place.tcl,$$@,$$($(1)_router) DATABASE=$$<)
+
+# DEF of a saved stage, for the checks, the picture and early sign-off
+$$($(1)_results)/%.def: $$($(1)_results)/%.odb
+	$$(call ROUTER_SCRIPT,flow/scripts/write_def.tcl,$$@.log,DATABASE=$$< DEF=$$@)
+
+$$($(1)_results)/3_place.png: $$($(1)_results)/3_5_place_dp.def
+	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS='$(filter %.lef,$(3))' \
+	  openroad -exit -no_init flow/scripts/picture.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+endef
+
+SLICE_VIEWS := $(call flow_dir,ars_slice)/views
+SLICE_BLOCK := $(SLICE_VIEWS)/ars_slice.lef $(SLICE_VIEWS)/ars_slice_slow.lib $(SLICE_VIEWS)/ars_slice_fast.lib
+
+$(eval $(call level_rules,ars_slice,slice,))
+$(eval $(call level_rules,hanley_ars,slice top,$(SLICE_BLOCK)))
+
+# -----------------------------------------------------------------------------
+# Slice abstract for the top
+# -----------------------------------------------------------------------------
+
+# Each corner's view is written in a session of its own, since a session
+# with both corners gives the fast view the slow clock-to-output.
+$(SLICE_VIEWS)/ars_slice_%.lib: $(ars_slice_results)/3_5_place_dp.odb
+	@mkdir -p $(SLICE_VIEWS)
+	$(call ROUTER_SCRIPT,flow/scripts/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log,\
+	  SDC=constraints/ars_slice.func.sdc CORNERS=$* LIBS_$*='$(LIBS_$*)' \
+	  DATABASE=$< CORNER=$* VIEWS=$(SLICE_VIEWS))
+
+$(SLICE_VIEWS)/ars_slice.lef: $(SLICE_VIEWS)/ars_slice_slow.lib
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+synth-slice: $(ars_slice_synth)/ars_slice.v
+synth-top: $(hanley_ars_synth)/hanley_ars.v
+
+place-slice: $(ars_slice_results)/3_place_report.log $(ars_slice_results)/3_place.png
+place-top: $(hanley_ars_results)/3_place_report.log $(hanley_ars_results)/3_place.png
+
+# The slice through global placement, held to its constraints and supplies,
+# then its last netlist proved equal to the RTL.
+CI_DIR := $(call flow_dir,ars_slice)/ci
+ci-flow: $(ars_slice_results)/3_3_place_gp.odb
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/net $(CI_DIR)/ref
+	$(call ROUTER_SCRIPT,flow/scripts/ci_checks.tcl,$(CI_DIR)/checks.log,\
+	  $(ars_slice_router) DATABASE=$< NETLIST=$(CI_DIR)/net/net.v SETUP_REPORT=$(CI_DIR)/check_setup.txt)
+	cp -r $(ars_slice_synth)/stages $(CI_DIR)/net/stages
+	$(call REFERENCE,ars_slice,$(CI_DIR)/ref/ref.v) > $(CI_DIR)/reference.log 2>&1 || \
+	  { tail -40 $(CI_DIR)/reference.log; exit 1; }
+	$(call EQUIVALENCE,$(CI_DIR),ars_slice,clk_core clk_ring)
+
+# The placed slice and the flow's settings against the floorplan and scan
+# targets, and the check itself against a floorplan known to be wrong.
+check-floorplan: $(ars_slice_results)/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --level ars_slice --def $< \
+	  --config $(ars_slice_config)
+	! python3 scripts/check_floorplan.py --level ars_slice \
+	  --def tests/cases/floorplan/bad_slice.def --config tests/cases/floorplan/bad_slice.mk \
+	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1
+	grep -q FAIL $(FLOW_BUILD)/check_floorplan_bad.log
+
+# Constraints and taps of every level before routing: the slice as CI
+# places it, the top from its placement where there is one, else from its
+# netlist.
+early: $(ars_slice_results)/3_3_place_gp.def $(hanley_ars_synth)/hanley_ars.v
+	signoff run signoff/ars_slice.toml --early $(ars_slice_results)/3_3_place_gp.def
+	signoff run signoff/hanley_ars.toml --early \
+	  $(firstword $(wildcard $(hanley_ars_results)/3_5_place_dp.def) $(hanley_ars_synth)/hanley_ars.v)

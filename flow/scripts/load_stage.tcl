@@ -1,0 +1,20 @@
+# =============================================================================
+# load_stage.tcl : a saved stage with its libraries and constraints
+# =============================================================================
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(DATABASE)
+
+# What reading the constraints reported is kept for the checks.
+utl::redirectStringBegin
+read_sdc $::env(SDC)
+set ::sdc_messages [utl::redirectStringEnd]
+puts $::sdc_messages
+
+source $::env(PLATFORM_DIR)/setRC.tcl

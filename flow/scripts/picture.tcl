@@ -1,0 +1,19 @@
+# =============================================================================
+# picture.tcl : PNG of a placed DEF
+# =============================================================================
+
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+                  $::env(PLATFORM_DIR)/lef/fakeregfile_*x64.lef] {
+  read_lef $lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Cells and macros over the outline, without the grid and the wires
+save_image -width 1000 \
+  -display_option {Nets/* false} \
+  -display_option {Misc/Instances/* false} \
+  $::env(IMAGE)

@@ -1,0 +1,114 @@
+# =============================================================================
+# slice_macros.tcl : register file placement of the slice
+# =============================================================================
+
+# Macro pins are all on the west edge, on M4, so a pair faces across a
+# channel with its left macro mirrored (MY) and its right macro in R0.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set middle   [expr {($core_llx + $core_urx) / 2.0}]
+
+set halo     $::env(SLICE_MACRO_HALO)
+set channel  $::env(SLICE_CHANNEL)
+set row_y    [expr {$core_lly + $::env(SLICE_LINK_BAND) + $halo}]
+
+# Macros of one kind, in the order of their generate index
+proc macros_like {pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  if {[dict size $found] != $count} {
+    error "slice_macros: [dict size $found] register files match $pattern, not $count"
+  }
+  return [lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }]
+}
+
+# Places snap to the site grid of the rows, so that the rows cut around
+# the halos keep whole sites.
+proc place {inst x y orient} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set row   [lindex [$block getRows] 0]
+  set site  [$row getSite]
+  lassign [$row getOrigin] x0 y0
+  set step_x [$site getWidth]
+  set step_y [$site getHeight]
+  set x [expr {($x0 + round(($x * $dbu - $x0) / $step_x) * $step_x) / double($dbu)}]
+  set y [expr {($y0 + round(($y * $dbu - $y0) / $step_y) * $step_y) / double($dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc size_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Column edges of two facing pairs side by side, from x0: A faces B across
+# one channel, C faces D across the other, and B and C stand back to back.
+proc pair_columns {x0 width channel halo} {
+  set b [expr {$x0 + $width + $channel}]
+  set c [expr {$b + $width + 2 * $halo}]
+  list $x0 $b $c [expr {$c + $width + $channel}]
+}
+
+# -----------------------------------------------------------------------------
+# Load table: north edge, west end of the west half
+# -----------------------------------------------------------------------------
+
+set table [macros_like $::env(SLICE_TABLE_MACROS) 4]
+lassign [size_of [lindex $table 0]] width height
+set columns [pair_columns [expr {$core_llx + $halo}] $width $channel $halo]
+foreach inst $table column $columns orient {MY R0 MY R0} {
+  place $inst $column [expr {$core_ury - $halo - $height}] $orient
+}
+set table_east [expr {[lindex $columns 3] + $width + $halo}]
+
+# -----------------------------------------------------------------------------
+# Transmit and receive buffers: two rows of two facing pairs each
+# -----------------------------------------------------------------------------
+
+# Even macros face across the first channel and odd macros across the
+# second, so the rotator stages by 4 and 2 stay inside a channel and only
+# the stage by 1 crosses between them.
+proc place_buffer {macros x0 y0 channel halo} {
+  lassign [size_of [lindex $macros 0]] width height
+  set columns [pair_columns $x0 $width $channel $halo]
+  foreach word {0 1 2 3 4 5 6 7} {
+    set column [expr {2 * ($word % 2) + $word / 4}]
+    set row    [expr {($word / 2) % 2}]
+    set orient [expr {$column % 2 ? "R0" : "MY"}]
+    place [lindex $macros $word] [lindex $columns $column] \
+      [expr {$y0 + $row * ($height + 2 * $halo)}] $orient
+  }
+}
+
+set transmit [macros_like $::env(SLICE_TX_MACROS) 8]
+set receive  [macros_like $::env(SLICE_RX_MACROS) 8]
+lassign [size_of [lindex $transmit 0]] width height
+set block_width [expr {4 * $width + 2 * $channel + 2 * $halo}]
+
+# The load table stays clear of the transmit buffer's middle, where the
+# stage by 1 crosses between the channels on M4 and M6.
+set transmit_x [expr {max($middle / 2.0 - $block_width / 2.0, \
+                          $table_east + 2 * $halo - $block_width / 2.0)}]
+if {$transmit_x + $block_width + $halo > $middle} {
+  error "slice_macros: the transmit buffer does not fit east of the load table"
+}
+set receive_x [expr {$middle + $middle / 2.0 - $block_width / 2.0}]
+
+place_buffer $transmit $transmit_x $row_y $channel $halo
+place_buffer $receive $receive_x $row_y $channel $halo
+puts [format "slice_macros: buffers at x %.2f and %.2f, %.2f um wide" \
+  $transmit_x $receive_x $block_width]

@@ -1,0 +1,32 @@
+# =============================================================================
+# slice_pdn.tcl : power grid of the slice, M1 to M6
+# =============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Rails and straps, with the M6 straps as the pins that the top joins
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(GRID_M5_PITCH) -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
+  -pitch $::env(GRID_M6_PITCH) -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# -----------------------------------------------------------------------------
+# Register files: their M4 rails meet the M5 straps that cross them
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells {fakeregfile_.*} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid register_files -layers {M4 M5}
