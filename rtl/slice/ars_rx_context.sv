@@ -1,0 +1,98 @@
+// ============================================================================
+// ars_rx_context.sv : one reorder context with its timer
+// ============================================================================
+
+module ars_rx_context (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [17:0] lookup_key,
+  output logic        match,
+  input  logic        write,
+  input  logic        write_valid,
+  input  logic        write_key,
+  input  logic [17:0] key_data,
+  input  logic [11:0] expected_data,
+  input  logic [15:0] window_data,
+  input  logic        restart_timer,
+  input  logic        queue_expiry,
+  input  logic        protect,
+  input  logic [11:0] hold_timeout,
+  input  logic [11:0] idle_timeout,
+  output logic        valid,
+  output logic [11:0] expected,
+  output logic [15:0] window,
+  output logic        holding,
+  output logic [11:0] timer,
+  output logic        expiring
+);
+
+  logic [17:0] key;
+  logic        pending;
+  logic        idle_free;
+
+  // --------------------------------------------------------------------------
+  // Fields written by the engine
+  // --------------------------------------------------------------------------
+
+  ars_gated_register #(
+    .WIDTH (18)
+  ) u_key (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (write && write_key),
+    .d       (key_data),
+    .q       (key)
+  );
+
+  ars_gated_register #(
+    .WIDTH (28)
+  ) u_state (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (write),
+    .d       ({expected_data, window_data}),
+    .q       ({expected, window})
+  );
+
+  assign match   = valid && (key == lookup_key);
+  assign holding = (window != 16'd0);
+
+  // --------------------------------------------------------------------------
+  // Hold and idle timer
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst || restart_timer) begin
+      timer <= 12'd0;
+    end else if (timer != 12'hfff) begin
+      timer <= timer + 12'd1;
+    end
+  end
+
+  // A context with an expiry queued waits for it, and one that an operation
+  // in the engine refers to is kept for that operation.
+  assign expiring  = valid && holding && !pending && (timer >= hold_timeout);
+  assign idle_free = valid && !holding && !pending && !protect && (timer >= idle_timeout);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= 1'b0;
+    end else if (write) begin
+      valid <= write_valid;
+    end else if (idle_free) begin
+      valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else if (write && !write_valid) begin
+      pending <= 1'b0;
+    end else if (queue_expiry) begin
+      pending <= 1'b1;
+    end
+  end
+
+endmodule
