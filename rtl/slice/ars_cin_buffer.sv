@@ -19,7 +19,7 @@ module ars_cin_buffer (
   logic [2:0]   read_pointer;
   logic [2:0]   next_pointer;
 
-  // Entries; the port goes straight to every entry's data pins
+  // Entries, loaded straight from the port
   for (genvar e = 0; e < 8; e++) begin : g_entry
     ars_gated_register #(.WIDTH(512)) u_entry (
       .clk     (clk),

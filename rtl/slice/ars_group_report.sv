@@ -38,7 +38,7 @@ module ars_group_report (
   assign send          = lookup_report || refresh_valid;
   assign aged          = refresh_valid ? refresh_aged : s2_aged;
 
-  // Least aged load among enabled links; a disabled link reads 15
+  // Least aged load, with a disabled link reading 15
   always_comb begin
     for (int link = 0; link < 8; link++) begin
       masked[link] = link_enable[link] ? aged[4*link +: 4] : 4'd15;
@@ -65,7 +65,7 @@ module ars_group_report (
     end
   end
 
-  // Report register; fields are zero between reports
+  // Report register, zero between reports
   always_ff @(posedge clk) begin
     if (rst) begin
       gload_valid <= 1'b0;

@@ -13,16 +13,15 @@ module ars_load_ager (
   input  logic [2:0]  report_link,
   input  logic [63:0] read_data,
   output logic        read,
-  output logic [6:0]  read_row,
   output logic        write,
-  output logic [6:0]  write_row,
+  output logic [6:0]  row,
   output logic [63:0] write_data,
   output logic [63:0] write_mask
 );
 
   logic        owed;
   logic        sweeping;
-  logic [6:0]  row;
+  logic        start;
   logic        held;
   logic        fresh;
   logic [7:0]  dropped;
@@ -42,13 +41,13 @@ module ars_load_ager (
     end
   end
 
-  // Port use: write-back in any cycle without a report to this macro, and
-  // the next read once that write-back is done, at the latest in the same
-  // cycle.
-  assign write     = held && !report;
-  assign read      = (sweeping || owed) && !port_busy && (!held || write);
-  assign read_row  = row;
-  assign write_row = row - 7'd1;
+  // A sweep starts at the boundary, or after the last write-back of the
+  // sweep before. A row is read when the port is free and nothing is held,
+  // and written back in the first later cycle without a report to this
+  // macro.
+  assign start = owed && !sweeping && !held;
+  assign read  = (owed || sweeping) && !held && !port_busy;
+  assign write = held && !report;
 
   // The read data is on the macro output only in the cycle after the read,
   // so a write-back that a report delays takes it from this buffer.
@@ -66,10 +65,8 @@ module ars_load_ager (
   assign report_byte = 8'b0000_0001 << report_link;
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      dropped <= (report && (report_row == row)) ? report_byte : 8'h00;
-    end else if (held && report && (report_row == write_row)) begin
-      dropped <= dropped | report_byte;
+    if (read || held) begin
+      dropped <= (read ? 8'h00 : dropped) | ((report && (report_row == row)) ? report_byte : 8'h00);
     end
   end
 
@@ -79,7 +76,7 @@ module ars_load_ager (
     end
   end
 
-  // Sweep state; a boundary during a sweep owes the next one
+  // Sweep state. A boundary during a sweep owes the next one.
   always_ff @(posedge clk) begin
     if (rst) begin
       owed     <= 1'b0;
@@ -88,17 +85,11 @@ module ars_load_ager (
       held     <= 1'b0;
       fresh    <= 1'b0;
     end else begin
-      if (boundary) begin
-        owed <= 1'b1;
-      end else if (read && !sweeping) begin
-        owed <= 1'b0;
-      end
-      if (read) begin
-        sweeping <= (row != 7'd127);
-        row      <= row + 7'd1;
-      end
-      held  <= read || (held && !write);
-      fresh <= read;
+      owed     <= boundary || (owed && !start);
+      sweeping <= (sweeping || start) && !(write && (row == 7'd127));
+      row      <= row + {6'd0, write};
+      held     <= read || (held && !write);
+      fresh    <= read;
     end
   end
 

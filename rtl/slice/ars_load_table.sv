@@ -63,9 +63,8 @@ module ars_load_table (
     logic        lookup_read;
     logic        report_write;
     logic        ager_read;
-    logic [6:0]  ager_read_row;
     logic        ager_write;
-    logic [6:0]  ager_write_row;
+    logic [6:0]  ager_row;
     logic [63:0] ager_data;
     logic [63:0] ager_mask;
     logic        read_enable;
@@ -91,9 +90,8 @@ module ars_load_table (
       .report_link (report_link),
       .read_data   (table_data[64*m +: 64]),
       .read        (ager_read),
-      .read_row    (ager_read_row),
       .write       (ager_write),
-      .write_row   (ager_write_row),
+      .row         (ager_row),
       .write_data  (ager_data),
       .write_mask  (ager_mask)
     );
@@ -106,7 +104,7 @@ module ars_load_table (
       end else if (refresh_read[m]) begin
         read_row = refresh_dest[6:0];
       end else begin
-        read_row = ager_read_row;
+        read_row = ager_row;
       end
     end
 
@@ -123,7 +121,7 @@ module ars_load_table (
         write_data = report_data;
         write_mask = report_mask;
       end else begin
-        write_row  = ager_write_row;
+        write_row  = ager_row;
         write_data = ager_data;
         write_mask = ager_mask;
       end

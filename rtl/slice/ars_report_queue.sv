@@ -14,14 +14,16 @@ module ars_report_queue (
   output logic [3:0]  write_load
 );
 
-  logic [8:0] dest [8];
-  logic [3:0] load [8];
-  logic [2:0] order [8];
-  logic [2:0] position [8];
-  logic [3:0] arrivals;
-  logic [2:0] head;
-  logic [2:0] tail;
-  logic [3:0] count;
+  logic [8:0]  dest [8];
+  logic [3:0]  load [8];
+  logic [2:0]  order [8];
+  logic [2:0]  rank [8];
+  logic [3:0]  arrivals;
+  logic [31:0] arrived;
+  logic [31:0] placed;
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [3:0]  count;
 
   // A link completes at most one cell in eight cycles, and the queue
   // drains one report per cycle, so each link has at most one report
@@ -35,19 +37,37 @@ module ars_report_queue (
     end
   end
 
-  // Arrival order, link order within a cycle
+  // Arrival order, link order within a cycle. Arrival j of this cycle goes
+  // to entry tail + j, so the list of arrivals is rotated by the tail.
   always_comb begin
-    arrivals = 4'd0;
     for (int link = 0; link < 8; link++) begin
-      position[link] = tail + arrivals[2:0];
-      arrivals       = arrivals + {3'b000, rpt_valid[link]};
+      rank[link] = 3'($countones(rpt_valid & ((8'd1 << link) - 8'd1)));
     end
   end
 
+  assign arrivals = 4'($countones(rpt_valid));
+
+  always_comb begin
+    arrived = 32'd0;
+    for (int j = 0; j < 8; j++) begin
+      for (int link = 0; link < 8; link++) begin
+        if (rpt_valid[link] && (rank[link] == 3'(j))) begin
+          arrived[4*j +: 4] = arrived[4*j +: 4] | {1'b1, 3'(link)};
+        end
+      end
+    end
+  end
+
+  ars_word_rotate #(.WIDTH(4)) u_place (
+    .data_in  (arrived),
+    .amount   (tail),
+    .data_out (placed)
+  );
+
   always_ff @(posedge clk) begin
-    for (int link = 0; link < 8; link++) begin
-      if (rpt_valid[link]) begin
-        order[position[link]] <= 3'(link);
+    for (int e = 0; e < 8; e++) begin
+      if (placed[4*e+3]) begin
+        order[e] <= placed[4*e +: 3];
       end
     end
   end

@@ -7,6 +7,7 @@ module ars_tx_buffer (
   input  logic         rst,
   input  logic         scan_en,
   input  logic [2:0]   phase,
+  input  logic         choose,
   input  logic [7:0]   chosen,
   input  logic [511:0] cell_data,
   input  logic [7:0]   credit,
@@ -24,7 +25,11 @@ module ars_tx_buffer (
   logic [2:0]   rotation;
   logic [63:0]  free;
   logic [63:0]  released;
+  logic [63:0]  unclaimed;
+  logic [63:0]  allocation;
+  logic [63:0]  allocation_next;
   logic [5:0]   free_slot;
+  logic [5:0]   free_slot_next;
   logic [2:0]   push_rotation [8];
   logic [5:0]   head_slot [8];
   logic [5:0]   tail_slot [8];
@@ -44,7 +49,7 @@ module ars_tx_buffer (
   ars_gated_register #(.WIDTH(512)) u_write_cell (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (|chosen),
+    .enable  (choose),
     .d       (cell_data),
     .q       (write_cell)
   );
@@ -59,13 +64,24 @@ module ars_tx_buffer (
 
   assign write = |write_link;
 
-  // Lowest free slot
-  always_comb begin
-    free_slot = 6'd0;
-    for (int slot = 63; slot >= 0; slot--) begin
-      if (free[slot]) begin
-        free_slot = 6'(slot);
-      end
+  // Slot for the next write, chosen a cycle ahead. A slot freed in this
+  // cycle is left for the cycle after, and the top's credits leave one
+  // free slot beside it.
+  assign unclaimed = write ? (free & ~allocation) : free;
+
+  ars_first_set #(.WIDTH(64)) u_allocate (
+    .request (unclaimed),
+    .grant   (allocation_next),
+    .index   (free_slot_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocation <= 64'd1;
+      free_slot  <= 6'd0;
+    end else begin
+      allocation <= allocation_next;
+      free_slot  <= free_slot_next;
     end
   end
 
@@ -111,7 +127,7 @@ module ars_tx_buffer (
 
   assign successor = successor_table[head_slot[phase]];
 
-  // Free slots; a slot returns after its word 7 is read
+  // Free slots, returned after word 7 is read
   always_comb begin
     released = 64'd0;
     freed    = 4'd0;
@@ -127,11 +143,12 @@ module ars_tx_buffer (
     if (rst) begin
       free <= {64{1'b1}};
     end else begin
-      free <= (free & ~(64'(write) << free_slot)) | released;
+      free <= unclaimed | released;
     end
   end
 
-  // Credit pulses to the top, one per cycle; slots freed together queue up
+  // Credit pulses to the top. Slots freed together are returned one per
+  // cycle.
   assign owed_credits = unreturned + {3'd0, freed};
 
   always_ff @(posedge clk) begin
@@ -178,6 +195,6 @@ module ars_tx_buffer (
     );
   end
 
-  assert property (@(posedge clk) disable iff (rst) !write || (free != 64'd0));
+  assert property (@(posedge clk) disable iff (rst) !write || ((free & allocation) != 64'd0));
 
 endmodule

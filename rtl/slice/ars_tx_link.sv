@@ -58,7 +58,8 @@ module ars_tx_link #(
     end
   end
 
-  // Credits; a restart code clears them, also against a pulse in the same cycle
+  // Credits. A restart code clears them and wins over a pulse in the same
+  // cycle.
   always_comb begin
     credits_next = credits + {6'd0, credit} - {6'd0, started};
     if (restart) begin

@@ -42,6 +42,7 @@ module ars_tx_path (
   logic         s2_valid;
   logic [31:0]  s2_aged;
   logic         advance;
+  logic         choose;
   logic [7:0]   chosen;
   logic [511:0] s3_cell;
   logic [7:0]   credit;
@@ -116,6 +117,7 @@ module ars_tx_path (
     .s2_valid    (s2_valid),
     .s2_aged     (s2_aged),
     .advance     (advance),
+    .choose      (choose),
     .chosen      (chosen)
   );
 
@@ -151,6 +153,7 @@ module ars_tx_path (
     .rst          (rst),
     .scan_en      (scan_en),
     .phase        (phase),
+    .choose       (choose),
     .chosen       (chosen),
     .cell_data    (s3_cell),
     .credit       (credit),

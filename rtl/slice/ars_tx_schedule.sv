@@ -37,7 +37,7 @@ module ars_tx_schedule (
     end
   end
 
-  // Epochs; a count at or past the last cycle also ends the epoch, so that
+  // Epochs. A count at or past the last cycle also ends the epoch, so that
   // a shortened length takes effect at once.
   assign boundary = ready && (epoch_count >= (epoch_length - 16'd1));
 
