@@ -233,7 +233,22 @@ beat 7 of a cell on ``lnk_rx`` in cycle *b*              header queued at
                                                          the end of *b+2*
 slot of a received cell freed in cycle *f*               credit pulse in
                                                          *f+1* or later
+restart code on ``lnk_rx[L]`` in cycle *x*               transmit credits
+                                                         of link *L* zero
+                                                         from *x+2*; a
+                                                         pulse in *x* is
+                                                         lost
+beat 7 of a cell with a load report, cycle *b*           report queued at
+                                                         the end of *b+1*
 =======================================================  =================
+
+Reports that join the report queue at one edge are ordered by link index.
+The queue writes one report per cycle, oldest first, so a report queued at
+the end of *b + 1* behind an empty queue lands in cycle *b + 2*.
+
+``lnk_tx_data`` is zero in every cycle in which ``lnk_tx_valid`` is low,
+and ``gload_dest`` and ``gload_load`` are zero when ``gload_valid`` is
+low.
 
 6. Register ring
 ================
@@ -268,7 +283,10 @@ frame with done = 0 and hop = 0, which it takes. A frame with done = 0 and
 hop other than 0 leaves with hop decreased by one. A frame with done = 1
 is forwarded unchanged.
 
-A node that takes a frame performs the access in the core domain and then
+A node takes a frame only when it holds no other. A frame that reaches a
+busy node with hop 0 and done 0 is dropped, and so is a frame cut short
+(valid low before its sixth byte). A node that takes a frame performs the
+access in the core domain and then
 sends the frame on with done set. A read replaces the four data bytes
 with the register's value. A write keeps them. An address that the node
 does not hold sets error and returns data 0. The response leaves the node
@@ -433,7 +451,8 @@ copies with a byte mask, load as reported and age 0, in the first cycle
 
 The epoch is ``EPOCH_LENGTH`` cycles. An epoch counter at each level
 starts at 0 in cycle *S*, and an epoch boundary falls in each cycle in
-which it reaches ``EPOCH_LENGTH - 1``, after which it starts again at 0.
+which it reaches or passes ``EPOCH_LENGTH - 1``, after which it starts
+again at 0. A shortened length therefore takes effect at once.
 Boundaries therefore fall at cycles *S + m * EPOCH_LENGTH - 1* while the
 register is unchanged. At each level an
 ager sweeps every macro of its tables once per epoch, adding one to every
@@ -507,7 +526,8 @@ it from cycle *t + 1*.
 
 If every link is excluded, S3 holds its cell, the cells behind it wait in
 S2, S1 and the ``cin`` input, and ``cin_nolink`` is high. While it holds,
-the held cell takes the current ``LINK_ENABLE`` as its exclude mask in
+the held cell takes ``LINK_ENABLE`` of the previous cycle as its exclude
+mask in
 each cycle, and chooses by its aged loads once a link is enabled.
 ``cin_nolink`` in cycle *n* is high if ``LINK_ENABLE`` was 0 in cycle
 *n - 1*, and during reset and until cycle *S*. While S3 holds, the slice
@@ -549,8 +569,12 @@ Each link sends its cells in the order chosen. Link *L* reads word 0 of
 its next cell in the first cycle *t ≥ s* with *(t + L) mod 8 = rot* in
 which it holds a transmit credit and is not reading an earlier cell. The
 start takes one credit. Words 1 to 7 follow in the next seven cycles, and
-the slot is freed after word 7. The ``cin_credit`` pulse for that slot is
-in cycle *t + 8*.
+the slot is freed after word 7. Each freed slot adds one to a pending
+count, and ``cin_credit`` pulses in every cycle in which that count is
+above zero, lowering it by one. A slot freed alone, with word 7 read in
+cycle *t + 7*, is therefore returned by a pulse in cycle *t + 8*, and
+slots freed in one cycle by several links are returned in consecutive
+cycles.
 
 9. Receive
 ==========
