@@ -81,5 +81,6 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 
 corner_libs = $(filter-out %_250407.lib.gz,$(sort $(wildcard \
                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*))) $(MACRO_LIBS)
-LIBS_slow = $(call corner_libs,SS)
-LIBS_fast = $(call corner_libs,FF)
+LIBS_slow    = $(call corner_libs,SS)
+LIBS_fast    = $(call corner_libs,FF)
+LIBS_typical = $(call corner_libs,TT)
