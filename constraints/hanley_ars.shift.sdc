@@ -44,7 +44,6 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 5  [get_ports lnk_*]
 
 # -----------------------------------------------------------------------------
 # clk_core: every port but the ring's

@@ -35,6 +35,34 @@ name = "shift"
 sdc  = ["constraints/ars_slice.shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets, derived from the top's in the plan's section on slice budgets
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["cin_valid", "cin_data*", "cout_credit", "cin_credit", "cin_nolink", "cout_valid", "cout_data*", "gload_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["lnk_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
@@ -62,10 +90,10 @@ reason = "in scan mode the synchronizers' bypass drives the registers from the p
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.request", "u_ring_node.ack_core"]
+from   = ["u_node.request", "u_node.ack_core"]
 reason = "request and acknowledge of the ring node's four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.held_*", "u_ring_node.data_core", "u_ring_node.error_core"]
+from   = ["u_node.held_*", "u_node.data_core", "u_node.error_core"]
 reason = "access fields held by the ring side while the request is high, and read data held by the core side while the acknowledge is high"

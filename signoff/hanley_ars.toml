@@ -1,0 +1,77 @@
+# =============================================================================
+# hanley_ars.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/hanley_ars.limits.toml"
+design  = "designs/hanley_ars.json"
+
+[files]
+synth = "build/flow/hanley_ars/results/asap7/hanley_ars/base/1_2_yosys.v"
+def   = "build/flow/hanley_ars/results/asap7/hanley_ars/base/6_final.def"
+gds   = "build/flow/hanley_ars/results/asap7/hanley_ars/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Slices and register files
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "ars_slice"
+lef  = "build/flow/ars_slice/views/ars_slice.lef"
+gds  = "build/flow/ars_slice/results/asap7/ars_slice/base/6_final.gds"
+lib  = { slow = "build/flow/ars_slice/views/ars_slice_slow.lib", typical = "build/flow/ars_slice/views/ars_slice_typical.lib", fast = "build/flow/ars_slice/views/ars_slice_fast.lib" }
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hanley_ars.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hanley_ars.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "raw resets, asserted at once and released through the two-flop synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "in scan mode the synchronizers' bypass drives the registers from the pins, which the tester holds during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_ring_node.ack_core"]
+reason = "request and acknowledge of the ring node's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_*", "u_ring_node.data_core", "u_ring_node.error_core"]
+reason = "access fields held by the ring side while the request is high, and read data held by the core side while the acknowledge is high"
