@@ -23,7 +23,7 @@ module ars_rx_context (
   output logic [11:0] expected,
   output logic [15:0] window,
   output logic        holding,
-  output logic [11:0] timer,
+  output logic [12:0] timer,
   output logic        expiring
 );
 
@@ -62,18 +62,20 @@ module ars_rx_context (
   // Hold and idle timer
   // --------------------------------------------------------------------------
 
+  // Thirteen bits, so that the hold cap search can tell a timer that has
+  // reached 4095 from one that gets there while the search runs.
   always_ff @(posedge clk) begin
     if (rst || restart_timer) begin
-      timer <= 12'd0;
-    end else if (timer != 12'hfff) begin
-      timer <= timer + 12'd1;
+      timer <= 13'd0;
+    end else if (timer != 13'h1fff) begin
+      timer <= timer + 13'd1;
     end
   end
 
   // A context with an expiry queued waits for it, and one that an operation
   // in the engine refers to is kept for that operation.
-  assign expiring  = valid && holding && !pending && (timer >= hold_timeout);
-  assign idle_free = valid && !holding && !pending && !protect && (timer >= idle_timeout);
+  assign expiring  = valid && holding && !pending && (timer >= {1'b0, hold_timeout});
+  assign idle_free = valid && !holding && !pending && !protect && (timer >= {1'b0, idle_timeout});
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -9,6 +9,7 @@ module ars_rx_header_queue #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [7:0]           header_valid,
   input  logic [47:0]          header_slot,
   input  logic                 expiry_valid,
@@ -19,9 +20,10 @@ module ars_rx_header_queue #(
   output logic [PAYLOAD_W-1:0] head_payload
 );
 
-  // Every slot and every context can have one entry at a time. Sixteen banks
-  // take the nine writes of a cycle, one per bank.
-  localparam int ROWS    = (64 + N_CTX + 15) / 16;
+  // Every slot and every context can have one entry at a time, and one more
+  // entry stays free for the expiry bank's write. Sixteen banks take the
+  // nine writes of a cycle, one per bank.
+  localparam int ROWS    = (64 + N_CTX + 16) / 16;
   localparam int DEPTH   = 16 * ROWS;
   localparam int ROW_W   = (ROWS > 1) ? $clog2(ROWS) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -55,6 +57,12 @@ module ars_rx_header_queue #(
 
   assign source_entry[8] = {1'b1, PAYLOAD_W'(expiry_context)};
 
+  // The expiry's bank is written whether or not an expiry comes, because
+  // its context arrives late in the cycle; only the tail decides.
+  logic [8:0] source_write;
+
+  assign source_write = {1'b1, header_valid};
+
   always_comb begin
     written = 4'd0;
     for (int s = 0; s < 9; s++) begin
@@ -80,7 +88,7 @@ module ars_rx_header_queue #(
       bank_write = 1'b0;
       bank_entry = '0;
       for (int s = 0; s < 9; s++) begin
-        if (source_valid[s] && (source_bank[s] == 4'(b))) begin
+        if (source_write[s] && (source_bank[s] == 4'(b))) begin
           bank_write = 1'b1;
           bank_entry = bank_entry | source_entry[s];
         end
@@ -90,11 +98,15 @@ module ars_rx_header_queue #(
     assign bank_row = before_tail[b] ? row_after(tail_row) : tail_row;
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
-      always_ff @(posedge clk) begin
-        if (bank_write && (bank_row == ROW_W'(r))) begin
-          entry[r][b] <= bank_entry;
-        end
-      end
+      ars_gated_register #(
+        .WIDTH (ENTRY_W)
+      ) u_entry (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (bank_write && (bank_row == ROW_W'(r))),
+        .d       (bank_entry),
+        .q       (entry[r][b])
+      );
     end
   end
 

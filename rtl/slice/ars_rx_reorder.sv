@@ -26,7 +26,6 @@ module ars_rx_reorder #(
 
   localparam int CONTEXT_W = $clog2(N_CTX);
   localparam int PAYLOAD_W = (CONTEXT_W > 6) ? CONTEXT_W : 6;
-  localparam int STAGES    = (CONTEXT_W + 1) / 2;
   localparam int HOLD_CAP  = 56;
 
   // --------------------------------------------------------------------------
@@ -59,6 +58,7 @@ module ars_rx_reorder #(
   ) u_queue (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .header_valid   (queued),
     .header_slot    (queued_slot),
     .expiry_valid   (expiry_valid),
@@ -174,7 +174,7 @@ module ars_rx_reorder #(
   logic [N_CTX-1:0]     expiring;
   logic [11:0]          expected [N_CTX];
   logic [15:0]          window [N_CTX];
-  logic [12*N_CTX-1:0]  timers;
+  logic [13*N_CTX-1:0]  timers;
   logic [N_CTX-1:0]     protect;
   logic [N_CTX-1:0]     queue_expiry;
 
@@ -187,12 +187,6 @@ module ars_rx_reorder #(
   logic                 restart;
   logic [CONTEXT_W-1:0] restart_index;
   logic [17:0]          op_key;
-
-  logic [11:0] hold_limit;
-  logic [11:0] idle_limit;
-
-  assign hold_limit = (hold_timeout == 12'd0) ? 12'd1 : hold_timeout;
-  assign idle_limit = (idle_timeout == 12'd0) ? 12'd1 : idle_timeout;
 
   for (genvar c = 0; c < N_CTX; c++) begin : g_context
     ars_rx_context u_context (
@@ -210,13 +204,13 @@ module ars_rx_reorder #(
       .restart_timer (restart && (restart_index == CONTEXT_W'(c))),
       .queue_expiry  (queue_expiry[c]),
       .protect       (protect[c]),
-      .hold_timeout  (hold_limit),
-      .idle_timeout  (idle_limit),
+      .hold_timeout  (hold_timeout),
+      .idle_timeout  (idle_timeout),
       .valid         (valid[c]),
       .expected      (expected[c]),
       .window        (window[c]),
       .holding       (holding[c]),
-      .timer         (timers[12*c +: 12]),
+      .timer         (timers[13*c +: 13]),
       .expiring      (expiring[c])
     );
   end
@@ -272,6 +266,7 @@ module ars_rx_reorder #(
   logic [11:0]          r1_expected;
   logic [15:0]          r1_window;
   logic [CONTEXT_W-1:0] victim;
+  logic                 victim_last;
 
   assign cap_read        = (state == R2_CAP_READ);
   assign match_key       = retake ? op_key : lookup_header[17:0];
@@ -323,13 +318,7 @@ module ars_rx_reorder #(
   assign op_first    = op_header[30];
   assign op_rotation = op_header[33:31];
 
-  // Bypass: an operation whose context R2 writes in the same cycle takes
-  // the written state instead of the one it read.
   logic bypass;
-
-  assign bypass = write && ((r1_hit && (r1_index == write_index)) ||
-                            (!lookup_by_index && !r1_hit && write_new && (match_key == op_key)));
-
   logic load_r2;
 
   assign load_r2 = accept || retake || cap_read;
@@ -352,15 +341,6 @@ module ars_rx_reorder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      last_valid    <= write_valid;
-      last_index    <= write_index;
-      last_expected <= write_expected;
-      last_window   <= write_window;
-    end
-  end
-
   logic                 cur_hit;
   logic [CONTEXT_W-1:0] cur_index;
   logic [11:0]          cur_expected;
@@ -370,6 +350,20 @@ module ars_rx_reorder #(
   assign cur_index    = st_bypass ? last_index    : st_index;
   assign cur_expected = st_bypass ? last_expected : st_expected;
   assign cur_window   = st_bypass ? last_window   : st_window;
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      last_valid    <= write_valid;
+      last_index    <= write_index;
+      last_expected <= write_expected;
+      last_window   <= write_window;
+    end else if (state == R2_OP) begin
+      last_valid    <= cur_hit;
+      last_index    <= cur_index;
+      last_expected <= cur_expected;
+      last_window   <= cur_window;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // R2: operation cases
@@ -383,7 +377,7 @@ module ars_rx_reorder #(
   logic        taken;
   logic        holds;
 
-  assign offset      = op_sequence - cur_expected;
+  assign offset      = st_bypass ? (op_sequence - last_expected) : (op_sequence - st_expected);
   assign at_expected = (offset == 12'd0);
   assign in_window   = ((offset[11:4] == 8'd0) && (offset[3:0] != 4'd0)) || (offset == 12'd16);
   assign behind      = offset[11];
@@ -528,6 +522,16 @@ module ars_rx_reorder #(
     end
   end
 
+  // Bypass: an operation whose context R2 works on in the same cycle takes
+  // that context's state at the end of the cycle instead of the one it read.
+  logic                 r2_owns;
+  logic [CONTEXT_W-1:0] r2_context;
+
+  assign r2_owns    = ((state == R2_OP) && cur_hit) || (state == R2_STEP);
+  assign r2_context = (state == R2_STEP) ? work_index : cur_index;
+  assign bypass     = (r1_hit && r2_owns && (r1_index == r2_context)) ||
+                      (!lookup_by_index && !r1_hit && (state == R2_OP) && case_new && (match_key == op_key));
+
   // --------------------------------------------------------------------------
   // R2: context writes, timers, releases
   // --------------------------------------------------------------------------
@@ -612,7 +616,6 @@ module ars_rx_reorder #(
   // --------------------------------------------------------------------------
 
   logic r2_free;
-  logic [1:0] wait_left;
 
   assign retake  = step_commit && step_final && (work_kind == KIND_VICTIM);
   assign r2_free = (state == R2_IDLE) ||
@@ -622,14 +625,12 @@ module ars_rx_reorder #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state     <= R2_IDLE;
-      wait_left <= 2'd0;
+      state <= R2_IDLE;
     end else begin
       case (state)
         R2_OP: begin
           if (op_commit && op_cap) begin
-            state     <= R2_CAP_WAIT;
-            wait_left <= 2'(STAGES - 2);
+            state <= R2_CAP_WAIT;
           end else if (start_steps) begin
             state <= R2_STEP;
           end else if (r2_free) begin
@@ -644,10 +645,9 @@ module ars_rx_reorder #(
           end
         end
         R2_CAP_WAIT: begin
-          if (wait_left == 2'd0) begin
+          if (victim_last) begin
             state <= R2_CAP_READ;
           end
-          wait_left <= wait_left - 2'd1;
         end
         R2_CAP_READ: begin
           state <= R2_CAP_START;
@@ -673,10 +673,10 @@ module ars_rx_reorder #(
   ) u_victim (
     .clk     (clk),
     .rst     (rst),
-    .scan_en (scan_en),
-    .capture (op_commit && op_cap),
+    .start   (op_commit && op_cap),
     .holding (holding),
     .timer   (timers),
+    .last    (victim_last),
     .victim  (victim)
   );
 
@@ -684,14 +684,20 @@ module ars_rx_reorder #(
   // Contexts that operations refer to are kept from the idle free
   // --------------------------------------------------------------------------
 
-  // The header that waits through a hold cap flush keeps its context too.
+  // The registers of a context in a release sequence still show its held
+  // cells, so only R1's context, the one in R2's operation and that of a
+  // header waiting through a hold cap flush need the mark.
   logic                 capping;
   logic [CONTEXT_W-1:0] cap_index;
   logic                 r1_busy;
+  logic                 r2_keeps;
+  logic [CONTEXT_W-1:0] r2_index;
 
-  assign capping = (state == R2_CAP_WAIT) || (state == R2_CAP_READ) || (state == R2_CAP_START) ||
-                   (stepping && (work_kind == KIND_VICTIM));
-  assign r1_busy = lookup_valid || retake || cap_read;
+  assign capping  = (state == R2_CAP_WAIT) || (state == R2_CAP_READ) || (state == R2_CAP_START) ||
+                    (stepping && (work_kind == KIND_VICTIM));
+  assign r1_busy  = lookup_valid || retake || cap_read;
+  assign r2_keeps = capping || ((state == R2_OP) && cur_hit);
+  assign r2_index = capping ? cap_index : cur_index;
 
   always_ff @(posedge clk) begin
     if (op_commit && op_cap) begin
@@ -700,10 +706,7 @@ module ars_rx_reorder #(
   end
 
   for (genvar c = 0; c < N_CTX; c++) begin : g_protect
-    assign protect[c] = (r1_busy && select[c]) ||
-                        ((state == R2_OP) && cur_hit && (cur_index == CONTEXT_W'(c))) ||
-                        (stepping && (work_index == CONTEXT_W'(c))) ||
-                        (capping && (cap_index == CONTEXT_W'(c)));
+    assign protect[c] = (r1_busy && select[c]) || (r2_keeps && (r2_index == CONTEXT_W'(c)));
   end
 
   // --------------------------------------------------------------------------

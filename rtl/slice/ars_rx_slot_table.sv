@@ -55,11 +55,15 @@ module ars_rx_slot_table #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hold_valid && (hold_slot == 6'(s))) begin
-        owner[s] <= hold_context;
-      end
-    end
+    ars_gated_register #(
+      .WIDTH (CONTEXT_W)
+    ) u_owner (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (hold_valid && (hold_slot == 6'(s))),
+      .d       (hold_context),
+      .q       (owner[s])
+    );
 
     // Held cells of one context differ in their sequence's low four bits
     assign found[s] = held[s] && (owner[s] == search_context) && (header[s][21:18] == search_sequence);

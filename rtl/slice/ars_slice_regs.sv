@@ -56,8 +56,8 @@ module ars_slice_regs (
       case (reg_addr)
         ADDR_LINK_ENABLE:  link_enable  <= reg_wdata[7:0];
         ADDR_EPOCH_LENGTH: epoch_length <= (reg_wdata[15:0] < EPOCH_MINIMUM) ? EPOCH_MINIMUM : reg_wdata[15:0];
-        ADDR_HOLD_TIMEOUT: hold_timeout <= reg_wdata[11:0];
-        ADDR_IDLE_TIMEOUT: idle_timeout <= reg_wdata[11:0];
+        ADDR_HOLD_TIMEOUT: hold_timeout <= (reg_wdata[11:0] == 12'd0) ? 12'd1 : reg_wdata[11:0];
+        ADDR_IDLE_TIMEOUT: idle_timeout <= (reg_wdata[11:0] == 12'd0) ? 12'd1 : reg_wdata[11:0];
         default: ;
       endcase
     end
