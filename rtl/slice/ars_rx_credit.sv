@@ -203,4 +203,6 @@ module ars_rx_credit (
     end
   end
 
+  assert property (@(posedge clk) disable iff (rst) ((consume & ~reuse) & ~spare_valid) == 8'h00);
+
 endmodule
