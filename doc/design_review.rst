@@ -76,9 +76,9 @@ The testbench runs are named by their test (``workload``, ``latency``,
        waiting for T0 behind S1 to S8. No credit came back until a hold
        timer expired, and both sources lost order.
      - serious
-     - One pool of 64 slots, at least one credit outstanding on every
-       link, at most 56 cells held, and the context that has held longest
-       released across its gap before a 57th cell would be held.
+     - One pool of 64 slots, at most 35 cells held (finding 14), and the
+       context that has held longest released across its gap before a
+       36th cell would be held.
      - I 9.2, I 9.4
      - ``make model`` (receive message model, checked for deadlock and
        order), ``reorder`` (crossed skew and the model's counterexamples)
@@ -183,4 +183,21 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - P 4.4, I 7.2
      - ``ring_reset`` (ring reset alone in mid-access, an access in the
        first ring cycle after)
+     - not yet run
+   * - 14
+     - Found while the receive RTL was tested against the plan's rules.
+       With credits granted to the fewest-outstanding link and no cap, six
+       idle links held eight credits each. Under crossed skew, links 0 and
+       3 spent their credits on cells that were then held, 16 cells were
+       held, and the pool was empty, so neither link could deliver the
+       cell that closed its gap until a hold timer expired.
+     - serious
+     - A link gets no new credit while it has four outstanding, and at
+       most 35 cells are held, so that seven links at the cap (28 slots)
+       still leave a slot for the eighth. The restart code lasts at least
+       two cycles, so that a credit granted just before it is taken back
+       at both ends.
+     - I 9.2, I 9.4
+     - ``reorder`` (crossed skew), ``make model`` (receive message model
+       at its small size, with the cap scaled)
      - not yet run

@@ -204,7 +204,7 @@ restart code               a partial cell is discarded; the transmit credits
                            of this link's transmit side are set to zero;
                            receive credits already granted on this link are
                            taken back into the free pool (section 9.2)
-idle                       nothing; a cell in progress stays in progress
+idle                       a partial cell in progress is discarded
 =========================  ================================================
 
 A cell is complete when its beat 7 arrives. Only complete cells are
@@ -595,14 +595,19 @@ used by a first beat (outstanding). Free slots that are not reserved by an
 outstanding credit form the free pool.
 
 In each cycle from *S*, if the pool is not empty, one credit is granted
-on the link with the fewest outstanding among the links whose receive
-side does not see the restart code in that cycle. Ties go to the lowest
-link index. At most one pulse per link per cycle is given. A restart code
-on link *L* sets its outstanding count to zero and returns those slots to
-the pool. At most 56 cells are held for reordering (section 9.4), so at
-least eight slots are always free or in use by cells on their way out,
-and every link keeps at least one credit outstanding once the partner is
-running.
+on the link with the fewest outstanding among the links that have fewer
+than four outstanding and whose receive side does not see the restart
+code. Ties go to the lowest link index. A restart code on link *L* sets
+its outstanding count to zero and returns those slots to the pool.
+
+The cap of four credits keeps idle links from taking the whole pool. Seven
+links at the cap hold 28 slots, and at most 35 cells are held for
+reordering (section 9.4), so one slot is always free, or on its way out,
+for the link that must deliver the cell that closes a gap. Four credits
+cover a link's credit loop at one cell per eight cycles.
+
+The restart code must last at least two cycles, so that a credit granted
+in the cycle before it is taken back at the partner too.
 
 9.3 Header queue
 ----------------
@@ -649,8 +654,8 @@ expiry operation                 held cells are released in order, and the
                                  context is freed
 ===============================  ===========================================
 
-At most 56 cells are held in the slice. Before a cell would become the
-57th, the context that has held longest (the greatest hold timer value,
+At most 35 cells are held in the slice. Before a cell would become the
+36th, the context that has held longest (the greatest hold timer value,
 lowest index on ties) releases its held cells in order across its gap, and
 the header is then taken again as a new operation.
 

@@ -32,10 +32,17 @@ module ars_rx_credit (
   // Grant: fewest outstanding, lowest link on ties
   // --------------------------------------------------------------------------
 
+  localparam int CREDIT_CAP = 4;
+
   logic [7:0] eligible;
+  logic [7:0] below_cap;
   logic [7:0] grant;
 
-  assign eligible = ready ? ~restart : 8'h00;
+  for (genvar l = 0; l < 8; l++) begin : g_cap
+    assign below_cap[l] = (outstanding[l] < 7'(CREDIT_CAP));
+  end
+
+  assign eligible = ready ? (~restart & below_cap) : 8'h00;
 
   for (genvar l = 0; l < 8; l++) begin : g_grant
     logic [7:0] beats;

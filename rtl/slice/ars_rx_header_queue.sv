@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ars_rx_header_queue #(
-  parameter int N_CTX     = 64,
+  parameter int N_CTX     = 32,
   parameter int CONTEXT_W = $clog2(N_CTX),
   parameter int PAYLOAD_W = (CONTEXT_W > 6) ? CONTEXT_W : 6
 ) (

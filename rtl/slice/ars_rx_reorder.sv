@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ars_rx_reorder #(
-  parameter int N_CTX = 64
+  parameter int N_CTX = 32
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -26,7 +26,9 @@ module ars_rx_reorder #(
 
   localparam int CONTEXT_W = $clog2(N_CTX);
   localparam int PAYLOAD_W = (CONTEXT_W > 6) ? CONTEXT_W : 6;
-  localparam int HOLD_CAP  = 56;
+  // Seven links at the credit cap hold 28 slots, so 35 held cells still
+  // leave a slot for the link that must deliver the cell closing a gap.
+  localparam int HOLD_CAP  = 35;
 
   // --------------------------------------------------------------------------
   // Header queue, written at the end of the cycle after beat 7

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ars_rx_victim #(
-  parameter int N_CTX     = 64,
+  parameter int N_CTX     = 32,
   parameter int CONTEXT_W = $clog2(N_CTX)
 ) (
   input  logic                 clk,
