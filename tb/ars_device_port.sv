@@ -25,10 +25,11 @@ package ars_port_pkg;
       data  = '0;
     endfunction
 
-    // Sample cycle n; returns 1 when a cell was transferred in it
-    function bit step(int n, bit ready);
+    // Sample cycle n; returns 1, and the cell, when one was transferred in it
+    function bit step(int n, bit ready, output cell_t moved_cell);
       bit moved;
-      moved = valid && ready;
+      moved      = valid && ready;
+      moved_cell = data;
       if (moved) valid = 0;
       if (!valid && queue.size() != 0 && (rate >= 1000 || $urandom_range(999) < rate)) begin
         data  = queue.pop_front();

@@ -68,12 +68,15 @@ package ars_model_pkg;
     int          read_cycle;
     logic [63:0] snapshot;
     logic [7:0]  masked;
+    int          hit_cycle;
+    int          hit_row;
+    logic [7:0]  hit_bytes;
   } ager_t;
 
   // Timing choices where the specification names a stage but not the edge
   // inside it. Each is one number so that a reading can be changed in one
   // place once the RTL shows which the design takes.
-  localparam int REPORT_WRITE_DELAY = 3;   // beat 7 in b, first load-table write in b+3
+  localparam int REPORT_WRITE_DELAY = 2;   // beat 7 in b, written with the header in b+2
   localparam int DEV_OUT_SLACK      = 12;  // cycles an egress cell may lead its release
 
   // ==========================================================================
@@ -88,6 +91,9 @@ package ars_model_pkg;
 
     bit    failed;
     string message;
+    int    trace_from;
+    int    trace_to;
+
     bit    write_landed;
     int    landed_cycle;
     string landings;
@@ -142,11 +148,14 @@ package ars_model_pkg;
     int          alloc_pointer;
     int          top_credit [SLICES];
     int          top_credit_back [SLICES][$];
+    int          slot_free_at [SLICES][$];
+    int          credit_pending [SLICES];
     top_cell_t   cin_flight [SLICES][$];
     int          cin_arrive [SLICES][$];
 
     logic [63:0]   group_table [PORTS][2][TABLE_ROWS];
     ager_t         group_ager  [PORTS][2];
+    bit            group_port_used [PORTS][2];
     group_report_t group_reports [SLICES][$];
 
     // ------------------------------------------------------------------------
@@ -155,6 +164,7 @@ package ars_model_pkg;
 
     logic [63:0]  load_table [SLICES][4][TABLE_ROWS];
     ager_t        load_ager  [SLICES][4];
+    bit           load_port_used [SLICES][4];
     load_report_t report_queue [SLICES][$];
 
     slice_cell_t cin_queue [SLICES][$];
@@ -235,6 +245,9 @@ package ars_model_pkg;
     function new();
       failed       = 0;
       message      = "";
+      trace_from   = 1 << 30;
+      trace_to     = 0;
+
       write_landed = 0;
       landed_cycle = -1;
       landings     = "";
@@ -247,6 +260,10 @@ package ars_model_pkg;
       ars_ref_model copy;
       copy = new this;
       return copy;
+    endfunction
+
+    function bit tracing();
+      return cyc >= trace_from && cyc <= trace_to;
     endfunction
 
     function void fail(string text);
@@ -300,6 +317,8 @@ package ars_model_pkg;
         ager_races[s]         = 0;
         top_credit[s]         = TX_SLOTS;
         top_credit_back[s].delete();
+        slot_free_at[s].delete();
+        credit_pending[s]     = 0;
         cin_flight[s].delete();
         cin_arrive[s].delete();
         group_reports[s].delete();
@@ -524,6 +543,17 @@ package ars_model_pkg;
           egress_credit[s]++;
         end
         reorder_timers(s);
+
+        // One cin_credit pulse per cycle: slots freed in one cycle by two
+        // links leave one pulse each, in following cycles
+        while (slot_free_at[s].size() != 0 && slot_free_at[s][0] <= cyc) begin
+          void'(slot_free_at[s].pop_front());
+          credit_pending[s]++;
+        end
+        if (credit_pending[s] != 0) begin
+          credit_pending[s]--;
+          top_credit_back[s].push_back(cyc + 2);
+        end
       end
       for (int l = 0; l < ALL_LINKS; l++)
         while (tx_credit_due[l].size() != 0 && tx_credit_due[l][0] <= cyc) begin
@@ -565,6 +595,10 @@ package ars_model_pkg;
             end
           for (int j = 0; j < SLICES; j++) g2[i].order[j] = list[j][1:0];
           g2_new[i] = 0;
+          if (tracing())
+            $display("model %0d: G2 port %0d cell %08h dest %0d values %0d %0d %0d %0d credits %0d %0d %0d %0d order %0d %0d %0d %0d",
+                     cyc, i, cell_tag(g2[i].data), g2[i].dest, value[0], value[1], value[2], value[3],
+                     top_credit[0], top_credit[1], top_credit[2], top_credit[3], list[0], list[1], list[2], list[3]);
         end
       end
 
@@ -580,6 +614,9 @@ package ars_model_pkg;
           taken[s]       = 1;
           granted[p]     = 1;
           grant_slice[p] = s;
+          if (tracing())
+            $display("model %0d: A port %0d cell %08h to slice %0d (pointer %0d)", cyc, p, cell_tag(ga[p].data), s,
+                     alloc_pointer);
           break;
         end
       end
@@ -598,10 +635,8 @@ package ars_model_pkg;
         end
       end
 
-      // Ager reads on free ports
       for (int i = 0; i < PORTS; i++)
-        for (int m = 0; m < 2; m++)
-          ager_read(group_ager[i][m], !lookup[i][m], group_table[i][m]);
+        for (int m = 0; m < 2; m++) group_port_used[i][m] = lookup[i][m];
     endfunction
 
     // ========================================================================
@@ -648,6 +683,9 @@ package ars_model_pkg;
           depth[s][best]++;
           rotate[s]   = (best + 1) % LINKS;
           s3_chose[s] = 1;
+          if (tracing())
+            $display("model %0d: S3 slice %0d cell %08h link %0d start %0d rot %0d aged %h depth %0d",
+                     cyc, s, cell_tag(job.data), best, start, job.rot, s3[s].aged, depth[s][best] - 1);
         end
       end
 
@@ -670,7 +708,7 @@ package ars_model_pkg;
           depth[s][L]--;
           link_free_at[l] = cyc + 8;
           tx_cells[s]++;
-          top_credit_back[s].push_back(cyc + 10);
+          slot_free_at[s].push_back(cyc + 8);
         end
       end
 
@@ -680,6 +718,7 @@ package ars_model_pkg;
         s1[s].row = load_table[s][d >> 7][d & 127];
         used[d >> 7] = 1;
         s1_new[s] = 0;
+        if (tracing()) $display("model %0d: S1 slice %0d cell %08h dest %0d row %h", cyc, s, cell_tag(s1[s].data), d, s1[s].row);
       end
 
       // Refresh reader
@@ -692,8 +731,7 @@ package ars_model_pkg;
         end
       end
 
-      for (int m = 0; m < 4; m++)
-        ager_read(load_ager[s][m], !used[m], load_table[s][m]);
+      for (int m = 0; m < 4; m++) load_port_used[s][m] = used[m];
 
       // S2 in the cell's first cycle there
       if (s2_valid[s] && s2_new[s]) begin
@@ -768,7 +806,8 @@ package ars_model_pkg;
       end
       for (int i = 0; i < PORTS; i++)
         for (int m = 0; m < 2; m++)
-          if (!written[m]) ager_write(group_ager[i][m], group_table[i][m]);
+          ager_step(group_ager[i][m], !group_port_used[i][m], written[m], group_table[i][m],
+                    tracing() ? $sformatf("group copy %0d macro %0d", i, m) : "");
     endfunction
 
     function void slice_write(int s);
@@ -780,19 +819,42 @@ package ars_model_pkg;
         r = report_queue[s].pop_front();
         m = r.dest >> 7;
         load_table[s][m][r.dest & 127][8*r.link +: 8] = {4'd0, 4'(r.load)};
+        if (tracing()) $display("model %0d: report slice %0d dest %0d link %0d load %0d (queued from %0d, %0d behind)", cyc, s, r.dest, r.link, r.load, r.write_from, report_queue[s].size());
         ager_mask(load_ager[s][m], r.dest & 127, r.link, s);
         written[m] = 1;
       end
       for (int m = 0; m < 4; m++)
-        if (!written[m]) ager_write(load_ager[s][m], load_table[s][m]);
+        ager_step(load_ager[s][m], !load_port_used[s][m], written[m], load_table[s][m],
+                  tracing() ? $sformatf("slice %0d macro %0d", s, m) : "");
     endfunction
 
     // ========================================================================
     // Ager of one macro
     // ========================================================================
 
-    function void ager_read(ref ager_t a, input bit port_free, ref logic [63:0] rows [TABLE_ROWS]);
-      if (a.have_row) return;
+    // One cycle of one macro's ager, after this cycle's report write. A
+    // write-back waits for a cycle in which no report writes the macro, and
+    // the next row is read only from the cycle after it, so a free macro
+    // ages a row every two cycles. A report in the read cycle is masked.
+    function void ager_step(ref ager_t a, input bit port_free, input bit report_hit,
+                            ref logic [63:0] rows [TABLE_ROWS], input string who);
+      bit wrote_now;
+      wrote_now = 0;
+      if (a.have_row && a.read_cycle < cyc && !report_hit) begin
+        logic [63:0] value;
+        wrote_now = 1;
+        value = rows[a.row];
+        for (int b = 0; b < 8; b++)
+          if (!a.masked[b]) value[8*b +: 8] = aged_entry(a.snapshot[8*b +: 8]);
+        if (tracing() && value != rows[a.row])
+          $display("model %0d: ager of %s writes row %0d (read in %0d) %h -> %h", cyc, who, a.row, a.read_cycle,
+                   rows[a.row], value);
+        rows[a.row] = value;
+        a.have_row  = 0;
+        a.row++;
+        if (a.row == TABLE_ROWS) a.active = 0;
+      end
+      if (a.have_row || wrote_now) return;
       if (!a.active) begin
         if (!a.due) return;
         a.active = 1;
@@ -804,25 +866,18 @@ package ars_model_pkg;
       a.masked     = '0;
       a.have_row   = 1;
       a.read_cycle = cyc;
+      if (report_hit && a.hit_cycle == cyc && a.hit_row == a.row) a.masked = a.hit_bytes;
     endfunction
 
     function void ager_mask(ref ager_t a, input int row, input int b, input int s);
+      if (a.hit_cycle != cyc) a.hit_bytes = '0;
+      a.hit_cycle    = cyc;
+      a.hit_row      = row;
+      a.hit_bytes[b] = 1;
       if (a.have_row && a.row == row) begin
         a.masked[b] = 1;
         ager_races[s]++;
       end
-    endfunction
-
-    function void ager_write(ref ager_t a, ref logic [63:0] rows [TABLE_ROWS]);
-      logic [63:0] value;
-      if (!a.have_row || a.read_cycle >= cyc) return;
-      value = rows[a.row];
-      for (int b = 0; b < 8; b++)
-        if (!a.masked[b]) value[8*b +: 8] = aged_entry(a.snapshot[8*b +: 8]);
-      rows[a.row] = value;
-      a.have_row  = 0;
-      a.row++;
-      if (a.row == TABLE_ROWS) a.active = 0;
     endfunction
 
     // ========================================================================
@@ -846,6 +901,9 @@ package ars_model_pkg;
           first = (b == 0);
           data  = cell_word(link_sends[l][0].data, b);
         end
+        if (tracing() && o.tx_valid[l] && o.tx_first[l])
+          $display("model %0d: link %0d starts header %h%s; model expects %s", cyc, l, o.tx_data[l],
+                   where_is(o.tx_data[l]), (valid && first) ? $sformatf("%08h", cell_tag(link_sends[l][0].data)) : "none");
         if (o.tx_valid[l] == valid && o.tx_first[l] == first && (!valid || o.tx_data[l] == data))
           continue;
         if (valid && first)
@@ -867,11 +925,13 @@ package ars_model_pkg;
       for (int l = 0; l < ALL_LINKS; l++) begin
         foreach (link_jobs[l][j])
           if (cell_word(link_jobs[l][j].data, 0) == header)
-            return $sformatf(" (model: queued on link %0d, start %0d, rotation %0d, credits %0d)",
+            return $sformatf(" (model: cell %08h queued on link %0d, start %0d, rotation %0d, credits %0d)",
+                             cell_tag(link_jobs[l][j].data),
                              l, link_jobs[l][j].start, link_jobs[l][j].rot, tx_credit[l]);
         foreach (link_sends[l][j])
           if (cell_word(link_sends[l][j].data, 0) == header)
-            return $sformatf(" (model: sending on link %0d from %0d)", l, link_sends[l][j].first_beat);
+            return $sformatf(" (model: cell %08h, sending on link %0d from %0d)", cell_tag(link_sends[l][j].data), l,
+                             link_sends[l][j].first_beat);
       end
       for (int s = 0; s < SLICES; s++) begin
         if (s3_valid[s] && cell_word(s3[s].data, 0) == header) return $sformatf(" (model: in S3 of slice %0d)", s);
@@ -905,6 +965,7 @@ package ars_model_pkg;
           c.order    = '0;
           in_buffer[i].push_back(c);
           ingress_cells[i]++;
+          if (tracing()) $display("model %0d: accept port %0d cell %08h dest %0d", cyc, i, cell_tag(c.data), c.dest);
         end
       end
       for (int l = 0; l < ALL_LINKS; l++)
@@ -961,6 +1022,11 @@ package ars_model_pkg;
             op.data    = frame_cell[l];
             op.enqueue = cyc + 2;
             header_wait[s].push_back(op);
+            if (tracing())
+              $display("model %0d: complete link %0d cell %08h source %0d dest %0d seq %0d first %0d report %0d %0d %0d",
+                       cyc, l, cell_tag(frame_cell[l]), cell_source(frame_cell[l]), cell_dest(frame_cell[l]),
+                       cell_sequence(frame_cell[l]), cell_first(frame_cell[l]), cell_report_valid(frame_cell[l]),
+                       cell_report_dest(frame_cell[l]), cell_report_load(frame_cell[l]));
             if (cell_report_valid(frame_cell[l])) begin
               load_report_t r;
               r.dest       = cell_report_dest(frame_cell[l]);
@@ -1425,6 +1491,8 @@ package ars_model_pkg;
         mix(idle_timeout[s]);
         mix(top_credit[s]);
         mix(top_credit_back[s].size());
+        mix(slot_free_at[s].size());
+        mix(credit_pending[s]);
         mix(cin_flight[s].size());
         foreach (cin_flight[s][j]) mix_cell(cin_flight[s][j].data);
         mix(group_reports[s].size());
@@ -1513,6 +1581,7 @@ package ars_model_pkg;
     logic [31:0]  window_data;
     int           max_cands;
     int           forks;
+    bit           keep_going;
 
     function new();
       ars_ref_model m;
@@ -1522,6 +1591,7 @@ package ars_model_pkg;
       window_open = 0;
       max_cands   = 1;
       forks       = 0;
+      keep_going  = 0;
     endfunction
 
     function ars_ref_model primary();
@@ -1598,6 +1668,10 @@ package ars_model_pkg;
       end
       foreach (cands[i]) begin
         cands[i].step(o);
+        if (cands[i].failed && keep_going) begin
+          $display("mismatch (continuing): %s", cands[i].message);
+          cands[i].failed = 0;
+        end
         if (!cands[i].failed) kept.push_back(cands[i]);
         else last_message = cands[i].message;
       end

@@ -62,13 +62,15 @@ module ars_ring_master (
     frame[3] = data[15:8];
     frame[4] = data[23:16];
     frame[5] = data[31:24];
+    // Bytes change on the falling edge, away from the edge that samples them
     for (int b = 0; b < bytes; b++) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data  <= frame[b];
-      @(posedge clk_ring);
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data  = frame[b];
     end
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= '0;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
     if (bytes == 6) frames_sent++;
   endtask
 

@@ -79,7 +79,7 @@ module hanley_ars_tb;
   logic          ring_in_valid;
   logic [7:0]    ring_out_data;
   logic          ring_out_valid;
-  logic [255:0]  scan_out;
+  logic [287:0]  scan_out;
 
   hanley_ars dut (
     .clk_core       (clk_core),
@@ -124,7 +124,7 @@ module hanley_ars_tb;
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
-    .scan_in        (256'd0),
+    .scan_in        (288'd0),
     .scan_out       (scan_out)
   );
 
@@ -272,26 +272,26 @@ module hanley_ars_tb;
     cell_born[tag] = cycle;
   endfunction
 
-  function automatic void deliver_cell(cell_t c, int kind, int port, int where);
+  // kind 1 leaves on link where, kind 2 on dev_out where; at is the cycle
+  // of its last beat
+  function automatic void deliver_cell(cell_t c, int kind, int where, int at);
     int unsigned tag;
-    tag = cell_tag(c);
+    string       place;
+    tag   = cell_tag(c);
+    place = $sformatf("%s %0d in cycle %0d", kind == 1 ? "link" : "dev_out", where, at);
     if (!cell_kind.exists(tag)) begin
-      if (cell_lost.exists(tag))
-        bench_fail($sformatf("cell %08h, lost in a core reset, came out on %s %0d", tag,
-                             kind == 1 ? "link" : "dev_out", where));
-      else if (cell_done.exists(tag))
-        bench_fail($sformatf("cell %08h came out twice (%s %0d)", tag, kind == 1 ? "link" : "dev_out", where));
-      else
-        bench_fail($sformatf("unknown cell %08h on %s %0d", tag, kind == 1 ? "link" : "dev_out", where));
+      if (cell_lost.exists(tag)) bench_fail($sformatf("cell %08h, lost in a core reset, came out on %s", tag, place));
+      else if (cell_done.exists(tag)) bench_fail($sformatf("cell %08h came out twice, again on %s", tag, place));
+      else bench_fail($sformatf("unknown cell %08h on %s", tag, place));
       return;
     end
     if (cell_kind[tag] != kind)
-      bench_fail($sformatf("cell %08h went the wrong way (%s %0d)", tag, kind == 1 ? "link" : "dev_out", where));
-    if (kind == 2 && cell_port[tag] != port)
-      bench_fail($sformatf("cell %08h received on slice %0d left on dev_out%0d", tag, cell_port[tag], port));
+      bench_fail($sformatf("cell %08h went the wrong way, out on %s", tag, place));
+    if (kind == 2 && cell_port[tag] != where)
+      bench_fail($sformatf("cell %08h received on slice %0d left on %s", tag, cell_port[tag], place));
     if (kind == 1 && test == "latency") begin
       int latency;
-      latency = (where - 7) - cell_born[tag];
+      latency = (at - 7) - cell_born[tag];
       if (latency > worst_latency) worst_latency = latency;
       latency_cells++;
     end
@@ -401,9 +401,10 @@ module hanley_ars_tb;
 
     // Device ports
     for (int i = 0; i < PORTS; i++) begin
-      if (source[i].step(cycle, in_ready[i])) expect_cell(source[i].data, 1, i);
+      cell_t moved;
+      if (source[i].step(cycle, in_ready[i], moved)) expect_cell(moved, 1, i);
       if (out_valid[i] && out_ready[i]) begin
-        deliver_cell(out_data[i], 2, i, i);
+        deliver_cell(out_data[i], 2, i, cycle);
         rx_out++;
         if (cycle >= window_from && cycle < window_to) rx_window[i]++;
       end
@@ -418,7 +419,7 @@ module hanley_ars_tb;
       while (partner[l].received.size() != 0) begin
         int at;
         at = partner[l].received_at.pop_front();
-        deliver_cell(partner[l].received.pop_front(), 1, l / LINKS, at);
+        deliver_cell(partner[l].received.pop_front(), 1, l, at);
         tx_out++;
         if (at - 7 >= window_from && at - 7 < window_to) tx_window[l / LINKS]++;
       end
@@ -1222,6 +1223,11 @@ module hanley_ars_tb;
       tx_window[s] = 0;
       rx_window[s] = 0;
     end
+
+    // Decision trace of the model, printed only
+    void'($value$plusargs("trace_from=%d", models.primary().trace_from));
+    void'($value$plusargs("trace_to=%d", models.primary().trace_to));
+    models.keep_going = $test$plusargs("keep_going");
 
     #1;
     case (test)
