@@ -66,7 +66,8 @@ run_quiet = { $(2); } > $(1) 2>&1; result=$$?; \
 define check_level_views
 $(CHECKS_DIR)/$(1)/layout.v: $(CHECK_DEF_$(1)) scripts/level_views.tcl
 	@mkdir -p $$(@D)
-	LEFS='$$(CHECK_LEFS_$(1))' LIBS='$$(call check_libs,SS) $(2)' DEF=$$< NETLIST=$$@ \
+	@echo "netlist and estimated parasitics of $(1) from $$<"
+	@LEFS='$$(CHECK_LEFS_$(1))' LIBS='$$(call check_libs,SS) $(2)' DEF=$$< NETLIST=$$@ \
 	  SPEF=$(CHECKS_DIR)/$(1)/layout.spef PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  timeout 1800 openroad -no_init -exit scripts/level_views.tcl > $(CHECKS_DIR)/$(1)/layout.log 2>&1 || \
 	  { tail -20 $(CHECKS_DIR)/$(1)/layout.log; rm -f $$@; exit 1; }
@@ -114,7 +115,8 @@ check-spares:
 # function, is modelled by the check itself.
 $(CHECKS_DIR)/cells/cells.v: $(call check_cell_libs,SS)
 	@mkdir -p $(@D)
-	timeout 600 yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	@echo "cell models from Liberty"
+	@timeout 600 yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	  > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
 
 check_scan = timeout 5400 python3 scripts/check_scan.py --cells $(CHECKS_DIR)/cells/cells.v \
@@ -146,13 +148,13 @@ RESET_FAULT := tests/cases/reset_x/count_without_reset.patch
 
 # The kit's cell models are RVT only. The LVT and SLVT cells behave alike,
 # so run-time copies are renamed, without the shared tables.
-KIT_MODELS  := $(sort $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-KIT_COPIES  := $(foreach vt,L SL,$(foreach model,$(KIT_MODELS),\
+CHECK_KIT_MODELS  := $(sort $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CHECK_KIT_COPIES  := $(foreach vt,L SL,$(foreach model,$(CHECK_KIT_MODELS),\
                  $(CHECKS_DIR)/cells/kit/$(subst _RVT_,_$(vt)VT_,$(notdir $(model)))))
 
 $(CHECKS_DIR)/cells/kit/%.v:
 	@mkdir -p $(@D)
-	vt=$$(echo $* | sed -E 's/.*_(S?L)VT_.*/\1/'); \
+	@vt=$$(echo $* | sed -E 's/.*_(S?L)VT_.*/\1/'); \
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
 	  $(CHECK_PLATFORM)/verilog/stdcell/$$(echo $* | sed -E 's/_S?LVT_/_RVT_/').v > $@
 
@@ -162,10 +164,10 @@ reset_run = mkdir -p $(RESET_DIR)/$(1) && printf '%s\n' $(2) $(RESET_BENCH) > $(
               result=$$?; grep -v '^ *Time:' $(RESET_DIR)/$(1)/sim.log | tail -n 12 | sed 's/^/$(1): /'; \
               [ $$result -eq 0 ] && [ "$$(tail -n 1 $(RESET_DIR)/$(1)/sim.log)" = "RESET X PASS" ]; }
 
-check-reset: $(CHECKS_DIR)/ars_slice/layout.v $(CHECKS_DIR)/hanley_ars/layout.v $(KIT_COPIES)
+check-reset: $(CHECKS_DIR)/ars_slice/layout.v $(CHECKS_DIR)/hanley_ars/layout.v $(CHECK_KIT_COPIES)
 	@status=0; \
 	$(call reset_run,rtl,$(RESET_RTL)) || status=1; \
-	$(call reset_run,netlist,$(KIT_MODELS) $(CHECK_PLATFORM)/verilog/stdcell/empty.v $(KIT_COPIES) \
+	$(call reset_run,netlist,$(CHECK_KIT_MODELS) $(CHECK_PLATFORM)/verilog/stdcell/empty.v $(CHECK_KIT_COPIES) \
 	  $(CHECK_MACROS) $(CHECKS_DIR)/ars_slice/layout.v $(CHECKS_DIR)/hanley_ars/layout.v,\
 	  $(RESET_SIM_NETLIST)) || status=1; \
 	rm -rf $(RESET_DIR)/fault && mkdir -p $(RESET_DIR)/fault && cp -r rtl $(RESET_DIR)/fault/ && \

@@ -61,12 +61,25 @@ module reset_x_tb;
   always #5.0   clk_ring = ~clk_ring;
 
   // --------------------------------------------------------------------------
-  // Control outputs
+  // Control outputs of the top, and the control ports of each slice
   // --------------------------------------------------------------------------
 
   wire [104:0] control = {dev_in3_ready, dev_in2_ready, dev_in1_ready, dev_in0_ready,
                           dev_out3_valid, dev_out2_valid, dev_out1_valid, dev_out0_valid,
                           lnk_tx_valid, lnk_tx_first, lnk_rx_credit, ring_out_valid};
+
+  wire [6:0] slice0 = {dut.u_slice0.cin_valid, dut.u_slice0.cin_credit, dut.u_slice0.cin_nolink,
+                       dut.u_slice0.cout_valid, dut.u_slice0.cout_credit, dut.u_slice0.gload_valid,
+                       dut.u_slice0.ring_out_valid};
+  wire [6:0] slice1 = {dut.u_slice1.cin_valid, dut.u_slice1.cin_credit, dut.u_slice1.cin_nolink,
+                       dut.u_slice1.cout_valid, dut.u_slice1.cout_credit, dut.u_slice1.gload_valid,
+                       dut.u_slice1.ring_out_valid};
+  wire [6:0] slice2 = {dut.u_slice2.cin_valid, dut.u_slice2.cin_credit, dut.u_slice2.cin_nolink,
+                       dut.u_slice2.cout_valid, dut.u_slice2.cout_credit, dut.u_slice2.gload_valid,
+                       dut.u_slice2.ring_out_valid};
+  wire [6:0] slice3 = {dut.u_slice3.cin_valid, dut.u_slice3.cin_credit, dut.u_slice3.cin_nolink,
+                       dut.u_slice3.cout_valid, dut.u_slice3.cout_credit, dut.u_slice3.gload_valid,
+                       dut.u_slice3.ring_out_valid};
 
   int unknown_cycles = 0;
 
@@ -78,13 +91,14 @@ module reset_x_tb;
       if (opened < 0 && dev_in0_ready === 1'b1) begin
         opened = cycle;
       end
-      if ($isunknown(control)) begin
+      if ($isunknown({control, slice0, slice1, slice2, slice3})) begin
         unknown_cycles++;
         if (unknown_cycles <= 10) begin
-          $error("%s, cycle %0d after release: ready %b valid %b tx_valid %h tx_first %h rx_credit %h ring_out_valid %b",
+          $error("%s, cycle %0d after release: ready %b valid %b tx_valid %h tx_first %h rx_credit %h ring_out_valid %b, slices %b %b %b %b",
                  phase, cycle, {dev_in3_ready, dev_in2_ready, dev_in1_ready, dev_in0_ready},
                  {dev_out3_valid, dev_out2_valid, dev_out1_valid, dev_out0_valid},
-                 lnk_tx_valid, lnk_tx_first, lnk_rx_credit, ring_out_valid);
+                 lnk_tx_valid, lnk_tx_first, lnk_rx_credit, ring_out_valid,
+                 slice0, slice1, slice2, slice3);
         end
       end
     end
