@@ -1,0 +1,811 @@
+-- ============================================================================
+-- receive_order.m
+-- Receive credits, restart and reorder rules as messages
+-- ============================================================================
+
+const
+  LINKS:          2;
+  SOURCES:        2;
+  SLOTS:          4;
+  HOLD_CAP:       SLOTS - LINKS;
+  CONTEXTS:       2;
+  SEQ_SPACE:      8;
+  WINDOW:         2;
+  LATE_FROM:      SEQ_SPACE / 2;
+  UPSTREAM_DEPTH: 2;
+  QUEUE_DEPTH:    SLOTS + 2 * CONTEXTS;
+  RESETS:         1;
+  CELLS:          3;
+
+  -- Rule changes and assumptions. Set to the value marked specified, each
+  -- follows the interface specification as it stands.
+
+  -- one pool slot stays back for each link that shows the restart code
+  RESERVE_FOR_RESTART:  true;   -- specified: false
+
+  -- one expiry per context in the queue; it keeps the context from the idle
+  -- free and acts only if the timer has not restarted since
+  EXPIRY_PENDING_BIT:   true;   -- specified: false
+
+  -- an expiry releases the held cells and leaves the context to the idle
+  -- free, so that a late cell finds the expected number it passed
+  EXPIRY_KEEPS_CONTEXT: true;   -- specified: false
+
+  -- a first cell behind the expected number is late
+  FIRST_BEHIND_IS_LATE: true;   -- specified: false
+
+  -- the idle free comes only once no cell of the source is on its way
+  IDLE_AFTER_DRAIN:     true;   -- specified: false
+
+  -- a source starts a new sequence only once its context has been freed
+  RESTART_AFTER_FREE:   true;   -- specified: false
+
+type
+  link_id:     0..LINKS-1;
+  source_id:   scalarset(SOURCES);
+  slot_id:     scalarset(SLOTS);
+  slot_count:  0..SLOTS;
+  context_id:  scalarset(CONTEXTS);
+  seq_value:   0..SEQ_SPACE-1;
+
+  cell: record
+    source:   source_id;
+    sequence: seq_value;
+    first:    boolean;
+  end;
+
+  -- cells that the link partner has taken for the link, oldest first
+  upstream_queue: record
+    count: 0..UPSTREAM_DEPTH;
+    items: array [0..UPSTREAM_DEPTH-1] of cell;
+  end;
+
+  -- header queue
+  op_kind: enum { OP_HEADER, OP_EXPIRY };
+  operation: record
+    kind:    op_kind;
+    slot:    slot_id;
+    data:    cell;
+    context: context_id;
+    owner:   source_id;
+  end;
+
+  header_queue: record
+    count: 0..QUEUE_DEPTH;
+    items: array [0..QUEUE_DEPTH-1] of operation;
+  end;
+
+  egress_queue: record
+    count: 0..SLOTS;
+    items: array [0..SLOTS-1] of slot_id;
+  end;
+
+  slot_state: enum { S_FREE, S_QUEUED, S_HELD, S_EGRESS };
+
+  -- held[q] is the slot of the held cell with sequence q
+  reorder_context: record
+    valid:    boolean;
+    source:   source_id;
+    expected: seq_value;
+    held:     array [seq_value] of slot_id;
+    armed:    boolean;
+    pending:  boolean;
+    stale:    boolean;
+  end;
+
+  -- reference state of each cell number of a source
+  cell_fate: enum { G_IDLE, G_LIVE, G_PASSED, G_DONE, G_LOST };
+
+var
+  -- sources and link partners
+  next_seq:        array [source_id] of seq_value;
+  sent:            array [source_id] of 0..CELLS;
+  first_pending:   array [source_id] of boolean;
+  upstream:        array [link_id] of upstream_queue;
+  partner_reset:   array [link_id] of boolean;
+  tx_credits:      array [link_id] of slot_count;
+  resets_left:     0..RESETS;
+
+  -- receive buffer and credits
+  outstanding:     array [link_id] of slot_count;
+  pool:            slot_count;
+  restart_seen:    array [link_id] of boolean;
+  slots:           array [slot_id] of slot_state;
+  slot_data:       array [slot_id] of cell;
+
+  -- reorder
+  queue:           header_queue;
+  contexts:        array [context_id] of reorder_context;
+  holding:         array [0..CONTEXTS-1] of context_id;
+  holding_count:   0..CONTEXTS;
+  egress:          egress_queue;
+
+  fate:            array [source_id] of array [seq_value] of cell_fate;
+
+-- ----------------------------------------------------------------------------
+-- Sequence arithmetic
+-- ----------------------------------------------------------------------------
+
+function seq_add(a: seq_value; b: 0..SEQ_SPACE) : seq_value;
+begin
+  return (a + b) % SEQ_SPACE;
+end;
+
+function seq_diff(a: seq_value; b: seq_value) : seq_value;
+begin
+  return (a + SEQ_SPACE - b) % SEQ_SPACE;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Counting
+-- ----------------------------------------------------------------------------
+
+function held_in(c: context_id) : 0..SEQ_SPACE;
+var n: 0..SEQ_SPACE;
+begin
+  n := 0;
+  for q: seq_value do
+    if !isundefined(contexts[c].held[q]) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function held_total() : 0..SEQ_SPACE * CONTEXTS;
+var n: 0..SEQ_SPACE * CONTEXTS;
+begin
+  n := 0;
+  for c: context_id do
+    if contexts[c].valid then n := n + held_in(c); end;
+  end;
+  return n;
+end;
+
+function free_slots() : slot_count;
+var n: slot_count;
+begin
+  n := 0;
+  for s: slot_id do
+    if slots[s] = S_FREE then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function outstanding_total() : 0..SLOTS * LINKS;
+var n: 0..SLOTS * LINKS;
+begin
+  n := 0;
+  for l: link_id do n := n + outstanding[l]; end;
+  return n;
+end;
+
+function restarting() : 0..LINKS;
+var n: 0..LINKS;
+begin
+  n := 0;
+  for l: link_id do
+    if restart_seen[l] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function source_idle(s: source_id) : boolean;
+begin
+  return forall q: seq_value do fate[s][q] != G_LIVE & fate[s][q] != G_PASSED end;
+end;
+
+function has_context(s: source_id) : boolean;
+begin
+  return exists c: context_id do contexts[c].valid & contexts[c].source = s end;
+end;
+
+function context_of(s: source_id) : context_id;
+begin
+  for c: context_id do
+    if contexts[c].valid & contexts[c].source = s then return c; end;
+  end;
+  error "no context";
+end;
+
+-- ----------------------------------------------------------------------------
+-- Reference bookkeeping
+-- ----------------------------------------------------------------------------
+
+-- Cell numbers from 'from' up to 'upto' (excluded) that are still on their
+-- way are passed: they will arrive behind the expected number.
+procedure pass_range(s: source_id; from: seq_value; upto: seq_value);
+var q: seq_value;
+begin
+  q := from;
+  while q != upto do
+    if fate[s][q] = G_LIVE then fate[s][q] := G_PASSED; end;
+    q := seq_add(q, 1);
+  end;
+end;
+
+procedure pass_before(s: source_id; q: seq_value);
+begin
+  pass_range(s, seq_add(q, SEQ_SPACE - LATE_FROM + 1), q);
+end;
+
+procedure check_release(d: cell);
+begin
+  assert fate[d.source][d.sequence] = G_LIVE |
+         fate[d.source][d.sequence] = G_PASSED
+    "a cell is released twice";
+  if fate[d.source][d.sequence] = G_LIVE then
+    for back: 1..LATE_FROM-1 do
+      assert fate[d.source][seq_add(d.sequence, SEQ_SPACE - back)] != G_LIVE
+        "a cell leaves before an earlier cell of its source that was not passed";
+    end;
+  end;
+  fate[d.source][d.sequence] := G_DONE;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Queues
+-- ----------------------------------------------------------------------------
+
+procedure queue_push(o: operation);
+begin
+  assert queue.count < QUEUE_DEPTH "header queue overflow";
+  queue.items[queue.count] := o;
+  queue.count := queue.count + 1;
+end;
+
+-- The caller names the cell it expects in the slot.
+procedure release(slot: slot_id; s: source_id; q: seq_value);
+begin
+  assert slots[slot] = S_QUEUED | slots[slot] = S_HELD
+    "a released slot is not owned by the reorder engine";
+  assert slot_data[slot].source = s & slot_data[slot].sequence = q
+    "a slot holds another cell than its header names";
+  check_release(slot_data[slot]);
+  slots[slot] := S_EGRESS;
+  egress.items[egress.count] := slot;
+  egress.count := egress.count + 1;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Hold timers
+-- ----------------------------------------------------------------------------
+
+procedure holding_remove(c: context_id);
+var j: 0..CONTEXTS;
+begin
+  j := 0;
+  for i: 0..CONTEXTS-1 do
+    if i < holding_count & holding[i] != c then
+      holding[j] := holding[i];
+      j := j + 1;
+    end;
+  end;
+  for i: 0..CONTEXTS-1 do
+    if i >= j then undefine holding[i]; end;
+  end;
+  holding_count := j;
+end;
+
+-- Timer (re)started: the context now has the least timer value.
+procedure timer_start(c: context_id);
+begin
+  holding_remove(c);
+  holding[holding_count] := c;
+  holding_count := holding_count + 1;
+  contexts[c].armed := true;
+end;
+
+procedure timer_stop(c: context_id);
+begin
+  holding_remove(c);
+  contexts[c].armed := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Context operations
+-- ----------------------------------------------------------------------------
+
+procedure free_context(c: context_id);
+begin
+  timer_stop(c);
+  undefine contexts[c];
+  contexts[c].valid := false;
+end;
+
+-- Release every held cell in increasing offset; e ends one past the last.
+procedure release_all_held(c: context_id);
+var e: seq_value;
+    cur: seq_value;
+    s: source_id;
+    q: seq_value;
+begin
+  e := contexts[c].expected;
+  cur := e;
+  s := contexts[c].source;
+  for o: 1..SEQ_SPACE-1 do
+    q := seq_add(e, o);
+    if !isundefined(contexts[c].held[q]) then
+      pass_range(s, cur, q);
+      release(contexts[c].held[q], contexts[c].source, q);
+      undefine contexts[c].held[q];
+      cur := seq_add(q, 1);
+    end;
+  end;
+  contexts[c].expected := cur;
+  timer_stop(c);
+end;
+
+-- Release the expected cell's run of held successors.
+procedure release_consecutive(c: context_id);
+var q: seq_value;
+begin
+  q := contexts[c].expected;
+  while !isundefined(contexts[c].held[q]) do
+    release(contexts[c].held[q], contexts[c].source, q);
+    undefine contexts[c].held[q];
+    q := seq_add(q, 1);
+  end;
+  contexts[c].expected := q;
+end;
+
+procedure take_header(slot: slot_id; d: cell);
+var c: context_id;
+    found: boolean;
+    o: seq_value;
+    was_held: 0..SEQ_SPACE;
+    done: boolean;
+begin
+  done := false;
+  while !done do
+    done := true;
+
+    if !has_context(d.source) then
+      -- Free contexts are alike, so the first found stands for the lowest.
+      pass_before(d.source, d.sequence);
+      found := false;
+      for k: context_id do
+        if !found & !contexts[k].valid then
+          c := k;
+          found := true;
+        end;
+      end;
+      if found then
+        undefine contexts[c];
+        contexts[c].valid := true;
+        contexts[c].source := d.source;
+        contexts[c].expected := seq_add(d.sequence, 1);
+        contexts[c].armed := false;
+        contexts[c].pending := false;
+        contexts[c].stale := false;
+      end;
+      release(slot, d.source, d.sequence);
+
+    else
+      c := context_of(d.source);
+      o := seq_diff(d.sequence, contexts[c].expected);
+
+      if d.first & !(FIRST_BEHIND_IS_LATE & o >= LATE_FROM) then
+        release_all_held(c);
+        pass_before(d.source, d.sequence);
+        release(slot, d.source, d.sequence);
+        contexts[c].expected := seq_add(d.sequence, 1);
+        contexts[c].stale := false;
+
+      elsif o = 0 then
+        release(slot, d.source, d.sequence);
+        contexts[c].expected := seq_add(d.sequence, 1);
+        release_consecutive(c);
+        if held_in(c) > 0 then
+          timer_start(c);
+        else
+          timer_stop(c);
+        end;
+
+      elsif o <= WINDOW then
+        if !isundefined(contexts[c].held[d.sequence]) then
+          release(slot, d.source, d.sequence);
+        elsif held_total() = HOLD_CAP then
+          -- flush the longest holder, then take the header again
+          assert holding_count > 0 "hold cap reached with no context holding";
+          release_all_held(holding[0]);
+          done := false;
+        else
+          was_held := held_in(c);
+          contexts[c].held[d.sequence] := slot;
+          slots[slot] := S_HELD;
+          if was_held = 0 then timer_start(c); end;
+        end;
+
+      elsif o < LATE_FROM then
+        release_all_held(c);
+        pass_range(d.source, contexts[c].expected, d.sequence);
+        release(slot, d.source, d.sequence);
+        contexts[c].expected := seq_add(d.sequence, 1);
+
+      else
+        -- late
+        release(slot, d.source, d.sequence);
+      end;
+    end;
+  end;
+end;
+
+procedure take_expiry(c: context_id; owner: source_id);
+begin
+  assert contexts[c].valid "expiry reaches a free context";
+  assert contexts[c].source = owner "expiry reaches another source's context";
+  if EXPIRY_PENDING_BIT then
+    contexts[c].pending := false;
+    if !contexts[c].armed & held_in(c) > 0 then
+      release_all_held(c);
+      if !EXPIRY_KEEPS_CONTEXT then free_context(c); end;
+    end;
+  else
+    release_all_held(c);
+    if !EXPIRY_KEEPS_CONTEXT then free_context(c); end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Progress
+-- ----------------------------------------------------------------------------
+
+function cells_inside() : boolean;
+begin
+  return (exists l: link_id do upstream[l].count > 0 end)
+       | free_slots() < SLOTS;
+end;
+
+function grant_ready() : boolean;
+begin
+  return pool > 0 &
+         (RESERVE_FOR_RESTART -> pool > restarting()) &
+         exists l: link_id do !restart_seen[l] end;
+end;
+
+-- A move other than a new cell, a timer, an idle free or a reset.
+function can_move() : boolean;
+begin
+  return queue.count > 0
+       | egress.count > 0
+       | grant_ready()
+       | exists l: link_id do
+           (!partner_reset[l] & tx_credits[l] > 0 & upstream[l].count > 0)
+         | (partner_reset[l] & !restart_seen[l])
+         | (partner_reset[l] & restart_seen[l])
+         end;
+end;
+
+-- A context whose expected cell is not on its way needs its timer.
+function needs_timer() : boolean;
+begin
+  return exists c: context_id do
+           contexts[c].valid & held_in(c) > 0 &
+           fate[contexts[c].source][contexts[c].expected] != G_LIVE
+         end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Reset
+-- ----------------------------------------------------------------------------
+
+startstate "after reset"
+  for s: source_id do
+    next_seq[s] := 0;
+    sent[s] := 0;
+    first_pending[s] := true;
+    for q: seq_value do fate[s][q] := G_IDLE; end;
+  end;
+  for l: link_id do
+    undefine upstream[l];
+    upstream[l].count := 0;
+    partner_reset[l] := false;
+    tx_credits[l] := 0;
+    outstanding[l] := 0;
+    restart_seen[l] := false;
+  end;
+  resets_left := RESETS;
+  pool := SLOTS;
+  for s: slot_id do
+    slots[s] := S_FREE;
+    undefine slot_data[s];
+  end;
+  undefine queue;
+  queue.count := 0;
+  for c: context_id do
+    undefine contexts[c];
+    contexts[c].valid := false;
+  end;
+  undefine holding;
+  holding_count := 0;
+  undefine egress;
+  egress.count := 0;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Sources
+-- ----------------------------------------------------------------------------
+
+-- Every cell of a source still on its way and the context's expected number
+-- stay within half the sequence space of the next number, as the fabric's
+-- skew keeps them in the full design.
+ruleset s: source_id; l: link_id do
+rule "source sends"
+  sent[s] < CELLS &
+  !partner_reset[l] &
+  upstream[l].count < UPSTREAM_DEPTH &
+  fate[s][next_seq[s]] != G_LIVE & fate[s][next_seq[s]] != G_PASSED &
+  (forall q: seq_value do
+     (fate[s][q] = G_LIVE | fate[s][q] = G_PASSED) ->
+       seq_diff(next_seq[s], q) < LATE_FROM end) &
+  (forall c: context_id do
+     (contexts[c].valid & contexts[c].source = s & !contexts[c].stale) ->
+       seq_diff(next_seq[s], contexts[c].expected) < LATE_FROM end)
+==>
+var n: seq_value;
+begin
+  n := next_seq[s];
+  upstream[l].items[upstream[l].count].source := s;
+  upstream[l].items[upstream[l].count].sequence := n;
+  upstream[l].items[upstream[l].count].first := first_pending[s];
+  upstream[l].count := upstream[l].count + 1;
+  fate[s][n] := G_LIVE;
+  fate[s][seq_add(n, LATE_FROM)] := G_IDLE;
+  first_pending[s] := false;
+  next_seq[s] := seq_add(n, 1);
+  sent[s] := sent[s] + 1;
+end;
+end;
+
+ruleset s: source_id do
+rule "source starts a new sequence"
+  sent[s] < CELLS & !first_pending[s] &
+  (RESTART_AFTER_FREE -> !has_context(s)) &
+  source_idle(s)
+==>
+begin
+  next_seq[s] := 0;
+  first_pending[s] := true;
+  for q: seq_value do fate[s][q] := G_IDLE; end;
+  for c: context_id do
+    if contexts[c].valid & contexts[c].source = s then
+      contexts[c].stale := true;
+    end;
+  end;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Links
+-- ----------------------------------------------------------------------------
+
+procedure upstream_pop(l: link_id);
+begin
+  for i: 0..UPSTREAM_DEPTH-1 do
+    if i + 1 < upstream[l].count then
+      upstream[l].items[i] := upstream[l].items[i + 1];
+    end;
+  end;
+  upstream[l].count := upstream[l].count - 1;
+  undefine upstream[l].items[upstream[l].count];
+end;
+
+-- The cell arrives whole: the wire adds only a fixed delay.
+ruleset l: link_id do
+rule "partner sends a cell"
+  !partner_reset[l] & tx_credits[l] > 0 & upstream[l].count > 0
+==>
+var d: cell;
+    slot: slot_id;
+    found: boolean;
+    o: operation;
+begin
+  d := upstream[l].items[0];
+  upstream_pop(l);
+  tx_credits[l] := tx_credits[l] - 1;
+
+  if restart_seen[l] | outstanding[l] = 0 then
+    error "first beat with no credit outstanding";
+  end;
+  outstanding[l] := outstanding[l] - 1;
+  found := false;
+  for k: slot_id do
+    if !found & slots[k] = S_FREE then
+      slot := k;
+      found := true;
+    end;
+  end;
+  assert found "no free slot for a credited cell";
+  slots[slot] := S_QUEUED;
+  slot_data[slot] := d;
+  undefine o;
+  o.kind := OP_HEADER;
+  o.slot := slot;
+  o.data := d;
+  queue_push(o);
+end;
+end;
+
+-- The partner's reset loses its queued cells and may cut the cell it was
+-- sending, whose first beat has taken a slot. Credits sent to it from now
+-- on are lost.
+ruleset l: link_id; cut: boolean do
+rule "partner resets"
+  resets_left > 0 & !partner_reset[l] &
+  (cut -> (tx_credits[l] > 0 & upstream[l].count > 0))
+==>
+begin
+  resets_left := resets_left - 1;
+  if cut then
+    outstanding[l] := outstanding[l] - 1;
+    pool := pool + 1;
+  end;
+  for i: 0..UPSTREAM_DEPTH-1 do
+    if i < upstream[l].count then
+      fate[upstream[l].items[i].source][upstream[l].items[i].sequence] := G_LOST;
+    end;
+  end;
+  undefine upstream[l];
+  upstream[l].count := 0;
+  tx_credits[l] := 0;
+  partner_reset[l] := true;
+end;
+end;
+
+ruleset l: link_id do
+rule "restart code seen"
+  partner_reset[l] & !restart_seen[l]
+==>
+begin
+  restart_seen[l] := true;
+  pool := pool + outstanding[l];
+  outstanding[l] := 0;
+end;
+end;
+
+-- The partner's reset outlasts the round trip of every credit already sent,
+-- so it ends only after the receiver has seen the restart code.
+ruleset l: link_id do
+rule "restart code ends"
+  partner_reset[l] & restart_seen[l]
+==>
+begin
+  partner_reset[l] := false;
+  restart_seen[l] := false;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Receiver
+-- ----------------------------------------------------------------------------
+
+rule "grant a credit"
+  grant_ready()
+==>
+var best: 0..LINKS;
+begin
+  best := LINKS;
+  for l: link_id do
+    if !restart_seen[l] &
+       (best = LINKS | outstanding[l] < outstanding[best]) then
+      best := l;
+    end;
+  end;
+  outstanding[best] := outstanding[best] + 1;
+  pool := pool - 1;
+  if !partner_reset[best] then
+    tx_credits[best] := tx_credits[best] + 1;
+  end;
+end;
+
+rule "reorder operation"
+  queue.count > 0
+==>
+var o: operation;
+begin
+  o := queue.items[0];
+  for i: 0..QUEUE_DEPTH-2 do
+    if i + 1 < queue.count then
+      queue.items[i] := queue.items[i + 1];
+    end;
+  end;
+  queue.count := queue.count - 1;
+  undefine queue.items[queue.count];
+
+  switch o.kind
+  case OP_HEADER:
+    take_header(o.slot, o.data);
+  case OP_EXPIRY:
+    take_expiry(o.context, o.owner);
+  end;
+end;
+
+ruleset c: context_id do
+rule "hold timer expires"
+  contexts[c].valid & contexts[c].armed & held_in(c) > 0 &
+  (EXPIRY_PENDING_BIT -> !contexts[c].pending)
+==>
+var o: operation;
+begin
+  undefine o;
+  o.kind := OP_EXPIRY;
+  o.context := c;
+  o.owner := contexts[c].source;
+  queue_push(o);
+  contexts[c].armed := false;
+  contexts[c].pending := true;
+end;
+end;
+
+ruleset c: context_id do
+rule "idle context freed"
+  contexts[c].valid & held_in(c) = 0 &
+  (EXPIRY_PENDING_BIT -> !contexts[c].pending) &
+  (IDLE_AFTER_DRAIN -> source_idle(contexts[c].source))
+==>
+begin
+  free_context(c);
+end;
+end;
+
+rule "egress takes a cell"
+  egress.count > 0
+==>
+var slot: slot_id;
+begin
+  slot := egress.items[0];
+  for i: 0..SLOTS-2 do
+    if i + 1 < egress.count then
+      egress.items[i] := egress.items[i + 1];
+    end;
+  end;
+  egress.count := egress.count - 1;
+  undefine egress.items[egress.count];
+
+  assert slots[slot] = S_EGRESS "egress reads a slot it does not own";
+  slots[slot] := S_FREE;
+  undefine slot_data[slot];
+  pool := pool + 1;
+end;
+
+-- Every source has sent its cells and every cell has left or was lost.
+rule "traffic ends"
+  (forall s: source_id do sent[s] = CELLS end) &
+  !cells_inside() & queue.count = 0 & resets_left = 0
+==>
+begin
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "every slot has exactly one owner"
+  forall k: slot_id do
+    (slots[k] = S_QUEUED) =
+      (exists i: 0..QUEUE_DEPTH-1 do
+         i < queue.count & queue.items[i].kind = OP_HEADER &
+         queue.items[i].slot = k end)
+  & (slots[k] = S_HELD) =
+      (exists c: context_id do exists q: seq_value do
+         contexts[c].valid & !isundefined(contexts[c].held[q]) &
+         contexts[c].held[q] = k end end)
+  & (slots[k] = S_EGRESS) =
+      (exists i: 0..SLOTS-1 do i < egress.count & egress.items[i] = k end)
+  & (slots[k] = S_FREE) = isundefined(slot_data[k].source)
+  end;
+
+invariant "no slot is lost"
+  free_slots() = pool + outstanding_total();
+
+invariant "the hold cap holds"
+  held_total() <= HOLD_CAP;
+
+invariant "no context waits for a cell that has left"
+  forall c: context_id do
+    (contexts[c].valid & held_in(c) > 0) ->
+      (fate[contexts[c].source][contexts[c].expected] = G_LIVE |
+       fate[contexts[c].source][contexts[c].expected] = G_LOST)
+  end;
+
+invariant "with cells inside, something other than a timer can move"
+  cells_inside() -> (can_move() | needs_timer());
