@@ -48,7 +48,7 @@ ROUTER_SCRIPT = $(3) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) $(ROUTER_EXE) -exit -no
 # EQUIVALENCE DIR, TOP, CLOCKS: DIR holds ref/ref.v with its boxes, and
 # net/net.v with the synthesis stages. The job runs in the real DIR, since
 # eqcheck takes no input through a link or from its working folder.
-EQUIVALENCE = cd $(realpath $(1)) && \
+EQUIVALENCE = cd -P $(1) && \
   { echo "input_paths:"; \
     echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
     echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
@@ -61,6 +61,8 @@ EQUIVALENCE = cd $(realpath $(1)) && \
     echo "clock: [$(subst $(space),$(comma) ,$(strip $(3)))]"; \
     echo "control_rule: off"; \
     echo "constants: {scan_en: 0, scan_mode: 0}"; \
+    echo "reset: {rst_core_n: 0, rst_ring_n: 0}"; \
+    echo "reset_cycles: 4"; \
     echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
     echo "hints: ['net/stages']"; \
     echo "budget_wall_s: 3600"; \
