@@ -89,16 +89,16 @@ set_output_delay {*}$core -max 4000 $core_scan_out
 set_output_delay {*}$core -min 0    $core_scan_out
 
 # Shift is off in this mode, so no register captures a chain input and no
-# chain output is sampled. Four cycles keep the chain ports timed without
-# fitting their 4 ns budget into one period. Shift timing is the shift
-# mode's.
-set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
+# chain output is sampled. The chain ports keep their 4 ns budgets and get
+# the shift period of 10 ns (eight cycles), whose timing the shift mode
+# checks.
+set_multicycle_path -setup 8 -from [get_ports {scan_in[*]}]
 # Hold stays at the launch edge.
-set_multicycle_path -hold 3 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 7 -from [get_ports {scan_in[*]}]
 # The chain outputs alike
-set_multicycle_path -setup 4 -to [get_ports {scan_out[*]}]
+set_multicycle_path -setup 8 -to [get_ports {scan_out[*]}]
 # Hold stays at the launch edge.
-set_multicycle_path -hold 3 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 7 -to [get_ports {scan_out[*]}]
 
 # -----------------------------------------------------------------------------
 # clk_ring: register ring and its scan chains

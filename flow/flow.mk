@@ -106,11 +106,13 @@ $$($(1)_results)/%.def: $$($(1)_results)/%.odb
 $$($(1)_results)/3_place.png: $$($(1)_results)/3_5_place_dp.def
 	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS='$(filter %.lef,$(3))' \
 	  openroad -exit -no_init flow/scripts/picture.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	convert $$@ -colors 8 PNG8:$$@
 
 endef
 
 SLICE_VIEWS := $(call flow_dir,ars_slice)/views
-SLICE_BLOCK := $(SLICE_VIEWS)/ars_slice.lef $(SLICE_VIEWS)/ars_slice_slow.lib $(SLICE_VIEWS)/ars_slice_fast.lib
+SLICE_BLOCK := $(SLICE_VIEWS)/ars_slice.lef $(SLICE_VIEWS)/ars_slice_slow.lib \
+               $(SLICE_VIEWS)/ars_slice_fast.lib $(SLICE_VIEWS)/ars_slice_typical.lib
 
 $(eval $(call level_rules,ars_slice,slice,))
 $(eval $(call level_rules,hanley_ars,slice top,$(SLICE_BLOCK)))
@@ -152,14 +154,17 @@ ci-flow: $(ars_slice_results)/3_3_place_gp.odb
 	$(call EQUIVALENCE,$(CI_DIR),ars_slice,clk_core clk_ring)
 
 # The placed slice and the flow's settings against the floorplan and scan
-# targets, and the check itself against a floorplan known to be wrong.
-check-floorplan: $(ars_slice_results)/3_3_place_gp.def
-	python3 scripts/check_floorplan.py --level ars_slice --def $< \
-	  --config $(ars_slice_config)
+# targets, the top as well where it is placed, and the check itself against
+# a floorplan known to be wrong.
+TOP_PLACED = $(wildcard $(hanley_ars_results)/3_5_place_dp.def)
+check-floorplan: $(ars_slice_results)/3_5_place_dp.def
+	python3 scripts/check_floorplan.py --level ars_slice --def $< --config $(ars_slice_config)
+	$(if $(TOP_PLACED),python3 scripts/check_floorplan.py --level hanley_ars --def $(TOP_PLACED) \
+	  --config $(hanley_ars_config) --lef $(SLICE_VIEWS)/ars_slice.lef)
 	! python3 scripts/check_floorplan.py --level ars_slice \
 	  --def tests/cases/floorplan/bad_slice.def --config tests/cases/floorplan/bad_slice.mk \
 	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1
-	grep -q FAIL $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL" $(FLOW_BUILD)/check_floorplan_bad.log
 
 # Constraints and taps of every level before routing: the slice as CI
 # places it, the top from its placement where there is one, else from its

@@ -279,7 +279,7 @@ def check_macros(design, sizes, targets, level, failures):
     print(f"{len(macros)} macros, {len(files)} register files")
 
 
-def check_chains(design, failures):
+def check_chains(design, blocks, failures):
     pins_of = defaultdict(dict)
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -300,11 +300,16 @@ def check_chains(design, failures):
             net = pins_of[inst].get("CLK" if masters[inst].startswith("ICG") else "A")
         return None
 
+    # A chain that enters a hardened block leaves it by the block's own scan
+    # output of the same index; the block's check counts its flops.
     def next_stage(net, seen):
         found = []
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN":
                 found.append(("port", pin))
+            elif inst in blocks and pin.startswith("scan_in[") and inst not in seen:
+                seen.add(inst)
+                found.extend(next_stage(pins_of[inst].get(pin.replace("scan_in", "scan_out")), seen))
             elif pin == "SI":
                 found.append(("flop", inst))
             elif pin == "A" and PASS_THROUGH.match(masters.get(inst, "")) and inst not in seen:
@@ -336,6 +341,8 @@ def check_chains(design, failures):
             failures.append(f"chain {index} ends at {end}")
         if len(flops) > CHAIN_LIMIT:
             failures.append(f"chain {index} holds {len(flops)} flops, over {CHAIN_LIMIT}")
+        if not flops and end is not None:
+            continue
         if len(clocks) != 1 or None in clocks:
             failures.append(f"chain {index} mixes clocks {sorted(map(str, clocks))}")
         longest = max(longest, len(flops))
@@ -390,7 +397,9 @@ def main():
     check_spare_reach(design, failures)
     check_pins(design, targets, failures)
     check_macros(design, sizes, targets, arguments.level, failures)
-    check_chains(design, failures)
+    blocks = {name for name, (master, place) in design["components"].items()
+              if master in sizes and sizes[master][1] > 0.27 * 2}
+    check_chains(design, blocks, failures)
 
     for failure in failures:
         print(f"FAIL {failure}")

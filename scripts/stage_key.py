@@ -10,6 +10,7 @@ from pathlib import Path
 RULE = re.compile(r"^# -{10,}$")
 TITLE = re.compile(r"^# ([A-Z][A-Za-z ]*)$")
 SCRIPT = re.compile(r"flow/scripts/[a-z_]+\.tcl")
+SIBLING = re.compile(r"\[info script\]\]\s+([a-z_]+\.tcl)\]")
 
 
 def sections(config):
@@ -37,8 +38,12 @@ def main():
             sys.exit(f"stage_key.py: {config} has no section '{title}'")
         text = "\n".join(found[title])
         print(text)
-        for script in sorted(set(SCRIPT.findall(text))):
-            print((root / script).read_text())
+        scripts = sorted(set(SCRIPT.findall(text)))
+        while scripts:
+            script = root / scripts.pop(0)
+            content = script.read_text()
+            print(content)
+            scripts.extend(f"flow/scripts/{name}" for name in SIBLING.findall(content))
 
 
 if __name__ == "__main__":

@@ -38,8 +38,8 @@ export MAX_ROUTING_LAYER     = M6
 
 # Outline 2:1, long edges north and south, on the site and row grid, sized
 # for 56% utilization with scan flops and spares
-export DIE_AREA         = 0 0 244.62 122.31
-export CORE_AREA        = 0 0 244.62 122.31
+export DIE_AREA         = 0 0 230.04 115.02
+export CORE_AREA        = 0 0 230.04 115.02
 
 export FOOTPRINT_TCL    = $(FLOW_ROOT)/flow/scripts/slice_pins.tcl
 export PIN_LAYER_H      = M4
@@ -77,7 +77,8 @@ export SHORT_ROW         = 14.0
 # Power grid
 # -----------------------------------------------------------------------------
 
-export PDN_TCL          = $(FLOW_ROOT)/flow/scripts/slice_pdn.tcl
+export PDN_TCL          = $(FLOW_ROOT)/flow/scripts/grid.tcl
+export GRID_PIN_LAYER   = M6
 export GRID_M5_PITCH    = 5.4
 export GRID_M6_PITCH    = 5.4
 
@@ -100,7 +101,7 @@ export SCAN_BAND             = 5.4
 # cluster in x plus y, and six clusters each next to S2 and next to the
 # reorder timers and status register.
 export SPARES_TCL            = $(FLOW_ROOT)/flow/scripts/spares.tcl
-export SPARE_LATTICE         = 12 6 0 0 244.62 122.31
+export SPARE_LATTICE         = 12 6 0 0 230.04 115.02
 export SPARE_BANDS           =
 export SPARE_REACH           = 25.0
 export SPARE_CLOCK           = clk_core

@@ -12,8 +12,10 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $::env(DEF)
 
-# Cells and macros over the outline, without the grid and the wires
-save_image -width 1000 \
+# Cells and macros over the outline, without the grid and the wires; the
+# detailed view draws cells narrower than a pixel too.
+save_image -width 640 \
   -display_option {Nets/* false} \
   -display_option {Misc/Instances/* false} \
+  -display_option {{Misc/Detailed view} true} \
   $::env(IMAGE)

@@ -5,6 +5,8 @@
 # Macro pins are all on the west edge, on M4, so a pair faces across a
 # channel with its left macro mirrored (MY) and its right macro in R0.
 
+source [file join [file dirname [info script]] place_on_grid.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -33,22 +35,6 @@ proc macros_like {pattern count} {
   return [lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }]
 }
 
-# Places snap to the site grid of the rows, so that the rows cut around
-# the halos keep whole sites.
-proc place {inst x y orient} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set row   [lindex [$block getRows] 0]
-  set site  [$row getSite]
-  lassign [$row getOrigin] x0 y0
-  set step_x [$site getWidth]
-  set step_y [$site getHeight]
-  set x [expr {($x0 + round(($x * $dbu - $x0) / $step_x) * $step_x) / double($dbu)}]
-  set y [expr {($y0 + round(($y * $dbu - $y0) / $step_y) * $step_y) / double($dbu)}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-}
-
 proc size_of {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set master [$inst getMaster]
@@ -71,7 +57,7 @@ set table [macros_like $::env(SLICE_TABLE_MACROS) 4]
 lassign [size_of [lindex $table 0]] width height
 set columns [pair_columns [expr {$core_llx + $halo}] $width $channel $halo]
 foreach inst $table column $columns orient {MY R0 MY R0} {
-  place $inst $column [expr {$core_ury - $halo - $height}] $orient
+  place_on_grid [$inst getName] $column [expr {$core_ury - $halo - $height}] $orient
 }
 set table_east [expr {[lindex $columns 3] + $width + $halo}]
 
@@ -89,7 +75,7 @@ proc place_buffer {macros x0 y0 channel halo} {
     set column [expr {2 * ($word % 2) + $word / 4}]
     set row    [expr {($word / 2) % 2}]
     set orient [expr {$column % 2 ? "R0" : "MY"}]
-    place [lindex $macros $word] [lindex $columns $column] \
+    place_on_grid [[lindex $macros $word] getName] [lindex $columns $column] \
       [expr {$y0 + $row * ($height + 2 * $halo)}] $orient
   }
 }

@@ -7,35 +7,12 @@
 # west half, cout and the group loads over the east half, and clocks,
 # resets, ring and scan in the middle.
 
+source [file join [file dirname [info script]] pin_groups.tcl]
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set width  [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set middle [expr {$width / 2.0}]
-
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
-  }
-  return [lsort -dictionary -unique $names]
-}
-
-proc bus_bits {name low count} {
-  set bits {}
-  for {set bit $low} {$bit < $low + $count} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
-proc edge_group {names edge from to} {
-  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $from]-[format %.2f $to]
-  set_io_pin_constraint -pin_names $names -group -order
-}
 
 # -----------------------------------------------------------------------------
 # South edge: one stretch per link and direction

@@ -113,6 +113,19 @@ foreach {patterns count} $::env(SPARE_DENSE) {
   }
 }
 
+# The group of the fenced region that holds a point, so that a cluster
+# placed there may stay
+proc fence_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return "NULL"
+}
+
 # -----------------------------------------------------------------------------
 # Clusters
 # -----------------------------------------------------------------------------
@@ -123,6 +136,7 @@ set spare_area 0
 foreach place $places cluster [lsearch -all $places *] {
   lassign [free_point {*}$place $blocked $dbu] x y
   lappend centres [list $x $y]
+  set fence [fence_at $x $y]
 
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${cluster}_tie]
   set low [odb::dbNet_create $block spare_${cluster}_low]
@@ -130,6 +144,9 @@ foreach place $places cluster [lsearch -all $places *] {
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
+  if {$fence ne "NULL"} {
+    $fence addInst $tie
+  }
   set spare_area [expr {$spare_area + [master_area TIELOx1_ASAP7_75t_R]}]
 
   set index 0
@@ -147,6 +164,9 @@ foreach place $places cluster [lsearch -all $places *] {
       }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      if {$fence ne "NULL"} {
+        $fence addInst $inst
+      }
       if {![string match SDFH* $cell]} {
         $inst setDoNotTouch 1
       }

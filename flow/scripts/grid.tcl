@@ -1,5 +1,5 @@
 # =============================================================================
-# slice_pdn.tcl : power grid of the slice, M1 to M6
+# grid.tcl : power grid of the rows, M1 to M6, and of the register files
 # =============================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -9,10 +9,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # -----------------------------------------------------------------------------
-# Rails and straps, with the M6 straps as the pins that the top joins
+# Rails and straps; the top layer's straps are the level's supply pins
 # -----------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(GRID_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \

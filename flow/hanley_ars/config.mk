@@ -1,0 +1,121 @@
+# =============================================================================
+# config.mk : flow settings of the top level
+# =============================================================================
+
+FLOW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE     := $(FLOW_ROOT)/build/flow/ars_slice/views
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME      = hanley_ars
+export PLATFORM         = asap7
+export VERILOG_FILES    = $(FLOW_ROOT)/build/flow/hanley_ars/synth/hanley_ars.v
+export SDC_FILE         = $(FLOW_ROOT)/constraints/hanley_ars.func.sdc
+
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export REGISTER_FILES   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(REGISTER_FILES) $(SLICE)/ars_slice_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(REGISTER_FILES) $(SLICE)/ars_slice_fast.lib
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE)/ars_slice.lef
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Every step sees every setting, so that the pins placed with the floorplan
+# are not placed again in the placement step.
+export KEEP_VARS        = 1
+
+# Over the slices the top has only M7, which is vertical.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Four slices 4.05 um apart (75 sites) and a link band of eight rows set
+# the width and the south part, and about 5:1 sets the height: 17,265
+# sites by 691 rows.
+export DIE_AREA          = 0 0 932.31 186.57
+export CORE_AREA         = 0 0 932.31 186.57
+
+export FOOTPRINT_TCL     = $(FLOW_ROOT)/flow/scripts/top_pins.tcl
+export PIN_LAYER_H       = M4
+export PIN_LAYER_V       = M5
+export TOP_SLICE_PITCH   = 234.09
+export TOP_LINK_BAND     = 2.16
+export TOP_INGRESS_WIDTH = 200.0
+
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE      = *.stage1?_* *.out_sync?_*
+
+# -----------------------------------------------------------------------------
+# Macro placement
+# -----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/scripts/top_macros.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export TOP_MACRO_HALO      = 1.0
+export TOP_TABLE_CHANNEL   = 8.0
+
+# Regions over the west half of slice 0 and the east half of slice 3 keep
+# each port's group select and agers beside its group-load copy.
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/top_regions.tcl
+export TOP_REGIONS         = west 0 117.18 115.02 186.57 \
+                               {g_port?[01]?.u_select.* u_table.g_macro?[0123]?.*} \
+                             east 817.29 117.18 932.31 186.57 \
+                               {g_port?[23]?.u_select.* u_table.g_macro?[4567]?.*}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+# A halo of two microns leaves no rows in the 4.05 um channels between
+# slices, so no cell is placed there.
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_TAPCELL_TCL  = $(FLOW_ROOT)/flow/scripts/channel_taps.tcl
+export SHORT_ROW         = 14.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+export PDN_TCL          = $(FLOW_ROOT)/flow/scripts/top_pdn.tcl
+export GRID_PIN_LAYER   = M7
+export GRID_M5_PITCH    = 5.4
+export GRID_M6_PITCH    = 5.4
+export GRID_M7_PITCH    = 2.688
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains of at most 400 flops, 0 to 94 on clk_core and 95 on clk_ring;
+# chains 96 to 287 pass through to the slices.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/after_global_place.tcl
+export SCAN_STITCH_TCL       = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS           = clk_core 0-94 clk_ring 95
+export SCAN_CHAIN_LIMIT      = 400
+export SCAN_BAND             = 5.4
+
+# Spares: a 42 x 3 lattice over the strip and 24 clusters along the link
+# band, so that every site is within 25 um of a cluster in x plus y.
+export SPARES_TCL            = $(FLOW_ROOT)/flow/scripts/spares.tcl
+export SPARE_LATTICE         = 42 3 0 117.18 932.31 186.57
+export SPARE_BANDS           = 24 1.08 0 932.31
+export SPARE_REACH           = 25.0
+export SPARE_CLOCK           = clk_core
+export SPARE_DENSE_SPACING   = 4.0
+export SPARE_DENSE           =
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 0
+export PLACE_TNS_PERCENT     = 100

@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+r01,ars_slice,synthesis,1,,,,,9700.0,60847
+r02,ars_slice,placement,71.5,0,1.0,,0,11719.0,68761
+r03,ars_slice,placement,51.9,0,2.5,,0,11663.7,69265
+r04,hanley_ars,synthesis,6,,,,,11238.0,64352
+r05,hanley_ars,placement,-209.8,-8091.8,0.8,0.0993,0,15587.6,91069
+r06,ars_slice,placement,58.3,0,3.8,,0,11330.9,66054
+r07,hanley_ars,placement,-452.5,-13375.8,6.7,,0,15840.5,93015
+r08,hanley_ars,placement,-1081.5,-125199.0,5.9,,0,16196.1,97923
+r09,hanley_ars,placement,-496.4,-4982.1,8.0,0.0986,0,16037.9,95869
+r10,ars_slice,synthesis,,,,,,8094.1,49308
+r11,ars_slice,placement,71.2,0,-2.0,0.0988,0,9829.2,56888
+r12,hanley_ars,synthesis,,,,,,11214.3,63956
+r13,hanley_ars,placement,-305.3,-10904.2,7.5,0.0996,0,15785.7,92222
