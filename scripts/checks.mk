@@ -143,7 +143,7 @@ check-scan: $(CHECKS_DIR)/cells/cells.v $(CHECKS_DIR)/ars_slice/layout.v $(CHECK
 RESET_DIR   := $(CHECKS_DIR)/reset_x
 RESET_BENCH := tests/reset_x/reset_x_tb.sv
 RESET_RTL    = $(sort $(wildcard rtl/common/*.sv rtl/macros/*.sv rtl/slice/*.sv rtl/top/*.sv)) \
-               tb/cells/ICGx1_ASAP7_75t_R.sv
+               $(wildcard tb/cells/*.sv)
 RESET_FAULT := tests/cases/reset_x/count_without_reset.patch
 
 # The kit's cell models are RVT only. The LVT and SLVT cells behave alike,
