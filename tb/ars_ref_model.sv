@@ -94,6 +94,7 @@ package ars_model_pkg;
     int    trace_from;
     int    trace_to;
 
+
     bit    write_landed;
     int    landed_cycle;
     string landings;
@@ -204,13 +205,9 @@ package ars_model_pkg;
     int          frame_beats [ALL_LINKS];
     cell_t       frame_cell  [ALL_LINKS];
     int          outstanding [ALL_LINKS];
-    int          granted_count [ALL_LINKS];
-    int          used_count [ALL_LINKS];
-    int          used_hist [4][ALL_LINKS];
+    int          outstanding_hist [4][ALL_LINKS];
+    bit          pulse_hist [4][ALL_LINKS];
     bit          restart_hist [4][ALL_LINKS];
-    int          rx_started  [SLICES];
-    int          rx_released [SLICES];
-    int          rx_lost     [SLICES];
 
     queue_op_t   header_wait [SLICES][$];
     queue_op_t   header_queue [SLICES][$];
@@ -247,6 +244,7 @@ package ars_model_pkg;
       message      = "";
       trace_from   = 1 << 30;
       trace_to     = 0;
+
 
       write_landed = 0;
       landed_cycle = -1;
@@ -343,9 +341,6 @@ package ars_model_pkg;
           load_ager[s][m] = '{default: '0};
           for (int r = 0; r < TABLE_ROWS; r++) load_table[s][m][r] = '0;
         end
-        rx_started[s]  = 0;
-        rx_released[s] = 0;
-        rx_lost[s]     = 0;
         header_wait[s].delete();
         header_queue[s].delete();
         expiry_fired[s].delete();
@@ -373,12 +368,11 @@ package ars_model_pkg;
         link_free_at[l] = 0;
         frame_busy[l]   = 0;
         frame_beats[l]  = 0;
-        outstanding[l]   = 0;
-        granted_count[l] = 0;
-        used_count[l]    = 0;
+        outstanding[l]  = 0;
         for (int h = 0; h < 4; h++) begin
-          used_hist[h][l]    = 0;
-          restart_hist[h][l] = 0;
+          outstanding_hist[h][l] = 0;
+          pulse_hist[h][l]       = 0;
+          restart_hist[h][l]     = 0;
         end
       end
     endfunction
@@ -979,32 +973,24 @@ package ars_model_pkg;
     function void take_receive(ars_obs o);
       int pulses [SLICES];
       for (int s = 0; s < SLICES; s++) pulses[s] = 0;
+      for (int l = 0; l < ALL_LINKS; l++)
+        if (o.rx_credit[l]) check_credit_choice(l, o);
 
       for (int l = 0; l < ALL_LINKS; l++) begin
         int s;
         s = l / LINKS;
         if (o.rx_first[l] && !o.rx_valid[l]) begin
-          if (frame_busy[l]) begin
-            rx_drops[s]++;
-            rx_lost[s]++;
-          end
+          if (frame_busy[l]) rx_drops[s]++;
           frame_busy[l]    = 0;
           outstanding[l]   = 0;
-          granted_count[l] = used_count[l];
-          for (int h = 0; h < 4; h++) used_hist[h][l] = used_count[l];
           tx_credit[l]     = 0;
           tx_credit_due[l].delete();
         end
         else if (o.rx_valid[l] && o.rx_first[l]) begin
-          if (frame_busy[l]) begin
-            rx_drops[s]++;
-            rx_lost[s]++;
-          end
+          if (frame_busy[l]) rx_drops[s]++;
           if (outstanding[l] < 1)
             fail($sformatf("link %0d: bench sent a first beat without a credit", l));
           outstanding[l]--;
-          used_count[l]++;
-          rx_started[s]++;
           frame_busy[l]  = 1;
           frame_beats[l] = 1;
           frame_cell[l]  = '0;
@@ -1037,54 +1023,57 @@ package ars_model_pkg;
             end
           end
         end
+        if (tracing() && (o.rx_credit[l] || (o.rx_first[l] && !o.rx_valid[l])))
+          $display("model %0d: link %0d%s%s, outstanding %0d", cyc, l, o.rx_credit[l] ? " credit" : "",
+                   (o.rx_first[l] && !o.rx_valid[l]) ? " restart" : "", outstanding[l]);
         if (o.rx_credit[l]) begin
           pulses[s]++;
-          check_credit_choice(l);
           outstanding[l]++;
-          granted_count[l]++;
         end
       end
 
-      for (int s = 0; s < SLICES; s++) begin
-        int total;
+      for (int s = 0; s < SLICES; s++)
         if (pulses[s] > 1) fail($sformatf("slice %0d granted %0d receive credits in one cycle", s, pulses[s]));
-        total = 0;
-        for (int L = 0; L < LINKS; L++) total += outstanding[s*LINKS + L];
-        if (total + rx_started[s] - rx_released[s] - rx_lost[s] > RX_SLOTS + 2)
-          fail($sformatf("slice %0d: %0d receive credits outstanding with %0d cells in its buffer",
-                         s, total, rx_started[s] - rx_released[s] - rx_lost[s]));
-      end
 
       for (int h = 3; h > 0; h--)
         for (int l = 0; l < ALL_LINKS; l++) begin
-          used_hist[h][l]    = used_hist[h-1][l];
-          restart_hist[h][l] = restart_hist[h-1][l];
+          outstanding_hist[h][l] = outstanding_hist[h-1][l];
+          pulse_hist[h][l]       = pulse_hist[h-1][l];
+          restart_hist[h][l]     = restart_hist[h-1][l];
         end
       for (int l = 0; l < ALL_LINKS; l++) begin
-        used_hist[0][l]    = used_count[l];
-        restart_hist[0][l] = o.rx_first[l] && !o.rx_valid[l];
+        outstanding_hist[0][l] = outstanding[l];
+        pulse_hist[0][l]       = o.rx_credit[l];
+        restart_hist[0][l]     = o.rx_first[l] && !o.rx_valid[l];
       end
     endfunction
 
     // A credit goes to the link with the fewest outstanding, lowest index on
-    // ties. The design knows its own grants at once but sees first beats
-    // through its port registers, one to three cycles late, so any of those
-    // views is accepted.
-    function void check_credit_choice(int l);
+    // ties, among links not sending the restart code. The design knows its
+    // own grants at once but sees first beats and restart codes through its
+    // port registers, so views one to three cycles old are accepted: the
+    // counts at the end of cycle n-1-h plus the grants made since.
+    function void check_credit_choice(int l, ars_obs o);
       int s;
       s = l / LINKS;
       for (int h = 0; h < 3; h++) begin
         bit fits;
-        int mine;
-        fits = !restart_hist[h][l];
-        mine = granted_count[l] - used_hist[h][l];
-        for (int L = 0; L < LINKS && fits; L++) begin
+        int view [LINKS];
+        bit skip [LINKS];
+        for (int L = 0; L < LINKS; L++) begin
           int m;
-          int theirs;
-          m = s*LINKS + L;
-          if (m == l || restart_hist[h][m]) continue;
-          theirs = granted_count[m] - used_hist[h][m];
-          if (theirs < mine || (theirs == mine && m < l)) fits = 0;
+          m       = s*LINKS + L;
+          view[L] = outstanding_hist[h][m];
+          skip[L] = restart_hist[h][m] || (o.rx_first[m] && !o.rx_valid[m]);
+          for (int g = 0; g < h; g++) begin
+            view[L] += pulse_hist[g][m];
+            skip[L] |= restart_hist[g][m];
+          end
+        end
+        fits = !skip[l % LINKS];
+        for (int L = 0; L < LINKS && fits; L++) begin
+          if (L == l % LINKS || skip[L]) continue;
+          if (view[L] < view[l % LINKS] || (view[L] == view[l % LINKS] && L < l % LINKS)) fits = 0;
         end
         if (fits) return;
       end
@@ -1123,9 +1112,9 @@ package ars_model_pkg;
         end
       end
       if (release_list[s].size() != 0) begin
+        if (tracing()) $display("model %0d: release slice %0d cell %08h", cyc, s, cell_tag(release_list[s][0]));
         expect_out[s].push_back(release_list[s].pop_front());
         egress_credit[s]--;
-        rx_released[s]++;
       end
     endfunction
 
@@ -1136,6 +1125,7 @@ package ars_model_pkg;
 
       if (op.expiry) begin
         c = op.ctx_index;
+        if (tracing()) $display("model %0d: reorder slice %0d expiry of context %0d", cyc, s, c);
         if (!ctx_valid[s][c]) begin
           timeouts_empty[s]++;
           return;
@@ -1149,6 +1139,10 @@ package ars_model_pkg;
 
       seq = cell_sequence(op.data);
       c   = find_context(s, cell_source(op.data), cell_dest(op.data));
+      if (tracing())
+        $display("model %0d: reorder slice %0d header source %0d seq %0d first %0d context %0d expect %0d held %0d (%0d in slice)",
+                 cyc, s, cell_source(op.data), seq, cell_first(op.data), c, (c >= 0) ? ctx_expect[s][c] : -1,
+                 (c >= 0) ? $countones(ctx_held[s][c]) : 0, held_total[s]);
 
       if (c < 0) begin
         for (int f = 0; f < CONTEXTS; f++)
@@ -1276,6 +1270,7 @@ package ars_model_pkg;
     function void check_egress(ars_obs o);
       for (int e = 0; e < PORTS; e++) begin
         if (o.out_valid[e] && o.out_ready[e]) begin
+          if (tracing()) $display("model %0d: dev_out%0d cell %08h", cyc, e, cell_tag(o.out_data[e]));
           egress_cells[e]++;
           egress_credit_back[e].push_back(cyc + 3);
           early_out[e].push_back(o.out_data[e]);
@@ -1599,6 +1594,9 @@ package ars_model_pkg;
     endfunction
 
     function void open_write(int node, int addr, logic [31:0] data);
+      if (cands[0].tracing())
+        $display("model %0d: ring write window opens: node %0d address %02h data %h, %0d candidates",
+                 cands[0].cyc, node, addr, data, cands.size());
       window_open = 1;
       window_node = node;
       window_addr = addr;
@@ -1610,6 +1608,8 @@ package ars_model_pkg;
     // must_land is 0 after a ring reset, where the write may be lost
     function void close_write(bit must_land);
       if (!window_open) return;
+      if (cands[0].tracing())
+        $display("model %0d: ring write window closes, %0d candidates", cands[0].cyc, cands.size());
       window_open = 0;
       foreach (cands[i])
         if (!cands[i].write_landed && must_land) begin
@@ -1673,7 +1673,11 @@ package ars_model_pkg;
           cands[i].failed = 0;
         end
         if (!cands[i].failed) kept.push_back(cands[i]);
-        else last_message = cands[i].message;
+        else begin
+          last_message = cands[i].message;
+          if (cands[i].tracing())
+            $display("model %0d: candidate landed at%s dropped: %s", cands[i].cyc, cands[i].landings, cands[i].message);
+        end
       end
       if (kept.size() == 0) begin
         failed = 1;

@@ -15,7 +15,7 @@ package ars_tb_pkg;
   localparam int TX_SLOTS       = 64;
   localparam int RX_SLOTS       = 64;
   localparam int EGRESS_CREDITS = 6;
-  localparam int CONTEXTS       = 64;
+  localparam int CONTEXTS       = 32;
   localparam int HOLD_CAP       = 56;
   localparam int WINDOW         = 16;
   localparam int TABLE_ROWS     = 128;

@@ -257,6 +257,10 @@ module hanley_ars_tb;
   endfunction
 
   function automatic void send_rx(int link, cell_t c, int delay);
+    if (models.primary().tracing())
+      $display("bench %0d: queue on link %0d cell %08h source %0d seq %0d not before %0d (backlog %0d, credits %0d)",
+               cycle, link, cell_tag(c), cell_source(c), cell_sequence(c), cycle + delay, partner[link].backlog(),
+               partner[link].credits);
     partner[link].queue_cell(c, cycle + delay);
   endfunction
 
@@ -278,7 +282,8 @@ module hanley_ars_tb;
     int unsigned tag;
     string       place;
     tag   = cell_tag(c);
-    place = $sformatf("%s %0d in cycle %0d", kind == 1 ? "link" : "dev_out", where, at);
+    if (kind == 1) place = $sformatf("link %0d in cycle %0d", where, at);
+    else place = $sformatf("dev_out%0d in cycle %0d", where, at);
     if (!cell_kind.exists(tag)) begin
       if (cell_lost.exists(tag)) bench_fail($sformatf("cell %08h, lost in a core reset, came out on %s", tag, place));
       else if (cell_done.exists(tag)) bench_fail($sformatf("cell %08h came out twice, again on %s", tag, place));
@@ -490,6 +495,13 @@ module hanley_ars_tb;
     return addr >= SL_TX_CELLS;
   endfunction
 
+  function automatic string access_name(bit write);
+    string name;
+    if (write) name = "write";
+    else name = "read";
+    return name;
+  endfunction
+
   // One frame and its response. The response must show done, the hop count
   // used up, the node's verdict on the address and the data of section 6.
   task automatic ring_access(input int node, input bit write, input int addr, input logic [31:0] data,
@@ -508,8 +520,8 @@ module hanley_ars_tb;
     command        = {2'b00, 1'b0, 1'b0, write, 3'(node)};
     u_ring.send(command, 8'(addr), data);
     u_ring.wait_response(200, got);
-    if (!got) bench_fail($sformatf("no ring response to %s of node %0d address %02h",
-                                   write ? "write" : "read", node, addr));
+    if (!got) bench_fail($sformatf("no ring response to the %s of node %0d address %02h",
+                                   access_name(write), node, addr));
     @(posedge clk_core);
     @(posedge clk_core);
     response = u_ring.response;
@@ -655,8 +667,7 @@ module hanley_ars_tb;
         list  = "";
         shown = 0;
         foreach (cell_kind[tag]) begin
-          if (shown < 6) list = {list, $sformatf(" %08h(%s, born %0d)", tag, cell_kind[tag] == 1 ? "tx" : "rx",
-                                                 cell_born[tag])};
+          if (shown < 6) list = {list, $sformatf(" %08h (kind %0d, born %0d)", tag, cell_kind[tag], cell_born[tag])};
           shown++;
         end
         void'(models.primary().idle(what));
@@ -807,7 +818,8 @@ module hanley_ars_tb;
       bit busy;
       busy = 0;
       for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
-      if (!busy && models.primary().header_queue[s].size() == 0 && models.primary().expect_out[s].size() == 0)
+      if (!busy && models.primary().header_queue[s].size() == 0 && models.primary().expect_out[s].size() == 0 &&
+          models.primary().held_total[s] == 0)
         break;
       wait_cycles(8);
       waited += 8;
@@ -838,17 +850,11 @@ module hanley_ars_tb;
     flow_cells(3, 100, 7, 4, 4, 0);
     wait_quiet(0, 600);
 
-    // Hold cap: eight flows hold eight cells each behind a missing cell
-    for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 0, 0, 0);
-    wait_quiet(0, 400);
-    for (int f = 0; f < 8; f++) flow_cells((f + 1) % 8, 110 + f, 9, 2, 9, 0);
-    for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 1, 1, 220);
-    wait_quiet(0, 1500);
-
-    // Context exhaustion: sixty new flows, then each sends two cells swapped
-    for (int f = 0; f < 60; f++) flow_cells(f % 8, 200 + f, 11, 0, 0, 0);
+    // Context exhaustion: 66 new flows beside the two above, then each sends
+    // two cells swapped
+    for (int f = 0; f < 66; f++) flow_cells(f % 8, 200 + f, 11, 0, 0, 0);
     wait_quiet(0, 800);
-    for (int f = 0; f < 60; f++) begin
+    for (int f = 0; f < 66; f++) begin
       flow_cells(f % 8, 200 + f, 11, 2, 2, 0);
       flow_cells(f % 8, 200 + f, 11, 1, 1, 0);
     end
@@ -901,6 +907,13 @@ module hanley_ars_tb;
     flow_cells(2, 320, 17, 3, 3, 0);
     flow_cells(2, 320, 17, 0, 0, 0);
     wait_quiet(0, 800);
+
+    // Hold cap: eight flows hold eight cells each behind a missing cell
+    for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 0, 0, 0);
+    wait_quiet(0, 400);
+    for (int f = 0; f < 8; f++) flow_cells((f + 1) % 8, 110 + f, 9, 2, 9, 0);
+    for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 1, 1, 220);
+    wait_quiet(0, 1500);
 
     drain(3000);
     ring_read(1, SL_LATE_CELLS);
@@ -1081,13 +1094,16 @@ module hanley_ars_tb;
   // Ring reset alone: in a frame, and while a node handles one
   // --------------------------------------------------------------------------
 
-  task automatic ring_reset_pulse(int ring_cycles);
+  // After the pin rises, settle ring cycles pass before the next access;
+  // 2 is the two-flop synchronizer
+  task automatic ring_reset_pulse(int ring_cycles, int settle);
     @(posedge clk_ring);
     #0.2;
     rst_ring_n = 1'b0;
     repeat (ring_cycles) @(posedge clk_ring);
     #0.2;
     rst_ring_n = 1'b1;
+    repeat (settle) @(posedge clk_ring);
   endtask
 
   task automatic run_ring_reset();
@@ -1101,7 +1117,7 @@ module hanley_ars_tb;
 
     // Cut inside a frame: the write is lost
     u_ring.send({5'b00001, 3'd0}, 8'(TOP_SCRATCH), 32'h3333_4444, 3);
-    ring_reset_pulse(4);
+    ring_reset_pulse(4, 2);
     ring_read(0, TOP_SCRATCH);
     if (scratch != 32'h1111_2222) bench_fail("a frame cut by the ring reset was performed");
 
@@ -1114,14 +1130,14 @@ module hanley_ars_tb;
     ring_track     = 1;
     u_ring.send({5'b00001, 3'd4}, 8'(SL_LINK_ENABLE), 32'h3c);
     repeat (2) @(posedge clk_ring);
-    ring_reset_pulse(3);
+    ring_reset_pulse(3, 2);
     ring_read_after_reset(4, SL_LINK_ENABLE);
 
     scratch_other = 32'h5555_6666;
     ring_track    = 0;
     u_ring.send({5'b00001, 3'd0}, 8'(TOP_SCRATCH), 32'h5555_6666);
     repeat (3) @(posedge clk_ring);
-    ring_reset_pulse(5);
+    ring_reset_pulse(5, 2);
     ring_read(0, TOP_SCRATCH);
     scratch_other = 0;
 
@@ -1129,6 +1145,10 @@ module hanley_ars_tb;
     ring_write(0, TOP_SCRATCH, 32'h7777_8888);
     ring_read(0, TOP_SCRATCH);
     wait_cycles(400);
+
+    // The access in the very first ring cycle after the pin rises
+    ring_reset_pulse(4, 0);
+    ring_read(0, TOP_SCRATCH);
     drain(4000);
     check_counters();
   endtask
