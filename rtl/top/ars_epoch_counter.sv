@@ -1,5 +1,5 @@
 // ============================================================================
-// ars_epoch_counter.sv : epoch boundaries and report slot phase
+// ars_epoch_counter.sv : epoch boundaries of the group-load tables
 // ============================================================================
 
 module ars_epoch_counter (
@@ -7,7 +7,6 @@ module ars_epoch_counter (
   input  logic        rst,
   input  logic        started,
   input  logic [15:0] epoch_length,
-  output logic [1:0]  phase,
   output logic        boundary
 );
 
@@ -20,9 +19,7 @@ module ars_epoch_counter (
   always_ff @(posedge clk) begin
     if (rst || !started) begin
       count <= 16'd0;
-      phase <= 2'd0;
     end else begin
-      phase <= phase + 2'd1;
       if (boundary) begin
         count <= 16'd0;
       end else begin

@@ -13,7 +13,7 @@ module ars_group_select #(
   input  logic [127:0] rd_data,
   input  logic         g2_first,
   input  logic         g2_move,
-  input  logic [27:0]  occupancy,
+  input  logic [47:0]  occupancy_gap,
   output logic [5:0]   beats
 );
 
@@ -76,8 +76,8 @@ module ars_group_select #(
   // --------------------------------------------------------------------------
 
   // Slice s ranks ahead of t when aged(s) - aged(t) is below
-  // occupancy(t) - occupancy(s). The occupancy side comes from registers, so
-  // it is ready long before the table data.
+  // occupancy(t) - occupancy(s). The occupancy side comes ready-made from
+  // registers in the allocator.
   logic [5:0] beats_now;
   logic [5:0] beats_held;
 
@@ -86,16 +86,16 @@ module ars_group_select #(
       localparam int PAIR = (s == 0) ? (t - 1) : (s + t);
       localparam bit S_FIRST = ((s - PORT + 4) % 4) < ((t - PORT + 4) % 4);
 
-      logic signed [7:0] occupancy_gap;
+      logic signed [7:0] pair_gap;
       logic signed [7:0] aged_gap;
 
-      assign occupancy_gap = $signed({1'b0, occupancy[7*t +: 7]}) - $signed({1'b0, occupancy[7*s +: 7]});
-      assign aged_gap      = $signed({4'd0, aged[s]}) - $signed({4'd0, aged[t]});
+      assign pair_gap = $signed(occupancy_gap[8*PAIR +: 8]);
+      assign aged_gap = $signed({4'd0, aged[s]}) - $signed({4'd0, aged[t]});
 
       if (S_FIRST) begin : g_tie_s
-        assign beats_now[PAIR] = aged_gap <= occupancy_gap;
+        assign beats_now[PAIR] = aged_gap <= pair_gap;
       end else begin : g_tie_t
-        assign beats_now[PAIR] = aged_gap < occupancy_gap;
+        assign beats_now[PAIR] = aged_gap < pair_gap;
       end
     end
   end

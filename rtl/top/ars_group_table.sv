@@ -23,7 +23,6 @@ module ars_group_table (
 
   logic       sweep_write;
   logic [6:0] sweep_row;
-  logic [1:0] phase;
   logic       boundary;
 
   ars_table_sweep u_sweep (
@@ -40,40 +39,39 @@ module ars_group_table (
     .rst          (rst),
     .started      (started),
     .epoch_length (epoch_length),
-    .phase        (phase),
     .boundary     (boundary)
   );
 
   // --------------------------------------------------------------------------
-  // Reports
+  // Reports, one writer at each end of the strip
   // --------------------------------------------------------------------------
 
-  logic       report_write;
-  logic       report_half;
-  logic [6:0] report_row;
-  logic [2:0] report_byte;
-  logic [3:0] report_load;
+  logic        report_write [2];
+  logic        report_half  [2];
+  logic [6:0]  report_row   [2];
+  logic [2:0]  report_byte  [2];
+  logic [3:0]  report_load  [2];
+  logic [63:0] report_data  [2];
+  logic [63:0] report_mask  [2];
 
-  ars_report_writer u_reports (
-    .clk         (clk),
-    .rst         (rst),
-    .started     (started),
-    .phase       (phase),
-    .gload_valid (gload_valid),
-    .gload_dest  (gload_dest),
-    .gload_load  (gload_load),
-    .write       (report_write),
-    .write_half  (report_half),
-    .write_row   (report_row),
-    .write_byte  (report_byte),
-    .write_load  (report_load)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_end
+    ars_report_writer u_reports (
+      .clk         (clk),
+      .rst         (rst),
+      .started     (started),
+      .gload_valid (gload_valid),
+      .gload_dest  (gload_dest),
+      .gload_load  (gload_load),
+      .write       (report_write[e]),
+      .write_half  (report_half[e]),
+      .write_row   (report_row[e]),
+      .write_byte  (report_byte[e]),
+      .write_load  (report_load[e])
+    );
 
-  logic [63:0] report_data;
-  logic [63:0] report_mask;
-
-  assign report_data = {8{4'd0, report_load}};
-  assign report_mask = 64'hFF << {report_byte, 3'd0};
+    assign report_data[e] = {8{4'd0, report_load[e]}};
+    assign report_mask[e] = 64'hFF << {report_byte[e], 3'd0};
+  end
 
   // --------------------------------------------------------------------------
   // Macros, macro m = 2 * port + destination bit 8
@@ -81,6 +79,7 @@ module ars_group_table (
 
   for (genvar m = 0; m < 8; m++) begin : g_macro
     localparam int PORT = m / 2;
+    localparam int END  = m / 4;
     localparam logic HALF = 1'(m % 2);
 
     logic        lookup_here;
@@ -99,7 +98,7 @@ module ars_group_table (
     logic [63:0] wr_mask;
 
     assign lookup_here = lookup[PORT] && (lookup_dest[9*PORT+8] == HALF);
-    assign report_here = report_write && (report_half == HALF);
+    assign report_here = report_write[END] && (report_half[END] == HALF);
 
     ars_load_ager u_ager (
       .clk         (clk),
@@ -108,8 +107,8 @@ module ars_group_table (
       .boundary    (boundary),
       .port_busy   (lookup_here),
       .report      (report_here),
-      .report_row  (report_row),
-      .report_link (report_byte),
+      .report_row  (report_row[END]),
+      .report_link (report_byte[END]),
       .read_data   (rd_data[64*m +: 64]),
       .read        (ager_read),
       .write       (ager_write),
@@ -131,9 +130,9 @@ module ars_group_table (
         wr_mask = {64{1'b1}};
       end else if (report_here) begin
         wr_en   = 1'b1;
-        wr_addr = report_row;
-        wr_data = report_data;
-        wr_mask = report_mask;
+        wr_addr = report_row[END];
+        wr_data = report_data[END];
+        wr_mask = report_mask[END];
       end else begin
         wr_en   = ager_write;
         wr_addr = ager_row;

@@ -6,7 +6,6 @@ module ars_report_writer (
   input  logic        clk,
   input  logic        rst,
   input  logic        started,
-  input  logic [1:0]  phase,
   input  logic [3:0]  gload_valid,
   input  logic [35:0] gload_dest,
   input  logic [15:0] gload_load,
@@ -20,6 +19,17 @@ module ars_report_writer (
   logic [3:0] pending;
   logic [8:0] dest [4];
   logic [3:0] load [4];
+  logic [1:0] phase;
+
+  // Slot phase, kept here so that each end of the strip decodes its own
+  // write slot instead of taking it across the strip
+  always_ff @(posedge clk) begin
+    if (rst || !started) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
 
   // Slice s owns the cycles with phase s
   assign write      = pending[phase];

@@ -12,7 +12,7 @@ module ars_slice_allocator (
   output logic [3:0]  granted,
   output logic [3:0]  slice_go,
   output logic [15:0] slice_port,
-  output logic [27:0] occupancy,
+  output logic [47:0] occupancy_gap,
   output logic [3:0]  usable
 );
 
@@ -100,15 +100,15 @@ module ars_slice_allocator (
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_credit
-    logic [6:0] used_next;
+  logic [6:0] used_next [4];
 
+  for (genvar s = 0; s < 4; s++) begin : g_credit
     always_comb begin
-      used_next = used[s];
+      used_next[s] = used[s];
       if (slice_granted[s] && !credit_pulse[s]) begin
-        used_next = used[s] + 7'd1;
+        used_next[s] = used[s] + 7'd1;
       end else if (credit_pulse[s] && !slice_granted[s]) begin
-        used_next = used[s] - 7'd1;
+        used_next[s] = used[s] - 7'd1;
       end
     end
 
@@ -117,12 +117,31 @@ module ars_slice_allocator (
         used[s]      <= 7'd0;
         credit_ok[s] <= 1'b1;
       end else begin
-        used[s]      <= used_next;
-        credit_ok[s] <= (used_next != 7'd64);
+        used[s]      <= used_next[s];
+        credit_ok[s] <= (used_next[s] != 7'd64);
       end
     end
+  end
 
-    assign occupancy[7*s +: 7] = used[s];
+  // --------------------------------------------------------------------------
+  // Occupancy differences for the group selects
+  // --------------------------------------------------------------------------
+
+  // Registered from the next counts, so they equal the differences of this
+  // cycle's counts. The selects sit at the ends of the strip: sending the
+  // differences ready-made keeps the subtractors off the long wires.
+  for (genvar s = 0; s < 3; s++) begin : g_gap_first
+    for (genvar t = s + 1; t < 4; t++) begin : g_gap_second
+      localparam int PAIR = (s == 0) ? (t - 1) : (s + t);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          occupancy_gap[8*PAIR +: 8] <= 8'd0;
+        end else begin
+          occupancy_gap[8*PAIR +: 8] <= {1'b0, used_next[t]} - {1'b0, used_next[s]};
+        end
+      end
+    end
   end
 
 endmodule

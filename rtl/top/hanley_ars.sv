@@ -164,7 +164,7 @@ module hanley_ars (
   logic [3:0]    granted;
   logic [2047:0] granted_data;
   logic [511:0]  table_data;
-  logic [27:0]   occupancy;
+  logic [47:0]   occupancy_gap;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     ars_ingress u_ingress (
@@ -196,7 +196,7 @@ module hanley_ars (
       .rd_data     (table_data[128*p +: 128]),
       .g2_first    (g2_first[p]),
       .g2_move     (g2_move[p]),
-      .occupancy   (occupancy),
+      .occupancy_gap (occupancy_gap),
       .beats       (beats[6*p +: 6])
     );
   end
@@ -243,7 +243,7 @@ module hanley_ars (
     .granted    (granted),
     .slice_go   (slice_go),
     .slice_port (slice_port),
-    .occupancy  (occupancy),
+    .occupancy_gap (occupancy_gap),
     .usable     (usable)
   );
 
