@@ -195,6 +195,7 @@ package ars_model_pkg;
     link_send_t  link_sends [ALL_LINKS][$];
     int          tx_credit  [ALL_LINKS];
     int          tx_credit_due [ALL_LINKS][$];
+    int          tx_credit_zero [ALL_LINKS];
     int          link_free_at  [ALL_LINKS];
 
     // ------------------------------------------------------------------------
@@ -365,6 +366,7 @@ package ars_model_pkg;
         link_sends[l].delete();
         tx_credit[l] = 0;
         tx_credit_due[l].delete();
+        tx_credit_zero[l] = -1;
         link_free_at[l] = 0;
         frame_busy[l]   = 0;
         frame_beats[l]  = 0;
@@ -549,11 +551,13 @@ package ars_model_pkg;
           top_credit_back[s].push_back(cyc + 2);
         end
       end
-      for (int l = 0; l < ALL_LINKS; l++)
+      for (int l = 0; l < ALL_LINKS; l++) begin
+        if (tx_credit_zero[l] == cyc) tx_credit[l] = 0;
         while (tx_credit_due[l].size() != 0 && tx_credit_due[l][0] <= cyc) begin
           void'(tx_credit_due[l].pop_front());
           tx_credit[l]++;
         end
+      end
     endfunction
 
     // ========================================================================
@@ -649,7 +653,7 @@ package ars_model_pkg;
       if (s3_valid[s]) begin
         int best;
         int best_value;
-        excluded = s3_new[s] ? s3[s].excluded : ~link_enable[s];
+        excluded = s3_new[s] ? s3[s].excluded : ~link_enable_prev1[s];
         s3_new[s] = 0;
         best       = -1;
         best_value = 1 << 30;
@@ -898,7 +902,7 @@ package ars_model_pkg;
         if (tracing() && o.tx_valid[l] && o.tx_first[l])
           $display("model %0d: link %0d starts header %h%s; model expects %s", cyc, l, o.tx_data[l],
                    where_is(o.tx_data[l]), (valid && first) ? $sformatf("%08h", cell_tag(link_sends[l][0].data)) : "none");
-        if (o.tx_valid[l] == valid && o.tx_first[l] == first && (!valid || o.tx_data[l] == data))
+        if (o.tx_valid[l] == valid && o.tx_first[l] == first && o.tx_data[l] == data)
           continue;
         if (valid && first)
           fail($sformatf("link %0d: expected beat 0 of cell %08h (accepted in %0d), saw valid %0d first %0d tag %08h%s",
@@ -908,6 +912,8 @@ package ars_model_pkg;
           fail($sformatf("link %0d: beat %0d of cell %08h wrong (valid %0d first %0d data %h, expected %h)",
                          l, cyc - link_sends[l][0].first_beat, cell_tag(link_sends[l][0].data),
                          o.tx_valid[l], o.tx_first[l], o.tx_data[l], data));
+        else if (!o.tx_valid[l] && !o.tx_first[l])
+          fail($sformatf("link %0d: idle with data %h, not zero", l, o.tx_data[l]));
         else
           fail($sformatf("link %0d: expected idle, saw valid %0d first %0d header %h%s",
                          l, o.tx_valid[l], o.tx_first[l], o.tx_data[l], where_is(o.tx_data[l])));
@@ -981,10 +987,10 @@ package ars_model_pkg;
         s = l / LINKS;
         if (o.rx_first[l] && !o.rx_valid[l]) begin
           if (frame_busy[l]) rx_drops[s]++;
-          frame_busy[l]    = 0;
-          outstanding[l]   = 0;
-          tx_credit[l]     = 0;
-          tx_credit_due[l].delete();
+          frame_busy[l]     = 0;
+          outstanding[l]    = 0;
+          tx_credit_zero[l] = cyc + 2;
+          while (tx_credit_due[l].size() != 0 && tx_credit_due[l][$] >= cyc + 2) void'(tx_credit_due[l].pop_back());
         end
         else if (o.rx_valid[l] && o.rx_first[l]) begin
           if (frame_busy[l]) rx_drops[s]++;
@@ -995,6 +1001,10 @@ package ars_model_pkg;
           frame_beats[l] = 1;
           frame_cell[l]  = '0;
           frame_cell[l][63:0] = o.rx_data[l];
+        end
+        else if (!o.rx_valid[l] && frame_busy[l]) begin
+          frame_busy[l] = 0;
+          rx_drops[s]++;
         end
         else if (o.rx_valid[l] && frame_busy[l]) begin
           frame_cell[l][64*frame_beats[l] +: 64] = o.rx_data[l];
@@ -1049,7 +1059,7 @@ package ars_model_pkg;
     endfunction
 
     // A credit goes to the link with the fewest outstanding, lowest index on
-    // ties, among links not sending the restart code. The design knows its
+    // ties, among links below the cap and not sending the restart code. The design knows its
     // own grants at once but sees first beats and restart codes through its
     // port registers, so views one to three cycles old are accepted: the
     // counts at the end of cycle n-1-h plus the grants made since.
@@ -1070,9 +1080,9 @@ package ars_model_pkg;
             skip[L] |= restart_hist[g][m];
           end
         end
-        fits = !skip[l % LINKS];
+        fits = !skip[l % LINKS] && view[l % LINKS] < CREDIT_CAP;
         for (int L = 0; L < LINKS && fits; L++) begin
-          if (L == l % LINKS || skip[L]) continue;
+          if (L == l % LINKS || skip[L] || view[L] >= CREDIT_CAP) continue;
           if (view[L] < view[l % LINKS] || (view[L] == view[l % LINKS] && L < l % LINKS)) fits = 0;
         end
         if (fits) return;
@@ -1238,20 +1248,20 @@ package ars_model_pkg;
       else flushes_empty[s]++;
     endfunction
 
-    // Every held cell in increasing offset; the expected number moves past
-    // the last one
+    // Every held cell in increasing offset; the expected number moves one
+    // past the last one, and stays if nothing was held
     function void flush_context(int s, int c);
-      int last;
-      last = 0;
+      int next;
+      next = ctx_expect[s][c];
       for (int o = 1; o <= WINDOW; o++) begin
         int pos;
         pos = (ctx_expect[s][c] + o) & 15;
         if (ctx_held[s][c][pos]) begin
           release_held(s, c, pos);
-          last = o;
+          next = ctx_expect[s][c] + o + 1;
         end
       end
-      ctx_expect[s][c] = (ctx_expect[s][c] + last) % 4096;
+      ctx_expect[s][c] = next % 4096;
     endfunction
 
     function void release_held(int s, int c, int pos);
@@ -1549,6 +1559,7 @@ package ars_model_pkg;
         foreach (link_sends[l][j]) mix(link_sends[l][j].first_beat);
         mix(tx_credit[l]);
         mix(tx_credit_due[l].size());
+        mix(tx_credit_zero[l]);
         mix(link_free_at[l]);
       end
       return hash;
