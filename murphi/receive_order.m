@@ -7,7 +7,11 @@ const
   LINKS:          2;
   SOURCES:        2;
   SLOTS:          4;
-  HOLD_CAP:       SLOTS - LINKS;
+  CREDIT_CAP:     1;
+
+  -- the other links at the credit cap and the held cells leave one slot
+  HOLD_CAP:       SLOTS - (LINKS - 1) * CREDIT_CAP - 1;
+
   CONTEXTS:       2;
   SEQ_SPACE:      8;
   WINDOW:         2;
@@ -15,16 +19,13 @@ const
   UPSTREAM_DEPTH: 2;
   QUEUE_DEPTH:    SLOTS + 2 * CONTEXTS;
   RESETS:         1;
-  CELLS:          3;
+  CELLS:          4;
 
   -- Rule changes and assumptions. Set to the value marked specified, each
   -- follows the interface specification as it stands.
 
-  -- one pool slot stays back for each link that shows the restart code
-  RESERVE_FOR_RESTART:  true;   -- specified: false
-
-  -- one expiry per context in the queue; it keeps the context from the idle
-  -- free and acts only if the timer has not restarted since
+  -- at most one expiry of a context is queued, which keeps the context from
+  -- the idle free and acts only if the timer has not restarted since
   EXPIRY_PENDING_BIT:   true;   -- specified: false
 
   -- an expiry releases the held cells and leaves the context to the idle
@@ -37,7 +38,8 @@ const
   -- the idle free comes only once no cell of the source is on its way
   IDLE_AFTER_DRAIN:     true;   -- specified: false
 
-  -- a source starts a new sequence only once its context has been freed
+  -- A source starts a new sequence only once its context has been freed,
+  -- and it then acts as a new source, which the model leaves out.
   RESTART_AFTER_FREE:   true;   -- specified: false
 
 type
@@ -178,16 +180,6 @@ begin
   return n;
 end;
 
-function restarting() : 0..LINKS;
-var n: 0..LINKS;
-begin
-  n := 0;
-  for l: link_id do
-    if restart_seen[l] then n := n + 1; end;
-  end;
-  return n;
-end;
-
 function source_idle(s: source_id) : boolean;
 begin
   return forall q: seq_value do fate[s][q] != G_LIVE & fate[s][q] != G_PASSED end;
@@ -311,7 +303,7 @@ begin
   contexts[c].valid := false;
 end;
 
--- Release every held cell in increasing offset; e ends one past the last.
+-- Release every held cell in increasing offset, e ending one past the last.
 procedure release_all_held(c: context_id);
 var e: seq_value;
     cur: seq_value;
@@ -458,8 +450,7 @@ end;
 function grant_ready() : boolean;
 begin
   return pool > 0 &
-         (RESERVE_FOR_RESTART -> pool > restarting()) &
-         exists l: link_id do !restart_seen[l] end;
+         exists l: link_id do !restart_seen[l] & outstanding[l] < CREDIT_CAP end;
 end;
 
 -- A move other than a new cell, a timer, an idle free or a reset.
@@ -482,6 +473,27 @@ begin
            contexts[c].valid & held_in(c) > 0 &
            fate[contexts[c].source][contexts[c].expected] != G_LIVE
          end;
+end;
+
+-- Credits go out as soon as a slot is in the pool. The model leaves out
+-- the spacing of one grant per cycle.
+procedure grant_credits();
+var best: 0..LINKS;
+begin
+  while grant_ready() do
+    best := LINKS;
+    for l: link_id do
+      if !restart_seen[l] & outstanding[l] < CREDIT_CAP &
+         (best = LINKS | outstanding[l] < outstanding[best]) then
+        best := l;
+      end;
+    end;
+    outstanding[best] := outstanding[best] + 1;
+    pool := pool - 1;
+    if !partner_reset[best] then
+      tx_credits[best] := tx_credits[best] + 1;
+    end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -519,6 +531,7 @@ startstate "after reset"
   holding_count := 0;
   undefine egress;
   egress.count := 0;
+  grant_credits();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -558,8 +571,8 @@ end;
 
 ruleset s: source_id do
 rule "source starts a new sequence"
+  !RESTART_AFTER_FREE &
   sent[s] < CELLS & !first_pending[s] &
-  (RESTART_AFTER_FREE -> !has_context(s)) &
   source_idle(s)
 ==>
 begin
@@ -648,6 +661,7 @@ begin
   upstream[l].count := 0;
   tx_credits[l] := 0;
   partner_reset[l] := true;
+  grant_credits();
 end;
 end;
 
@@ -659,6 +673,7 @@ begin
   restart_seen[l] := true;
   pool := pool + outstanding[l];
   outstanding[l] := 0;
+  grant_credits();
 end;
 end;
 
@@ -671,31 +686,13 @@ rule "restart code ends"
 begin
   partner_reset[l] := false;
   restart_seen[l] := false;
+  grant_credits();
 end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Receiver
 -- ----------------------------------------------------------------------------
-
-rule "grant a credit"
-  grant_ready()
-==>
-var best: 0..LINKS;
-begin
-  best := LINKS;
-  for l: link_id do
-    if !restart_seen[l] &
-       (best = LINKS | outstanding[l] < outstanding[best]) then
-      best := l;
-    end;
-  end;
-  outstanding[best] := outstanding[best] + 1;
-  pool := pool - 1;
-  if !partner_reset[best] then
-    tx_credits[best] := tx_credits[best] + 1;
-  end;
-end;
 
 rule "reorder operation"
   queue.count > 0
@@ -765,6 +762,7 @@ begin
   slots[slot] := S_FREE;
   undefine slot_data[slot];
   pool := pool + 1;
+  grant_credits();
 end;
 
 -- Every source has sent its cells and every cell has left or was lost.
