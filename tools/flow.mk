@@ -56,7 +56,8 @@ EQUIVALENCE = cd -P $(1) && \
     echo "verilog_design2_top: '$(2)'"; \
     echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
     echo "mode: replace"; \
-    echo "golden_x: free"; \
+    echo "golden_x: dont_care"; \
+    echo "unset_registers: chosen_after_reset"; \
     echo "coarse_cells: true"; \
     echo "clock: [$(subst $(space),$(comma) ,$(strip $(3)))]"; \
     echo "control_rule: off"; \
