@@ -43,6 +43,9 @@ package ars_link_pkg;
     int         send_beat;
     cell_t      send_cell;
     int         restart_left;
+    bit         gap_next;
+    bit         gap_now;
+    cell_t      cut_cells [$];
     cell_t      sent [$];
     int         sent_at [$];
 
@@ -64,6 +67,8 @@ package ars_link_pkg;
       credits      = 0;
       sending      = 0;
       restart_left = 0;
+      gap_next     = 0;
+      gap_now      = 0;
       credit_out   = 0;
       valid_out    = 0;
       first_out    = 0;
@@ -87,12 +92,15 @@ package ars_link_pkg;
     endfunction
 
     // The partner's own restart: its receive side starts again and it sends
-    // the restart code for a few cycles
-    function void restart(int cycles);
+    // the restart code for a few cycles. A cell it was sending is cut, and
+    // returned so that the bench no longer expects it.
+    function bit restart(int cycles, output cell_t cut);
+      cut          = send_cell;
       restart_left = cycles;
       busy         = 0;
       granted      = 0;
       free_slots   = slots - slot_free_at.size();
+      return sending;
     endfunction
 
     // Sample cycle n (the design's outputs and this partner's own), then
@@ -160,6 +168,19 @@ package ars_link_pkg;
         credits = 0;
         if (restart_left == 0) free_slots = slots - slot_free_at.size();
       end
+      else if (sending && gap_now && send_beat == 4) begin
+        // One idle beat inside the cell: the receiver discards it, and the
+        // beats after the gap are ignored
+        gap_now = 0;
+        cut_cells.push_back(send_cell);
+        send_beat = 100;
+      end
+      else if (sending && send_beat >= 100) begin
+        valid_out = 1;
+        data_out  = cell_word(send_cell, send_beat - 100 + 4);
+        send_beat++;
+        if (send_beat == 104) sending = 0;
+      end
       else if (sending) begin
         valid_out = 1;
         data_out  = cell_word(send_cell, send_beat);
@@ -172,6 +193,8 @@ package ars_link_pkg;
       end
       else if (credits > 0 && send_queue.size() != 0 && send_queue[0].not_before <= n + 1) begin
         send_cell = send_queue.pop_front().data;
+        gap_now   = gap_next;
+        gap_next  = 0;
         credits--;
         sending   = 1;
         valid_out = 1;

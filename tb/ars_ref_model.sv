@@ -78,6 +78,7 @@ package ars_model_pkg;
   // place once the RTL shows which the design takes.
   localparam int REPORT_WRITE_DELAY = 2;   // beat 7 in b, written with the header in b+2
   localparam int DEV_OUT_SLACK      = 12;  // cycles an egress cell may lead its release
+  localparam int MAX_CANDIDATES     = 400;
 
   // ==========================================================================
   // Model
@@ -1074,7 +1075,7 @@ package ars_model_pkg;
           int m;
           m       = s*LINKS + L;
           view[L] = outstanding_hist[h][m];
-          skip[L] = restart_hist[h][m] || (o.rx_first[m] && !o.rx_valid[m]);
+          skip[L] = restart_hist[h][m];
           for (int g = 0; g < h; g++) begin
             view[L] += pulse_hist[g][m];
             skip[L] |= restart_hist[g][m];
@@ -1696,6 +1697,11 @@ package ars_model_pkg;
       end
       cands = kept;
       if (cands.size() > max_cands) max_cands = cands.size();
+      if (cands.size() > MAX_CANDIDATES) begin
+        failed       = 1;
+        last_message = $sformatf("cycle %0d: %0d model candidates still disagree on when ring writes landed",
+                                 o.cycle, cands.size());
+      end
       if (!window_open && cands.size() > 1 && (o.cycle % 64) == 0) merge();
     endfunction
 

@@ -164,6 +164,7 @@ module hanley_ars_tb;
   int          tx_out;
   int          rx_out;
   int          lost_count;
+  int          cut_count;
 
   // Figures
   int          window_from;
@@ -428,6 +429,10 @@ module hanley_ars_tb;
         tx_out++;
         if (at - 7 >= window_from && at - 7 < window_to) tx_window[l / LINKS]++;
       end
+      while (partner[l].cut_cells.size() != 0) begin
+        void'(partner[l].cut_cells.pop_front());
+        cut_count++;
+      end
       while (partner[l].sent.size() != 0 && partner[l].sent_at[0] <= cycle) begin
         cell_t c;
         c = partner[l].sent.pop_front();
@@ -680,8 +685,8 @@ module hanley_ars_tb;
   function automatic void print_summary();
     ars_ref_model m;
     m = models.primary();
-    $display("cells: %0d transmit, %0d receive, %0d lost in resets; model candidates at most %0d over %0d ring writes",
-             tx_out, rx_out, lost_count, models.max_cands, models.forks);
+    $display("cells: %0d transmit, %0d receive, %0d lost in resets, %0d cut on links; model candidates at most %0d over %0d ring writes",
+             tx_out, rx_out, lost_count, cut_count, models.max_cands, models.forks);
     $display("reorder: flushes %0d %0d %0d %0d, timeouts %0d %0d %0d %0d, late %0d %0d %0d %0d; ager and report races %0d",
              m.flushes[0], m.flushes[1], m.flushes[2], m.flushes[3],
              m.timeouts[0], m.timeouts[1], m.timeouts[2], m.timeouts[3],
@@ -709,12 +714,26 @@ module hanley_ars_tb;
       ring_read(s, SL_HOLD_TIMEOUT);
       ring_read(s, SL_IDLE_TIMEOUT);
     end
-    ring_read(2, SL_EPOCH_LENGTH);
+    wait_epoch_start();
+    ring_write(3, SL_EPOCH_LENGTH, 32'd1536);
+    ring_read(3, SL_EPOCH_LENGTH);
+    ring_write(0, TOP_EPOCH_LENGTH, 32'd2048);
     ring_write(3, SL_STATUS, 32'hffff_ffff);
     ring_read(3, SL_STATUS);
     ring_read(4, 8'h3c);
     ring_pass_through(5);
     ring_pass_through(7);
+    wait_epoch_start();
+    ring_write(3, SL_EPOCH_LENGTH, 32'd1024);
+    ring_write(0, TOP_EPOCH_LENGTH, 32'd1024);
+  endtask
+
+  // Epoch-length writes are made early in an epoch, so that wherever in
+  // their window they land, no boundary moves
+  task automatic wait_epoch_start();
+    while (!(models.primary().top_epoch_count inside {[20:120]} &&
+             models.primary().slice_epoch_count[2] inside {[20:120]}))
+      @(posedge clk_core);
   endtask
 
   task automatic check_counters();
@@ -730,7 +749,7 @@ module hanley_ars_tb;
 
   // Isolated cells on an idle fabric, through every port and link
   task automatic run_latency();
-    max_cycles = 12000;
+    max_cycles = 20000;
     power_up();
     fork
       check_registers();
@@ -1003,6 +1022,7 @@ module hanley_ars_tb;
 
   task automatic run_links();
     logic [7:0] masks [8];
+    cell_t      cut;
     max_cycles = 40000;
     power_up();
     tx_on          = 1;
@@ -1023,9 +1043,19 @@ module hanley_ars_tb;
     rx_link_pause[8] = 1;
     while (partner[8].backlog() != 0) wait_cycles(1);
     wait_cycles(20);
-    partner[8].restart(6);
+    void'(partner[8].restart(6, cut));
     wait_cycles(60);
     rx_link_pause[8] = 0;
+
+    // A partner restarts inside a cell it sends, and another leaves an idle
+    // beat inside one; the receiver discards both cells
+    for (int w = 0; w < 400 && !(partner[9].sending && partner[9].send_beat == 3); w++) wait_cycles(1);
+    if (partner[9].restart(3, cut)) cut_count++;
+    else bench_fail("link 9 never sent a cell to cut");
+    partner[10].gap_next = 1;
+    wait_cycles(100);
+    if (models.primary().rx_drops[1] < 2) bench_fail("slice 1 did not count the two cut cells as drops");
+    ring_read(2, SL_RX_DROPS);
 
     ring_write(2, SL_LINK_ENABLE, 8'h0f);
     wait_cycles(200);
@@ -1146,11 +1176,32 @@ module hanley_ars_tb;
     ring_read(0, TOP_SCRATCH);
     wait_cycles(400);
 
+    // A frame cut short without a reset is dropped
+    u_ring.send({5'b00001, 3'd0}, 8'(TOP_SCRATCH), 32'h9999_aaaa, 4);
+    ring_read(0, TOP_SCRATCH);
+
+    // A frame that reaches a node still holding another is dropped
+    busy_node_case();
+
     // The access in the very first ring cycle after the pin rises
     ring_reset_pulse(4, 0);
     ring_read(0, TOP_SCRATCH);
     drain(4000);
     check_counters();
+  endtask
+
+  task automatic busy_node_case();
+    int start_count;
+    bit got;
+    start_count = u_ring.responses;
+    ring_track  = 0;
+    u_ring.send({5'b00000, 3'd4}, 8'(SL_LINK_ENABLE), 0);
+    u_ring.send({5'b00000, 3'd4}, 8'(SL_EPOCH_LENGTH), 0);
+    u_ring.wait_response(200, got);
+    repeat (100) @(posedge clk_ring);
+    if (!got || u_ring.responses != start_count + 1 || u_ring.response[1] != 8'(SL_LINK_ENABLE))
+      bench_fail($sformatf("two frames for one node gave %0d responses, the last for address %02h",
+                           u_ring.responses - start_count, u_ring.response[1]));
   endtask
 
   // A read whose frame enters in the first ring cycle after a reset, while
@@ -1216,6 +1267,7 @@ module hanley_ars_tb;
     tx_out            = 0;
     rx_out            = 0;
     lost_count        = 0;
+    cut_count         = 0;
     window_from       = 1 << 30;
     window_to         = 1 << 30;
     worst_latency     = 0;
