@@ -3,31 +3,32 @@
 # ============================================================================
 
 SHELL  := /bin/bash
-ROOT   := $(abspath .)
 BUILD  := build
 CORES  ?= 8
 
-.PHONY: all ci test lint model bench signoff-function signoff-early clean
+.PHONY: all ci test signoff-function signoff signoff-slice signoff-top clean
 
 all: ci
 
 # ---------------------------------------------------------------------------
 # Fragments by area
 # ---------------------------------------------------------------------------
--include murphi/model.mk
--include tb/bench.mk
--include tools/flow.mk
+include flow/flow.mk
+include tb/bench.mk
+include murphi/model.mk
+include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
 # Function checks of the sign-off command
 # ---------------------------------------------------------------------------
 signoff-function:
-	signoff run signoff/hanley_ars.toml --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/hanley_ars.function
+	signoff run signoff/hanley_ars.toml --only lock,design,bench,mutants -j $(CORES) \
+	  --out $(BUILD)/signoff/hanley_ars.function
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-ci: signoff-function ci-flow early check-floorplan
+test ci: signoff-function ci-flow early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*
