@@ -205,7 +205,9 @@ tables of the top, where a report is written in one slot in four.
 
 The runs below were made on this machine with 15 threads, by ``make
 model``, which took 2 min 4 s with the builds. The counterexample runs of
-section 6 take under 20 s each.
+section 6 take under 20 s each. A specified run stops at the first
+counterexample that its threads meet, which can change from run to run
+(M5 and M7 have both been seen for the receive model).
 
 ============================  ==========  ==========  ======  ==========
 Run                           States      Rules       Time    Result

@@ -1,6 +1,6 @@
 # ============================================================================
 # model.mk
-# Protocol models: build with rumur and run
+# Protocol models, built with rumur and run
 # ============================================================================
 
 MODEL_DIR   := build/murphi

@@ -1,6 +1,6 @@
 -- ============================================================================
 -- reorder_pipeline.m
--- Reorder engine cycle by cycle, R1 and R2 with bypass
+-- Reorder engine pipeline, cycle by cycle
 -- ============================================================================
 
 const
