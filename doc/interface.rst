@@ -468,8 +468,9 @@ proceeds one row at a time, rows 0 to 127:
 - Every byte that a report wrote into that row in cycles *c* to *w - 1*
   is dropped from the write-back, so a report is never overwritten.
 
-Ages therefore never run fast, and can run slow under heavy lookups to
-one macro.
+An age is therefore at most one above the sweeps of its macro that began
+after the report, and so at most two above the epoch boundaries since the
+report. Ages can run slow under heavy lookups to one macro.
 
 The aged load *A* of a byte with load *l* and age *a* is:
 
@@ -638,7 +639,7 @@ Case                             Outcome
 no context, one free             the lowest free context is taken, *e* set to
                                  sequence + 1, and the cell released
 no context, none free            the cell is released; no context is taken
-first flag set                   held cells are released in order, then the
+first flag set, *o* < 2048       held cells are released in order, then the
                                  cell; *e* becomes sequence + 1
 *o* = 0                          the cell is released, then the held cells
                                  from *e + 1* onwards while consecutive, one
@@ -648,10 +649,12 @@ first flag set                   held cells are released in order, then the
                                  held cell stays
 17 ≤ *o* < 2048                  held cells are released in order, then the
                                  cell; *e* becomes sequence + 1
-*o* ≥ 2048                       the cell is late and is released; *e* is
+*o* ≥ 2048, first flag or not    the cell is late and is released; *e* is
                                  unchanged
-expiry operation                 held cells are released in order, and the
-                                 context is freed
+expiry, timer not restarted      held cells are released in order; the
+                                 context stays until its idle timer frees it
+expiry, timer restarted          nothing
+expiry, nothing held             nothing
 ===============================  ===========================================
 
 At most 35 cells are held in the slice. Before a cell would become the
@@ -665,9 +668,34 @@ cell.
 
 The timer of a context with cells held counts cycles from the operation
 that held its first cell, and restarts whenever *e* advances while cells
-are still held. When it reaches ``HOLD_TIMEOUT``, one expiry operation is
-queued. The timer of a context with nothing held counts cycles since its
-last operation, and at ``IDLE_TIMEOUT`` the context is freed at once.
+are still held. When it reaches ``HOLD_TIMEOUT`` and no expiry of the
+context is queued, one expiry operation is queued. The timer of a context
+with nothing held counts cycles since its last operation, and at
+``IDLE_TIMEOUT`` the context is freed, unless an expiry of it is queued or
+an operation in the engine names it that cycle. "Timer restarted" in the
+table means restarted after the expiry was queued.
+
+The engine is a two-stage pipeline. R1 looks up the context of an
+operation in the table as it stands at the start of the cycle, and R2
+computes the outcome and writes the context back. When R2 writes a context
+in the same cycle, R1 takes R2's new value if the operation's source and
+destination match R2's (for an expiry or a release step, if the context
+number matches). No other path bypasses the table. A release of more than
+one cell runs as one step per cycle. An operation that reaches R2 while a
+release is in progress, and needs a release of its own, is taken again
+after it, and so is a header that finds the hold cap, after the flush of
+the longest holder. While the engine waits for an egress credit, R1 and R2
+hold their operations, and the timers and the header queue go on.
+
+The order that results is the following. Cells of one source and
+destination leave in sequence order, except that a cell whose number its
+context has passed leaves when it arrives and is counted in
+``LATE_CELLS``. A context passes a number without its cell only when the
+context is taken by a later cell (or none is free), at a first flag, at a
+window overrun, at a hold-cap flush and at an expiry. Order is kept only if
+``IDLE_TIMEOUT`` exceeds the longest time that a cell can spend on the
+fabric's links and in the header queue, and a source starts a new sequence
+only after an idle gap longer than ``IDLE_TIMEOUT`` plus that time.
 
 9.5 Egress
 ----------
@@ -686,31 +714,29 @@ credit is left, the reorder engine waits.
 The outcome where two requests meet on one resource is given in the
 following table.
 
-==============================================  ================================
-Requests                                        Outcome
-==============================================  ================================
-a load report and an S1 lookup on one row in    the lookup reads the old entry;
-one cycle                                       lookups from the next cycle see
-                                                the report
-the ager and a report on one row                the report's byte is kept; the
-                                                ager's write-back drops it
-two ingress ports ranking one slice first in    the port earlier in the
-one cycle                                       rotating order gets it; the
-                                                other takes its next usable
-                                                slice or waits
-a header and a hold expiry on one context       the one that entered the header
-                                                queue first is taken first
-a restart code during a cell                    the partial cell is discarded
-                                                and its slot returns to the pool
-a ring access during a core reset               performed after the reset
-                                                (section 7.3)
-a ring access during a ring reset               lost, or performed without a
-                                                response (section 7.2)
-a report and a report for one destination      the later overwrites the
-from two links in one cycle                     earlier; the queue order is
-                                                link order
-a refresh read and the ager on one macro        the refresh read goes first
-==============================================  ================================
+==================================================  ====================================
+Requests                                            Outcome
+==================================================  ====================================
+a load report and an S1 lookup on one row           the lookup reads the old entry;
+                                                    lookups from the next cycle see
+                                                    the report
+the ager and a report on one row                    the report's byte is kept; the
+                                                    ager's write-back drops it
+two ingress ports ranking one slice first           the port earlier in the rotating
+                                                    order gets it; the other takes
+                                                    its next usable slice or waits
+a header and a hold expiry on one context           the one that entered the header
+                                                    queue first is taken first
+a restart code during a cell                        the partial cell is discarded and
+                                                    its slot returns to the pool
+a ring access during a core reset                   performed after the reset
+                                                    (section 7.3)
+a ring access during a ring reset                   lost, or performed without a
+                                                    response (section 7.2)
+two reports for one destination in one cycle        the later in link order
+                                                    overwrites the earlier
+a refresh read and the ager on one macro            the refresh read goes first
+==================================================  ====================================
 
 11. Stepping B
 ==============
