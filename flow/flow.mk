@@ -170,6 +170,6 @@ check-floorplan: $(ars_slice_results)/3_5_place_dp.def
 # places it, the top from its placement where there is one, else from its
 # netlist.
 early: $(ars_slice_results)/3_3_place_gp.def $(hanley_ars_synth)/hanley_ars.v
-	signoff run signoff/ars_slice.toml --early $(ars_slice_results)/3_3_place_gp.def
-	signoff run signoff/hanley_ars.toml --early \
+	$(PIN) signoff run signoff/ars_slice.toml --early $(ars_slice_results)/3_3_place_gp.def
+	$(PIN) signoff run signoff/hanley_ars.toml --early \
 	  $(firstword $(wildcard $(hanley_ars_results)/3_5_place_dp.def) $(hanley_ars_synth)/hanley_ars.v)

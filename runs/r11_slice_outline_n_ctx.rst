@@ -37,8 +37,8 @@ Longest scan chain         323 flops         323 flops
 The floorplan check passes on r11's detailed placement (2.00:1, 56.3% as
 the check counts it, every site within 22.1 um of a spare cluster, 48
 chains of at most 323 flops). The worst setup path runs from
-``u_rx.u_reorder.last_window`` to ``u_rx.u_reorder.next_rotation[0]``
-through the release engine (+71.2 ps). The top's outline follows the
+``u_rx.u_reorder.st_bypass`` to ``u_rx.u_reorder.next_rotation[0]``
+through 22 gates of the release engine (+71.2 ps). The top's outline follows the
 slice: 932.31 x 186.57 um with slices 234.09 um apart.
 
 3. Open
