@@ -51,7 +51,8 @@
       "+test=links",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

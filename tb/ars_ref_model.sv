@@ -43,6 +43,7 @@ package ars_model_pkg;
   typedef struct {
     bit    expiry;
     int    ctx_index;
+    int    ctx_source;
     cell_t data;
     int    enqueue;
   } queue_op_t;
@@ -131,6 +132,8 @@ package ars_model_pkg;
     int unsigned timeouts_empty[SLICES];
     int unsigned late_cells    [SLICES];
     int unsigned ager_races    [SLICES];
+    int unsigned ager_read_races;
+    int unsigned stale_expiries;
 
     // ------------------------------------------------------------------------
     // Top: ingress pipeline, credits, group-load tables
@@ -315,6 +318,8 @@ package ars_model_pkg;
         timeouts_empty[s]     = 0;
         late_cells[s]         = 0;
         ager_races[s]         = 0;
+        ager_read_races       = 0;
+        stale_expiries        = 0;
         top_credit[s]         = TX_SLOTS;
         top_credit_back[s].delete();
         slot_free_at[s].delete();
@@ -865,7 +870,10 @@ package ars_model_pkg;
       a.masked     = '0;
       a.have_row   = 1;
       a.read_cycle = cyc;
-      if (report_hit && a.hit_cycle == cyc && a.hit_row == a.row) a.masked = a.hit_bytes;
+      if (report_hit && a.hit_cycle == cyc && a.hit_row == a.row) begin
+        a.masked = a.hit_bytes;
+        ager_read_races++;
+      end
     endfunction
 
     function void ager_mask(ref ager_t a, input int row, input int b, input int s);
@@ -1016,6 +1024,7 @@ package ars_model_pkg;
             rx_cells[s]++;
             op.expiry  = 0;
             op.ctx_index = -1;
+            op.ctx_source = -1;
             op.data    = frame_cell[l];
             op.enqueue = cyc + 2;
             header_wait[s].push_back(op);
@@ -1137,6 +1146,7 @@ package ars_model_pkg;
       if (op.expiry) begin
         c = op.ctx_index;
         if (tracing()) $display("model %0d: reorder slice %0d expiry of context %0d", cyc, s, c);
+        if (!ctx_valid[s][c] || ctx_source[s][c] != op.ctx_source || ctx_last_op[s][c] > op.enqueue) stale_expiries++;
         if (!ctx_valid[s][c]) begin
           timeouts_empty[s]++;
           return;
@@ -1390,6 +1400,7 @@ package ars_model_pkg;
           queue_op_t op;
           op.expiry  = 1;
           op.ctx_index = expiry_fired[s].pop_front();
+          op.ctx_source = ctx_source[s][op.ctx_index];
           op.data    = '0;
           op.enqueue = cyc;
           header_queue[s].push_back(op);

@@ -927,7 +927,9 @@ module hanley_ars_tb;
     flow_cells(2, 320, 17, 0, 0, 0);
     wait_quiet(0, 800);
 
-    // Hold cap: eight flows hold eight cells each behind a missing cell
+    // Hold cap with crossed skew: eight flows hold eight cells each, and
+    // each flow's missing cell waits behind another flow's held cells
+    announce("reorder/hold_cap_crossed_skew");
     for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 0, 0, 0);
     wait_quiet(0, 400);
     for (int f = 0; f < 8; f++) flow_cells((f + 1) % 8, 110 + f, 9, 2, 9, 0);
@@ -945,6 +947,124 @@ module hanley_ars_tb;
   task automatic check_reorder_counters(int s);
     ring_read(s + 1, SL_FLUSHES);
     ring_read(s + 1, SL_TIMEOUTS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Protocol-model counterexamples, each judged by the specification as it
+  // stands: the model predicts every cell's order
+  // --------------------------------------------------------------------------
+
+  task automatic announce(string name);
+    $display("case %s from cycle %0d", name, cycle);
+  endtask
+
+  // The hold start of a context that holds cells, from the model
+  task automatic hold_start_of(int src, int dest, output int from);
+    int ctx;
+    ctx = -1;
+    for (int w = 0; w < 300 && ctx < 0; w++) begin
+      wait_cycles(1);
+      ctx = models.primary().find_context(0, src, dest);
+      if (ctx >= 0 && models.primary().ctx_held[0][ctx] == 0) ctx = -1;
+    end
+    if (ctx < 0) bench_fail($sformatf("source %0d never held a cell", src));
+    from = models.primary().ctx_hold_start[0][ctx];
+  endtask
+
+  task automatic run_protocol();
+    int hold_from;
+    max_cycles = 30000;
+    power_up();
+    ring_write(1, SL_HOLD_TIMEOUT, 150);
+    tx_on = 1;
+    for (int i = 0; i < PORTS; i++) tx_rate[i] = 300;
+    start_receive(0, 8, 500, 3, 1);
+
+    // P1: two headers of a new source in consecutive cycles take one context
+    announce("reorder/back_to_back_new_source");
+    flow_cells(0, 400, 21, 0, 0, 0);
+    flow_cells(1, 400, 21, 1, 1, 0);
+    wait_quiet(0, 400);
+    flow_cells(2, 400, 21, 3, 3, 0);
+    flow_cells(2, 400, 21, 2, 2, 0);
+    wait_quiet(0, 400);
+
+    // M5: cell 1 overtakes the first cell 0, which sets e back to 1
+    announce("reorder/first_cell_overtaken");
+    flow_cells(0, 401, 22, 1, 1, 0);
+    flow_cells(1, 401, 22, 0, 0, 30);
+    flow_cells(0, 401, 22, 2, 2, 60);
+    flow_cells(3, 402, 22, 0, 0, 90);
+    wait_cycles(400);
+    wait_quiet(0, 600);
+
+    // M4: a cell passed by an expiry arrives after it, then the next one
+    announce("reorder/late_cell_after_expiry");
+    flow_cells(0, 403, 23, 0, 1, 0);
+    wait_quiet(0, 400);
+    flow_cells(0, 403, 23, 3, 4, 0);
+    wait_cycles(250);
+    wait_quiet(0, 600);
+    flow_cells(0, 403, 23, 2, 2, 0);
+    flow_cells(0, 403, 23, 5, 5, 20);
+    flow_cells(1, 404, 23, 0, 0, 40);
+    wait_cycles(400);
+    wait_quiet(0, 600);
+
+    // M7: a new sequence starts while the old context stands, and its cell
+    // 1 overtakes its cell 0
+    announce("reorder/new_sequence_stale_context");
+    flow_cells(0, 409, 26, 0, 0, 0);
+    wait_quiet(0, 400);
+    flow_cells(0, 409, 26, 1, 1, 0);
+    flow_cells(1, 409, 26, 0, 0, 20);
+    flow_cells(0, 409, 26, 2, 2, 40);
+    flow_cells(2, 410, 26, 0, 0, 60);
+    wait_cycles(400);
+    wait_quiet(0, 600);
+
+    // M6: the idle timer frees a context while a cell of its source is on
+    // a slow link
+    announce("reorder/idle_free_cell_in_flight");
+    ring_write(1, SL_IDLE_TIMEOUT, 20);
+    flow_cells(0, 408, 25, 0, 1, 0);
+    flow_cells(1, 408, 25, 2, 2, 80);
+    flow_cells(0, 408, 25, 3, 3, 50);
+    flow_cells(0, 408, 25, 4, 4, 120);
+    wait_cycles(300);
+    wait_quiet(0, 600);
+
+    // M3: the gap closes while the expiry waits behind it in the queue, the
+    // idle timer frees the context, and another source takes it before
+    // the expiry is taken
+    announce("reorder/expiry_after_gap_closed");
+    ring_write(1, SL_IDLE_TIMEOUT, 4);
+    wait_cycles(20);
+    flow_cells(3, 405, 24, 0, 0, 0);
+    flow_cells(4, 405, 24, 2, 6, 0);
+    hold_start_of(405, 24, hold_from);
+    wait_cycles(hold_from + 80 - cycle);
+    sink[0].stall_from = cycle + 1;
+    sink[0].stall_to   = hold_from + 220;
+    flow_cells(0, 411, 24, 0, 4, 0);
+    flow_cells(1, 412, 24, 0, 4, 0);
+    flow_cells(2, 413, 24, 0, 4, 0);
+    flow_cells(5, 407, 24, 0, 4, 0);
+    wait_cycles(hold_from + 115 - cycle);
+    flow_cells(6, 405, 24, 1, 1, 0);
+    flow_cells(7, 406, 24, 0, 0, 0);
+    flow_cells(7, 406, 24, 2, 2, 0);
+    wait_cycles(hold_from + 240 - cycle);
+    flow_cells(7, 406, 24, 1, 1, 0);
+    wait_cycles(300);
+    wait_quiet(0, 800);
+    if (models.primary().stale_expiries == 0)
+      bench_fail("the expiry case never reached a context after its gap closed");
+    ring_write(1, SL_IDLE_TIMEOUT, 4095);
+
+    drain(3000);
+    ring_read(1, SL_LATE_CELLS);
+    check_reorder_counters(0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1014,6 +1134,9 @@ module hanley_ars_tb;
     drain(4000);
     check_counters();
     if (models.primary().ager_races[1] == 0) bench_fail("no report met the ager on its row");
+    if (models.primary().ager_read_races == 0) bench_fail("no report landed in the ager's read cycle of its row");
+    $display("case aging/report_in_ager_read_cycle: %0d reports landed in the read cycle of their row",
+             models.primary().ager_read_races);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1039,7 +1162,9 @@ module hanley_ars_tb;
     ring_read(2, SL_STATUS);
     wait_cycles(200);
 
-    // A partner restarts a link of the idle slice
+    // A partner restarts a link of the idle slice, whose other partners
+    // have nothing to send, and the link must get credits again
+    announce("links/restart_idle_partner");
     rx_link_pause[8] = 1;
     while (partner[8].backlog() != 0) wait_cycles(1);
     wait_cycles(20);
@@ -1311,6 +1436,7 @@ module hanley_ars_tb;
       "links":        run_links();
       "core_reset":   run_core_reset();
       "ring_reset":   run_ring_reset();
+      "protocol":     run_protocol();
       default:        bench_fail($sformatf("no run named %s", test));
     endcase
     print_summary();
