@@ -43,7 +43,7 @@ package ars_model_pkg;
   typedef struct {
     bit    expiry;
     int    ctx_index;
-    int    ctx_source;
+    int    hold_start;
     cell_t data;
     int    enqueue;
   } queue_op_t;
@@ -133,7 +133,7 @@ package ars_model_pkg;
     int unsigned late_cells    [SLICES];
     int unsigned ager_races    [SLICES];
     int unsigned ager_read_races;
-    int unsigned stale_expiries;
+    int unsigned empty_expiries;
 
     // ------------------------------------------------------------------------
     // Top: ingress pipeline, credits, group-load tables
@@ -227,6 +227,8 @@ package ars_model_pkg;
     int          ctx_hold_start [SLICES][CONTEXTS];
     int          ctx_last_op    [SLICES][CONTEXTS];
     bit          ctx_fired  [SLICES][CONTEXTS];
+    bit          ctx_expiry_queued [SLICES][CONTEXTS];
+    int          ctx_named  [SLICES];
     int          held_total [SLICES];
     cell_t       held_cell  [SLICES][RX_SLOTS];
     int          held_free  [SLICES][$];
@@ -319,7 +321,7 @@ package ars_model_pkg;
         late_cells[s]         = 0;
         ager_races[s]         = 0;
         ager_read_races       = 0;
-        stale_expiries        = 0;
+        empty_expiries        = 0;
         top_credit[s]         = TX_SLOTS;
         top_credit_back[s].delete();
         slot_free_at[s].delete();
@@ -352,10 +354,12 @@ package ars_model_pkg;
         header_queue[s].delete();
         expiry_fired[s].delete();
         for (int c = 0; c < CONTEXTS; c++) begin
-          ctx_valid[s][c] = 0;
-          ctx_held[s][c]  = '0;
-          ctx_fired[s][c] = 0;
+          ctx_valid[s][c]         = 0;
+          ctx_held[s][c]          = '0;
+          ctx_fired[s][c]         = 0;
+          ctx_expiry_queued[s][c] = 0;
         end
+        ctx_named[s] = -1;
         held_total[s] = 0;
         held_free[s].delete();
         for (int k = 0; k < RX_SLOTS; k++) held_free[s].push_back(k);
@@ -1023,8 +1027,8 @@ package ars_model_pkg;
             frame_busy[l] = 0;
             rx_cells[s]++;
             op.expiry  = 0;
-            op.ctx_index = -1;
-            op.ctx_source = -1;
+            op.ctx_index  = -1;
+            op.hold_start = 0;
             op.data    = frame_cell[l];
             op.enqueue = cyc + 2;
             header_wait[s].push_back(op);
@@ -1106,30 +1110,66 @@ package ars_model_pkg;
     // Reorder contexts
     // ========================================================================
 
-    // Idle frees and hold expiries, on the state at the start of the cycle
+    // Idle frees and hold expiries, on the state at the start of the cycle.
+    // A context with an expiry queued, or named by the operation in R2 or at
+    // the head of the queue, is not freed.
     function void reorder_timers(int s);
+      int head;
+      head = -1;
+      if (header_queue[s].size() != 0)
+        head = header_queue[s][0].expiry ? header_queue[s][0].ctx_index
+                                         : find_context(s, cell_source(header_queue[s][0].data),
+                                                        cell_dest(header_queue[s][0].data));
       for (int c = 0; c < CONTEXTS; c++) begin
         if (!ctx_valid[s][c]) continue;
         if (ctx_held[s][c] == 0) begin
-          if (cyc - ctx_last_op[s][c] >= idle_timeout[s]) ctx_valid[s][c] = 0;
+          if (cyc - ctx_last_op[s][c] >= idle_timeout[s] && !ctx_expiry_queued[s][c] &&
+              c != ctx_named[s] && c != head)
+            ctx_valid[s][c] = 0;
         end
-        else if (!ctx_fired[s][c] && cyc - ctx_hold_start[s][c] >= hold_timeout[s]) begin
-          ctx_fired[s][c] = 1;
+        else if (!ctx_expiry_queued[s][c] && cyc - ctx_hold_start[s][c] >= hold_timeout[s] &&
+                 !ctx_fired[s][c]) begin
+          ctx_fired[s][c]         = 1;
+          ctx_expiry_queued[s][c] = 1;
           expiry_fired[s].push_back(c);
         end
       end
     endfunction
 
+    // Whether an operation would release any cell, without acting on it
+    function bit needs_release(int s, queue_op_t op);
+      int c;
+      int offset;
+      if (op.expiry) begin
+        c = op.ctx_index;
+        return ctx_valid[s][c] && ctx_held[s][c] != 0 && ctx_hold_start[s][c] == op.hold_start;
+      end
+      c = find_context(s, cell_source(op.data), cell_dest(op.data));
+      if (c < 0) return 1;
+      offset = (cell_sequence(op.data) - ctx_expect[s][c] + 4096) % 4096;
+      if (offset == 0 || offset > WINDOW) return 1;
+      if (cell_first(op.data)) return 1;
+      if (ctx_held[s][c][cell_sequence(op.data) & 15]) return 1;
+      return held_total[s] >= HOLD_CAP;
+    endfunction
+
+    // One engine cycle. A release runs one cell a cycle; an operation that
+    // needs no release of its own (a hold, an expiry with nothing to do)
+    // goes through R1 and R2 beside it, and one that needs a release waits
+    // for the release to end. Nothing moves while no egress credit is left.
     function void reorder_step(int s);
+      ctx_named[s] = -1;
       if (egress_credit[s] == 0) return;
-      if (release_list[s].size() == 0) begin
-        if (retake_valid[s]) begin
-          retake_valid[s] = 0;
-          reorder_op(s, retake_op[s]);
-        end
-        else if (header_queue[s].size() != 0) begin
+      if (release_list[s].size() != 0) begin
+        if (!retake_valid[s] && header_queue[s].size() != 0 && !needs_release(s, header_queue[s][0]))
           reorder_op(s, header_queue[s].pop_front());
-        end
+      end
+      else if (retake_valid[s]) begin
+        retake_valid[s] = 0;
+        reorder_op(s, retake_op[s]);
+      end
+      else if (header_queue[s].size() != 0) begin
+        reorder_op(s, header_queue[s].pop_front());
       end
       if (release_list[s].size() != 0) begin
         if (tracing()) $display("model %0d: release slice %0d cell %08h", cyc, s, cell_tag(release_list[s][0]));
@@ -1138,23 +1178,27 @@ package ars_model_pkg;
       end
     endfunction
 
+    // The outcome of one operation, written back in R2, the cycle after the
+    // operation is taken; timers count from that cycle
     function void reorder_op(int s, queue_op_t op);
       int c;
       int seq;
       int offset;
+      int r2;
+      r2 = cyc + 1;
 
       if (op.expiry) begin
         c = op.ctx_index;
         if (tracing()) $display("model %0d: reorder slice %0d expiry of context %0d", cyc, s, c);
-        if (!ctx_valid[s][c] || ctx_source[s][c] != op.ctx_source || ctx_last_op[s][c] > op.enqueue) stale_expiries++;
-        if (!ctx_valid[s][c]) begin
-          timeouts_empty[s]++;
+        ctx_expiry_queued[s][c] = 0;
+        ctx_named[s]            = c;
+        if (!ctx_valid[s][c] || ctx_held[s][c] == 0 || ctx_hold_start[s][c] != op.hold_start) begin
+          empty_expiries++;
           return;
         end
-        if (ctx_held[s][c] != 0) timeouts[s]++;
-        else timeouts_empty[s]++;
+        timeouts[s]++;
         flush_context(s, c);
-        ctx_valid[s][c] = 0;
+        ctx_last_op[s][c] = r2;
         return;
       end
 
@@ -1168,32 +1212,36 @@ package ars_model_pkg;
       if (c < 0) begin
         for (int f = 0; f < CONTEXTS; f++)
           if (!ctx_valid[s][f]) begin
-            ctx_valid[s][f]   = 1;
-            ctx_source[s][f]  = cell_source(op.data);
-            ctx_dest[s][f]    = cell_dest(op.data);
-            ctx_expect[s][f]  = (seq + 1) % 4096;
-            ctx_held[s][f]    = '0;
-            ctx_fired[s][f]   = 0;
-            ctx_last_op[s][f] = cyc;
+            ctx_valid[s][f]         = 1;
+            ctx_source[s][f]        = cell_source(op.data);
+            ctx_dest[s][f]          = cell_dest(op.data);
+            ctx_expect[s][f]        = (seq + 1) % 4096;
+            ctx_held[s][f]          = '0;
+            ctx_fired[s][f]         = 0;
+            ctx_expiry_queued[s][f] = 0;
+            ctx_last_op[s][f]       = r2;
+            ctx_named[s]            = f;
             break;
           end
         release_list[s].push_back(op.data);
         return;
       end
 
-      ctx_last_op[s][c] = cyc;
+      ctx_last_op[s][c] = r2;
+      ctx_named[s]      = c;
+      offset = (seq - ctx_expect[s][c] + 4096) % 4096;
 
-      if (cell_first(op.data)) begin
+      if (offset >= 2048) begin
+        late_cells[s]++;
+        release_list[s].push_back(op.data);
+      end
+      else if (cell_first(op.data)) begin
         count_flush(s, c);
         flush_context(s, c);
         release_list[s].push_back(op.data);
         ctx_expect[s][c] = (seq + 1) % 4096;
-        return;
       end
-
-      offset = (seq - ctx_expect[s][c] + 4096) % 4096;
-
-      if (offset == 0) begin
+      else if (offset == 0) begin
         release_list[s].push_back(op.data);
         ctx_expect[s][c] = (ctx_expect[s][c] + 1) % 4096;
         while (ctx_held[s][c][ctx_expect[s][c] & 15]) begin
@@ -1201,7 +1249,7 @@ package ars_model_pkg;
           ctx_expect[s][c] = (ctx_expect[s][c] + 1) % 4096;
         end
         if (ctx_held[s][c] != 0) begin
-          ctx_hold_start[s][c] = cyc;
+          ctx_hold_start[s][c] = r2;
           ctx_fired[s][c]      = 0;
         end
       end
@@ -1228,23 +1276,19 @@ package ars_model_pkg;
           slot = held_free[s].pop_front();
           held_cell[s][slot] = op.data;
           if (ctx_held[s][c] == 0) begin
-            ctx_hold_start[s][c] = cyc;
+            ctx_hold_start[s][c] = r2;
             ctx_fired[s][c]      = 0;
           end
-          ctx_held[s][c][pos]     = 1;
-          ctx_slot[s][c][pos]     = slot;
+          ctx_held[s][c][pos] = 1;
+          ctx_slot[s][c][pos] = slot;
           held_total[s]++;
         end
       end
-      else if (offset < 2048) begin
+      else begin
         count_flush(s, c);
         flush_context(s, c);
         release_list[s].push_back(op.data);
         ctx_expect[s][c] = (seq + 1) % 4096;
-      end
-      else begin
-        late_cells[s]++;
-        release_list[s].push_back(op.data);
       end
     endfunction
 
@@ -1399,8 +1443,8 @@ package ars_model_pkg;
         while (expiry_fired[s].size() != 0) begin
           queue_op_t op;
           op.expiry  = 1;
-          op.ctx_index = expiry_fired[s].pop_front();
-          op.ctx_source = ctx_source[s][op.ctx_index];
+          op.ctx_index  = expiry_fired[s].pop_front();
+          op.hold_start = ctx_hold_start[s][op.ctx_index];
           op.data    = '0;
           op.enqueue = cyc;
           header_queue[s].push_back(op);
@@ -1547,6 +1591,7 @@ package ars_model_pkg;
         end
         mix(header_queue[s].size());
         mix(held_total[s]);
+        mix(ctx_named[s]);
         mix(release_list[s].size());
         mix(egress_credit[s]);
         mix(expect_out[s].size());
@@ -1557,6 +1602,7 @@ package ars_model_pkg;
             mix(ctx_held[s][c]);
             mix(ctx_hold_start[s][c]);
             mix(ctx_last_op[s][c]);
+            mix({ctx_fired[s][c], ctx_expiry_queued[s][c]});
           end
         end
       end

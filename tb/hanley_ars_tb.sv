@@ -196,6 +196,7 @@ module hanley_ars_tb;
   int          rx_report_hi;
   int          rx_report_load;
   int          flow_seq [SLICES][64];
+  int          flow_ready [SLICES][64];
   int          flow_next [SLICES];
 
   // Ring accesses as the core side sees them
@@ -383,11 +384,19 @@ module hanley_ars_tb;
       if (rx_rate[s] < 1000 && $urandom_range(999) >= rx_rate[s]) continue;
       f = flow_next[s];
       flow_next[s] = (flow_next[s] + 1) % rx_flows;
-      if (rx_pin) l = s*LINKS + (f % LINKS);
+      if (cycle < flow_ready[s][f]) continue;
+      if (rx_pin || flow_seq[s][f] == 0) l = s*LINKS + (f % LINKS);
       else l = s*LINKS + $urandom_range(LINKS - 1);
       if (rx_link_pause[l] || partner[l].backlog() >= rx_backlog) continue;
-      send_rx(l, make_rx_traffic(64*s + f, 400 + s, flow_seq[s][f], flow_seq[s][f] == 0),
-              rx_skew[l] + (rx_jitter > 0 ? $urandom_range(rx_jitter) : 0));
+      // A flow's first cell goes alone, so that no later cell of the flow
+      // overtakes it; the directed cases cover that
+      if (flow_seq[s][f] == 0) begin
+        send_rx(l, make_rx_traffic(64*s + f, 400 + s, 0, 1), 0);
+        flow_ready[s][f] = cycle + 60;
+      end
+      else
+        send_rx(l, make_rx_traffic(64*s + f, 400 + s, flow_seq[s][f], 0),
+                rx_skew[l] + (rx_jitter > 0 ? $urandom_range(rx_jitter) : 0));
       flow_seq[s][f] = (flow_seq[s][f] + 1) % 4096;
     end
   endfunction
@@ -1034,9 +1043,9 @@ module hanley_ars_tb;
     wait_cycles(300);
     wait_quiet(0, 600);
 
-    // M3: the gap closes while the expiry waits behind it in the queue, the
-    // idle timer frees the context, and another source takes it before
-    // the expiry is taken
+    // M3: the gap closes while the expiry waits behind it in the queue; the
+    // queued expiry keeps the idle timer from freeing the context, so no
+    // other source can take it, and the expiry then does nothing
     announce("reorder/expiry_after_gap_closed");
     ring_write(1, SL_IDLE_TIMEOUT, 4);
     wait_cycles(20);
@@ -1058,7 +1067,7 @@ module hanley_ars_tb;
     flow_cells(7, 406, 24, 1, 1, 0);
     wait_cycles(300);
     wait_quiet(0, 800);
-    if (models.primary().stale_expiries == 0)
+    if (models.primary().empty_expiries == 0)
       bench_fail("the expiry case never reached a context after its gap closed");
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
 
@@ -1377,7 +1386,10 @@ module hanley_ars_tb;
       rx_on[s]     = 0;
       rx_rate[s]   = 1000;
       flow_next[s] = 0;
-      for (int f = 0; f < 64; f++) flow_seq[s][f] = 0;
+      for (int f = 0; f < 64; f++) begin
+        flow_seq[s][f]   = 0;
+        flow_ready[s][f] = 0;
+      end
     end
     lnk_tx_credit     = '0;
     lnk_rx_valid      = '0;
