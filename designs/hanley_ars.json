@@ -57,7 +57,9 @@
   "spec": "doc/interface.rst",
   "model": "tb/ars_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "ars_slice"
   ],
   "platform": "asap7",
   "flow": {

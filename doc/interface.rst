@@ -382,10 +382,12 @@ While ``rst_ring_n`` is asserted, ``ring_out_valid`` is low, and bytes on
 ``ring_in`` are lost, including a frame in progress. A frame that a node
 had taken is handled as follows: if its request has reached the core
 domain, the access is performed there and only the response is lost; if
-not, the access is not performed. After the release, each node waits for
-the core side's acknowledge to fall before it takes the next frame, so
-an access in the first ring cycle after the release is taken and
-performed. The core domain is not disturbed.
+not, the access is not performed. The ring logic leaves reset two
+``clk_ring`` cycles after ``rst_ring_n`` rises, through its synchronizer,
+and bytes that arrive before then are lost. Each node then waits for the
+core side's acknowledge to fall before it takes the next frame, so a frame
+whose first byte arrives in the first ring cycle after the reset ends is
+taken and performed. The core domain is not disturbed.
 
 7.3 Accesses that meet a core reset
 -----------------------------------
@@ -626,7 +628,7 @@ before that edge.
 9.4 Reorder contexts
 --------------------
 
-The slice has N_CTX contexts (section 9 of the plan gives the number). A
+The slice has N_CTX contexts, 32 in this design (section 5.4 of the plan). A
 context holds a source and destination, the
 expected sequence number *e*, a window of 16 held positions, and one
 timer. A header is matched with the context of its source and

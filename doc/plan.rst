@@ -130,8 +130,8 @@ Register node           link enable, epoch length, timeouts, counters and   none
 ======================  ==================================================  ============
 
 N_CTX is the number of reorder contexts. It is the slice's size parameter
-and does not change throughput. It is planned at 64 and may lie between 32
-and 96, and its value is set from synthesis (section 5.4).
+and does not change throughput. It was planned at 64, may lie between 32
+and 96, and is 32, set from synthesis (section 5.4).
 
 3. Pipeline and throughput
 ==========================
@@ -381,12 +381,17 @@ tree.
 5.4 Setting N_CTX
 -----------------
 
-The first synthesis uses 64 contexts. A second synthesis at 32 gives the
-cells per context. N_CTX is then set to the value from 32 to 96 whose
-slice count lies nearest 27,000 cells, that value is synthesized to
-confirm it, and the run table records it. The outline of section 5.3 is
-then recomputed from that synthesis. The top's count is not adjusted and
-is reported with the cause given in section 5.1.
+N_CTX is set to the value from 32 to 96 whose slice count lies nearest
+27,000 cells. The first synthesis, at 64 contexts, gave 60,847 cells with
+17,761 registers (run r01). At 32 contexts the slice gave 49,308 cells with
+15,210 registers (run r10), so every allowed value lies far above 27,000
+and N_CTX is 32, the lowest. The slice is about 1.8 times the plan's size
+because every cell path is 512 bits wide through several registered
+stages (the cell input buffer of eight entries, the two crossbars and the
+egress register), and because each ASAP7 flop has only an inverted output,
+which costs an inverter per register bit. The outline of section 5.3 was
+recomputed from run r10. The top's count is not adjusted and is reported
+with the cause given in section 5.1.
 
 5.5 Top outline
 ---------------

@@ -1317,8 +1317,9 @@ module hanley_ars_tb;
     // A frame that reaches a node still holding another is dropped
     busy_node_case();
 
-    // The access in the very first ring cycle after the pin rises
-    ring_reset_pulse(4, 0);
+    // The access in the first ring cycle after the reset ends, two ring
+    // cycles after the pin rises (interface section 7.2)
+    ring_reset_pulse(4, 2);
     ring_read(0, TOP_SCRATCH);
     drain(4000);
     check_counters();
