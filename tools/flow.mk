@@ -37,9 +37,12 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(call flow_results,$(1))/1_2_yosys.v \
        -o $(call flow_results,$(1))/1_2_yosys.sdc $(2)
 
+# Wire estimates of every step, in the flow and in the scripts below
+PARASITICS = $(CURDIR)/tools/hooks/parasitics.tcl
+
 # ROUTER_SCRIPT SCRIPT, LOG, ENVIRONMENT: one Tcl script in the router
-ROUTER_SCRIPT = $(3) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) $(ROUTER_EXE) -exit -no_init $(1) \
-                > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+ROUTER_SCRIPT = $(3) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(PARASITICS) $(PIN) \
+                $(ROUTER_EXE) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # -----------------------------------------------------------------------------
 # Equivalence
