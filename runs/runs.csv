@@ -12,3 +12,9 @@ r10,ars_slice,synthesis,,,,,,8094.1,49308
 r11,ars_slice,placement,71.2,0,-2.0,0.0988,0,9829.2,56888
 r12,hanley_ars,synthesis,,,,,,11214.3,63956
 r13,hanley_ars,placement,-305.3,-10904.2,7.5,0.0996,0,15785.7,92222
+r14,ars_slice,synthesis,,,,,,8086.3,49244
+r15,ars_slice,placement,59.9,0,3.8,0.0987,0,9815.6,56902
+r16,hanley_ars,synthesis,,,,,,11351.4,64696
+r17,hanley_ars,placement,-233.9,-1487.0,8.6,0.0995,0,15960.8,92875
+r18,ars_slice,placement,70.4,0,2.7,0.0985,0,9825.0,57155
+r19,hanley_ars,placement,1.3,0,8.9,0.0998,0,15975.6,96430

@@ -9,7 +9,7 @@ from pathlib import Path
 
 RULE = re.compile(r"^# -{10,}$")
 TITLE = re.compile(r"^# ([A-Z][A-Za-z ]*)$")
-SCRIPT = re.compile(r"flow/scripts/[a-z_]+\.tcl")
+SCRIPT = re.compile(r"(?:flow/scripts|tools/hooks)/[a-z_]+\.tcl")
 SIBLING = re.compile(r"\[info script\]\]\s+([a-z_]+\.tcl)\]")
 
 

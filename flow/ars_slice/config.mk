@@ -28,6 +28,8 @@ export GDS_ALLOW_EMPTY  = fake.*
 # are not placed again in the placement step.
 export KEEP_VARS        = 1
 
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/tools/hooks/parasitics.tcl
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6

@@ -27,6 +27,8 @@ export GDS_ALLOW_EMPTY  = fake.*
 # are not placed again in the placement step.
 export KEEP_VARS        = 1
 
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/tools/hooks/parasitics.tcl
+
 # Over the slices the top has only M7, which is vertical.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -17,4 +17,4 @@ read_sdc $::env(SDC)
 set ::sdc_messages [utl::redirectStringEnd]
 puts $::sdc_messages
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PARASITICS)
