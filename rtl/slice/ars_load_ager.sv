@@ -51,7 +51,10 @@ module ars_load_ager (
 
   // The read data is on the macro output only in the cycle after the read,
   // so a write-back that a report delays takes it from this buffer.
-  ars_gated_register #(.WIDTH(64)) u_buffer (
+  ars_gated_register #(
+    .WIDTH    (64),
+    .INVERTED (1'b1)
+  ) u_buffer (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (fresh && report),

@@ -45,7 +45,8 @@ module ars_crossbar_bank (
   );
 
   ars_gated_register #(
-    .WIDTH (512)
+    .WIDTH    (512),
+    .INVERTED (1'b1)
   ) u_output (
     .clk     (clk),
     .scan_en (scan_en),

@@ -150,7 +150,8 @@ module ars_ingress (
   assign source = empty ? dev_in_data : buffer[read_slot];
 
   ars_gated_register #(
-    .WIDTH (512)
+    .WIDTH    (512),
+    .INVERTED (1'b1)
   ) u_cell_g1 (
     .clk     (clk),
     .scan_en (scan_en),
@@ -170,7 +171,8 @@ module ars_ingress (
   );
 
   ars_gated_register #(
-    .WIDTH (512)
+    .WIDTH    (512),
+    .INVERTED (1'b1)
   ) u_cell_a (
     .clk     (clk),
     .scan_en (scan_en),

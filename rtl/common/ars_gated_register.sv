@@ -3,7 +3,8 @@
 // ============================================================================
 
 module ars_gated_register #(
-  parameter int WIDTH = 512
+  parameter int WIDTH    = 512,
+  parameter bit INVERTED = 1'b0
 ) (
   input  logic             clk,
   input  logic             scan_en,
@@ -21,8 +22,22 @@ module ars_gated_register #(
     .clk_gated (clk_gated)
   );
 
-  always_ff @(posedge clk_gated) begin
-    q <= d;
+  // The kit's flops have only an inverted output. A chain of cell
+  // registers that alternate in stored polarity passes each stage's
+  // output pin straight to the next stage's input, where a chain of one
+  // polarity needs an inverter on every bit.
+  if (INVERTED) begin : g_inverted
+    logic [WIDTH-1:0] q_n;
+
+    always_ff @(posedge clk_gated) begin
+      q_n <= ~d;
+    end
+
+    assign q = ~q_n;
+  end else begin : g_true
+    always_ff @(posedge clk_gated) begin
+      q <= d;
+    end
   end
 
 endmodule
