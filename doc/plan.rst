@@ -371,12 +371,13 @@ Macros (16 x 234.1 + 4 x 280.9)           4,869
 Total                                     11,509
 ========================================  ==============
 
-The flops are counted at 64 contexts, which errs on the large side if
-N_CTX comes out lower. At 56% the core needs 20,552 um2. The 2:1 outline
-on the row and site grid is 203.04 x 101.52 um (3,760 sites by 376 rows),
-which is 20,613 um2. Utilization is counted as at sign-off (cells, spares,
-taps and macros over the core) on the placed design before the clock
-tree.
+The table above is the estimate made before synthesis. Synthesis at 32
+contexts (run r10) gave 8,094 um2 of cells, and the outline was recomputed
+from it with the scan flops, spares and taps at 56%: 230.04 x 115.02 um
+(4,260 sites by 426 rows), with a 5.94 um band for the link registers along
+the south edge. Run r11 placed the slice in it at 56.1%. Utilization is
+counted as at sign-off (cells, spares, taps and macros over the core) on
+the placed design before the clock tree.
 
 5.4 Setting N_CTX
 -----------------
@@ -396,11 +397,13 @@ with the cause given in section 5.1.
 5.5 Top outline
 ---------------
 
-The top's width is fixed by the slices, 4 x 203.04 um plus three 4 um
-channels, which is 824.16 um. At 5:1 its height is 611 rows, 164.97 um.
-Of that height, 101.52 um is the slice row and 2.16 um (eight rows) is a
-band along the south edge for the top's link port buffers, so the strip
-along the north edge is 61.29 um high.
+The top's width is fixed by the slices, 4 x 230.04 um plus three
+channels of 4.05 um (75 sites, since 4 um is not on the site grid), with
+the core margins: 932.31 um. At 5:1 its height is 186.57 um. Of that
+height, the slice row takes 115.02 um and a band of eight rows along the
+south edge holds the top's link port buffers; the strip along the north
+edge holds the rest. The figures of the following paragraphs and of
+section 6 were first derived for a 203.04 um slice and scale with it.
 
 The strip's height is set by its wiring (section 6.4), not by its cells.
 The top's own cells, spares, taps and group-load macros take about
@@ -450,14 +453,14 @@ tap insertion, so the floorplan script places a tap at each end of them.
 -------
 
 The top's regions are given in the following table. Slice *s* stands on
-the link band at an x offset of 207.04 *s* um, in orientation R0.
+the link band at an x offset of 234.09 *s* um, in orientation R0.
 
 =====================  ========================================  ==========================================
 Region                 Place                                     Contents
 =====================  ========================================  ==========================================
 Link band              south edge, eight rows                    one buffer per link port, under the slice
                                                                  pin it serves
-Slices                 above the link band, 4 um apart           ``u_slice0`` to ``u_slice3``
+Slices                 above the link band, 4.05 um apart        ``u_slice0`` to ``u_slice3``
 Channels               between slices                            no rows and no cells
 Ingress block          upper strip, centred on the channel       ``dev_in`` pins above, skid buffers, G1,
                        between slices 1 and 2, about 200 um      G2 and A cell registers, the four banks
@@ -769,14 +772,16 @@ The cluster counts of each level are given in the following table.
 ======================================  =========  ===========
 Place                                   Slice      Top
 ======================================  =========  ===========
-Lattice over the core                   36 (9x4)   84 (28x3)
-Link band, one every 45.8 um            none       18
+Lattice over the core                   72 (12x6)  126 (42x3)
+Link band                               none       24
 Next to S2                              6          none
 Next to the reorder timers and status   6          none
-Total clusters                          48         102
-Area                                    157 um2    335 um2
-Share of cell area (estimate)           2.5%       2.9%
+Total clusters                          84         150
+Share of cell area (runs r11, r13)      2.8%       3.2%
 ======================================  =========  ===========
+
+A first lattice of 9 x 4 left sites 26 um from a cluster once lattice
+points had moved off the macros, so the lattice was made finer.
 
 The spares are sized above 2% because the clock tree and repair add up to
 a fifth to the cell area after placement (estimate), and the share must
