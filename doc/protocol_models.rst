@@ -18,28 +18,44 @@ checker rumur, with ``make model``. The target is not part of CI. It needs
 stops any run after 300 s, and fails on any error, counterexample or
 time-out.
 
-The models are given in the following table. Sections named I are those of
-the Hanley-ARS Interface Specification.
+The models and the sections of the Hanley-ARS Interface Specification that
+they check are given in the following table.
 
-=======================  =======================  ===================================
-Model                    File (``murphi/``)       Rules checked
-=======================  =======================  ===================================
-receive message model    ``receive_order.m``      credits, restart code, header
-                                                  queue, context outcomes, hold cap,
-                                                  hold and idle timers (I 5, I 9)
+=======================  =======================  =====================================
+Model                    File (``murphi/``)       Rules checked (sections)
+=======================  =======================  =====================================
+receive message model    ``receive_order.m``      credits, restart code, header queue,
+                                                  context outcomes, hold cap, hold
+                                                  and idle timers (5, 9.2 to 9.4)
 reorder pipeline model   ``reorder_pipeline.m``   header queue, R1 and R2 with their
-                                                  bypass, release of held cells,
-                                                  timers, idle free, egress stall (I
-                                                  9.3 to 9.5), cycle by cycle
-load-row model           ``load_row.m``           ager and load reports on one row (I
-                                                  8.3, I 10), cycle by cycle
-=======================  =======================  ===================================
+                                                  bypass, release steps, timers, idle
+                                                  free, egress stall (9.3 to 9.5),
+                                                  cycle by cycle
+load-row model           ``load_row.m``           ager and load reports on one row
+                                                  (8.3, 10), cycle by cycle
+=======================  =======================  =====================================
 
-A constant marked ``-- specified:`` in a model stands for a rule change or
-an assumption that the model needed. The committed value is the change.
-``make model`` runs every model twice, as committed and with each such
-constant set to its specified value, which is the rule as I states it
-today. The specified runs fail until I takes the changes of section 7.
+A constant marked ``-- specified:`` stands for a rule that the
+specification states and that a model can also run without. Its committed
+value and its marked value are both the stated rule. Set to false
+(``AGE_SLACK`` to 0 or 1) in the model that found it, the constant brings
+back the counterexample of section 6 that led to the rule. ``make model``
+runs every model twice, as committed and with each marked constant set to
+its marked value, so that a constant changed for an experiment cannot hide
+a departure from the specification. The two runs of each model are at
+present the same model.
+
+Two further constants, ``IDLE_AFTER_DRAIN`` and ``RESTART_AFTER_FREE``,
+are assumptions and carry no mark. They stand for the conditions under
+which section 9.4 of the interface specification promises order, which the
+hardware does not enforce. ``IDLE_TIMEOUT`` must exceed the longest time
+that a cell can spend on the fabric's links and in the header queue, and
+the models stand for this by freeing an idle context only once no cell of
+its source is on its way. A source must start a new sequence only after an
+idle gap longer than ``IDLE_TIMEOUT`` plus that time. The receive model
+stands for this by letting a source start a new sequence only once its
+context has been freed, after which the source acts as a new one and is
+left out.
 
 2. Receive message model
 ========================
@@ -52,8 +68,9 @@ each cell to either link, and each link partner keeps its cells in order in
 a queue of two and starts the oldest one when it holds a credit, so links
 skew against each other but stay in order. The receiver grants credits from
 a pooled buffer, takes a slot at the first beat, and queues a header. Each
-header queue operation is taken whole, with the outcome of the table in
-I 9.4. Released cells wait for egress, which drains at any time.
+header queue operation is taken whole, with the outcome given in the table
+of section 9.4 of the interface specification. Released cells wait for
+egress, which drains at any time.
 
 The full design is scaled down as given in the following table.
 
@@ -73,19 +90,22 @@ partner resets           any              1
 =======================  ===============  ===============
 
 The hold cap keeps the design's relation, in which the other links at their
-credit cap and the held cells leave one slot: 4 - 1 - 1 = 2 as
+credit cap and the held cells leave one slot, so 4 - 1 - 1 = 2 stands for
 64 - 28 - 1 = 35.
 
-The model leaves out the beats of a cell and the framing of I 5.1 (a cell
-arrives whole, and a cell cut by a partner reset takes a slot that the
-restart code returns), the wire delay, the spacing of one credit grant per
-cycle (a credit goes out as soon as a slot is in the pool), the egress
-credits, the slice's own core reset, a second destination, and contexts
-running out. Two assumptions stand for timing that the model does not
-have. The skew keeps every cell of a source within half the sequence space
-of its next number, and a partner's reset outlasts the round trip of every
-credit already sent to it, which the restart code of at least two cycles
-and the partner's own reset give.
+The model leaves out the beats of a cell and the framing of section 5.1 of
+the interface specification. A cell arrives whole, and a cell cut by a
+partner reset takes a slot that the restart code returns. Also left out are
+the wire delay, the spacing of one credit grant per cycle (a credit goes
+out as soon as a slot is in the pool), the egress credits, the slice's own
+core reset, a second destination and contexts running out. Time is not
+modelled, so a hold timer may expire at any moment while it runs.
+
+Besides the two assumptions of section 1, two assumptions stand for timing
+that the model does not have. The skew keeps every cell of a source within
+half the sequence space of its next number. A partner's reset outlasts the
+round trip of every credit already sent to it, which the restart code of at
+least two cycles and the partner's own reset give.
 
 2.2 Properties
 --------------
@@ -118,12 +138,9 @@ progress                        with cells inside, a move other than a hold
                                 traffic is without a move
 ==============================  ===========================================
 
-The order property that holds is the one I should state. Cells of one
-source leave in sequence order, except that a cell whose number its context
-has passed leaves when it arrives and is counted in ``LATE_CELLS``. A
-context passes a number without its cell only when it is taken by a later
-cell (or none is free), at a first flag, at a window overrun, at a hold-cap
-flush and at an expiry.
+The order property is the one that section 9.4 of the interface
+specification states. A number counts as passed when its context moved past
+it without its cell, and the cell then leaves as a late cell.
 
 3. Reorder pipeline model
 =========================
@@ -141,34 +158,32 @@ cycles are used. In any cycle the engine may wait for want of an egress
 credit. Links, credits and lost cells are left to the message model, and
 so are two cells completing in one cycle.
 
-3.2 Pipeline rules decided by the model
----------------------------------------
+3.2 Pipeline
+------------
 
-I gives the operations but not the pipeline, so the model fixes the
-following rules, which I or the plan must carry.
+The model carries the pipeline of section 9.4 of the interface
+specification. R1 takes R2's new value of a context when the header's
+source and destination match R2's, or for an expiry or release step when
+the context number matches. An operation in R1 or R2 that names a context
+holds off its idle free in that cycle. An operation that reaches R2 while a
+release is in progress, and needs a release of its own, is taken again
+after it, and a header that finds the hold cap is taken again after the
+flush of the longest holder.
 
-- R1 looks up the header's context in the table as it stands at the start
-  of the cycle. When R2 writes a context in the same cycle, R1 takes R2's
-  new value if the header's source and destination match R2's (for an
-  expiry or a release step, if the context number matches). No other path
-  bypasses the table.
-- A release of more than one cell runs as release steps. From the cycle
-  after the operation that begins it, the issue stage sends one step per
-  cycle into R1 in place of a queue entry, and each step releases one cell
-  in R2. A step that reaches R2 after its release has ended does nothing,
-  so each release ends with one idle cycle.
+The specification leaves the following details to the design, and the
+model fixes them as below.
+
+- From the cycle after the operation that begins a release, the issue
+  stage sends one release step per cycle into R1 in place of a queue entry,
+  and each step releases one cell in R2. A step that reaches R2 after its
+  release has ended does nothing, so each release ends with one idle cycle.
 - The issue stage takes a release step first, then a retaken operation,
-  then the head of the header queue.
-- An operation that reaches R2 while a release is in progress, and needs a
-  release of its own, is taken again after it. A header that finds the
-  hold cap starts the flush of the longest holder and is taken again after
-  it. Two retake entries are enough.
-- An R2 write to a context cancels the idle free of that context in the
-  same cycle.
-- While the engine waits for egress, R1 and R2 hold their operations, and
-  the timers and the header queue go on.
+  then the head of the header queue. Two retake entries are enough.
+- A hold timer that reaches ``HOLD_TIMEOUT`` while an expiry of its context
+  is queued stays there, and queues its own expiry once that one has been
+  taken.
 - An expiry found in the cycle in which R2 restarts the same timer is still
-  queued. With the pending bit of section 7 it then does nothing.
+  queued, and does nothing when it is taken.
 
 3.3 Properties
 --------------
@@ -176,23 +191,23 @@ following rules, which I or the plan must carry.
 The model checks ownership, data and order as in section 2.2, and also
 that the held count equals the cells in the tables, that the hold cap
 holds, and that no two contexts belong to one source. Deadlock is checked
-as a liveness property: from every reachable state, a state in which every
-cell has left can be reached.
+as a liveness property, in that from every reachable state a state in which
+every cell has left can be reached.
 
 4. Load-row model
 =================
 
 The model holds one row of two bytes (two links) with two load values and
-ages 0 to 15, as I 8.3 gives them after the initial sweep (load 0, age 0).
-In each cycle a lookup or refresh read may hold the read port, a report may
-write a byte of this row or another row of the macro (holding the write
-port), the ager's sweep may reach the row, and an epoch may end. A sweep
-that has not reached the row when an epoch ends starts its next sweep late.
-The ager reads in a cycle *c* with a free read port and writes in the first
-cycle *w > c* without a report, dropping every byte that a report wrote in
-cycles *c* to *w - 1*. The read port returns the row as it was before a
-write of the same cycle, which is why a report in cycle *c* must be
-dropped too.
+ages 0 to 15, as section 8.3 of the interface specification gives them
+after the initial sweep (load 0, age 0). In each cycle a lookup or refresh
+read may hold the read port, a report may write a byte of this row or
+another row of the macro (holding the write port), the ager's sweep may
+reach the row, and an epoch may end. A sweep that has not reached the row
+when an epoch ends starts its next sweep late. The ager reads in a cycle
+*c* with a free read port and writes in the first cycle *w > c* without a
+report, dropping every byte that a report wrote in cycles *c* to *w - 1*.
+The read port returns the row as it was before a write of the same cycle,
+which is why a report in cycle *c* must be dropped too.
 
 Three properties are checked. No report is lost (every load equals the
 last report of its byte), an age is at most one above the number of sweeps
@@ -203,135 +218,167 @@ tables of the top, where a report is written in one slot in four.
 5. Results
 ==========
 
-The runs below were made on this machine with 15 threads, by ``make
-model``, which took 2 min 4 s with the builds. The counterexample runs of
-section 6 take under 20 s each. A specified run stops at the first
-counterexample that its threads meet, which can change from run to run
-(M5 and M7 have both been seen for the receive model).
+The runs of ``make model`` are given in the following table. They were
+made on this machine with 15 threads, and the whole target took 3 min 42 s
+with the builds. The time of one model can vary by a quarter from run to
+run with the load of the machine.
 
-============================  ==========  ==========  ======  ==========
-Run                           States      Rules       Time    Result
-============================  ==========  ==========  ======  ==========
-receive_order                 7,067,150   23,611,164  47 s    pass
-reorder_pipeline              825,620     2,570,152   32 s    pass
-load_row                      2,360,528   63,694,944  18 s    pass
-receive_order, specified      -           -           < 1 s   fails, M5
-reorder_pipeline, specified   -           -           < 1 s   fails, P1
-load_row, specified           -           -           < 1 s   fails, L1
-============================  ==========  ==========  ======  ==========
+============================  ==========  ============  ======  ==========
+Run                           States      Rules fired   Time    Result
+============================  ==========  ============  ======  ==========
+receive_order                 7,067,150   23,611,164    45 s    pass
+reorder_pipeline              851,074     2,603,840     41 s    pass
+load_row                      2,360,528   63,694,944    11 s    pass
+receive_order, specified      7,067,150   23,611,164    54 s    pass
+reorder_pipeline, specified   851,074     2,603,840     37 s    pass
+load_row, specified           2,360,528   63,694,944    13 s    pass
+============================  ==========  ============  ======  ==========
 
-Larger sizes were run once and cut because they come close to or pass the
-five-minute limit. The receive model with five slots and a credit cap of
-two explored 16,380,618 states in 183 s, and with sources that start a
-second sequence after their context is freed it explored 20,856,773
-states in 211 s. Both passed, and neither is part of ``make model``. The
-pipeline model with four cells per source, before the egress stall was
-added, explored 7,428,612 states in 315 s and passed. Hold timeouts of 1
-and 3 cycles with idle timeouts of 1 and 3 passed in the pipeline model as
-well.
+Other sizes were run once outside ``make model``, and are given in the
+following table. They pass, and are left out of the target because they
+come close to its limit or add little.
+
+=====================================================  ==========  =======  ======
+Run                                                    States      Time     Result
+=====================================================  ==========  =======  ======
+receive_order, five slots, credit cap 2                16,380,618  210 s    pass
+reorder_pipeline, HOLD_TIMEOUT 1, IDLE_TIMEOUT 1       433,348     21 s     pass
+reorder_pipeline, HOLD_TIMEOUT 1, IDLE_TIMEOUT 3       1,168,526   48 s     pass
+reorder_pipeline, HOLD_TIMEOUT 3, IDLE_TIMEOUT 1       575,220     27 s     pass
+reorder_pipeline, HOLD_TIMEOUT 3, IDLE_TIMEOUT 3       1,397,362   56 s     pass
+=====================================================  ==========  =======  ======
+
+The pipeline model with four cells per source was stopped at 900 s. Its
+search met no error in about 49.9 million states and 688 s, and its
+liveness check had not finished.
 
 6. Counterexamples
 ==================
 
-Each counterexample is listed in the following table with the rule change
-it calls for and the testbench case that should carry it, named as test
-and case of the testbench.
+Each counterexample is listed in the following table with the rule that it
+led to and the testbench case that carries it or is to carry it, named as
+test and case of the testbench. Sections are those of the interface specification.
 
 ====  =========================================  ========================  ======================================
-No.   Case                                       Change                    Testbench case
+No.   Case                                       Rule                      Testbench case
 ====  =========================================  ========================  ======================================
-M1    With credits granted to the fewest-        the credit cap, since     ``links/restart_idle_partner``
-      outstanding link and no cap, link 0's      added to I 9.2
+M1    With credits granted to the fewest-        credit cap of four per    ``links/restart_idle_partner``
+      outstanding link and no cap, link 0's      link (9.2)
       partner restarted, the pool went to link
       1, whose partner had nothing to send, and
       a cell on link 0 never got a credit.
-M2    With one held cell more than the cap       none, as it confirms 35   ``reorder/hold_cap_crossed_skew``
-      (three of four slots), the held cells and  as the largest safe cap
+M2    With one held cell more than the cap       35 held cells as the      ``reorder/hold_cap_crossed_skew``
+      (three of four slots), the held cells and  largest safe cap (9.2)
       link 0's capped credit took every slot,
       and the cells that closed both gaps
       waited on link 1 until a hold timer.
-M3    An expiry was queued, the gap closed       expiry pending bit        ``reorder/expiry_after_gap_closed``
-      before it was taken, the idle timer freed
-      the context, and the expiry reached a
+M3    An expiry was queued, the gap closed       one queued expiry per     ``reorder/expiry_after_gap_closed``
+      before it was taken, the idle timer freed  context, acting only if
+      the context, and the expiry reached a      its timer ran on (9.4)
       free context (or one retaken by another
       source, whose cells it would release
       early).
 M4    An expiry freed its context, the passed    the expiry keeps the      ``reorder/late_cell_after_expiry``
-      cell then arrived and took a new context   context
+      cell then arrived and took a new context   context (9.4)
       with e one past it, below cells that had
       left, and the next cell was held until
       the hold timer.
 M5    Cell 1 overtook cell 0 (first flag) and    a first flag behind e is  ``reorder/first_cell_overtaken``
-      took the context with e = 2. Cell 0 set e  late
+      took the context with e = 2. Cell 0 set e  late (9.4)
       back to 1, and cell 2 was held waiting
       for cell 1, which had left.
-M6    The idle timer freed a context while a     a floor on IDLE_TIMEOUT   ``reorder/idle_free_cell_in_flight``
-      cell of its source was still on a link.
-      That cell took a new context behind cells
+M6    The idle timer freed a context while a     the ``IDLE_TIMEOUT``      ``reorder/idle_free_cell_in_flight``
+      cell of its source was still on a link.    condition of the order
+      That cell took a new context behind cells  property (9.4)
       that had left, and the next cell was held
       until the hold timer.
-M7    A source started a new sequence before     a rule for sources        ``reorder/new_sequence_stale_context``
-      its context was freed. Cell 1 of the new
-      sequence matched the old e and left
+M7    A source started a new sequence before     the idle-gap condition    ``reorder/new_sequence_stale_context``
+      its context was freed. Cell 1 of the new   of the order property
+      sequence matched the old e and left        (9.4)
       before cell 0.
 P1    Two headers of one source with no context  the bypass matches        ``reorder/back_to_back_new_source``
       came in consecutive cycles. The second     source and destination
-      missed the lookup in R1, a bypass by
+      missed the lookup in R1, a bypass by       (9.4)
       context number did not apply, and it took
       a second context.
-P2    The idle timer of a context ran out in     an R2 write cancels the   ``reorder/idle_free_meets_hold``
-      the cycle in which R2 held a cell in it,   idle free
-      after an egress stall. The free won, and
+P2    The idle timer of a context ran out in     an operation in the       ``reorder/idle_free_meets_hold``
+      the cycle in which R2 held a cell in it,   engine holds off the
+      after an egress stall. The free won, and   idle free (9.4)
       the held cell's slot was lost.
 P3    An expiry reached R2 in the cycle after    operations taken again    ``reorder/expiry_during_release``
-      an in-order cell had begun to release      after a release
-      held cells of the same context. I has no
-      rule for a second release.
-P4    As M3, with the expiry found in the cycle  expiry pending bit        ``reorder/expiry_after_gap_closed``
-      in which a release step emptied the
+      an in-order cell had begun to release      after a release (9.4)
+      held cells of the same context, and a
+      second release began while the first
+      ran.
+P4    As M3, with the expiry found in the cycle  one queued expiry per     ``reorder/expiry_after_gap_closed``
+      in which a release step emptied the        context (9.4)
       context.
-L1    A report came after an epoch boundary and  the bound of section 7    ``aging/report_before_visit``
+L1    A report came after an epoch boundary and  the age bound (8.3)       ``aging/report_before_visit``
       before the sweep reached its row, and the
       sweep aged it to 1 with no boundary since
       the report.
-L2    A sweep ran past the next boundary, the    the bound of section 7    ``aging/late_sweep``
+L2    A sweep ran past the next boundary, the    the age bound (8.3)       ``aging/late_sweep``
       next sweep started late right after it,
       and a byte reported between the two
       visits read age 2 with no boundary since
       the report.
-L3    With only reports after the ager's read    none, as I 8.3 already    ``aging/report_in_ager_read_cycle``
-      cycle dropped, a report in the read cycle  drops cycles c to w - 1
-      was overwritten with the old load.
+L3    With only reports after the ager's read    a report in the read      ``aging/report_in_ager_read_cycle``
+      cycle dropped, a report in the read cycle  cycle is dropped too
+      was overwritten with the old load.         (8.3)
 ====  =========================================  ========================  ======================================
 
-M1 was found against an earlier version of I 9.2. M1 and M2 are reproduced
-by setting ``CREDIT_CAP`` to ``SLOTS`` or ``HOLD_CAP`` one higher in the
-receive model, and L3 by setting ``MASK_FROM_READ_CYCLE`` to false. Every
-other case is the specified run of its constant.
+The testbench does not yet have the cases of P2, P3, L1 and L2.
 
-7. Changes for the interface specification
-==========================================
+Each case is brought back by one change of a constant, as given in the
+following table. Every such run fails within 35 s, M2 taking the
+longest.
 
-The committed models pass with the following changes, which I does not yet
-have.
+=========  ======================  ==========================================  ======================================
+Case       Model                   Change                                      Failure
+=========  ======================  ==========================================  ======================================
+M1         ``receive_order``       ``CREDIT_CAP`` set to ``SLOTS``             progress
+M2         ``receive_order``       ``HOLD_CAP`` one higher                     progress
+M3         ``receive_order``       ``EXPIRY_PENDING_BIT`` false                expiry reaches a free context
+M4         ``receive_order``       ``EXPIRY_KEEPS_CONTEXT`` false              no wait on a cell that left
+M5         ``receive_order``       ``FIRST_BEHIND_IS_LATE`` false              no wait on a cell that left
+M6         ``receive_order``       ``IDLE_AFTER_DRAIN`` false                  no wait on a cell that left
+M7         ``receive_order``       ``RESTART_AFTER_FREE`` false                order
+P1         ``reorder_pipeline``    ``BYPASS_BY_KEY`` false                     one context per source
+P2         ``reorder_pipeline``    ``IDLE_YIELDS_TO_ENGINE`` false             held count matches the tables
+P3         ``reorder_pipeline``    ``RETAKE_DURING_RELEASE`` false             a release begins during another
+P4         ``reorder_pipeline``    ``EXPIRY_PENDING_BIT`` false                expiry reaches a free context
+L1         ``load_row``            ``AGE_SLACK`` set to 0                      age against epoch boundaries
+L2         ``load_row``            ``AGE_SLACK`` set to 1                      age against epoch boundaries
+L3         ``load_row``            ``MASK_FROM_READ_CYCLE`` false              no report lost
+=========  ======================  ==========================================  ======================================
 
-- I 9.4, expiry: at most one expiry of a context is queued. It is queued
-  when the timer reaches ``HOLD_TIMEOUT`` and no expiry of that context is
-  queued. While it is queued the context is not freed by the idle timer.
-  When it is taken it does nothing if the timer has restarted since or no
-  cell is held. Otherwise the held cells are released in order, and the
-  context stays until its idle timer frees it.
-- I 9.4, first flag: the row applies when *o* < 2048. A first cell with
-  *o* ≥ 2048 is late.
-- I 6.4: ``IDLE_TIMEOUT`` needs a floor above the longest time a cell can
-  spend on a link and in the header queue, or I must accept M6. The model
-  assumes it.
-- I 3: a source starts a new sequence only after an idle gap longer than
-  ``IDLE_TIMEOUT`` plus the fabric's skew, or I must accept M7. The model
-  assumes it.
-- I 9.3 and 9.4: the pipeline rules of section 3.2.
-- I 8.3: "Ages therefore never run fast" is not true of a count of epochs.
-  What holds is that an age is at most one above the sweeps of its macro
-  that began after the report, so at most two above the epoch boundaries
-  since the report.
-- I 9: the order property of section 2.2.
+A run stops at the first counterexample that its threads meet, which can
+differ from run to run. M1 was found against an earlier credit rule of
+section 9.2 and is kept to guard the cap.
+
+7. Rules taken from the models
+==============================
+
+The rules in the following table came from the models and now stand in the
+interface specification. ``make model`` checks each of them at the models'
+sizes, except the two conditions of the order property, which the models
+assume.
+
+==========  =============================================================  ==========
+Section     Rule                                                           Cases
+==========  =============================================================  ==========
+9.2         at most four credits outstanding per link, and at most 35      M1, M2
+            held cells
+9.4         one expiry of a context queued at a time, holding off the      M3, P4
+            idle free, and acting only if the timer has not restarted
+            since and cells are held
+9.4         an expiry leaves the context to its idle timer                 M4
+9.4         a first flag with *o* ≥ 2048 makes the cell late               M5
+9.4         the two-stage engine, with the bypass by source and            P1 to P3
+            destination, the idle free held off by an operation in the
+            engine, and operations taken again after a release
+9.4         the order property and its conditions on ``IDLE_TIMEOUT`` and  M6, M7
+            on the source's idle gap
+8.3         an age at most one above the sweeps begun since the report,    L1, L2
+            and at most two above the epoch boundaries
+==========  =============================================================  ==========

@@ -13,7 +13,7 @@ const
   MASK_FROM_READ_CYCLE: true;
 
   -- how far an age may run ahead of the epoch boundaries since its report
-  AGE_SLACK:            2;      -- specified: 0
+  AGE_SLACK:            2;      -- specified: 2
 
 type
   byte_index: 0..BYTES-1;

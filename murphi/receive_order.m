@@ -21,26 +21,26 @@ const
   RESETS:         1;
   CELLS:          4;
 
-  -- Rule changes and assumptions. Set to the value marked specified, each
-  -- follows the interface specification as it stands.
+  -- Rules of the specification. Set false, each brings back its
+  -- counterexample.
 
   -- at most one expiry of a context is queued, which keeps the context from
   -- the idle free and acts only if the timer has not restarted since
-  EXPIRY_PENDING_BIT:   true;   -- specified: false
+  EXPIRY_PENDING_BIT:   true;   -- specified: true
 
   -- an expiry releases the held cells and leaves the context to the idle
   -- free, so that a late cell finds the expected number it passed
-  EXPIRY_KEEPS_CONTEXT: true;   -- specified: false
+  EXPIRY_KEEPS_CONTEXT: true;   -- specified: true
 
   -- a first cell behind the expected number is late
-  FIRST_BEHIND_IS_LATE: true;   -- specified: false
+  FIRST_BEHIND_IS_LATE: true;   -- specified: true
 
-  -- the idle free comes only once no cell of the source is on its way
-  IDLE_AFTER_DRAIN:     true;   -- specified: false
-
-  -- A source starts a new sequence only once its context has been freed,
-  -- and it then acts as a new source, which the model leaves out.
-  RESTART_AFTER_FREE:   true;   -- specified: false
+  -- Assumed, as conditions of the order property. IDLE_TIMEOUT outlasts
+  -- every cell of the source still on its way, and a source starts a new
+  -- sequence only once its context has been freed. A source that does so
+  -- then acts as a new source, which the model leaves out.
+  IDLE_AFTER_DRAIN:     true;
+  RESTART_AFTER_FREE:   true;
 
 type
   link_id:     0..LINKS-1;

@@ -17,24 +17,29 @@ const
   HOLD_TIMEOUT:   2;
   IDLE_TIMEOUT:   2;
 
-  -- Rule changes and assumptions. Set to the value marked specified, each
-  -- follows the interface specification as it stands.
-  EXPIRY_PENDING_BIT:    true;  -- specified: false
-  EXPIRY_KEEPS_CONTEXT:  true;  -- specified: false
-  FIRST_BEHIND_IS_LATE:  true;  -- specified: false
+  -- Rules of the specification. Set false, each brings back its
+  -- counterexample, except the expiry keeping its context and the late first
+  -- flag, which only the message model can break.
 
-  -- the idle free waits until no cell of the source is still on a link
-  IDLE_AFTER_DRAIN:      true;  -- specified: false
+  -- one expiry of a context is queued at a time, and it acts only if the
+  -- timer has not restarted since
+  EXPIRY_PENDING_BIT:    true;  -- specified: true
+  EXPIRY_KEEPS_CONTEXT:  true;  -- specified: true
+  FIRST_BEHIND_IS_LATE:  true;  -- specified: true
 
   -- the bypass matches source and destination, not the context number
-  BYPASS_BY_KEY:         true;  -- specified: false
+  BYPASS_BY_KEY:         true;  -- specified: true
 
-  -- an R2 write to a context cancels its idle free in the same cycle
-  IDLE_YIELDS_TO_WRITE:  true;  -- specified: false
+  -- an operation in R1 or R2 that names a context holds off its idle free
+  IDLE_YIELDS_TO_ENGINE: true;  -- specified: true
 
   -- an operation that would begin a release while one is in progress is
   -- taken again after it
-  RETAKE_DURING_RELEASE: true;  -- specified: false
+  RETAKE_DURING_RELEASE: true;  -- specified: true
+
+  -- Assumed, as a condition of the order property. IDLE_TIMEOUT outlasts
+  -- every cell of the source still on a link.
+  IDLE_AFTER_DRAIN:      true;
 
 type
   source_id:   0..SOURCES-1;
@@ -525,6 +530,7 @@ var
   next_r2:   stage;
   expire:    array [context_id] of boolean;
   idle_free: array [context_id] of boolean;
+  named:     array [context_id] of boolean;
   a_source:  source_id;
   a_seq:     seq_value;
   slot:      slot_id;
@@ -587,6 +593,21 @@ begin
     end;
   end;
 
+  -- contexts named by an operation in R1 or R2
+  for k: context_id do
+    named[k] := writes & write_ctx = k;
+    if r2.valid then
+      if r2.hit then
+        if r2.context = k then named[k] := true; end;
+      end;
+    end;
+    if next_r2.valid then
+      if next_r2.hit then
+        if next_r2.context = k then named[k] := true; end;
+      end;
+    end;
+  end;
+
   -- issue: a release step, then a retaken operation, then the queue
   undefine next_r1;
   next_r1.valid := false;
@@ -613,10 +634,12 @@ begin
     undefine queue[queue_count];
   end;
 
-  -- timers, from the values at the start of the cycle
+  -- Timers, from the values at the start of the cycle. A hold timer that
+  -- reaches HOLD_TIMEOUT while an expiry is queued stays there, and queues
+  -- its own expiry once that one has been taken.
   for k: context_id do
     expire[k] := table[k].valid & old_timer[k] = T_COUNTING &
-                 old_hold[k] + 1 = HOLD_TIMEOUT &
+                 old_hold[k] + 1 >= HOLD_TIMEOUT &
                  (EXPIRY_PENDING_BIT -> !pending[k]);
     idle_free[k] := table[k].valid & held_in(table[k]) = 0 &
                     idle_count[k] + 1 = IDLE_TIMEOUT &
@@ -652,7 +675,7 @@ begin
   end;
 
   for k: context_id do
-    if idle_free[k] & !(IDLE_YIELDS_TO_WRITE & writes & write_ctx = k) then
+    if idle_free[k] & !(IDLE_YIELDS_TO_ENGINE & named[k]) then
       undefine contexts[k];
       contexts[k].valid := false;
       timer_stop(k);
