@@ -670,8 +670,10 @@ cell.
 
 The timer of a context with cells held counts cycles from the operation
 that held its first cell, and restarts whenever *e* advances while cells
-are still held. When it reaches ``HOLD_TIMEOUT`` and no expiry of the
-context is queued, one expiry operation is queued. The timer of a context
+are still held. In every cycle in which it stands at or above
+``HOLD_TIMEOUT`` and no expiry of the context is queued, one expiry
+operation is queued, so a timer that reaches the timeout while an earlier
+expiry waits queues its own once that one is taken. The timer of a context
 with nothing held counts cycles since its last operation, and at
 ``IDLE_TIMEOUT`` the context is freed, unless an expiry of it is queued or
 an operation in the engine names it that cycle. "Timer restarted" in the
@@ -697,7 +699,9 @@ context is taken by a later cell (or none is free), at a first flag, at a
 window overrun, at a hold-cap flush and at an expiry. Order is kept only if
 ``IDLE_TIMEOUT`` exceeds the longest time that a cell can spend on the
 fabric's links and in the header queue, and a source starts a new sequence
-only after an idle gap longer than ``IDLE_TIMEOUT`` plus that time.
+only after an idle gap longer than ``IDLE_TIMEOUT`` plus that time. Every
+cell in flight must also lie within 2048 of its source's next sequence
+number, so that offsets of 2048 and more mean late cells.
 
 9.5 Egress
 ----------
