@@ -52,7 +52,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=contexts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,6 +45,12 @@ package ars_link_pkg;
     int         restart_left;
     bit         gap_next;
     bit         gap_now;
+    int         grace;
+    int         grace_cycles;
+    int         cut_at;
+    bit         force_next;
+    bit         unsent;
+    int         sent_without_credit;
     cell_t      cut_cells [$];
     cell_t      sent [$];
     int         sent_at [$];
@@ -69,6 +75,12 @@ package ars_link_pkg;
       restart_left = 0;
       gap_next     = 0;
       gap_now      = 0;
+      grace        = 0;
+      grace_cycles = 0;
+      cut_at       = 0;
+      force_next   = 0;
+      unsent       = 0;
+      sent_without_credit = 0;
       credit_out   = 0;
       valid_out    = 0;
       first_out    = 0;
@@ -87,19 +99,28 @@ package ars_link_pkg;
       send_queue.push_back(c);
     endfunction
 
+    function void queue_next(cell_t data);
+      link_cell_t c;
+      c.data       = data;
+      c.not_before = 0;
+      send_queue.push_front(c);
+    endfunction
+
     function int backlog();
       return send_queue.size() + sending;
     endfunction
 
-    // The partner's own restart: its receive side starts again and it sends
-    // the restart code for a few cycles. A cell it was sending is cut, and
-    // returned so that the bench no longer expects it.
+    // The partner's own restart: it takes back the credits it granted and
+    // sends the restart code for a few cycles. A cell it was sending is cut,
+    // and returned so that the bench no longer expects it. The design may
+    // start a cell on an older credit until its credits fall to zero two
+    // cycles into the code, and such a cell is received whole.
     function bit restart(int cycles, output cell_t cut);
       cut          = send_cell;
       restart_left = cycles;
-      busy         = 0;
+      grace        = granted;
+      grace_cycles = 3;
       granted      = 0;
-      free_slots   = slots - slot_free_at.size();
       return sending;
     endfunction
 
@@ -107,6 +128,8 @@ package ars_link_pkg;
     // set the outputs of cycle n+1.
     function void step(int n, bit tx_valid, bit tx_first, word_t tx_data, bit rx_credit);
       bit restart_in;
+      bit cut_now;
+      bit start_ok;
 
       // Receive framing
       restart_in = tx_first && !tx_valid;
@@ -117,11 +140,14 @@ package ars_link_pkg;
         granted     = 0;
       end
       else if (tx_valid && tx_first) begin
-        if (granted < 1 && error == "")
-          error = $sformatf("link %0d: the design started a frame without a credit in cycle %0d", link, n);
+        if (granted < 1 && grace > 0 && grace_cycles > 0) grace--;
+        else begin
+          if (granted < 1 && error == "")
+            error = $sformatf("link %0d: the design started a frame without a credit in cycle %0d", link, n);
+          granted--;
+        end
         if (busy && error == "")
           error = $sformatf("link %0d: the design started a frame after only %0d beats in cycle %0d", link, beats, n);
-        granted--;
         busy  = 1;
         beats = 1;
         frame  = '0;
@@ -140,6 +166,7 @@ package ars_link_pkg;
       else if (!tx_valid && !tx_first && busy && error == "")
         error = $sformatf("link %0d: idle cycle inside a frame at beat %0d in cycle %0d", link, beats, n);
       restart_seen = restart_in;
+      if (grace_cycles > 0) grace_cycles--;
 
       // Receive slots drain in any order of their times
       for (int j = slot_free_at.size() - 1; j >= 0; j--)
@@ -161,12 +188,23 @@ package ars_link_pkg;
       valid_out = 0;
       first_out = 0;
       data_out  = '0;
+      start_ok  = send_queue.size() != 0 && send_queue[0].not_before <= n + 1 && (credits > 0 || force_next);
+
+      // A new first beat in place of beat cut_at: the receiver discards
+      // the partial cell
+      cut_now = sending && send_beat == cut_at && start_ok && restart_left == 0;
+      if (cut_now) begin
+        cut_cells.push_back(send_cell);
+        cut_at  = 0;
+        sending = 0;
+      end
+
       if (restart_left > 0) begin
         first_out = 1;
         restart_left--;
         sending = 0;
         credits = 0;
-        if (restart_left == 0) free_slots = slots - slot_free_at.size();
+        if (restart_left == 0) free_slots = slots - slot_free_at.size() - busy;
       end
       else if (sending && gap_now && send_beat == 4) begin
         // One idle beat inside the cell: the receiver discards it, and the
@@ -187,16 +225,23 @@ package ars_link_pkg;
         send_beat++;
         if (send_beat == 8) begin
           sending = 0;
-          sent.push_back(send_cell);
-          sent_at.push_back(n + 1);
+          if (unsent) cut_cells.push_back(send_cell);
+          else begin
+            sent.push_back(send_cell);
+            sent_at.push_back(n + 1);
+          end
         end
       end
-      else if (credits > 0 && send_queue.size() != 0 && send_queue[0].not_before <= n + 1) begin
-        send_cell = send_queue.pop_front().data;
-        gap_now   = gap_next;
-        gap_next  = 0;
-        credits--;
-        sending   = 1;
+      else if (start_ok) begin
+        // A cell sent without a credit is dropped by the receiver
+        send_cell  = send_queue.pop_front().data;
+        gap_now    = gap_next;
+        gap_next   = 0;
+        unsent     = credits == 0;
+        if (unsent) sent_without_credit++;
+        force_next = 0;
+        if (!unsent) credits--;
+        sending    = 1;
         valid_out = 1;
         first_out = 1;
         data_out  = cell_word(send_cell, 0);

@@ -134,6 +134,8 @@ package ars_model_pkg;
     int unsigned ager_races    [SLICES];
     int unsigned ager_read_races;
     int unsigned empty_expiries;
+    int unsigned expiries_in_release;
+    int unsigned idle_holds;
 
     // ------------------------------------------------------------------------
     // Top: ingress pipeline, credits, group-load tables
@@ -168,6 +170,11 @@ package ars_model_pkg;
     // ------------------------------------------------------------------------
 
     logic [63:0]  load_table [SLICES][4][TABLE_ROWS];
+    int           boundaries [SLICES];
+    int           report_epoch [SLICES][4][TABLE_ROWS][LINKS];
+    int           ahead_seen [SLICES][4][TABLE_ROWS][LINKS];
+    int unsigned  ages_ahead_one [SLICES];
+    int unsigned  ages_ahead_two [SLICES];
     ager_t        load_ager  [SLICES][4];
     bit           load_port_used [SLICES][4];
     load_report_t report_queue [SLICES][$];
@@ -200,6 +207,7 @@ package ars_model_pkg;
     int          tx_credit  [ALL_LINKS];
     int          tx_credit_due [ALL_LINKS][$];
     int          tx_credit_zero [ALL_LINKS];
+    int          tx_credit_zero_to [ALL_LINKS];
     int          link_free_at  [ALL_LINKS];
 
     // ------------------------------------------------------------------------
@@ -216,7 +224,7 @@ package ars_model_pkg;
 
     queue_op_t   header_wait [SLICES][$];
     queue_op_t   header_queue [SLICES][$];
-    int          expiry_fired [SLICES][$];
+    queue_op_t   expiry_fired [SLICES][$];
 
     bit          ctx_valid  [SLICES][CONTEXTS];
     int          ctx_source [SLICES][CONTEXTS];
@@ -229,6 +237,7 @@ package ars_model_pkg;
     bit          ctx_fired  [SLICES][CONTEXTS];
     bit          ctx_expiry_queued [SLICES][CONTEXTS];
     int          ctx_named  [SLICES];
+    int          release_ctx [SLICES];
     int          held_total [SLICES];
     cell_t       held_cell  [SLICES][RX_SLOTS];
     int          held_free  [SLICES][$];
@@ -237,6 +246,7 @@ package ars_model_pkg;
     bit          retake_valid [SLICES];
     queue_op_t   retake_op    [SLICES];
     int          egress_credit [SLICES];
+    bit          egress_parked [SLICES];
     int          egress_credit_back [SLICES][$];
     cell_t       expect_out  [SLICES][$];
     cell_t       early_out   [SLICES][$];
@@ -322,6 +332,11 @@ package ars_model_pkg;
         ager_races[s]         = 0;
         ager_read_races       = 0;
         empty_expiries        = 0;
+        expiries_in_release   = 0;
+        idle_holds            = 0;
+        boundaries[s]         = 0;
+        ages_ahead_one[s]     = 0;
+        ages_ahead_two[s]     = 0;
         top_credit[s]         = TX_SLOTS;
         top_credit_back[s].delete();
         slot_free_at[s].delete();
@@ -348,7 +363,13 @@ package ars_model_pkg;
         end
         for (int m = 0; m < 4; m++) begin
           load_ager[s][m] = '{default: '0};
-          for (int r = 0; r < TABLE_ROWS; r++) load_table[s][m][r] = '0;
+          for (int r = 0; r < TABLE_ROWS; r++) begin
+            load_table[s][m][r] = '0;
+            for (int L = 0; L < LINKS; L++) begin
+              report_epoch[s][m][r][L] = 0;
+              ahead_seen[s][m][r][L]   = 0;
+            end
+          end
         end
         header_wait[s].delete();
         header_queue[s].delete();
@@ -359,13 +380,15 @@ package ars_model_pkg;
           ctx_fired[s][c]         = 0;
           ctx_expiry_queued[s][c] = 0;
         end
-        ctx_named[s] = -1;
-        held_total[s] = 0;
+        ctx_named[s]   = -1;
+        release_ctx[s] = -1;
+        held_total[s]  = 0;
         held_free[s].delete();
         for (int k = 0; k < RX_SLOTS; k++) held_free[s].push_back(k);
         release_list[s].delete();
         retake_valid[s]  = 0;
         egress_credit[s] = EGRESS_CREDITS;
+        egress_parked[s] = 0;
         egress_credit_back[s].delete();
         expect_out[s].delete();
         early_out[s].delete();
@@ -376,7 +399,8 @@ package ars_model_pkg;
         link_sends[l].delete();
         tx_credit[l] = 0;
         tx_credit_due[l].delete();
-        tx_credit_zero[l] = -1;
+        tx_credit_zero[l]    = -1;
+        tx_credit_zero_to[l] = -1;
         link_free_at[l] = 0;
         frame_busy[l]   = 0;
         frame_beats[l]  = 0;
@@ -562,7 +586,7 @@ package ars_model_pkg;
         end
       end
       for (int l = 0; l < ALL_LINKS; l++) begin
-        if (tx_credit_zero[l] == cyc) tx_credit[l] = 0;
+        if (cyc >= tx_credit_zero[l] && cyc <= tx_credit_zero_to[l]) tx_credit[l] = 0;
         while (tx_credit_due[l].size() != 0 && tx_credit_due[l][0] <= cyc) begin
           void'(tx_credit_due[l].pop_front());
           tx_credit[l]++;
@@ -814,8 +838,8 @@ package ars_model_pkg;
       end
       for (int i = 0; i < PORTS; i++)
         for (int m = 0; m < 2; m++)
-          ager_step(group_ager[i][m], !group_port_used[i][m], written[m], group_table[i][m],
-                    tracing() ? $sformatf("group copy %0d macro %0d", i, m) : "");
+          void'(ager_step(group_ager[i][m], !group_port_used[i][m], written[m], group_table[i][m],
+                          tracing() ? $sformatf("group copy %0d macro %0d", i, m) : ""));
     endfunction
 
     function void slice_write(int s);
@@ -827,13 +851,37 @@ package ars_model_pkg;
         r = report_queue[s].pop_front();
         m = r.dest >> 7;
         load_table[s][m][r.dest & 127][8*r.link +: 8] = {4'd0, 4'(r.load)};
+        report_epoch[s][m][r.dest & 127][r.link] = boundaries[s];
+        ahead_seen[s][m][r.dest & 127][r.link]   = 0;
         if (tracing()) $display("model %0d: report slice %0d dest %0d link %0d load %0d (queued from %0d, %0d behind)", cyc, s, r.dest, r.link, r.load, r.write_from, report_queue[s].size());
         ager_mask(load_ager[s][m], r.dest & 127, r.link, s);
         written[m] = 1;
       end
-      for (int m = 0; m < 4; m++)
-        ager_step(load_ager[s][m], !load_port_used[s][m], written[m], load_table[s][m],
-                  tracing() ? $sformatf("slice %0d macro %0d", s, m) : "");
+      for (int m = 0; m < 4; m++) begin
+        int row;
+        row = ager_step(load_ager[s][m], !load_port_used[s][m], written[m], load_table[s][m],
+                        tracing() ? $sformatf("slice %0d macro %0d", s, m) : "");
+        if (row >= 0) age_bound(s, m, row);
+      end
+    endfunction
+
+    // An age may run ahead of the boundaries since its report: by one when
+    // the sweep reaches the row after the report (L1), by two when a late
+    // sweep and the one owed behind it both do (L2), never by more
+    function void age_bound(int s, int m, int row);
+      for (int L = 0; L < LINKS; L++) begin
+        int age;
+        int ahead;
+        if (load_ager[s][m].masked[L]) continue;
+        age   = int'(load_table[s][m][row][8*L+4 +: 4]);
+        ahead = age - (boundaries[s] - report_epoch[s][m][row][L]);
+        if (ahead < 1) continue;
+        if (ahead > 2) fail($sformatf("slice %0d macro %0d row %0d link %0d: age %0d, %0d boundaries since its report",
+                                      s, m, row, L, age, boundaries[s] - report_epoch[s][m][row][L]));
+        if (ahead == 1) ages_ahead_one[s]++;
+        else ages_ahead_two[s]++;
+        if (ahead > ahead_seen[s][m][row][L]) ahead_seen[s][m][row][L] = ahead;
+      end
     endfunction
 
     // ========================================================================
@@ -844,13 +892,13 @@ package ars_model_pkg;
     // write-back waits for a cycle in which no report writes the macro, and
     // the next row is read only from the cycle after it, so a free macro
     // ages a row every two cycles. A report in the read cycle is masked.
-    function void ager_step(ref ager_t a, input bit port_free, input bit report_hit,
-                            ref logic [63:0] rows [TABLE_ROWS], input string who);
-      bit wrote_now;
-      wrote_now = 0;
+    function int ager_step(ref ager_t a, input bit port_free, input bit report_hit,
+                           ref logic [63:0] rows [TABLE_ROWS], input string who);
+      int wrote_row;
+      wrote_row = -1;
       if (a.have_row && a.read_cycle < cyc && !report_hit) begin
         logic [63:0] value;
-        wrote_now = 1;
+        wrote_row = a.row;
         value = rows[a.row];
         for (int b = 0; b < 8; b++)
           if (!a.masked[b]) value[8*b +: 8] = aged_entry(a.snapshot[8*b +: 8]);
@@ -862,14 +910,14 @@ package ars_model_pkg;
         a.row++;
         if (a.row == TABLE_ROWS) a.active = 0;
       end
-      if (a.have_row || wrote_now) return;
+      if (a.have_row || wrote_row >= 0) return wrote_row;
       if (!a.active) begin
-        if (!a.due) return;
+        if (!a.due) return -1;
         a.active = 1;
         a.due    = 0;
         a.row    = 0;
       end
-      if (!port_free) return;
+      if (!port_free) return -1;
       a.snapshot   = rows[a.row];
       a.masked     = '0;
       a.have_row   = 1;
@@ -878,6 +926,7 @@ package ars_model_pkg;
         a.masked = a.hit_bytes;
         ager_read_races++;
       end
+      return -1;
     endfunction
 
     function void ager_mask(ref ager_t a, input int row, input int b, input int s);
@@ -1002,13 +1051,19 @@ package ars_model_pkg;
           if (frame_busy[l]) rx_drops[s]++;
           frame_busy[l]     = 0;
           outstanding[l]    = 0;
-          tx_credit_zero[l] = cyc + 2;
+          // Each cycle of the code zeroes the credits two cycles later
+          if (tx_credit_zero_to[l] < cyc + 1) tx_credit_zero[l] = cyc + 2;
+          tx_credit_zero_to[l] = cyc + 2;
           while (tx_credit_due[l].size() != 0 && tx_credit_due[l][$] >= cyc + 2) void'(tx_credit_due[l].pop_back());
+        end
+        else if (o.rx_valid[l] && o.rx_first[l] && outstanding[l] < 1) begin
+          // No credit outstanding: the cell is dropped and counted
+          if (frame_busy[l]) rx_drops[s]++;
+          rx_drops[s]++;
+          frame_busy[l] = 0;
         end
         else if (o.rx_valid[l] && o.rx_first[l]) begin
           if (frame_busy[l]) rx_drops[s]++;
-          if (outstanding[l] < 1)
-            fail($sformatf("link %0d: bench sent a first beat without a credit", l));
           outstanding[l]--;
           frame_busy[l]  = 1;
           frame_beats[l] = 1;
@@ -1131,9 +1186,21 @@ package ars_model_pkg;
                  !ctx_fired[s][c]) begin
           ctx_fired[s][c]         = 1;
           ctx_expiry_queued[s][c] = 1;
-          expiry_fired[s].push_back(c);
+          expiry_fired[s].push_back(expiry_op(s, c));
         end
       end
+    endfunction
+
+    // An expiry carries the hold start of the timer that ran out, so that an
+    // R2 write in the same cycle counts as a restart
+    function queue_op_t expiry_op(int s, int c);
+      queue_op_t op;
+      op.expiry     = 1;
+      op.ctx_index  = c;
+      op.hold_start = ctx_hold_start[s][c];
+      op.data       = '0;
+      op.enqueue    = cyc;
+      return op;
     endfunction
 
     // Whether an operation would release any cell, without acting on it
@@ -1156,10 +1223,16 @@ package ars_model_pkg;
     // One engine cycle. A release runs one cell a cycle; an operation that
     // needs no release of its own (a hold, an expiry with nothing to do)
     // goes through R1 and R2 beside it, and one that needs a release waits
-    // for the release to end. Nothing moves while no egress credit is left.
+    // for the release to end. The egress credit count is lowered when a
+    // released cell is sent on cout, the cycle after its release if a
+    // credit is left, and the engine waits while a released cell waits
+    // for a credit.
     function void reorder_step(int s);
+      bit send;
+      bit released;
       ctx_named[s] = -1;
-      if (egress_credit[s] == 0) return;
+      send = egress_parked[s] && egress_credit[s] != 0;
+      if (egress_parked[s] && !send) return;
       if (release_list[s].size() != 0) begin
         if (!retake_valid[s] && header_queue[s].size() != 0 && !needs_release(s, header_queue[s][0]))
           reorder_op(s, header_queue[s].pop_front());
@@ -1174,8 +1247,11 @@ package ars_model_pkg;
       if (release_list[s].size() != 0) begin
         if (tracing()) $display("model %0d: release slice %0d cell %08h", cyc, s, cell_tag(release_list[s][0]));
         expect_out[s].push_back(release_list[s].pop_front());
-        egress_credit[s]--;
+        released = 1;
       end
+      else released = 0;
+      if (send) egress_credit[s]--;
+      egress_parked[s] = released || (egress_parked[s] && !send);
     endfunction
 
     // The outcome of one operation, written back in R2, the cycle after the
@@ -1185,6 +1261,7 @@ package ars_model_pkg;
       int seq;
       int offset;
       int r2;
+      int idle_for;
       r2 = cyc + 1;
 
       if (op.expiry) begin
@@ -1192,11 +1269,13 @@ package ars_model_pkg;
         if (tracing()) $display("model %0d: reorder slice %0d expiry of context %0d", cyc, s, c);
         ctx_expiry_queued[s][c] = 0;
         ctx_named[s]            = c;
+        if (release_list[s].size() != 0 && release_ctx[s] == c) expiries_in_release++;
         if (!ctx_valid[s][c] || ctx_held[s][c] == 0 || ctx_hold_start[s][c] != op.hold_start) begin
           empty_expiries++;
           return;
         end
         timeouts[s]++;
+        release_ctx[s] = c;
         flush_context(s, c);
         ctx_last_op[s][c] = r2;
         return;
@@ -1227,8 +1306,10 @@ package ars_model_pkg;
         return;
       end
 
+      idle_for          = cyc - ctx_last_op[s][c];
       ctx_last_op[s][c] = r2;
       ctx_named[s]      = c;
+      release_ctx[s]    = c;
       offset = (seq - ctx_expect[s][c] + 4096) % 4096;
 
       if (offset >= 2048) begin
@@ -1267,6 +1348,7 @@ package ars_model_pkg;
                 (oldest < 0 || ctx_hold_start[s][x] < ctx_hold_start[s][oldest]))
               oldest = x;
           flushes[s]++;
+          release_ctx[s] = oldest;
           flush_context(s, oldest);
           retake_valid[s] = 1;
           retake_op[s]    = op;
@@ -1278,6 +1360,7 @@ package ars_model_pkg;
           if (ctx_held[s][c] == 0) begin
             ctx_hold_start[s][c] = r2;
             ctx_fired[s][c]      = 0;
+            if (idle_for >= idle_timeout[s]) idle_holds++;
           end
           ctx_held[s][c][pos] = 1;
           ctx_slot[s][c][pos] = slot;
@@ -1440,15 +1523,7 @@ package ars_model_pkg;
       for (int s = 0; s < SLICES; s++) begin
         while (header_wait[s].size() != 0 && header_wait[s][0].enqueue <= cyc)
           header_queue[s].push_back(header_wait[s].pop_front());
-        while (expiry_fired[s].size() != 0) begin
-          queue_op_t op;
-          op.expiry  = 1;
-          op.ctx_index  = expiry_fired[s].pop_front();
-          op.hold_start = ctx_hold_start[s][op.ctx_index];
-          op.data    = '0;
-          op.enqueue = cyc;
-          header_queue[s].push_back(op);
-        end
+        while (expiry_fired[s].size() != 0) header_queue[s].push_back(expiry_fired[s].pop_front());
       end
 
       // Epoch boundaries; a sweep may read from the next cycle on
@@ -1461,6 +1536,7 @@ package ars_model_pkg;
       for (int s = 0; s < SLICES; s++) begin
         if (slice_epoch_count[s] >= slice_epoch_length[s] - 1) begin
           slice_epoch_count[s] = 0;
+          boundaries[s]++;
           for (int m = 0; m < 4; m++) load_ager[s][m].due = 1;
         end
         else slice_epoch_count[s]++;
@@ -1594,6 +1670,7 @@ package ars_model_pkg;
         mix(ctx_named[s]);
         mix(release_list[s].size());
         mix(egress_credit[s]);
+        mix(egress_parked[s]);
         mix(expect_out[s].size());
         for (int c = 0; c < CONTEXTS; c++) begin
           mix(ctx_valid[s][c]);
@@ -1618,6 +1695,7 @@ package ars_model_pkg;
         mix(tx_credit[l]);
         mix(tx_credit_due[l].size());
         mix(tx_credit_zero[l]);
+        mix(tx_credit_zero_to[l]);
         mix(link_free_at[l]);
       end
       return hash;

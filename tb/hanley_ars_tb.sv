@@ -701,6 +701,9 @@ module hanley_ars_tb;
              m.timeouts[0], m.timeouts[1], m.timeouts[2], m.timeouts[3],
              m.late_cells[0], m.late_cells[1], m.late_cells[2], m.late_cells[3],
              m.ager_races[0] + m.ager_races[1] + m.ager_races[2] + m.ager_races[3]);
+    $display("ages ahead of their boundaries: by one %0d %0d %0d %0d, by two %0d %0d %0d %0d",
+             m.ages_ahead_one[0], m.ages_ahead_one[1], m.ages_ahead_one[2], m.ages_ahead_one[3],
+             m.ages_ahead_two[0], m.ages_ahead_two[1], m.ages_ahead_two[2], m.ages_ahead_two[3]);
   endfunction
 
   // ==========================================================================
@@ -846,7 +849,8 @@ module hanley_ars_tb;
       bit busy;
       busy = 0;
       for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
-      if (!busy && models.primary().header_queue[s].size() == 0 && models.primary().expect_out[s].size() == 0 &&
+      if (!busy && models.primary().header_wait[s].size() == 0 && models.primary().header_queue[s].size() == 0 &&
+          models.primary().release_list[s].size() == 0 && models.primary().expect_out[s].size() == 0 &&
           models.primary().held_total[s] == 0)
         break;
       wait_cycles(8);
@@ -956,6 +960,59 @@ module hanley_ars_tb;
   task automatic check_reorder_counters(int s);
     ring_read(s + 1, SL_FLUSHES);
     ring_read(s + 1, SL_TIMEOUTS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Contexts: every context of every slice holds a cell in every window
+  // position and releases them in order, once with each key bit set and
+  // once with it clear
+  // --------------------------------------------------------------------------
+
+  function automatic int sweep_source(int f, bit invert);
+    return invert ? (~f & 31) : (9'h1e0 | f);
+  endfunction
+
+  task automatic context_sweep(bit invert);
+    int dest;
+    dest = invert ? 0 : 511;
+
+    // First cells in context order, eight to a round in link order, once
+    // every link holds its credits
+    wait_cycles(60);
+    for (int f = 0; f < CONTEXTS; f++)
+      for (int s = 0; s < SLICES; s++)
+        send_rx(s*LINKS + f % LINKS, make_rx_cell(sweep_source(f, invert), dest, 0, 1, 0, 0, 0), 12 * (f / LINKS));
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 600);
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < CONTEXTS; f++)
+        if (models.primary().find_context(s, sweep_source(f, invert), dest) != f)
+          bench_fail($sformatf("slice %0d: flow %0d did not take context %0d", s, f, f));
+
+    // Two flows at a time hold cells 2 to 17 in alternate links, so that R1
+    // reads one context while R2 writes the other, then cell 1 of each
+    // releases all seventeen
+    for (int f = 0; f < CONTEXTS; f += 2) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < 2 * WINDOW; k++)
+          send_rx(s*LINKS + k % LINKS, make_rx_cell(sweep_source(f + k % 2, invert), dest, 2 + k / 2, 0, 0, 0, 0), 0);
+        for (int j = 0; j < 2; j++)
+          send_rx(s*LINKS + j, make_rx_cell(sweep_source(f + j, invert), dest, 1, 0, 0, 0, 0), 60);
+      end
+      for (int s = 0; s < SLICES; s++) wait_quiet(s, 600);
+    end
+  endtask
+
+  task automatic run_contexts();
+    max_cycles = 20000;
+    power_up();
+    announce("contexts/every_position_keys_set");
+    context_sweep(0);
+    core_reset(20);
+    wait_open();
+    announce("contexts/every_position_keys_clear");
+    context_sweep(1);
+    drain(2000);
+    for (int s = 1; s <= SLICES; s++) ring_read(s, SL_RX_CELLS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1069,7 +1126,41 @@ module hanley_ars_tb;
     wait_quiet(0, 800);
     if (models.primary().empty_expiries == 0)
       bench_fail("the expiry case never reached a context after its gap closed");
+
+    // P2: an egress stall holds a header in R2 that will hold cell 2, while
+    // the idle timer of its context runs out. Six new sources take the six
+    // egress credits and the port register, so the stall starts right in
+    // front of it.
+    announce("reorder/idle_free_meets_hold");
+    ring_write(1, SL_IDLE_TIMEOUT, 60);
+    sink[0].stall_from = cycle + 1;
+    sink[0].stall_to   = cycle + 300;
+    flow_cells(0, 415, 28, 0, 0, 0);
+    for (int f = 0; f < 6; f++) flow_cells(1 + f, 416 + f, 28, 0, 0, 20);
+    flow_cells(7, 415, 28, 2, 2, 20);
+    wait_cycles(340);
+    flow_cells(0, 415, 28, 1, 1, 0);
+    flow_cells(0, 415, 28, 3, 3, 0);
+    wait_quiet(0, 600);
+    if (models.primary().idle_holds == 0)
+      bench_fail("no cell was held in a context whose idle timer had run out");
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
+
+    // P3: cell 1 closes the gap before cells 2 and 3 and its header enters
+    // the queue one edge ahead of the expiry; the release restarts the
+    // timer, so the expiry does nothing and cell 5 waits for cell 4
+    announce("reorder/expiry_during_release");
+    flow_cells(0, 414, 27, 0, 0, 0);
+    wait_quiet(0, 400);
+    flow_cells(1, 414, 27, 2, 3, 0);
+    flow_cells(1, 414, 27, 5, 5, 0);
+    hold_start_of(414, 27, hold_from);
+    send_rx(2, make_rx_cell(414, 27, 1, 0, 0, 0, 0), hold_from + 150 - 10 - cycle);
+    wait_cycles(hold_from + 200 - cycle);
+    if (models.primary().expiries_in_release == 0)
+      bench_fail("the expiry never met the release of its own context");
+    flow_cells(3, 414, 27, 4, 4, 0);
+    wait_quiet(0, 600);
 
     drain(3000);
     ring_read(1, SL_LATE_CELLS);
@@ -1096,6 +1187,115 @@ module hanley_ars_tb;
   task automatic report_burst(int s, int dest, logic [7:0] loads_of_15);
     for (int L = 0; L < LINKS; L++) send_report(s, L, dest, loads_of_15[L] ? 15 : 0);
   endtask
+
+  // Phase 3, on every slice. L1: a report lands after a boundary and before
+  // the sweep reaches its row. L2: lookups keep macro 0 busy until its sweep
+  // runs past the next boundary, a report lands ahead of it, and the owed
+  // sweep starts behind it and visits the row again. Link 0 of each row has
+  // load 4 and link 1, reported after the visits, load 5, so two boundaries
+  // later an age one or two ahead turns link 0's lead into a tie.
+  localparam int L1_DEST   = 383;
+  localparam int L2_DEST   = 127;
+  localparam int NEAR_DEST = 470;
+
+  task automatic wait_slice_epoch(int count);
+    while (models.primary().slice_epoch_count[0] != count) @(posedge clk_core);
+  endtask
+
+  task automatic probe_cells(int dest);
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < PORTS; i++) source[i].queue.push_back(make_tx_cell(dest));
+      wait_cycles(24);
+    end
+  endtask
+
+  task automatic aging_directed();
+    ars_ref_model m;
+    stop_traffic();
+    tx_special_rate = 0;
+    wait_cycles(300);
+
+    // Links 2 to 7 of both rows read 15
+    for (int s = 0; s < SLICES; s++)
+      for (int L = 2; L < LINKS; L++) begin
+        send_report(s, L, L1_DEST, 15);
+        send_report(s, L, L2_DEST, 15);
+      end
+
+    announce("aging/report_before_visit");
+    announce("aging/late_sweep");
+    wait_slice_epoch(5);
+    for (int s = 0; s < SLICES; s++) send_report(s, 0, L1_DEST, 4);
+    tx_on      = 1;
+    tx_dest_lo = 0;
+    tx_dest_hi = 127;
+    wait_slice_epoch(600);
+    for (int s = 0; s < SLICES; s++) send_report(s, 1, L1_DEST, 5);
+    send_report(3, 0, SHORT_DEST, 4);
+
+    // The sweep of macro 0 is still on its way when the next epoch starts
+    wait_slice_epoch(5);
+    m = models.primary();
+    for (int s = 0; s < SLICES; s++) begin
+      if (!m.load_ager[s][0].active || m.load_ager[s][0].row > 100)
+        bench_fail($sformatf("slice %0d: the sweep of macro 0 was not held past the boundary", s));
+      send_report(s, 0, L2_DEST, 4);
+    end
+    tx_dest_lo = 128;
+    tx_dest_hi = 255;
+    wait_slice_epoch(700);
+    tx_on = 0;
+    m = models.primary();
+    for (int s = 0; s < SLICES; s++) begin
+      if (m.ahead_seen[s][L1_DEST >> 7][L1_DEST & 127][0] != 1)
+        bench_fail($sformatf("slice %0d: the report before the sweep's visit is not one age ahead", s));
+      if (m.ahead_seen[s][L2_DEST >> 7][L2_DEST & 127][0] != 2)
+        bench_fail($sformatf("slice %0d: the report between the late sweep and the owed one is not two ages ahead", s));
+      send_report(s, 1, L2_DEST, 5);
+    end
+
+    // Loads next to 15: the link with load 11 wins, and 15 stays above 14
+    announce("aging/loads_near_unreachable");
+    for (int s = 0; s < SLICES; s++)
+      foreach (NEAR_LOADS[L]) send_report(s, L, NEAR_DEST, NEAR_LOADS[L]);
+    wait_cycles(40);
+    probe_cells(NEAR_DEST);
+
+    // Two boundaries after the reports, once the sweeps have passed row 127
+    wait_slice_epoch(400);
+    probe_cells(L1_DEST);
+    probe_cells(L2_DEST);
+    wait_cycles(100);
+    epoch_shortened();
+  endtask
+
+  // Slice 3's epoch is lengthened to 4096 early in an epoch, and set back to
+  // 1024 once its count has passed 2000, so a boundary falls where the write
+  // lands. Row 5 of macro 3 then ages: link 0, reported three boundaries
+  // before with load 4, reaches age 3 and ties with the fresh load 5 of the
+  // other links. Cells from port 3, whose ties go to slice 3, watch for the
+  // change: before it every cell takes link 0, after it the rotation's next
+  // link, which also tells the model's candidates for the landing apart.
+  localparam int SHORT_DEST = 389;
+
+  task automatic epoch_shortened();
+    announce("aging/epoch_shortened");
+    ring_write(4, SL_EPOCH_LENGTH, 4096);
+    for (int L = 1; L < LINKS; L++) send_report(3, L, SHORT_DEST, 5);
+    while (models.primary().slice_epoch_count[3] < 2000) @(posedge clk_core);
+    fork
+      ring_write(4, SL_EPOCH_LENGTH, 1024);
+      for (int k = 0; k < 40; k++) begin
+        source[3].queue.push_back(make_tx_cell(SHORT_DEST));
+        wait_cycles(8);
+      end
+    join
+    if (models.primary().slice_epoch_count[3] > 1000)
+      bench_fail("the shortened epoch of slice 3 did not end where the write landed");
+    $display("case aging/epoch_shortened: %0d model candidates left", models.cands.size());
+  endtask
+
+  localparam int NEAR_LOADS [8] = '{15, 14, 11, 12, 15, 15, 15, 15};
 
   task automatic run_aging();
     int epoch_start;
@@ -1140,6 +1340,7 @@ module hanley_ars_tb;
       end
       wait_cycles(epoch_start + (e + 1) * MIN_EPOCH - cycle);
     end
+    aging_directed();
     drain(4000);
     check_counters();
     if (models.primary().ager_races[1] == 0) bench_fail("no report met the ager on its row");
@@ -1191,6 +1392,27 @@ module hanley_ars_tb;
     if (models.primary().rx_drops[1] < 2) bench_fail("slice 1 did not count the two cut cells as drops");
     ring_read(2, SL_RX_DROPS);
 
+    // Every partner cuts a cell at beat 7 with the first beat of the next
+    // one, and later at an earlier beat
+    announce("links/cell_cut_by_first");
+    arm_cuts(7, 300);
+    arm_cuts(0, 340);
+
+    // Every partner restarts in mid-traffic and sends a cell in the first
+    // cycle after the restart code, before it holds a credit; the receiver
+    // drops it
+    announce("links/restart_every_partner");
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      partner[l].queue_next(make_rx_cell(400 + l, 403, 0, 1, 0, 0, 0));
+      if (partner[l].restart(2 + l % 3, cut)) cut_count++;
+      partner[l].force_next = 1;
+      wait_cycles(5);
+    end
+    wait_cycles(40);
+    for (int l = 0; l < ALL_LINKS; l++)
+      if (partner[l].sent_without_credit == 0) bench_fail($sformatf("link %0d never sent a cell without a credit", l));
+    for (int s = 1; s <= SLICES; s++) ring_read(s, SL_RX_DROPS);
+
     ring_write(2, SL_LINK_ENABLE, 8'h0f);
     wait_cycles(200);
     ring_write(2, SL_LINK_ENABLE, 8'hff);
@@ -1206,6 +1428,26 @@ module hanley_ars_tb;
     wait_cycles(300);
     drain(4000);
     check_counters();
+  endtask
+
+  // Each link cuts a cell at beat 7, or at beat 1 to 6 when at is 0, with
+  // two cells of a new source queued behind it
+  task automatic arm_cuts(int at, int first_source);
+    int waited;
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      partner[l].cut_at = (at != 0) ? at : 1 + l % 6;
+      flow_cells(l, first_source + l, 403, 0, 1, 0);
+    end
+    waited = 0;
+    while (1) begin
+      string armed;
+      armed = "";
+      for (int l = 0; l < ALL_LINKS; l++) if (partner[l].cut_at != 0) armed = {armed, $sformatf(" %0d", l)};
+      if (armed == "") break;
+      wait_cycles(8);
+      waited += 8;
+      if (waited > 400) bench_fail({"no cell cut by a new first beat on links", armed});
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1450,6 +1692,7 @@ module hanley_ars_tb;
       "core_reset":   run_core_reset();
       "ring_reset":   run_ring_reset();
       "protocol":     run_protocol();
+      "contexts":     run_contexts();
       default:        bench_fail($sformatf("no run named %s", test));
     endcase
     print_summary();
