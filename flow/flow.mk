@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis, floorplan and placement of both levels
+# flow.mk : both levels from synthesis to GDS and hand-off views
 # =============================================================================
 
 FLOW_BUILD   := build/flow
@@ -13,7 +13,8 @@ flow_dir     = $(FLOW_BUILD)/$(1)
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_keys    = $(FLOW_BUILD)/$(1)/keys
 
-.PHONY: synth-slice synth-top place-slice place-top ci-flow early check-floorplan flow-force
+.PHONY: synth-slice synth-top place-slice place-top cts-slice cts-top grt-slice grt-top \
+        route-slice route-top views-slice gds ci-flow early check-floorplan flow-force
 
 flow-force:
 
@@ -36,12 +37,22 @@ stage_title_macros    = Macro placement
 stage_title_taps      = Taps
 stage_title_grid      = Power grid
 stage_title_placement = Placement
+stage_title_cts       = Clock tree
+stage_title_groute    = Global route
+stage_title_droute    = Detailed route
+stage_title_finish    = Finish
+
+# PICTURE DEF, IMAGE, BLOCK LEFS, ROUTED: a small PNG of a layout, in eight
+# colours
+PICTURE = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS='$(3)' \
+          ROUTED=$(4) openroad -exit -no_init flow/scripts/picture.tcl > $(2).log 2>&1 || \
+          { tail -20 $(2).log; exit 1; }; convert $(2) -colors 8 PNG8:$(2)
 
 # -----------------------------------------------------------------------------
 # One level
 # -----------------------------------------------------------------------------
 
-# level_rules LEVEL, RTL FOLDERS, BLOCK VIEWS
+# level_rules LEVEL, RTL FOLDERS, BLOCK VIEWS, BLOCK VIEWS FOR SYNTHESIS
 define level_rules
 
 $(1)_config  := flow/$(1)/config.mk
@@ -52,14 +63,15 @@ $(1)_rtl     := $$(sort $$(foreach folder,common $(2),$$(wildcard rtl/$$(folder)
 $(1)_router   = SDC=constraints/$(1).func.sdc CORNERS='slow fast' \
                 LIBS_slow='$$(LIBS_slow) $$(filter %_slow.lib,$(3))' \
                 LIBS_fast='$$(LIBS_fast) $$(filter %_fast.lib,$(3))'
+$(1)_report   = $$(call ROUTER_SCRIPT,flow/scripts/report_stage.tcl,$$@,$$($(1)_router) DATABASE=$$< $$(1))
 
 # Synthesis
 $$($(1)_keys)/synth.key: flow-force
 	@$$(call write_key,$$@,cat $$($(1)_rtl) constraints/$(1).func.sdc tools/synth.tcl)
 
-$$($(1)_synth)/$(1).v: $$($(1)_keys)/synth.key $(filter %_slow.lib,$(3))
+$$($(1)_synth)/$(1).v: $$($(1)_keys)/synth.key $(filter %_slow.lib,$(4))
 	@mkdir -p $$($(1)_synth)
-	$$(call SYNTHESIZE,$(1),$$($(1)_synth),$(filter %_slow.lib,$(3))) > $$($(1)_synth).log 2>&1 || \
+	$$(call SYNTHESIZE,$(1),$$($(1)_synth),$(filter %_slow.lib,$(4))) > $$($(1)_synth).log 2>&1 || \
 	  { tail -40 $$($(1)_synth).log; exit 1; }
 
 $$($(1)_results)/1_2_yosys.v: $$($(1)_synth)/$(1).v
@@ -97,39 +109,93 @@ $$($(1)_results)/3_5_place_dp.odb: $$($(1)_results)/3_3_place_gp.odb
 	$$(call ORFS,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 $$($(1)_results)/3_place_report.log: $$($(1)_results)/3_5_place_dp.odb
-	$$(call ROUTER_SCRIPT,flow/scripts/report_place.tcl,$$@,$$($(1)_router) DATABASE=$$<)
+	$$(call $(1)_report,WIRES=placement CLOCK_TREE=0)
+
+# Clock tree, with its setup and hold repair
+$$($(1)_results)/4_1_cts.odb: $$($(1)_results)/3_5_place_dp.odb $$($(1)_keys)/cts.key
+	$$(call ORFS,$(1),do-4_1_cts do-4_cts)
+
+$$($(1)_results)/4_cts_report.log: $$($(1)_results)/4_1_cts.odb
+	$$(call $(1)_report,WIRES=placement CLOCK_TREE=1)
+
+# Global route, where layouts are judged before detailed routing
+$$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_1_cts.odb $$($(1)_keys)/groute.key
+	$$(call ORFS,$(1),do-5_1_grt)
+
+$$($(1)_results)/5_1_grt_report.log: $$($(1)_results)/5_1_grt.odb
+	$$(call $(1)_report,WIRES=global_routing GUIDES=$$($(1)_results)/route.guide CLOCK_TREE=1)
+
+# Detailed route
+$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $$($(1)_keys)/droute.key
+	$$(call ORFS,$(1),do-5_2_route)
+
+# Fillers, the final database and its DEF and netlist, then the GDS
+$$($(1)_results)/6_final.odb: $$($(1)_results)/5_2_route.odb $$($(1)_keys)/finish.key
+	$$(call ORFS,$(1),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report)
+
+$$($(1)_results)/6_final.def: $$($(1)_results)/6_final.odb ;
+
+$$($(1)_results)/6_final.gds: $$($(1)_results)/6_final.odb
+	$$(call ORFS,$(1),do-gds)
+
+$$($(1)_results)/6_final_report.log: $$($(1)_results)/6_final.odb
+	$$(call $(1)_report,WIRES=extracted SPEF=$$($(1)_results)/6_final.spef CLOCK_TREE=1)
 
 # DEF of a saved stage, for the checks, the picture and early sign-off
 $$($(1)_results)/%.def: $$($(1)_results)/%.odb
 	$$(call ROUTER_SCRIPT,flow/scripts/write_def.tcl,$$@.log,DATABASE=$$< DEF=$$@)
 
 $$($(1)_results)/3_place.png: $$($(1)_results)/3_5_place_dp.def
-	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS='$(filter %.lef,$(3))' \
-	  openroad -exit -no_init flow/scripts/picture.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
-	convert $$@ -colors 8 PNG8:$$@
+	$$(call PICTURE,$$<,$$@,$(filter %.lef,$(3)),0)
+
+$$($(1)_results)/6_final.png: $$($(1)_results)/6_final.def
+	$$(call PICTURE,$$<,$$@,$(filter %.lef,$(3)),1)
 
 endef
 
-SLICE_VIEWS := $(call flow_dir,ars_slice)/views
-SLICE_BLOCK := $(SLICE_VIEWS)/ars_slice.lef $(SLICE_VIEWS)/ars_slice_slow.lib \
-               $(SLICE_VIEWS)/ars_slice_fast.lib $(SLICE_VIEWS)/ars_slice_typical.lib
+SLICE_VIEWS  := $(call flow_dir,ars_slice)/views
+SLICE_PLACED := $(SLICE_VIEWS)/placed
+slice_views   = $(1)/ars_slice.lef $(1)/ars_slice_slow.lib $(1)/ars_slice_fast.lib $(1)/ars_slice_typical.lib
 
-$(eval $(call level_rules,ars_slice,slice,))
-$(eval $(call level_rules,hanley_ars,slice top,$(SLICE_BLOCK)))
+# The top is laid out on the routed slice's views. Its synthesis and the
+# early checks take those of the placed slice, so that they do not wait for
+# the slice's routing.
+$(eval $(call level_rules,ars_slice,slice,,))
+$(eval $(call level_rules,hanley_ars,slice top,$(call slice_views,$(SLICE_VIEWS)),$(call slice_views,$(SLICE_PLACED))))
 
 # -----------------------------------------------------------------------------
-# Slice abstract for the top
+# Slice views for the top and for hand-off
 # -----------------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own, since a session
-# with both corners gives the fast view the slow clock-to-output.
-$(SLICE_VIEWS)/ars_slice_%.lib: $(ars_slice_results)/3_5_place_dp.odb
-	@mkdir -p $(SLICE_VIEWS)
-	$(call ROUTER_SCRIPT,flow/scripts/abstract.tcl,$(SLICE_VIEWS)/abstract_$*.log,\
-	  SDC=constraints/ars_slice.func.sdc CORNERS=$* LIBS_$*='$(LIBS_$*)' \
-	  DATABASE=$< CORNER=$* VIEWS=$(SLICE_VIEWS))
+# The views are timed without the driving cell of the slice's inputs, which
+# would otherwise be counted into every arc, and each corner's view is
+# written in a session of its own, since a session with both corners gives
+# the fast view the slow clock-to-output.
+$(SLICE_VIEWS)/views.sdc: constraints/ars_slice.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_VIEWS)/ars_slice.lef: $(SLICE_VIEWS)/ars_slice_slow.lib
+# slice_view FOLDER, DATABASE, WIRES, CLOCK TREE
+define slice_view
+$(1)/ars_slice_%.lib: $(2) $(SLICE_VIEWS)/views.sdc
+	@mkdir -p $(1)
+	$$(call ROUTER_SCRIPT,flow/scripts/abstract.tcl,$(1)/abstract_$$*.log,\
+	  SDC=$(SLICE_VIEWS)/views.sdc CORNERS=$$* LIBS_$$*='$$(LIBS_$$*)' DATABASE=$(2) \
+	  CORNER=$$* VIEWS=$(1) WIRES=$(3) CLOCK_TREE=$(4))
+
+$(1)/ars_slice.lef: $(1)/ars_slice_slow.lib
+endef
+
+$(eval $(call slice_view,$(SLICE_PLACED),$(ars_slice_results)/3_5_place_dp.odb,placement,0))
+$(eval $(call slice_view,$(SLICE_VIEWS),$(ars_slice_results)/6_final.odb,extracted SPEF=$(ars_slice_results)/6_final.spef,1))
+
+# Netlist and constraints that go with the views
+$(SLICE_VIEWS)/ars_slice.v: $(ars_slice_results)/6_final.odb
+	cp $(ars_slice_results)/6_final.v $@
+
+$(SLICE_VIEWS)/ars_slice.sdc: constraints/ars_slice.func.sdc
+	cp $< $@
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -140,6 +206,20 @@ synth-top: $(hanley_ars_synth)/hanley_ars.v
 
 place-slice: $(ars_slice_results)/3_place_report.log $(ars_slice_results)/3_place.png
 place-top: $(hanley_ars_results)/3_place_report.log $(hanley_ars_results)/3_place.png
+
+cts-slice: $(ars_slice_results)/4_cts_report.log
+cts-top: $(hanley_ars_results)/4_cts_report.log
+
+grt-slice: $(ars_slice_results)/5_1_grt_report.log
+grt-top: $(hanley_ars_results)/5_1_grt_report.log
+
+route-slice: $(ars_slice_results)/6_final_report.log $(ars_slice_results)/6_final.png
+route-top: $(hanley_ars_results)/6_final_report.log $(hanley_ars_results)/6_final.png
+
+views-slice: $(call slice_views,$(SLICE_VIEWS)) $(SLICE_VIEWS)/ars_slice.v $(SLICE_VIEWS)/ars_slice.sdc \
+             $(ars_slice_results)/6_final.gds
+
+gds: $(ars_slice_results)/6_final.gds $(hanley_ars_results)/6_final.gds
 
 # The slice through global placement, held to its constraints and supplies,
 # then its last netlist proved equal to the RTL.
@@ -157,10 +237,10 @@ ci-flow: $(ars_slice_results)/3_3_place_gp.odb
 # targets, the top as well where it is placed, and the check itself against
 # a floorplan known to be wrong.
 TOP_PLACED = $(wildcard $(hanley_ars_results)/3_5_place_dp.def)
-check-floorplan: $(ars_slice_results)/3_5_place_dp.def
+check-floorplan: $(ars_slice_results)/3_5_place_dp.def $(if $(TOP_PLACED),$(SLICE_PLACED)/ars_slice.lef)
 	python3 scripts/check_floorplan.py --level ars_slice --def $< --config $(ars_slice_config)
 	$(if $(TOP_PLACED),python3 scripts/check_floorplan.py --level hanley_ars --def $(TOP_PLACED) \
-	  --config $(hanley_ars_config) --lef $(SLICE_VIEWS)/ars_slice.lef)
+	  --config $(hanley_ars_config) --lef $(SLICE_PLACED)/ars_slice.lef)
 	! python3 scripts/check_floorplan.py --level ars_slice \
 	  --def tests/cases/floorplan/bad_slice.def --config tests/cases/floorplan/bad_slice.mk \
 	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1
@@ -171,5 +251,5 @@ check-floorplan: $(ars_slice_results)/3_5_place_dp.def
 # netlist.
 early: $(ars_slice_results)/3_3_place_gp.def $(hanley_ars_synth)/hanley_ars.v
 	$(PIN) signoff run signoff/ars_slice.toml --early $(ars_slice_results)/3_3_place_gp.def
-	$(PIN) signoff run signoff/hanley_ars.toml --early \
+	$(PIN) signoff run signoff/hanley_ars.toml -D slice_views=$(SLICE_PLACED) --early \
 	  $(firstword $(wildcard $(hanley_ars_results)/3_5_place_dp.def) $(hanley_ars_synth)/hanley_ars.v)

@@ -5,6 +5,10 @@
 include = "signoff/hanley_ars.limits.toml"
 design  = "designs/hanley_ars.json"
 
+# The routed slice's views; the early checks take the placed slice's.
+[vars]
+slice_views = "build/flow/ars_slice/views"
+
 [files]
 synth = "build/flow/hanley_ars/results/asap7/hanley_ars/base/1_2_yosys.v"
 def   = "build/flow/hanley_ars/results/asap7/hanley_ars/base/6_final.def"
@@ -16,9 +20,9 @@ gds   = "build/flow/hanley_ars/results/asap7/hanley_ars/base/6_final.gds"
 
 [[macro]]
 name = "ars_slice"
-lef  = "build/flow/ars_slice/views/ars_slice.lef"
+lef  = "$slice_views/ars_slice.lef"
 gds  = "build/flow/ars_slice/results/asap7/ars_slice/base/6_final.gds"
-lib  = { slow = "build/flow/ars_slice/views/ars_slice_slow.lib", typical = "build/flow/ars_slice/views/ars_slice_typical.lib", fast = "build/flow/ars_slice/views/ars_slice_fast.lib" }
+lib  = { slow = "$slice_views/ars_slice_slow.lib", typical = "$slice_views/ars_slice_typical.lib", fast = "$slice_views/ars_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

@@ -39,9 +39,11 @@ export MAX_ROUTING_LAYER     = M6
 # -----------------------------------------------------------------------------
 
 # Outline 2:1, long edges north and south, on the site and row grid, sized
-# for 56% utilization with scan flops and spares
+# for 56% utilization with scan flops and spares. The core stops one row
+# short of the north and south edges, so that the grid's M5 straps end
+# there and leave the M5 pins on those edges a way out.
 export DIE_AREA         = 0 0 230.04 115.02
-export CORE_AREA        = 0 0 230.04 115.02
+export CORE_AREA        = 0 0.27 230.04 114.75
 
 export FOOTPRINT_TCL    = $(FLOW_ROOT)/flow/scripts/slice_pins.tcl
 export PIN_LAYER_H      = M4
@@ -59,10 +61,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/scripts/slice_macros.tcl
 export SLICE_TX_MACROS     = u_tx.u_buffer.*
 export SLICE_RX_MACROS     = u_rx.u_buffer.*
 export SLICE_TABLE_MACROS  = u_tx.u_table.*
-export SLICE_LINK_BAND     = 5.94
+export SLICE_LINK_BAND     = 9.72
 export SLICE_MACRO_HALO    = 1.0
 export MACRO_PLACE_HALO    = 1.0 1.0
-export SLICE_CHANNEL       = 8.0
+export SLICE_CHANNEL       = 10.0
+export SLICE_ROW_CHANNEL   = 5.4
 
 # -----------------------------------------------------------------------------
 # Taps
@@ -114,3 +117,48 @@ export SPARE_DENSE           = {u_tx.u_select.s2_* u_tx.u_select.s3_*} 6 \
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
 export PLACE_SETUP_MARGIN    = 0
 export PLACE_TNS_PERCENT     = 100
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The register files' clock pins join the register tree after it is built.
+# Timing is repaired once the constraints are read again against the tree,
+# since port budgets count from its mean arrival.
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/scripts/clock_tree_before.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/scripts/clock_tree_after.tcl
+export MACRO_CLOCK_CELLS      = fakeregfile_*
+export MACRO_CLOCK_PINS       = rclk wclk
+export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
+export FLOW_SDC               = $(SDC_FILE)
+export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/ars_slice.shift.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -max_skew 30 -max_slew 50
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 6
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                                HB4xp67_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+
+# Capacity kept back for the detailed router, by layer. M2 holds the pin
+# access of the rows. M6 has no cell pins, and its only obstacles, the
+# grid's straps, are already taken off its capacity.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/scripts/route_layers.tcl
+export ROUTE_LAYER_RESERVE    = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS    = 1

@@ -1,9 +1,9 @@
 # =============================================================================
-# abstract.tcl : LEF and one corner's Liberty view of a placed block
+# abstract.tcl : LEF and one corner's Liberty view of a block
 # =============================================================================
 
 source [file join [file dirname [info script]] load_stage.tcl]
-estimate_parasitics -placement
+source [file join [file dirname [info script]] stage_wires.tcl]
 
 set block [ord::get_db_block]
 set name  [$block getName]

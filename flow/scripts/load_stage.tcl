@@ -11,6 +11,9 @@ foreach corner $::env(CORNERS) {
 
 read_db $::env(DATABASE)
 
+# Behind a built tree the port budgets count from the mean clock arrival.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
+
 # What reading the constraints reported is kept for the checks.
 utl::redirectStringBegin
 read_sdc $::env(SDC)

@@ -1,22 +1,29 @@
 # =============================================================================
-# report_place.tcl : timing, size and Vt mix of a placed stage
+# report_stage.tcl : timing, size and Vt mix of a saved stage
 # =============================================================================
 
 source [file join [file dirname [info script]] load_stage.tcl]
-estimate_parasitics -placement
+source [file join [file dirname [info script]] stage_wires.tcl]
 
 # -----------------------------------------------------------------------------
-# Timing: setup at the slow corner, hold at the fast one with ideal clocks
+# Timing: setup at the slow corner, hold at the fast one
 # -----------------------------------------------------------------------------
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end
 report_checks -path_delay max -scenes slow -group_path_count 10 \
   -fields {input_pins fanout capacitance slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 \
+  -fields {input_pins fanout capacitance slew} -digits 1
 
 set setup [sta::worst_slack -max]
 set tns   [sta::total_negative_slack -max]
 set hold  [sta::worst_slack -min]
+if {$::env(CLOCK_TREE)} {
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 # -----------------------------------------------------------------------------
 # Size and Vt mix

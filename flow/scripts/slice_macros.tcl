@@ -67,7 +67,9 @@ set table_east [expr {[lindex $columns 3] + $width + $halo}]
 
 # Even macros face across the first channel and odd macros across the
 # second, so the rotator stages by 4 and 2 stay inside a channel and only
-# the stage by 1 crosses between them.
+# the stage by 1 crosses between them. Over the macros only M6 runs across,
+# so the two rows stand apart by a channel that gives that crossing M2 and
+# M4 as well.
 proc place_buffer {macros x0 y0 channel halo} {
   lassign [size_of [lindex $macros 0]] width height
   set columns [pair_columns $x0 $width $channel $halo]
@@ -76,7 +78,7 @@ proc place_buffer {macros x0 y0 channel halo} {
     set row    [expr {($word / 2) % 2}]
     set orient [expr {$column % 2 ? "R0" : "MY"}]
     place_on_grid [[lindex $macros $word] getName] [lindex $columns $column] \
-      [expr {$y0 + $row * ($height + 2 * $halo)}] $orient
+      [expr {$y0 + $row * ($height + 2 * $halo + $::env(SLICE_ROW_CHANNEL))}] $orient
   }
 }
 
