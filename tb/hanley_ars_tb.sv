@@ -735,6 +735,16 @@ module hanley_ars_tb;
     ring_read(4, 8'h3c);
     ring_pass_through(5);
     ring_pass_through(7);
+
+    // Values below the floors: an epoch under 1024 and timeouts of 0
+    ring_write(2, SL_EPOCH_LENGTH, 32'd100);
+    ring_read(2, SL_EPOCH_LENGTH);
+    ring_write(2, SL_HOLD_TIMEOUT, 32'hffff_f000);
+    ring_read(2, SL_HOLD_TIMEOUT);
+    ring_write(2, SL_IDLE_TIMEOUT, 32'd0);
+    ring_read(2, SL_IDLE_TIMEOUT);
+    ring_write(2, SL_HOLD_TIMEOUT, 32'd1024);
+    ring_write(2, SL_IDLE_TIMEOUT, 32'd4095);
     wait_epoch_start();
     ring_write(3, SL_EPOCH_LENGTH, 32'd1024);
     ring_write(0, TOP_EPOCH_LENGTH, 32'd1024);
@@ -1128,9 +1138,9 @@ module hanley_ars_tb;
       bench_fail("the expiry case never reached a context after its gap closed");
 
     // P2: an egress stall holds a header in R2 that will hold cell 2, while
-    // the idle timer of its context runs out. Six new sources take the six
-    // egress credits and the port register, so the stall starts right in
-    // front of it.
+    // the idle timer of its context runs out. Cell 0 and six new sources
+    // take the six egress credits and the cout register, so the stall
+    // starts right in front of it.
     announce("reorder/idle_free_meets_hold");
     ring_write(1, SL_IDLE_TIMEOUT, 60);
     sink[0].stall_from = cycle + 1;
