@@ -712,7 +712,8 @@ slice. The slice's credit count is 6 after reset, is lowered by each cell
 sent, and is raised two cycles after a ``cout_credit`` pulse. The top
 frees an egress buffer entry when its cell is transferred on
 ``dev_out<e>`` and pulses ``cout_credit`` in the next cycle. When no
-credit is left, the reorder engine waits.
+credit is left, the engine releases one more cell, which waits at the
+egress read until a credit returns, and then waits itself.
 
 10. Requests that meet
 ======================
