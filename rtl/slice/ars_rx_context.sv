@@ -9,13 +9,13 @@ module ars_rx_context (
   input  logic [17:0] lookup_key,
   output logic        match,
   input  logic        write,
-  input  logic        write_valid,
   input  logic        write_key,
   input  logic [17:0] key_data,
   input  logic [11:0] expected_data,
   input  logic [15:0] window_data,
   input  logic        restart_timer,
   input  logic        queue_expiry,
+  input  logic        expiry_taken,
   input  logic        protect,
   input  logic [11:0] hold_timeout,
   input  logic [11:0] idle_timeout,
@@ -24,6 +24,7 @@ module ars_rx_context (
   output logic [15:0] window,
   output logic        holding,
   output logic [12:0] timer,
+  output logic        expired,
   output logic        expiring
 );
 
@@ -72,25 +73,38 @@ module ars_rx_context (
     end
   end
 
-  // A context with an expiry queued waits for it, and one that an operation
+  // One expiry per run of the timer, and none while one is queued. A
+  // context with an expiry queued waits for it, and one that an operation
   // in the engine refers to is kept for that operation.
-  assign expiring  = valid && holding && !pending && (timer >= {1'b0, hold_timeout});
+  assign expiring  = valid && holding && !pending && !expired && (timer >= {1'b0, hold_timeout});
   assign idle_free = valid && !holding && !pending && !protect && (timer >= {1'b0, idle_timeout});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= 1'b0;
     end else if (write) begin
-      valid <= write_valid;
+      valid <= 1'b1;
     end else if (idle_free) begin
       valid <= 1'b0;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Queued expiry
+  // --------------------------------------------------------------------------
+
+  // A restart in the cycle that queues the expiry wins, so that expiry
+  // finds the timer restarted and does nothing.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= 1'b0;
-    end else if (write && !write_valid) begin
+    if (rst || restart_timer) begin
+      expired <= 1'b0;
+    end else if (queue_expiry) begin
+      expired <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || expiry_taken) begin
       pending <= 1'b0;
     end else if (queue_expiry) begin
       pending <= 1'b1;

@@ -125,7 +125,7 @@ module ars_rx_reorder #(
   logic [33:0]          lookup_header;
   logic                 accept;
 
-  assign fetch_move = fetch_valid && (!lookup_valid || accept);
+  assign fetch_move = fetch_valid && (lookup_valid ? accept : read_ready);
   assign pop        = head_valid && (!fetch_valid || fetch_move);
   assign fetch_slot = fetch_payload[5:0];
 
@@ -177,12 +177,13 @@ module ars_rx_reorder #(
   logic [11:0]          expected [N_CTX];
   logic [15:0]          window [N_CTX];
   logic [13*N_CTX-1:0]  timers;
+  logic [N_CTX-1:0]     expired;
   logic [N_CTX-1:0]     protect;
   logic [N_CTX-1:0]     queue_expiry;
+  logic                 expiry_taken;
 
   logic                 write;
   logic [CONTEXT_W-1:0] write_index;
-  logic                 write_valid;
   logic                 write_new;
   logic [11:0]          write_expected;
   logic [15:0]          write_window;
@@ -198,13 +199,13 @@ module ars_rx_reorder #(
       .lookup_key    (match_key),
       .match         (match[c]),
       .write         (write && (write_index == CONTEXT_W'(c))),
-      .write_valid   (write_valid),
       .write_key     (write_new),
       .key_data      (op_key),
       .expected_data (write_expected),
       .window_data   (write_window),
       .restart_timer (restart && (restart_index == CONTEXT_W'(c))),
       .queue_expiry  (queue_expiry[c]),
+      .expiry_taken  (expiry_taken && (cur_index == CONTEXT_W'(c))),
       .protect       (protect[c]),
       .hold_timeout  (hold_timeout),
       .idle_timeout  (idle_timeout),
@@ -213,6 +214,7 @@ module ars_rx_reorder #(
       .window        (window[c]),
       .holding       (holding[c]),
       .timer         (timers[13*c +: 13]),
+      .expired       (expired[c]),
       .expiring      (expiring[c])
     );
   end
@@ -267,6 +269,7 @@ module ars_rx_reorder #(
   logic [CONTEXT_W-1:0] r1_index;
   logic [11:0]          r1_expected;
   logic [15:0]          r1_window;
+  logic                 r1_expired;
   logic [CONTEXT_W-1:0] victim;
   logic                 victim_last;
 
@@ -290,7 +293,8 @@ module ars_rx_reorder #(
     end
   end
 
-  assign r1_hit = |select;
+  assign r1_hit     = |select;
+  assign r1_expired = |(select & expired);
 
   // --------------------------------------------------------------------------
   // R2 registers
@@ -304,12 +308,14 @@ module ars_rx_reorder #(
   logic [CONTEXT_W-1:0] st_index;
   logic [11:0]          st_expected;
   logic [15:0]          st_window;
+  logic                 st_expired;
   logic                 st_bypass;
 
   logic                 last_valid;
   logic [CONTEXT_W-1:0] last_index;
   logic [11:0]          last_expected;
   logic [15:0]          last_window;
+  logic                 last_expired;
 
   logic [11:0] op_sequence;
   logic        op_first;
@@ -331,6 +337,7 @@ module ars_rx_reorder #(
       st_index    <= r1_index;
       st_expected <= r1_expected;
       st_window   <= r1_window;
+      st_expired  <= r1_expired;
       st_bypass   <= bypass;
     end
   end
@@ -347,23 +354,27 @@ module ars_rx_reorder #(
   logic [CONTEXT_W-1:0] cur_index;
   logic [11:0]          cur_expected;
   logic [15:0]          cur_window;
+  logic                 cur_expired;
 
   assign cur_hit      = st_bypass ? last_valid    : st_hit;
   assign cur_index    = st_bypass ? last_index    : st_index;
   assign cur_expected = st_bypass ? last_expected : st_expected;
   assign cur_window   = st_bypass ? last_window   : st_window;
+  assign cur_expired  = st_bypass ? last_expired  : st_expired;
 
   always_ff @(posedge clk) begin
     if (write) begin
-      last_valid    <= write_valid;
+      last_valid    <= 1'b1;
       last_index    <= write_index;
       last_expected <= write_expected;
       last_window   <= write_window;
+      last_expired  <= cur_expired && !restart;
     end else if (state == R2_OP) begin
       last_valid    <= cur_hit;
       last_index    <= cur_index;
       last_expected <= cur_expected;
       last_window   <= cur_window;
+      last_expired  <= cur_expired && !restart;
     end
   end
 
@@ -397,17 +408,22 @@ module ars_rx_reorder #(
   logic case_late;
   logic case_expire;
   logic in_order;
+  logic expiry_acts;
 
+  // A first flag behind e is late like any other cell
   assign in_order       = !op_expiry && cur_hit && !op_first;
   assign case_new       = !op_expiry && !cur_hit && free_any;
   assign case_pass      = !op_expiry && !cur_hit && !free_any;
-  assign case_first     = !op_expiry && cur_hit && op_first;
+  assign case_first     = !op_expiry && cur_hit && op_first && !behind;
   assign case_next      = in_order && at_expected;
   assign case_hold      = in_order && in_window && !taken;
   assign case_duplicate = in_order && in_window && taken;
   assign case_jump      = in_order && !at_expected && !in_window && !behind;
-  assign case_late      = in_order && behind;
+  assign case_late      = !op_expiry && cur_hit && behind;
   assign case_expire    = op_expiry;
+
+  // An expiry acts only on cells held since its timer ran out
+  assign expiry_acts    = case_expire && cur_expired && holds;
 
   logic [5:0] held_count;
   logic       op_flush;
@@ -417,13 +433,13 @@ module ars_rx_reorder #(
   logic       op_release;
   logic       op_commit;
 
-  assign op_flush       = (case_first || case_jump || case_expire) && holds;
+  assign op_flush       = ((case_first || case_jump) && holds) || expiry_acts;
   assign op_cap         = case_hold && (held_count == 6'(HOLD_CAP));
   assign op_hold        = case_hold && (held_count != 6'(HOLD_CAP));
   assign op_consecutive = case_next && cur_window[0];
   assign op_release     = case_new || case_pass || case_duplicate || case_late || case_next ||
                           ((case_first || case_jump) && !holds);
-  assign op_commit      = (state == R2_OP) && (!op_release || read_ready);
+  assign op_commit      = (state == R2_OP) && read_ready;
 
   // --------------------------------------------------------------------------
   // R2: release steps
@@ -541,7 +557,6 @@ module ars_rx_reorder #(
   always_comb begin
     write          = 1'b0;
     write_index    = cur_index;
-    write_valid    = 1'b1;
     write_new      = 1'b0;
     write_expected = op_sequence + 12'd1;
     write_window   = 16'd0;
@@ -569,9 +584,6 @@ module ars_rx_reorder #(
         restart        = !holds;
       end else if (case_late) begin
         restart = !holds;
-      end else if (case_expire && !holds) begin
-        write       = cur_hit;
-        write_valid = 1'b0;
       end
     end else if (step_commit) begin
       write_index   = work_index;
@@ -583,10 +595,7 @@ module ars_rx_reorder #(
         write_window   = work_window >> 1;
       end else if (next_header) begin
         write = 1'b1;
-      end else if (!step_more && (work_kind == KIND_EXPIRY)) begin
-        write       = 1'b1;
-        write_valid = 1'b0;
-      end else if (!step_more && (work_kind == KIND_VICTIM)) begin
+      end else if (!step_more && (work_kind != KIND_HEADER)) begin
         write          = 1'b1;
         write_expected = work_expected + 12'd2 + 12'(next_offset);
       end
@@ -620,7 +629,7 @@ module ars_rx_reorder #(
   logic r2_free;
 
   assign retake  = step_commit && step_final && (work_kind == KIND_VICTIM);
-  assign r2_free = (state == R2_IDLE) ||
+  assign r2_free = ((state == R2_IDLE) && read_ready) ||
                    (op_commit && !op_flush && !op_cap && !op_consecutive) ||
                    (step_commit && step_final && (work_kind != KIND_VICTIM));
   assign accept  = lookup_valid && r2_free;
@@ -712,8 +721,13 @@ module ars_rx_reorder #(
   end
 
   // --------------------------------------------------------------------------
-  // Counter pulses
+  // Expiries taken, counter pulses
   // --------------------------------------------------------------------------
+
+  logic expiry_release;
+
+  assign expiry_taken   = op_commit && case_expire;
+  assign expiry_release = op_commit && expiry_acts;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -722,7 +736,7 @@ module ars_rx_reorder #(
       late    <= 1'b0;
     end else begin
       flush   <= (op_commit && op_flush && !case_expire) || (state == R2_CAP_START);
-      timeout <= op_commit && case_expire;
+      timeout <= expiry_release;
       late    <= op_commit && case_late;
     end
   end
