@@ -22,7 +22,7 @@ include scripts/checks.mk
 # Function checks of the sign-off command
 # ---------------------------------------------------------------------------
 signoff-function:
-	signoff run signoff/hanley_ars.toml --only lock,design,bench,mutants -j $(CORES) \
+	signoff run signoff/hanley_ars.toml --only lock,design,bench,mutants,coverage -j $(CORES) \
 	  --out $(BUILD)/signoff/hanley_ars.function
 
 # ---------------------------------------------------------------------------

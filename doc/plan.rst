@@ -65,6 +65,17 @@ Spare cells                    2% of each level's cell area at least, every
                                site within 25 um of a cluster
 =============================  ==============================================
 
+The RTL was frozen at commit 23d9b5f, after the first layouts of both
+levels. Each level's outline at 56% utilization, which the flow uses from
+then on, is given in the following table.
+
+============  ======================  ==============
+Level         Die (um)                Die area (um2)
+============  ======================  ==============
+ars_slice     230.04 x 115.02         26,459.2
+hanley_ars    932.31 x 186.57         173,941.1
+============  ======================  ==============
+
 2. Units
 ========
 

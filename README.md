@@ -36,6 +36,10 @@ typical-only model of the register files, and are estimates.
 | Static IR drop | slice 1%, top 2% | not yet measured | not yet measured | |
 | Synthesized cells | 1.5 x planned (81,000 slice, 48,000 top) | 49,478 | 48,158 | r14, synth-top |
 
+The RTL is frozen at commit 23d9b5f, with the outlines ars_slice
+230.04 x 115.02 um (26,459.2 um2) and hanley_ars 932.31 x 186.57 um
+(173,941.1 um2).
+
 The slice synthesizes to about 1.8 times the plan's 27,000 cells, so the
 number of reorder contexts is 32, the lowest allowed (doc/plan.rst,
 section 5.4).
