@@ -1,0 +1,11 @@
+# =============================================================================
+# routed_repair.tcl : laypnr repair of a routed design on its extraction
+# =============================================================================
+
+# Each round extracts, repairs, routes the changed nets again and keeps the
+# round only if it gains; slew and capacitance limits are repaired too.
+repair_routed_timing \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN)]
