@@ -40,6 +40,7 @@ stage_title_placement = Placement
 stage_title_cts       = Clock tree
 stage_title_groute    = Global route
 stage_title_droute    = Detailed route
+stage_title_eco       = ECO
 stage_title_finish    = Finish
 
 # PICTURE DEF, IMAGE, BLOCK LEFS, ROUTED: a small PNG of a layout, in eight
@@ -129,8 +130,9 @@ $$($(1)_results)/5_1_grt_report.log: $$($(1)_results)/5_1_grt.odb
 $$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $$($(1)_keys)/droute.key
 	$$(call ORFS,$(1),do-5_2_route)
 
-# Fillers, the final database and its DEF and netlist, then the GDS
-$$($(1)_results)/6_final.odb: $$($(1)_results)/5_2_route.odb $$($(1)_keys)/finish.key
+# Last repair on the routed database, fillers, the final database and its
+# DEF and netlist, then the GDS
+$$($(1)_results)/6_final.odb: $$($(1)_results)/5_2_route.odb $$($(1)_keys)/eco.key $$($(1)_keys)/finish.key
 	$$(call ORFS,$(1),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report)
 

@@ -82,10 +82,11 @@ export SHORT_ROW         = 14.0
 # Power grid
 # -----------------------------------------------------------------------------
 
-export PDN_TCL          = $(FLOW_ROOT)/flow/scripts/grid.tcl
-export GRID_PIN_LAYER   = M6
-export GRID_M5_PITCH    = 5.4
-export GRID_M6_PITCH    = 5.4
+export PDN_TCL             = $(FLOW_ROOT)/flow/scripts/grid.tcl
+export GRID_PIN_LAYER      = M6
+export GRID_M5_PITCH       = 5.4
+export GRID_M6_PITCH       = 5.4
+export GRID_MACRO_M5_PITCH = 2.16
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -145,6 +146,11 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
 
+# Slew and load are repaired 10% inside their limits, since the sign-off
+# extraction read a few nets 2% slower than the router's.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+
 # Capacity kept back for the detailed router, by layer. M2 holds the pin
 # access of the rows. M6 has no cell pins, and its only obstacles, the
 # grid's straps, are already taken off its capacity.
@@ -156,6 +162,17 @@ export ROUTE_LAYER_RESERVE    = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15
 # -----------------------------------------------------------------------------
 
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Last misses on the routed database, repaired on its extraction before the
+# fillers go in
+export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
+export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
+export ECO_SETUP_MARGIN       = 5
+export ECO_HOLD_MARGIN        = 5
 
 # -----------------------------------------------------------------------------
 # Finish

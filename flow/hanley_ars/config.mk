@@ -38,16 +38,19 @@ export MAX_ROUTING_LAYER     = M7
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Four slices 4.05 um apart (75 sites) and a link band of eight rows set
-# the width and the south part, and about 5:1 sets the height: 17,265
-# sites by 691 rows.
-export DIE_AREA          = 0 0 932.31 186.57
-export CORE_AREA         = 0 0 932.31 186.57
+# Four slices 4.056 um apart and a link band of eight rows set the width
+# and the south part, and about 5:1 sets the height: 17,266 sites by 691
+# rows. The slice pitch is a whole number of M5 tracks, so that the slices'
+# pins and the link pins under them stand on the top's tracks. The core
+# stops one row short of the north and south edges, so that the grid's M5
+# straps end there and leave the M5 pins on those edges a way out.
+export DIE_AREA          = 0 0 932.364 186.57
+export CORE_AREA         = 0 0.27 932.364 186.30
 
 export FOOTPRINT_TCL     = $(FLOW_ROOT)/flow/scripts/top_pins.tcl
 export PIN_LAYER_H       = M4
 export PIN_LAYER_V       = M5
-export TOP_SLICE_PITCH   = 234.09
+export TOP_SLICE_PITCH   = 234.096
 export TOP_LINK_BAND     = 2.16
 export TOP_INGRESS_WIDTH = 200.0
 
@@ -68,14 +71,14 @@ export TOP_TABLE_CHANNEL   = 8.0
 export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/top_regions.tcl
 export TOP_REGIONS         = west 0 117.18 115.02 186.57 \
                                {g_port?[01]?.u_select.* u_table.g_macro?[0123]?.*} \
-                             east 817.29 117.18 932.31 186.57 \
+                             east 817.31 117.18 932.364 186.57 \
                                {g_port?[23]?.u_select.* u_table.g_macro?[4567]?.*}
 
 # -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
 
-# A halo of two microns leaves no rows in the 4.05 um channels between
+# A halo of two microns leaves no rows in the 4.056 um channels between
 # slices, so no cell is placed there.
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -86,11 +89,12 @@ export SHORT_ROW         = 14.0
 # Power grid
 # -----------------------------------------------------------------------------
 
-export PDN_TCL          = $(FLOW_ROOT)/flow/scripts/top_pdn.tcl
-export GRID_PIN_LAYER   = M7
-export GRID_M5_PITCH    = 5.4
-export GRID_M6_PITCH    = 5.4
-export GRID_M7_PITCH    = 2.688
+export PDN_TCL             = $(FLOW_ROOT)/flow/scripts/top_pdn.tcl
+export GRID_PIN_LAYER      = M7
+export GRID_M5_PITCH       = 5.4
+export GRID_M6_PITCH       = 5.4
+export GRID_MACRO_M5_PITCH = 2.16
+export GRID_M7_PITCH       = 2.688
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -111,8 +115,8 @@ export SCAN_BAND             = 5.4
 # Spares: a 42 x 3 lattice over the strip and 24 clusters along the link
 # band, so that every site is within 25 um of a cluster in x plus y.
 export SPARES_TCL            = $(FLOW_ROOT)/flow/scripts/spares.tcl
-export SPARE_LATTICE         = 42 3 0 117.18 932.31 186.57
-export SPARE_BANDS           = 24 1.08 0 932.31
+export SPARE_LATTICE         = 42 3 0 117.18 932.364 186.57
+export SPARE_BANDS           = 24 1.08 0 932.364
 export SPARE_REACH           = 25.0
 export SPARE_CLOCK           = clk_core
 export SPARE_DENSE_SPACING   = 4.0
@@ -121,3 +125,62 @@ export SPARE_DENSE           =
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
 export PLACE_SETUP_MARGIN    = 0
 export PLACE_TNS_PERCENT     = 100
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The slices are sinks whose insertion delay their timing views give, so the
+# tree reaches the top's own flops as late as the slices' flops. The group-load
+# macros join the register tree after it is built, as in the slice.
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/scripts/clock_tree_before.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/scripts/clock_tree_after.tcl
+export MACRO_CLOCK_CELLS      = fakeregfile_*
+export MACRO_CLOCK_PINS       = rclk wclk
+export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
+export FLOW_SDC               = $(SDC_FILE)
+export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/hanley_ars.shift.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -max_skew 30 -max_slew 50
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 6
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                                HB4xp67_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+
+# Slew and load are repaired 10% inside their limits, since the sign-off
+# extraction read a few nets 2% slower than the router's.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+
+# Capacity kept back for the detailed router, by layer, as in the slice
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/scripts/route_layers.tcl
+export ROUTE_LAYER_RESERVE    = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Last misses on the routed database, repaired on its extraction before the
+# fillers go in
+export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
+export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
+export ECO_SETUP_MARGIN       = 5
+export ECO_HOLD_MARGIN        = 5
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS    = 1

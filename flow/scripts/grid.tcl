@@ -24,9 +24,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # -----------------------------------------------------------------------------
-# Register files: their M4 rails meet the M5 straps that cross them
+# Register files: M5 straps of their own across their M4 rails
 # -----------------------------------------------------------------------------
 
+# A register file draws its current through the M5 straps that cross its
+# rails. The core's straps, 5.4 um apart, cross an 8.36 um macro only once
+# or twice, and the drop along them reached 1.3% of the supply, so each
+# macro gets denser straps that join the core's M6.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells {fakeregfile_.*} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(GRID_MACRO_M5_PITCH) -offset 0.300
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
