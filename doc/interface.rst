@@ -339,7 +339,7 @@ Address   Name                    Type  Reset   Function
                                                 dropped for want of a credit
 0x13      ``FLUSHES``             RO    0       contexts released across a gap
                                                 (hold cap, window, first flag)
-0x14      ``TIMEOUTS``            RO    0       contexts reclaimed by the hold timer
+0x14      ``TIMEOUTS``            RO    0       expiry operations that released cells
 0x15      ``LATE_CELLS``          RO    0       cells behind their context's
                                                 expected number
 ========  ======================  ====  ======  ==========================================

@@ -823,7 +823,8 @@ exclude mask as a register of its own for this.
 Change 2 adds a sticky flag in bit 2 of each slice's ``STATUS``. A spare
 flop holds it. It is set by an expiry operation on a context that still
 holds cells, cleared by a ``STATUS`` write with bit 2 set, and read
-through bit 2 of the read data. The set term ANDs two nets that A's
-reorder engine has, and the clear term reuses the read select of
+through bit 2 of the read data. The set term is one net that A's
+reorder engine has (the pulse that counts ``TIMEOUTS``), and the clear
+term reuses the write select of
 ``STATUS``, so the change takes one spare flop and about five spare
 gates next to the reorder timers and the status register.
