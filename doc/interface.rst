@@ -685,10 +685,11 @@ computes the outcome and writes the context back. When R2 writes a context
 in the same cycle, R1 takes R2's new value if the operation's source and
 destination match R2's (for an expiry or a release step, if the context
 number matches). No other path bypasses the table. A release of more than
-one cell runs as one step per cycle. An operation that reaches R2 while a
-release is in progress, and needs a release of its own, is taken again
-after it, and so is a header that finds the hold cap, after the flush of
-the longest holder. While the engine waits for an egress credit, R1 and R2
+one cell runs as one step per cycle, and the next operation waits in R1
+until the release ends, so cells leave in the order of the operations. A
+header that finds the hold cap is taken again after the flush of the
+longest holder. Expiries found in one cycle are queued one per cycle,
+lowest context first. While the engine waits for an egress credit, R1 and R2
 hold their operations, and the timers and the header queue go on.
 
 The order that results is the following. Cells of one source and
