@@ -149,6 +149,7 @@ module hanley_ars_tb;
 
   int          cycle;
   bit          reset_seen;
+  int          reset_edges;
   logic [3:0]  first_transfers;
   int          first_credit [ALL_LINKS];
   int          first_beat   [ALL_LINKS];
@@ -414,8 +415,12 @@ module hanley_ars_tb;
     lead     = models.primary();
     open_now = lead.open && !obs.rst;
 
+    // Outputs are judged only once the first core reset has held for two
+    // edges: before that, gate-level runs start from random register values
+    if (obs.rst && reset_edges < 2) reset_edges++;
+
     // Device ports
-    for (int i = 0; i < PORTS; i++) begin
+    for (int i = 0; i < PORTS && reset_edges >= 2; i++) begin
       cell_t moved;
       if (source[i].step(cycle, in_ready[i], moved)) expect_cell(moved, 1, i);
       if (out_valid[i] && out_ready[i]) begin
@@ -428,7 +433,7 @@ module hanley_ars_tb;
     end
 
     // Link partners
-    for (int l = 0; l < ALL_LINKS; l++) begin
+    for (int l = 0; l < ALL_LINKS && reset_edges >= 2; l++) begin
       partner[l].step(cycle, lnk_tx_valid[l], lnk_tx_first[l], lnk_tx_data[64*l +: 64], lnk_rx_credit[l]);
       if (partner[l].error != "") bench_fail(partner[l].error);
       while (partner[l].received.size() != 0) begin
@@ -1652,6 +1657,7 @@ module hanley_ars_tb;
     rst_ring_n        = 1'b0;
     cycle             = 0;
     reset_seen        = 0;
+    reset_edges       = 0;
     next_tag          = 32'h0100_0000;
     finishing         = 0;
     tx_out            = 0;
