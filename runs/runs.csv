@@ -18,3 +18,13 @@ r16,hanley_ars,synthesis,,,,,,11351.4,64696
 r17,hanley_ars,placement,-233.9,-1487.0,8.6,0.0995,0,15960.8,92875
 r18,ars_slice,placement,70.4,0,2.7,0.0985,0,9825.0,57155
 r19,hanley_ars,placement,1.3,0,8.9,0.0998,0,15975.6,96430
+r20,ars_slice,clock tree,,,1.8,,,,
+r21,ars_slice,clock tree,,,10.0,,,,
+r22,ars_slice,clock tree,,,6.5,,,,
+r23,ars_slice,clock tree,30.5,0,7.1,,,10264.8,61608
+r24,ars_slice,global route,17.9,0,6.3,1788,,10282.5,61720
+r25,ars_slice,global route,24.7,0,7.2,575,,10325.5,62159
+r26,ars_slice,global route,37.7,0,6.8,345,,10428.1,63272
+r27,ars_slice,route,45.9,0,6.4,132,0,10431.5,63400
+r28,ars_slice,signoff,28.9,0,6.0,139,0,10428.8,63870
+r29,ars_slice,route,22.0,0,7.2,125,0,10377.3,62991
