@@ -74,8 +74,9 @@ command judges it:
   since r28 (register-file straps, hold repair in both modes);
 - stepping B.
 
-The figures above were taken from the runs named in the table; the
-README was last brought up to date at the commit that changed it last.
+The slice's figures and the bench's come from the RTL of commit 23d9b5f
+(run r28); the top's placed figures (r19) come from the RTL of commit
+24cba30, before the top's register polarity change of commit 3c25a1a.
 
 ## Layout of the repository
 
