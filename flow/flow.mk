@@ -251,7 +251,7 @@ check-floorplan: $(ars_slice_results)/3_5_place_dp.def $(if $(TOP_PLACED),$(SLIC
 # Constraints and taps of every level before routing: the slice as CI
 # places it, the top from its placement where there is one, else from its
 # netlist.
-early: $(ars_slice_results)/3_3_place_gp.def $(hanley_ars_synth)/hanley_ars.v
+early: $(ars_slice_results)/3_3_place_gp.def $(hanley_ars_synth)/hanley_ars.v $(call slice_views,$(SLICE_PLACED))
 	$(PIN) signoff run signoff/ars_slice.toml --early $(ars_slice_results)/3_3_place_gp.def
 	$(PIN) signoff run signoff/hanley_ars.toml -D slice_views=$(SLICE_PLACED) --early \
 	  $(firstword $(wildcard $(hanley_ars_results)/3_5_place_dp.def) $(hanley_ars_synth)/hanley_ars.v)
