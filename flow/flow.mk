@@ -14,7 +14,8 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_keys    = $(FLOW_BUILD)/$(1)/keys
 
 .PHONY: synth-slice synth-top place-slice place-top cts-slice cts-top grt-slice grt-top \
-        route-slice route-top views-slice gds ci-flow early check-floorplan flow-force
+        route-slice route-top views-slice gds signoff-slice signoff-top signoff \
+        ci-flow early check-floorplan flow-force
 
 flow-force:
 
@@ -222,6 +223,29 @@ views-slice: $(call slice_views,$(SLICE_VIEWS)) $(SLICE_VIEWS)/ars_slice.v $(SLI
              $(ars_slice_results)/6_final.gds
 
 gds: $(ars_slice_results)/6_final.gds $(hanley_ars_results)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Sign-off of each level
+# -----------------------------------------------------------------------------
+
+# One whole run at a time, since a run of the top takes most of the memory.
+# The top's run needs the slice's own run on the same GDS.
+SIGNOFF_OUT := build/signoff
+
+signoff-slice: route-slice views-slice
+	$(PIN) signoff run signoff/ars_slice.toml --out $(SIGNOFF_OUT)/ars_slice
+
+signoff-top: route-top gds
+	$(PIN) signoff run signoff/hanley_ars.toml --out $(SIGNOFF_OUT)/hanley_ars
+
+# Every level to GDS, then the command on each level and the project's own
+# checks; every step runs, and the first failure does not hide the others.
+signoff: gds views-slice route-slice route-top
+	@failed=""; \
+	for step in signoff-slice signoff-top checks; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # The slice through global placement, held to its constraints and supplies,
 # then its last netlist proved equal to the RTL.

@@ -84,7 +84,9 @@ export SHORT_ROW         = 14.0
 
 export PDN_TCL             = $(FLOW_ROOT)/flow/scripts/grid.tcl
 export GRID_PIN_LAYER      = M6
-export GRID_M5_PITCH       = 5.4
+# M5 pairs every 2.7 um: at 5.4 um the cells' rails between two straps
+# dropped 7.25 mV, over the slice's share of 7 mV.
+export GRID_M5_PITCH       = 2.7
 export GRID_M6_PITCH       = 5.4
 export GRID_MACRO_M5_PITCH = 2.16
 

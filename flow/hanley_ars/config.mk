@@ -39,13 +39,15 @@ export MAX_ROUTING_LAYER     = M7
 # -----------------------------------------------------------------------------
 
 # Four slices 4.056 um apart and a link band of eight rows set the width
-# and the south part, and about 5:1 sets the height: 17,266 sites by 691
-# rows. The slice pitch is a whole number of M5 tracks, so that the slices'
+# and the south part: 17,266 sites. The height of 758 rows (4.56:1) gives
+# the strip 87.5 um, since at 5:1 the cut between slice 1's cell input
+# pins and the ingress block asked for about a third more horizontal
+# tracks than the strip had. The slice pitch is a whole number of M5 tracks, so that the slices'
 # pins and the link pins under them stand on the top's tracks. The core
 # stops one row short of the north and south edges, so that the grid's M5
 # straps end there and leave the M5 pins on those edges a way out.
-export DIE_AREA          = 0 0 932.364 186.57
-export CORE_AREA         = 0 0.27 932.364 186.30
+export DIE_AREA          = 0 0 932.364 204.66
+export CORE_AREA         = 0 0.27 932.364 204.39
 
 export FOOTPRINT_TCL     = $(FLOW_ROOT)/flow/scripts/top_pins.tcl
 export PIN_LAYER_H       = M4
@@ -64,14 +66,14 @@ export SCAN_EXCLUDE      = *.stage1?_* *.out_sync?_*
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO    = 1.0 1.0
 export TOP_MACRO_HALO      = 1.0
-export TOP_TABLE_CHANNEL   = 8.0
+export TOP_TABLE_CHANNEL   = 10.0
 
 # Regions over the west half of slice 0 and the east half of slice 3 keep
 # each port's group select and agers beside its group-load copy.
 export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/top_regions.tcl
-export TOP_REGIONS         = west 0 117.18 115.02 186.57 \
+export TOP_REGIONS         = west 0 117.18 115.02 204.66 \
                                {g_port?[01]?.u_select.* u_table.g_macro?[0123]?.*} \
-                             east 817.31 117.18 932.364 186.57 \
+                             east 817.31 117.18 932.364 204.66 \
                                {g_port?[23]?.u_select.* u_table.g_macro?[4567]?.*}
 
 # -----------------------------------------------------------------------------
@@ -79,9 +81,11 @@ export TOP_REGIONS         = west 0 117.18 115.02 186.57 \
 # -----------------------------------------------------------------------------
 
 # A halo of two microns leaves no rows in the 4.056 um channels between
-# slices, so no cell is placed there.
+# slices, so no cell is placed there. Below the slices a halo of 1 um left
+# three rows of the link band, which the row cut drops entirely, so the
+# link buffers went to the strip; half a micron keeps five.
 export MACRO_ROWS_HALO_X = 2.0
-export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_ROWS_HALO_Y = 0.5
 export POST_TAPCELL_TCL  = $(FLOW_ROOT)/flow/scripts/channel_taps.tcl
 export SHORT_ROW         = 14.0
 
@@ -107,15 +111,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains of at most 400 flops, 0 to 94 on clk_core and 95 on clk_ring;
 # chains 96 to 287 pass through to the slices.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/after_global_place.tcl
+export LINK_BAND_TCL         = $(FLOW_ROOT)/flow/scripts/link_band.tcl
 export SCAN_STITCH_TCL       = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS           = clk_core 0-94 clk_ring 95
 export SCAN_CHAIN_LIMIT      = 400
 export SCAN_BAND             = 5.4
 
-# Spares: a 42 x 3 lattice over the strip and 24 clusters along the link
+# Spares: a 42 x 4 lattice over the strip and 24 clusters along the link
 # band, so that every site is within 25 um of a cluster in x plus y.
 export SPARES_TCL            = $(FLOW_ROOT)/flow/scripts/spares.tcl
-export SPARE_LATTICE         = 42 3 0 117.18 932.364 186.57
+export SPARE_LATTICE         = 42 4 0 117.18 932.364 204.66
 export SPARE_BANDS           = 24 1.08 0 932.364
 export SPARE_REACH           = 25.0
 export SPARE_CLOCK           = clk_core
@@ -152,6 +157,11 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_
 # -----------------------------------------------------------------------------
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+
+# No repair on the global routes: there repair_design buffered 32,706 nets
+# whose routes go round the slices, and the overflow rose from 2,892 to
+# 155,039 tracks. The routed database is repaired in the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Slew and load are repaired 10% inside their limits, since the sign-off
 # extraction read a few nets 2% slower than the router's.

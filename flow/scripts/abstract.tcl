@@ -3,7 +3,6 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] load_stage.tcl]
-source [file join [file dirname [info script]] stage_wires.tcl]
 
 set block [ord::get_db_block]
 set name  [$block getName]

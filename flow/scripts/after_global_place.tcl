@@ -3,6 +3,9 @@
 # =============================================================================
 
 source $::env(SCAN_STITCH_TCL)
+if {[info exists ::env(LINK_BAND_TCL)]} {
+  source $::env(LINK_BAND_TCL)
+}
 source $::env(SPARES_TCL)
 
 # The new cells take their supplies by the rules of the grid.

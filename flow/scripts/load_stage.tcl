@@ -10,8 +10,13 @@ foreach corner $::env(CORNERS) {
 }
 
 read_db $::env(DATABASE)
+source $::env(PARASITICS)
 
-# Behind a built tree the port budgets count from the mean clock arrival.
+# Wires come before the constraints, since behind a built tree the port
+# budgets count from the mean clock arrival, which the wires move.
+if {[info exists ::env(WIRES)]} {
+  source [file join [file dirname [info script]] stage_wires.tcl]
+}
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
 
 # What reading the constraints reported is kept for the checks.
@@ -19,5 +24,3 @@ utl::redirectStringBegin
 read_sdc $::env(SDC)
 set ::sdc_messages [utl::redirectStringEnd]
 puts $::sdc_messages
-
-source $::env(PARASITICS)

@@ -3,7 +3,6 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] load_stage.tcl]
-source [file join [file dirname [info script]] stage_wires.tcl]
 
 # -----------------------------------------------------------------------------
 # Timing: setup at the slow corner, hold at the fast one

@@ -51,6 +51,7 @@ proc remove_idle {buffers} {
 
 set reordered 0
 set chains    0
+set passing   0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
 
@@ -77,6 +78,7 @@ foreach bterm [$block getBTerms] {
   set net     [[$in_buffer findITerm Y] getNet]
   while 1 {
     set found [scan_load $net $out_buffer]
+    if {![llength $found] && ![llength $flops]} break
     if {![llength $found]} {
       error "scan_reorder: chain $chain breaks after [llength $flops] flops"
     }
@@ -85,6 +87,13 @@ foreach bterm [$block getBTerms] {
     if {[$iterm getInst] eq $out_buffer} break
     lappend flops [$iterm getInst]
     set net [[[$iterm getInst] findITerm QN] getNet]
+  }
+
+  # A chain that only passes through to a hardened block has nothing to
+  # order here.
+  if {![llength $flops]} {
+    incr passing
+    continue
   }
 
   # Leaves ranked by the mean place of their flops in the chain
@@ -119,4 +128,5 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "scan_reorder: $chains chains taken leaf by leaf, $reordered flops moved in their chain"
+puts "scan_reorder: $chains chains taken leaf by leaf, $reordered flops moved in their chain,\
+$passing chains passing through blocks"

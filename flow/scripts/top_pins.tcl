@@ -65,12 +65,15 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # -----------------------------------------------------------------------------
-# West and east edges, within the strip
+# West and east edges
 # -----------------------------------------------------------------------------
 
-set strip [expr {$band + $slice_height + 1.0}]
-edge_group [port_names {clk_* rst_* ring_in_* scan_en scan_mode scan_in*}] left \
-  $strip [expr {$height - 1.0}]
-edge_group [port_names {ring_out_* scan_out*}] right $strip [expr {$height - 1.0}]
+# The pins stay within the strip and below the group-load macros at its
+# ends, since a pin beside a macro has only the halo to leave by.
+set strip   [expr {$band + $slice_height + 1.0}]
+set table   [[ord::get_db] findMaster fakeregfile_128x64]
+set ceiling [expr {$height - 2 * $::env(TOP_MACRO_HALO) - [$table getHeight] / double($dbu)}]
+edge_group [port_names {clk_* rst_* ring_in_* scan_en scan_mode scan_in*}] left $strip $ceiling
+edge_group [port_names {ring_out_* scan_out*}] right $strip $ceiling
 
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
