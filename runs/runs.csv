@@ -28,3 +28,4 @@ r26,ars_slice,global route,37.7,0,6.8,345,,10428.1,63272
 r27,ars_slice,route,45.9,0,6.4,132,0,10431.5,63400
 r28,ars_slice,signoff,28.9,0,6.0,139,0,10428.8,63870
 r29,ars_slice,route,22.0,0,7.2,125,0,10377.3,62991
+r30,ars_slice,signoff,74.0,0,7.3,273,0,10455.0,63332
