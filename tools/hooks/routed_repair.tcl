@@ -3,8 +3,11 @@
 # =============================================================================
 
 # Each round extracts, repairs, routes the changed nets again and keeps the
-# round only if it gains; slew and capacitance limits are repaired too.
+# round only if it gains; slew and capacitance limits are repaired too. The
+# rounds are bounded, since a layout with thousands of limits to mend takes
+# minutes a round.
 repair_routed_timing \
+  -rounds $::env(ECO_ROUNDS) \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
