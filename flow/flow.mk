@@ -167,6 +167,9 @@ slice_views   = $(1)/ars_slice.lef $(1)/ars_slice_slow.lib $(1)/ars_slice_fast.l
 $(eval $(call level_rules,ars_slice,slice,,))
 $(eval $(call level_rules,hanley_ars,slice top,$(call slice_views,$(SLICE_VIEWS)),$(call slice_views,$(SLICE_PLACED))))
 
+# The top's GDS takes in the slice's.
+$(hanley_ars_results)/6_final.gds: $(ars_slice_results)/6_final.gds
+
 # -----------------------------------------------------------------------------
 # Slice views for the top and for hand-off
 # -----------------------------------------------------------------------------

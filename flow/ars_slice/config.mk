@@ -89,6 +89,7 @@ export GRID_PIN_LAYER      = M6
 export GRID_M5_PITCH       = 2.7
 export GRID_M6_PITCH       = 5.4
 export GRID_MACRO_M5_PITCH = 2.16
+export GRID_MACRO_HALO_X   = 1.0
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -175,6 +176,7 @@ export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
 export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
+export ECO_ROUNDS             = 3
 
 # -----------------------------------------------------------------------------
 # Finish

@@ -100,6 +100,11 @@ export GRID_M6_PITCH       = 5.4
 export GRID_MACRO_M5_PITCH = 2.16
 export GRID_M7_PITCH       = 2.688
 
+# The register files' own straps reach 1 um beside them, as in the slice,
+# whose macro pins routed clean; at the 2 um of the top's row halo the
+# router left spacing faults at the pins of the group-load copies.
+export GRID_MACRO_HALO_X   = 1.0
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -188,9 +193,17 @@ export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
 export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
+export ECO_ROUNDS             = 1
 
 # -----------------------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS    = 1
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The slices' layout comes from the slice's own GDS.
+export ADDITIONAL_GDS         = $(FLOW_ROOT)/build/flow/ars_slice/results/asap7/ars_slice/base/6_final.gds

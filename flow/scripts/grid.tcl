@@ -31,8 +31,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # rails. The core's straps, 5.4 um apart, cross an 8.36 um macro only once
 # or twice, and the drop along them reached 1.3% of the supply, so each
 # macro gets denser straps that join the core's M6.
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-              $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+set halo [list $::env(GRID_MACRO_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+              $::env(GRID_MACRO_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells {fakeregfile_.*} -halo $halo
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 \
