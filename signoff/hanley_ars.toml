@@ -71,6 +71,12 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 # -----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+to     = ["u_slice*.rst_core_n", "u_slice*.rst_ring_n"]
+reason = "each slice takes the raw resets to two-flop synchronizers of its own, which the slice's own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]

@@ -200,6 +200,7 @@ export ECO_ROUNDS             = 1
 # -----------------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS    = 1
+export PRE_FINAL_REPORT_TCL   = $(FLOW_ROOT)/flow/scripts/drop_regions.tcl
 
 # -----------------------------------------------------------------------------
 # GDS
