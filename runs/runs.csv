@@ -29,3 +29,12 @@ r27,ars_slice,route,45.9,0,6.4,132,0,10431.5,63400
 r28,ars_slice,signoff,28.9,0,6.0,139,0,10428.8,63870
 r29,ars_slice,route,22.0,0,7.2,125,0,10377.3,62991
 r30,ars_slice,signoff,74.0,0,7.3,273,0,10455.0,63332
+r31,hanley_ars,clock tree,-75.0,-937.6,1.6,,,17603.4,102487
+r32,hanley_ars,global route,-89.1,-1129.2,6.1,1858836,,16782.3,95505
+r33,hanley_ars,global route,,,,23793,,,
+r34,hanley_ars,global route,,,,2892,,,
+r35,hanley_ars,route,-41.3,-262.7,-7.7,2892,1290,16756.5,95920
+r36,hanley_ars,route,,,,,920,,
+r37,hanley_ars,route,,,,,1408,,
+r38,hanley_ars,route,,,,,661,,
+r38,hanley_ars,signoff,-4.8,-31.9,-1.5,,661,,
