@@ -635,29 +635,39 @@ timer. A header is matched with the context of its source and
 destination. Its offset is *o = (sequence - e) mod 4096*. The outcome of
 each case is given in the following table.
 
-===============================  ===========================================
-Case                             Outcome
-===============================  ===========================================
-no context, one free             the lowest free context is taken, *e* set to
-                                 sequence + 1, and the cell released
-no context, none free            the cell is released; no context is taken
-first flag set, *o* < 2048       held cells are released in order, then the
-                                 cell; *e* becomes sequence + 1
-*o* = 0                          the cell is released, then the held cells
-                                 from *e + 1* onwards while consecutive, one
-                                 per cycle; *e* moves past the last released
-1 ≤ *o* ≤ 16, position free      the cell is held in position *o*
-1 ≤ *o* ≤ 16, position taken     the cell is released (a duplicate); the
-                                 held cell stays
-17 ≤ *o* < 2048                  held cells are released in order, then the
-                                 cell; *e* becomes sequence + 1
-*o* ≥ 2048, first flag or not    the cell is late and is released; *e* is
-                                 unchanged
-expiry, timer not restarted      held cells are released in order; the
-                                 context stays until its idle timer frees it
-expiry, timer restarted          nothing
-expiry, nothing held             nothing
-===============================  ===========================================
+==================================================  ==============================================
+Case                                                Outcome
+==================================================  ==============================================
+no context, one free, not first, sequence 1 to 16   the lowest free context is taken with *e* = 0,
+                                                    and the cell is held in position *sequence*
+no context, one free, any other header              the lowest free context is taken, *e* set to
+                                                    sequence + 1, and the cell released
+no context, none free                               the cell is released; no context is taken
+first flag set, *o* < 2048                          held cells are released in order, then the
+                                                    cell; *e* becomes sequence + 1
+*o* = 0                                             the cell is released, then the held cells
+                                                    from *e + 1* onwards while consecutive, one
+                                                    per cycle; *e* moves past the last released
+1 ≤ *o* ≤ 16, position free                         the cell is held in position *o*
+1 ≤ *o* ≤ 16, position taken                        the cell is released (a duplicate); the
+                                                    held cell stays
+17 ≤ *o* < 2048                                     held cells are released in order, then the
+                                                    cell; *e* becomes sequence + 1
+*o* ≥ 2048, first flag or not                       the cell is late and is released; *e* is
+                                                    unchanged
+expiry, timer not restarted                         held cells are released in order; the
+                                                    context stays until its idle timer frees it
+expiry, timer restarted                             nothing
+expiry, nothing held                                nothing
+==================================================  ==============================================
+
+A source starts a new sequence at 0 only after an idle gap, so its
+context has been freed. A header without the first flag that finds no
+context and is numbered 1 to 16 is therefore taken to have overtaken the
+early cells of a new sequence on another link, and it waits for them in a
+context that expects 0. A source that this slice sees in mid-sequence after
+its own reset loses at most one hold timeout this way, and its order is
+kept.
 
 At most 35 cells are held in the slice. Before a cell would become the
 36th, the context that has held longest (the greatest hold timer value,
@@ -696,11 +706,14 @@ The order that results is the following. Cells of one source and
 destination leave in sequence order, except that a cell whose number its
 context has passed leaves when it arrives and is counted in
 ``LATE_CELLS``. A context passes a number without its cell only when the
-context is taken by a later cell (or none is free), at a first flag, at a
-window overrun, at a hold-cap flush and at an expiry. Order is kept only if
+context is taken by a cell numbered above 16 or with the first flag (or
+none is free), at a first flag, at a window overrun, at a hold-cap flush
+and at an expiry. Order is kept only if
 ``IDLE_TIMEOUT`` exceeds the longest time that a cell can spend on the
-fabric's links and in the header queue, and a source starts a new sequence
-only after an idle gap longer than ``IDLE_TIMEOUT`` plus that time. Every
+fabric's links and in the header queue, a source starts a new sequence
+only after an idle gap longer than ``IDLE_TIMEOUT`` plus that time, and no
+cell is overtaken by more than 16 later cells of its source and
+destination, which the window holds. Every
 cell in flight must also lie within 2048 of its source's next sequence
 number, so that offsets of 2048 and more mean late cells.
 
