@@ -643,9 +643,9 @@ no context, one free, not first, sequence 1 to 16   the lowest free context is t
 no context, one free, any other header              the lowest free context is taken, *e* set to
                                                     sequence + 1, and the cell released
 no context, none free                               the cell is released; no context is taken
-first flag set, *o* < 2048                          held cells are released in order, then the
+first flag set, 1 ≤ *o* < 2048                      held cells are released in order, then the
                                                     cell; *e* becomes sequence + 1
-*o* = 0                                             the cell is released, then the held cells
+*o* = 0, first flag or not                          the cell is released, then the held cells
                                                     from *e + 1* onwards while consecutive, one
                                                     per cycle; *e* moves past the last released
 1 ≤ *o* ≤ 16, position free                         the cell is held in position *o*
