@@ -56,8 +56,9 @@ export TOP_SLICE_PITCH   = 234.096
 export TOP_LINK_BAND     = 2.16
 export TOP_INGRESS_WIDTH = 200.0
 
-export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/top_floorplan.tcl
 export SCAN_EXCLUDE      = *.stage1?_* *.out_sync?_*
+export REPAIR_SETTINGS   = $(FLOW_ROOT)/tools/hooks/repair_settings.tcl
 
 # -----------------------------------------------------------------------------
 # Macro placement
@@ -67,6 +68,13 @@ export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO    = 1.0 1.0
 export TOP_MACRO_HALO      = 1.0
 export TOP_TABLE_CHANNEL   = 10.0
+
+# The east copies stand 864 um east of the west ones, 20 times 43.2 um,
+# the least common multiple of the site width, the M3, M5 and M7 track
+# pitches and the M5 strap pitch. Their pins then meet tracks and straps
+# exactly as the west copies' pins do, which route clean; 874.9 um apart,
+# flush with the east edge, the router left over 600 faults at their pins.
+export TOP_TABLE_EAST      = 865.0
 
 # Regions over the west half of slice 0 and the east half of slice 3 keep
 # each port's group select and agers beside its group-load copy.
@@ -115,7 +123,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Chains of at most 400 flops, 0 to 94 on clk_core and 95 on clk_ring;
 # chains 96 to 287 pass through to the slices.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/after_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/top_after_global_place.tcl
 export LINK_BAND_TCL         = $(FLOW_ROOT)/flow/scripts/link_band.tcl
 export SCAN_STITCH_TCL       = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS           = clk_core 0-94 clk_ring 95
@@ -132,9 +140,15 @@ export SPARE_CLOCK           = clk_core
 export SPARE_DENSE_SPACING   = 4.0
 export SPARE_DENSE           =
 
-export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/top_placement.tcl
 export PLACE_SETUP_MARGIN    = 0
 export PLACE_TNS_PERCENT     = 100
+
+# Scan enable tree: leaves drive at most 24 loads within 40 um
+export SCAN_ENABLE_LEAF      = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_BRANCH    = BUFx12f_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT    = 24
+export SCAN_ENABLE_SPAN      = 40
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -150,6 +164,7 @@ export MACRO_CLOCK_PINS       = rclk wclk
 export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/hanley_ars.shift.sdc
+export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -max_skew 30 -max_slew 50
 export SETUP_SLACK_MARGIN     = 0
@@ -163,19 +178,15 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
 
-# No repair on the global routes: there repair_design buffered 32,706 nets
-# whose routes go round the slices, and the overflow rose from 2,892 to
-# 155,039 tracks. The routed database is repaired in the ECO stage instead.
-export SKIP_INCREMENTAL_REPAIR = 1
-
 # Slew and load are repaired 10% inside their limits, since the sign-off
 # extraction read a few nets 2% slower than the router's.
 export SLEW_MARGIN            = 10
 export CAP_MARGIN             = 10
 
 # Capacity kept back for the detailed router, by layer, as in the slice
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/scripts/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/scripts/top_global_route.tcl
 export ROUTE_LAYER_RESERVE    = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15
+export GROUTE_HOLD_MARGIN     = 2
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -193,7 +204,7 @@ export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
 export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
-export ECO_ROUNDS             = 1
+export ECO_ROUNDS             = 3
 
 # -----------------------------------------------------------------------------
 # Finish

@@ -11,7 +11,8 @@
 set block [ord::get_db_block]
 
 # The scan input or chain output that a net feeds, through the buffers and
-# inverter pairs that repair put on the link; with the cells passed
+# inverter pairs that repair put on the link, one of which may be an
+# inverter of the logic; with the cells passed
 proc scan_load {net out_buffer} {
   set front [list $net]
   set passed {}
@@ -27,7 +28,7 @@ proc scan_load {net out_buffer} {
         if {$inst eq $out_buffer && $pin eq "A"} {
           return [list $iterm $passed]
         }
-        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
           lappend passed $inst
           lappend next [[$inst findITerm Y] getNet]
         }
@@ -66,10 +67,8 @@ foreach bterm [$block getBTerms] {
       set out_buffer [$iterm getInst]
     }
   }
-  foreach buffer [list $in_buffer $out_buffer] {
-    if {$buffer eq "NULL" || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
-      error "scan_reorder: chain $chain has no buffer at one of its ports"
-    }
+  if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
+    error "scan_reorder: chain $chain has no cell at one of its ports"
   }
 
   # The chain as stitched
@@ -94,6 +93,18 @@ foreach bterm [$block getBTerms] {
   if {![llength $flops]} {
     incr passing
     continue
+  }
+
+  # Repair may have turned a port buffer into an inverter pair. The other
+  # inverter goes with the old links, so the one at the port becomes a
+  # buffer again, or the chain would invert once more.
+  foreach buffer [list $in_buffer $out_buffer] {
+    set master [[$buffer getMaster] getName]
+    if {[string match INV* $master]} {
+      $buffer swapMaster [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      error "scan_reorder: chain $chain has no buffer at one of its ports"
+    }
   }
 
   # Leaves ranked by the mean place of their flops in the chain
