@@ -45,10 +45,9 @@ set master [[$block findInst [lindex $names 0]] getMaster]
 set width  [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set y      [expr {$die_ury - $halo - $height}]
-set end    [expr {4 * $width + 2 * $channel + 2 * $halo}]
 
 # Macro m belongs to port m / 2: the west end takes ports 0 and 1.
-foreach west [list $halo [expr {$die_urx - $halo - $end}]] group {0 1} {
+foreach west [list $halo $::env(TOP_TABLE_EAST)] group {0 1} {
   set x $west
   foreach index {0 1 2 3} orient {MY R0 MY R0} {
     place_on_grid [lindex $names [expr {4 * $group + $index}]] $x $y $orient

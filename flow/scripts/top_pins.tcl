@@ -54,12 +54,17 @@ for {set bit 0} {$bit < 512} {incr bit} {
 edge_group $ingress top [expr {$middle - $half}] [expr {$middle + $half}]
 
 # Each egress buffer stands over the east half of its slice, but that of
-# slice 1 stands just west of the ingress block, which covers that half.
+# slice 1 stands just west of the ingress block, which covers that half,
+# and that of slice 3 just west of the east group-load copies, since pins
+# over the copies would have to cross them on M5 among their straps.
 set egress_width [expr {$pitch / 2.0 - 2.0}]
 for {set port 0} {$port < 4} {incr port} {
   set east [expr {$port * $pitch + $pitch - 3.0}]
   if {$port == 1} {
     set east [expr {$middle - $half - 1.0}]
+  }
+  if {$port == 3} {
+    set east [expr {$::env(TOP_TABLE_EAST) - 2.0}]
   }
   edge_group [port_names [list dev_out${port}_*]] top [expr {$east - $egress_width}] $east
 }
