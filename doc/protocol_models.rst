@@ -45,8 +45,8 @@ its marked value, so that a constant changed for an experiment cannot hide
 a departure from the specification. The two runs of each model are at
 present the same model.
 
-Two further constants, ``IDLE_AFTER_DRAIN`` and ``RESTART_AFTER_FREE``,
-are assumptions and carry no mark. They stand for the conditions under
+Three further constants, ``IDLE_AFTER_DRAIN``, ``RESTART_AFTER_FREE`` and
+``SEQUENCE_AFTER_IDLE``, are assumptions and carry no mark. They stand for the conditions under
 which section 9.4 of the interface specification promises order, which the
 hardware does not enforce. ``IDLE_TIMEOUT`` must exceed the longest time
 that a cell can spend on the fabric's links and in the header queue, and
@@ -55,7 +55,12 @@ its source is on its way. A source must start a new sequence only after an
 idle gap longer than ``IDLE_TIMEOUT`` plus that time. The receive model
 stands for this by letting a source start a new sequence only once its
 context has been freed, after which the source acts as a new one and is
-left out.
+left out. A source whose context was freed after an idle gap starts its
+next cell at sequence 0 with the first flag, as the flag is defined, and
+the receive model lets it do so at the idle free. Without that, a context
+opened by a cell numbered 1 to 16 waits one hold timeout for cells that
+have left, which the receive model reports as a wait on a cell that has
+left.
 
 2. Receive message model
 ========================
@@ -219,24 +224,27 @@ tables of the top, where a report is written in one slot in four.
 ==========
 
 The runs of ``make model`` are given in the following table. They were
-made on this machine with 15 threads, and the whole target took 3 min 42 s
-with the builds. The time of one model can vary by a quarter from run to
-run with the load of the machine.
+made on this machine with 8 threads (``taskset -c 0-7``), and the whole
+target took about 16 minutes with the builds. The two reorder models come
+within a fifth of the 300 s limit since the rule of M8, which holds the
+overtaking cell of a new sequence. The time of one model can vary by a
+quarter from run to run with the load of the machine.
 
 ============================  ==========  ============  ======  ==========
 Run                           States      Rules fired   Time    Result
 ============================  ==========  ============  ======  ==========
-receive_order                 7,067,150   23,611,164    45 s    pass
-reorder_pipeline              851,074     2,603,840     41 s    pass
-load_row                      2,360,528   63,694,944    11 s    pass
-receive_order, specified      7,067,150   23,611,164    54 s    pass
-reorder_pipeline, specified   851,074     2,603,840     37 s    pass
-load_row, specified           2,360,528   63,694,944    13 s    pass
+receive_order                 16,001,622  54,770,248    205 s   pass
+reorder_pipeline              3,236,922   9,713,284     237 s   pass
+load_row                      2,360,528   63,694,944    20 s    pass
+receive_order, specified      16,001,622  54,770,248    213 s   pass
+reorder_pipeline, specified   3,236,922   9,713,284     240 s   pass
+load_row, specified           2,360,528   63,694,944    21 s    pass
 ============================  ==========  ============  ======  ==========
 
-Other sizes were run once outside ``make model``, and are given in the
-following table. They pass, and are left out of the target because they
-come close to its limit or add little.
+Other sizes were run once outside ``make model``, before the rule of M8,
+and are given in the following table. They passed, and are left out of
+the target because they come close to its limit or add little. They have
+not been run again on the models as they now stand.
 
 =====================================================  ==========  =======  ======
 Run                                                    States      Time     Result
@@ -296,6 +304,15 @@ M7    A source started a new sequence before     the idle-gap condition    ``reo
       its context was freed. Cell 1 of the new   of the order property
       sequence matched the old e and left        (9.4)
       before cell 0.
+M8    Cell 1 of a new sequence overtook cell 0   a header without the      ``reorder/new_sequence_overtaken``
+      on the other link, found no context, took  first flag, numbered 1
+      one with e = 2 and left before cell 0.     to 16, that opens a
+                                                 context waits in it at
+                                                 e = 0 (9.4)
+M9    As M8 with the rule, cell 0 came with the  a first flag at the       ``reorder/new_sequence_overtaken``
+      first flag, released the held cell 1       expected number leaves
+      ahead of itself and set e to 1, and cell   ahead of the held cells
+      2 waited for cell 1, which had left.       (9.4)
 P1    Two headers of one source with no context  the bypass matches        ``reorder/back_to_back_new_source``
       came in consecutive cycles. The second     source and destination
       missed the lookup in R1, a bypass by       (9.4)
@@ -313,6 +330,7 @@ P3    An expiry reached R2 in the cycle after    operations taken again    ``reo
 P4    As M3, with the expiry found in the cycle  one queued expiry per     ``reorder/expiry_after_gap_closed``
       in which a release step emptied the        context (9.4)
       context.
+P5    As M8, in the pipeline.                    as M8 (9.4)               ``reorder/new_sequence_overtaken``
 L1    A report came after an epoch boundary and  the age bound (8.3)       ``aging/report_before_visit``
       before the sweep reached its row, and the
       sweep aged it to 1 with no boundary since
@@ -343,10 +361,13 @@ M4         ``receive_order``       ``EXPIRY_KEEPS_CONTEXT`` false              n
 M5         ``receive_order``       ``FIRST_BEHIND_IS_LATE`` false              no wait on a cell that left
 M6         ``receive_order``       ``IDLE_AFTER_DRAIN`` false                  no wait on a cell that left
 M7         ``receive_order``       ``RESTART_AFTER_FREE`` false                order
+M8         ``receive_order``       ``NEW_SEQUENCE_WAITS`` false                order
+M9         ``receive_order``       ``FIRST_AT_EXPECTED_IN_ORDER`` false        no wait on a cell that left
 P1         ``reorder_pipeline``    ``BYPASS_BY_KEY`` false                     one context per source
 P2         ``reorder_pipeline``    ``IDLE_YIELDS_TO_ENGINE`` false             held count matches the tables
 P3         ``reorder_pipeline``    ``RETAKE_DURING_RELEASE`` false             a release begins during another
 P4         ``reorder_pipeline``    ``EXPIRY_PENDING_BIT`` false                expiry reaches a free context
+P5         ``reorder_pipeline``    ``NEW_SEQUENCE_WAITS`` false                order
 L1         ``load_row``            ``AGE_SLACK`` set to 0                      age against epoch boundaries
 L2         ``load_row``            ``AGE_SLACK`` set to 1                      age against epoch boundaries
 L3         ``load_row``            ``MASK_FROM_READ_CYCLE`` false              no report lost
@@ -374,6 +395,9 @@ Section     Rule                                                           Cases
             since and cells are held
 9.4         an expiry leaves the context to its idle timer                 M4
 9.4         a first flag with *o* ≥ 2048 makes the cell late               M5
+9.4         a header without the first flag, numbered 1 to 16, that        M8, M9, P5
+            opens a context waits in it at e = 0, and a first flag at
+            the expected number leaves ahead of the held cells
 9.4         the two-stage engine, with the bypass by source and            P1 to P3
             destination, the idle free held off by an operation in the
             engine, and operations taken again after a release

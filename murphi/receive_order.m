@@ -35,12 +35,22 @@ const
   -- a first cell behind the expected number is late
   FIRST_BEHIND_IS_LATE: true;   -- specified: true
 
+  -- a header without the first flag that opens a context inside the window
+  -- waits there for the early cells of its new sequence
+  NEW_SEQUENCE_WAITS:   true;   -- specified: true
+
+  -- a first flag at the expected number leaves ahead of the held cells
+  FIRST_AT_EXPECTED_IN_ORDER: true;   -- specified: true
+
   -- Assumed, as conditions of the order property. IDLE_TIMEOUT outlasts
   -- every cell of the source still on its way, and a source starts a new
   -- sequence only once its context has been freed. A source that does so
-  -- then acts as a new source, which the model leaves out.
+  -- then acts as a new source, which the model leaves out. A source whose
+  -- context was freed after an idle gap starts a new sequence at 0, as the
+  -- first flag is defined.
   IDLE_AFTER_DRAIN:     true;
   RESTART_AFTER_FREE:   true;
+  SEQUENCE_AFTER_IDLE:  true;
 
 type
   link_id:     0..LINKS-1;
@@ -339,12 +349,24 @@ begin
   contexts[c].expected := q;
 end;
 
+procedure open_context(c: context_id; s: source_id; e: seq_value);
+begin
+  undefine contexts[c];
+  contexts[c].valid := true;
+  contexts[c].source := s;
+  contexts[c].expected := e;
+  contexts[c].armed := false;
+  contexts[c].pending := false;
+  contexts[c].stale := false;
+end;
+
 procedure take_header(slot: slot_id; d: cell);
 var c: context_id;
     found: boolean;
     o: seq_value;
     was_held: 0..SEQ_SPACE;
     done: boolean;
+    early: boolean;
 begin
   done := false;
   while !done do
@@ -352,7 +374,6 @@ begin
 
     if !has_context(d.source) then
       -- Free contexts are alike, so the first found stands for the lowest.
-      pass_before(d.source, d.sequence);
       found := false;
       for k: context_id do
         if !found & !contexts[k].valid then
@@ -360,22 +381,37 @@ begin
           found := true;
         end;
       end;
-      if found then
-        undefine contexts[c];
-        contexts[c].valid := true;
-        contexts[c].source := d.source;
-        contexts[c].expected := seq_add(d.sequence, 1);
-        contexts[c].armed := false;
-        contexts[c].pending := false;
-        contexts[c].stale := false;
+
+      -- an early cell of a new sequence overtaken on another link
+      early := found & !d.first & d.sequence >= 1 & d.sequence <= WINDOW;
+      if early & NEW_SEQUENCE_WAITS & held_total() = HOLD_CAP then
+        assert holding_count > 0 "hold cap reached with no context holding";
+        release_all_held(holding[0]);
+        done := false;
+      elsif early then
+        if NEW_SEQUENCE_WAITS then
+          open_context(c, d.source, 0);
+          contexts[c].held[d.sequence] := slot;
+          slots[slot] := S_HELD;
+          timer_start(c);
+        else
+          open_context(c, d.source, seq_add(d.sequence, 1));
+          release(slot, d.source, d.sequence);
+        end;
+      else
+        pass_before(d.source, d.sequence);
+        if found then
+          open_context(c, d.source, seq_add(d.sequence, 1));
+        end;
+        release(slot, d.source, d.sequence);
       end;
-      release(slot, d.source, d.sequence);
 
     else
       c := context_of(d.source);
       o := seq_diff(d.sequence, contexts[c].expected);
 
-      if d.first & !(FIRST_BEHIND_IS_LATE & o >= LATE_FROM) then
+      if d.first & (o != 0 | !FIRST_AT_EXPECTED_IN_ORDER) &
+         !(FIRST_BEHIND_IS_LATE & o >= LATE_FROM) then
         release_all_held(c);
         pass_before(d.source, d.sequence);
         release(slot, d.source, d.sequence);
@@ -739,8 +775,15 @@ rule "idle context freed"
   (EXPIRY_PENDING_BIT -> !contexts[c].pending) &
   (IDLE_AFTER_DRAIN -> source_idle(contexts[c].source))
 ==>
+var s: source_id;
 begin
+  s := contexts[c].source;
   free_context(c);
+  if SEQUENCE_AFTER_IDLE & source_idle(s) then
+    next_seq[s] := 0;
+    first_pending[s] := true;
+    for q: seq_value do fate[s][q] := G_IDLE; end;
+  end;
 end;
 end;
 

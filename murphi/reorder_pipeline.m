@@ -37,6 +37,13 @@ const
   -- taken again after it
   RETAKE_DURING_RELEASE: true;  -- specified: true
 
+  -- a header without the first flag that opens a context inside the window
+  -- waits there for the early cells of its new sequence
+  NEW_SEQUENCE_WAITS:    true;  -- specified: true
+
+  -- a first flag at the expected number leaves ahead of the held cells
+  FIRST_AT_EXPECTED_IN_ORDER: true;  -- specified: true
+
   -- Assumed, as a condition of the order property. IDLE_TIMEOUT outlasts
   -- every cell of the source still on a link.
   IDLE_AFTER_DRAIN:      true;
@@ -352,6 +359,36 @@ begin
         found := true;
       end;
     end;
+
+    -- an early cell of a new sequence overtaken on another link
+    if found & !o.first & o.sequence >= 1 & o.sequence <= WINDOW then
+      if !NEW_SEQUENCE_WAITS then
+        release(o.slot, o.source, o.sequence);
+        undefine n;
+        n.valid := true;
+        n.source := o.source;
+        n.expected := seq_add(o.sequence, 1);
+        write_back(k, n, o.source);
+        timer_stop(k);
+      elsif held_total = HOLD_CAP then
+        assert holding_count > 0 "hold cap reached with no context holding";
+        if !busy then
+          start_walk(holding[0], WALK_ALL, false, o, false);
+        end;
+        retake_push(o);
+      else
+        undefine n;
+        n.valid := true;
+        n.source := o.source;
+        n.expected := 0;
+        n.held[o.sequence] := o.slot;
+        held_total := held_total + 1;
+        write_back(k, n, o.source);
+        timer_start(k);
+      end;
+      return;
+    end;
+
     pass_before(o.source, o.sequence);
     release(o.slot, o.source, o.sequence);
     if found then
@@ -367,7 +404,8 @@ begin
 
   off := seq_diff(o.sequence, v.expected);
 
-  if (o.first & !(FIRST_BEHIND_IS_LATE & off >= LATE_FROM)) |
+  if (o.first & (off != 0 | !FIRST_AT_EXPECTED_IN_ORDER) &
+      !(FIRST_BEHIND_IS_LATE & off >= LATE_FROM)) |
      (!o.first & off > WINDOW & off < LATE_FROM) then
     -- first flag or window overrun
     if held_in(v) > 0 then
