@@ -661,13 +661,14 @@ expiry, timer restarted                             nothing
 expiry, nothing held                                nothing
 ==================================================  ==============================================
 
-A source starts a new sequence at 0 only after an idle gap, so its
-context has been freed. A header without the first flag that finds no
+A source starts a new sequence at 0 after every idle gap that has freed
+its context, and only then. A header without the first flag that finds no
 context and is numbered 1 to 16 is therefore taken to have overtaken the
 early cells of a new sequence on another link, and it waits for them in a
 context that expects 0. A source that this slice sees in mid-sequence after
 its own reset loses at most one hold timeout this way, and its order is
-kept.
+kept. So does a source that goes on in mid-sequence after an idle gap,
+against the rule above.
 
 At most 35 cells are held in the slice. Before a cell would become the
 36th, the context that has held longest (the greatest hold timer value,
