@@ -14,7 +14,7 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_keys    = $(FLOW_BUILD)/$(1)/keys
 
 .PHONY: synth-slice synth-top place-slice place-top cts-slice cts-top grt-slice grt-top \
-        route-slice route-top views-slice gds signoff-slice signoff-top signoff \
+        route-slice route-top views-slice views-top gds signoff-slice signoff-top signoff \
         ci-flow early check-floorplan flow-force
 
 flow-force:
@@ -196,12 +196,42 @@ endef
 $(eval $(call slice_view,$(SLICE_PLACED),$(ars_slice_results)/3_5_place_dp.odb,placement,0))
 $(eval $(call slice_view,$(SLICE_VIEWS),$(ars_slice_results)/6_final.odb,extracted SPEF=$(ars_slice_results)/6_final.spef,1))
 
-# Netlist and constraints that go with the views
+# Netlist, parasitics and constraints that go with the views
 $(SLICE_VIEWS)/ars_slice.v: $(ars_slice_results)/6_final.odb
 	cp $(ars_slice_results)/6_final.v $@
 
+$(SLICE_VIEWS)/ars_slice.spef: $(ars_slice_results)/6_final.odb
+	cp $(ars_slice_results)/6_final.spef $@
+
 $(SLICE_VIEWS)/ars_slice.sdc: constraints/ars_slice.func.sdc
 	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the top
+# -----------------------------------------------------------------------------
+
+# As the slice's, each corner in a session of its own, with the slices
+# timed by their own views.
+TOP_VIEWS := $(call flow_dir,hanley_ars)/views
+
+$(TOP_VIEWS)/views.sdc: constraints/hanley_ars.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/hanley_ars_%.lib: $(hanley_ars_results)/6_final.odb $(TOP_VIEWS)/views.sdc $(SLICE_VIEWS)/ars_slice_%.lib
+	$(call ROUTER_SCRIPT,flow/scripts/abstract.tcl,$(TOP_VIEWS)/abstract_$*.log,\
+	  SDC=$(TOP_VIEWS)/views.sdc CORNERS=$* LIBS_$*='$(LIBS_$*) $(SLICE_VIEWS)/ars_slice_$*.lib' \
+	  DATABASE=$< CORNER=$* VIEWS=$(TOP_VIEWS) WIRES=extracted SPEF=$(hanley_ars_results)/6_final.spef \
+	  CLOCK_TREE=1)
+
+$(TOP_VIEWS)/hanley_ars.lef: $(TOP_VIEWS)/hanley_ars_slow.lib
+
+$(TOP_VIEWS)/hanley_ars.%: $(hanley_ars_results)/6_final.odb $(hanley_ars_results)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(hanley_ars_results)/6_final.$* $@
+
+TOP_HANDOFF = $(foreach corner,slow fast typical,$(TOP_VIEWS)/hanley_ars_$(corner).lib) \
+              $(foreach kind,lef v spef sdc gds,$(TOP_VIEWS)/hanley_ars.$(kind))
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -223,9 +253,12 @@ route-slice: $(ars_slice_results)/6_final_report.log $(ars_slice_results)/6_fina
 route-top: $(hanley_ars_results)/6_final_report.log $(hanley_ars_results)/6_final.png
 
 views-slice: $(call slice_views,$(SLICE_VIEWS)) $(SLICE_VIEWS)/ars_slice.v $(SLICE_VIEWS)/ars_slice.sdc \
+             $(SLICE_VIEWS)/ars_slice.spef \
              $(ars_slice_results)/6_final.gds
 
 gds: $(ars_slice_results)/6_final.gds $(hanley_ars_results)/6_final.gds
+
+views-top: $(TOP_HANDOFF)
 
 # -----------------------------------------------------------------------------
 # Sign-off of each level
