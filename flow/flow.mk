@@ -276,7 +276,7 @@ signoff-top: route-top gds
 
 # Every level to GDS, then the command on each level and the project's own
 # checks; every step runs, and the first failure does not hide the others.
-signoff: gds views-slice route-slice route-top
+signoff: gds views-slice views-top route-slice route-top
 	@failed=""; \
 	for step in signoff-slice signoff-top checks; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
