@@ -105,8 +105,20 @@ export PDN_TCL             = $(FLOW_ROOT)/flow/scripts/top_pdn.tcl
 export GRID_PIN_LAYER      = M7
 export GRID_M5_PITCH       = 5.4
 export GRID_M6_PITCH       = 5.4
-export GRID_MACRO_M5_PITCH = 2.16
-export GRID_M7_PITCH       = 2.688
+# The register files draw 6 mW each at the top (4.4 mW by their model
+# and the 1.6 mW of the specification), and the drop in their rails set
+# the top's worst figure, so their own M5 straps stand twice as dense as
+# in the slice.
+export GRID_MACRO_M5_PITCH = 1.08
+
+# M7 straps cover two thirds of the layer: they carry each slice's current
+# down to the slice's M6 pins, and the top's signals took 5% of M7's
+# tracks at global route (run r42). At a 2.688 um pitch the drop reached
+# 2.74% on VDD and 3.25% on VSS by the router's own analysis with the
+# slices' power, against the top's 2%. At 1.344 um no track was left for
+# the clock of the link band's spare flops over the slices (run r43).
+export GRID_M7_PITCH       = 1.6
+export GRID_M7_SPACING     = 0.256
 
 # The register files' own straps reach 1 um beside them, as in the slice,
 # whose macro pins routed clean; at the 2 um of the top's row halo the
@@ -178,15 +190,16 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_
 
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
 
-# Slew and load are repaired 10% inside their limits, since the sign-off
-# extraction read a few nets 2% slower than the router's.
-export SLEW_MARGIN            = 10
+# Slew is repaired 15% and load 10% inside their limits: the sign-off
+# extraction read a 165 um repeater net of run r42 at 331 ps, which the
+# router had left under its limit of 320 ps.
+export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10
 
 # Capacity kept back for the detailed router, by layer, as in the slice
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/scripts/top_global_route.tcl
 export ROUTE_LAYER_RESERVE    = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15
-export GROUTE_HOLD_MARGIN     = 2
+export GROUTE_HOLD_MARGIN     = -0.5
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -203,8 +216,18 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
 export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
-export ECO_HOLD_MARGIN        = 5
 export ECO_ROUNDS             = 3
+
+# Hold is repaired only where it fails: the router's extraction read hold
+# within 0.1 ps of the sign-off's (run r42, 9.2 against 9.1 ps at FF), and
+# with a margin of 1 ps it padded 5,610 ends that met hold (run r44).
+export ECO_HOLD_MARGIN        = -0.01
+
+# Every net is priced exactly, and slew keeps its margin, since the final
+# extraction found a 102 um net of run r44 4 ps over its limit after the
+# repair had priced it quickly.
+export ECO_EXTRACT_ARGS       = -exact
+export ECO_DESIGN_ARGS        = -slew_margin $(SLEW_MARGIN) -cap_margin $(CAP_MARGIN)
 
 # -----------------------------------------------------------------------------
 # Finish

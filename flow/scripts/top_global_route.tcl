@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] route_layers.tcl]
 
-# Hold on the global routes is repaired to a smaller margin than after the
-# clock tree. At the clock tree's 6 ps, 9,585 hold buffers went in for 6
-# ends that missed, padding the ends that the new wires left a few
-# picoseconds short of the margin.
+# Hold on the global routes is repaired only at the ends that miss it. With
+# a margin of 0 or more the router also pads the ends that meet hold
+# narrowly: at the clock tree's 6 ps that put in 9,585 hold buffers for 6
+# ends that missed (run r41), and at 2 ps 10,757 for 384 (run r42).
 set ::env(HOLD_SLACK_MARGIN) $::env(GROUTE_HOLD_MARGIN)

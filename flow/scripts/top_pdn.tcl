@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] grid.tcl]
 
 # M7 straps over the strip, the link band and the slices
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.800 \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $::env(GRID_M7_SPACING) \
   -pitch $::env(GRID_M7_PITCH) -offset 0.600
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
