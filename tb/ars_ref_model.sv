@@ -1212,7 +1212,7 @@ package ars_model_pkg;
         return ctx_valid[s][c] && ctx_held[s][c] != 0 && ctx_hold_start[s][c] == op.hold_start;
       end
       c = find_context(s, cell_source(op.data), cell_dest(op.data));
-      if (c < 0) return 1;
+      if (c < 0) return !(free_context(s) >= 0 && opens_early(op.data) && held_total[s] < HOLD_CAP);
       offset = (cell_sequence(op.data) - ctx_expect[s][c] + 4096) % 4096;
       if (offset == 0 || offset > WINDOW) return 1;
       if (cell_first(op.data)) return 1;
@@ -1288,21 +1288,35 @@ package ars_model_pkg;
                  cyc, s, cell_source(op.data), seq, cell_first(op.data), c, (c >= 0) ? ctx_expect[s][c] : -1,
                  (c >= 0) ? $countones(ctx_held[s][c]) : 0, held_total[s]);
 
+      // A header numbered 1 to 16 without the first flag opens its context
+      // at e = 0 and waits there for the early cells of a new sequence
       if (c < 0) begin
-        for (int f = 0; f < CONTEXTS; f++)
-          if (!ctx_valid[s][f]) begin
-            ctx_valid[s][f]         = 1;
-            ctx_source[s][f]        = cell_source(op.data);
-            ctx_dest[s][f]          = cell_dest(op.data);
-            ctx_expect[s][f]        = (seq + 1) % 4096;
-            ctx_held[s][f]          = '0;
-            ctx_fired[s][f]         = 0;
-            ctx_expiry_queued[s][f] = 0;
-            ctx_last_op[s][f]       = r2;
-            ctx_named[s]            = f;
-            break;
-          end
-        release_list[s].push_back(op.data);
+        int f;
+        f = free_context(s);
+        if (f < 0) begin
+          release_list[s].push_back(op.data);
+          return;
+        end
+        if (opens_early(op.data) && held_total[s] >= HOLD_CAP) begin
+          cap_flush(s, op);
+          return;
+        end
+        ctx_valid[s][f]         = 1;
+        ctx_source[s][f]        = cell_source(op.data);
+        ctx_dest[s][f]          = cell_dest(op.data);
+        ctx_held[s][f]          = '0;
+        ctx_fired[s][f]         = 0;
+        ctx_expiry_queued[s][f] = 0;
+        ctx_last_op[s][f]       = r2;
+        ctx_named[s]            = f;
+        if (opens_early(op.data)) begin
+          ctx_expect[s][f] = 0;
+          hold_cell(s, f, op.data, r2);
+        end
+        else begin
+          ctx_expect[s][f] = (seq + 1) % 4096;
+          release_list[s].push_back(op.data);
+        end
         return;
       end
 
@@ -1316,7 +1330,9 @@ package ars_model_pkg;
         late_cells[s]++;
         release_list[s].push_back(op.data);
       end
-      else if (cell_first(op.data)) begin
+      // A first flag at e takes the o = 0 row, which the table also names:
+      // the cell leaves ahead of the cells of its sequence that overtook it
+      else if (cell_first(op.data) && offset != 0) begin
         count_flush(s, c);
         flush_context(s, c);
         release_list[s].push_back(op.data);
@@ -1340,31 +1356,10 @@ package ars_model_pkg;
         if (ctx_held[s][c][pos]) begin
           release_list[s].push_back(op.data);
         end
-        else if (held_total[s] >= HOLD_CAP) begin
-          int oldest;
-          oldest = -1;
-          for (int x = 0; x < CONTEXTS; x++)
-            if (ctx_valid[s][x] && ctx_held[s][x] != 0 &&
-                (oldest < 0 || ctx_hold_start[s][x] < ctx_hold_start[s][oldest]))
-              oldest = x;
-          flushes[s]++;
-          release_ctx[s] = oldest;
-          flush_context(s, oldest);
-          retake_valid[s] = 1;
-          retake_op[s]    = op;
-        end
+        else if (held_total[s] >= HOLD_CAP) cap_flush(s, op);
         else begin
-          int slot;
-          slot = held_free[s].pop_front();
-          held_cell[s][slot] = op.data;
-          if (ctx_held[s][c] == 0) begin
-            ctx_hold_start[s][c] = r2;
-            ctx_fired[s][c]      = 0;
-            if (idle_for >= idle_timeout[s]) idle_holds++;
-          end
-          ctx_held[s][c][pos] = 1;
-          ctx_slot[s][c][pos] = slot;
-          held_total[s]++;
+          if (ctx_held[s][c] == 0 && idle_for >= idle_timeout[s]) idle_holds++;
+          hold_cell(s, c, op.data, r2);
         end
       end
       else begin
@@ -1379,6 +1374,49 @@ package ars_model_pkg;
       for (int c = 0; c < CONTEXTS; c++)
         if (ctx_valid[s][c] && ctx_source[s][c] == source && ctx_dest[s][c] == dest) return c;
       return -1;
+    endfunction
+
+    function int free_context(int s);
+      for (int c = 0; c < CONTEXTS; c++)
+        if (!ctx_valid[s][c]) return c;
+      return -1;
+    endfunction
+
+    function bit opens_early(cell_t data);
+      return !cell_first(data) && cell_sequence(data) >= 1 && cell_sequence(data) <= WINDOW;
+    endfunction
+
+    // The cell takes its window position; a context that held nothing
+    // starts its hold timer
+    function void hold_cell(int s, int c, cell_t data, int r2);
+      int slot;
+      int pos;
+      pos  = cell_sequence(data) & 15;
+      slot = held_free[s].pop_front();
+      held_cell[s][slot] = data;
+      if (ctx_held[s][c] == 0) begin
+        ctx_hold_start[s][c] = r2;
+        ctx_fired[s][c]      = 0;
+      end
+      ctx_held[s][c][pos] = 1;
+      ctx_slot[s][c][pos] = slot;
+      held_total[s]++;
+    endfunction
+
+    // The 36th held cell: the longest holder releases across its gap, lowest
+    // index on ties, and the header is taken again
+    function void cap_flush(int s, queue_op_t op);
+      int oldest;
+      oldest = -1;
+      for (int x = 0; x < CONTEXTS; x++)
+        if (ctx_valid[s][x] && ctx_held[s][x] != 0 &&
+            (oldest < 0 || ctx_hold_start[s][x] < ctx_hold_start[s][oldest]))
+          oldest = x;
+      flushes[s]++;
+      release_ctx[s] = oldest;
+      flush_context(s, oldest);
+      retake_valid[s] = 1;
+      retake_op[s]    = op;
     endfunction
 
     function void count_flush(int s, int c);

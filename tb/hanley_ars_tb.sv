@@ -1127,10 +1127,12 @@ module hanley_ars_tb;
     wait_cycles(hold_from + 80 - cycle);
     sink[0].stall_from = cycle + 1;
     sink[0].stall_to   = hold_from + 220;
-    flow_cells(0, 411, 24, 0, 4, 0);
-    flow_cells(1, 412, 24, 0, 4, 0);
-    flow_cells(2, 413, 24, 0, 4, 0);
-    flow_cells(5, 407, 24, 0, 4, 0);
+    // The stall's cells are numbered past the window, so each leaves at once
+    // although the idle timer frees its context between cells
+    flow_cells(0, 411, 24, 100, 104, 0);
+    flow_cells(1, 412, 24, 100, 104, 0);
+    flow_cells(2, 413, 24, 100, 104, 0);
+    flow_cells(5, 407, 24, 100, 104, 0);
     wait_cycles(hold_from + 115 - cycle);
     flow_cells(6, 405, 24, 1, 1, 0);
     flow_cells(7, 406, 24, 0, 0, 0);
@@ -1190,13 +1192,16 @@ module hanley_ars_tb;
   localparam int STALE_DEST = 300;
   localparam int HIGH_DEST  = 460;
 
-  // A cell on link L of slice s that carries one load report; each link
-  // has its own flow so that the cells need no reordering
+  // A cell on link L of slice s that carries one load report. Each is a
+  // sequence of its own, so it leaves at once whether or not its key finds
+  // a context. A flow that paused for about IDLE_TIMEOUT would find its
+  // context freed or not according to cycles by which the model's engine
+  // may lead the design's.
   function automatic void send_report(int s, int L, int dest, int load);
     int q;
     q = flow_seq[s][40 + L];
-    flow_seq[s][40 + L] = (q + 1) % 4096;
-    send_rx(s*LINKS + L, make_rx_cell(500 + L, 402, q, q == 0, 1, dest, load), 0);
+    flow_seq[s][40 + L] = (q + 1) % 512;
+    send_rx(s*LINKS + L, make_rx_cell(500 + L, q, 0, 1, 1, dest, load), 0);
   endfunction
 
   task automatic report_burst(int s, int dest, logic [7:0] loads_of_15);
