@@ -132,11 +132,13 @@ package ars_link_pkg;
       bit start_ok;
 
       // Receive framing
+      // The restart code discards a partial cell, whose slot returns with
+      // the credits granted and not used
       restart_in = tx_first && !tx_valid;
       if (restart_in) begin
+        free_slots += granted + busy;
         busy        = 0;
         credits     = 0;
-        free_slots += granted;
         granted     = 0;
       end
       else if (tx_valid && tx_first) begin

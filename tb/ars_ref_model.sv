@@ -1111,8 +1111,18 @@ package ars_model_pkg;
         end
       end
 
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < SLICES; s++) begin
+        int granted;
         if (pulses[s] > 1) fail($sformatf("slice %0d granted %0d receive credits in one cycle", s, pulses[s]));
+        granted = 0;
+        for (int L = 0; L < LINKS; L++) begin
+          if (outstanding[s*LINKS + L] > CREDIT_CAP)
+            fail($sformatf("link %0d holds %0d receive credits", s*LINKS + L, outstanding[s*LINKS + L]));
+          granted += outstanding[s*LINKS + L];
+        end
+        if (granted + slots_in_use(s) > RX_SLOTS)
+          fail($sformatf("slice %0d: %0d receive credits outstanding and %0d slots in use", s, granted, slots_in_use(s)));
+      end
 
       for (int h = 3; h > 0; h--)
         for (int l = 0; l < ALL_LINKS; l++) begin
@@ -1125,6 +1135,16 @@ package ars_model_pkg;
         pulse_hist[0][l]       = o.rx_credit[l];
         restart_hist[0][l]     = o.rx_first[l] && !o.rx_valid[l];
       end
+    endfunction
+
+    // Cells that hold a receive slot: frames in progress, complete cells
+    // not yet released, and held cells
+    function int slots_in_use(int s);
+      int count;
+      count = held_total[s] + release_list[s].size() + header_wait[s].size() + retake_valid[s];
+      for (int L = 0; L < LINKS; L++) count += frame_busy[s*LINKS + L];
+      foreach (header_queue[s][j]) count += !header_queue[s][j].expiry;
+      return count;
     endfunction
 
     // A credit goes to the link with the fewest outstanding, lowest index on
@@ -1633,6 +1653,7 @@ package ars_model_pkg;
 
     function longint unsigned digest();
       hash = 64'hcbf29ce484222325;
+      mix(write_landed);
       mix(open);
       mix(start_cycle);
       mix(top_epoch_length);
@@ -1875,7 +1896,9 @@ package ars_model_pkg;
         last_message = $sformatf("cycle %0d: %0d model candidates still disagree on when ring writes landed",
                                  o.cycle, cands.size());
       end
-      if (!window_open && cands.size() > 1 && (o.cycle % 64) == 0) merge();
+      // Candidates that have landed the write, or not, and reached one
+      // state are one, so a window as long as a core reset stays small
+      if (cands.size() > 1 && (o.cycle % 64) == 0) merge();
     endfunction
 
   endclass

@@ -166,6 +166,10 @@ module hanley_ars_tb;
   int          rx_out;
   int          lost_count;
   int          cut_count;
+  int          link_cells [ALL_LINKS];
+
+  // Sequence numbers of watched flows as they leave on dev_out0
+  int          departed [int][$];
 
   // Figures
   int          window_from;
@@ -309,6 +313,48 @@ module hanley_ars_tb;
     cell_done[tag] = 1;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Departure order of watched flows, against the outcome that the case
+  // works out from the specification
+  // --------------------------------------------------------------------------
+
+  typedef int number_list_t [$];
+
+  function automatic int flow_key(int src, int dest);
+    return src * 512 + dest;
+  endfunction
+
+  function automatic void watch_flow(int src, int dest);
+    departed[flow_key(src, dest)] = {};
+  endfunction
+
+  function automatic void note_departure(cell_t c);
+    int key;
+    key = flow_key(cell_source(c), cell_dest(c));
+    if (departed.exists(key)) departed[key].push_back(cell_sequence(c));
+  endfunction
+
+  function automatic number_list_t span(int from, int to);
+    number_list_t numbers;
+    for (int q = from; q <= to; q++) numbers.push_back(q);
+    return numbers;
+  endfunction
+
+  function automatic string list_text(number_list_t numbers);
+    string text;
+    text = "";
+    foreach (numbers[j]) text = {text, $sformatf(" %0d", numbers[j])};
+    return text;
+  endfunction
+
+  function automatic void expect_order(int src, int dest, number_list_t want);
+    number_list_t seen;
+    seen = departed[flow_key(src, dest)];
+    if (seen != want)
+      bench_fail($sformatf("source %0d destination %0d left as%s, expected%s", src, dest, list_text(seen),
+                           list_text(want)));
+  endfunction
+
   function automatic void lose_in_flight();
     foreach (cell_kind[tag]) begin
       cell_lost[tag] = 1;
@@ -425,6 +471,7 @@ module hanley_ars_tb;
       if (source[i].step(cycle, in_ready[i], moved)) expect_cell(moved, 1, i);
       if (out_valid[i] && out_ready[i]) begin
         deliver_cell(out_data[i], 2, i, cycle);
+        if (i == 0) note_departure(out_data[i]);
         rx_out++;
         if (cycle >= window_from && cycle < window_to) rx_window[i]++;
       end
@@ -441,6 +488,7 @@ module hanley_ars_tb;
         at = partner[l].received_at.pop_front();
         deliver_cell(partner[l].received.pop_front(), 1, l, at);
         tx_out++;
+        link_cells[l]++;
         if (at - 7 >= window_from && at - 7 < window_to) tx_window[l / LINKS]++;
       end
       while (partner[l].cut_cells.size() != 0) begin
@@ -1512,8 +1560,72 @@ module hanley_ars_tb;
     core_reset_case(40);
     ring_read(2, SL_HOLD_TIMEOUT);
     wait_cycles(800);
+    long_core_reset();
     drain(4000);
     check_counters();
+    one_partner_restarts();
+  endtask
+
+  // The block alone stays in reset for 500 cycles in mid-traffic while the
+  // partners run on. They return their slots 40 cycles after each cell, so
+  // that once traffic resumes the transmit credits bound every link, and a
+  // credit lost or given twice moves a link start that the model predicts.
+  task automatic long_core_reset();
+    int tx_before;
+    int rx_before;
+    announce("core_reset/long_reset_partners_run");
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      partner[l].drain_min = 40;
+      partner[l].drain_max = 40;
+    end
+    wait_cycles(300);
+    core_reset_case(500);
+    tx_before = tx_out;
+    rx_before = rx_out;
+    wait_cycles(800);
+    if (tx_out - tx_before < 400 || rx_out - rx_before < 400)
+      bench_fail($sformatf("%0d transmit and %0d receive cells in the 800 cycles after the long core reset",
+                           tx_out - tx_before, rx_out - rx_before));
+  endtask
+
+  // At rest every link holds four receive credits and every partner has
+  // granted the design all its slots, in the partners' counts and the
+  // model's
+  function automatic void check_credits_settled();
+    ars_ref_model m;
+    m = models.primary();
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      if (partner[l].credits != CREDIT_CAP || m.outstanding[l] != CREDIT_CAP)
+        bench_fail($sformatf("link %0d at rest: the partner holds %0d receive credits and the model counts %0d",
+                             l, partner[l].credits, m.outstanding[l]));
+      if (partner[l].granted != partner[l].slots || m.tx_credit[l] != partner[l].slots)
+        bench_fail($sformatf("link %0d at rest: %0d of %0d partner slots granted, the model counts %0d transmit credits",
+                             l, partner[l].granted, partner[l].slots, m.tx_credit[l]));
+    end
+  endfunction
+
+  // Every receive slot empty and every link at its credit cap, then link
+  // 3's partner alone restarts. Its credits come back to the pool and to
+  // link 3 again, and link 3 then carries cells both ways.
+  task automatic one_partner_restarts();
+    cell_t cut;
+    int    sent_before;
+    announce("core_reset/one_partner_restarts");
+    wait_cycles(60);
+    check_credits_settled();
+    if (partner[3].restart(4, cut)) bench_fail("link 3's partner was still sending at rest");
+    wait_cycles(40);
+    check_credits_settled();
+    watch_flow(90, 45);
+    flow_cells(3, 90, 45, 0, 5, 0);
+    sent_before = link_cells[3];
+    tx_on = 1;
+    wait_cycles(300);
+    drain(2000);
+    expect_order(90, 45, span(0, 5));
+    if (link_cells[3] == sent_before) bench_fail("link 3 sent no cell after its partner restarted");
+    wait_cycles(60);
+    check_credits_settled();
   endtask
 
   // --------------------------------------------------------------------------
