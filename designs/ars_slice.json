@@ -53,7 +53,8 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=protocol",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=overtaking"
     ]
   },
   "spec": "doc/interface.rst",

@@ -52,7 +52,8 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=protocol",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=overtaking"
     ]
   },
   "spec": "doc/interface.rst",

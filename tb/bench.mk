@@ -5,7 +5,7 @@
 VERILATOR   ?= $(shell command -v verilator)
 BENCH_DIR   := $(BUILD)/tb
 BENCH_BIN   := $(BENCH_DIR)/obj/hanley_ars_tb
-BENCH_RUNS  := workload latency reorder aging links core_reset ring_reset backpressure protocol contexts
+BENCH_RUNS  := workload latency reorder aging links core_reset ring_reset backpressure protocol contexts overtaking
 BENCH_RTL   := $(wildcard rtl/common/*.sv) $(wildcard rtl/macros/*.sv) \
                $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 BENCH_SV    := tb/ars_tb_pkg.sv tb/ars_link_partner.sv tb/ars_device_port.sv \

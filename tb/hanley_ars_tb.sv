@@ -1233,6 +1233,58 @@ module hanley_ars_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Overtaking: gaps, skew, credits and queued expiries on slice 0, each
+  // checked by the model and by the order in which its flows leave
+  // --------------------------------------------------------------------------
+
+  localparam int GAP_DEST = 40;
+
+  task automatic wait_departed(int src, int dest, int count, int limit);
+    for (int w = 0; departed[flow_key(src, dest)].size() < count; w++) begin
+      if (w > limit) bench_fail($sformatf("source %0d never sent %0d cells out", src, count));
+      wait_cycles(1);
+    end
+  endtask
+
+  // Every context holds one cell behind a gap. A 33rd source then finds
+  // none free, so its cell leaves at once, first flag or not, and takes no
+  // context; the gaps close after it.
+  task automatic contexts_exhausted();
+    ars_ref_model m;
+    announce("overtaking/contexts_exhausted");
+    for (int f = 0; f < CONTEXTS + 2; f++) watch_flow(f, GAP_DEST);
+    for (int f = 0; f < CONTEXTS; f++) flow_cells(f % LINKS, f, GAP_DEST, 0, 0, 0);
+    wait_quiet(0, 600);
+    for (int f = 0; f < CONTEXTS; f++) flow_cells(f % LINKS, f, GAP_DEST, 2, 2, 0);
+    m = models.primary();
+    for (int w = 0; m.held_total[0] != CONTEXTS || m.header_queue[0].size() != 0; w++) begin
+      if (w > 600) bench_fail($sformatf("only %0d of %0d gaps held", m.held_total[0], CONTEXTS));
+      wait_cycles(1);
+      m = models.primary();
+    end
+    flow_cells(0, CONTEXTS, GAP_DEST, 0, 0, 0);
+    flow_cells(1, CONTEXTS + 1, GAP_DEST, 5, 5, 0);
+    wait_departed(CONTEXTS, GAP_DEST, 1, 200);
+    wait_departed(CONTEXTS + 1, GAP_DEST, 1, 200);
+    m = models.primary();
+    if (m.find_context(0, CONTEXTS, GAP_DEST) >= 0 || m.find_context(0, CONTEXTS + 1, GAP_DEST) >= 0)
+      bench_fail("a source took a context while every context held a cell");
+    for (int f = 0; f < CONTEXTS; f++) flow_cells(f % LINKS, f, GAP_DEST, 1, 1, 0);
+    wait_quiet(0, 800);
+    for (int f = 0; f < CONTEXTS; f++) expect_order(f, GAP_DEST, span(0, 2));
+    expect_order(CONTEXTS, GAP_DEST, '{0});
+    expect_order(CONTEXTS + 1, GAP_DEST, '{5});
+  endtask
+
+  task automatic run_overtaking();
+    max_cycles = 20000;
+    power_up();
+    contexts_exhausted();
+    drain(2000);
+    check_reorder_counters(0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Aging: destinations 0 to 127 only for 20 epochs, then stale and
   // unreachable-looking entries read back through link choices
   // --------------------------------------------------------------------------
@@ -1826,6 +1878,7 @@ module hanley_ars_tb;
       "ring_reset":   run_ring_reset();
       "protocol":     run_protocol();
       "contexts":     run_contexts();
+      "overtaking":   run_overtaking();
       default:        bench_fail($sformatf("no run named %s", test));
     endcase
     print_summary();
