@@ -1239,6 +1239,12 @@ module hanley_ars_tb;
 
   localparam int GAP_DEST = 40;
 
+  // A counter of slice 0, read through the ring and checked against the
+  // model on the way
+  task automatic read_counter(int addr, output logic [31:0] value);
+    ring_access(1, 0, addr, 0, value);
+  endtask
+
   task automatic wait_departed(int src, int dest, int count, int limit);
     for (int w = 0; departed[flow_key(src, dest)].size() < count; w++) begin
       if (w > limit) bench_fail($sformatf("source %0d never sent %0d cells out", src, count));
@@ -1276,11 +1282,70 @@ module hanley_ars_tb;
     expect_order(CONTEXTS + 1, GAP_DEST, '{5});
   endtask
 
+  // Idle contexts are freed by a short idle timeout before the next case
+  task automatic free_contexts();
+    ring_write(1, SL_IDLE_TIMEOUT, 32);
+    wait_cycles(100);
+    ring_write(1, SL_IDLE_TIMEOUT, 4095);
+    for (int c = 0; c < CONTEXTS; c++)
+      if (models.primary().ctx_valid[0][c]) bench_fail($sformatf("context %0d was not freed", c));
+  endtask
+
+  // One source at full rate over eight links. Cell 16 waits 24 cycles on
+  // link 0 while links 1 to 7 deliver cells 17 to 37. Cell 33 overruns
+  // the window, which releases cells 17 to 33, and cell 16 is late.
+  task automatic skew_past_window();
+    localparam int SOURCE = 50;
+    localparam int DEST   = GAP_DEST + 1;
+    number_list_t seen;
+    number_list_t rest;
+    number_list_t want;
+    logic [31:0]  late_before;
+    logic [31:0]  late_after;
+    logic [31:0]  flush_before;
+    logic [31:0]  flush_after;
+    int           at_late;
+    int           at_overrun;
+    announce("overtaking/skew_past_window");
+    watch_flow(SOURCE, DEST);
+    read_counter(SL_LATE_CELLS, late_before);
+    read_counter(SL_FLUSHES, flush_before);
+    flow_cells(0, SOURCE, DEST, 0, 0, 0);
+    wait_quiet(0, 400);
+    for (int q = 1; q < 16; q++) send_rx(q % LINKS, make_rx_cell(SOURCE, DEST, q, 0, 0, 0, 0), q - 1);
+    send_rx(0, make_rx_cell(SOURCE, DEST, 16, 0, 0, 0, 0), 15 + 24);
+    for (int j = 1; j <= 21; j++)
+      send_rx(1 + (j - 1) % 7, make_rx_cell(SOURCE, DEST, 16 + j, 0, 0, 0, 0), 15 + j);
+    wait_quiet(0, 600);
+    read_counter(SL_LATE_CELLS, late_after);
+    read_counter(SL_FLUSHES, flush_after);
+
+    // Cell 16 may leave anywhere after cell 33, and the others in order
+    seen       = departed[flow_key(SOURCE, DEST)];
+    at_late    = -1;
+    at_overrun = -1;
+    foreach (seen[j]) begin
+      if (seen[j] == 16) at_late = j;
+      else rest.push_back(seen[j]);
+      if (seen[j] == 33) at_overrun = j;
+    end
+    want = span(0, 37);
+    want.delete(16);
+    if (rest != want || at_late < at_overrun)
+      bench_fail($sformatf("source %0d left as%s, with cell 16 late after cell 33", SOURCE, list_text(seen)));
+    if (late_after - late_before != 1 || flush_after - flush_before != 1)
+      bench_fail($sformatf("the window overrun counted %0d late cells and %0d flushes, not one each",
+                           late_after - late_before, flush_after - flush_before));
+  endtask
+
   task automatic run_overtaking();
     max_cycles = 20000;
     power_up();
     contexts_exhausted();
+    free_contexts();
+    skew_past_window();
     drain(2000);
+    ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);
   endtask
 
