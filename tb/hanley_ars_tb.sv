@@ -1338,12 +1338,40 @@ module hanley_ars_tb;
                            late_after - late_before, flush_after - flush_before));
   endtask
 
+  // Links 2 to 7 idle at their credit cap. Link 0 carries X11 to X18 and
+  // then Y10, link 1 carries Y11 to Y18 and then X10, so each link's last
+  // cell closes the gap of the cells held from the other link.
+  task automatic idle_links_crossed_gaps();
+    localparam int X    = 60;
+    localparam int Y    = 61;
+    localparam int DEST = GAP_DEST + 2;
+    logic [31:0] timeouts_before;
+    logic [31:0] timeouts_after;
+    announce("overtaking/idle_links_crossed_gaps");
+    watch_flow(X, DEST);
+    watch_flow(Y, DEST);
+    flow_cells(0, X, DEST, 0, 9, 0);
+    flow_cells(1, Y, DEST, 0, 9, 0);
+    wait_quiet(0, 400);
+    read_counter(SL_TIMEOUTS, timeouts_before);
+    flow_cells(0, X, DEST, 11, 18, 0);
+    flow_cells(0, Y, DEST, 10, 10, 0);
+    flow_cells(1, Y, DEST, 11, 18, 0);
+    flow_cells(1, X, DEST, 10, 10, 0);
+    wait_quiet(0, 600);
+    read_counter(SL_TIMEOUTS, timeouts_after);
+    expect_order(X, DEST, span(0, 18));
+    expect_order(Y, DEST, span(0, 18));
+    if (timeouts_after != timeouts_before) bench_fail("a hold timeout released the crossed gaps");
+  endtask
+
   task automatic run_overtaking();
     max_cycles = 20000;
     power_up();
     contexts_exhausted();
     free_contexts();
     skew_past_window();
+    idle_links_crossed_gaps();
     drain(2000);
     ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);
