@@ -1365,6 +1365,70 @@ module hanley_ars_tb;
     if (timeouts_after != timeouts_before) bench_fail("a hold timeout released the crossed gaps");
   endtask
 
+  // A context expects X10 and holds X11. An egress stall keeps X10 and X13
+  // in the header queue when the hold timer expires, so the expiry queues
+  // behind them. X10 releases X10 and X11, X13 is held behind a new gap,
+  // and the old expiry finds its timer restarted and does nothing.
+  task automatic expiry_behind_closed_gap();
+    localparam int X    = 70;
+    localparam int DEST = GAP_DEST + 3;
+    localparam int HOLD = 100;
+    ars_ref_model m;
+    int          hold_from;
+    int          context_index;
+    int          at_ten;
+    int          at_thirteen;
+    int          at_expiry;
+    int          empty_before;
+    logic [31:0] timeouts_before;
+    logic [31:0] timeouts_after;
+    announce("overtaking/expiry_behind_closed_gap");
+    ring_write(1, SL_HOLD_TIMEOUT, HOLD);
+    watch_flow(X, DEST);
+    flow_cells(2, X, DEST, 0, 9, 0);
+    wait_quiet(0, 400);
+    read_counter(SL_TIMEOUTS, timeouts_before);
+    empty_before = models.primary().empty_expiries;
+    flow_cells(2, X, DEST, 11, 11, 0);
+    hold_start_of(X, DEST, hold_from);
+
+    // Ten new sources take the egress credits while dev_out0 stalls
+    sink[0].stall_from = hold_from + 20;
+    sink[0].stall_to   = hold_from + 180;
+    wait_cycles(hold_from + 20 - cycle);
+    for (int f = 0; f < 10; f++) flow_cells(3 + f % 5, X + 1 + f, DEST, 0, 0, 0);
+    wait_cycles(hold_from + 50 - cycle);
+    flow_cells(0, X, DEST, 10, 10, 0);
+    flow_cells(1, X, DEST, 13, 13, 0);
+    wait_cycles(hold_from + HOLD + 4 - cycle);
+
+    m             = models.primary();
+    context_index = m.find_context(0, X, DEST);
+    at_ten        = -1;
+    at_thirteen   = -1;
+    at_expiry     = -1;
+    foreach (m.header_queue[0][j]) begin
+      queue_op_t op;
+      op = m.header_queue[0][j];
+      if (op.expiry && op.ctx_index == context_index) at_expiry = j;
+      else if (!op.expiry && cell_source(op.data) == X && cell_sequence(op.data) == 10) at_ten = j;
+      else if (!op.expiry && cell_source(op.data) == X && cell_sequence(op.data) == 13) at_thirteen = j;
+    end
+    if (at_ten < 0 || at_thirteen < 0 || at_expiry < at_ten || at_expiry < at_thirteen)
+      bench_fail($sformatf("the expiry is not queued behind X10 and X13 (queue positions %0d, %0d, %0d)",
+                           at_ten, at_thirteen, at_expiry));
+
+    wait_cycles(hold_from + 200 - cycle);
+    flow_cells(3, X, DEST, 12, 12, 0);
+    wait_quiet(0, 600);
+    read_counter(SL_TIMEOUTS, timeouts_after);
+    expect_order(X, DEST, span(0, 13));
+    if (timeouts_after != timeouts_before || models.primary().empty_expiries == empty_before)
+      bench_fail($sformatf("the expiry behind the closed gap was not empty (%0d expiries released cells)",
+                           timeouts_after - timeouts_before));
+    ring_write(1, SL_HOLD_TIMEOUT, 1024);
+  endtask
+
   task automatic run_overtaking();
     max_cycles = 20000;
     power_up();
@@ -1372,6 +1436,7 @@ module hanley_ars_tb;
     free_contexts();
     skew_past_window();
     idle_links_crossed_gaps();
+    expiry_behind_closed_gap();
     drain(2000);
     ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);
