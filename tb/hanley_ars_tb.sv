@@ -1429,6 +1429,33 @@ module hanley_ars_tb;
     ring_write(1, SL_HOLD_TIMEOUT, 1024);
   endtask
 
+  // A source with no context starts a new sequence and its cell 1 overtakes
+  // its cell 0 on another link: cell 1 waits in a context that expects 0.
+  // Then two new sequences cross on links 0 and 1, each cell 0 behind the
+  // other source's cells 1 to 8.
+  task automatic new_sequence_overtaken();
+    localparam int DEST = GAP_DEST + 4;
+    announce("overtaking/new_sequence_cell_one_first");
+    watch_flow(85, DEST);
+    flow_cells(0, 85, DEST, 1, 1, 0);
+    flow_cells(1, 85, DEST, 0, 0, 30);
+    flow_cells(0, 85, DEST, 2, 2, 60);
+    wait_cycles(120);
+    wait_quiet(0, 400);
+    expect_order(85, DEST, span(0, 2));
+
+    announce("overtaking/new_sequences_crossed");
+    watch_flow(86, DEST);
+    watch_flow(87, DEST);
+    flow_cells(0, 86, DEST, 1, 8, 0);
+    flow_cells(0, 87, DEST, 0, 0, 0);
+    flow_cells(1, 87, DEST, 1, 8, 0);
+    flow_cells(1, 86, DEST, 0, 0, 0);
+    wait_quiet(0, 600);
+    expect_order(86, DEST, span(0, 8));
+    expect_order(87, DEST, span(0, 8));
+  endtask
+
   task automatic run_overtaking();
     max_cycles = 20000;
     power_up();
@@ -1437,6 +1464,7 @@ module hanley_ars_tb;
     skew_past_window();
     idle_links_crossed_gaps();
     expiry_behind_closed_gap();
+    new_sequence_overtaken();
     drain(2000);
     ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);
