@@ -239,6 +239,7 @@ package ars_model_pkg;
     int          ctx_named  [SLICES];
     int          release_ctx [SLICES];
     int          held_total [SLICES];
+    bit          cap_victim [SLICES][CONTEXTS];
     cell_t       held_cell  [SLICES][RX_SLOTS];
     int          held_free  [SLICES][$];
 
@@ -379,6 +380,7 @@ package ars_model_pkg;
           ctx_held[s][c]          = '0;
           ctx_fired[s][c]         = 0;
           ctx_expiry_queued[s][c] = 0;
+          cap_victim[s][c]        = 0;
         end
         ctx_named[s]   = -1;
         release_ctx[s] = -1;
@@ -1433,6 +1435,7 @@ package ars_model_pkg;
             (oldest < 0 || ctx_hold_start[s][x] < ctx_hold_start[s][oldest]))
           oldest = x;
       flushes[s]++;
+      cap_victim[s][oldest] = 1;
       release_ctx[s] = oldest;
       flush_context(s, oldest);
       retake_valid[s] = 1;

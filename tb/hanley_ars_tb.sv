@@ -1065,8 +1065,121 @@ module hanley_ars_tb;
     end
   endtask
 
+  // Operations of one slice done, cells held aside
+  task automatic wait_settled(int s, int limit);
+    ars_ref_model m;
+    for (int waited = 0; ; waited++) begin
+      bit busy;
+      m    = models.primary();
+      busy = m.header_wait[s].size() != 0 || m.header_queue[s].size() != 0 || m.release_list[s].size() != 0 ||
+             m.retake_valid[s] || m.expect_out[s].size() != 0;
+      for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
+      if (!busy) break;
+      if (waited > limit) bench_fail($sformatf("slice %0d did not settle within %0d cycles", s, limit));
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic hold_timeouts(int value);
+    for (int s = 1; s <= SLICES; s++) ring_write(s, SL_HOLD_TIMEOUT, value);
+  endtask
+
+  // A cell of context c at the first free window position, on the link of
+  // slice s that the context's number gives
+  function automatic void hold_in(int s, int c, int delay);
+    ars_ref_model m;
+    int           offset;
+    m      = models.primary();
+    offset = 1;
+    while (m.ctx_held[s][c][(m.ctx_expect[s][c] + offset) & 15]) offset++;
+    send_rx(s*LINKS + c % LINKS, make_rx_cell(m.ctx_source[s][c], m.ctx_dest[s][c],
+                                              (m.ctx_expect[s][c] + offset) % 4096, 0, 0, 0, 0), delay);
+  endfunction
+
+  // Every context holds a cell behind a gap and expires; the cell passed
+  // by the expiry then arrives late
+  task automatic context_expiries();
+    int           timeouts_before [SLICES];
+    number_list_t passed [SLICES];
+    announce("contexts/every_context_expires");
+    hold_timeouts(64);
+    for (int s = 0; s < SLICES; s++) begin
+      timeouts_before[s] = models.primary().timeouts[s];
+      for (int c = 0; c < CONTEXTS; c++) passed[s].push_back(models.primary().ctx_expect[s][c]);
+    end
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int s = 0; s < SLICES; s++) hold_in(s, c, 12 * (c / LINKS));
+    wait_cycles(12 * (CONTEXTS / LINKS) + 64 + 80);
+    for (int s = 0; s < SLICES; s++) begin
+      ars_ref_model m;
+      m = models.primary();
+      if (m.timeouts[s] - timeouts_before[s] != CONTEXTS)
+        bench_fail($sformatf("slice %0d: %0d of %0d contexts expired", s, m.timeouts[s] - timeouts_before[s], CONTEXTS));
+      for (int c = 0; c < CONTEXTS; c++)
+        send_rx(s*LINKS + c % LINKS, make_rx_cell(m.ctx_source[s][c], m.ctx_dest[s][c], passed[s][c], 0, 0, 0, 0), 0);
+    end
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 600);
+  endtask
+
+  // Every context in turn is the longest holder when a cell would be the
+  // 36th held. Each cell goes to the youngest other holder with room, so
+  // the others keep their hold order, or to an empty context when no
+  // holder has room.
+  function automatic int next_holder(int s);
+    ars_ref_model m;
+    int           oldest;
+    int           youngest;
+    m        = models.primary();
+    oldest   = -1;
+    youngest = -1;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (m.ctx_held[s][c] != 0 && (oldest < 0 || m.ctx_hold_start[s][c] < m.ctx_hold_start[s][oldest])) oldest = c;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (m.ctx_held[s][c] != 0 && c != oldest && m.ctx_held[s][c] != 16'hffff &&
+          (youngest < 0 || m.ctx_hold_start[s][c] >= m.ctx_hold_start[s][youngest]))
+        youngest = c;
+    if (youngest >= 0) return youngest;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (m.ctx_valid[s][c] && m.ctx_held[s][c] == 0) return c;
+    return oldest;
+  endfunction
+
+  task automatic cap_victims_in_turn();
+    bit done;
+    announce("contexts/every_context_cap_victim");
+    hold_timeouts(4095);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int s = 0; s < SLICES; s++) hold_in(s, c, 12 * (c / LINKS));
+    for (int s = 0; s < SLICES; s++) wait_settled(s, 400);
+    for (int c = 0; c < 3; c++)
+      for (int s = 0; s < SLICES; s++) hold_in(s, c, 0);
+    for (int s = 0; s < SLICES; s++) wait_settled(s, 200);
+    done = 0;
+    for (int k = 0; k < 160 && !done; k++) begin
+      for (int s = 0; s < SLICES; s++) hold_in(s, next_holder(s), 0);
+      for (int s = 0; s < SLICES; s++) wait_settled(s, 200);
+      done = 1;
+      for (int s = 0; s < SLICES; s++)
+        for (int c = 0; c < CONTEXTS; c++) done &= models.primary().cap_victim[s][c];
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < CONTEXTS; c++)
+        if (!models.primary().cap_victim[s][c])
+          bench_fail($sformatf("slice %0d: context %0d was never the longest holder at the hold cap", s, c));
+
+    // The missing cells close the gaps of the contexts still holding
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < CONTEXTS; c++) begin
+        ars_ref_model m;
+        m = models.primary();
+        if (m.ctx_held[s][c] != 0)
+          send_rx(s*LINKS + c % LINKS, make_rx_cell(m.ctx_source[s][c], m.ctx_dest[s][c], m.ctx_expect[s][c], 0, 0, 0, 0), 0);
+      end
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 800);
+  endtask
+
   task automatic run_contexts();
-    max_cycles = 20000;
+    max_cycles = 30000;
     power_up();
     announce("contexts/every_position_keys_set");
     context_sweep(0);
@@ -1074,6 +1187,8 @@ module hanley_ars_tb;
     wait_open();
     announce("contexts/every_position_keys_clear");
     context_sweep(1);
+    context_expiries();
+    cap_victims_in_turn();
     drain(2000);
     for (int s = 1; s <= SLICES; s++) ring_read(s, SL_RX_CELLS);
   endtask
@@ -1603,9 +1718,42 @@ module hanley_ars_tb;
 
   localparam int NEAR_LOADS [8] = '{15, 14, 11, 12, 15, 15, 15, 15};
 
+  // Slice 0 reports 15 on every link for one destination and the other
+  // slices 10. With no lookups to hold its refresh reader back, and no cell
+  // for the destination in S2, only slice 0's refresh report brings the 15
+  // to the top, so the destination is taken a little ahead of that reader.
+  // The probe's cells, each once the one before has left its slice, must
+  // then rank slice 0 last, since any other slice reads at most 14.
+  task automatic closed_through_refresh();
+    int dest;
+    int slice0_cells;
+    announce("aging/closed_destination_by_refresh");
+    dest = (models.primary().refresh_dest[0] + 16) % 512;
+    while (dest < 128 || dest inside {STALE_DEST, HIGH_DEST, L1_DEST, NEAR_DEST, SHORT_DEST}) dest = (dest + 1) % 512;
+    report_burst(0, dest, 8'hff);
+    for (int s = 1; s < SLICES; s++)
+      for (int L = 0; L < LINKS; L++) send_report(s, L, dest, 10);
+    for (int w = 0; models.primary().refresh_dest[0] != (dest + 1) % 512; w++) begin
+      if (w > 4200) bench_fail($sformatf("slice 0's refresh reader never reached destination %0d", dest));
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+
+    slice0_cells = 0;
+    for (int L = 0; L < LINKS; L++) slice0_cells -= link_cells[L];
+    for (int i = 0; i < PORTS; i++) begin
+      source[i].queue.push_back(make_tx_cell(dest));
+      wait_cycles(40);
+    end
+    wait_cycles(20);
+    for (int L = 0; L < LINKS; L++) slice0_cells += link_cells[L];
+    if (slice0_cells != 0)
+      bench_fail($sformatf("a cell for destination %0d, which slice 0 reports closed, took slice 0", dest));
+  endtask
+
   task automatic run_aging();
     int epoch_start;
-    max_cycles = 40000;
+    max_cycles = 45000;
     power_up();
     epoch_start = cycle;
 
@@ -1647,6 +1795,7 @@ module hanley_ars_tb;
       wait_cycles(epoch_start + (e + 1) * MIN_EPOCH - cycle);
     end
     aging_directed();
+    closed_through_refresh();
     drain(4000);
     check_counters();
     if (models.primary().ager_races[1] == 0) bench_fail("no report met the ager on its row");
