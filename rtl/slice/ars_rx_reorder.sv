@@ -181,6 +181,7 @@ module ars_rx_reorder #(
   logic [N_CTX-1:0]     protect;
   logic [N_CTX-1:0]     queue_expiry;
   logic                 expiry_taken;
+  logic [N_CTX-1:0]     free_grant;
 
   logic                 write;
   logic [CONTEXT_W-1:0] write_index;
@@ -198,12 +199,12 @@ module ars_rx_reorder #(
       .scan_en       (scan_en),
       .lookup_key    (match_key),
       .match         (match[c]),
-      .write         (write && (write_index == CONTEXT_W'(c))),
+      .write         (write && (write_new ? free_grant[c] : (write_index == CONTEXT_W'(c)))),
       .write_key     (write_new),
       .key_data      (op_key),
       .expected_data (write_expected),
       .window_data   (write_window),
-      .restart_timer (restart && (restart_index == CONTEXT_W'(c))),
+      .restart_timer (restart && (write_new ? free_grant[c] : (restart_index == CONTEXT_W'(c)))),
       .queue_expiry  (queue_expiry[c]),
       .expiry_taken  (expiry_taken && (cur_index == CONTEXT_W'(c))),
       .protect       (protect[c]),
@@ -231,7 +232,6 @@ module ars_rx_reorder #(
   assign expiry_valid = |expiring;
 
   // Lowest free context
-  logic [N_CTX-1:0]     free_grant;
   logic [CONTEXT_W-1:0] free_index;
   logic                 free_any;
 
@@ -243,7 +243,7 @@ module ars_rx_reorder #(
     .index   (free_index)
   );
 
-  assign free_any = |free_grant;
+  assign free_any = !(&valid);
 
   // --------------------------------------------------------------------------
   // R1: match on source and destination, read the context
@@ -365,7 +365,7 @@ module ars_rx_reorder #(
   always_ff @(posedge clk) begin
     if (write) begin
       last_valid    <= 1'b1;
-      last_index    <= write_index;
+      last_index    <= write_new ? free_index : write_index;
       last_expected <= write_expected;
       last_window   <= write_window;
       last_expired  <= cur_expired && !restart;
@@ -398,6 +398,8 @@ module ars_rx_reorder #(
   assign taken       = cur_window[position];
   assign holds       = (cur_window != 16'd0);
 
+  logic take_free;
+  logic case_open;
   logic case_new;
   logic case_pass;
   logic case_first;
@@ -410,13 +412,17 @@ module ars_rx_reorder #(
   logic in_order;
   logic expiry_acts;
 
-  // A first flag behind e is late like any other cell
+  // A first flag behind e is late like any other cell. One at e is released
+  // like any cell at e, so that cell 0 of a new sequence leaves ahead of
+  // the later cells that opened its context and wait there.
   assign in_order       = !op_expiry && cur_hit && !op_first;
-  assign case_new       = !op_expiry && !cur_hit && free_any;
+  assign take_free      = !op_expiry && !cur_hit && free_any;
+  assign case_open      = take_free && !op_first && in_window;
+  assign case_new       = take_free && !case_open;
   assign case_pass      = !op_expiry && !cur_hit && !free_any;
-  assign case_first     = !op_expiry && cur_hit && op_first && !behind;
-  assign case_next      = in_order && at_expected;
-  assign case_hold      = in_order && in_window && !taken;
+  assign case_first     = !op_expiry && cur_hit && op_first && !behind && !at_expected;
+  assign case_next      = !op_expiry && cur_hit && at_expected;
+  assign case_hold      = (in_order && in_window && !taken) || case_open;
   assign case_duplicate = in_order && in_window && taken;
   assign case_jump      = in_order && !at_expected && !in_window && !behind;
   assign case_late      = !op_expiry && cur_hit && behind;
@@ -548,12 +554,15 @@ module ars_rx_reorder #(
   assign r2_owns    = ((state == R2_OP) && cur_hit) || (state == R2_STEP);
   assign r2_context = (state == R2_STEP) ? work_index : cur_index;
   assign bypass     = (r1_hit && r2_owns && (r1_index == r2_context)) ||
-                      (!lookup_by_index && !r1_hit && (state == R2_OP) && case_new && (match_key == op_key));
+                      (!lookup_by_index && !r1_hit && (state == R2_OP) && take_free && (match_key == op_key));
 
   // --------------------------------------------------------------------------
   // R2: context writes, timers, releases
   // --------------------------------------------------------------------------
 
+  // A header with no context takes the lowest free context through its
+  // one-hot grant (write_new), which keeps the index encoder off the write
+  // and restart enables.
   always_comb begin
     write          = 1'b0;
     write_index    = cur_index;
@@ -564,12 +573,10 @@ module ars_rx_reorder #(
     restart_index  = cur_index;
 
     if (op_commit) begin
+      write_new = !cur_hit;
       if (case_new) begin
-        write         = 1'b1;
-        write_index   = free_index;
-        write_new     = 1'b1;
-        restart       = 1'b1;
-        restart_index = free_index;
+        write   = 1'b1;
+        restart = 1'b1;
       end else if ((case_first || case_jump) && !holds) begin
         write   = 1'b1;
         restart = 1'b1;
@@ -608,7 +615,7 @@ module ars_rx_reorder #(
 
   assign hold_valid    = op_commit && op_hold;
   assign hold_slot     = op_slot;
-  assign hold_context  = cur_index;
+  assign hold_context  = cur_hit ? cur_index : free_index;
   assign unhold_valid  = step_commit && !next_header;
   assign unhold_slot   = next_slot;
 
@@ -699,6 +706,7 @@ module ars_rx_reorder #(
   // cells, so only R1's context, the one in R2's operation and that of a
   // header waiting through a hold cap flush need the mark.
   logic                 capping;
+  logic                 cap_hit;
   logic [CONTEXT_W-1:0] cap_index;
   logic                 r1_busy;
   logic                 r2_keeps;
@@ -707,11 +715,12 @@ module ars_rx_reorder #(
   assign capping  = (state == R2_CAP_WAIT) || (state == R2_CAP_READ) || (state == R2_CAP_START) ||
                     (stepping && (work_kind == KIND_VICTIM));
   assign r1_busy  = lookup_valid || retake || cap_read;
-  assign r2_keeps = capping || ((state == R2_OP) && cur_hit);
+  assign r2_keeps = (capping && cap_hit) || ((state == R2_OP) && cur_hit);
   assign r2_index = capping ? cap_index : cur_index;
 
   always_ff @(posedge clk) begin
     if (op_commit && op_cap) begin
+      cap_hit   <= cur_hit;
       cap_index <= cur_index;
     end
   end
