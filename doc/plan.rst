@@ -65,15 +65,20 @@ Spare cells                    2% of each level's cell area at least, every
                                site within 25 um of a cluster
 =============================  ==============================================
 
-The RTL was frozen at commit 23d9b5f, after the first layouts of both
-levels. Each level's outline at 56% utilization, which the flow uses from
-then on, is given in the following table.
+The RTL was first frozen at commit 23d9b5f, after the first layouts of
+both levels. It was frozen again at commit 1a41b38, whose one change to
+the reorder engine holds the early cells of a new sequence that overtake
+its first cell (interface specification, section 9.4). Each level's
+outline, which the flow uses from then on, is given in the following
+table. The slice's is that of 56% utilization. The top's was first
+932.31 x 186.57 um at 5:1, and its strip did not route there (run r33,
+section 5.5), so the top is 4.56:1.
 
 ============  ======================  ==============
 Level         Die (um)                Die area (um2)
 ============  ======================  ==============
 ars_slice     230.04 x 115.02         26,459.2
-hanley_ars    932.31 x 186.57         173,941.1
+hanley_ars    932.364 x 204.66        190,817.6
 ============  ======================  ==============
 
 2. Units
@@ -409,11 +414,14 @@ with the cause given in section 5.1.
 ---------------
 
 The top's width is fixed by the slices, 4 x 230.04 um plus three
-channels of 4.05 um (75 sites, since 4 um is not on the site grid), with
-the core margins: 932.31 um. At 5:1 its height is 186.57 um. Of that
-height, the slice row takes 115.02 um and a band of eight rows along the
-south edge holds the top's link port buffers; the strip along the north
-edge holds the rest. The figures of the following paragraphs and of
+channels of 4.056 um, which make the slice pitch of 234.096 um a whole
+number of M5 tracks: 932.364 um. At 5:1 its height would be 186.57 um.
+Of the height, the slice row takes 115.02 um and a band of eight rows
+along the south edge holds the top's link port buffers; the strip along
+the north edge holds the rest. With a strip of 69.4 um, global routing
+overflowed by about 23,800 tracks at the cut between slice 1's cell input
+pins and the ingress block (run r33). The strip is therefore 87.5 um (758
+rows in all), and the top is 932.364 x 204.66 um, 4.56:1 (run r34 onwards). The figures of the following paragraphs and of
 section 6 were first derived for a 203.04 um slice and scale with it.
 
 The strip's height is set by its wiring (section 6.4), not by its cells.
