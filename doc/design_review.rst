@@ -19,7 +19,14 @@ finding has a fix, and no target was relaxed by any of them.
 
 The testbench runs are named by their test (``workload``, ``latency``,
 ``reorder``, ``aging``, ``links``, ``core_reset``, ``ring_reset`` and
-``backpressure``). The two Murphi models run with ``make model``.
+``backpressure``, and ``overtaking`` for findings 16 to 20). The Murphi
+models run with ``make model``. The status of a testbench run in findings
+1 to 14 is that of the ten runs on the RTL of commit 23d9b5f, which all
+passed. In findings 15 to 20 it is that of the eleven runs of the
+testbench of commit 7642fed on the RTL of commit 1a41b38, which all
+passed, and of the new runs on the RTL of 23d9b5f where it is named. The
+status of a model is that of ``make model`` at commit 0adb821, whose six
+runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +50,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - I 8.3
      - ``aging`` (one destination unreported for 16 epochs while another
        reports 15), ``aging`` and ``links`` on stepping B
-     - not yet run
+     - ``aging`` passes; stepping B not built yet
    * - 2
      - A 4-bit epoch stamp wrapped, so a stamp from epoch 12 read as age 0
        at epoch 16. With traffic to destinations 0 to 127 only, the
@@ -56,7 +63,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - P 2.2, I 8.3, I 8.6
      - ``aging`` (destinations 0 to 127 at full rate for 20 epochs with
        reports outstanding), ``make model`` (load-row model)
-     - not yet run
+     - both pass
    * - 3
      - Under stepping B, with links 6 and 7 disabled and links 0 to 5
        reporting 15 for destination 300, S3 had no candidate. In stepping
@@ -69,7 +76,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - I 8.5, P 12
      - ``links`` (links disabled one by one down to none in mid-traffic,
        then enabled), on stepping A and B
-     - not yet run
+     - ``links`` passes on stepping A; stepping B not built yet
    * - 4
      - With eight receive slots per link, link 0 held cells S1 to S8
        waiting for S0 behind T1 to T8 on link 3, and link 3 held T1 to T8
@@ -82,7 +89,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - I 9.2, I 9.4
      - ``make model`` (receive message model, checked for deadlock and
        order), ``reorder`` (crossed skew and the model's counterexamples)
-     - not yet run
+     - both pass
    * - 5
      - A core reset at beat 3 of a cell left the far end counting beat 4,
        so every later cell on the link was misframed, and the far end
@@ -94,7 +101,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - I 5.1 to 5.3
      - ``core_reset`` (core reset alone in mid-traffic, link partners not
        reset, an access in the first cycle after)
-     - not yet run
+     - passes
    * - 6
      - The first cell after reset read an unwritten group-load row, and
        the four-state simulation showed the allocation, ``cin_valid`` and
@@ -106,7 +113,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - P 4.3, I 7.1
      - four-state reset simulation, ``core_reset`` (an access in the first
        cycle after the sweep)
-     - not yet run
+     - ``core_reset`` passes; the four-state check: see section 2
    * - 7
      - The egress credit loop was longer than the three-entry egress
        buffer, so with the device always ready an egress port moved less
@@ -117,7 +124,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - P 3.4, I 9.5
      - ``workload`` (cells per thousand cycles at least 990 with the
        egress always ready), ``backpressure`` (random egress ready)
-     - not yet run
+     - pass, 998 cells per 1,000 cycles
    * - 8
      - The 2,048 bank inputs ran 585 um across the north strip and needed
        about 87 um of M4 and M6 at 70% use (108 um beside a group-load
@@ -130,7 +137,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - P 6.2, P 6.4
      - the top's global-route run, with its overflow and congestion map in
        the run record
-     - not yet run
+     - overflow 23,793 at a 69.4 um strip (r33) and 2,892 at 87.5 um (r34), which the top now has
    * - 9
      - The latency table left out a register. The crossbar's output
        register in the top and the ``cin`` register in the slice are two
@@ -140,7 +147,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
        limit of 16.
      - I 8.1, P 3.1
      - ``latency`` (first word cycles)
-     - not yet run
+     - passes, 12 cycles
    * - 10
      - Five 512-bit stages per ingress port, the bank registers and the
        egress buffers need far more flops than the 16,000 cells planned
@@ -151,7 +158,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - P 5.1, P 5.4
      - first synthesis of each level, with its cell counts in the run
        table
-     - not yet run
+     - run; slice 49,182 logic cells (r28), top 48,061 against its limit of 48,000 (listed as pending)
    * - 11
      - The ager read destination 5 in cycle t, a report wrote link 6 of
        that row in t+1, and the ager's write in t+2 put the old load back.
@@ -160,7 +167,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
        since its read.
      - I 8.3, I 10
      - ``make model`` (load-row model), ``aging`` (directed case)
-     - not yet run
+     - both pass
    * - 12
      - Cell 57 arrived in cycle 990 and waited in the header queue. The
        timer of its context expired in cycle 1,000 and released cell 58
@@ -171,7 +178,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - I 9.3
      - ``reorder`` (directed case with a full header queue at expiry),
        ``make model`` (receive message model)
-     - not yet run
+     - both pass
    * - 13
      - A write to the link enable mask took effect in the core, and a ring
        reset came before the acknowledge. A toggle handshake would also
@@ -183,7 +190,7 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - P 4.4, I 7.2
      - ``ring_reset`` (ring reset alone in mid-access, an access in the
        first ring cycle after)
-     - not yet run
+     - passes
    * - 14
      - Found while the receive RTL was tested against the plan's rules.
        With credits granted to the fewest-outstanding link and no cap, six
@@ -200,4 +207,74 @@ The testbench runs are named by their test (``workload``, ``latency``,
      - I 9.2, I 9.4
      - ``reorder`` (crossed skew), ``make model`` (receive message model
        at its small size, with the cap scaled)
-     - not yet run
+     - both pass
+   * - 15
+     - Found in a second review of the plan. The block alone was held in
+       core reset for 500 cycles while its partners ran on, and one
+       partner restarted while all 64 slots were empty and every link held
+       credits. Under the plan's rule of one pulse per free slot, credits
+       sent during the reset were lost and the restarted link took 64
+       credits while the others kept theirs.
+     - serious
+     - Already in the specification: no credit is given until cycle *S*,
+       a restart code takes back the link's credits at both ends, and no
+       link holds more than four.
+     - I 5.2, I 5.3, I 9.2
+     - ``core_reset/long_reset_partners_run``,
+       ``core_reset/one_partner_restarts``, and a check in every run that
+       no link holds more than four credits
+     - both pass
+   * - 16
+     - Found in a second review of the plan. Every context held a cell
+       behind a gap when a header of a new source reached the head of the
+       queue, and the plan gave it no outcome, so waiting would have
+       stopped the queue with the headers that close the gaps behind it.
+     - serious
+     - Already in the specification: with no context free the cell is
+       released without one and the queue goes on.
+     - I 9.4
+     - ``overtaking/contexts_exhausted``
+     - passes
+   * - 17
+     - Found in a second review of the plan. One source at full rate over
+       eight links, with one cell 24 cycles late on link 0, was overtaken
+       by 21 later cells, more than the window's 16 positions.
+     - minor
+     - The outcome is specified: the window overrun releases the held
+       cells, and the late cell leaves at once and is counted. Order is
+       kept only while at most 16 later cells overtake a cell, which is
+       now stated. A window over all held cells is not built.
+     - I 9.4
+     - ``overtaking/skew_past_window``
+     - passes (the specified outcome)
+   * - 18
+     - Found in a second review of the plan. Cell 1 of a new sequence
+       overtook cell 0 on another link, found no context, opened one with
+       e = 2 and left first, and cell 0 was then late.
+     - serious
+     - A header without the first flag, numbered 1 to 16, that opens a
+       context waits in it at e = 0, and a first flag at e leaves ahead
+       of the held cells (RTL of 1a41b38).
+     - I 9.4
+     - ``overtaking/new_sequence_cell_one_first``,
+       ``overtaking/new_sequences_crossed``, ``make model`` (M8, M9, P5)
+     - pass on 1a41b38; fail on 23d9b5f
+   * - 19
+     - Found in a second review of the plan. Links 0 and 1 delivered
+       cells that were held behind each other's missing cells, while idle
+       links kept the credits for the other 48 slots.
+     - serious
+     - Already in the specification and the RTL (finding 14).
+     - I 9.2, I 9.4
+     - ``overtaking/idle_links_crossed_gaps``
+     - passes
+   * - 20
+     - Found in a second review of the plan. A context's expiry was queued
+       behind the header that closed its gap and one that opened a new
+       gap, and on reaching the engine it flushed the new gap early.
+     - serious
+     - Already in the specification: an expiry acts only if its timer has
+       not restarted since it was queued.
+     - I 9.3, I 9.4
+     - ``overtaking/expiry_behind_closed_gap``, ``make model`` (M3, P4)
+     - passes
