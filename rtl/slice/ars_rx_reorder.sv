@@ -182,6 +182,7 @@ module ars_rx_reorder #(
   logic [N_CTX-1:0]     queue_expiry;
   logic                 expiry_taken;
   logic [N_CTX-1:0]     free_grant;
+  logic [CONTEXT_W-1:0] cur_index;
 
   logic                 write;
   logic [CONTEXT_W-1:0] write_index;
@@ -351,7 +352,6 @@ module ars_rx_reorder #(
   end
 
   logic                 cur_hit;
-  logic [CONTEXT_W-1:0] cur_index;
   logic [11:0]          cur_expected;
   logic [15:0]          cur_window;
   logic                 cur_expired;
