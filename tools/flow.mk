@@ -13,6 +13,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) gatesyn --run-record $(2)/run.json \
              tools/synth.tcl $(1) $(2) $(3)
 
+# SYNTHESIS_FAULTS LOG: fails on a net that nothing declares or one that is
+# read with no driver, where the netlist no longer does what the RTL
+# simulates
+SYNTHESIS_FAULTS = ! grep -E '\[(SV-003/later|WIR-001)\]' $(1)
+
 # REFERENCE LEVEL, OUT_FILE: the RTL as the equivalence checker's golden,
 # without the scan outputs that the flow stitches
 REFERENCE = gatesyn ref --top $(1) --threads $(FLOW_THREADS) \
