@@ -75,6 +75,8 @@ $$($(1)_synth)/$(1).v: $$($(1)_keys)/synth.key $(filter %_slow.lib,$(4))
 	@mkdir -p $$($(1)_synth)
 	$$(call SYNTHESIZE,$(1),$$($(1)_synth),$(filter %_slow.lib,$(4))) > $$($(1)_synth).log 2>&1 || \
 	  { tail -40 $$($(1)_synth).log; exit 1; }
+	@$$(call SYNTHESIS_FAULTS,$$($(1)_synth).log) || \
+	  { echo "synthesis read the RTL otherwise than simulation does"; rm -f $$@; exit 1; }
 
 $$($(1)_results)/1_2_yosys.v: $$($(1)_synth)/$(1).v
 	@$$(call copy_if_changed,$$<,$$@)
