@@ -57,7 +57,7 @@ module ars_rx_context (
   );
 
   assign match   = valid && (key == lookup_key);
-  assign holding = (window != 16'd0);
+  assign holding = valid && (window != 16'd0);
 
   // --------------------------------------------------------------------------
   // Hold and idle timer
