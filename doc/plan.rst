@@ -66,12 +66,15 @@ Spare cells                    2% of each level's cell area at least, every
 =============================  ==============================================
 
 The RTL was first frozen at commit 23d9b5f, after the first layouts of
-both levels. It was frozen again at commit 54b2c25, after two changes to
+both levels. It was frozen again at commit b8082ab, after three changes to
 the reorder engine. The first holds the early cells of a new sequence
 that overtake its first cell (interface specification, section 9.4). The
 second declares the current context index ahead of its first use, which
 synthesis had taken for an undriven net of its own, so that no expiry
-after the first reached contexts 2 to 31 in the netlist. Each level's
+after the first reached contexts 2 to 31 in the netlist. The third counts
+a context as holding only while it is valid, since its window has no
+reset and an unwritten context could win the hold-cap flush with its
+power-up bits, which gate simulation from random starts showed. Each level's
 outline, which the flow uses from then on, is given in the following
 table. The slice's is that of 56% utilization. The top's was first
 932.31 x 186.57 um at 5:1, and its strip did not route there (run r33,
