@@ -2157,8 +2157,8 @@ module hanley_ars_tb;
     lnk_rx_valid      = '0;
     lnk_rx_first      = '0;
     lnk_rx_data       = '0;
-    rst_core_n        = 1'b0;
-    rst_ring_n        = 1'b0;
+    rst_core_n        = 1'b1;
+    rst_ring_n        = 1'b1;
     cycle             = 0;
     reset_seen        = 0;
     reset_edges       = 0;
@@ -2201,7 +2201,13 @@ module hanley_ars_tb;
     void'($value$plusargs("trace_to=%d", models.primary().trace_to));
     models.keep_going = $test$plusargs("keep_going");
 
-    #1;
+    // Drop both raw resets after time zero, ahead of the first core edge.
+    // A gate-level run can start a pin at 0 already, and the synchronizers
+    // reset only on a falling edge of it.
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #0.9;
     case (test)
       "latency":      run_latency();
       "workload":     run_workload();
