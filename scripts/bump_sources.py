@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--bump", type=float, default=40.0)
     parser.add_argument("--first", nargs=2, type=float, default=(20.0, 20.0), metavar=("X", "Y"),
                         help="centre of the south-west VDD pad")
+    parser.add_argument("--vss-offset", nargs=2, type=float, default=(20.0, 20.0), metavar=("DX", "DY"),
+                        help="offset of the VSS lattice from the VDD lattice")
     parser.add_argument("--pad", type=float, default=16.0, help="side of the square bump pad")
     parser.add_argument("--via-pitch", type=float, default=2.7, help="distance between feed points along a strap")
     parser.add_argument("--vdd-start", type=float, required=True, help="left edge of the first VDD strap")
@@ -54,9 +56,8 @@ def main():
     arguments = parser.parse_args()
 
     width, height = arguments.die
-    # VDD pads on a square lattice, VSS pads at the centres of its squares
     vdd = arguments.first
-    vss = [coordinate + arguments.bump / 2.0 for coordinate in vdd]
+    vss = [coordinate + offset for coordinate, offset in zip(vdd, arguments.vss_offset)]
     nets = {
         "VDD": pads(vdd, width, height, arguments, arguments.vdd_start),
         "VSS": pads(vss, width, height, arguments, arguments.vss_start),

@@ -36,15 +36,18 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # Supply feed points
 # -----------------------------------------------------------------------------
 
-# Each net has a bump every 40 um in x and y, VSS offset by 20 um from VDD,
-# and the first VDD bump stands 4 um east and 16 um north of the
-# south-west corner, where the drop at the corner register files is least
-# for both nets. Each bump lands on a 16 um pad whose vias reach every M7
-# strap of its net under it, every 2.7 um along the strap. The points are
-# written to the included signoff/hanley_ars.bumps.toml by
-# scripts/bump_sources.py --die 932.364 204.66 --first 4 16
-# --vdd-start 1.128 --vss-start 0.328 --strap-width 0.544 --strap-pitch 1.6
-# --out signoff/hanley_ars.bumps.toml
+# The bumps stand in columns 40 um apart, VDD and VSS alternating every
+# 20 um along each column, so that each net has a bump every 40 um in x
+# and y. The first VDD bump stands 24 um east and 16 um north of the
+# south-west corner, where the analysis, which draws each slice's current
+# at a few points of its M6 pins, found the least drop at the slices for
+# both nets. Each bump lands on an 18 um pad, 2 um clear of the next,
+# whose vias reach every M7 strap of its net under it, every 2.7 um along
+# the strap. The points are written to the included
+# signoff/hanley_ars.bumps.toml by
+# scripts/bump_sources.py --die 932.364 204.66 --first 24 16
+# --vss-offset 0 20 --pad 18 --vdd-start 1.128 --vss-start 0.328
+# --strap-width 0.544 --strap-pitch 1.6 --out signoff/hanley_ars.bumps.toml
 
 # Each slice draws the power that the slice's own sign-off measured
 # (133.57 mW, run r30), since the top's run may come without that run's
