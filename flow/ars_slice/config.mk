@@ -178,12 +178,6 @@ export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 5
 export ECO_ROUNDS             = 3
 
-# Every net is priced exactly, and slew keeps its margin: priced quickly,
-# 11 pins ended up to 17 ps over the 320 ps limit at the final extraction
-# (run r61).
-export ECO_EXTRACT_ARGS       = -exact
-export ECO_DESIGN_ARGS        = -slew_margin $(SLEW_MARGIN) -cap_margin $(CAP_MARGIN)
-
 # -----------------------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------------------
