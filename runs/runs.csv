@@ -38,3 +38,14 @@ r36,hanley_ars,route,,,,,920,,
 r37,hanley_ars,route,,,,,1408,,
 r38,hanley_ars,route,,,,,661,,
 r38,hanley_ars,signoff,-4.8,-31.9,-1.5,,661,,
+r40,hanley_ars,clock tree,-40.9,-287.9,6.8,,,16651.9,100239
+r41,hanley_ars,route,-186.8,-1639.8,3.3,10226,681,,
+r42,hanley_ars,route,6.0,0,9.2,5410,0,18603.6,117344
+r42,hanley_ars,signoff,5.1,0,9.1,,,,
+r43,hanley_ars,global route,,,,1012,,,
+r44,hanley_ars,route,16.1,0,7.6,27,0,18032.8,110416
+r44,hanley_ars,signoff,17.0,0,5.6,,,,
+r45,hanley_ars,route,16.1,0,3.4,27,0,17701.2,104876
+r60,ars_slice,signoff,74.0,0,7.3,,0,10454.7,63332
+r61,ars_slice,signoff,45.9,0,6.4,,0,10437.0,63239
+r62,ars_slice,signoff,45.9,0,6.4,,,,
