@@ -9,44 +9,48 @@ per-destination group loads, drives the 4 x 512-bit ingress crossbar and
 holds the egress buffers. On receive, each slice restores per-source order
 before the cell leaves on its egress device port.
 
-![Routed slice, run r28](runs/r28_slice_routed.png)
+![Routed slice, run r61](runs/r61_slice_routed.png)
 
-The design is **not signed off**. The slice is routed, and its whole
-sign-off run (r28) passes timing in both modes at every corner, DRC, LVS,
-equivalence, crossings, the bench and coverage, and fails three items: the
-mutation bar, gate simulation (a fault of the bench, since mended and not
-yet run again) and the VDD drop. The top is synthesized and placed on the
-frozen RTL; its clock tree, routing and sign-off are in progress.
+The design is **not signed off**. Both levels are routed and streamed to
+GDS. The slice's whole sign-off run on the RTL as now frozen (r61) passes
+timing in both modes at every corner, DRC, LVS, equivalence, crossings,
+the bench, gate simulation from every start, mutants, coverage and the
+drop, and misses the slew limit on 11 pins by up to 17 ps. The top is
+routed without faults on the rebuilt slice of the earlier RTL (r45); its
+sign-off runs are in runs/ and its misses in signoff/pending.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.csv and the records in
-runs/). "bench" is the testbench on the RTL at commit 23d9b5f, and "check"
-is one of the project's own scripts. Figures from placement rest on ideal
-clocks and estimated wires, and every figure rests on the register files'
-typical-only timing model, so they are estimates.
+runs/). "bench" is the testbench of commit 7436fb8 on the frozen RTL, and
+"check" is one of the project's own scripts. Every figure rests on the
+register files' typical-only timing model, so timing near them is an
+estimate. Figures of the top from the router are its own extraction, not
+the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +32.2 ps, routed, sign-off | +1.3 ps placed, before the RTL freeze | r28, r19 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps, routed, sign-off | not yet routed | r28 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +45.9 ps, routed, sign-off | +16.1 ps, router | r61, r45 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps, routed, sign-off | +3.4 ps, router | r61, r45 |
+| Slew at SS | 320 ps | 11 pins over, worst 337 ps | none over, router | r61, r45 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 998 | | bench |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
-| Scan chains, shift at 100 MHz | <= 400 flops | 323 | 296 | r18, r19 |
-| SLVT share of cells | <= 35% | 1.2% | 4.6% | r28, check on r19 |
-| Utilization with spares | 56% at placement | 56.1% placed, 58.7% routed | | r11, r28 |
-| Channels between slices | <= 8 um | | 4.05 um | r13 |
-| Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.31 x 186.57 um | r11, r13 |
-| Spare cells | >= 2% of cell area, every site within 25 um | 2.79%, 22.2 um | 3.12%, 23.3 um | check on r18, r19 |
-| Static IR drop | slice 1%, top 2% | 1.035% (VDD), 0.975% (VSS) | not yet measured | r28 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | not yet routed | r28 |
-| Synthesized logic cells | 1.5 x planned (81,000 slice, 48,000 top) | 49,182 | 48,061 | r28, size check |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30, 18 of 20 | 29 of 30, 20 of 20 | r28, CI set |
-| Coverage | 90% of lines and branches | 99.9%, 99.6% | | r28 |
+| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323 | check on r61, r45 |
+| SLVT share of cells | <= 35% | 0.9% | 5.0% | check on r61, r45 |
+| Utilization with spares | 56% at placement | 58.7% routed | | r61 |
+| Channels between slices | <= 8 um | | 4.056 um | r45 |
+| Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
+| Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.56%, 22.6 um | check on r61, r45 |
+| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.94% VDD, 1.97% VSS, router | r61, r44 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router faults | r61, r45 |
+| Synthesized logic cells | 1.5 x planned (81,000 slice, 48,000 top) | 49,390 | 48,037 | r61, r38 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | 29 of 30, 20 of 20 | r61, CI set |
+| Coverage | 90% of lines and branches | 99.9%, 99.6% | | r61 |
 
-The RTL is frozen at commit 23d9b5f, with the outlines ars_slice
-230.04 x 115.02 um (26,459.2 um2) and hanley_ars 932.31 x 186.57 um
-(173,941.1 um2).
+The RTL is frozen at commit b8082ab (doc/plan.rst, section 1), with the
+outlines ars_slice 230.04 x 115.02 um (26,459.2 um2) and hanley_ars
+932.364 x 204.66 um (190,817.6 um2). The top's first outline at 5:1 did
+not route (run r33).
 
 The slice synthesizes to about 1.8 times the plan's 27,000 cells, so the
 number of reorder contexts is 32, the lowest allowed (doc/plan.rst,
@@ -55,28 +59,45 @@ section 5.4).
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst), the plan and its review
-(doc/plan.rst, doc/design_review.rst), the Murphi models of the receive
-protocol, the reorder pipeline and the ager (`make model`, all six runs
-pass), the RTL of both levels (frozen), the self-checking testbench with
-its reference model (ten runs in lockstep), the constraints of both modes,
-the flow of both levels through placement, and the slice through routing,
-GDS and one whole sign-off run.
+with the cases of a second review (doc/design_review.rst, findings 15 to
+20), the Murphi models (`make model`, all six runs pass, doc/protocol_models.rst),
+the RTL of both levels (frozen), the self-checking testbench with its
+reference model (eleven runs in lockstep), the constraints of both modes,
+the flow of both levels to GDS with the hand-off views (`make views-slice`,
+`make views-top`), and `make signoff`, which rebuilds every level and runs
+the command and the project's own checks.
 
 Open, each listed in signoff/pending with its figure where the sign-off
 command judges it:
 
-- the top's clock tree, routing, GDS and sign-off, and flat timing across
-  the hierarchy on routed netlists;
-- the slice's mutation bar (25 of 30), its gate simulation after the bench
-  fix, and its VDD drop (1.035% against 1%);
-- the top's synthesized count, 48,061 logic cells against 48,000;
-- a routed run of the slice on the flow as committed, which has changed
-  since r28 (register-file straps, hold repair in both modes);
+- the slice's slew: 11 pins up to 17 ps over the 320 ps limit at SS on
+  one chain of repair buffers (r61), for a scripted ECO on the routed
+  database;
+- the top's whole sign-off on the slice of the frozen RTL: the top was
+  last laid out on the earlier slice (r45, no router faults, no limit
+  missed by the router's figures), and its last whole sign-off (r38) is
+  behind the fixes of r40 to r45; the top's rows in signoff/pending are
+  those of r38 where no later run judged them;
+- the top's synthesized count, 48,037 logic cells against 48,000 (r38);
+- flat timing across the hierarchy on the routed netlists, the four-state
+  reset simulation and the scan shift of the top on its routed netlist
+  (the slice's scan shift passes on r61);
+- directed tests for the slice's control mutants 93, 99 and 109, which
+  survive while the bar is met;
+- a reorder window over all held cells: order is kept only while at most
+  16 later cells of a source overtake a cell (interface specification,
+  section 9.4);
 - stepping B.
 
-The slice's figures and the bench's come from the RTL of commit 23d9b5f
-(run r28); the top's placed figures (r19) come from the RTL of commit
-24cba30, before the top's register polarity change of commit 3c25a1a.
+Known weaknesses: receive throughput falls to 1/(1+h) when a fraction h
+of cells is held, since the engine does one operation or one release
+step per cycle; the scan ports' multicycle paths in func mode rest on
+the written case analysis (scan_en is 0), with no testbench assertion;
+the bench checks receive credits and egress timing within a window; the
+register files' read data is taken to hold while the read enable is low,
+which their timing view does not state; and the RTL simulator starts the
+registers without reset at zero, so that only gate simulation from random
+starts exercises their power-up values.
 
 ## Layout of the repository
 
@@ -114,5 +135,10 @@ checks on the top, the slice's flow through global placement with the equivalenc
 of its netlist, the early sign-off of both levels, and the floorplan check.
 
 Other targets: `make bench` (all testbench runs), `make model` (Murphi),
-`make place-slice`, `make place-top`, `make checks` (the project's own
-checks).
+`make route-slice`, `make route-top`, `make views-slice` and
+`make views-top` (hand-off views: LEF, Liberty at each corner, netlist,
+parasitics, constraints and GDS), `make checks` (the project's own
+checks), and `make signoff`, which rebuilds every level to GDS and runs
+the sign-off command on each level and the project's own checks. The flow
+stops after synthesis if its log shows a net that nothing declares or one
+read with no driver.
