@@ -16,8 +16,9 @@ GDS. The slice's whole sign-off run on the RTL as now frozen (r61) passes
 timing in both modes at every corner, DRC, LVS, equivalence, crossings,
 the bench, gate simulation from every start, mutants, coverage and the
 drop, and misses the slew limit on 11 pins by up to 17 ps. The top is
-routed without faults on the rebuilt slice of the earlier RTL (r45); its
-sign-off runs are in runs/ and its misses in signoff/pending.
+routed without router faults on the slice of the frozen RTL (r46), and
+has had no whole sign-off since r38, whose misses stand in
+signoff/pending.
 
 ## Targets and results
 
@@ -30,8 +31,8 @@ the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +45.9 ps, routed, sign-off | +16.1 ps, router | r61, r45 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps, routed, sign-off | +3.4 ps, router | r61, r45 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +45.9 ps, routed, sign-off | +13.4 ps, router | r61, r46 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps, routed, sign-off | +1.1 ps, router | r61, r46 |
 | Slew at SS | 320 ps | 11 pins over, worst 337 ps | none over, router | r61, r45 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 998 | | bench |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
@@ -73,11 +74,10 @@ command judges it:
 - the slice's slew: 11 pins up to 17 ps over the 320 ps limit at SS on
   one chain of repair buffers (r61), for a scripted ECO on the routed
   database;
-- the top's whole sign-off on the slice of the frozen RTL: the top was
-  last laid out on the earlier slice (r45, no router faults, no limit
-  missed by the router's figures), and its last whole sign-off (r38) is
-  behind the fixes of r40 to r45; the top's rows in signoff/pending are
-  those of r38 where no later run judged them;
+- the top's whole sign-off on the slice of the frozen RTL: the top is
+  routed on it (r46, no router faults by the router's figures), and its
+  last whole sign-off (r38) is behind the fixes of r40 to r46; the top's
+  rows in signoff/pending are those of r38;
 - the top's synthesized count, 48,037 logic cells against 48,000 (r38);
 - flat timing across the hierarchy on the routed netlists, the four-state
   reset simulation and the scan shift of the top on its routed netlist
