@@ -213,15 +213,15 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Last misses on the routed database, repaired on its extraction before the
 # fillers go in
-export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
+export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/top_eco.tcl
 export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
 export ECO_ROUNDS             = 3
 
-# Hold is repaired only where it fails: the router's extraction read hold
-# within 0.1 ps of the sign-off's (run r42, 9.2 against 9.1 ps at FF), and
-# with a margin of 1 ps it padded 5,610 ends that met hold (run r44).
-export ECO_HOLD_MARGIN        = -0.01
+# Hold keeps 3 ps in hand: the sign-off read two device inputs of run r46
+# at -1.5 ps where the router read +1.1 ps. With a margin of 1 ps the
+# repair padded 5,610 ends that met hold (run r44).
+export ECO_HOLD_MARGIN        = 3
 
 # Every net is priced exactly, and slew keeps its margin, since the final
 # extraction found a 102 um net of run r44 4 ps over its limit after the
