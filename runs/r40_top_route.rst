@@ -200,8 +200,9 @@ report reads as follows (items shortened)::
                      g_bank[0].u_bank.u_output.u_gate.u_icg/SE 0.3258 ns; port_buffers: dev_out1_ready
 
 The drop analysis read VDD at 1.92% (13.5 mV at the corner group-load
-macro), with the slices at 3.8 to 10.1 mV. Placement, crossings, LVS and
-routing pass, and their pending rows are taken off.
+macro), with the slices at 3.8 to 10.1 mV, and VSS at 1.84% (12.9 mV at
+slice 0). Placement, crossings, LVS, routing and the drop pass, and their
+pending rows are taken off.
 
 The router read the two device inputs at +1.1 ps of hold, and the
 scan-enable leaf under its limit, since the leaf nets were kept from
@@ -210,3 +211,14 @@ scan-enable leaves. In r48 a buffer was put back on ``dev_out1_ready``
 on the routed database, which hold repair had left on a logic gate, and
 the port's path lost 17 ps of setup, so r48 was taken back and the port
 stands in the pending list.
+
+8. Timing of r47
+================
+
+Run r47 was signed off for slack and electrical limits alone, and its
+timing reports read +12.8 ps of setup at SS and +7.6 ps of hold at FF in
+the functional mode, so the two device inputs are mended. The same
+scan-enable leaf reads 327.1 ps of slew, which the router's extraction
+put inside its 15% margin, so the routed repair left it. The drop, LVS
+and routing were not run again on r47, which adds 5,937 hold buffers to
+r46, and drc was run on neither.

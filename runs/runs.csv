@@ -49,6 +49,7 @@ r45,hanley_ars,route,16.1,0,3.4,27,0,17701.2,104876
 r46,hanley_ars,route,13.4,0,1.1,52,0,17864.4,106829
 r46,hanley_ars,signoff,12.8,0,-1.5,,0,,
 r47,hanley_ars,route,14.0,0,7.8,52,0,18214.8,112766
+r47,hanley_ars,signoff,12.8,0,7.6,,,,
 r48,hanley_ars,route,-17.3,-20.1,7.8,52,0,18214.9,112767
 r60,ars_slice,signoff,74.0,0,7.3,,0,10454.7,63332
 r61,ars_slice,signoff,45.9,0,6.4,,0,10437.0,63239
