@@ -16,9 +16,11 @@ GDS. The slice's whole sign-off run on the RTL as now frozen (r61) passes
 timing in both modes at every corner, DRC, LVS, equivalence, crossings,
 the bench, gate simulation from every start, mutants, coverage and the
 drop, and misses the slew limit on 11 pins by up to 17 ps. The top is
-routed without router faults on the slice of the frozen RTL (r46), and
-has had no whole sign-off since r38, whose misses stand in
-signoff/pending.
+routed without router faults on the slice of the frozen RTL (r46, r47).
+Its sign-off of r46 (every check but drc and the function checks) passes
+placement, crossings, LVS, routing and the drop (1.92% VDD, 1.84% VSS),
+and r47 passes slack; one scan-enable leaf is 7 ps over the slew limit,
+and four constraint checks timed out. These stand in signoff/pending.
 
 ## Targets and results
 
@@ -31,9 +33,9 @@ the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +45.9 ps, routed, sign-off | +13.4 ps, router | r61, r46 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps, routed, sign-off | +1.1 ps, router | r61, r46 |
-| Slew at SS | 320 ps | 11 pins over, worst 337 ps | none over, router | r61, r45 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +45.9 ps, routed, sign-off | +12.8 ps, sign-off | r61, r47 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps, routed, sign-off | +7.6 ps, sign-off | r61, r47 |
+| Slew at SS | 320 ps | 11 pins over, worst 337 ps | 1 pin over, 327 ps | r61, r47 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 998 | | bench |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323 | check on r61, r45 |
@@ -42,7 +44,7 @@ the sign-off's.
 | Channels between slices | <= 8 um | | 4.056 um | r45 |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
 | Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.56%, 22.6 um | check on r61, r45 |
-| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.94% VDD, 1.97% VSS, router | r61, r44 |
+| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.92% VDD, 1.84% VSS | r61, r46 |
 | DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router faults | r61, r45 |
 | Synthesized logic cells | 1.5 x planned (81,000 slice, 48,000 top) | 49,390 | 48,037 | r61, r38 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | 29 of 30, 20 of 20 | r61, CI set |
@@ -74,10 +76,10 @@ command judges it:
 - the slice's slew: 11 pins up to 17 ps over the 320 ps limit at SS on
   one chain of repair buffers (r61), for a scripted ECO on the routed
   database;
-- the top's whole sign-off on the slice of the frozen RTL: the top is
-  routed on it (r46, no router faults by the router's figures), and its
-  last whole sign-off (r38) is behind the fixes of r40 to r46; the top's
-  rows in signoff/pending are those of r38;
+- the top's whole sign-off: drc and the function checks were not run on
+  r46 or r47, the constraint checks timed out on shared cores, one
+  scan-enable leaf is over the slew limit, and the gate simulation row
+  is that of r38, before the bench's reset fix;
 - the top's synthesized count, 48,037 logic cells against 48,000 (r38);
 - flat timing across the hierarchy on the routed netlists, the four-state
   reset simulation and the scan shift of the top on its routed netlist
