@@ -113,8 +113,9 @@ runs passed.
      - P 4.3, I 7.1
      - four-state reset simulation, ``core_reset`` (an access in the first
        cycle after the sweep)
-     - ``core_reset`` passes; the four-state check on the routed
-       netlists has not been run since the RTL changed
+     - ``core_reset`` passes; the four-state check passes on the RTL
+       and cannot build the routed top of run r45, whose decap cells it
+       does not model (listed as open)
    * - 7
      - The egress credit loop was longer than the three-entry egress
        buffer, so with the device always ready an egress port moved less

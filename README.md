@@ -38,7 +38,7 @@ the sign-off's.
 | Slew at SS | 320 ps | 11 pins over, worst 337 ps | 1 pin over, 327 ps | r61, r47 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 998 | | bench |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
-| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323 | check on r61, r45 |
+| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r61, r45 |
 | SLVT share of cells | <= 35% | 0.9% | 5.0% | check on r61, r45 |
 | Utilization with spares | 56% at placement | 58.7% routed | | r61 |
 | Channels between slices | <= 8 um | | 4.056 um | r45 |
@@ -81,9 +81,11 @@ command judges it:
   scan-enable leaf is over the slew limit, and the gate simulation row
   is that of r38, before the bench's reset fix;
 - the top's synthesized count, 48,037 logic cells against 48,000 (r38);
-- flat timing across the hierarchy on the routed netlists, the four-state
-  reset simulation and the scan shift of the top on its routed netlist
-  (the slice's scan shift passes on r61);
+- flat timing across the hierarchy on the routed netlists, not run since
+  the RTL changed;
+- the four-state reset check: it passes on the RTL, and on the routed top
+  (r45) it stops because the decap cells of the netlist have no model in
+  the check, so it fails as a check that cannot run;
 - directed tests for the slice's control mutants 93, 99 and 109, which
   survive while the bar is met;
 - a reorder window over all held cells: order is kept only while at most
