@@ -137,6 +137,10 @@ export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/ars_slice.shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow's shift mode times the scan enable free from here on, so that
+# repair sees the slew of its tree.
+export SCAN_ENABLE_FREE       = 1
 export CTS_ARGS               = -max_skew 30 -max_slew 50
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 6

@@ -178,6 +178,10 @@ export FLOW_SDC               = $(SDC_FILE)
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/hanley_ars.shift.sdc
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow's shift mode times the scan enable free from here on, so that
+# repair sees the slew of its tree.
+export SCAN_ENABLE_FREE       = 1
 export CTS_ARGS               = -max_skew 30 -max_slew 50
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 6
@@ -201,6 +205,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/scripts/top_global_route.tcl
 export ROUTE_LAYER_RESERVE    = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15
 export GROUTE_HOLD_MARGIN     = -0.5
 
+# Repair cells on link paths are brought back into the link band.
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/scripts/link_band_keep.tcl
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
@@ -217,6 +224,9 @@ export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/top_eco.tcl
 export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
 export ECO_ROUNDS             = 3
+
+# Buffer of an input port whose loads repair had left on the port's net
+export PORT_BUFFER            = BUFx4f_ASAP7_75t_L
 
 # Hold keeps 3 ps in hand: the sign-off read two device inputs of run r46
 # at -1.5 ps where the router read +1.1 ps. With a margin of 1 ps the

@@ -35,4 +35,57 @@ while {[llength $front]} {
 }
 puts "top_eco: $freed scan enable leaf nets given back to repair"
 
+# Every input port meets a buffer, an inverter or a slice. Setup repair
+# may take a port's buffer off, and hold repair then buffers only some of
+# its loads: in run r46 dev_out1_ready met a logic gate so. Logic loads of
+# a port get a buffer of their own, before the last repair, which then
+# times and routes it. The nets of ports that meet no slice are kept from
+# then on, so that no repair takes a port buffer off; a port that meets a
+# slice pin may still need a hold buffer on its net.
+global_route -start_incremental
+set buffered 0
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
+        incr logic
+      }
+    }
+    if {$logic} {
+      set logic {}
+      foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]]] {
+        if {[get_property $pin direction] eq "input" && \
+            ![regexp {^(BUF|HB|INV|ars_slice)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend logic $pin
+        }
+      }
+      insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $logic \
+        -buffer_name port_buffer -net_name port_net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr buffered
+    }
+  }
+  set blocks 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr blocks
+    }
+  }
+  if {!$blocks} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+detailed_placement
+global_route -end_incremental
+puts "top_eco: $buffered input ports given a buffer of their own, $kept port nets kept"
+
 source [file join [file dirname [info script]] eco_repair.tcl]
