@@ -5,6 +5,10 @@
 include = ["signoff/hanley_ars.limits.toml", "signoff/hanley_ars.bumps.toml"]
 design  = "designs/hanley_ars.json"
 
+# Each tool's time-out three times over: the constraints audit of run r46
+# had not ended after the default hour.
+patience = 3
+
 # The routed slice's views; the early checks take the placed slice's.
 [vars]
 slice_views = "build/flow/ars_slice/views"
@@ -50,10 +54,10 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # --strap-width 0.544 --strap-pitch 1.6 --out signoff/hanley_ars.bumps.toml
 
 # Each slice draws the power that the slice's own sign-off measured
-# (133.57 mW, run r30), since the top's run may come without that run's
+# (133.65 mW, run r64), since the top's run may come without that run's
 # report; without it the slices drew nothing in the drop analysis.
 [power]
-macro_mw.ars_slice = 133.57
+macro_mw.ars_slice = 133.65
 
 # -----------------------------------------------------------------------------
 # Modes
