@@ -178,7 +178,7 @@ check-reset: $(CHECKS_DIR)/ars_slice/layout.v $(CHECKS_DIR)/hanley_ars/layout.v 
 	exit $$status
 
 # -----------------------------------------------------------------------------
-# Flat timing across the hierarchy
+# Flat timing and clock arrivals across the hierarchy
 # -----------------------------------------------------------------------------
 
 # Each level's routed netlist and extracted parasitics come from its
@@ -224,9 +224,13 @@ check-flat: $(FLAT_INPUTS)
 	      $(foreach slice,$(FLAT_SLICES),$(slice) $(call flat_spef,ars_slice,$(corner))),\
 	      $(FLAT_CLOCK_TREE)) > $(CHECKS_DIR)/flat/$(mode)_$(corner).log 2>&1 & } ; jobs="$$jobs $$!";)) \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	grep -h -E '^(FLAT|PASS|FAIL)' $(FLAT_LOGS) || status=1; \
+	grep -h -E '^(FLAT|ARRIVAL|PASS|FAIL)' $(FLAT_LOGS) || status=1; \
 	$(call expect_fail,flat,negative slack,\
 	  $(call flat_run,func,slow,tests/cases/flat/short.sdc,short_top,\
 	    tests/cases/flat/short_block.v tests/cases/flat/short_top.v,tests/cases/flat/short_top.spef,\
 	    u_block0 tests/cases/flat/short_block.spef u_block1 tests/cases/flat/short_block.spef,0)) || status=1; \
+	$(call expect_fail,flat_arrival,clock arrival,\
+	  $(call flat_run,func,slow,tests/cases/flat/skewed.sdc,skewed_top,\
+	    tests/cases/flat/short_block.v tests/cases/flat/skewed_top.v,tests/cases/flat/skewed_top.spef,\
+	    u_block0 tests/cases/flat/short_block.spef u_block1 tests/cases/flat/short_block.spef,1)) || status=1; \
 	exit $$status

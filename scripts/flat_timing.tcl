@@ -1,5 +1,6 @@
 # =============================================================================
-# flat_timing.tcl : setup and hold of the whole hierarchy, one mode and corner
+# flat_timing.tcl : setup, hold and clock arrivals of the whole hierarchy, one
+#                   mode and corner
 # =============================================================================
 
 proc fail {message} {
@@ -60,6 +61,89 @@ if {[catch {
   set setup [sta::worst_slack -max]
   set hold  [sta::worst_slack -min]
 
+  # ---------------------------------------------------------------------------
+  # Clock arrivals across the hierarchy
+  # ---------------------------------------------------------------------------
+
+  # Each level's sign-off sees the other through timing views. Here every
+  # register's clock arrival is read flat: the mean of the top's own
+  # registers against each block's, and the port registers of the whole
+  # (those that a non-clock input reaches or that reach an output)
+  # against their clock's mean.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+
+  set arrivals {}
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set groups {}
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set group [expr {[string first / $cell] < 0 ? "top" : [lindex [split $cell /] 0]}]
+      dict lappend groups $group $arrival
+      if {[dict exists $port_registers $cell]} {
+        dict lappend groups ports [list $cell $arrival]
+      }
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {!$count} {
+      error "clock $name reaches no register"
+    }
+    set mean [expr {$sum / $count}]
+    foreach group [lsort [dict keys $groups]] {
+      if {$group eq "ports"} continue
+      set values [dict get $groups $group]
+      set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "ARRIVAL %s %s %s registers %d mean %.1f min %.1f max %.1f" $::env(MODE) \
+        $::env(CORNER) $name/$group [llength $values] $group_mean \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      if {$group ne "top"} {
+        lappend arrivals [list "$name block $group" [expr {$group_mean - $mean}]]
+      }
+    }
+    if {[dict exists $groups top]} {
+      set values [dict get $groups top]
+      lappend arrivals [list "$name top" [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]]
+    }
+    set worst {}
+    set worst_offset 0.0
+    if {[dict exists $groups ports]} {
+      foreach entry [dict get $groups ports] {
+        lassign $entry cell arrival
+        if {abs($arrival - $mean) >= abs($worst_offset)} {
+          set worst_offset [expr {$arrival - $mean}]
+          set worst $cell
+        }
+      }
+      puts [format "ARRIVAL %s %s %s port registers %d mean %.1f worst %s %+.1f" $::env(MODE) \
+        $::env(CORNER) $name [llength [dict get $groups ports]] $mean $worst $worst_offset]
+      lappend arrivals [list "$name port register $worst" $worst_offset]
+    }
+  }
+
 } message]} {
   fail "stopped: $message"
 }
@@ -72,5 +156,19 @@ if {abs($setup) > 1e6 || abs($hold) > 1e6} {
 }
 if {$setup < 0 || $hold < 0} {
   fail [format "negative slack, setup %.1f and hold %.1f" $setup $hold]
+}
+
+# Port registers stand within 30 ps of their clock's mean arrival, the
+# sign-off's bound for this kit at the 1.25 ns period, and the top's own
+# registers and each block's are balanced to the same bound. Ideal clocks
+# give no arrivals to judge.
+set bound 30.0
+if {$::env(CLOCK_TREE)} {
+  foreach entry $arrivals {
+    lassign $entry what offset
+    if {abs($offset) > $bound} {
+      fail [format "clock arrival of %s is %+.1f ps from its clock's mean, over %.0f ps" $what $offset $bound]
+    }
+  }
 }
 puts "PASS $::env(MODE) $::env(CORNER)"
