@@ -689,20 +689,33 @@ of each level.
 9.1 Grid
 --------
 
-The grid of each level is given in the following table. The slice's M6
-stripes are its supply pins, and the top's M7 stripes land on them.
+The grid of each level is given in the following table, as the flow
+builds it (runs r61 and r46). The slice's M6 stripes are its supply pins,
+and the top's M7 stripes land on them.
 
 ========  ==========================================  =================================
 Layer     Slice                                       Top
 ========  ==========================================  =================================
 M1, M2    rails on every row boundary                 as the slice, in the strip and
                                                       the link band
-M5        0.12 um stripes, a VDD and VSS pair every   as the slice, in the strip
-          5.4 um, crossing the macros' M4 straps
+M4        the register files' own straps              as the slice
+M5        0.12 um stripes, a VDD and VSS pair every   a pair every 5.4 um in the
+          2.7 um, and every 2.16 um over the          strip, and every 1.08 um over
+          register files                              the register files
 M6        0.288 um stripes, a pair every 5.4 um       as the slice, in the strip
-M7        none                                        0.544 um stripes, a pair every
-                                                      2.688 um, over the whole top
+M7        none                                        0.544 um stripes, 0.256 um
+                                                      apart, a pair every 1.6 um
+                                                      over the whole top (two thirds
+                                                      of the layer)
 ========  ==========================================  =================================
+
+The slice's M5 pairs stand every 2.7 um, since at 5.4 um the cells' rails
+between two stripes dropped 7.25 mV, over the slice's share of 7 mV. The
+top's register files draw about 6 mW each, and the drop in their rails
+set the top's worst figure, so their M5 straps stand twice as dense as in
+the slice. At an M7 pitch of 2.688 um the top's drop reached 2.74% on VDD
+and 3.25% on VSS, and at 1.344 um no M7 track was left for the link
+band's spare-flop clock over the slices (runs r42 to r44).
 
 9.2 Power and current
 ---------------------
@@ -726,16 +739,22 @@ The block draws about 0.37 A, or 2.7 uA per um2 of its outline.
 
 The 3% limit is split into 1% for the slice (7 mV) and 2% for the top
 (14 mV), because their drops add. The slice is fed over its M6 pins. Its
-largest drop is at the macros, which draw their power through their M4
-straps and the M5 stripes that cross them, and is estimated at about
-2 mV.
+largest drop is at the register files, which draw their power through
+their M4 straps and the M5 stripes that cross them. The slice's sign-off
+read 0.47% on VDD and 0.44% on VSS (run r61).
 
-The top is fed at points on M7 that stand for the chip's bumps. The bump
-pitch is taken as 40 um in each direction for each net, with the VSS
-points offset by 20 um from the VDD points, and chip integration confirms
-it. A resistive model of the M6 and M7 grids at the current of section 9.2
-gives about 8.7 mV (1.2%) at that pitch. The drop grows with the square of
-the pitch and reaches the top's 14 mV at about 50 um.
+The top is fed at bumps, whose pitch and placement are an assumption of
+this plan that chip integration has to confirm. The bumps stand in
+columns 40 um apart, with VDD and VSS alternating every 20 um along each
+column, so that each net has a bump every 40 um in x and in y. The first
+VDD bump is 24 um east and 16 um north of the south-west corner. Each
+bump lands on an 18 um pad whose vias reach every M7 strap of its net
+under it, every 2.7 um along the strap. The sign-off draws each slice's
+current at a few points of its M6 pins, so the drop at a slice depends on
+how far the nearest bump columns stand from those points; of the lattices
+tried, this one gave the least drop at the slices for both nets (run
+r45). With each slice at the power its own sign-off measured, the top's
+sign-off read 1.92% on VDD and 1.84% on VSS against its 2% (run r46).
 
 10. Test
 ========
