@@ -226,7 +226,7 @@ $(TOP_VIEWS)/hanley_ars_%.lib: $(hanley_ars_results)/6_final.odb $(TOP_VIEWS)/vi
 	  DATABASE=$< CORNER=$* VIEWS=$(TOP_VIEWS) WIRES=extracted SPEF=$(hanley_ars_results)/6_final.spef \
 	  CLOCK_TREE=1)
 
-$(TOP_VIEWS)/hanley_ars.lef: $(TOP_VIEWS)/hanley_ars_slow.lib
+$(TOP_VIEWS)/hanley_ars.lef: $(TOP_VIEWS)/hanley_ars_slow.lib ;
 
 $(TOP_VIEWS)/hanley_ars.%: $(hanley_ars_results)/6_final.odb $(hanley_ars_results)/6_final.gds
 	@mkdir -p $(@D)
