@@ -1367,6 +1367,17 @@ module hanley_ars_tb;
     end
   endtask
 
+  // Slice 0 holds count cells and has no header queued
+  task automatic wait_held(int count, string what);
+    ars_ref_model m;
+    m = models.primary();
+    for (int w = 0; m.held_total[0] != count || m.header_queue[0].size() != 0; w++) begin
+      if (w > 600) bench_fail($sformatf("only %0d of %0d %s", m.held_total[0], count, what));
+      wait_cycles(1);
+      m = models.primary();
+    end
+  endtask
+
   // Every context holds one cell behind a gap. A 33rd source then finds
   // none free, so its cell leaves at once, first flag or not, and takes no
   // context; the gaps close after it.
@@ -1377,12 +1388,7 @@ module hanley_ars_tb;
     for (int f = 0; f < CONTEXTS; f++) flow_cells(f % LINKS, f, GAP_DEST, 0, 0, 0);
     wait_quiet(0, 600);
     for (int f = 0; f < CONTEXTS; f++) flow_cells(f % LINKS, f, GAP_DEST, 2, 2, 0);
-    m = models.primary();
-    for (int w = 0; m.held_total[0] != CONTEXTS || m.header_queue[0].size() != 0; w++) begin
-      if (w > 600) bench_fail($sformatf("only %0d of %0d gaps held", m.held_total[0], CONTEXTS));
-      wait_cycles(1);
-      m = models.primary();
-    end
+    wait_held(CONTEXTS, "gaps held");
     flow_cells(0, CONTEXTS, GAP_DEST, 0, 0, 0);
     flow_cells(1, CONTEXTS + 1, GAP_DEST, 5, 5, 0);
     wait_departed(CONTEXTS, GAP_DEST, 1, 200);
@@ -1571,6 +1577,37 @@ module hanley_ars_tb;
     expect_order(87, DEST, span(0, 8));
   endtask
 
+  // Every context stands free for longer than the hold timeout and is then
+  // opened by a cell 1 that overtook its cell 0. The hold timer counts from
+  // that hold, so cell 0 arrives well inside the timeout and no expiry may
+  // release cell 1 ahead of it.
+  task automatic contexts_opened_after_idle();
+    localparam int FIRST_SOURCE = 100;
+    localparam int DEST         = GAP_DEST + 5;
+    localparam int HOLD         = 200;
+    logic [31:0] timeouts_before;
+    logic [31:0] timeouts_after;
+    announce("overtaking/contexts_opened_after_idle");
+    free_contexts();
+    ring_write(1, SL_HOLD_TIMEOUT, HOLD);
+    read_counter(SL_TIMEOUTS, timeouts_before);
+    wait_cycles(HOLD);
+
+    for (int f = 0; f < CONTEXTS; f++) begin
+      watch_flow(FIRST_SOURCE + f, DEST);
+      flow_cells(f % LINKS, FIRST_SOURCE + f, DEST, 1, 1, 0);
+    end
+    wait_held(CONTEXTS, "contexts opened by cell 1");
+    for (int f = 0; f < CONTEXTS; f++) flow_cells(f % LINKS, FIRST_SOURCE + f, DEST, 0, 0, 0);
+    wait_quiet(0, 800);
+
+    read_counter(SL_TIMEOUTS, timeouts_after);
+    for (int f = 0; f < CONTEXTS; f++) expect_order(FIRST_SOURCE + f, DEST, span(0, 1));
+    if (timeouts_after != timeouts_before)
+      bench_fail($sformatf("%0d hold timeouts while cell 0 was on its way", timeouts_after - timeouts_before));
+    ring_write(1, SL_HOLD_TIMEOUT, 1024);
+  endtask
+
   task automatic run_overtaking();
     max_cycles = 20000;
     power_up();
@@ -1580,6 +1617,7 @@ module hanley_ars_tb;
     idle_links_crossed_gaps();
     expiry_behind_closed_gap();
     new_sequence_overtaken();
+    contexts_opened_after_idle();
     drain(2000);
     ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);
