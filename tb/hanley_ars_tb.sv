@@ -1919,8 +1919,61 @@ module hanley_ars_tb;
     ring_write(1, SL_LINK_ENABLE, 8'hff);
     ring_read(0, TOP_STATUS);
     wait_cycles(300);
+    held_cells_keep_rows();
     drain(4000);
     check_counters();
+  endtask
+
+  // Slice 0 alone is usable, and its links are disabled and enabled again
+  // under a stream of cells that alternate between two rows, one favouring
+  // link 2 and the other link 5. The cells that wait in S1 and the cin
+  // input behind the held S3 cell must each choose by the row that their
+  // own lookup read, and the model sees any other choice on the links.
+  // Links 2 and 5 are not neighbours in the rotating order, so two cells
+  // that fall back to the rotation cannot both take the links of their rows.
+  localparam int ROW_DEST [2] = '{150, 151};
+  localparam int ROW_LINK [2] = '{2, 5};
+
+  task automatic held_cells_keep_rows();
+    ars_ref_model m;
+    bit           feeding;
+    int           sent;
+    announce("links/held_cells_keep_rows");
+    for (int L = 0; L < LINKS; L++)
+      for (int j = 0; j < 2; j++) send_report(0, L, ROW_DEST[j], (L == ROW_LINK[j]) ? 1 : 12);
+
+    // Slices 1 to 3 are disabled under traffic, whose held cells tell the
+    // model where each write landed. Without them every landing cycle
+    // stays a candidate, since a disabled slice's group-load reports differ.
+    for (int s = 2; s <= SLICES; s++) ring_write(s, SL_LINK_ENABLE, 8'h00);
+    tx_on = 0;
+    for (int i = 0; i < PORTS; i++) while (source[i].queue.size() != 0 || source[i].valid) wait_cycles(1);
+    wait_cycles(40);
+
+    feeding = 1;
+    sent    = 0;
+    fork
+      while (feeding) begin
+        if (source[0].queue.size() < 2) begin
+          source[0].queue.push_back(make_tx_cell(ROW_DEST[sent % 2]));
+          sent++;
+        end
+        wait_cycles(1);
+      end
+      begin
+        wait_cycles(20);
+        ring_write(1, SL_LINK_ENABLE, 8'h00);
+        feeding = 0;
+      end
+    join
+    m = models.primary();
+    if (!(m.s3_valid[0] && m.s2_valid[0] && m.s1_valid[0] && m.cin_queue[0].size() != 0))
+      bench_fail("slice 0 did not hold cells in S3, S2, S1 and its cin input with every link disabled");
+
+    wait_cycles(40);
+    ring_write(1, SL_LINK_ENABLE, 8'hff);
+    wait_cycles(100);
+    for (int s = 2; s <= SLICES; s++) ring_write(s, SL_LINK_ENABLE, 8'hff);
   endtask
 
   // Each link cuts a cell at beat 7, or at beat 1 to 6 when at is 0, with
