@@ -54,3 +54,10 @@ r48,hanley_ars,route,-17.3,-20.1,7.8,52,0,18214.9,112767
 r60,ars_slice,signoff,74.0,0,7.3,,0,10454.7,63332
 r61,ars_slice,signoff,45.9,0,6.4,,0,10437.0,63239
 r62,ars_slice,signoff,45.9,0,6.4,,,,
+r63,ars_slice,route,28.4,0,7.9,,0,10405.4,63168
+r63,ars_slice,signoff,37.3,0,6.8,,,,
+r64,ars_slice,signoff,37.3,0,6.8,,0,10454.0,64280
+r64,hanley_ars,route,,,,,,,
+r65,hanley_ars,route,-472.4,-14647.1,-2.3,,0,,
+r66,hanley_ars,global route,,,,,,,
+r67,hanley_ars,route,-38.7,-219.7,9.8,55,0,18964.0,122184
