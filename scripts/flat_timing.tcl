@@ -98,8 +98,13 @@ if {[catch {
     set groups {}
     set sum 0.0
     set count 0
+    set unclocked 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival) > 1e9} {
+        incr unclocked
+        continue
+      }
       set cell [get_full_name [get_cells -of_objects $pin]]
       set group [expr {[string first / $cell] < 0 ? "top" : [lindex [split $cell /] 0]}]
       dict lappend groups $group $arrival
@@ -111,6 +116,10 @@ if {[catch {
     }
     if {!$count} {
       error "clock $name reaches no register"
+    }
+    if {$unclocked} {
+      puts [format "ARRIVAL %s %s %s registers %d reached by no edge of the clock" $::env(MODE) \
+        $::env(CORNER) $name $unclocked]
     }
     set mean [expr {$sum / $count}]
     foreach group [lsort [dict keys $groups]] {
