@@ -9,18 +9,18 @@ per-destination group loads, drives the 4 x 512-bit ingress crossbar and
 holds the egress buffers. On receive, each slice restores per-source order
 before the cell leaves on its egress device port.
 
-![Routed slice, run r61](runs/r61_slice_routed.png)
+![Routed slice, run r63](runs/r63_slice_routed.png)
 
-The design is **not signed off**. Both levels are routed and streamed to
-GDS. The slice's whole sign-off run on the RTL as now frozen (r61) passes
-timing in both modes at every corner, DRC, LVS, equivalence, crossings,
-the bench, gate simulation from every start, mutants, coverage and the
-drop, and misses the slew limit on 11 pins by up to 17 ps. The top is
-routed without router faults on the slice of the frozen RTL (r46, r47).
-Its sign-off of r46 (every check but drc and the function checks) passes
-placement, crossings, LVS, routing and the drop (1.92% VDD, 1.84% VSS),
-and r47 passes slack; one scan-enable leaf is 7 ps over the slew limit,
-and four constraint checks timed out. These stand in signoff/pending.
+The design is **not signed off**. Both levels are routed, streamed to GDS
+and run through a whole sign-off in both modes at every corner. Every
+check of the slice passes on its layout of run r63: the whole run r64
+passes all but the four checks of the constraints audit, which it
+stopped at the hour, and those four pass in a run of their own with a
+longer time-out. The top's run r67 passes placement, crossings,
+equivalence, the bench, coverage, mutants, gate simulation, LVS, routing,
+the drop and the electrical limits, and misses setup by 32.7 ps on one
+port path.
+What is open stands in signoff/pending and below.
 
 ## Targets and results
 
@@ -33,22 +33,24 @@ the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +45.9 ps, routed, sign-off | +12.8 ps, sign-off | r61, r47 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.4 ps, routed, sign-off | +7.6 ps, sign-off | r61, r47 |
-| Slew at SS | 320 ps | 11 pins over, worst 337 ps | 1 pin over, 327 ps | r61, r47 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps, sign-off | -32.7 ps, sign-off (21 endpoints) | r64, r67 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps, sign-off | passes, sign-off | r64, r67 |
+| Slew at SS | 320 ps | 0 pins over, worst 265 ps | 0 pins over | r64, r67 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 998 | | bench |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
-| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r61, r45 |
-| SLVT share of cells | <= 35% | 0.9% | 5.0% | check on r61, r45 |
-| Utilization with spares | 56% at placement | 58.7% routed | | r61 |
-| Channels between slices | <= 8 um | | 4.056 um | r45 |
+| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r67 |
+| SLVT share of cells | <= 35% | 0.8% | 3.4% | check on r63, r67 |
+| Utilization with spares | 56% at placement | 58.8% routed | | r64 |
+| Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
-| Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.56%, 22.6 um | check on r61, r45 |
-| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.92% VDD, 1.84% VSS | r61, r46 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router faults | r61, r45 |
-| Synthesized logic cells | 1.5 x planned (81,000 slice, 48,000 top) | 49,390 | 48,037 | r61, r38 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | 29 of 30, 20 of 20 | r61, CI set |
-| Coverage | 90% of lines and branches | 99.9%, 99.6% | | r61 |
+| Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.32%, 23.7 um | check on r63, r67 |
+| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.93% (VDD), 1.82% (VSS) | r64, r67 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations, LVS passes, DRC not yet judged | r64, r67 |
+| Synthesized logic cells | 1.5 x planned (81,000 slice, 48,000 top) | 49,390 | 48,356 | r64, r67 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 29 of 30, 20 of 20 with the bench of 51ff745 | 28 of 30, 19 of 20 | r64, r67 |
+| Coverage | 90% of lines and branches | 99.9%, 99.6% | | r64 |
+| Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r67 |
+| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | fails: hold -16.9 ps at SS and -14.6 ps at FF at input ports, and the top's registers 72 to 93 ps after the slices' (func) | check on r64, r67 |
 
 The RTL is frozen at commit b8082ab (doc/plan.rst, section 1), with the
 outlines ars_slice 230.04 x 115.02 um (26,459.2 um2) and hanley_ars
@@ -61,7 +63,10 @@ section 5.4).
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst), the plan and its review
+Closed: the slice's slew (r63, the scan enable's tree), the top's
+electrical limits and port buffers (r67), the project's own checks on the
+routed levels (Vt mix, spares, scan shift and the four-state reset on r63
+and r67), the specification (doc/interface.rst), the plan and its review
 with the cases of a second review (doc/design_review.rst, findings 15 to
 20), the Murphi models (`make model`, all six runs pass, doc/protocol_models.rst),
 the RTL of both levels (frozen), the self-checking testbench with its
@@ -73,21 +78,30 @@ the command and the project's own checks.
 Open, each listed in signoff/pending with its figure where the sign-off
 command judges it:
 
-- the slice's slew: 11 pins up to 17 ps over the 320 ps limit at SS on
-  one chain of repair buffers (r61), for a scripted ECO on the routed
-  database;
-- the top's whole sign-off: drc and the function checks were not run on
-  r46 or r47, the constraint checks timed out on shared cores, one
-  scan-enable leaf is over the slew limit, and the gate simulation row
-  is that of r38, before the bench's reset fix;
-- the top's synthesized count, 48,037 logic cells against 48,000 (r38);
-- flat timing across the hierarchy on the routed netlists, not run since
-  the RTL changed;
-- the four-state reset check: it passes on the RTL, and on the routed top
-  (r45) it stops because the decap cells of the netlist have no model in
-  the check, so it fails as a check that cannot run;
-- directed tests for the slice's control mutants 93, 99 and 109, which
-  survive while the bar is met;
+- the top's setup: one path from dev_in3_valid to the clock gate of port
+  3's ingress stage g1 is 32.7 ps short at SS (21 endpoints, r67). The
+  gate's clock pin arrives 343 ps before the registers' mean, from which
+  the port's budget counts;
+- the top's drc and constraints audit (sdc, clocks, constrained,
+  exceptions), which had not ended in run r67 when this was written. The
+  slice's four audit checks, stopped at the hour in
+  r64, pass in a run of their own on the same layout with a longer
+  time-out (2 h 12 min);
+- the top's synthesized count, 48,356 logic cells against 48,000 (r67);
+- flat timing across the hierarchy (check on the netlists of r64 and
+  r67): in the functional mode, hold misses at input ports of 16.9 ps at
+  SS and 14.6 ps at FF, and the top's own registers clocked 72 to 93 ps
+  after the slices' at SS, against the 30 ps that the plan allows (runs/
+  r63_scan_enable_link_band.rst, section 5); in the shift mode, hold
+  misses of 22.3 ps at FF and 22.8 ps at SS, with 71,232 of the clk_core
+  registers untimed, since the timer passes no edge through a clock gate
+  held open;
+- the top's mutants 11 and 92 (the top's own draw, r67), which survive
+  while the bar is met, and the slice's mutant 17, which no port can
+  show. The slice's mutants 99 and 109 now fail the bench on copies of
+  the RTL mutated by hand (commits 5ea256c and 51ff745), and the mutant
+  check alone on the slice with that bench catches 29 of 30, and 20 of 20
+  in control logic;
 - a reorder window over all held cells: order is kept only while at most
   16 later cells of a source overtake a cell (interface specification,
   section 9.4);
