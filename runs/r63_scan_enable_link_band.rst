@@ -124,10 +124,11 @@ following (items shortened)::
   FAIL  electrical  nothing fails under the pending row: remove the row
   FAIL  gatesim     nothing fails under the pending row: remove the row
   PASS  ir          2 of 2 items passed
+  PASS  drc         3 of 3 items passed
 
 The sign-off's drop analysis read 1.93% on VDD and 1.82% on VSS against
-the top's 2%. Its drc and the constraints audit had not ended when this
-record was written.
+the top's 2%. Its constraints audit had not ended when this record was
+written.
 
 The scan-enable leaf and dev_out1_ready, which r46 and r47 had left
 open, pass, as does gate simulation from every start, so those pending

@@ -17,8 +17,8 @@ check of the slice passes on its layout of run r63: the whole run r64
 passes all but the four checks of the constraints audit, which it
 stopped at the hour, and those four pass in a run of their own with a
 longer time-out. The top's run r67 passes placement, crossings,
-equivalence, the bench, coverage, mutants, gate simulation, LVS, routing,
-the drop and the electrical limits, and misses setup by 32.7 ps on one
+equivalence, the bench, coverage, mutants, gate simulation, DRC, LVS,
+routing, the drop and the electrical limits, and misses setup by 32.7 ps on one
 port path.
 What is open stands in signoff/pending and below.
 
@@ -45,7 +45,7 @@ the sign-off's.
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
 | Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.32%, 23.7 um | check on r63, r67 |
 | Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.93% (VDD), 1.82% (VSS) | r64, r67 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations, LVS passes, DRC not yet judged | r64, r67 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes | r64, r67 |
 | Synthesized logic cells | 1.5 x planned (81,000 slice, 48,000 top) | 49,390 | 48,356 | r64, r67 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 29 of 30, 20 of 20 with the bench of 51ff745 | 28 of 30, 19 of 20 | r64, r67 |
 | Coverage | 90% of lines and branches | 99.9%, 99.6% | | r64 |
@@ -82,9 +82,9 @@ command judges it:
   3's ingress stage g1 is 32.7 ps short at SS (21 endpoints, r67). The
   gate's clock pin arrives 343 ps before the registers' mean, from which
   the port's budget counts;
-- the top's drc and constraints audit (sdc, clocks, constrained,
-  exceptions), which had not ended in run r67 when this was written. The
-  slice's four audit checks, stopped at the hour in
+- the top's constraints audit (sdc, clocks, constrained, exceptions),
+  which had not ended in run r67 when this was written. The slice's four
+  audit checks, stopped at the hour in
   r64, pass in a run of their own on the same layout with a longer
   time-out (2 h 12 min);
 - the top's synthesized count, 48,356 logic cells against 48,000 (r67);
