@@ -104,6 +104,7 @@ r64    hanley_ars detailed route   ..          ..         ..         ..
 r65    hanley_ars last repair      -472.4      -2.3       ..         ..
 r66    hanley_ars global route     ..          ..         failed     ..
 r67    hanley_ars route            -38.7       +9.8       55         122,184
+r67    hanley_ars signoff          -32.7       +9.3       ..         ..
 =====  =========  ===============  ==========  =========  =========  =======
 
 A dot marks a figure that the run did not reach or did not report.
@@ -127,8 +128,9 @@ following (items shortened)::
   PASS  drc         3 of 3 items passed
 
 The sign-off's drop analysis read 1.93% on VDD and 1.82% on VSS against
-the top's 2%. Its constraints audit had not ended when this record was
-written.
+the top's 2%. Its constraints audit had not ended after 180 minutes
+(patience = 3) in the shift mode at SS, so sdc, clocks, constrained and
+exceptions have no verdict.
 
 The scan-enable leaf and dev_out1_ready, which r46 and r47 had left
 open, pass, as does gate simulation from every start, so those pending

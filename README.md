@@ -34,7 +34,7 @@ the sign-off's.
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
 | Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps, sign-off | -32.7 ps, sign-off (21 endpoints) | r64, r67 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps, sign-off | passes, sign-off | r64, r67 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps, sign-off | +9.3 ps, sign-off | r64, r67 |
 | Slew at SS | 320 ps | 0 pins over, worst 265 ps | 0 pins over | r64, r67 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 998 | | bench |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
@@ -82,8 +82,9 @@ command judges it:
   3's ingress stage g1 is 32.7 ps short at SS (21 endpoints, r67). The
   gate's clock pin arrives 343 ps before the registers' mean, from which
   the port's budget counts;
-- the top's constraints audit (sdc, clocks, constrained, exceptions),
-  which had not ended in run r67 when this was written. The slice's four
+- the top's constraints audit (sdc, clocks, constrained, exceptions):
+  in run r67 it had not ended after 180 minutes (patience = 3) in the
+  shift mode, so these four checks have no verdict. The slice's four
   audit checks, stopped at the hour in
   r64, pass in a run of their own on the same layout with a longer
   time-out (2 h 12 min);
