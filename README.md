@@ -88,6 +88,8 @@ command judges it:
   audit checks, stopped at the hour in
   r64, pass in a run of their own on the same layout with a longer
   time-out (2 h 12 min);
+- the top's levels check, which finds no whole slice run that passed on
+  the slice's GDS (r64 ended FAIL on its audit's time-out alone);
 - the top's synthesized count, 48,356 logic cells against 48,000 (r67);
 - flat timing across the hierarchy (check on the netlists of r64 and
   r67): in the functional mode, hold misses at input ports of 16.9 ps at
