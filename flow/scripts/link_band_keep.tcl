@@ -11,11 +11,11 @@
 # the band's own cells joins the band, next to the band cell or port that
 # it serves, and the moved cells' nets are routed again.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set group [$block findGroup link_band]
 if {$group eq "NULL"} {
   error "link_band_keep: no link_band group"
 }
+set band_top [[lindex [[$group getRegion] getBoundaries] 0] yMax]
 
 set members {}
 foreach inst [$group getInsts] {
@@ -55,7 +55,6 @@ proc link_anchor {inst members} {
 
 # Chains of hold buffers join one cell at a time, from the band outwards
 global_route -start_incremental
-set band_top [expr {int(($::env(TOP_LINK_BAND) - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
 set adopted 0
 set moved 0
 set changed 1

@@ -43,6 +43,7 @@ puts "top_eco: $freed scan enable leaf nets given back to repair"
 # then on, so that no repair takes a port buffer off; a port that meets a
 # slice pin may still need a hold buffer on its net.
 global_route -start_incremental
+set port_cells {^(BUF|HB|INV|ars_slice)}
 set buffered 0
 set kept 0
 foreach bterm [$block getBTerms] {
@@ -51,8 +52,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
     set logic 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
+      if {![regexp $port_cells [[[$iterm getInst] getMaster] getName]]} {
         incr logic
       }
     }
@@ -60,7 +60,7 @@ foreach bterm [$block getBTerms] {
       set logic {}
       foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]]] {
         if {[get_property $pin direction] eq "input" && \
-            ![regexp {^(BUF|HB|INV|ars_slice)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            ![regexp $port_cells [get_property [get_cells -of_objects $pin] ref_name]]} {
           lappend logic $pin
         }
       }
