@@ -25,7 +25,10 @@ What is open stands in signoff/pending and below.
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.csv and the records in
-runs/). "bench" is the testbench of commit 7436fb8 on the frozen RTL, and
+runs/). The slice's layout of run r63 was built at commit a8622fb, and
+the top's of run r67 at ee0ecc4, where its sign-off ran. The flow at HEAD
+rebuilds both byte for byte (DEF and netlist compared). "bench" is the
+testbench of commit 7436fb8 on the frozen RTL, and
 "check" is one of the project's own scripts. Every figure rests on the
 register files' typical-only timing model, so timing near them is an
 estimate. Figures of the top from the router are its own extraction, not
