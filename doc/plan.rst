@@ -710,10 +710,10 @@ M7        none                                        0.544 um stripes, 0.256 um
 ========  ==========================================  =================================
 
 The slice's M5 pairs stand every 2.7 um, since at 5.4 um the cells' rails
-between two stripes dropped 7.25 mV, over the slice's share of 7 mV. The
-top's register files draw about 6 mW each, and the drop in their rails
-set the top's worst figure, so their M5 straps stand twice as dense as in
-the slice. At an M7 pitch of 2.688 um the top's drop reached 2.74% on VDD
+between two stripes dropped 7.25 mV, over the slice's share of 7 mV (run
+r29). The top's register files draw about 6 mW each, and the drop in
+their rails set the top's worst figure (run r42), so their M5 straps
+stand twice as dense as in the slice. At an M7 pitch of 2.688 um the top's drop reached 2.74% on VDD
 and 3.25% on VSS, and at 1.344 um no M7 track was left for the link
 band's spare-flop clock over the slices (runs r42 to r44).
 

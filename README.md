@@ -27,7 +27,8 @@ What is open stands in signoff/pending and below.
 Each figure names the run that made it (runs/runs.csv and the records in
 runs/). The slice's layout of run r63 was built at commit a8622fb, and
 the top's of run r67 at ee0ecc4, where its sign-off ran. The flow at HEAD
-rebuilds both byte for byte (DEF and netlist compared). "bench" is the
+rebuilds both byte for byte (DEF and netlist compared, the top with the
+run's seven threads). "bench" is the
 testbench of commit 7436fb8 on the frozen RTL, and
 "check" is one of the project's own scripts. Every figure rests on the
 register files' typical-only timing model, so timing near them is an
