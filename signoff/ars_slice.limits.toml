@@ -31,3 +31,9 @@ name = ["clk_ring"]
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.038]
+
+# Outline at 56% utilization with spares, declared at RTL freeze
+# (Design Plan, section 1): 230.04 x 115.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 26460

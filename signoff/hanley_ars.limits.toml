@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Twice the top's own count as corrected from its structure, 43,700 cells
+# (Design Plan, section 5.1), in place of the first estimate of 16,000
+cells = 87400
 
 [limits]
 ir_drop_pct = 2.0
@@ -71,3 +73,9 @@ min = 990
 [[goal]]
 figure = "bench_first_word_cycles"
 max = 16
+
+# Outline declared at RTL freeze (Design Plan, section 1): four slices,
+# three channels, the link band and the strip, 932.364 x 204.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 190818
