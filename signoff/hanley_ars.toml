@@ -5,9 +5,11 @@
 include = ["signoff/hanley_ars.limits.toml", "signoff/hanley_ars.bumps.toml"]
 design  = "designs/hanley_ars.json"
 
-# Each tool's time-out three times over: the constraints audit of run r46
-# had not ended after the default hour.
-patience = 3
+# Each tool's time-out five times over. The constraints audit of run r67
+# had not ended after three hours: in the shift mode at SS it had walked
+# every port once and two thirds of them a second time, at about 0.7 s a
+# port, which leaves it some 40 minutes short.
+patience = 5
 
 # The routed slice's views; the early checks take the placed slice's.
 [vars]
