@@ -187,11 +187,28 @@ check-reset: $(CHECKS_DIR)/ars_slice/layout.v $(CHECKS_DIR)/hanley_ars/layout.v 
 # only approximates the routed result.
 FLAT_MODES     := func shift
 FLAT_CORNERS   := slow fast
-FLAT_LIBS_slow  = $(call check_libs,SS)
-FLAT_LIBS_fast  = $(call check_libs,FF)
+FLAT_LIB_DIR   := $(CHECKS_DIR)/liberty
+flat_libs       = $(filter-out %_SEQ_$(1)_nldm_220123.lib,$(call check_libs,$(2))) \
+                  $(patsubst $(CHECK_PLATFORM)/lib/NLDM/%,$(FLAT_LIB_DIR)/%,\
+                    $(filter %_SEQ_$(1)_nldm_220123.lib,$(call check_libs,$(2))))
+FLAT_LIBS_slow  = $(call flat_libs,SS,SS)
+FLAT_LIBS_fast  = $(call flat_libs,FF,FF)
+FLAT_LIBS_kit   = $(call check_libs,SS)
 FLAT_SLICES    := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_ROUTED    := $(strip $(foreach level,$(CHECK_LEVELS),\
                     $(wildcard build/signoff/$(level)/layout/final.v)))
+
+# The kit's clock gate passes its clock only "when ENA or SE", which the
+# timer reads as never once case analysis holds SE at 1, as the shift mode
+# does: every gated register was then left untimed. The flat sessions read
+# copies of the sequential libraries without that condition. The enable
+# keeps its own setup and hold checks.
+$(FLAT_LIB_DIR)/%.lib: $(CHECK_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	grep -q 'when : "(ENA) + (!ENA \* SE)";' $<
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+FLAT_LIB_COPIES = $(filter $(FLAT_LIB_DIR)/%,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast))
 
 ifeq ($(words $(FLAT_ROUTED)),2)
 flat_netlist    = build/signoff/$(1)/layout/final.v
@@ -213,8 +230,10 @@ flat_run = MODE=$(strip $(1)) CORNER=$(strip $(2)) SDC=$(strip $(3)) TOP=$(strip
 
 FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
 
-# The four sessions run side by side.
-check-flat: $(FLAT_INPUTS)
+# The four sessions run side by side. The bad inputs: a path too short
+# without wire load, a block clocked late, and a gated block that the
+# kit's own libraries leave untimed in shift.
+check-flat: $(FLAT_INPUTS) $(FLAT_LIB_COPIES)
 	@mkdir -p $(CHECKS_DIR)/flat; status=0; jobs=""; \
 	echo "flat timing on the $(if $(filter 1,$(FLAT_CLOCK_TREE)),routed netlists with extracted parasitics,placed netlists with estimated parasitics and ideal clocks)"; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
@@ -233,4 +252,8 @@ check-flat: $(FLAT_INPUTS)
 	  $(call flat_run,func,slow,tests/cases/flat/skewed.sdc,skewed_top,\
 	    tests/cases/flat/short_block.v tests/cases/flat/skewed_top.v,tests/cases/flat/skewed_top.spef,\
 	    u_block0 tests/cases/flat/short_block.spef u_block1 tests/cases/flat/short_block.spef,1)) || status=1; \
+	$(call expect_fail,flat_gated,reached by no edge,\
+	  $(call flat_run,shift,kit,tests/cases/flat/gated.sdc,gated_top,\
+	    tests/cases/flat/short_block.v tests/cases/flat/gated_top.v,tests/cases/flat/short_top.spef,\
+	    u_block0 tests/cases/flat/short_block.spef u_block1 tests/cases/flat/short_block.spef,0)) || status=1; \
 	exit $$status

@@ -93,6 +93,7 @@ if {[catch {
   }
 
   set arrivals {}
+  set untimed {}
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
     set groups {}
@@ -120,6 +121,7 @@ if {[catch {
     if {$unclocked} {
       puts [format "ARRIVAL %s %s %s registers %d reached by no edge of the clock" $::env(MODE) \
         $::env(CORNER) $name $unclocked]
+      lappend untimed "$unclocked registers of $name reached by no edge of the clock"
     }
     set mean [expr {$sum / $count}]
     foreach group [lsort [dict keys $groups]] {
@@ -158,13 +160,15 @@ if {[catch {
 }
 
 # Slack comes in the library's unit (ps here), and no path at all gives a
-# huge value, which must not read as a pass.
+# huge value, which must not read as a pass. Every miss is reported before
+# the check ends.
 puts [format "FLAT %s %s setup %.1f hold %.1f" $::env(MODE) $::env(CORNER) $setup $hold]
 if {abs($setup) > 1e6 || abs($hold) > 1e6} {
   fail "no timed path"
 }
+set failures $untimed
 if {$setup < 0 || $hold < 0} {
-  fail [format "negative slack, setup %.1f and hold %.1f" $setup $hold]
+  lappend failures [format "negative slack, setup %.1f and hold %.1f" $setup $hold]
 }
 
 # Port registers stand within 30 ps of their clock's mean arrival, the
@@ -176,8 +180,15 @@ if {$::env(CLOCK_TREE)} {
   foreach entry $arrivals {
     lassign $entry what offset
     if {abs($offset) > $bound} {
-      fail [format "clock arrival of %s is %+.1f ps from its clock's mean, over %.0f ps" $what $offset $bound]
+      lappend failures [format "clock arrival of %s is %+.1f ps from its clock's mean, over %.0f ps" \
+        $what $offset $bound]
     }
   }
+}
+foreach failure $failures {
+  puts "FAIL $::env(MODE) $::env(CORNER): $failure"
+}
+if {[llength $failures]} {
+  exit 1
 }
 puts "PASS $::env(MODE) $::env(CORNER)"
