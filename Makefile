@@ -17,6 +17,7 @@ include flow/flow.mk
 include tb/bench.mk
 include murphi/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Function checks of the sign-off command
