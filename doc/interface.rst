@@ -763,8 +763,82 @@ a refresh read and the ager on one macro            the refresh read goes first
 11. Stepping B
 ==============
 
-Stepping B changes two things, both in metal. In S2, a link whose aged
-load reads 15 is excluded unless every link reads 15 (a disabled link
-reads 15). Bit 2 of each slice's ``STATUS`` becomes a sticky flag, set
-when an expiry operation releases a context that still held cells, and
-cleared by writing 1.
+Stepping B is stepping A with two changes, both made in metal on spare
+cells. Its ports, registers and timing, and every rule of sections 1 to
+10, are those of stepping A except as given here. The top level is
+unchanged.
+
+11.1 Link select
+----------------
+
+The downstream elements that B serves report load 15 for a destination
+that they cannot reach. B's link select therefore skips every link whose
+aged load reads 15, unless all eight links read 15. Only the exclude mask
+that S2 registers for S3 changes. The aged loads, the least-load choice,
+the rotating start and the depth counters are those of section 8.5.
+
+For a cell that enters S3 from S2, *E(L)* is bit *L* of ``LINK_ENABLE``
+in the cell's first cycle in S2, and *A(L)* is the aged load of link *L*
+that S2 computes from the row read in S1 (section 8.3), or 15 if *E(L)*
+is 0. *F* is true when all eight *A(L)* are 15. Link *L* is excluded
+when *E(L)* = 0, or when *A(L)* = 15 and *F* is false. The outcome for
+one link is given in the following table.
+
+=======  ==========  ===================  ============
+*E(L)*   *A(L)*      *F*                  Link *L*
+=======  ==========  ===================  ============
+0        15          true or false        excluded
+1        0 to 14     false                candidate
+1        15          false                excluded
+1        15          true                 candidate
+=======  ==========  ===================  ============
+
+Because a disabled link reads 15, *F* is true exactly when every enabled
+link reads 15. S3 then chooses among the enabled links by *depth(L) + 15*,
+that is, by queue depth alone, with ties to the rotating start. A report
+of 15 is seen by lookups from the cycle after it lands (section 10), and
+excludes its link for that destination until a later report replaces it
+or its age reaches 15, when the link reads 14 (section 8.3).
+
+The hold rule is A's. A link that reads below 15 is enabled and is never
+excluded, and when *F* is true only the disabled links are excluded, so
+every link is excluded exactly when *E(L)* = 0 for all eight. A load of 15
+never holds a cell. ``cin_nolink``, bit 1 of the slice's ``STATUS`` and
+bits 7:4 of the top's ``STATUS`` therefore behave as in A, and depend on
+``LINK_ENABLE`` alone (sections 6 and 8.5).
+
+A held cell entered S3 with every link disabled, so its eight aged loads
+all read 15 and *F* is true. In each cycle of the hold its exclude mask
+is therefore the complement of ``LINK_ENABLE`` of the previous cycle, as
+in A. The held cell does not read the load table again. Reports that land
+and epochs that pass while it holds do not change its loads, and once a
+link is enabled the cell is chosen among the enabled links by queue depth
+alone, even if a report of 15 for its destination has landed on that link
+in the meantime. A cell that waits in S2 behind the held cell keeps the
+aged loads and enables of its first cycle in S2, and the rule is applied
+to those when it enters S3.
+
+The group-load report of section 8.6 is unchanged. A slice whose enabled
+links all read 15 for a destination reports a group load of 15 for it,
+which raises the slice's rank value at the top (section 8.4) but does not
+make the slice unusable. The top can still send it a cell for that
+destination, and the cell then leaves on an enabled link that reads 15.
+
+11.2 Reorder status flag
+------------------------
+
+Bit 2 of each slice's ``STATUS`` becomes a sticky flag, set when an
+expiry operation releases a context that still held cells, and cleared by
+writing 1. The rest of this change's specification is to follow.
+
+11.3 Telling the steppings apart
+--------------------------------
+
+Neither level's register map has a revision or identification field
+(section 6), and after reset every register of B reads as in A. Software
+cannot read the stepping from the ring. It can tell B only from its
+behaviour. Bit 2 of a slice's ``STATUS`` can read 1 only in B, after an
+expiry that released held cells. A cell for a destination whose link *L*
+reads 15 while another link reads less can take link *L* in A, when every
+other link's queue depth plus aged load is higher, and never in B.
+Otherwise the stepping must be known from outside the block.
