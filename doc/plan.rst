@@ -673,15 +673,27 @@ FF (estimate). Port registers are kept near the mean arrival, inside the
 sign-off bound on port skew. The slice builds its ``clk_ring`` tree the
 same way.
 
-The top builds a trunk from its west clock pin along the strip to the four
-slices' clock pins with equal delay. Its own flops and the group-load SRAM
-pins are balanced to the arrival at the slices' flops, that is the trunk
-delay plus the slice's insertion delay, which is read from the slice's
-timing view. ``clk_ring`` follows the same rule. Clock gates are
-``ICGx1_ASAP7_75t_R`` behind the project's wrapper and gate the cell
-registers of the cell input buffer, the ingress stages and the egress
-entries. Insertion delays and skews are measured with the clock tree run
-of each level.
+The top builds one tree from its west clock pin to its own flops, its
+clock gates, the group-load SRAM pins and the four slices' clock pins.
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the project's wrapper and
+gate the cell registers of the cell input buffer, the ingress stages and
+the egress entries. Before the tree is built, each gate is copied once for
+every 64 neighbouring registers that it gates, with the same clock, enable
+and test enable, so that the tree reaches each copy low in its branch. A
+single gate of 512 registers stood 343 ps ahead of them at SS, and the
+enable from a device port lost that much of its budget, which counts from
+the registers' mean arrival (run r67).
+
+The top's own flops set the mean arrival. Once the tree stands, each
+slice's clock pin is given a short chain of clock buffers until the
+slice's flops, at the pin's arrival plus the slice's mean insertion delay,
+arrive within 10 ps of that mean at SS. The mean insertion delay is
+measured on the routed slice at each corner and handed off beside its
+timing views, since the views give only the earliest and latest flop. The
+tree builder had balanced the pins on more of the slice's insertion than
+its flops see on average, and left them 72 to 93 ps early (run r67).
+``clk_ring`` follows the same rule. Insertion delays and skews are
+measured with the clock tree run of each level.
 
 9. Power grid and IR drop
 =========================

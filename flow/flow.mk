@@ -195,6 +195,15 @@ $(1)/ars_slice_%.lib: $(2) $(SLICE_VIEWS)/views.sdc
 $(1)/ars_slice.lef: $(1)/ars_slice_slow.lib
 endef
 
+# Mean clock arrival of the routed slice's flops at each corner, which the
+# top's tree brings its own flops to
+$(SLICE_VIEWS)/ars_slice_%.insertion: $(ars_slice_results)/6_final.odb $(SLICE_VIEWS)/views.sdc
+	$(call ROUTER_SCRIPT,flow/scripts/clock_insertion.tcl,$(SLICE_VIEWS)/insertion_$*.log,\
+	  SDC=$(SLICE_VIEWS)/views.sdc CORNERS=$* LIBS_$*='$(LIBS_$*)' DATABASE=$< CORNER=$* \
+	  WIRES=extracted SPEF=$(ars_slice_results)/6_final.spef CLOCK_TREE=1 INSERTION=$@)
+
+$(hanley_ars_results)/4_1_cts.odb: $(SLICE_VIEWS)/ars_slice_slow.insertion
+
 $(eval $(call slice_view,$(SLICE_PLACED),$(ars_slice_results)/3_5_place_dp.odb,placement,0))
 $(eval $(call slice_view,$(SLICE_VIEWS),$(ars_slice_results)/6_final.odb,extracted SPEF=$(ars_slice_results)/6_final.spef,1))
 
@@ -255,6 +264,7 @@ route-slice: $(ars_slice_results)/6_final_report.log $(ars_slice_results)/6_fina
 route-top: $(hanley_ars_results)/6_final_report.log $(hanley_ars_results)/6_final.png
 
 views-slice: $(call slice_views,$(SLICE_VIEWS)) $(SLICE_VIEWS)/ars_slice.v $(SLICE_VIEWS)/ars_slice.sdc \
+             $(foreach corner,slow fast typical,$(SLICE_VIEWS)/ars_slice_$(corner).insertion) \
              $(SLICE_VIEWS)/ars_slice.spef \
              $(ars_slice_results)/6_final.gds
 

@@ -138,9 +138,9 @@ export FLOW_SDC               = $(SDC_FILE)
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/ars_slice.shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The flow's shift mode times the scan enable free from here on, so that
-# repair sees the slew of its tree.
-export SCAN_ENABLE_FREE       = 1
+# The flow's shift mode times the scan enable and scan mode free from here
+# on, so that repair sees the slews of their trees.
+export SCAN_FREE_PORTS        = scan_en scan_mode
 export CTS_ARGS               = -max_skew 30 -max_slew 50
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 6

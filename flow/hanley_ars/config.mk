@@ -179,9 +179,21 @@ export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/hanley_ars.shift.sdc
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The flow's shift mode times the scan enable free from here on, so that
-# repair sees the slew of its tree.
-export SCAN_ENABLE_FREE       = 1
+# Each clock gate is copied for every 64 neighbouring registers, so that the
+# tree reaches it low in its branch: one gate for 512 registers stood
+# 343 ps ahead of them, which its enable lost from the port budget (run r67).
+export CLOCK_GATE_GROUP       = 64
+
+# Each slice's clock pins are delayed until the slice's flops, by the mean
+# insertion that the slice's own run measured, arrive with the top's.
+export BLOCK_MASTER           = ars_slice
+export BLOCK_INSERTION        = $(SLICE)/ars_slice_slow.insertion
+export BLOCK_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
+export BLOCK_CLOCK_TOLERANCE  = 10
+
+# The flow's shift mode times the scan enable and scan mode free from here
+# on, so that repair sees the slews of their trees.
+export SCAN_FREE_PORTS        = scan_en scan_mode
 export CTS_ARGS               = -max_skew 30 -max_slew 50
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 6

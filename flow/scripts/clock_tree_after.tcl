@@ -121,6 +121,16 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Hardened blocks' clock pins onto the top's mean arrival
+# -----------------------------------------------------------------------------
+
+if {[info exists ::env(BLOCK_INSERTION)]} {
+  source [file join [file dirname [info script]] block_clock_balance.tcl]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew -setup
 report_clock_skew -hold
 

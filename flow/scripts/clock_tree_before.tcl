@@ -20,3 +20,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_tree_before: [llength $::macro_clock_pins] register file clock pins taken off their nets"
+
+# -----------------------------------------------------------------------------
+# Clock gates copied by group of registers
+# -----------------------------------------------------------------------------
+
+if {[info exists ::env(CLOCK_GATE_GROUP)]} {
+  source [file join [file dirname [info script]] clock_gate_split.tcl]
+  detailed_placement
+}
