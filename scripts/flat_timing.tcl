@@ -92,6 +92,10 @@ if {[catch {
     }
   }
 
+  # Port registers stand within 30 ps of their clock's mean arrival, the
+  # sign-off's bound for this kit at the 1.25 ns period, and the top's own
+  # registers and each block's are balanced to the same bound.
+  set bound 30.0
   set arrivals {}
   set untimed {}
   foreach clock [all_clocks] {
@@ -141,6 +145,7 @@ if {[catch {
     }
     set worst {}
     set worst_offset 0.0
+    set outside 0
     if {[dict exists $groups ports]} {
       foreach entry [dict get $groups ports] {
         lassign $entry cell arrival
@@ -148,9 +153,13 @@ if {[catch {
           set worst_offset [expr {$arrival - $mean}]
           set worst $cell
         }
+        if {abs($arrival - $mean) > $bound} {
+          incr outside
+        }
       }
-      puts [format "ARRIVAL %s %s %s port registers %d mean %.1f worst %s %+.1f" $::env(MODE) \
-        $::env(CORNER) $name [llength [dict get $groups ports]] $mean $worst $worst_offset]
+      puts [format "ARRIVAL %s %s %s port registers %d mean %.1f worst %s %+.1f, %d over %.0f ps" \
+        $::env(MODE) $::env(CORNER) $name [llength [dict get $groups ports]] $mean $worst $worst_offset \
+        $outside $bound]
       lappend arrivals [list "$name port register $worst" $worst_offset]
     }
   }
@@ -171,11 +180,7 @@ if {$setup < 0 || $hold < 0} {
   lappend failures [format "negative slack, setup %.1f and hold %.1f" $setup $hold]
 }
 
-# Port registers stand within 30 ps of their clock's mean arrival, the
-# sign-off's bound for this kit at the 1.25 ns period, and the top's own
-# registers and each block's are balanced to the same bound. Ideal clocks
-# give no arrivals to judge.
-set bound 30.0
+# Ideal clocks give no arrivals to judge.
 if {$::env(CLOCK_TREE)} {
   foreach entry $arrivals {
     lassign $entry what offset
