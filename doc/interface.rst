@@ -337,9 +337,10 @@ Address   Name                    Type  Reset   Function
 0x11      ``RX_CELLS``            RO    0       complete cells received
 0x12      ``RX_DROPS``            RO    0       partial cells discarded, and cells
                                                 dropped for want of a credit
-0x13      ``FLUSHES``             RO    0       contexts released across a gap
-                                                (hold cap, window, first flag)
-0x14      ``TIMEOUTS``            RO    0       expiry operations that released cells
+0x13      ``FLUSHES``             RO    0       flushes requested by the hold cap
+                                                and by first flags (section 9.4)
+0x14      ``TIMEOUTS``            RO    0       expiry operations that requested a
+                                                flush
 0x15      ``LATE_CELLS``          RO    0       cells behind their context's
                                                 expected number
 ========  ======================  ====  ======  ==========================================
@@ -604,10 +605,14 @@ code. Ties go to the lowest link index. A restart code on link *L* sets
 its outstanding count to zero and returns those slots to the pool.
 
 The cap of four credits keeps idle links from taking the whole pool. Seven
-links at the cap hold 28 slots, and at most 35 cells are held for
-reordering (section 9.4), so one slot is always free, or on its way out,
-for the link that must deliver the cell that closes a gap. Four credits
-cover a link's credit loop at one cell per eight cycles.
+links at the cap hold 28 slots. At most 35 cells wait behind a gap, since
+the hold cap of section 9.4.3 refuses a hold behind a gap once 35 cells
+are held. Every other slot in use holds a cell in the header queue, a cell
+that joins a release in progress, or a released cell, and each of these
+is freed without any further cell arriving. One slot is therefore always
+free, or on its way out, for the link that must deliver the cell that
+closes a gap. Four credits cover a link's credit loop at one cell per
+eight cycles.
 
 The restart code must last at least two cycles, so that a credit granted
 in the cycle before it is taken back at the partner too.
@@ -617,118 +622,268 @@ in the cycle before it is taken back at the partner too.
 
 Complete cells enter the header queue in the order of their beat 7, and
 cells completing in one cycle in link order. Each entry holds the cell's
-slot, source, destination, sequence and first flag. The reorder engine
-takes one operation per cycle from the queue, or one step of a release
-already begun.
+slot, source, destination, sequence and first flag. The operation path of
+the reorder engine takes one entry per cycle from the queue, whatever the
+outcome of the entry before it, except in the waits of section 9.4.5.
 
 A context's hold timer expiry enters the queue as an operation at the end
 of the cycle in which it expires, behind every header that entered at or
-before that edge.
+before that edge. The queue has room for every slot and every context at
+once and never fills.
 
-9.4 Reorder contexts
---------------------
+9.4 Reorder engine
+------------------
 
-The slice has N_CTX contexts, 32 in this design (section 5.4 of the plan). A
-context holds a source and destination, the
-expected sequence number *e*, a window of 16 held positions, and one
-timer. A header is matched with the context of its source and
-destination. Its offset is *o = (sequence - e) mod 4096*. The outcome of
-each case is given in the following table.
+The slice has N_CTX contexts, 32 in this design (section 5.4 of the plan).
+A context holds a source and destination, the expected sequence number
+*e*, the number of cells it holds, and one timer. A held cell stays in its
+receive slot, where the slot table marks it with its context. A held cell
+is found by its context and its whole 12-bit sequence number, so a
+context can hold a cell at any offset from 1 to 2047.
+
+The engine has two paths. The operation path takes every header and
+expiry from the header queue, one per cycle, and decides its outcome. The
+release path releases held cells, one per cycle, for one context at a
+time. Both paths put the cells that they release into the egress queue,
+from which they leave on ``cout`` one per cycle (section 9.5). A cell is
+released either by the operation path on arrival or by the release path
+from its hold, never by both.
+
+A context is *releasing* from the cycle in which a release of it is
+requested until the release ends. The release path takes requests in the
+order in which they were made. Each context has at most one request
+queued or in progress.
+
+9.4.1 Operation outcomes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A header is matched with the context of its source and destination. Its
+offset is *o = (sequence - e) mod 4096*. The outcome of each case is given
+in the following table, in which the first row that applies is taken.
 
 ==================================================  ==============================================
 Case                                                Outcome
 ==================================================  ==============================================
-no context, one free, not first, sequence 1 to 16   the lowest free context is taken with *e* = 0,
-                                                    and the cell is held in position *sequence*
+no context, one free, not first, sequence 1 to 35   the lowest free context is taken with *e* = 0,
+                                                    and the cell is held
 no context, one free, any other header              the lowest free context is taken, *e* set to
                                                     sequence + 1, and the cell released
 no context, none free                               the cell is released; no context is taken
-first flag set, 1 ≤ *o* < 2048                      held cells are released in order, then the
-                                                    cell; *e* becomes sequence + 1
-*o* = 0, first flag or not                          the cell is released, then the held cells
-                                                    from *e + 1* onwards while consecutive, one
-                                                    per cycle; *e* moves past the last released
-1 ≤ *o* ≤ 16, position free                         the cell is held in position *o*
-1 ≤ *o* ≤ 16, position taken                        the cell is released (a duplicate); the
-                                                    held cell stays
-17 ≤ *o* < 2048                                     held cells are released in order, then the
-                                                    cell; *e* becomes sequence + 1
 *o* ≥ 2048, first flag or not                       the cell is late and is released; *e* is
                                                     unchanged
-expiry, timer not restarted                         held cells are released in order; the
-                                                    context stays until its idle timer frees it
-expiry, timer restarted                             nothing
-expiry, nothing held                                nothing
+first flag set, 1 ≤ *o* < 2048, nothing held and    the cell is released, and *e* becomes
+not releasing                                       sequence + 1
+first flag set, 1 ≤ *o* < 2048, releasing           the header waits until the context is not
+                                                    releasing, then is taken again
+first flag set, 1 ≤ *o* < 2048, cells held          a flush of the context is requested, and the
+                                                    header waits until the flush ends, then is
+                                                    taken again
+*o* = 0, not releasing                              the cell is released and *e* becomes
+                                                    sequence + 1; if the cell numbered
+                                                    sequence + 1 is held, a run of the context is
+                                                    requested
+*o* = 0, releasing, number not held                 the cell is held (it joins the release)
+1 ≤ *o* < 2048 or releasing, number held            the cell is released (a duplicate); the held
+                                                    cell stays
+1 ≤ *o* < 2048, number not held                     the cell is held
+expiry, timer not restarted, cells held             a flush of the context is requested
+expiry, timer restarted or nothing held             nothing
 ==================================================  ==============================================
+
+The first row and the row "1 ≤ *o* < 2048, number not held" are subject
+to the hold cap (section 9.4.3). A cell that joins a release is not. An
+expiry never finds its context releasing with the timer not restarted,
+because a run is requested only as *e* advances, and R2 waits behind the
+header that caused a flush until the flush has advanced *e*. Each flush
+requested by a first flag counts in ``FLUSHES``. A first flag at *o* = 0 is
+taken like any cell at *e*, so that cell 0 of a new sequence leaves ahead
+of the later cells that opened its context and wait there.
 
 A source starts a new sequence at 0 after every idle gap that has freed
 its context, and only then. A header without the first flag that finds no
-context and is numbered 1 to 16 is therefore taken to have overtaken the
-early cells of a new sequence on another link, and it waits for them in a
-context that expects 0. A source that this slice sees in mid-sequence after
-its own reset loses at most one hold timeout this way, and its order is
-kept. So does a source that goes on in mid-sequence after an idle gap,
+context and is numbered 1 to 35 is therefore taken to have overtaken the
+early cells of a new sequence on other links, and it waits for them in a
+context that expects 0. The bound of 35 is the hold cap, since no more
+early cells could be held. A source that this slice sees in mid-sequence
+after its own reset loses at most one hold timeout this way, and its order
+is kept. So does a source that goes on in mid-sequence after an idle gap,
 against the rule above.
 
-At most 35 cells are held in the slice. Before a cell would become the
-36th, the context that has held longest (the greatest hold timer value,
-lowest index on ties) releases its held cells in order across its gap, and
-the header is then taken again as a new operation.
+9.4.2 Runs and flushes
+~~~~~~~~~~~~~~~~~~~~~~
 
-"Released in order" means every held cell of the context in increasing
-offset, one per cycle, after which *e* is one past the last released
-cell.
+The release path works on one context at a time, in one of two modes.
+
+A *run* releases the held cells of its context from *e* upwards while
+they are consecutive, one per cycle. Each release sets *e* one past the
+released cell. The run ends in the cycle in which it releases a cell and
+the next number is not held, or the context is left holding nothing.
+Because a run is requested only when the cell at the new *e* is held, a
+run releases a cell in every one of its cycles.
+
+A *flush* releases every held cell of its context in increasing offset.
+It takes one cycle to begin, in which it releases nothing. In each
+following cycle it releases the cell at *e* if that number is held, and
+sets *e* one higher whether or not it did, so it passes every number
+that it steps over without a cell. It ends in the cycle in which the
+context is left holding nothing. A flush of a context whose last held
+cell has offset *m* therefore takes *m + 1* cycles.
+
+A cell that the operation path holds for the
+context in the same cycle counts as held for the end of a run or flush,
+and one held at the number that the run or flush is at, or at the next, is
+released in turn.
+
+9.4.3 Hold cap
+~~~~~~~~~~~~~~
+
+A header whose outcome is a hold subject to the cap waits in R2 while 35
+or more cells are held in the slice, counting the cells that joined a
+release. In every cycle of its wait it is taken again from its context as
+it then stands, so the release path can change its outcome.
+
+While such a header waits and the release path has no request queued or
+in progress, the context that has held longest (the greatest hold timer
+value, lowest index on ties) is chosen, which takes N_CTX / 8 cycles, and
+a flush of it is requested. No release request is taken while the choice
+is made. Each such flush counts in ``FLUSHES``. A context that is
+releasing is never chosen, because the choice waits for the release path
+to fall idle first.
+
+9.4.4 Timers, expiries and idle frees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timer of a context with cells held counts cycles from the operation
 that held its first cell, and restarts whenever *e* advances while cells
-are still held. In every cycle in which it stands at or above
-``HOLD_TIMEOUT`` and no expiry of the context is queued, one expiry
-operation is queued, so a timer that reaches the timeout while an earlier
-expiry waits queues its own once that one is taken. The timer of a context
-with nothing held counts cycles since its last operation, and at
-``IDLE_TIMEOUT`` the context is freed, unless an expiry of it is queued or
-an operation in the engine names it that cycle. "Timer restarted" in the
-table means restarted after the expiry was queued.
+are still held, whichever path advances it. In every cycle in which it
+stands at or above ``HOLD_TIMEOUT``, the context is not releasing, and no
+expiry of the context is queued, one expiry operation is queued. A timer
+that reaches the timeout while an earlier expiry waits queues its own
+once that one is taken. "Timer restarted" in the outcome table means
+restarted after the expiry was queued. Each expiry that requests a flush
+counts in ``TIMEOUTS``.
 
-The engine is a two-stage pipeline. R1 looks up the context of an
-operation in the table as it stands at the start of the cycle, and R2
-computes the outcome and writes the context back. When R2 writes a context
-in the same cycle, R1 takes R2's new value if the operation's source and
-destination match R2's (for an expiry or a release step, if the context
-number matches). No other path bypasses the table. A release of more than
-one cell runs as one step per cycle, and the next operation waits in R1
-until the release ends, so cells leave in the order of the operations. A
-header that finds the hold cap is taken again after the flush of the
-longest holder. Expiries found in one cycle are queued one per cycle,
-lowest context first. While the engine waits for an egress credit, R1 and R2
-hold their operations, and the timers and the header queue go on.
+The timer of a context with nothing held counts cycles since its last
+operation, and a release path cycle on the context counts as one. At
+``IDLE_TIMEOUT`` the context is freed, unless it is releasing, an expiry
+of it is queued, or an operation in R1 or R2 names it in that cycle.
+
+9.4.5 Pipeline
+~~~~~~~~~~~~~~
+
+The stages of both paths are given in the following table. An operation
+that reaches the head of an empty pipeline in cycle *q* is in R0 in
+*q + 1*, R1 in *q + 2* and R2 in *q + 3*. A request that R2 makes in
+cycle *t* is in X0 in *t + 1* at the earliest and releases its first cell
+from X1 in *t + 2*.
+
+=====  ====================================  ====================================
+Stage  Reads                                 Writes
+=====  ====================================  ====================================
+R0     head of the header queue, the         none
+       header in the slot table
+R1     the contexts, matched on source and   none
+       destination, as they stand at the
+       end of the cycle (after the writes
+       of R2 and X1 in that cycle)
+R2     its context as read in R1, the slot   the context (*e*, held count, timer,
+       table for the number of the header    request), the slot table's hold mark,
+       (or for sequence + 1 at *o* = 0 and   the release queue, the egress queue
+       not releasing)
+X0     the head of the release queue, its    none
+       context (*e*, held count, mode)
+X1     its context, the slot table for the   the context (*e*, held count,
+       number after the one it releases      timer), the slot table's hold
+                                             mark, the egress queue
+=====  ====================================  ====================================
+
+X0 takes the next request in the cycle in which X1 ends a release, or in
+any cycle in which X1 is idle, so releases follow one another without a
+gap.
+
+In a cycle in which both paths act on one context, the operation path
+acts first, and the release path sees the cell that R2 holds and the held
+count that results. The operation path sees the release path's writes of
+a cycle from the next cycle, through R1. An operation that waits in R2
+sees every write to its context as it is made. R2 never changes *e* of a
+context that is releasing, and the release path never works on a context
+that is not, so only the held count and the timer are written by both
+paths, and their writes of one cycle combine.
+
+The operation path waits in R2 only for a first flag that waits for its
+context's flush, for a header at the hold cap, and while the hold cap's
+choice is made. It never waits for the release path or for ``cout``. The
+release path never waits for the operation path.
+
+9.4.6 Order
+~~~~~~~~~~~
 
 The order that results is the following. Cells of one source and
 destination leave in sequence order, except that a cell whose number its
 context has passed leaves when it arrives and is counted in
 ``LATE_CELLS``. A context passes a number without its cell only when the
-context is taken by a cell numbered above 16 or with the first flag (or
-none is free), at a first flag, at a window overrun, at a hold-cap flush
-and at an expiry. Order is kept only if
-``IDLE_TIMEOUT`` exceeds the longest time that a cell can spend on the
-fabric's links and in the header queue, a source starts a new sequence
-only after an idle gap longer than ``IDLE_TIMEOUT`` plus that time, and no
-cell is overtaken by more than 16 later cells of its source and
-destination, which the window holds. Every
-cell in flight must also lie within 2048 of its source's next sequence
-number, so that offsets of 2048 and more mean late cells.
+context is taken by a cell numbered above 35 or with the first flag (or
+none is free), at a first flag with 1 ≤ *o* < 2048, and in a flush after
+the hold cap or an expiry.
+
+Order is kept only if ``IDLE_TIMEOUT`` exceeds the longest time that a
+cell can spend on the fabric's links and in the header queue, a source
+starts a new sequence only after an idle gap longer than ``IDLE_TIMEOUT``
+plus that time, no cell reaches R2 more than ``HOLD_TIMEOUT`` cycles after
+the first later cell of its source and destination was held, and no more
+than 35 cells wait behind gaps in the slice at once. Every cell in flight
+must also lie within 2048 of its source's next sequence number, so that
+offsets of 2048 and more mean late cells. A cell may be overtaken by any
+number of later cells of its own source and destination within these
+bounds.
+
+As an example, one source sends cell *n + k* on link *k mod 8* at the full
+rate, and link 0 delivers cell *n* three cell times (24 cycles) late. Its
+next cells on link 0 follow it 8 and 16 cycles later, so link 0 stays 24
+cycles late. Let cycle *t + k* be the cycle in which the header of cell
+*n + k* would reach R2 on time. The cycles are given in the following
+table.
+
+=====================  =====================================  ============
+R2 cycle               Header and outcome                     X1 releases
+=====================  =====================================  ============
+*t + 1* to *t + 23*    *n + 1* to *n + 23* but *n + 8* and    none
+                       *n + 16*, all held (21 cells)
+*t + 24*               *n*, released; *n + 1* is held, so a   none
+                       run is requested
+*t + 25*               *n + 25*, held                         none
+*t + 26*               *n + 26*, held                         *n + 1*
+*t + 32*               *n + 8* (link 0), held, and seen by    *n + 7*
+                       the run in the same cycle
+*t + 25 + k*           the next header, held                  *n + k*
+=====================  =====================================  ============
+
+The run never ends, because each link 0 cell reaches R2 in the cycle in
+which the run needs it. Every cell leaves in order, one per cycle, 21 or
+22 cells stay held, and the hold cap is not reached. With a window of 16
+positions, the context would have been flushed at offset 17 and cell *n*
+would have left late.
 
 9.5 Egress
 ----------
 
-Released cells leave on ``cout`` in release order, one per cycle, each
-using one of the six credits that the top's egress buffer gives to the
-slice. The slice's credit count is 6 after reset, is lowered by each cell
-sent, and is raised two cycles after a ``cout_credit`` pulse. The top
-frees an egress buffer entry when its cell is transferred on
-``dev_out<e>`` and pulses ``cout_credit`` in the next cycle. When no
-credit is left, the engine releases one more cell, which waits at the
-egress read until a credit returns, and then waits itself.
+Released cells enter the egress queue in release order, at most two in a
+cycle, the release path's cell ahead of the operation path's. The queue
+has an entry for every slot and never fills. Its cells leave on ``cout``
+in queue order, one per cycle, each using one of the six credits that the
+top's egress buffer gives to the slice. The slice's credit count is 6
+after reset, is lowered by each cell sent, and is raised two cycles after
+a ``cout_credit`` pulse. The top frees an egress buffer entry when its
+cell is transferred on ``dev_out<e>`` and pulses ``cout_credit`` in the
+next cycle.
+
+A cell that enters an empty egress queue at the end of cycle *t* is read
+from the receive buffer in *t + 1* and is on ``cout`` in *t + 3* if a
+credit is in hand. When no credit is left, one more cell is read, which
+waits at the egress read until a credit returns. Egress back-pressure
+stops only the egress read. Both paths of the engine, the timers and the
+header queue go on, and released cells wait in the egress queue, whose
+slots return to the pool only when they are read.
 
 10. Requests that meet
 ======================
@@ -749,6 +904,13 @@ two ingress ports ranking one slice first           the port earlier in the rota
                                                     its next usable slice or waits
 a header and a hold expiry on one context           the one that entered the header
                                                     queue first is taken first
+the operation path and the release path on one      the operation path acts first; the
+context in one cycle                                release path sees its hold and the
+                                                    held count
+a header at *e* of a context that is releasing      the cell joins the release and is
+                                                    released in turn
+two cells released in one cycle                     the release path's cell enters the
+                                                    egress queue first
 a restart code during a cell                        the partial cell is discarded and
                                                     its slot returns to the pool
 a ring access during a core reset                   performed after the reset
@@ -766,5 +928,5 @@ a refresh read and the ager on one macro            the refresh read goes first
 Stepping B changes two things, both in metal. In S2, a link whose aged
 load reads 15 is excluded unless every link reads 15 (a disabled link
 reads 15). Bit 2 of each slice's ``STATUS`` becomes a sticky flag, set
-when an expiry operation releases a context that still held cells, and
-cleared by writing 1.
+when an expiry operation requests the flush of a context that still holds
+cells (the event that ``TIMEOUTS`` counts), and cleared by writing 1.
