@@ -143,8 +143,10 @@ Transmit crossbar       512-bit rotation by the cycle count in three        none
                         registers
 Receive buffer          64 pooled slots in eight 64x64 macros, written      8 macros
                         through the same rotation, receive credits
-Reorder                 header queue, N_CTX contexts, slot table, release   1 cell
-                        engine, egress read and rotation into ``cout``
+Reorder                 header queue, N_CTX contexts, slot table with its   1 cell
+                        held-cell compares, operation path R0 to R2,
+                        release queue and release path X0 and X1, egress
+                        queue, egress read and rotation into ``cout``
 Group reports           S2's destination and the refresh destination,       none
                         one report in four cycles
 Register node           link enable, epoch length, timeouts, counters and   none
@@ -217,14 +219,66 @@ always ready, and the backpressure run with random ready.
 3.5 Receive throughput
 ----------------------
 
-The links deliver at most one cell per cycle to a slice. The reorder
-engine performs one operation or one release step per cycle (Interface
-Specification, section 9.3). A cell released on arrival costs one engine
-cycle, and a cell that is held costs two, its hold and its later release.
-The receive side therefore keeps one cell per cycle while cells arrive in
-order. When a fraction h of the cells is held, it moves 1/(1 + h) cell per
-cycle, and the header queue and the receive credits slow the links to that
-rate.
+The links deliver at most one cell per cycle to a slice, and ``cout``
+takes at most one. Between them the reorder engine has two paths
+(Interface Specification, section 9.4). The operation path takes one
+header per cycle whatever its outcome, so a hold costs it no more than a
+release. The release path releases one held cell per cycle, and a run
+releases a cell in every one of its cycles, since it is requested only
+when its first cell is held and it looks one number ahead. Released cells
+of both paths meet in the egress queue, which the egress read empties at
+one cell per cycle.
+
+When a share *h* of the cells is held, each cell that arrives costs the
+operation path one cycle, the release path *h* cycles and the egress read
+one cycle. The receive rate is therefore set by the busiest of the three,
+which is one cell per cycle for any *h* up to 1. The earlier engine spent one
+cycle on every operation and one on every release step, 1 + *h* cycles
+per cell. The rates that follow from the two rule
+sets are given in the following table, in cells per 1,000 cycles with the
+egress always ready. The case of link 0 is the worked case of the
+Interface Specification, section 9.4.6. The figures are derived from the
+rules and have not been measured, because the RTL still carries the
+earlier engine.
+
+=======================================  ==========  ==========  ========
+Case                                     Operation   Release     Receive
+                                         path load   path load   rate
+=======================================  ==========  ==========  ========
+cells in order                           1.0         0           1,000
+a quarter held                           1.0         0.25        1,000
+half held                                1.0         0.5         1,000
+link 0 late by 24 cycles (7/8 held)      1.0         0.875       1,000
+earlier engine, a quarter held           1.25        none        800
+=======================================  ==========  ==========  ========
+
+The operation path waits only at a first flag whose context holds cells,
+at the hold cap, and during the hold cap's choice of a context. None of
+these occurs while the hold cap is not reached and sequences run on, so
+they are left out of the steady state.
+
+The queues between the paths are sized as follows. Let *L* be the number
+of cells in the egress queue and *H* the number held. Each header adds one
+to *L + H*, whether its cell is released or held, and each egress read
+takes one away. With headers arriving at one per cycle, *L + H* rises only
+in a cycle in which the egress queue is empty, so *L* stays below the
+largest *H* reached plus one. The egress queue holds one entry for every
+slot, and it can never fill. In steady state it holds the cells that were
+released in bursts while the held count fell from its peak, and the delay
+that it adds is at most that peak in cycles. The release queue holds one
+entry per context, since a context has at most one request. The header
+queue keeps its depth of one entry for every slot and every context, with
+one more for the expiry, rounded up to 16 (112 entries at 32 contexts).
+
+None of these rates or depths depends on N_CTX. R1 matches a header with
+every context in one cycle at 32, 64 and 96 contexts alike, and the only
+step that counts contexts, the hold cap's choice in N_CTX / 8 cycles, is
+not taken in steady state. The slots set the one limit that remains. In
+the worked case of the Interface Specification, section 9.4.6, 21 or 22
+cells are held, and the cells in their beats, the header queue, both paths
+and the egress queue take about 16 slots more at one cell per cycle. About
+26 slots then remain for the links' credits, of which each link can use
+four.
 
 4. Clocks, resets and modes
 ===========================
@@ -331,10 +385,11 @@ Cell input buffer (8 x 512)                              4,100
 Load-table control, S1 to S3, ager, report queue         500
 Transmit slot lists, link schedule, transmit links       1,300
 Receive links, header capture, receive credits, pool     1,300
-Header queue, slot table, release engine, ``cout``       1,800
+Header queue, slot table, both reorder paths, ``cout``   1,800
+Egress queue (64 x 6)                                    400
 Register node and synchronizers                          400
-Reorder contexts                                         60 per context
-Slice at 64 contexts                                     13,200
+Reorder context and its release queue entry              66 per context
+Slice at 64 contexts                                     14,000
 =======================================================  ==============
 
 The top's flops are estimated in the following table. Its cell stages
@@ -435,6 +490,50 @@ The top's own cells, spares, taps and group-load macros take about
 14,350 um2, 28% of the strip. Counted as at sign-off, with the slices as
 macros, the top's utilization is about 71%.
 
+5.6 Reorder engine
+------------------
+
+Held cells need no storage of their own. A held cell stays in its receive
+slot, whose header register in the slot table already holds the whole
+12-bit sequence number, and the slot table's owner field (CONTEXT_W bits
+per slot) names its context. The engine finds a held cell by comparing
+every slot's hold mark, owner and sequence with a context and a number.
+It has two such compare ports over the 64 slots, one for R2 (the header's
+number, or the next number at *o* = 0) and one for X1 (the number after
+the cell that it releases), each of CONTEXT_W + 12 bits. The engine that
+this one replaces compared the owner and four sequence bits at one port.
+
+Each context loses its 16-bit window and gains a 6-bit held count and two
+flags, 54 flops in all. The release queue holds a context number and the
+slot of its first held cell per entry, and the egress queue a slot per
+entry. The change against the earlier engine is estimated in the
+following table. Flops are counted with the inverter that each needs
+(0.409 um2), compare bits as ``XNOR2x1_ASAP7_75t_R`` (0.175 um2), and the
+other gates, mostly the queues' multiplexers, at 0.12 um2.
+
+===========================================  ==========  ==========  ==========
+Item                                         32          64          96
+                                             contexts    contexts    contexts
+===========================================  ==========  ==========  ==========
+Context flops (window out, count in)         -256        -512        -768
+Release queue flops                          +394        +844        +1,358
+Egress queue flops                           +403        +403        +403
+Release path registers, less window steps    -12         -12         -12
+Flops in all                                 +529        +723        +981
+Compare bits (two ports against one)         +1,600      +1,664      +1,728
+Other gates                                  +2,035      +2,578      +3,185
+Cell area (um2)                              +740        +896        +1,085
+===========================================  ==========  ==========  ==========
+
+At 32 contexts the slice gains about 4,700 cells and 740 um2, 9% of the
+8,094 um2 that synthesis gave (run r10). In the outline of section 5.3,
+which stays at 230.04 x 115.02 um, utilization at placement rises from
+56.1% (run r11) to about 58.9%, and the routed figure from 58.8% (run r64)
+to about 61.6%. The slice then stands about three points above the
+plan's 56%, which the first placement of the new engine has to confirm.
+The egress queue could be cut to 40 entries, with both paths waiting
+while it is full, which would save about 100 um2.
+
 6. Floorplan
 ============
 
@@ -462,11 +561,23 @@ Receive links          south edge, east half                     receive link re
 Receive buffer         east half, above its link band            eight macros as on the west half, receive
                                                                  write crossbar and egress rotation in the
                                                                  channels
-Reorder                north-east, beside ``cout`` and           header queue, contexts, timers, slot table,
-                       ``gload``                                 release engine, ``cout`` register
+Reorder                north-east, beside ``cout`` and           header queue, contexts, timers, slot table
+                       ``gload``                                 and its compares, both reorder paths,
+                                                                 release and egress queues, ``cout``
+                                                                 register
 Register node          north edge, middle                        ring node, status and the other registers,
                                                                  beside the reorder timers
 =====================  ========================================  ==========================================
+
+The reorder region is placed from the slot table outwards, because both
+of its compare ports read every slot's owner and sequence (about 1,200
+wires each). The slot table and its compares stand at the region's
+south edge, next to the receive buffer's channels, with the egress queue
+between them and the receive buffer's read port. The operation path and
+the release path stand north of the slot table, with the release queue
+between them, and the contexts and their timers north of those, beside
+the register node. The spare clusters of section 11 stay between the
+timers and ``STATUS``, where stepping B's second change lands.
 
 Macros keep a 1 um halo. In each buffer the even macros (0, 2, 4 and 6)
 face each other across one channel and the odd macros across the other
@@ -767,8 +878,8 @@ each level is given in the following table. The top's 288 scan pins carry
 =======  ================  ===============  =====================  ===============
 Level    ``clk_core``      ``clk_ring``     Core flops (estimate)  Per chain
 =======  ================  ===============  =====================  ===============
-Slice    chains 0 to 46    chain 47         13,200 at 64           281 at 64,
-                                            contexts, 15,200 at    324 at 96
+Slice    chains 0 to 46    chain 47         14,000 at 64           298 at 64,
+                                            contexts, 16,100 at    343 at 96
                                             96
 Top      chains 0 to 94    chain 95         25,300                 267
 =======  ================  ===============  =====================  ===============
