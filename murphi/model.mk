@@ -6,6 +6,9 @@
 MODEL_DIR   := build/murphi
 MODEL_LIMIT := 300
 MODEL_CC    := cc -O2 -mcx16 -pthread
+
+# Verifier threads, fixed so that run times compare between machines
+MODEL_THREADS := 2
 MODELS      := receive_order reorder_pipeline load_row
 
 # Each model also runs as the interface specification stands, with every
@@ -37,7 +40,7 @@ $(MODEL_DIR)/%.specified.m: murphi/%.m
 	sed '$(SPECIFIED_SED)' $< > $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m | model-tools
-	rumur --quiet $($(basename $*)_FLAGS) --output $@ $<
+	rumur --quiet --threads $(MODEL_THREADS) $($(basename $*)_FLAGS) --output $@ $<
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -o $@ $<

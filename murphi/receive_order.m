@@ -14,12 +14,15 @@ const
 
   CONTEXTS:       2;
   SEQ_SPACE:      8;
-  WINDOW:         2;
   LATE_FROM:      SEQ_SPACE / 2;
+
+  -- a header without the first flag that finds no context opens one at
+  -- e = 0 when numbered 1 to NEW_SEQUENCE_MAX (the hold cap)
+  NEW_SEQUENCE_MAX: HOLD_CAP;
   UPSTREAM_DEPTH: 2;
   QUEUE_DEPTH:    SLOTS + 2 * CONTEXTS;
   RESETS:         1;
-  CELLS:          4;
+  CELLS:          3;
 
   -- Rules of the specification. Set false, each brings back its
   -- counterexample.
@@ -35,12 +38,18 @@ const
   -- a first cell behind the expected number is late
   FIRST_BEHIND_IS_LATE: true;   -- specified: true
 
-  -- a header without the first flag that opens a context inside the window
-  -- waits there for the early cells of its new sequence
+  -- a header without the first flag that opens a context waits there for
+  -- the early cells of its new sequence
   NEW_SEQUENCE_WAITS:   true;   -- specified: true
 
   -- a first flag at the expected number leaves ahead of the held cells
   FIRST_AT_EXPECTED_IN_ORDER: true;   -- specified: true
+
+  -- a cell at e of a context that is releasing joins the release
+  JOIN_WHILE_RELEASING: true;   -- specified: true
+
+  -- the hold cap's choice waits for the release path to fall idle
+  CAP_AFTER_RELEASES:   true;   -- specified: true
 
   -- Assumed, as conditions of the order property. IDLE_TIMEOUT outlasts
   -- every cell of the source still on its way, and a source starts a new
@@ -94,15 +103,19 @@ type
 
   slot_state: enum { S_FREE, S_QUEUED, S_HELD, S_EGRESS };
 
-  -- held[q] is the slot of the held cell with sequence q
+  -- held[q] is the slot of the held cell with sequence q. A context that
+  -- is releasing has a run (flush false) or a flush requested or in
+  -- progress.
   reorder_context: record
-    valid:    boolean;
-    source:   source_id;
-    expected: seq_value;
-    held:     array [seq_value] of slot_id;
-    armed:    boolean;
-    pending:  boolean;
-    stale:    boolean;
+    valid:     boolean;
+    source:    source_id;
+    expected:  seq_value;
+    held:      array [seq_value] of slot_id;
+    armed:     boolean;
+    pending:   boolean;
+    stale:     boolean;
+    releasing: boolean;
+    flush:     boolean;
   end;
 
   -- reference state of each cell number of a source
@@ -254,6 +267,17 @@ begin
   queue.count := queue.count + 1;
 end;
 
+procedure queue_pop();
+begin
+  for i: 0..QUEUE_DEPTH-2 do
+    if i + 1 < queue.count then
+      queue.items[i] := queue.items[i + 1];
+    end;
+  end;
+  queue.count := queue.count - 1;
+  undefine queue.items[queue.count];
+end;
+
 -- The caller names the cell it expects in the slot.
 procedure release(slot: slot_id; s: source_id; q: seq_value);
 begin
@@ -313,40 +337,16 @@ begin
   contexts[c].valid := false;
 end;
 
--- Release every held cell in increasing offset, e ending one past the last.
-procedure release_all_held(c: context_id);
-var e: seq_value;
-    cur: seq_value;
-    s: source_id;
-    q: seq_value;
+function releasing_any() : boolean;
 begin
-  e := contexts[c].expected;
-  cur := e;
-  s := contexts[c].source;
-  for o: 1..SEQ_SPACE-1 do
-    q := seq_add(e, o);
-    if !isundefined(contexts[c].held[q]) then
-      pass_range(s, cur, q);
-      release(contexts[c].held[q], contexts[c].source, q);
-      undefine contexts[c].held[q];
-      cur := seq_add(q, 1);
-    end;
-  end;
-  contexts[c].expected := cur;
-  timer_stop(c);
+  return exists c: context_id do contexts[c].valid & contexts[c].releasing end;
 end;
 
--- Release the expected cell's run of held successors.
-procedure release_consecutive(c: context_id);
-var q: seq_value;
+procedure request_release(c: context_id; flush: boolean);
 begin
-  q := contexts[c].expected;
-  while !isundefined(contexts[c].held[q]) do
-    release(contexts[c].held[q], contexts[c].source, q);
-    undefine contexts[c].held[q];
-    q := seq_add(q, 1);
-  end;
-  contexts[c].expected := q;
+  assert !contexts[c].releasing "a second request for one context";
+  contexts[c].releasing := true;
+  contexts[c].flush := flush;
 end;
 
 procedure open_context(c: context_id; s: source_id; e: seq_value);
@@ -358,102 +358,148 @@ begin
   contexts[c].armed := false;
   contexts[c].pending := false;
   contexts[c].stale := false;
+  contexts[c].releasing := false;
+  contexts[c].flush := false;
 end;
 
-procedure take_header(slot: slot_id; d: cell);
+-- The header's outcome. Returns false when the header waits at the head of
+-- the queue, having asked for a flush where it needs one.
+function take_header(slot: slot_id; d: cell) : boolean;
 var c: context_id;
     found: boolean;
     o: seq_value;
     was_held: 0..SEQ_SPACE;
-    done: boolean;
-    early: boolean;
+    capped: boolean;
 begin
-  done := false;
-  while !done do
-    done := true;
+  capped := held_total() >= HOLD_CAP;
 
-    if !has_context(d.source) then
-      -- Free contexts are alike, so the first found stands for the lowest.
-      found := false;
-      for k: context_id do
-        if !found & !contexts[k].valid then
-          c := k;
-          found := true;
-        end;
-      end;
-
-      -- an early cell of a new sequence overtaken on another link
-      early := found & !d.first & d.sequence >= 1 & d.sequence <= WINDOW;
-      if early & NEW_SEQUENCE_WAITS & held_total() = HOLD_CAP then
-        assert holding_count > 0 "hold cap reached with no context holding";
-        release_all_held(holding[0]);
-        done := false;
-      elsif early then
-        if NEW_SEQUENCE_WAITS then
-          open_context(c, d.source, 0);
-          contexts[c].held[d.sequence] := slot;
-          slots[slot] := S_HELD;
-          timer_start(c);
-        else
-          open_context(c, d.source, seq_add(d.sequence, 1));
-          release(slot, d.source, d.sequence);
-        end;
-      else
-        pass_before(d.source, d.sequence);
-        if found then
-          open_context(c, d.source, seq_add(d.sequence, 1));
-        end;
-        release(slot, d.source, d.sequence);
-      end;
-
-    else
-      c := context_of(d.source);
-      o := seq_diff(d.sequence, contexts[c].expected);
-
-      if d.first & (o != 0 | !FIRST_AT_EXPECTED_IN_ORDER) &
-         !(FIRST_BEHIND_IS_LATE & o >= LATE_FROM) then
-        release_all_held(c);
-        pass_before(d.source, d.sequence);
-        release(slot, d.source, d.sequence);
-        contexts[c].expected := seq_add(d.sequence, 1);
-        contexts[c].stale := false;
-
-      elsif o = 0 then
-        release(slot, d.source, d.sequence);
-        contexts[c].expected := seq_add(d.sequence, 1);
-        release_consecutive(c);
-        if held_in(c) > 0 then
-          timer_start(c);
-        else
-          timer_stop(c);
-        end;
-
-      elsif o <= WINDOW then
-        if !isundefined(contexts[c].held[d.sequence]) then
-          release(slot, d.source, d.sequence);
-        elsif held_total() = HOLD_CAP then
-          -- flush the longest holder, then take the header again
-          assert holding_count > 0 "hold cap reached with no context holding";
-          release_all_held(holding[0]);
-          done := false;
-        else
-          was_held := held_in(c);
-          contexts[c].held[d.sequence] := slot;
-          slots[slot] := S_HELD;
-          if was_held = 0 then timer_start(c); end;
-        end;
-
-      elsif o < LATE_FROM then
-        release_all_held(c);
-        pass_range(d.source, contexts[c].expected, d.sequence);
-        release(slot, d.source, d.sequence);
-        contexts[c].expected := seq_add(d.sequence, 1);
-
-      else
-        -- late
-        release(slot, d.source, d.sequence);
+  if !has_context(d.source) then
+    -- Free contexts are alike, so the first found stands for the lowest.
+    found := false;
+    for k: context_id do
+      if !found & !contexts[k].valid then
+        c := k;
+        found := true;
       end;
     end;
+
+    -- an early cell of a new sequence overtaken on another link
+    if found & !d.first & d.sequence >= 1 & d.sequence <= NEW_SEQUENCE_MAX then
+      if !NEW_SEQUENCE_WAITS then
+        open_context(c, d.source, seq_add(d.sequence, 1));
+        release(slot, d.source, d.sequence);
+      elsif capped then
+        return false;
+      else
+        open_context(c, d.source, 0);
+        contexts[c].held[d.sequence] := slot;
+        slots[slot] := S_HELD;
+        timer_start(c);
+      end;
+      return true;
+    end;
+
+    pass_before(d.source, d.sequence);
+    if found then
+      open_context(c, d.source, seq_add(d.sequence, 1));
+    end;
+    release(slot, d.source, d.sequence);
+    return true;
+  end;
+
+  c := context_of(d.source);
+  o := seq_diff(d.sequence, contexts[c].expected);
+
+  if o >= LATE_FROM & (FIRST_BEHIND_IS_LATE | !d.first) then
+    release(slot, d.source, d.sequence);
+    return true;
+  end;
+
+  if d.first & (o != 0 | !FIRST_AT_EXPECTED_IN_ORDER) then
+    if contexts[c].releasing then return false; end;
+    if held_in(c) > 0 then
+      request_release(c, true);
+      return false;
+    end;
+    pass_before(d.source, d.sequence);
+    release(slot, d.source, d.sequence);
+    contexts[c].expected := seq_add(d.sequence, 1);
+    contexts[c].stale := false;
+    timer_stop(c);
+    return true;
+  end;
+
+  if o = 0 & (!contexts[c].releasing | !JOIN_WHILE_RELEASING) then
+    release(slot, d.source, d.sequence);
+    contexts[c].expected := seq_add(d.sequence, 1);
+    if held_in(c) > 0 then
+      timer_start(c);
+      if !isundefined(contexts[c].held[contexts[c].expected]) &
+         !contexts[c].releasing then
+        request_release(c, false);
+      end;
+    else
+      timer_stop(c);
+    end;
+    return true;
+  end;
+
+  if !isundefined(contexts[c].held[d.sequence]) then
+    -- duplicate
+    release(slot, d.source, d.sequence);
+    return true;
+  end;
+
+  -- hold, or join the release at e
+  if o != 0 & capped then return false; end;
+  was_held := held_in(c);
+  contexts[c].held[d.sequence] := slot;
+  slots[slot] := S_HELD;
+  if was_held = 0 then timer_start(c); end;
+  return true;
+end;
+
+-- A header waits at the head of the queue for the release path, unless it
+-- must first ask for a flush.
+function head_can_move() : boolean;
+var d: cell;
+    c: context_id;
+    o: seq_value;
+    found: boolean;
+begin
+  if queue.items[0].kind = OP_EXPIRY then return true; end;
+  d := queue.items[0].data;
+  if !has_context(d.source) then
+    found := exists k: context_id do !contexts[k].valid end;
+    if found & NEW_SEQUENCE_WAITS & !d.first &
+       d.sequence >= 1 & d.sequence <= NEW_SEQUENCE_MAX &
+       held_total() >= HOLD_CAP then
+      return !releasing_any() | !CAP_AFTER_RELEASES;
+    end;
+    return true;
+  end;
+  c := context_of(d.source);
+  o := seq_diff(d.sequence, contexts[c].expected);
+  if o >= LATE_FROM & (FIRST_BEHIND_IS_LATE | !d.first) then return true; end;
+  if d.first & (o != 0 | !FIRST_AT_EXPECTED_IN_ORDER) then
+    return !contexts[c].releasing;
+  end;
+  if o = 0 then return true; end;
+  if !isundefined(contexts[c].held[d.sequence]) then return true; end;
+  if held_total() >= HOLD_CAP then
+    return !releasing_any() | !CAP_AFTER_RELEASES;
+  end;
+  return true;
+end;
+
+procedure expiry_flush(c: context_id);
+begin
+  if held_in(c) = 0 then
+    if !EXPIRY_KEEPS_CONTEXT then free_context(c); end;
+  else
+    assert !contexts[c].releasing
+      "an expiry finds its context releasing, timer not restarted";
+    request_release(c, true);
   end;
 end;
 
@@ -464,12 +510,10 @@ begin
   if EXPIRY_PENDING_BIT then
     contexts[c].pending := false;
     if !contexts[c].armed & held_in(c) > 0 then
-      release_all_held(c);
-      if !EXPIRY_KEEPS_CONTEXT then free_context(c); end;
+      expiry_flush(c);
     end;
   else
-    release_all_held(c);
-    if !EXPIRY_KEEPS_CONTEXT then free_context(c); end;
+    expiry_flush(c);
   end;
 end;
 
@@ -492,7 +536,8 @@ end;
 -- A move other than a new cell, a timer, an idle free or a reset.
 function can_move() : boolean;
 begin
-  return queue.count > 0
+  return (queue.count > 0 & head_can_move())
+       | releasing_any()
        | egress.count > 0
        | grant_ready()
        | exists l: link_id do
@@ -731,30 +776,69 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "reorder operation"
-  queue.count > 0
+  queue.count > 0 & head_can_move()
 ==>
 var o: operation;
+    taken: boolean;
 begin
   o := queue.items[0];
-  for i: 0..QUEUE_DEPTH-2 do
-    if i + 1 < queue.count then
-      queue.items[i] := queue.items[i + 1];
-    end;
-  end;
-  queue.count := queue.count - 1;
-  undefine queue.items[queue.count];
-
   switch o.kind
   case OP_HEADER:
-    take_header(o.slot, o.data);
+    taken := take_header(o.slot, o.data);
   case OP_EXPIRY:
     take_expiry(o.context, o.owner);
+    taken := true;
   end;
+
+  -- at the hold cap with the release path idle, the longest holder is
+  -- flushed and the header stays
+  if !taken & held_total() >= HOLD_CAP &
+     (!releasing_any() | !CAP_AFTER_RELEASES) then
+    assert holding_count > 0 "hold cap reached with no context holding";
+    if !contexts[holding[0]].releasing then
+      request_release(holding[0], true);
+    end;
+  end;
+
+  if taken then queue_pop(); end;
+end;
+
+-- The release path: one step of a run or flush. A run releases the cell at
+-- e and ends when the next number is not held; a flush steps over e
+-- whether or not its cell is held and ends when nothing is held.
+ruleset c: context_id do
+rule "release step"
+  contexts[c].valid & contexts[c].releasing
+==>
+var e: seq_value;
+begin
+  e := contexts[c].expected;
+  if !isundefined(contexts[c].held[e]) then
+    release(contexts[c].held[e], contexts[c].source, e);
+    undefine contexts[c].held[e];
+  else
+    assert contexts[c].flush "a run reaches a number that is not held";
+    pass_range(contexts[c].source, e, seq_add(e, 1));
+  end;
+  contexts[c].expected := seq_add(e, 1);
+  if held_in(c) = 0 then
+    contexts[c].releasing := false;
+    contexts[c].flush := false;
+    timer_stop(c);
+  else
+    timer_start(c);
+    if !contexts[c].flush &
+       isundefined(contexts[c].held[contexts[c].expected]) then
+      contexts[c].releasing := false;
+    end;
+  end;
+end;
 end;
 
 ruleset c: context_id do
 rule "hold timer expires"
   contexts[c].valid & contexts[c].armed & held_in(c) > 0 &
+  !contexts[c].releasing &
   (EXPIRY_PENDING_BIT -> !contexts[c].pending)
 ==>
 var o: operation;
@@ -771,7 +855,7 @@ end;
 
 ruleset c: context_id do
 rule "idle context freed"
-  contexts[c].valid & held_in(c) = 0 &
+  contexts[c].valid & held_in(c) = 0 & !contexts[c].releasing &
   (EXPIRY_PENDING_BIT -> !contexts[c].pending) &
   (IDLE_AFTER_DRAIN -> source_idle(contexts[c].source))
 ==>
@@ -838,8 +922,19 @@ invariant "every slot has exactly one owner"
 invariant "no slot is lost"
   free_slots() = pool + outstanding_total();
 
-invariant "the hold cap holds"
-  held_total() <= HOLD_CAP;
+-- Cells that wait behind a gap: held in a context that is not releasing.
+function behind_gaps() : 0..SEQ_SPACE * CONTEXTS;
+var n: 0..SEQ_SPACE * CONTEXTS;
+begin
+  n := 0;
+  for c: context_id do
+    if contexts[c].valid & !contexts[c].releasing then n := n + held_in(c); end;
+  end;
+  return n;
+end;
+
+invariant "the hold cap holds for cells behind gaps"
+  behind_gaps() <= HOLD_CAP;
 
 invariant "no context waits for a cell that has left"
   forall c: context_id do

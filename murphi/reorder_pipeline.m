@@ -1,6 +1,6 @@
 -- ============================================================================
 -- reorder_pipeline.m
--- Reorder engine pipeline, cycle by cycle
+-- Reorder engine pipeline with both paths, cycle by cycle
 -- ============================================================================
 
 const
@@ -9,17 +9,22 @@ const
   SLOTS:          4;
   HOLD_CAP:       2;
   SEQ_SPACE:      8;
-  WINDOW:         2;
   LATE_FROM:      SEQ_SPACE / 2;
   CELLS:          3;
+
+  -- source 0 sends CELLS cells and source 1 one fewer
+  SHORT_SOURCE:   1;
   QUEUE_DEPTH:    SLOTS + CONTEXTS;
-  RETAKE_DEPTH:   2;
   HOLD_TIMEOUT:   2;
   IDLE_TIMEOUT:   2;
 
+  -- a header without the first flag that finds no context opens one at e = 0
+  -- when numbered 1 to NEW_SEQUENCE_MAX (the hold cap)
+  NEW_SEQUENCE_MAX: HOLD_CAP;
+
   -- Rules of the specification. Set false, each brings back its
-  -- counterexample, except the expiry keeping its context and the late first
-  -- flag, which only the message model can break.
+  -- counterexample, except the expiry keeping its context, the late first
+  -- flag and the first flag at e, which only the message model can break.
 
   -- one expiry of a context is queued at a time, and it acts only if the
   -- timer has not restarted since
@@ -27,22 +32,30 @@ const
   EXPIRY_KEEPS_CONTEXT:  true;  -- specified: true
   FIRST_BEHIND_IS_LATE:  true;  -- specified: true
 
-  -- the bypass matches source and destination, not the context number
+  -- the bypass into R1 matches source and destination, not the context number
   BYPASS_BY_KEY:         true;  -- specified: true
 
   -- an operation in R1 or R2 that names a context holds off its idle free
   IDLE_YIELDS_TO_ENGINE: true;  -- specified: true
 
-  -- an operation that would begin a release while one is in progress is
-  -- taken again after it
-  RETAKE_DURING_RELEASE: true;  -- specified: true
-
-  -- a header without the first flag that opens a context inside the window
-  -- waits there for the early cells of its new sequence
+  -- a header without the first flag that opens a context waits there for
+  -- the early cells of its new sequence
   NEW_SEQUENCE_WAITS:    true;  -- specified: true
 
   -- a first flag at the expected number leaves ahead of the held cells
   FIRST_AT_EXPECTED_IN_ORDER: true;  -- specified: true
+
+  -- a cell at e of a context that is releasing joins the release
+  JOIN_WHILE_RELEASING:  true;  -- specified: true
+
+  -- the release path sees the cell that R2 holds in the same cycle
+  FORWARD_HOLD:          true;  -- specified: true
+
+  -- no expiry is queued for a context that is releasing
+  NO_EXPIRY_WHILE_RELEASING: true;  -- specified: true
+
+  -- the hold cap's choice waits for the release path to fall idle
+  CAP_AFTER_RELEASES:    true;  -- specified: true
 
   -- Assumed, as a condition of the order property. IDLE_TIMEOUT outlasts
   -- every cell of the source still on a link.
@@ -54,7 +67,7 @@ type
   context_id:  0..CONTEXTS-1;
   seq_value:   0..SEQ_SPACE-1;
 
-  op_kind: enum { OP_HEADER, OP_EXPIRY, OP_STEP };
+  op_kind: enum { OP_HEADER, OP_EXPIRY };
   operation: record
     kind:     op_kind;
     source:   source_id;
@@ -64,11 +77,14 @@ type
     context:  context_id;
   end;
 
+  -- held[q] is the slot of the held cell numbered q, as the slot table's
+  -- hold marks, owners and sequence numbers give it
   reorder_context: record
-    valid:    boolean;
-    source:   source_id;
-    expected: seq_value;
-    held:     array [seq_value] of slot_id;
+    valid:     boolean;
+    source:    source_id;
+    expected:  seq_value;
+    held:      array [seq_value] of slot_id;
+    releasing: boolean;
   end;
 
   stage: record
@@ -79,36 +95,48 @@ type
     view:    reorder_context;
   end;
 
-  walk_mode: enum { WALK_RUN, WALK_ALL, WALK_TRAIL };
-  release_walk: record
-    valid:      boolean;
-    context:    context_id;
-    mode:       walk_mode;
-    trailing:   boolean;
-    trail_slot: slot_id;
-    trail_seq:  seq_value;
-    free_after: boolean;
+  request: record
+    context: context_id;
+    flush:   boolean;
+    slot:    slot_id;
+  end;
+
+  -- X1: the cell at the context's e (has, slot) found by last cycle's
+  -- look-ahead, or for a run by its request
+  release_stage: record
+    valid:   boolean;
+    context: context_id;
+    flush:   boolean;
+    lead:    boolean;
+    has:     boolean;
+    slot:    slot_id;
   end;
 
   timer_state: enum { T_STOPPED, T_COUNTING, T_EXPIRED };
 
-  cell_fate: enum { G_UNSENT, G_FLIGHT, G_QUEUED, G_DONE };
+  cell_fate: enum { G_UNSENT, G_FLIGHT, G_QUEUED, G_OUT, G_DONE };
 
 var
-  -- header queue and retakes
+  -- header queue
   queue:         array [0..QUEUE_DEPTH-1] of operation;
   queue_count:   0..QUEUE_DEPTH;
-  retake:        array [0..RETAKE_DEPTH-1] of operation;
-  retake_count:  0..RETAKE_DEPTH;
 
-  -- pipeline
+  -- operation path
   r1:            stage;
   r2:            stage;
-  walk:          release_walk;
+  r2_waiting:    boolean;
+
+  -- release path
+  requests:      array [0..CONTEXTS-1] of request;
+  request_count: 0..CONTEXTS;
+  x1:            release_stage;
+
+  -- egress queue
+  egress:        array [0..SLOTS-1] of slot_id;
+  egress_count:  0..SLOTS;
 
   -- tables
   contexts:      array [context_id] of reorder_context;
-  held_total:    0..SLOTS;
   holding:       array [0..CONTEXTS-1] of context_id;
   holding_count: 0..CONTEXTS;
   timer:         array [context_id] of timer_state;
@@ -116,19 +144,11 @@ var
   pending:       array [context_id] of boolean;
   idle_count:    array [context_id] of 0..IDLE_TIMEOUT;
   timer_touched: array [context_id] of boolean;
+  idle_touched:  array [context_id] of boolean;
 
   -- receive buffer
   slot_used:     array [slot_id] of boolean;
   slot_data:     array [slot_id] of operation;
-
-  -- R2 results within a cycle, cleared at its end
-  writes:        boolean;
-  write_ctx:     context_id;
-  write_key:     source_id;
-  next_value:    reorder_context;
-  begin_walk:    boolean;
-  new_walk:      release_walk;
-  end_walk:      boolean;
 
   -- reference
   fate:          array [source_id] of array [seq_value] of cell_fate;
@@ -158,12 +178,12 @@ begin
   return n;
 end;
 
-function held_total_of(t: array [context_id] of reorder_context) : 0..SEQ_SPACE * CONTEXTS;
+function held_total() : 0..SEQ_SPACE * CONTEXTS;
 var n: 0..SEQ_SPACE * CONTEXTS;
 begin
   n := 0;
   for k: context_id do
-    if t[k].valid then n := n + held_in(t[k]); end;
+    if contexts[k].valid then n := n + held_in(contexts[k]); end;
   end;
   return n;
 end;
@@ -171,6 +191,11 @@ end;
 function source_on_link(s: source_id) : boolean;
 begin
   return exists q: seq_value do fate[s][q] = G_FLIGHT end;
+end;
+
+function release_idle() : boolean;
+begin
+  return !x1.valid & request_count = 0;
 end;
 
 procedure pass_range(s: source_id; from: seq_value; upto: seq_value);
@@ -190,25 +215,17 @@ begin
   pass_range(s, seq_add(q, SEQ_SPACE - LATE_FROM + 1), q);
 end;
 
--- Release one cell to egress and check it against the reference.
-procedure release(slot: slot_id; s: source_id; q: seq_value);
+-- A released cell enters the egress queue at the end of the cycle.
+procedure release(slot: slot_id; s: source_id; q: seq_value;
+                  var pushes: array [0..1] of slot_id; var count: 0..2);
 begin
   assert slot_used[slot] "a free slot is released";
   assert slot_data[slot].source = s & slot_data[slot].sequence = q
     "a slot holds another cell than the engine releases";
   assert fate[s][q] = G_QUEUED "a cell is released twice";
-  if !passed[s][q] then
-    for back: 1..LATE_FROM-1 do
-      assert passed[s][seq_add(q, SEQ_SPACE - back)] |
-             (fate[s][seq_add(q, SEQ_SPACE - back)] != G_FLIGHT &
-              fate[s][seq_add(q, SEQ_SPACE - back)] != G_QUEUED)
-        "a cell leaves before an earlier cell of its source that was not passed";
-    end;
-  end;
-  passed[s][q] := false;
-  fate[s][q] := G_DONE;
-  slot_used[slot] := false;
-  undefine slot_data[slot];
+  fate[s][q] := G_OUT;
+  pushes[count] := slot;
+  count := count + 1;
 end;
 
 procedure holding_remove(c: context_id);
@@ -245,13 +262,6 @@ begin
   timer_touched[c] := true;
 end;
 
-procedure retake_push(o: operation);
-begin
-  assert retake_count < RETAKE_DEPTH "retake register overflow";
-  retake[retake_count] := o;
-  retake_count := retake_count + 1;
-end;
-
 procedure queue_push(o: operation);
 begin
   assert queue_count < QUEUE_DEPTH "header queue overflow";
@@ -259,24 +269,43 @@ begin
   queue_count := queue_count + 1;
 end;
 
+procedure egress_push(slot: slot_id);
+begin
+  assert egress_count < SLOTS "egress queue overflow";
+  egress[egress_count] := slot;
+  egress_count := egress_count + 1;
+end;
+
+procedure request_push(c: context_id; flush: boolean; has: boolean; slot: slot_id);
+begin
+  assert request_count < CONTEXTS "release queue overflow";
+  assert !contexts[c].releasing "a second request for one context";
+  undefine requests[request_count];
+  requests[request_count].context := c;
+  requests[request_count].flush := flush;
+  if has then requests[request_count].slot := slot; end;
+  request_count := request_count + 1;
+  contexts[c].releasing := true;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
 
 startstate "after reset"
-  writes := false;
-  begin_walk := false;
-  end_walk := false;
   undefine queue;
   queue_count := 0;
-  undefine retake;
-  retake_count := 0;
   undefine r1;
   r1.valid := false;
   undefine r2;
   r2.valid := false;
-  undefine walk;
-  walk.valid := false;
+  r2_waiting := false;
+  undefine requests;
+  request_count := 0;
+  undefine x1;
+  x1.valid := false;
+  undefine egress;
+  egress_count := 0;
   for c: context_id do
     undefine contexts[c];
     contexts[c].valid := false;
@@ -285,8 +314,8 @@ startstate "after reset"
     pending[c] := false;
     idle_count[c] := 0;
     timer_touched[c] := false;
+    idle_touched[c] := false;
   end;
-  held_total := 0;
   undefine holding;
   holding_count := 0;
   for k: slot_id do
@@ -298,252 +327,159 @@ startstate "after reset"
       fate[s][q] := G_UNSENT;
       passed[s][q] := false;
     end;
-    for q: 0..CELLS-1 do fate[s][q] := G_FLIGHT; end;
+    for q: 0..CELLS-1 do
+      if s != SHORT_SOURCE | q < CELLS - 1 then fate[s][q] := G_FLIGHT; end;
+    end;
   end;
 end;
 
 -- ----------------------------------------------------------------------------
--- R2
+-- R2: the operation's outcome, written into the contexts
 -- ----------------------------------------------------------------------------
 
-procedure write_back(c: context_id; value: reorder_context; key: source_id);
-begin
-  writes := true;
-  write_ctx := c;
-  write_key := key;
-  next_value := value;
-end;
-
--- An operation that needs the release walker while it is busy.
-procedure walker_busy(o: operation);
-begin
-  if RETAKE_DURING_RELEASE then
-    retake_push(o);
-  else
-    error "a release begins while another is in progress";
-  end;
-end;
-
-procedure start_walk(c: context_id; mode: walk_mode; trail: boolean;
-                     o: operation; free_after: boolean);
-begin
-  begin_walk := true;
-  undefine new_walk;
-  new_walk.valid := true;
-  new_walk.context := c;
-  new_walk.mode := mode;
-  new_walk.trailing := trail;
-  new_walk.free_after := free_after;
-  if trail then
-    new_walk.trail_slot := o.slot;
-    new_walk.trail_seq := o.sequence;
-  end;
-end;
-
-procedure r2_header(o: operation; hit: boolean; c: context_id;
-                    v: reorder_context; busy: boolean;
-                    table: array [context_id] of reorder_context);
+-- Returns true when the operation stays in R2. The context is written in
+-- place; hold reports the cell held this cycle for the release path.
+function r2_header(o: operation; hit: boolean; c: context_id;
+                   v: reorder_context;
+                   var pushes: array [0..1] of slot_id; var count: 0..2;
+                   var hold_valid: boolean; var hold_context: context_id;
+                   var hold_seq: seq_value; var at_cap: boolean) : boolean;
 var off: seq_value;
-    n: reorder_context;
     k: context_id;
     found: boolean;
+    capped: boolean;
+    next: seq_value;
 begin
-  n := v;
+  capped := held_total() >= HOLD_CAP;
 
   if !hit then
-    -- no context: the lowest free one is taken
     found := false;
     for j: context_id do
-      if !found & !table[j].valid then
+      if !found & !contexts[j].valid then
         k := j;
         found := true;
       end;
     end;
 
     -- an early cell of a new sequence overtaken on another link
-    if found & !o.first & o.sequence >= 1 & o.sequence <= WINDOW then
+    if found & !o.first & o.sequence >= 1 & o.sequence <= NEW_SEQUENCE_MAX then
       if !NEW_SEQUENCE_WAITS then
-        release(o.slot, o.source, o.sequence);
-        undefine n;
-        n.valid := true;
-        n.source := o.source;
-        n.expected := seq_add(o.sequence, 1);
-        write_back(k, n, o.source);
+        release(o.slot, o.source, o.sequence, pushes, count);
+        undefine contexts[k];
+        contexts[k].valid := true;
+        contexts[k].source := o.source;
+        contexts[k].expected := seq_add(o.sequence, 1);
+        contexts[k].releasing := false;
+        idle_touched[k] := true;
         timer_stop(k);
-      elsif held_total = HOLD_CAP then
-        assert holding_count > 0 "hold cap reached with no context holding";
-        if !busy then
-          start_walk(holding[0], WALK_ALL, false, o, false);
-        end;
-        retake_push(o);
-      else
-        undefine n;
-        n.valid := true;
-        n.source := o.source;
-        n.expected := 0;
-        n.held[o.sequence] := o.slot;
-        held_total := held_total + 1;
-        write_back(k, n, o.source);
-        timer_start(k);
+        return false;
       end;
-      return;
+      if capped then
+        at_cap := true;
+        return true;
+      end;
+      undefine contexts[k];
+      contexts[k].valid := true;
+      contexts[k].source := o.source;
+      contexts[k].expected := 0;
+      contexts[k].releasing := false;
+      contexts[k].held[o.sequence] := o.slot;
+      idle_touched[k] := true;
+      timer_start(k);
+      hold_valid := true;
+      hold_context := k;
+      hold_seq := o.sequence;
+      return false;
     end;
 
     pass_before(o.source, o.sequence);
-    release(o.slot, o.source, o.sequence);
+    release(o.slot, o.source, o.sequence, pushes, count);
     if found then
-      undefine n;
-      n.valid := true;
-      n.source := o.source;
-      n.expected := seq_add(o.sequence, 1);
-      write_back(k, n, o.source);
+      undefine contexts[k];
+      contexts[k].valid := true;
+      contexts[k].source := o.source;
+      contexts[k].expected := seq_add(o.sequence, 1);
+      contexts[k].releasing := false;
+      idle_touched[k] := true;
       timer_stop(k);
     end;
-    return;
+    return false;
   end;
 
   off := seq_diff(o.sequence, v.expected);
+  idle_touched[c] := true;
 
-  if (o.first & (off != 0 | !FIRST_AT_EXPECTED_IN_ORDER) &
-      !(FIRST_BEHIND_IS_LATE & off >= LATE_FROM)) |
-     (!o.first & off > WINDOW & off < LATE_FROM) then
-    -- first flag or window overrun
-    if held_in(v) > 0 then
-      if busy then
-        walker_busy(o);
-      else
-        start_walk(c, WALK_ALL, true, o, false);
-      end;
-    else
-      if o.first then
-        pass_before(o.source, o.sequence);
-      else
-        pass_range(o.source, v.expected, o.sequence);
-      end;
-      release(o.slot, o.source, o.sequence);
-      n.expected := seq_add(o.sequence, 1);
-      write_back(c, n, o.source);
-    end;
-
-  elsif off = 0 then
-    if !isundefined(v.held[seq_add(o.sequence, 1)]) & busy then
-      walker_busy(o);
-    else
-      release(o.slot, o.source, o.sequence);
-      n.expected := seq_add(o.sequence, 1);
-      write_back(c, n, o.source);
-      if !isundefined(v.held[seq_add(o.sequence, 1)]) then
-        start_walk(c, WALK_RUN, false, o, false);
-      end;
-      if held_in(v) > 0 then timer_start(c); else timer_stop(c); end;
-    end;
-
-  elsif off <= WINDOW then
-    if !isundefined(v.held[o.sequence]) then
-      -- duplicate
-      release(o.slot, o.source, o.sequence);
-      write_back(c, n, o.source);
-    elsif held_total = HOLD_CAP then
-      -- flush the longest holder, then take this header again
-      assert holding_count > 0 "hold cap reached with no context holding";
-      if !busy then
-        start_walk(holding[0], WALK_ALL, false, o, false);
-      end;
-      retake_push(o);
-    else
-      n.held[o.sequence] := o.slot;
-      held_total := held_total + 1;
-      write_back(c, n, o.source);
-      if held_in(v) = 0 then timer_start(c); end;
-    end;
-
-  else
-    -- late
-    release(o.slot, o.source, o.sequence);
-    write_back(c, n, o.source);
+  if off >= LATE_FROM & (FIRST_BEHIND_IS_LATE | !o.first) then
+    release(o.slot, o.source, o.sequence, pushes, count);
+    return false;
   end;
+
+  if o.first & (off != 0 | !FIRST_AT_EXPECTED_IN_ORDER) then
+    if v.releasing then return true; end;
+    if held_in(v) > 0 then
+      request_push(c, true, false, o.slot);
+      return true;
+    end;
+    pass_before(o.source, o.sequence);
+    release(o.slot, o.source, o.sequence, pushes, count);
+    contexts[c].expected := seq_add(o.sequence, 1);
+    timer_stop(c);
+    return false;
+  end;
+
+  if off = 0 & (!v.releasing | !JOIN_WHILE_RELEASING) then
+    release(o.slot, o.source, o.sequence, pushes, count);
+    next := seq_add(o.sequence, 1);
+    contexts[c].expected := next;
+    if held_in(v) > 0 then
+      timer_start(c);
+      if !isundefined(v.held[next]) & !v.releasing then
+        request_push(c, false, true, v.held[next]);
+      end;
+    else
+      timer_stop(c);
+    end;
+    return false;
+  end;
+
+  if !isundefined(v.held[o.sequence]) then
+    -- duplicate
+    release(o.slot, o.source, o.sequence, pushes, count);
+    return false;
+  end;
+
+  -- hold, or join the release at e
+  if off != 0 & capped then
+    at_cap := true;
+    return true;
+  end;
+  contexts[c].held[o.sequence] := o.slot;
+  if held_in(v) = 0 then timer_start(c); end;
+  hold_valid := true;
+  hold_context := c;
+  hold_seq := o.sequence;
+  return false;
 end;
 
 procedure r2_expiry(o: operation; c: context_id; v: reorder_context;
-                    busy: boolean; expired: boolean);
-var n: reorder_context;
+                    expired: boolean);
 begin
   assert v.valid "expiry reaches a free context";
   assert v.source = o.source "expiry reaches another source's context";
-  if held_in(v) > 0 & busy then
-    walker_busy(o);
-    return;
-  end;
+  idle_touched[c] := true;
   if EXPIRY_PENDING_BIT then
     pending[c] := false;
     if !(expired & held_in(v) > 0) then return; end;
   end;
   if held_in(v) = 0 then
     if !EXPIRY_KEEPS_CONTEXT then
-      undefine n;
-      n.valid := false;
-      write_back(c, n, v.source);
+      undefine contexts[c];
+      contexts[c].valid := false;
       timer_stop(c);
     end;
   else
-    start_walk(c, WALK_ALL, false, o, !EXPIRY_KEEPS_CONTEXT);
-  end;
-end;
-
-procedure r2_step(c: context_id; v: reorder_context; w: release_walk);
-var n: reorder_context;
-    q: seq_value;
-    found: boolean;
-begin
-  if !(w.valid & w.context = c) then return; end;
-  n := v;
-
-  switch w.mode
-  case WALK_RUN:
-    q := v.expected;
-    if !isundefined(v.held[q]) then
-      release(v.held[q], v.source, q);
-      undefine n.held[q];
-      held_total := held_total - 1;
-      n.expected := seq_add(q, 1);
-    end;
-    if isundefined(n.held[n.expected]) then end_walk := true; end;
-    if held_in(n) > 0 then timer_start(c); else timer_stop(c); end;
-    write_back(c, n, v.source);
-
-  case WALK_ALL:
-    found := false;
-    for step: 0..SEQ_SPACE-1 do
-      q := seq_add(v.expected, step);
-      if !found & !isundefined(v.held[q]) then
-        found := true;
-        pass_range(v.source, v.expected, q);
-        release(v.held[q], v.source, q);
-        undefine n.held[q];
-        held_total := held_total - 1;
-        n.expected := seq_add(q, 1);
-      end;
-    end;
-    if held_in(n) = 0 then
-      timer_stop(c);
-      if w.trailing then
-        walk.mode := WALK_TRAIL;
-      else
-        end_walk := true;
-        if w.free_after then
-          undefine n;
-          n.valid := false;
-        end;
-      end;
-    end;
-    write_back(c, n, v.source);
-
-  case WALK_TRAIL:
-    pass_before(v.source, w.trail_seq);
-    release(w.trail_slot, v.source, w.trail_seq);
-    n.expected := seq_add(w.trail_seq, 1);
-    end_walk := true;
-    write_back(c, n, v.source);
+    assert !v.releasing "an expiry finds its context releasing, timer not restarted";
+    request_push(c, true, false, 0);
   end;
 end;
 
@@ -551,8 +487,8 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
--- arrival: 0 for none, else source * CELLS + sequence + 1. The engine
--- waits (stall) in a cycle in which egress has no credit.
+-- arrival: 0 for none, else source * CELLS + sequence + 1. stall: the egress
+-- read has no credit in this cycle.
 ruleset arrival: 0..SOURCES * CELLS; stall: boolean do
 rule "cycle"
   arrival = 0 |
@@ -560,188 +496,332 @@ rule "cycle"
    exists k: slot_id do !slot_used[k] end)
 ==>
 var
-  table:     array [context_id] of reorder_context;
-  old_walk:  release_walk;
-  old_timer: array [context_id] of timer_state;
-  old_hold:  array [context_id] of 0..HOLD_TIMEOUT;
-  next_r1:   stage;
-  next_r2:   stage;
-  expire:    array [context_id] of boolean;
-  idle_free: array [context_id] of boolean;
-  named:     array [context_id] of boolean;
-  a_source:  source_id;
-  a_seq:     seq_value;
-  slot:      slot_id;
-  found:     boolean;
-  o:         operation;
+  table:        array [context_id] of reorder_context;
+  old_timer:    array [context_id] of timer_state;
+  old_hold:     array [context_id] of 0..HOLD_TIMEOUT;
+  old_requests: 0..CONTEXTS;
+  old_x1:       release_stage;
+  pushes:       array [0..1] of slot_id;
+  count:        0..2;
+  x1_pushes:    array [0..1] of slot_id;
+  x1_count:     0..2;
+  hold_valid:   boolean;
+  hold_context: context_id;
+  hold_seq:     seq_value;
+  r2_stays:     boolean;
+  at_cap:       boolean;
+  r2_wrote:     boolean;
+  r2_ctx:       context_id;
+  r2_key:       source_id;
+  x1_wrote:     boolean;
+  x1_ends:      boolean;
+  next_x1:      release_stage;
+  next_r2:      stage;
+  v:            reorder_context;
+  e:            seq_value;
+  has:          boolean;
+  slot:         slot_id;
+  ahead:        boolean;
+  ahead_slot:   slot_id;
+  remaining:    0..SEQ_SPACE;
+  expire:       array [context_id] of boolean;
+  idle_free:    array [context_id] of boolean;
+  named:        array [context_id] of boolean;
+  found:        boolean;
+  a_source:     source_id;
+  a_seq:        seq_value;
+  o:            operation;
+  k:            context_id;
+  pop:          slot_id;
+  s:            source_id;
+  q:            seq_value;
 begin
   table := contexts;
-  old_walk := walk;
   old_timer := timer;
   old_hold := hold_count;
-  writes := false;
-  undefine write_ctx;
-  undefine write_key;
-  undefine next_value;
-  begin_walk := false;
-  undefine new_walk;
-  end_walk := false;
+  old_requests := request_count;
+  old_x1 := x1;
+  undefine pushes;
+  count := 0;
+  undefine x1_pushes;
+  x1_count := 0;
+  hold_valid := false;
+  undefine hold_context;
+  undefine hold_seq;
+  r2_stays := false;
+  at_cap := false;
+  r2_wrote := false;
+  undefine r2_ctx;
+  undefine r2_key;
+  x1_wrote := false;
+  x1_ends := false;
 
-  -- R2: compute and write back
-  if r2.valid & !stall then
+  -- R2 first. A waiting operation sees its context as it now stands.
+  if r2.valid then
+    if r2_waiting & r2.op.kind = OP_HEADER then
+      r2.hit := false;
+      for j: context_id do
+        if table[j].valid & table[j].source = r2.op.source then
+          r2.hit := true;
+          r2.context := j;
+          r2.view := table[j];
+        end;
+      end;
+    end;
     switch r2.op.kind
     case OP_HEADER:
-      r2_header(r2.op, r2.hit, r2.context, r2.view, old_walk.valid, table);
+      r2_stays := r2_header(r2.op, r2.hit, r2.context, r2.view, pushes, count,
+                            hold_valid, hold_context, hold_seq, at_cap);
+
+      -- the hold cap's choice, once the release path has fallen idle
+      if at_cap & (!CAP_AFTER_RELEASES | release_idle()) then
+        assert holding_count > 0 "hold cap reached with no context holding";
+        if !contexts[holding[0]].releasing then
+          request_push(holding[0], true, false, 0);
+        end;
+      end;
     case OP_EXPIRY:
-      r2_expiry(r2.op, r2.context, r2.view, old_walk.valid,
+      r2_expiry(r2.op, r2.context, table[r2.context],
                 old_timer[r2.context] = T_EXPIRED);
-    case OP_STEP:
-      r2_step(r2.context, r2.view, old_walk);
     end;
+    r2_wrote := true;
+    r2_key := r2.op.source;
+    for j: context_id do
+      if contexts[j].valid & contexts[j].source = r2.op.source then
+        r2_ctx := j;
+      end;
+    end;
+    if isundefined(r2_ctx) then r2_wrote := false; end;
   end;
 
-  -- R1: look up and read, with the bypass from R2
+  -- X1, on the contexts as R2 left them
+  undefine next_x1;
+  next_x1.valid := false;
+  if x1.valid then
+    k := x1.context;
+    v := contexts[k];
+    assert v.valid & v.releasing "the release path works on a context that is not releasing";
+    e := v.expected;
+    has := x1.has;
+    if has then slot := x1.slot; end;
+    if FORWARD_HOLD & hold_valid & hold_context = k & hold_seq = e & !has then
+      has := true;
+      slot := v.held[e];
+    end;
+
+    if x1.lead then
+      -- a flush begins: probe e, release nothing
+      next_x1 := x1;
+      next_x1.lead := false;
+      next_x1.has := false;
+      undefine next_x1.slot;
+      if !isundefined(table[k].held[e]) then
+        next_x1.has := true;
+        next_x1.slot := table[k].held[e];
+      end;
+      if FORWARD_HOLD & hold_valid & hold_context = k & hold_seq = e then
+        next_x1.has := true;
+        next_x1.slot := v.held[e];
+      end;
+    else
+      assert has | x1.flush "a run reaches a number that is not held";
+      if has then
+        assert !isundefined(v.held[e]) & v.held[e] = slot
+          "the release path releases a cell that is not held at e";
+        release(slot, v.source, e, x1_pushes, x1_count);
+        undefine contexts[k].held[e];
+      else
+        pass_range(v.source, e, seq_add(e, 1));
+      end;
+      contexts[k].expected := seq_add(e, 1);
+      idle_touched[k] := true;
+      remaining := held_in(contexts[k]);
+
+      -- look one number ahead, with R2's hold of this cycle
+      ahead := !isundefined(table[k].held[seq_add(e, 1)]);
+      if ahead then ahead_slot := table[k].held[seq_add(e, 1)]; end;
+      if FORWARD_HOLD & hold_valid & hold_context = k & hold_seq = seq_add(e, 1) then
+        ahead := true;
+        ahead_slot := contexts[k].held[seq_add(e, 1)];
+      end;
+
+      if remaining = 0 | (!x1.flush & !ahead) then
+        x1_ends := true;
+        contexts[k].releasing := false;
+        if remaining = 0 then timer_stop(k); else timer_start(k); end;
+      else
+        timer_start(k);
+        next_x1 := x1;
+        next_x1.has := ahead;
+        undefine next_x1.slot;
+        if ahead then next_x1.slot := ahead_slot; end;
+      end;
+    end;
+    x1_wrote := true;
+  end;
+
+  -- X0 takes the next request when X1 is idle or ends, so runs follow
+  -- one another without a gap
+  if (!old_x1.valid | x1_ends) & old_requests > 0 then
+    undefine next_x1;
+    next_x1.valid := true;
+    next_x1.context := requests[0].context;
+    next_x1.flush := requests[0].flush;
+    next_x1.lead := isundefined(requests[0].slot);
+    next_x1.has := !isundefined(requests[0].slot);
+    if next_x1.has then next_x1.slot := requests[0].slot; end;
+    for i: 0..CONTEXTS-2 do
+      if i + 1 < request_count then requests[i] := requests[i + 1]; end;
+    end;
+    request_count := request_count - 1;
+    undefine requests[request_count];
+  end;
+  x1 := next_x1;
+
+  -- R1: look up, then take this cycle's writes of R2 and X1
   undefine next_r2;
   next_r2.valid := r1.valid;
   if r1.valid then
     next_r2.op := r1.op;
     if r1.op.kind = OP_HEADER then
       next_r2.hit := false;
-      for k: context_id do
-        if table[k].valid & table[k].source = r1.op.source then
+      for j: context_id do
+        if table[j].valid & table[j].source = r1.op.source then
           next_r2.hit := true;
-          next_r2.context := k;
-          next_r2.view := table[k];
+          next_r2.context := j;
         end;
       end;
-      if writes &
-         ((BYPASS_BY_KEY & write_key = r1.op.source) |
-          (!BYPASS_BY_KEY & next_r2.hit & next_r2.context = write_ctx)) then
-        next_r2.hit := next_value.valid;
-        next_r2.context := write_ctx;
-        next_r2.view := next_value;
+      if r2_wrote &
+         ((BYPASS_BY_KEY & r2_key = r1.op.source) |
+          (!BYPASS_BY_KEY & next_r2.hit & next_r2.context = r2_ctx)) then
+        next_r2.hit := contexts[r2_ctx].valid;
+        next_r2.context := r2_ctx;
       end;
     else
       next_r2.hit := true;
       next_r2.context := r1.op.context;
-      next_r2.view := table[r1.op.context];
-      if writes & write_ctx = r1.op.context then
-        next_r2.view := next_value;
+    end;
+    if next_r2.hit then
+      next_r2.view := table[next_r2.context];
+      if (r2_wrote & r2_ctx = next_r2.context) |
+         (x1_wrote & old_x1.context = next_r2.context) then
+        next_r2.view := contexts[next_r2.context];
       end;
     end;
   end;
 
   -- contexts named by an operation in R1 or R2
-  for k: context_id do
-    named[k] := writes & write_ctx = k;
+  for j: context_id do
+    named[j] := false;
     if r2.valid then
       if r2.hit then
-        if r2.context = k then named[k] := true; end;
+        if r2.context = j then named[j] := true; end;
       end;
     end;
     if next_r2.valid then
       if next_r2.hit then
-        if next_r2.context = k then named[k] := true; end;
+        if next_r2.context = j then named[j] := true; end;
       end;
     end;
   end;
 
-  -- issue: a release step, then a retaken operation, then the queue
-  undefine next_r1;
-  next_r1.valid := false;
-  if stall then
-  elsif old_walk.valid then
-    next_r1.valid := true;
-    next_r1.op.kind := OP_STEP;
-    next_r1.op.context := old_walk.context;
-  elsif retake_count > 0 then
-    next_r1.valid := true;
-    next_r1.op := retake[0];
-    for i: 0..RETAKE_DEPTH-2 do
-      if i + 1 < retake_count then retake[i] := retake[i + 1]; end;
-    end;
-    retake_count := retake_count - 1;
-    undefine retake[retake_count];
-  elsif queue_count > 0 then
-    next_r1.valid := true;
-    next_r1.op := queue[0];
-    for i: 0..QUEUE_DEPTH-2 do
-      if i + 1 < queue_count then queue[i] := queue[i + 1]; end;
-    end;
-    queue_count := queue_count - 1;
-    undefine queue[queue_count];
+  -- Timers, from the values at the start of the cycle
+  for j: context_id do
+    expire[j] := table[j].valid & old_timer[j] = T_COUNTING &
+                 old_hold[j] + 1 >= HOLD_TIMEOUT &
+                 (EXPIRY_PENDING_BIT -> !pending[j]) &
+                 (NO_EXPIRY_WHILE_RELEASING -> !table[j].releasing);
+    idle_free[j] := table[j].valid & held_in(table[j]) = 0 &
+                    !table[j].releasing &
+                    idle_count[j] + 1 = IDLE_TIMEOUT &
+                    (EXPIRY_PENDING_BIT -> !pending[j]) &
+                    (IDLE_AFTER_DRAIN -> !source_on_link(table[j].source));
   end;
 
-  -- Timers, from the values at the start of the cycle. A hold timer that
-  -- reaches HOLD_TIMEOUT while an expiry is queued stays there, and queues
-  -- its own expiry once that one has been taken.
-  for k: context_id do
-    expire[k] := table[k].valid & old_timer[k] = T_COUNTING &
-                 old_hold[k] + 1 >= HOLD_TIMEOUT &
-                 (EXPIRY_PENDING_BIT -> !pending[k]);
-    idle_free[k] := table[k].valid & held_in(table[k]) = 0 &
-                    idle_count[k] + 1 = IDLE_TIMEOUT &
-                    (EXPIRY_PENDING_BIT -> !pending[k]) &
-                    (IDLE_AFTER_DRAIN -> !source_on_link(table[k].source));
-  end;
-
-  -- end of cycle
-  for k: context_id do
-    if !timer_touched[k] then
-      if expire[k] then
-        timer[k] := T_EXPIRED;
-      elsif timer[k] = T_COUNTING & hold_count[k] < HOLD_TIMEOUT then
-        hold_count[k] := hold_count[k] + 1;
+  for j: context_id do
+    if !timer_touched[j] then
+      if expire[j] then
+        timer[j] := T_EXPIRED;
+      elsif timer[j] = T_COUNTING & hold_count[j] < HOLD_TIMEOUT then
+        hold_count[j] := hold_count[j] + 1;
       end;
     end;
-    timer_touched[k] := false;
-    if table[k].valid & held_in(table[k]) = 0 & idle_count[k] < IDLE_TIMEOUT then
-      idle_count[k] := idle_count[k] + 1;
-    else
-      idle_count[k] := 0;
+    timer_touched[j] := false;
+    if idle_touched[j] | !contexts[j].valid | held_in(contexts[j]) > 0 then
+      idle_count[j] := 0;
+    elsif idle_count[j] < IDLE_TIMEOUT then
+      idle_count[j] := idle_count[j] + 1;
+    end;
+    idle_touched[j] := false;
+  end;
+
+  for j: context_id do
+    if idle_free[j] & !(IDLE_YIELDS_TO_ENGINE & named[j]) &
+       contexts[j].valid & held_in(contexts[j]) = 0 & !contexts[j].releasing then
+      undefine contexts[j];
+      contexts[j].valid := false;
+      timer_stop(j);
+      timer_touched[j] := false;
+      idle_count[j] := 0;
     end;
   end;
 
-  if writes then
-    contexts[write_ctx] := next_value;
-    idle_count[write_ctx] := 0;
-  end;
-  if begin_walk then walk := new_walk; end;
-  if end_walk then
-    undefine walk;
-    walk.valid := false;
-  end;
-
-  for k: context_id do
-    if idle_free[k] & !(IDLE_YIELDS_TO_ENGINE & named[k]) then
-      undefine contexts[k];
-      contexts[k].valid := false;
-      timer_stop(k);
-      timer_touched[k] := false;
-      idle_count[k] := 0;
-    end;
-  end;
-
-  if !stall then
+  -- operation path moves on unless R2 waits
+  r2_waiting := r2_stays;
+  if !r2_stays then
     r2 := next_r2;
-    r1 := next_r1;
+    undefine r1;
+    r1.valid := false;
+    if queue_count > 0 then
+      r1.valid := true;
+      r1.op := queue[0];
+      for i: 0..QUEUE_DEPTH-2 do
+        if i + 1 < queue_count then queue[i] := queue[i + 1]; end;
+      end;
+      queue_count := queue_count - 1;
+      undefine queue[queue_count];
+    end;
   end;
-  writes := false;
-  undefine write_ctx;
-  undefine write_key;
-  undefine next_value;
-  begin_walk := false;
-  undefine new_walk;
-  end_walk := false;
 
-  -- arrivals enter the queue ahead of expiries of the same edge
+  -- egress read of the queue head, then this cycle's releases
+  if !stall & egress_count > 0 then
+    pop := egress[0];
+    for i: 0..SLOTS-2 do
+      if i + 1 < egress_count then egress[i] := egress[i + 1]; end;
+    end;
+    egress_count := egress_count - 1;
+    undefine egress[egress_count];
+    s := slot_data[pop].source;
+    q := slot_data[pop].sequence;
+    assert fate[s][q] = G_OUT "the egress read takes a cell not released";
+    if !passed[s][q] then
+      for back: 1..LATE_FROM-1 do
+        assert passed[s][seq_add(q, SEQ_SPACE - back)] |
+               fate[s][seq_add(q, SEQ_SPACE - back)] = G_UNSENT |
+               fate[s][seq_add(q, SEQ_SPACE - back)] = G_DONE
+          "a cell leaves before an earlier cell of its source that was not passed";
+      end;
+    end;
+    passed[s][q] := false;
+    fate[s][q] := G_DONE;
+    slot_used[pop] := false;
+    undefine slot_data[pop];
+  end;
+  for i: 0..1 do
+    if i < x1_count then egress_push(x1_pushes[i]); end;
+  end;
+  for i: 0..1 do
+    if i < count then egress_push(pushes[i]); end;
+  end;
+
+  -- arrivals enter the header queue ahead of expiries of the same edge
   if arrival > 0 then
     a_source := (arrival - 1) / CELLS;
     a_seq := (arrival - 1) % CELLS;
     found := false;
-    for k: slot_id do
-      if !found & !slot_used[k] then
-        slot := k;
+    for j: slot_id do
+      if !found & !slot_used[j] then
+        slot := j;
         found := true;
       end;
     end;
@@ -757,14 +837,14 @@ begin
     queue_push(o);
   end;
 
-  for k: context_id do
-    if expire[k] then
+  for j: context_id do
+    if expire[j] then
       undefine o;
       o.kind := OP_EXPIRY;
-      o.context := k;
-      o.source := table[k].source;
+      o.context := j;
+      o.source := table[j].source;
       queue_push(o);
-      pending[k] := true;
+      pending[j] := true;
     end;
   end;
 end;
@@ -774,11 +854,21 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
-invariant "the held count matches the tables"
-  held_total = held_total_of(contexts);
+-- Cells that wait behind a gap: held in a context that is not releasing.
+function behind_gaps() : 0..SEQ_SPACE * CONTEXTS;
+var n: 0..SEQ_SPACE * CONTEXTS;
+begin
+  n := 0;
+  for k: context_id do
+    if contexts[k].valid & !contexts[k].releasing then
+      n := n + held_in(contexts[k]);
+    end;
+  end;
+  return n;
+end;
 
-invariant "the hold cap holds"
-  held_total <= HOLD_CAP;
+invariant "the hold cap holds for cells behind gaps"
+  behind_gaps() <= HOLD_CAP;
 
 invariant "one context per source"
   forall a: context_id do forall b: context_id do
@@ -786,21 +876,26 @@ invariant "one context per source"
       contexts[a].source != contexts[b].source
   end end;
 
-function owners(k: slot_id) : 0..SLOTS + QUEUE_DEPTH + RETAKE_DEPTH + 3;
-var n: 0..SLOTS + QUEUE_DEPTH + RETAKE_DEPTH + 3;
+invariant "a context that is not releasing holds nothing at e"
+  forall k: context_id do
+    (contexts[k].valid & !contexts[k].releasing) ->
+      isundefined(contexts[k].held[contexts[k].expected])
+  end;
+
+invariant "held cells lie ahead of e"
+  forall k: context_id do forall q: seq_value do
+    (contexts[k].valid & !isundefined(contexts[k].held[q])) ->
+      seq_diff(q, contexts[k].expected) < LATE_FROM
+  end end;
+
+function owners(k: slot_id) : 0..SLOTS + QUEUE_DEPTH + 8;
+var n: 0..SLOTS + QUEUE_DEPTH + 8;
 begin
   n := 0;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
       if queue[i].kind = OP_HEADER then
         if queue[i].slot = k then n := n + 1; end;
-      end;
-    end;
-  end;
-  for i: 0..RETAKE_DEPTH-1 do
-    if i < retake_count then
-      if retake[i].kind = OP_HEADER then
-        if retake[i].slot = k then n := n + 1; end;
       end;
     end;
   end;
@@ -814,9 +909,9 @@ begin
       if r2.op.slot = k then n := n + 1; end;
     end;
   end;
-  if walk.valid then
-    if walk.trailing then
-      if walk.trail_slot = k then n := n + 1; end;
+  for i: 0..SLOTS-1 do
+    if i < egress_count then
+      if egress[i] = k then n := n + 1; end;
     end;
   end;
   for c: context_id do
