@@ -15,8 +15,8 @@ the smallest size at which its requests collide, by the explicit-state
 checker rumur, with ``make model``. The target is not part of CI. It needs
 ``rumur`` on ``PATH`` (Debian package ``rumur``), builds under
 ``build/murphi/``, compiles each verifier with ``cc -O2 -mcx16 -pthread``,
-stops any run after 300 s, and fails on any error, counterexample or
-time-out.
+runs each verifier with two threads, stops any run after 300 s, and fails
+on any error, counterexample or time-out.
 
 The models and the sections of the Hanley-ARS Interface Specification that
 they check are given in the following table.
@@ -25,11 +25,14 @@ they check are given in the following table.
 Model                    File (``murphi/``)       Rules checked (sections)
 =======================  =======================  =====================================
 receive message model    ``receive_order.m``      credits, restart code, header queue,
-                                                  context outcomes, hold cap, hold
+                                                  operation outcomes, runs and
+                                                  flushes as steps, hold cap, hold
                                                   and idle timers (5, 9.2 to 9.4)
 reorder pipeline model   ``reorder_pipeline.m``   header queue, R1 and R2 with their
-                                                  bypass, release steps, timers, idle
-                                                  free, egress stall (9.3 to 9.5),
+                                                  bypass, release queue, X0 and X1
+                                                  with look-ahead and forwarding,
+                                                  egress queue and stalls, hold cap,
+                                                  timers, idle free (9.3 to 9.5),
                                                   cycle by cycle
 load-row model           ``load_row.m``           ager and load reports on one row
                                                   (8.3, 10), cycle by cycle
@@ -73,9 +76,11 @@ each cell to either link, and each link partner keeps its cells in order in
 a queue of two and starts the oldest one when it holds a credit, so links
 skew against each other but stay in order. The receiver grants credits from
 a pooled buffer, takes a slot at the first beat, and queues a header. Each
-header queue operation is taken whole, with the outcome given in the table
-of section 9.4 of the interface specification. Released cells wait for
-egress, which drains at any time.
+header queue operation is taken whole, with the outcome given in section
+9.4.1 of the interface specification, or waits at the head of the queue.
+Each step of a run or flush is a move of its own, so releases interleave
+with arrivals, credits and later headers as the release path lets them.
+Released cells wait for egress, which drains at any time.
 
 The full design is scaled down as given in the following table.
 
@@ -88,9 +93,9 @@ credit cap per link      4                1
 held cells at most       35               2
 contexts                 32               2
 sequence space           4,096            8
-window                   16               2
 late from offset         2,048            4
-cells per source         unbounded        4
+new sequence opened at   1 to 35          1 to 2
+cells per source         unbounded        3
 partner resets           any              1
 =======================  ===============  ===============
 
@@ -104,7 +109,12 @@ partner reset takes a slot that the restart code returns. Also left out are
 the wire delay, the spacing of one credit grant per cycle (a credit goes
 out as soon as a slot is in the pool), the egress credits, the slice's own
 core reset, a second destination and contexts running out. Time is not
-modelled, so a hold timer may expire at any moment while it runs.
+modelled, so a hold timer may expire at any moment while it runs. With
+three cells per source no cell is held at an offset above 2, and a first
+flag never finds cells held, so those outcomes are left to the pipeline
+model and the testbench. The model with four cells per source passed the
+earlier engine. For this engine it was stopped at 1,200 s with 21 million
+states explored and no error.
 
 Besides the two assumptions of section 1, two assumptions stand for timing
 that the model does not have. The skew keeps every cell of a source within
@@ -134,13 +144,16 @@ data                            a released slot holds the cell that its
 order                           a cell leaves only after every earlier cell
                                 of its source has left, was lost, or was
                                 passed by its context
-hold cap                        at most two cells are held
+hold cap                        at most two cells are held in contexts
+                                that are not releasing
 no wait on a cell that left     a context holding cells expects a cell that
                                 is still on its way or was lost
 progress                        with cells inside, a move other than a hold
-                                timer is possible, unless a context expects
-                                a lost cell, and no state before the end of
-                                traffic is without a move
+                                timer is possible (a header at the head of
+                                the queue counts only if it need not wait),
+                                unless a context expects a lost cell, and no
+                                state before the end of traffic is without a
+                                move
 ==============================  ===========================================
 
 The order property is the one that section 9.4 of the interface
@@ -153,51 +166,64 @@ it without its cell, and the cell then leaves as a late cell.
 3.1 Scope and size
 ------------------
 
-The model is clocked. One rule firing is one cycle, in which R2 computes
-and writes back, R1 looks up and reads, the issue stage fills R1, the
-timers count, and the cycle's arrival and expiries enter the header queue.
-Two sources send three cells each, which arrive in any order, at most one
-per cycle. Two contexts, four slots, a hold cap of two, a window of two, a
-sequence space of eight, and ``HOLD_TIMEOUT`` and ``IDLE_TIMEOUT`` of 2
-cycles are used. In any cycle the engine may wait for want of an egress
-credit. Links, credits and lost cells are left to the message model, and
-so are two cells completing in one cycle.
+The model is clocked. One rule firing is one cycle, in which R2 decides
+and writes, X1 releases on the contexts as R2 left them, X0 takes a
+request, R1 looks up with the bypass, the issue stage fills R1, the timers
+count, the egress read takes the head of the egress queue unless it
+stalls, and the cycle's releases, arrival and expiries join their queues.
+Source 0 sends three cells and source 1 two, which arrive in any order, at
+most one per cycle. Two contexts, four slots, a hold cap of two, a
+sequence space of eight, cells late from offset 4, and ``HOLD_TIMEOUT``
+and ``IDLE_TIMEOUT`` of 2 cycles are used. In any cycle the egress read
+may stall for want of a credit. Links, credits and lost cells are left to
+the message model, and so are two cells completing in one cycle. The hold
+cap's choice takes one cycle, as N_CTX / 8 does at the model's two
+contexts, and R0 is left out, since it only delays every operation by one
+cycle.
 
 3.2 Pipeline
 ------------
 
-The model carries the pipeline of section 9.4 of the interface
-specification. R1 takes R2's new value of a context when the header's
-source and destination match R2's, or for an expiry or release step when
-the context number matches. An operation in R1 or R2 that names a context
-holds off its idle free in that cycle. An operation that reaches R2 while a
-release is in progress, and needs a release of its own, is taken again
-after it, and a header that finds the hold cap is taken again after the
-flush of the longest holder.
+The model carries the engine of section 9.4 of the interface
+specification. R2 acts first in a cycle. X1 then sees the cell that R2
+held and the held count that results, through a forward of R2's hold to
+the number that X1 is at and to the one that it looks ahead to. R1 looks
+up in the contexts as they stood at the start of the cycle and takes the
+writes of R2 (matched by source and destination) and of X1 (matched by
+context number). A header that waits in R2 looks its context up again in
+every cycle.
 
 The specification leaves the following details to the design, and the
 model fixes them as below.
 
-- From the cycle after the operation that begins a release, the issue
-  stage sends one release step per cycle into R1 in place of a queue entry,
-  and each step releases one cell in R2. A step that reaches R2 after its
-  release has ended does nothing, so each release ends with one idle cycle.
-- The issue stage takes a release step first, then a retaken operation,
-  then the head of the header queue. Two retake entries are enough.
-- A hold timer that reaches ``HOLD_TIMEOUT`` while an expiry of its context
-  is queued stays there, and queues its own expiry once that one has been
-  taken.
-- An expiry found in the cycle in which R2 restarts the same timer is still
-  queued, and does nothing when it is taken.
+- X1 holds the slot of the cell at *e*, found by the previous cycle's
+  look-ahead or, for a run, carried by the request. A flush has no such
+  slot, so it spends its first cycle probing *e*.
+- X0 takes a request in a cycle in which X1 is idle or ends, so its
+  first step follows in the next cycle.
+- Released cells of one cycle enter the egress queue with X1's first, and
+  the egress read takes only entries made in earlier cycles.
 
 3.3 Properties
 --------------
 
-The model checks ownership, data and order as in section 2.2, and also
-that the held count equals the cells in the tables, that the hold cap
-holds, and that no two contexts belong to one source. Deadlock is checked
-as a liveness property, in that from every reachable state a state in which
-every cell has left can be reached.
+The model checks ownership and order as in section 2.2, checking order
+when a cell leaves the egress queue. It also checks that at most two
+cells are held in contexts that are not releasing, that no two contexts
+belong to one source, that a context that is not releasing holds nothing
+at *e*, that every held cell lies less than 4 ahead of *e*, that the
+release path works only on a context that is releasing and finds every
+cell of a run held, and that no expiry finds its context releasing with
+its timer not restarted. Deadlock is checked as a liveness property, in
+that from every reachable state a state in which every cell has left can
+be reached.
+
+The following steps were checked to be reached, each by an invariant that
+fails on it: a flush stepping over a number without its cell, a cell
+joining a release at *e*, a header waiting at the hold cap, a run looking
+ahead to a held cell, a flush after an expiry, and a full egress queue. Two
+release requests queued at once and a first flag that waits for its
+context's flush are not reached at this size.
 
 4. Load-row model
 =================
@@ -224,41 +250,34 @@ tables of the top, where a report is written in one slot in four.
 ==========
 
 The runs of ``make model`` are given in the following table. They were
-made on this machine with 8 threads (``taskset -c 0-7``), and the whole
-target took about 16 minutes with the builds. The two reorder models come
-within a fifth of the 300 s limit since the rule of M8, which holds the
-overtaking cell of a new sequence. The time of one model can vary by a
-quarter from run to run with the load of the machine.
+made on this machine with two threads (``taskset -c 0,1``), and the whole
+target took 467 s with the builds.
 
 ============================  ==========  ============  ======  ==========
 Run                           States      Rules fired   Time    Result
 ============================  ==========  ============  ======  ==========
-receive_order                 16,001,622  54,770,248    205 s   pass
-reorder_pipeline              3,236,922   9,713,284     237 s   pass
-load_row                      2,360,528   63,694,944    20 s    pass
-receive_order, specified      16,001,622  54,770,248    213 s   pass
-reorder_pipeline, specified   3,236,922   9,713,284     240 s   pass
-load_row, specified           2,360,528   63,694,944    21 s    pass
+receive_order                 1,438,224   5,059,176     79 s    pass
+reorder_pipeline              446,843     1,197,542     46 s    pass
+load_row                      2,360,528   63,694,944    82 s    pass
+receive_order, specified      1,438,224   5,059,176     85 s    pass
+reorder_pipeline, specified   446,843     1,197,542     48 s    pass
+load_row, specified           2,360,528   63,694,944    84 s    pass
 ============================  ==========  ============  ======  ==========
 
-Other sizes were run once outside ``make model``, before the rule of M8,
-and are given in the following table. They passed, and are left out of
-the target because they come close to its limit or add little. They have
-not been run again on the models as they now stand.
+Larger sizes were run once outside ``make model`` and are given in the
+following table. They are left out of the target because they pass its
+limit at two threads.
 
-=====================================================  ==========  =======  ======
+=====================================================  ==========  =======  ==========
 Run                                                    States      Time     Result
-=====================================================  ==========  =======  ======
-receive_order, five slots, credit cap 2                16,380,618  210 s    pass
-reorder_pipeline, HOLD_TIMEOUT 1, IDLE_TIMEOUT 1       433,348     21 s     pass
-reorder_pipeline, HOLD_TIMEOUT 1, IDLE_TIMEOUT 3       1,168,526   48 s     pass
-reorder_pipeline, HOLD_TIMEOUT 3, IDLE_TIMEOUT 1       575,220     27 s     pass
-reorder_pipeline, HOLD_TIMEOUT 3, IDLE_TIMEOUT 3       1,397,362   56 s     pass
-=====================================================  ==========  =======  ======
+=====================================================  ==========  =======  ==========
+reorder_pipeline, three cells from each source         3,663,678   521 s    pass
+receive_order, four cells per source                   over 21     1,200 s  stopped, no
+                                                       million              error met
+=====================================================  ==========  =======  ==========
 
-The pipeline model with four cells per source was stopped at 900 s. Its
-search met no error in about 49.9 million states and 688 s, and its
-liveness check had not finished.
+The pipeline run of three cells from each source shared its two cores
+with other runs for part of its time.
 
 6. Counterexamples
 ==================
@@ -323,14 +342,37 @@ P2    The idle timer of a context ran out in     an operation in the       ``reo
       after an egress stall. The free won, and   idle free (9.4)
       the held cell's slot was lost.
 P3    An expiry reached R2 in the cycle after    operations taken again    ``reorder/expiry_during_release``
-      an in-order cell had begun to release      after a release (9.4)
-      held cells of the same context, and a
+      an in-order cell had begun to release      after a release (earlier
+      held cells of the same context, and a      engine only)
       second release began while the first
       ran.
 P4    As M3, with the expiry found in the cycle  one queued expiry per     ``reorder/expiry_after_gap_closed``
       in which a release step emptied the        context (9.4)
       context.
 P5    As M8, in the pipeline.                    as M8 (9.4)               ``reorder/new_sequence_overtaken``
+P6    Cells 1, 0 and 2 of one source arrived in  the release path sees     ``reorder/run_meets_hold_ahead``
+      cycles 1, 2 and 4. The run that cell 0     R2's hold of the same
+      requested released cell 1 in the cycle in  cycle (9.4.2, 9.4.5)
+      which R2 held cell 2, its look-ahead
+      missed cell 2, and the run ended with
+      cell 2 held at e.
+P7    Cell 1 was held in a new context and its   a cell at e of a context  ``reorder/cell_at_e_during_flush``
+      timer expired. The flush spent its first   that is releasing joins
+      cycle finding nothing at 0, cell 0         the release (9.4.1)
+      reached R2 in that cycle, was released
+      and set e to 1, and the flush then
+      stepped past 1 with cell 1 still held.
+P8    Cell 0 of a source requested a run of its  no expiry is queued for   ``reorder/expiry_during_queued_run``
+      held cell 1. The timer that cell 0's       a context that is
+      release restarted expired while the run    releasing (9.4.4)
+      waited in the release queue, and the
+      expiry reached R2 with the run queued.
+P9    Cell 2 of source 0 found the hold cap      the hold cap's choice     ``reorder/hold_cap_behind_run``
+      while a run of source 1 was queued.        waits for the release
+      Source 0's context was flushed at once     path to fall idle
+      and passed cell 0, although the run freed  (9.4.3)
+      a place a cycle later, and an expiry of
+      that context then found the flush queued.
 L1    A report came after an epoch boundary and  the age bound (8.3)       ``aging/report_before_visit``
       before the sweep reached its row, and the
       sweep aged it to 1 with no boundary since
@@ -345,7 +387,10 @@ L3    With only reports after the ager's read    a report in the read      ``agi
       was overwritten with the old load.         (8.3)
 ====  =========================================  ========================  ======================================
 
-The testbench does not yet have the cases of P2, P3, L1 and L2.
+The testbench does not yet have the cases of P2, P3, P6 to P9, L1 and
+L2. P6 to P9 need the RTL of the two-path engine, which is not yet
+written. P3 belongs to the earlier engine, whose single path made an
+operation wait for a release, and has no counterpart in this one.
 
 Each case is brought back by one change of a constant, as given in the
 following table. Every such run fails within 35 s, M2 taking the
@@ -355,23 +400,41 @@ longest.
 Case       Model                   Change                                      Failure
 =========  ======================  ==========================================  ======================================
 M1         ``receive_order``       ``CREDIT_CAP`` set to ``SLOTS``             progress
-M2         ``receive_order``       ``HOLD_CAP`` one higher                     progress
-M3         ``receive_order``       ``EXPIRY_PENDING_BIT`` false                expiry reaches a free context
-M4         ``receive_order``       ``EXPIRY_KEEPS_CONTEXT`` false              no wait on a cell that left
+M2         ``receive_order``       ``HOLD_CAP`` one higher                     not brought back (see below)
+M3         ``receive_order``       ``EXPIRY_PENDING_BIT`` false                expiry finds its context releasing
+M4         ``receive_order``       ``EXPIRY_KEEPS_CONTEXT`` false              not brought back (see below)
 M5         ``receive_order``       ``FIRST_BEHIND_IS_LATE`` false              no wait on a cell that left
 M6         ``receive_order``       ``IDLE_AFTER_DRAIN`` false                  no wait on a cell that left
 M7         ``receive_order``       ``RESTART_AFTER_FREE`` false                order
 M8         ``receive_order``       ``NEW_SEQUENCE_WAITS`` false                order
-M9         ``receive_order``       ``FIRST_AT_EXPECTED_IN_ORDER`` false        no wait on a cell that left
+M9         ``receive_order``       ``FIRST_AT_EXPECTED_IN_ORDER`` false        not brought back (see below)
 P1         ``reorder_pipeline``    ``BYPASS_BY_KEY`` false                     one context per source
-P2         ``reorder_pipeline``    ``IDLE_YIELDS_TO_ENGINE`` false             held count matches the tables
-P3         ``reorder_pipeline``    ``RETAKE_DURING_RELEASE`` false             a release begins during another
-P4         ``reorder_pipeline``    ``EXPIRY_PENDING_BIT`` false                expiry reaches a free context
+P2         ``reorder_pipeline``    ``IDLE_YIELDS_TO_ENGINE`` false             every used slot has one owner
+P4         ``reorder_pipeline``    ``EXPIRY_PENDING_BIT`` false                expiry finds its context releasing
 P5         ``reorder_pipeline``    ``NEW_SEQUENCE_WAITS`` false                order
+P6         ``reorder_pipeline``    ``FORWARD_HOLD`` false                      nothing held at e unless releasing
+P7         ``reorder_pipeline``    ``JOIN_WHILE_RELEASING`` false              held cells lie ahead of e
+P8         ``reorder_pipeline``    ``NO_EXPIRY_WHILE_RELEASING`` false         expiry finds its context releasing
+P9         ``reorder_pipeline``    ``CAP_AFTER_RELEASES`` false                expiry finds its context releasing
+P9         ``receive_order``       ``CAP_AFTER_RELEASES`` false                expiry finds its context releasing
 L1         ``load_row``            ``AGE_SLACK`` set to 0                      age against epoch boundaries
 L2         ``load_row``            ``AGE_SLACK`` set to 1                      age against epoch boundaries
 L3         ``load_row``            ``MASK_FROM_READ_CYCLE`` false              no report lost
 =========  ======================  ==========================================  ======================================
+
+Each run of a reorder case above fails within 20 s with two threads, and
+the load-row cases were last run on the earlier models. With the expiry
+now asking for a flush, M3 and P4 first fail on an expiry that finds its
+context releasing, before the free context that they found with the
+earlier engine. M2, M4 and M9 were not brought back. M2 and M4 need four
+cells per source, and at that size neither was found within 300 s. M9
+does not arise with this engine as the model judges it, because a first
+flag at *e* taken as a first flag now asks for a flush, which passes the
+cell's own number, and the model takes every number that a flush steps
+over as passed. The rules of M2, M4 and M9 stay in the specification, and
+their testbench cases stand. ``JOIN_WHILE_RELEASING`` set false passes
+in the message model, because a release step there looks at *e* and acts
+on it in one move, so no header can reach *e* in between.
 
 A run stops at the first counterexample that its threads meet, which can
 differ from run to run. M1 was found against an earlier credit rule of
@@ -395,12 +458,15 @@ Section     Rule                                                           Cases
             since and cells are held
 9.4         an expiry leaves the context to its idle timer                 M4
 9.4         a first flag with *o* ≥ 2048 makes the cell late               M5
-9.4         a header without the first flag, numbered 1 to 16, that        M8, M9, P5
+9.4         a header without the first flag, numbered 1 to 35, that        M8, M9, P5
             opens a context waits in it at e = 0, and a first flag at
             the expected number leaves ahead of the held cells
-9.4         the two-stage engine, with the bypass by source and            P1 to P3
-            destination, the idle free held off by an operation in the
-            engine, and operations taken again after a release
+9.4         the operation path's bypass by source and destination, and     P1, P2
+            the idle free held off by an operation in R1 or R2
+9.4         the release path sees R2's hold of the same cycle, and a       P6, P7
+            cell at e of a context that is releasing joins the release
+9.4         no expiry is queued for a context that is releasing, and the   P8, P9
+            hold cap's choice waits for the release path to fall idle
 9.4         the order property and its conditions on ``IDLE_TIMEOUT`` and  M6, M7
             on the source's idle gap
 8.3         an age at most one above the sweeps begun since the report,    L1, L2
