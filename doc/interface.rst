@@ -727,12 +727,12 @@ following cycle it releases the cell at *e* if that number is held, and
 sets *e* one higher whether or not it did, so it passes every number
 that it steps over without a cell. It ends in the cycle in which the
 context is left holding nothing. A flush of a context whose last held
-cell has offset *m* therefore takes *m + 1* cycles.
+cell has offset *m* from the *e* at which it began therefore takes
+*m + 2* cycles, its first one included.
 
-A cell that the operation path holds for the
-context in the same cycle counts as held for the end of a run or flush,
-and one held at the number that the run or flush is at, or at the next, is
-released in turn.
+A cell that the operation path holds for the context in the same cycle
+counts as held for the end of a run or flush, and one held at the number
+that the run or flush is at, or at the next, is released in turn.
 
 9.4.3 Hold cap
 ~~~~~~~~~~~~~~
