@@ -1001,7 +1001,8 @@ Neither level's register map has a revision or identification field
 (section 6), and after reset every register of B reads as in A. Software
 cannot read the stepping from the ring. It can tell B only from its
 behaviour. Bit 2 of a slice's ``STATUS`` can read 1 only in B, after an
-expiry that requested the flush of held cells. A cell for a destination whose link *L*
-reads 15 while another link reads less can take link *L* in A, when every
-other link's queue depth plus aged load is higher, and never in B.
+expiry that requested the flush of held cells. A cell for a destination
+whose link *L* reads 15 while another link reads less can take link *L*
+in A, when every other link's queue depth plus aged load is higher, and
+never in B.
 Otherwise the stepping must be known from outside the block.
