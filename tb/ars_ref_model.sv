@@ -136,6 +136,7 @@ package ars_model_pkg;
     int unsigned empty_expiries;
     int unsigned expiries_in_release;
     int unsigned idle_holds;
+    int unsigned retake_kept [SLICES];
 
     // ------------------------------------------------------------------------
     // Top: ingress pipeline, credits, group-load tables
@@ -238,12 +239,15 @@ package ars_model_pkg;
     bit          ctx_expiry_queued [SLICES][CONTEXTS];
     int          ctx_named  [SLICES];
     int          release_ctx [SLICES];
+    int          release_last [SLICES];
     int          held_total [SLICES];
     bit          cap_victim [SLICES][CONTEXTS];
     cell_t       held_cell  [SLICES][RX_SLOTS];
     int          held_free  [SLICES][$];
 
     cell_t       release_list [SLICES][$];
+    int          restart_ctx  [SLICES];
+    int          restart_left [SLICES];
     bit          retake_valid [SLICES];
     queue_op_t   retake_op    [SLICES];
     int          egress_credit [SLICES];
@@ -335,6 +339,7 @@ package ars_model_pkg;
         empty_expiries        = 0;
         expiries_in_release   = 0;
         idle_holds            = 0;
+        retake_kept[s]        = 0;
         boundaries[s]         = 0;
         ages_ahead_one[s]     = 0;
         ages_ahead_two[s]     = 0;
@@ -382,12 +387,15 @@ package ars_model_pkg;
           ctx_expiry_queued[s][c] = 0;
           cap_victim[s][c]        = 0;
         end
-        ctx_named[s]   = -1;
-        release_ctx[s] = -1;
-        held_total[s]  = 0;
+        ctx_named[s]    = -1;
+        release_ctx[s]  = -1;
+        release_last[s] = -1;
+        held_total[s]   = 0;
         held_free[s].delete();
         for (int k = 0; k < RX_SLOTS; k++) held_free[s].push_back(k);
         release_list[s].delete();
+        restart_ctx[s]   = -1;
+        restart_left[s]  = 0;
         retake_valid[s]  = 0;
         egress_credit[s] = EGRESS_CREDITS;
         egress_parked[s] = 0;
@@ -1188,21 +1196,27 @@ package ars_model_pkg;
     // ========================================================================
 
     // Idle frees and hold expiries, on the state at the start of the cycle.
-    // A context with an expiry queued, or named by the operation in R2 or at
-    // the head of the queue, is not freed.
+    // A context with an expiry queued, or named by the operation in R2, at
+    // the head of the queue or waiting through a hold cap flush, is not
+    // freed.
     function void reorder_timers(int s);
       int head;
-      head = -1;
+      int waiting;
+      head    = -1;
+      waiting = -1;
       if (header_queue[s].size() != 0)
         head = header_queue[s][0].expiry ? header_queue[s][0].ctx_index
                                          : find_context(s, cell_source(header_queue[s][0].data),
                                                         cell_dest(header_queue[s][0].data));
+      if (retake_valid[s]) waiting = find_context(s, cell_source(retake_op[s].data), cell_dest(retake_op[s].data));
       for (int c = 0; c < CONTEXTS; c++) begin
         if (!ctx_valid[s][c]) continue;
         if (ctx_held[s][c] == 0) begin
           if (cyc - ctx_last_op[s][c] >= idle_timeout[s] && !ctx_expiry_queued[s][c] &&
-              c != ctx_named[s] && c != head)
-            ctx_valid[s][c] = 0;
+              c != ctx_named[s] && c != head) begin
+            if (c == waiting) retake_kept[s]++;
+            else ctx_valid[s][c] = 0;
+          end
         end
         else if (!ctx_expiry_queued[s][c] && cyc - ctx_hold_start[s][c] >= hold_timeout[s] &&
                  !ctx_fired[s][c]) begin
@@ -1225,51 +1239,37 @@ package ars_model_pkg;
       return op;
     endfunction
 
-    // Whether an operation would release any cell, without acting on it
-    function bit needs_release(int s, queue_op_t op);
-      int c;
-      int offset;
-      if (op.expiry) begin
-        c = op.ctx_index;
-        return ctx_valid[s][c] && ctx_held[s][c] != 0 && ctx_hold_start[s][c] == op.hold_start;
-      end
-      c = find_context(s, cell_source(op.data), cell_dest(op.data));
-      if (c < 0) return !(free_context(s) >= 0 && opens_early(op.data) && held_total[s] < HOLD_CAP);
-      offset = (cell_sequence(op.data) - ctx_expect[s][c] + 4096) % 4096;
-      if (offset == 0 || offset > WINDOW) return 1;
-      if (cell_first(op.data)) return 1;
-      if (ctx_held[s][c][cell_sequence(op.data) & 15]) return 1;
-      return held_total[s] >= HOLD_CAP;
-    endfunction
-
-    // One engine cycle. A release runs one cell a cycle; an operation that
-    // needs no release of its own (a hold, an expiry with nothing to do)
-    // goes through R1 and R2 beside it, and one that needs a release waits
-    // for the release to end. The egress credit count is lowered when a
-    // released cell is sent on cout, the cycle after its release if a
-    // credit is left, and the engine waits while a released cell waits
-    // for a credit.
+    // One engine cycle: one operation, or one step of a release already
+    // begun, so every operation waits while a release runs, a hold too. The
+    // egress credit count is lowered when a released cell is sent on cout,
+    // the cycle after its release if a credit is left, and the engine waits
+    // while a released cell waits for a credit.
     function void reorder_step(int s);
       bit send;
       bit released;
       ctx_named[s] = -1;
       send = egress_parked[s] && egress_credit[s] != 0;
       if (egress_parked[s] && !send) return;
-      if (release_list[s].size() != 0) begin
-        if (!retake_valid[s] && header_queue[s].size() != 0 && !needs_release(s, header_queue[s][0]))
+      if (release_list[s].size() == 0) begin
+        if (retake_valid[s]) begin
+          retake_valid[s] = 0;
+          reorder_op(s, retake_op[s]);
+        end
+        else if (header_queue[s].size() != 0) begin
           reorder_op(s, header_queue[s].pop_front());
-      end
-      else if (retake_valid[s]) begin
-        retake_valid[s] = 0;
-        reorder_op(s, retake_op[s]);
-      end
-      else if (header_queue[s].size() != 0) begin
-        reorder_op(s, header_queue[s].pop_front());
+        end
       end
       if (release_list[s].size() != 0) begin
         if (tracing()) $display("model %0d: release slice %0d cell %08h", cyc, s, cell_tag(release_list[s][0]));
         expect_out[s].push_back(release_list[s].pop_front());
-        released = 1;
+        released        = 1;
+        release_last[s] = cyc;
+        if (restart_ctx[s] >= 0) restart_left[s]--;
+        if (restart_ctx[s] >= 0 && restart_left[s] == 0) begin
+          ctx_hold_start[s][restart_ctx[s]] = cyc + 1;
+          ctx_fired[s][restart_ctx[s]]      = 0;
+          restart_ctx[s]                    = -1;
+        end
       end
       else released = 0;
       if (send) egress_credit[s]--;
@@ -1291,7 +1291,9 @@ package ars_model_pkg;
         if (tracing()) $display("model %0d: reorder slice %0d expiry of context %0d", cyc, s, c);
         ctx_expiry_queued[s][c] = 0;
         ctx_named[s]            = c;
-        if (release_list[s].size() != 0 && release_ctx[s] == c) expiries_in_release++;
+        // Queued before the last step of a release of its own context, and
+        // taken once that release ended
+        if (release_ctx[s] == c && op.enqueue <= release_last[s]) expiries_in_release++;
         if (!ctx_valid[s][c] || ctx_held[s][c] == 0 || ctx_hold_start[s][c] != op.hold_start) begin
           empty_expiries++;
           return;
@@ -1367,9 +1369,16 @@ package ars_model_pkg;
           release_held(s, c, ctx_expect[s][c] & 15);
           ctx_expect[s][c] = (ctx_expect[s][c] + 1) % 4096;
         end
+        // e advances again with every held cell released after the cell at
+        // e, one per cycle, so a context that still holds cells restarts its
+        // timer at the last of them as well
         if (ctx_held[s][c] != 0) begin
           ctx_hold_start[s][c] = r2;
           ctx_fired[s][c]      = 0;
+          if (release_list[s].size() > 1) begin
+            restart_ctx[s]  = c;
+            restart_left[s] = release_list[s].size();
+          end
         end
       end
       else if (offset <= WINDOW) begin
@@ -1731,6 +1740,8 @@ package ars_model_pkg;
         mix(held_total[s]);
         mix(ctx_named[s]);
         mix(release_list[s].size());
+        mix(restart_ctx[s]);
+        mix(restart_left[s]);
         mix(egress_credit[s]);
         mix(egress_parked[s]);
         mix(expect_out[s].size());
