@@ -51,6 +51,7 @@ package ars_link_pkg;
     bit         force_next;
     bit         unsent;
     int         sent_without_credit;
+    int         idle_with_credit;
     cell_t      cut_cells [$];
     cell_t      sent [$];
     int         sent_at [$];
@@ -81,6 +82,7 @@ package ars_link_pkg;
       force_next   = 0;
       unsent       = 0;
       sent_without_credit = 0;
+      idle_with_credit    = 0;
       credit_out   = 0;
       valid_out    = 0;
       first_out    = 0;
@@ -200,6 +202,8 @@ package ars_link_pkg;
         cut_at  = 0;
         sending = 0;
       end
+
+      if (!sending && !start_ok && credits > 0 && restart_left == 0) idle_with_credit++;
 
       if (restart_left > 0) begin
         first_out = 1;

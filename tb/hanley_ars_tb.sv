@@ -204,6 +204,21 @@ module hanley_ars_tb;
   int          flow_ready [SLICES][64];
   int          flow_next [SLICES];
 
+  // Receive traffic spread over every link of a slice, each link behind a
+  // path delay of its own that drifts during the run
+  bit          rx_spread;
+  int          rx_delay_max;
+  int          rx_delay      [ALL_LINKS];
+  int          rx_delay_goal [ALL_LINKS];
+  int          flow_count    [SLICES][64];
+  int          flow_out      [SLICES][64][$];
+  int          spread_flow   [int unsigned];
+  int          spread_number [int unsigned];
+  int          rx_arrived    [SLICES];
+  int          rx_held       [SLICES];
+  longint      held_sum      [SLICES];
+  int          held_most     [SLICES];
+
   // Ring accesses as the core side sees them
   int          ring_seen_sent;
   int          ring_seen_started;
@@ -429,6 +444,10 @@ module hanley_ars_tb;
       int l;
       if (!rx_on[s]) continue;
       if (rx_rate[s] < 1000 && $urandom_range(999) >= rx_rate[s]) continue;
+      if (rx_spread) begin
+        repeat (2) spread_cell(s);
+        continue;
+      end
       f = flow_next[s];
       flow_next[s] = (flow_next[s] + 1) % rx_flows;
       if (cycle < flow_ready[s][f]) continue;
@@ -446,6 +465,105 @@ module hanley_ars_tb;
                 rx_skew[l] + (rx_jitter > 0 ? $urandom_range(rx_jitter) : 0));
       flow_seq[s][f] = (flow_seq[s][f] + 1) % 4096;
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Spread receive traffic
+  // --------------------------------------------------------------------------
+
+  localparam int PATH_PHASE = 1024;
+  localparam int PATH_STEP  = 4;
+
+  // Each link's delay moves one cycle in PATH_STEP towards a goal drawn
+  // anew once per PATH_PHASE, the links' draws staggered over the phase.
+  // The delay moves slowly so that cells already queued on a link cover
+  // the gap while its delay grows.
+  function automatic void path_delays();
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      if (cycle % PATH_PHASE == l * (PATH_PHASE / ALL_LINKS)) rx_delay_goal[l] = $urandom_range(rx_delay_max);
+      if (cycle % PATH_STEP == 0 && rx_delay[l] != rx_delay_goal[l])
+        rx_delay[l] += (rx_delay[l] < rx_delay_goal[l]) ? 1 : -1;
+    end
+  endfunction
+
+  // A flow may send cell n only while its oldest cell in flight is n - 16
+  // or later, so that no cell is overtaken by more than 16 of its flow
+  function automatic int open_flow(int s);
+    int start;
+    start = $urandom_range(rx_flows - 1);
+    for (int k = 0; k < rx_flows; k++) begin
+      int f;
+      f = (start + k) % rx_flows;
+      if (cycle < flow_ready[s][f]) continue;
+      if (flow_out[s][f].size() != 0 && flow_count[s][f] - flow_out[s][f][0] > WINDOW) continue;
+      return f;
+    end
+    return -1;
+  endfunction
+
+  // One cell of a random flow, on the link where it will wait least once
+  // its path delay has passed, as the upstream element's link select
+  // would place it. A link takes no cell that would wait 8 * rx_backlog
+  // cycles or more there.
+  function automatic void spread_cell(int s);
+    int    f;
+    int    l;
+    int    least;
+    int    start;
+    cell_t c;
+    f = open_flow(s);
+    if (f < 0) return;
+    l     = -1;
+    least = 0;
+    start = $urandom_range(LINKS - 1);
+    for (int k = 0; k < LINKS; k++) begin
+      int m;
+      int wait_here;
+      m         = s*LINKS + (start + k) % LINKS;
+      wait_here = 8 * partner[m].backlog() - rx_delay[m];
+      if (rx_link_pause[m] || wait_here >= 8 * rx_backlog) continue;
+      if (l < 0 || wait_here < least) begin
+        l     = m;
+        least = wait_here;
+      end
+    end
+    if (l < 0) return;
+
+    // A flow's first cell goes ahead alone, as in the pinned traffic
+    c = make_rx_traffic(64*s + f, 400 + s, flow_seq[s][f], flow_seq[s][f] == 0);
+    if (flow_seq[s][f] == 0) flow_ready[s][f] = cycle + 60;
+    send_rx(l, c, rx_delay[l]);
+    spread_flow[cell_tag(c)]   = 64*s + f;
+    spread_number[cell_tag(c)] = flow_count[s][f];
+    flow_out[s][f].push_back(flow_count[s][f]);
+    flow_count[s][f]++;
+    flow_seq[s][f] = (flow_seq[s][f] + 1) % 4096;
+  endfunction
+
+  // A cell is held when it arrives while an earlier cell of its flow is
+  // still on the way. Cells complete in one cycle in link order, as the
+  // header queue takes them.
+  function automatic void note_arrival(cell_t c);
+    int unsigned tag;
+    int          s;
+    int          f;
+    int          number;
+    tag = cell_tag(c);
+    if (!spread_flow.exists(tag)) return;
+    s      = spread_flow[tag] / 64;
+    f      = spread_flow[tag] % 64;
+    number = spread_number[tag];
+    spread_flow.delete(tag);
+    spread_number.delete(tag);
+    if (cycle >= window_from && cycle < window_to) begin
+      rx_arrived[s]++;
+      if (flow_out[s][f][0] != number) rx_held[s]++;
+    end
+    foreach (flow_out[s][f][j])
+      if (flow_out[s][f][j] == number) begin
+        flow_out[s][f].delete(j);
+        break;
+      end
   endfunction
 
   always @(posedge clk_core) begin
@@ -500,6 +618,7 @@ module hanley_ars_tb;
         c = partner[l].sent.pop_front();
         void'(partner[l].sent_at.pop_front());
         expect_cell(c, 2, l / LINKS);
+        note_arrival(c);
         if (!open_now) begin
           cell_lost[cell_tag(c)] = 1;
           cell_kind.delete(cell_tag(c));
@@ -528,7 +647,14 @@ module hanley_ars_tb;
       end
     end
 
+    if (rx_spread && cycle >= window_from && cycle < window_to)
+      for (int s = 0; s < SLICES; s++) begin
+        held_sum[s] += lead.held_total[s];
+        if (lead.held_total[s] > held_most[s]) held_most[s] = lead.held_total[s];
+      end
+
     transmit_traffic();
+    if (rx_spread) path_delays();
     receive_traffic();
 
     for (int i = 0; i < PORTS; i++) begin
@@ -843,18 +969,42 @@ module hanley_ars_tb;
     if (latency_cells != 64) bench_fail($sformatf("%0d of 64 latency cells measured", latency_cells));
   endtask
 
-  // Sustained traffic on every port in both directions
+  function automatic int links_idle_with_credit();
+    int count;
+    count = 0;
+    for (int l = 0; l < ALL_LINKS; l++) count += partner[l].idle_with_credit;
+    return count;
+  endfunction
+
+  // Sustained traffic on every port in both directions. Each slice receives
+  // 32 flows spread over its eight links, whose path delays differ by up
+  // to 48 cycles and drift, so that cells overtake earlier cells of their
+  // flow and are held.
   task automatic run_workload();
-    max_cycles  = 20000;
+    int idle_from;
+    int idle_cycles;
+    int least_share;
+    max_cycles = 20000;
     power_up();
     tx_on = 1;
-    start_receive(1, 32, 1000, 0, 0);
-    rx_backlog = 3;
+    start_receive(0, 32, 1000, 0, 0);
+    rx_backlog   = 3;
+    rx_spread    = 1;
+    rx_delay_max = 48;
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      rx_delay[l]      = $urandom_range(rx_delay_max);
+      rx_delay_goal[l] = rx_delay[l];
+    end
     window_from = cycle + 1000;
     window_to   = cycle + 5000;
-    wait_cycles(5200);
+    wait_cycles(1000);
+    idle_from = links_idle_with_credit();
+    wait_cycles(4000);
+    idle_cycles = links_idle_with_credit() - idle_from;
+    wait_cycles(200);
     drain(3000);
     check_counters();
+
     begin
       int least;
       least = 1 << 30;
@@ -867,6 +1017,25 @@ module hanley_ars_tb;
                rx_window[0], rx_window[1], rx_window[2], rx_window[3]);
       $display("FIGURE cells_per_kcycle %0d", (least * 1000) / (window_to - window_from));
     end
+
+    least_share = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      int share;
+      share = (rx_arrived[s] == 0) ? 0 : (100 * rx_held[s]) / rx_arrived[s];
+      $display("held share: slice %0d %0d of %0d cells arrived ahead of an earlier cell of their flow (%0d%%)",
+               s, rx_held[s], rx_arrived[s], share);
+      $display("held at once: slice %0d %0d on average, %0d at most", s, held_sum[s] / (window_to - window_from),
+               held_most[s]);
+      if (share < least_share) least_share = share;
+    end
+    $display("FIGURE held_share_pct %0d", least_share);
+    $display("links idle with a receive credit in hand and no cell ready: %0d of %0d link-cycles",
+             idle_cycles, ALL_LINKS * (window_to - window_from));
+    if (idle_cycles * 100 > ALL_LINKS * (window_to - window_from))
+      bench_fail("the link partners left more than 1% of their link-cycles idle with a credit in hand");
+    if (least_share < 25)
+      bench_fail($sformatf("only %0d%% of the received cells were held, where the workload holds a quarter",
+                           least_share));
   endtask
 
   // Random egress back-pressure, slow link partners and skewed links
@@ -2223,6 +2392,8 @@ module hanley_ars_tb;
     for (int l = 0; l < ALL_LINKS; l++) begin
       partner[l]       = new(l);
       rx_skew[l]       = 0;
+      rx_delay[l]      = 0;
+      rx_delay_goal[l] = 0;
       rx_link_pause[l] = 0;
       first_credit[l]  = -1;
       first_beat[l]    = -1;
@@ -2239,9 +2410,14 @@ module hanley_ars_tb;
       rx_on[s]     = 0;
       rx_rate[s]   = 1000;
       flow_next[s] = 0;
+      rx_arrived[s] = 0;
+      rx_held[s]    = 0;
+      held_sum[s]   = 0;
+      held_most[s]  = 0;
       for (int f = 0; f < 64; f++) begin
         flow_seq[s][f]   = 0;
         flow_ready[s][f] = 0;
+        flow_count[s][f] = 0;
       end
     end
     lnk_tx_credit     = '0;
@@ -2271,6 +2447,8 @@ module hanley_ars_tb;
     rx_pin            = 0;
     rx_jitter         = 0;
     rx_backlog        = 2;
+    rx_spread         = 0;
+    rx_delay_max      = 0;
     rx_report_rate    = 500;
     rx_report_lo      = 0;
     rx_report_hi      = 511;
