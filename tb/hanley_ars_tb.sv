@@ -79,6 +79,8 @@ module hanley_ars_tb;
   logic          ring_in_valid;
   logic [7:0]    ring_out_data;
   logic          ring_out_valid;
+  logic          scan_en;
+  logic [287:0]  scan_in;
   logic [287:0]  scan_out;
 
   hanley_ars dut (
@@ -122,9 +124,9 @@ module hanley_ars_tb;
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_mode      (1'b0),
-    .scan_in        (288'd0),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
@@ -136,6 +138,44 @@ module hanley_ars_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid)
   );
+
+  // ==========================================================================
+  // Scan inputs in the functional mode
+  // ==========================================================================
+
+  // Every chain input toggles at random in every core cycle of every run,
+  // with scan_en held low, and every run must still match the model. The
+  // functional mode's multicycle paths from scan_in rest on this: in RTL
+  // simulation scan_in reaches no register, so the toggling tests them in
+  // the gate-level simulation of the netlists, where the chain inputs reach
+  // the scan flops. +scan_in_still holds them at 0. The generator is a
+  // bench-only xorshift, so that the traffic draws the same numbers as
+  // before.
+  bit              scan_toggle;
+  longint unsigned scan_state;
+
+  function automatic logic [287:0] scan_word();
+    logic [319:0] word;
+    for (int k = 0; k < 5; k++) begin
+      scan_state ^= scan_state << 13;
+      scan_state ^= scan_state >> 7;
+      scan_state ^= scan_state << 17;
+      word[64*k +: 64] = scan_state;
+    end
+    return word[287:0];
+  endfunction
+
+  initial begin
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    scan_toggle = !$test$plusargs("scan_in_still");
+    scan_state  = 64'h9e37_79b9_7f4a_7c15;
+  end
+
+  always @(posedge clk_core) begin
+    assert (scan_en === 1'b0) else bench_fail("scan_en is not held low in a functional run");
+    if (scan_toggle) scan_in <= scan_word();
+  end
 
   // ==========================================================================
   // Bench state
