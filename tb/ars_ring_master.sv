@@ -18,6 +18,9 @@ module ars_ring_master (
   logic [7:0] response [6];
   logic [7:0] collect  [6];
   int         collected;
+  logic [7:0] burst    [$];
+  logic [7:0] run      [$];
+  int         bursts;
 
   initial begin
     ring_in_data      = '0;
@@ -27,6 +30,7 @@ module ars_ring_master (
     responses         = 0;
     cut_frames        = 0;
     collected         = 0;
+    bursts            = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -34,6 +38,13 @@ module ars_ring_master (
   // --------------------------------------------------------------------------
 
   always @(posedge clk_ring) begin
+    // Every byte of the last run of valid cycles, however long
+    if (ring_out_valid) run.push_back(ring_out_data);
+    else if (run.size() != 0) begin
+      burst = run;
+      run.delete();
+      bursts++;
+    end
     if (ring_out_valid) begin
       if (collected == 0) responses_started++;
       if (collected < 6) collect[collected] = ring_out_data;

@@ -2377,6 +2377,7 @@ module hanley_ars_tb;
 
     // A frame that reaches a node still holding another is dropped
     busy_node_case();
+    response_behind_passing_frame();
 
     // The access in the first ring cycle after the reset ends, two ring
     // cycles after the pin rises (interface section 7.2)
@@ -2398,6 +2399,47 @@ module hanley_ars_tb;
     if (!got || u_ring.responses != start_count + 1 || u_ring.response[1] != 8'(SL_LINK_ENABLE))
       bench_fail($sformatf("two frames for one node gave %0d responses, the last for address %02h",
                            u_ring.responses - start_count, u_ring.response[1]));
+  endtask
+
+  // Nodes 0 to 3 in turn each take a read of EPOCH_LENGTH, and a frame with
+  // hop 7 follows it one idle cycle later and passes the node while its
+  // access crosses to the core. The node sends its response in the first
+  // idle cycle after that frame, so the next node sees the passing frame
+  // and the response as twelve bytes without a gap. It must take the
+  // seventh byte as a command byte, which has done set, and forward the
+  // response unchanged, as must every node after it. The read data (1024)
+  // has done and hop clear in its first byte, so a node that took a data
+  // byte as a command would swallow it.
+  task automatic response_behind_passing_frame();
+    localparam logic [31:0] PASSING = 32'hc3a5_0f69;
+    announce("ring_reset/response_behind_passing_frame");
+    ring_track = 0;
+    for (int node = 0; node < SLICES; node++) begin
+      int          addr;
+      int          count;
+      logic [31:0] want;
+      logic [7:0]  expect_bytes [12];
+      addr = (node == 0) ? TOP_EPOCH_LENGTH : SL_EPOCH_LENGTH;
+      void'(models.primary().read_register(node, addr, want));
+      expect_bytes = '{8'h02, 8'h5a, PASSING[7:0], PASSING[15:8], PASSING[23:16], PASSING[31:24],
+                       8'h10, 8'(addr), want[7:0], want[15:8], want[23:16], want[31:24]};
+      count = u_ring.bursts;
+      u_ring.send({5'b00000, 3'(node)}, 8'(addr), 0);
+      u_ring.send({5'b00000, 3'd7}, 8'h5a, PASSING);
+      for (int w = 0; u_ring.bursts == count; w++) begin
+        if (w > 200) bench_fail($sformatf("nothing came back from the read of node %0d behind a passing frame", node));
+        @(posedge clk_ring);
+      end
+      repeat (20) @(posedge clk_ring);
+      if (u_ring.bursts != count + 1 || u_ring.burst.size() != 12)
+        bench_fail($sformatf("node %0d: the passing frame and the response came back as %0d runs, the last of %0d bytes",
+                             node, u_ring.bursts - count, u_ring.burst.size()));
+      foreach (expect_bytes[b])
+        if (u_ring.burst[b] != expect_bytes[b])
+          bench_fail($sformatf("node %0d: byte %0d of the passing frame and the response is %02h, expected %02h",
+                               node, b, u_ring.burst[b], expect_bytes[b]));
+      if (want[4:0] != 0) bench_fail("EPOCH_LENGTH no longer has done and hop clear in its first byte");
+    end
   endtask
 
   // A read whose frame enters in the first ring cycle after a reset, while
