@@ -208,7 +208,7 @@ module hanley_ars_tb;
   int          cut_count;
   int          link_cells [ALL_LINKS];
 
-  // Sequence numbers of watched flows as they leave on dev_out0
+  // Sequence numbers of watched flows as they leave on dev_out
   int          departed [int][$];
 
   // Figures
@@ -629,7 +629,7 @@ module hanley_ars_tb;
       if (source[i].step(cycle, in_ready[i], moved)) expect_cell(moved, 1, i);
       if (out_valid[i] && out_ready[i]) begin
         deliver_cell(out_data[i], 2, i, cycle);
-        if (i == 0) note_departure(out_data[i]);
+        note_departure(out_data[i]);
         rx_out++;
         if (cycle >= window_from && cycle < window_to) rx_window[i]++;
       end
@@ -1387,6 +1387,87 @@ module hanley_ars_tb;
     for (int s = 0; s < SLICES; s++) wait_quiet(s, 800);
   endtask
 
+  // A header that would be the 36th held cell makes the longest holder
+  // release across its gap, and waits in the engine through that release.
+  // Its own context holds nothing and its idle timeout runs out while the
+  // release stands still behind a stalled egress port. The header names
+  // that context all the while, so the context must stay: the header is
+  // held there when taken again, and its flow leaves in order. Every slice
+  // runs the case at once, each with sources of its own.
+  task automatic cap_flush_keeps_waiting_context();
+    localparam int DEST = 60;
+    localparam int IDLE = 200;
+    int from;
+    announce("contexts/cap_flush_keeps_waiting_context");
+    for (int s = 0; s < SLICES; s++) ring_write(s + 1, SL_IDLE_TIMEOUT, IDLE);
+    wait_cycles(IDLE + 50);
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < CONTEXTS; c++)
+        if (models.primary().ctx_valid[s][c]) bench_fail($sformatf("slice %0d: context %0d was not freed", s, c));
+
+    // The longest holder holds 15 cells, then two more contexts hold 15
+    // and 5, which makes 35
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 1; k <= 3; k++) begin
+        watch_flow(cap_source(s, k), DEST);
+        send_rx(s*LINKS + k, make_rx_cell(cap_source(s, k), DEST, 0, 1, 0, 0, 0), 0);
+      end
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 300);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 2; q <= 16; q++)
+        send_rx(s*LINKS + q % LINKS, make_rx_cell(cap_source(s, 1), DEST, q, 0, 0, 0, 0), 0);
+      for (int q = 2; q <= 16; q++)
+        send_rx(s*LINKS + q % LINKS, make_rx_cell(cap_source(s, 2), DEST, q, 0, 0, 0, 0), 30);
+      for (int q = 2; q <= 6; q++)
+        send_rx(s*LINKS + q % LINKS, make_rx_cell(cap_source(s, 3), DEST, q, 0, 0, 0, 0), 60);
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int w = 0; models.primary().held_total[s] != HOLD_CAP; w++) begin
+        if (w > 300) bench_fail($sformatf("slice %0d holds %0d cells, not %0d", s, models.primary().held_total[s], HOLD_CAP));
+        wait_cycles(1);
+      end
+
+    // Cell 99 opens the waiting flow's context with e = 100 and leaves;
+    // cell 102 then finds the cap
+    for (int s = 0; s < SLICES; s++) begin
+      watch_flow(cap_source(s, 0), DEST);
+      send_rx(s*LINKS + 4, make_rx_cell(cap_source(s, 0), DEST, 99, 0, 0, 0, 0), 0);
+    end
+    for (int s = 0; s < SLICES; s++) wait_departed(cap_source(s, 0), DEST, 1, 200);
+    from = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      sink[s].stall_from = from + 1;
+      sink[s].stall_to   = from + 2 * IDLE;
+      send_rx(s*LINKS + 5, make_rx_cell(cap_source(s, 0), DEST, 102, 0, 0, 0, 0), 0);
+    end
+    wait_cycles(2 * IDLE + 40);
+    for (int s = 0; s < SLICES; s++) begin
+      send_rx(s*LINKS + 6, make_rx_cell(cap_source(s, 0), DEST, 100, 0, 0, 0, 0), 0);
+      send_rx(s*LINKS + 7, make_rx_cell(cap_source(s, 0), DEST, 101, 0, 0, 0, 0), 10);
+      send_rx(s*LINKS + 2, make_rx_cell(cap_source(s, 2), DEST, 1, 0, 0, 0, 0), 20);
+      send_rx(s*LINKS + 3, make_rx_cell(cap_source(s, 3), DEST, 1, 0, 0, 0, 0), 20);
+    end
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 600);
+
+    for (int s = 0; s < SLICES; s++) begin
+      number_list_t holder;
+      if (models.primary().retake_kept[s] == 0)
+        bench_fail($sformatf("slice %0d: the idle timeout never ran out during the hold cap release", s));
+      holder = span(2, 16);
+      holder.push_front(0);
+      expect_order(cap_source(s, 0), DEST, span(99, 102));
+      expect_order(cap_source(s, 1), DEST, holder);
+      expect_order(cap_source(s, 2), DEST, span(0, 16));
+      expect_order(cap_source(s, 3), DEST, span(0, 6));
+    end
+    for (int s = 0; s < SLICES; s++) ring_write(s + 1, SL_IDLE_TIMEOUT, 4095);
+  endtask
+
+  // Flow k of slice s in the case above: 0 waits, 1 is the longest holder
+  function automatic int cap_source(int s, int k);
+    return 320 + 4 * s + k;
+  endfunction
+
   task automatic run_contexts();
     max_cycles = 30000;
     power_up();
@@ -1398,6 +1479,7 @@ module hanley_ars_tb;
     context_sweep(1);
     context_expiries();
     cap_victims_in_turn();
+    cap_flush_keeps_waiting_context();
     drain(2000);
     for (int s = 1; s <= SLICES; s++) ring_read(s, SL_RX_CELLS);
   endtask
