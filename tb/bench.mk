@@ -35,3 +35,40 @@ bench: $(BENCH_BIN)
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
 	    grep -m1 'BENCH FAIL' $(BENCH_DIR)/$$run.log || tail -n 3 $(BENCH_DIR)/$$run.log; fail=1; fi; \
 	done; exit $$fail
+
+# ---------------------------------------------------------------------------
+# Workload at 64 and 96 reorder contexts, outside the sign-off's runs
+# ---------------------------------------------------------------------------
+
+# N_CTX is a parameter of ars_rx_reorder alone, which ars_rx_path places with
+# its default. The simulator's -G and -pvalue set only the top module's
+# parameters, and it takes no defparam across more than one level, so each
+# build reads a copy of that one file with the default changed. The C++ is
+# built without optimization: the test sequencer is one coroutine that the
+# compiler otherwise takes some 20 minutes over.
+BENCH_CONTEXTS := 64 96
+CONTEXT_BINS   := $(foreach n,$(BENCH_CONTEXTS),$(BENCH_DIR)/contexts_$(n)/obj/hanley_ars_tb)
+
+.PHONY: bench-contexts
+
+bench-contexts: $(CONTEXT_BINS)
+	@fail=0; for n in $(BENCH_CONTEXTS); do \
+	  log=$(BENCH_DIR)/contexts_$$n/workload.log; \
+	  $(BENCH_DIR)/contexts_$$n/obj/hanley_ars_tb +test=workload +period_ns=1.25 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf 'N_CTX %-3s %s\n' $$n "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	    grep -m1 'BENCH FAIL' $$log || tail -n 3 $$log; fail=1; fi; \
+	done; exit $$fail
+
+$(BENCH_DIR)/contexts_%/obj/hanley_ars_tb: $(BENCH_RTL) $(BENCH_SV) $(BENCH_CELLS) tb/bench.mk
+	mkdir -p $(BENCH_DIR)/contexts_$*
+	sed 's/^  parameter int N_CTX = 32$$/  parameter int N_CTX = $*/' rtl/slice/ars_rx_reorder.sv \
+	  > $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv
+	grep -q '^  parameter int N_CTX = $*$$' $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+	  --top-module hanley_ars_tb -Mdir $(BENCH_DIR)/contexts_$*/obj -o hanley_ars_tb -j $(CORES) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(BENCH_CELLS) $(filter-out rtl/slice/ars_rx_reorder.sv,$(BENCH_RTL)) \
+	  $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv $(BENCH_SV) > $(BENCH_DIR)/contexts_$*/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/contexts_$*/build.log; exit 1; }
