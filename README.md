@@ -40,7 +40,7 @@ the sign-off's.
 | Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps, sign-off | -32.7 ps, sign-off (21 endpoints) | r64, r67 |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps, sign-off | +9.3 ps, sign-off | r64, r67 |
 | Slew at SS | 320 ps | 0 pins over, worst 265 ps | 0 pins over | r64, r67 |
-| Throughput per slice and direction | >= 990 cells per 1,000 cycles | 998 | | bench |
+| Throughput per slice and direction | >= 990 cells per 1,000 cycles | 708 receiving with 32% of cells held, 998 transmitting | | r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r67 |
 | SLVT share of cells | <= 35% | 0.8% | 3.4% | check on r63, r67 |
@@ -103,12 +103,16 @@ command judges it:
   misses of 22.3 ps at FF and 22.8 ps at SS, with 71,232 of the clk_core
   registers untimed, since the timer passes no edge through a clock gate
   held open;
-- the top's mutants 11 and 92 (the top's own draw, r67), which survive
-  while the bar is met, and the slice's mutant 17, which no port can
-  show. The slice's mutants 99 and 109 now fail the bench on copies of
-  the RTL mutated by hand (commits 5ea256c and 51ff745), and the mutant
-  check alone on the slice with that bench catches 29 of 30, and 20 of 20
-  in control logic;
+- receive throughput: the workload receives with a third of its cells
+  held and gives 708 cells per 1,000 cycles (r69), the engine's limit of
+  1/(1+h) less its hold-cap searches, and about 5% less again at 64 and
+  96 contexts (`make bench-contexts`);
+- the slice's mutant 17, which no port can show. The top's mutants 11
+  and 92 (r67) and the slice's mutants 99 and 109 now fail the bench on
+  copies of the RTL mutated by hand (commits a29b673, b6806c9, 5ea256c
+  and 51ff745). The mutant check alone on the slice with the bench of
+  51ff745 catches 29 of 30, and 20 of 20 in control logic. The mutant
+  check has not been run with the cases of a29b673 and b6806c9;
 - a reorder window over all held cells: order is kept only while at most
   16 later cells of a source overtake a cell (interface specification,
   section 9.4);
@@ -116,8 +120,9 @@ command judges it:
 
 Known weaknesses: receive throughput falls to 1/(1+h) when a fraction h
 of cells is held, since the engine does one operation or one release
-step per cycle; the scan ports' multicycle paths in func mode rest on
-the written case analysis (scan_en is 0), with no testbench assertion;
+step per cycle; the scan ports' multicycle paths in func mode are
+exercised only in gate-level simulation, where every scan_in bit toggles
+in every run with scan_en asserted low;
 the bench checks receive credits and egress timing within a window; the
 register files' read data is taken to hold while the read enable is low,
 which their timing view does not state; and the RTL simulator starts the
@@ -159,7 +164,8 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks on the top, the slice's flow through global placement with the equivalence proof
 of its netlist, the early sign-off of both levels, and the floorplan check.
 
-Other targets: `make bench` (all testbench runs), `make model` (Murphi),
+Other targets: `make bench` (all testbench runs), `make bench-contexts`
+(the workload at 64 and 96 reorder contexts), `make model` (Murphi),
 `make route-slice`, `make route-top`, `make views-slice` and
 `make views-top` (hand-off views: LEF, Liberty at each corner, netlist,
 parasitics, constraints and GDS), `make checks` (the project's own
