@@ -79,6 +79,8 @@ module hanley_ars_tb;
   logic          ring_in_valid;
   logic [7:0]    ring_out_data;
   logic          ring_out_valid;
+  logic          scan_en;
+  logic [287:0]  scan_in;
   logic [287:0]  scan_out;
 
   hanley_ars dut (
@@ -122,9 +124,9 @@ module hanley_ars_tb;
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_mode      (1'b0),
-    .scan_in        (288'd0),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
@@ -136,6 +138,44 @@ module hanley_ars_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid)
   );
+
+  // ==========================================================================
+  // Scan inputs in the functional mode
+  // ==========================================================================
+
+  // Every chain input toggles at random in every core cycle of every run,
+  // with scan_en held low, and every run must still match the model. The
+  // functional mode's multicycle paths from scan_in rest on this: in RTL
+  // simulation scan_in reaches no register, so the toggling tests them in
+  // the gate-level simulation of the netlists, where the chain inputs reach
+  // the scan flops. +scan_in_still holds them at 0. The generator is a
+  // bench-only xorshift, so that the traffic draws the same numbers as
+  // before.
+  bit              scan_toggle;
+  longint unsigned scan_state;
+
+  function automatic logic [287:0] scan_word();
+    logic [319:0] word;
+    for (int k = 0; k < 5; k++) begin
+      scan_state ^= scan_state << 13;
+      scan_state ^= scan_state >> 7;
+      scan_state ^= scan_state << 17;
+      word[64*k +: 64] = scan_state;
+    end
+    return word[287:0];
+  endfunction
+
+  initial begin
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    scan_toggle = !$test$plusargs("scan_in_still");
+    scan_state  = 64'h9e37_79b9_7f4a_7c15;
+  end
+
+  always @(posedge clk_core) begin
+    assert (scan_en === 1'b0) else bench_fail("scan_en is not held low in a functional run");
+    if (scan_toggle) scan_in <= scan_word();
+  end
 
   // ==========================================================================
   // Bench state
@@ -168,7 +208,7 @@ module hanley_ars_tb;
   int          cut_count;
   int          link_cells [ALL_LINKS];
 
-  // Sequence numbers of watched flows as they leave on dev_out0
+  // Sequence numbers of watched flows as they leave on dev_out
   int          departed [int][$];
 
   // Figures
@@ -203,6 +243,21 @@ module hanley_ars_tb;
   int          flow_seq [SLICES][64];
   int          flow_ready [SLICES][64];
   int          flow_next [SLICES];
+
+  // Receive traffic spread over every link of a slice, each link behind a
+  // path delay of its own that drifts during the run
+  bit          rx_spread;
+  int          rx_delay_max;
+  int          rx_delay      [ALL_LINKS];
+  int          rx_delay_goal [ALL_LINKS];
+  int          flow_count    [SLICES][64];
+  int          flow_out      [SLICES][64][$];
+  int          spread_flow   [int unsigned];
+  int          spread_number [int unsigned];
+  int          rx_arrived    [SLICES];
+  int          rx_held       [SLICES];
+  longint      held_sum      [SLICES];
+  int          held_most     [SLICES];
 
   // Ring accesses as the core side sees them
   int          ring_seen_sent;
@@ -429,6 +484,10 @@ module hanley_ars_tb;
       int l;
       if (!rx_on[s]) continue;
       if (rx_rate[s] < 1000 && $urandom_range(999) >= rx_rate[s]) continue;
+      if (rx_spread) begin
+        repeat (2) spread_cell(s);
+        continue;
+      end
       f = flow_next[s];
       flow_next[s] = (flow_next[s] + 1) % rx_flows;
       if (cycle < flow_ready[s][f]) continue;
@@ -446,6 +505,105 @@ module hanley_ars_tb;
                 rx_skew[l] + (rx_jitter > 0 ? $urandom_range(rx_jitter) : 0));
       flow_seq[s][f] = (flow_seq[s][f] + 1) % 4096;
     end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Spread receive traffic
+  // --------------------------------------------------------------------------
+
+  localparam int PATH_PHASE = 1024;
+  localparam int PATH_STEP  = 4;
+
+  // Each link's delay moves one cycle in PATH_STEP towards a goal drawn
+  // anew once per PATH_PHASE, the links' draws staggered over the phase.
+  // The delay moves slowly so that cells already queued on a link cover
+  // the gap while its delay grows.
+  function automatic void path_delays();
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      if (cycle % PATH_PHASE == l * (PATH_PHASE / ALL_LINKS)) rx_delay_goal[l] = $urandom_range(rx_delay_max);
+      if (cycle % PATH_STEP == 0 && rx_delay[l] != rx_delay_goal[l])
+        rx_delay[l] += (rx_delay[l] < rx_delay_goal[l]) ? 1 : -1;
+    end
+  endfunction
+
+  // A flow may send cell n only while its oldest cell in flight is n - 16
+  // or later, so that no cell is overtaken by more than 16 of its flow
+  function automatic int open_flow(int s);
+    int start;
+    start = $urandom_range(rx_flows - 1);
+    for (int k = 0; k < rx_flows; k++) begin
+      int f;
+      f = (start + k) % rx_flows;
+      if (cycle < flow_ready[s][f]) continue;
+      if (flow_out[s][f].size() != 0 && flow_count[s][f] - flow_out[s][f][0] > WINDOW) continue;
+      return f;
+    end
+    return -1;
+  endfunction
+
+  // One cell of a random flow, on the link where it will wait least once
+  // its path delay has passed, as the upstream element's link select
+  // would place it. A link takes no cell that would wait 8 * rx_backlog
+  // cycles or more there.
+  function automatic void spread_cell(int s);
+    int    f;
+    int    l;
+    int    least;
+    int    start;
+    cell_t c;
+    f = open_flow(s);
+    if (f < 0) return;
+    l     = -1;
+    least = 0;
+    start = $urandom_range(LINKS - 1);
+    for (int k = 0; k < LINKS; k++) begin
+      int m;
+      int wait_here;
+      m         = s*LINKS + (start + k) % LINKS;
+      wait_here = 8 * partner[m].backlog() - rx_delay[m];
+      if (rx_link_pause[m] || wait_here >= 8 * rx_backlog) continue;
+      if (l < 0 || wait_here < least) begin
+        l     = m;
+        least = wait_here;
+      end
+    end
+    if (l < 0) return;
+
+    // A flow's first cell goes ahead alone, as in the pinned traffic
+    c = make_rx_traffic(64*s + f, 400 + s, flow_seq[s][f], flow_seq[s][f] == 0);
+    if (flow_seq[s][f] == 0) flow_ready[s][f] = cycle + 60;
+    send_rx(l, c, rx_delay[l]);
+    spread_flow[cell_tag(c)]   = 64*s + f;
+    spread_number[cell_tag(c)] = flow_count[s][f];
+    flow_out[s][f].push_back(flow_count[s][f]);
+    flow_count[s][f]++;
+    flow_seq[s][f] = (flow_seq[s][f] + 1) % 4096;
+  endfunction
+
+  // A cell is held when it arrives while an earlier cell of its flow is
+  // still on the way. Cells complete in one cycle in link order, as the
+  // header queue takes them.
+  function automatic void note_arrival(cell_t c);
+    int unsigned tag;
+    int          s;
+    int          f;
+    int          number;
+    tag = cell_tag(c);
+    if (!spread_flow.exists(tag)) return;
+    s      = spread_flow[tag] / 64;
+    f      = spread_flow[tag] % 64;
+    number = spread_number[tag];
+    spread_flow.delete(tag);
+    spread_number.delete(tag);
+    if (cycle >= window_from && cycle < window_to) begin
+      rx_arrived[s]++;
+      if (flow_out[s][f][0] != number) rx_held[s]++;
+    end
+    foreach (flow_out[s][f][j])
+      if (flow_out[s][f][j] == number) begin
+        flow_out[s][f].delete(j);
+        break;
+      end
   endfunction
 
   always @(posedge clk_core) begin
@@ -471,7 +629,7 @@ module hanley_ars_tb;
       if (source[i].step(cycle, in_ready[i], moved)) expect_cell(moved, 1, i);
       if (out_valid[i] && out_ready[i]) begin
         deliver_cell(out_data[i], 2, i, cycle);
-        if (i == 0) note_departure(out_data[i]);
+        note_departure(out_data[i]);
         rx_out++;
         if (cycle >= window_from && cycle < window_to) rx_window[i]++;
       end
@@ -500,6 +658,7 @@ module hanley_ars_tb;
         c = partner[l].sent.pop_front();
         void'(partner[l].sent_at.pop_front());
         expect_cell(c, 2, l / LINKS);
+        note_arrival(c);
         if (!open_now) begin
           cell_lost[cell_tag(c)] = 1;
           cell_kind.delete(cell_tag(c));
@@ -528,7 +687,14 @@ module hanley_ars_tb;
       end
     end
 
+    if (rx_spread && cycle >= window_from && cycle < window_to)
+      for (int s = 0; s < SLICES; s++) begin
+        held_sum[s] += lead.held_total[s];
+        if (lead.held_total[s] > held_most[s]) held_most[s] = lead.held_total[s];
+      end
+
     transmit_traffic();
+    if (rx_spread) path_delays();
     receive_traffic();
 
     for (int i = 0; i < PORTS; i++) begin
@@ -843,18 +1009,42 @@ module hanley_ars_tb;
     if (latency_cells != 64) bench_fail($sformatf("%0d of 64 latency cells measured", latency_cells));
   endtask
 
-  // Sustained traffic on every port in both directions
+  function automatic int links_idle_with_credit();
+    int count;
+    count = 0;
+    for (int l = 0; l < ALL_LINKS; l++) count += partner[l].idle_with_credit;
+    return count;
+  endfunction
+
+  // Sustained traffic on every port in both directions. Each slice receives
+  // 32 flows spread over its eight links, whose path delays differ by up
+  // to 48 cycles and drift, so that cells overtake earlier cells of their
+  // flow and are held.
   task automatic run_workload();
-    max_cycles  = 20000;
+    int idle_from;
+    int idle_cycles;
+    int least_share;
+    max_cycles = 20000;
     power_up();
     tx_on = 1;
-    start_receive(1, 32, 1000, 0, 0);
-    rx_backlog = 3;
+    start_receive(0, 32, 1000, 0, 0);
+    rx_backlog   = 3;
+    rx_spread    = 1;
+    rx_delay_max = 48;
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      rx_delay[l]      = $urandom_range(rx_delay_max);
+      rx_delay_goal[l] = rx_delay[l];
+    end
     window_from = cycle + 1000;
     window_to   = cycle + 5000;
-    wait_cycles(5200);
+    wait_cycles(1000);
+    idle_from = links_idle_with_credit();
+    wait_cycles(4000);
+    idle_cycles = links_idle_with_credit() - idle_from;
+    wait_cycles(200);
     drain(3000);
     check_counters();
+
     begin
       int least;
       least = 1 << 30;
@@ -867,6 +1057,25 @@ module hanley_ars_tb;
                rx_window[0], rx_window[1], rx_window[2], rx_window[3]);
       $display("FIGURE cells_per_kcycle %0d", (least * 1000) / (window_to - window_from));
     end
+
+    least_share = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      int share;
+      share = (rx_arrived[s] == 0) ? 0 : (100 * rx_held[s]) / rx_arrived[s];
+      $display("held share: slice %0d %0d of %0d cells arrived ahead of an earlier cell of their flow (%0d%%)",
+               s, rx_held[s], rx_arrived[s], share);
+      $display("held at once: slice %0d %0d on average, %0d at most", s, held_sum[s] / (window_to - window_from),
+               held_most[s]);
+      if (share < least_share) least_share = share;
+    end
+    $display("FIGURE held_share_pct %0d", least_share);
+    $display("links idle with a receive credit in hand and no cell ready: %0d of %0d link-cycles",
+             idle_cycles, ALL_LINKS * (window_to - window_from));
+    if (idle_cycles * 100 > ALL_LINKS * (window_to - window_from))
+      bench_fail("the link partners left more than 1% of their link-cycles idle with a credit in hand");
+    if (least_share < 25)
+      bench_fail($sformatf("only %0d%% of the received cells were held, where the workload holds a quarter",
+                           least_share));
   endtask
 
   // Random egress back-pressure, slow link partners and skewed links
@@ -1178,6 +1387,87 @@ module hanley_ars_tb;
     for (int s = 0; s < SLICES; s++) wait_quiet(s, 800);
   endtask
 
+  // A header that would be the 36th held cell makes the longest holder
+  // release across its gap, and waits in the engine through that release.
+  // Its own context holds nothing and its idle timeout runs out while the
+  // release stands still behind a stalled egress port. The header names
+  // that context all the while, so the context must stay: the header is
+  // held there when taken again, and its flow leaves in order. Every slice
+  // runs the case at once, each with sources of its own.
+  task automatic cap_flush_keeps_waiting_context();
+    localparam int DEST = 60;
+    localparam int IDLE = 200;
+    int from;
+    announce("contexts/cap_flush_keeps_waiting_context");
+    for (int s = 0; s < SLICES; s++) ring_write(s + 1, SL_IDLE_TIMEOUT, IDLE);
+    wait_cycles(IDLE + 50);
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < CONTEXTS; c++)
+        if (models.primary().ctx_valid[s][c]) bench_fail($sformatf("slice %0d: context %0d was not freed", s, c));
+
+    // The longest holder holds 15 cells, then two more contexts hold 15
+    // and 5, which makes 35
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 1; k <= 3; k++) begin
+        watch_flow(cap_source(s, k), DEST);
+        send_rx(s*LINKS + k, make_rx_cell(cap_source(s, k), DEST, 0, 1, 0, 0, 0), 0);
+      end
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 300);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 2; q <= 16; q++)
+        send_rx(s*LINKS + q % LINKS, make_rx_cell(cap_source(s, 1), DEST, q, 0, 0, 0, 0), 0);
+      for (int q = 2; q <= 16; q++)
+        send_rx(s*LINKS + q % LINKS, make_rx_cell(cap_source(s, 2), DEST, q, 0, 0, 0, 0), 30);
+      for (int q = 2; q <= 6; q++)
+        send_rx(s*LINKS + q % LINKS, make_rx_cell(cap_source(s, 3), DEST, q, 0, 0, 0, 0), 60);
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int w = 0; models.primary().held_total[s] != HOLD_CAP; w++) begin
+        if (w > 300) bench_fail($sformatf("slice %0d holds %0d cells, not %0d", s, models.primary().held_total[s], HOLD_CAP));
+        wait_cycles(1);
+      end
+
+    // Cell 99 opens the waiting flow's context with e = 100 and leaves;
+    // cell 102 then finds the cap
+    for (int s = 0; s < SLICES; s++) begin
+      watch_flow(cap_source(s, 0), DEST);
+      send_rx(s*LINKS + 4, make_rx_cell(cap_source(s, 0), DEST, 99, 0, 0, 0, 0), 0);
+    end
+    for (int s = 0; s < SLICES; s++) wait_departed(cap_source(s, 0), DEST, 1, 200);
+    from = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      sink[s].stall_from = from + 1;
+      sink[s].stall_to   = from + 2 * IDLE;
+      send_rx(s*LINKS + 5, make_rx_cell(cap_source(s, 0), DEST, 102, 0, 0, 0, 0), 0);
+    end
+    wait_cycles(2 * IDLE + 40);
+    for (int s = 0; s < SLICES; s++) begin
+      send_rx(s*LINKS + 6, make_rx_cell(cap_source(s, 0), DEST, 100, 0, 0, 0, 0), 0);
+      send_rx(s*LINKS + 7, make_rx_cell(cap_source(s, 0), DEST, 101, 0, 0, 0, 0), 10);
+      send_rx(s*LINKS + 2, make_rx_cell(cap_source(s, 2), DEST, 1, 0, 0, 0, 0), 20);
+      send_rx(s*LINKS + 3, make_rx_cell(cap_source(s, 3), DEST, 1, 0, 0, 0, 0), 20);
+    end
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 600);
+
+    for (int s = 0; s < SLICES; s++) begin
+      number_list_t holder;
+      if (models.primary().retake_kept[s] == 0)
+        bench_fail($sformatf("slice %0d: the idle timeout never ran out during the hold cap release", s));
+      holder = span(2, 16);
+      holder.push_front(0);
+      expect_order(cap_source(s, 0), DEST, span(99, 102));
+      expect_order(cap_source(s, 1), DEST, holder);
+      expect_order(cap_source(s, 2), DEST, span(0, 16));
+      expect_order(cap_source(s, 3), DEST, span(0, 6));
+    end
+    for (int s = 0; s < SLICES; s++) ring_write(s + 1, SL_IDLE_TIMEOUT, 4095);
+  endtask
+
+  // Flow k of slice s in the case above: 0 waits, 1 is the longest holder
+  function automatic int cap_source(int s, int k);
+    return 320 + 4 * s + k;
+  endfunction
+
   task automatic run_contexts();
     max_cycles = 30000;
     power_up();
@@ -1189,6 +1479,7 @@ module hanley_ars_tb;
     context_sweep(1);
     context_expiries();
     cap_victims_in_turn();
+    cap_flush_keeps_waiting_context();
     drain(2000);
     for (int s = 1; s <= SLICES; s++) ring_read(s, SL_RX_CELLS);
   endtask
@@ -2168,6 +2459,7 @@ module hanley_ars_tb;
 
     // A frame that reaches a node still holding another is dropped
     busy_node_case();
+    response_behind_passing_frame();
 
     // The access in the first ring cycle after the reset ends, two ring
     // cycles after the pin rises (interface section 7.2)
@@ -2189,6 +2481,47 @@ module hanley_ars_tb;
     if (!got || u_ring.responses != start_count + 1 || u_ring.response[1] != 8'(SL_LINK_ENABLE))
       bench_fail($sformatf("two frames for one node gave %0d responses, the last for address %02h",
                            u_ring.responses - start_count, u_ring.response[1]));
+  endtask
+
+  // Nodes 0 to 3 in turn each take a read of EPOCH_LENGTH, and a frame with
+  // hop 7 follows it one idle cycle later and passes the node while its
+  // access crosses to the core. The node sends its response in the first
+  // idle cycle after that frame, so the next node sees the passing frame
+  // and the response as twelve bytes without a gap. It must take the
+  // seventh byte as a command byte, which has done set, and forward the
+  // response unchanged, as must every node after it. The read data (1024)
+  // has done and hop clear in its first byte, so a node that took a data
+  // byte as a command would swallow it.
+  task automatic response_behind_passing_frame();
+    localparam logic [31:0] PASSING = 32'hc3a5_0f69;
+    announce("ring_reset/response_behind_passing_frame");
+    ring_track = 0;
+    for (int node = 0; node < SLICES; node++) begin
+      int          addr;
+      int          count;
+      logic [31:0] want;
+      logic [7:0]  expect_bytes [12];
+      addr = (node == 0) ? TOP_EPOCH_LENGTH : SL_EPOCH_LENGTH;
+      void'(models.primary().read_register(node, addr, want));
+      expect_bytes = '{8'h02, 8'h5a, PASSING[7:0], PASSING[15:8], PASSING[23:16], PASSING[31:24],
+                       8'h10, 8'(addr), want[7:0], want[15:8], want[23:16], want[31:24]};
+      count = u_ring.bursts;
+      u_ring.send({5'b00000, 3'(node)}, 8'(addr), 0);
+      u_ring.send({5'b00000, 3'd7}, 8'h5a, PASSING);
+      for (int w = 0; u_ring.bursts == count; w++) begin
+        if (w > 200) bench_fail($sformatf("nothing came back from the read of node %0d behind a passing frame", node));
+        @(posedge clk_ring);
+      end
+      repeat (20) @(posedge clk_ring);
+      if (u_ring.bursts != count + 1 || u_ring.burst.size() != 12)
+        bench_fail($sformatf("node %0d: the passing frame and the response came back as %0d runs, the last of %0d bytes",
+                             node, u_ring.bursts - count, u_ring.burst.size()));
+      foreach (expect_bytes[b])
+        if (u_ring.burst[b] != expect_bytes[b])
+          bench_fail($sformatf("node %0d: byte %0d of the passing frame and the response is %02h, expected %02h",
+                               node, b, u_ring.burst[b], expect_bytes[b]));
+      if (want[4:0] != 0) bench_fail("EPOCH_LENGTH no longer has done and hop clear in its first byte");
+    end
   endtask
 
   // A read whose frame enters in the first ring cycle after a reset, while
@@ -2223,6 +2556,8 @@ module hanley_ars_tb;
     for (int l = 0; l < ALL_LINKS; l++) begin
       partner[l]       = new(l);
       rx_skew[l]       = 0;
+      rx_delay[l]      = 0;
+      rx_delay_goal[l] = 0;
       rx_link_pause[l] = 0;
       first_credit[l]  = -1;
       first_beat[l]    = -1;
@@ -2239,9 +2574,14 @@ module hanley_ars_tb;
       rx_on[s]     = 0;
       rx_rate[s]   = 1000;
       flow_next[s] = 0;
+      rx_arrived[s] = 0;
+      rx_held[s]    = 0;
+      held_sum[s]   = 0;
+      held_most[s]  = 0;
       for (int f = 0; f < 64; f++) begin
         flow_seq[s][f]   = 0;
         flow_ready[s][f] = 0;
+        flow_count[s][f] = 0;
       end
     end
     lnk_tx_credit     = '0;
@@ -2271,6 +2611,8 @@ module hanley_ars_tb;
     rx_pin            = 0;
     rx_jitter         = 0;
     rx_backlog        = 2;
+    rx_spread         = 0;
+    rx_delay_max      = 0;
     rx_report_rate    = 500;
     rx_report_lo      = 0;
     rx_report_hi      = 511;
