@@ -280,3 +280,261 @@ runs passed.
      - I 9.3, I 9.4
      - ``overtaking/expiry_behind_closed_gap``, ``make model`` (M3, P4)
      - passes
+
+2. Two-path reorder engine
+==========================
+
+The reorder engine with an operation path and a release path, which find
+held cells by context and whole sequence number under the hold cap of 35,
+was reviewed from sections 5, 6.4, 9 and 10 of the Interface Specification
+and sections 3.5, 5 and 6.1 of the Design Plan. The review worked the
+following cases through the rules, cycle by cycle where timing decides the
+outcome: the example of section 9.4.6, two sources interleaved, a first
+flag that meets its context releasing and holding cells, an expiry that
+meets a queued run, the hold cap reached during a run, a duplicate of a
+held cell, a late cell at offset 2,048 and above, an idle free that meets
+a header, long egress back-pressure with both paths busy, N_CTX of 96 with
+contexts that each hold one cell, and a source that restarts its sequence
+after an idle gap. The credit count of section 9.2, the queue depths of
+section 3.5 and the area table of section 5.6 were recomputed and agree
+with the documents.
+
+The following cases were found correct. In the example of section 9.4.6,
+21 cells are held by *t + 23* and 21 or 22 after it, each link 0 cell
+reaches R2 in the cycle in which the run looks for it, and one cell leaves
+per cycle in order. Two interleaved sources keep their order, since a
+context whose run waits in the release queue holds every cell that
+arrives. A first flag that finds its context releasing, or holding cells,
+waits and then restarts the context at *e* = 1. An expiry queued before a
+run is requested finds its timer restarted and does nothing. A duplicate
+of a held cell leaves at once and the held cell keeps its place, even in
+the cycle in which X1 releases it. A late cell leaves at once and is
+counted, with *e* unchanged. An idle free is held off by a header in R1 or
+R2, and a header still in R0 opens a new context. No queue overflows under
+back-pressure, and the hold cap does not deadlock during a run. The hold
+cap also allows at most 35 contexts to hold cells, so the case of 96
+contexts each holding a cell reduces to 35 of them and the cap (findings
+25 and 26). The other cases gave the findings below. The rates in findings
+25 and 27 were worked through the rules cycle by cycle for 6,000 cycles.
+They have not been run on the RTL, which still carries the earlier engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 8 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Sections
+     - Covered by
+     - Status
+   * - 21
+     - The hold timer of context C reached ``HOLD_TIMEOUT`` in cycle *c*
+       with the header queue empty. Its expiry E1 entered the queue and
+       left it for R0 in *c + 2*, so from then no expiry of C was queued
+       while C was not yet releasing, and a second expiry E2 entered at
+       the end of *c + 2* or *c + 3*. E1 requested a flush in R2 in
+       *c + 4*. The flush began in X1 in *c + 6* and first moved *e* in
+       *c + 7*, so E2 in R2 found C releasing with its timer not restarted
+       and requested a second flush. ``TIMEOUTS`` counted two, and C had
+       two requests against the one release queue entry per context. With
+       another context's run queued between the two, every cell of C that
+       arrived in between was held, and the second flush passed a cell
+       that reached R2 two cycles after its successor, which then left
+       late.
+     - serious
+     - An expiry counts as queued from the cycle in which it enters the
+       header queue until R2 takes it. The outcome table gains the row
+       "expiry, releasing" with the outcome nothing, above the row that
+       requests a flush, and the sentence saying that an expiry never
+       finds its context releasing is removed.
+     - I 9.4.1, I 9.4.4, P 3.5
+     - ``reorder/expiry_in_pipeline`` (expiries with an empty header
+       queue at ``HOLD_TIMEOUT`` 1 and 1024, ``TIMEOUTS`` and ``FLUSHES``
+       against the model, and an assertion that no context has two
+       release requests)
+     - proposed
+   * - 22
+     - The example of section 9.4.6 ran with ``dev_out`` ready low for
+       2,000 cycles from *t + 30*. Released cells filled the egress queue,
+       all 64 slots were in use within about 30 cycles, and no credit was
+       granted after that. Link 0 had spent its credits, so cell
+       *n + 8j* waited at the link partner while about 21 later cells from
+       links 1 to 7 were held. The hold timer expired 1,024 cycles later,
+       the flush passed *n + 8j*, and that cell arrived after ready rose
+       and left late. Every cell had left its source in time, and the gap
+       stayed open only because the slice withheld its credits.
+     - serious
+     - Hold and idle timers do not advance in a cycle in which the egress
+       read waits for a ``cout`` credit. Section 9.4.6 states that the
+       time a cell waits at the link partner for a credit is not part of
+       the time it bounds, and section 9.5 states that back-pressure of
+       any length keeps the order.
+     - I 9.4.4, I 9.4.6, I 9.5
+     - ``backpressure/long_stall_with_gap`` (the example of section 9.4.6
+       with ready low for 2,000 cycles at ``HOLD_TIMEOUT`` 1024, no late
+       cell and every cell in order)
+     - proposed
+   * - 23
+     - A restart code on link 3 discarded cell 1,000 of source A, so
+       cells 1,001 to 1,010 were held at *e* = 1,000. Source A then
+       paused for ``IDLE_TIMEOUT`` (4,095) plus the flight time plus one
+       cycle, as section 9.4.6 allows, and began a new sequence. The
+       expiry flushed the context about 1,030 cycles after its first hold
+       and left *e* = 1,011, so the idle free came about 5,130 cycles
+       after the last old cell was held, while the new cell 0 reached R2
+       about 4,100 cycles after it. Cell 0 took the row *o* ≥ 2048
+       (*o* = 3,085) and left late, and so did cells 1 to 1,010, in
+       arrival order, each counted and each restarting the idle timer.
+       Had *e* stood at 3,011, cell 1 arriving ahead of cell 0 would have
+       been held at offset 1,086, cell 0 would have waited 1,088 cycles
+       for the flush (finding 28) and then left late behind cell 1.
+     - serious
+     - In section 9.4.6 a source starts a new sequence only after an idle
+       gap longer than ``HOLD_TIMEOUT`` plus ``IDLE_TIMEOUT`` plus the
+       flight time plus the longest wait of an expiry in the header queue
+       and of its flush. Section 9.4.1 states that a context holding
+       cells behind a lost cell (discarded at a restart code or dropped
+       for want of a credit) is freed one hold timeout later, and its
+       rule that a source restarts only after a gap that freed its
+       context is rewritten to this bound.
+     - I 9.4.1, I 9.4.6
+     - ``overtaking/restart_after_lost_cell`` (a cell discarded at a
+       restart code at the end of a burst, then a new sequence after the
+       stated gap, with *e* left in the lower and in the upper half, no
+       late cell and every cell in order)
+     - proposed
+   * - 24
+     - Source A paused for a gap longer than ``IDLE_TIMEOUT`` but shorter
+       than ``IDLE_TIMEOUT`` plus the flight time, too short for a new
+       sequence under section 9.4.6, and its context was freed. It went
+       on with cells 500 to 507 over the eight links, and cell 501 reached
+       R2 a cycle before cell 500. Cell 501 found no context, took one
+       with *e* = 502 and left, and cell 500 then left late behind it.
+       A source cannot tell whether a gap in this range has freed its
+       context, and section 9.4.1 states that a source that goes on in
+       mid-sequence keeps its order, which holds only for numbers 1 to 35.
+     - serious
+     - Section 9.4.6 gives the source three ranges. It goes on in
+       mid-sequence only after a gap shorter than ``IDLE_TIMEOUT`` less
+       the flight time, starts a new sequence only after a gap longer than
+       the bound of finding 23, and extends any gap between the two to
+       that bound. Section 9.4.1 states that a source first seen in
+       mid-sequence with a number above 35 opens its context at that
+       number, and that its cells overtaken by that one leave late and
+       are counted in ``LATE_CELLS``.
+     - I 9.4.1, I 9.4.6
+     - ``overtaking/resume_after_gap`` (gaps just inside and outside each
+       limit, numbers 1 to 35 and above 35, order and ``LATE_CELLS``
+       against the stated outcome)
+     - proposed
+   * - 25
+     - The example of section 9.4.6 with link 0 late by 40 cycles. By
+       *t + 39*, 35 cells were held, and *n + 41* waited at the cap in R2
+       in *t + 41* and *t + 42* while the run started. The run looked for
+       *n + 8* in *t + 48*, but *n + 8* reached R2 only in *t + 50*,
+       behind *n + 46* and *n + 47*, so the run ended and the next began
+       two cycles later. Two waiting cycles recur in every ten, and 800
+       cells are received per 1,000 cycles (889 if the cap counts the
+       cell that X1 releases in the same cycle), with order kept and no
+       flush, because the release path never falls idle for the choice.
+       Where every holding context holds one cell, each further hold
+       waits for the choice, X0 and the first flush cycles, about
+       N_CTX / 8 + 5 cycles (9 at 32 contexts and 17 at 96), so the rate
+       at the cap depends on N_CTX.
+     - serious
+     - The cap counts the cells left held after the release that X1
+       makes in the same cycle. Section 3.5 of the plan and section 9.4.6
+       state that one cell per cycle is received only while fewer than
+       35 cells are held, which for one source over eight links means a
+       link at most 39 cycles late, and the table of section 3.5 gains
+       that case at 40 cycles. The choice of section 9.4.3 runs
+       continuously and keeps a candidate, which is flushed at once when
+       a header waits if it still holds cells and is not releasing, so
+       the cap costs the same at every N_CTX.
+     - I 9.4.3, I 9.4.6, P 3.5
+     - ``workload/skew_at_cap`` (link 0 late by 38, 39 and 40 cycles,
+       cells per 1,000 cycles against the stated figures),
+       ``workload/one_cell_per_context`` (35 contexts holding one cell
+       each, rate at the cap with N_CTX 32 and 96)
+     - proposed
+   * - 26
+     - With N_CTX 96, 35 cells were held in 20 contexts whose timers
+       stood below 1,024, and 60 other contexts held nothing, with idle
+       timers near 3,000. A header waited at the cap, and the choice took
+       the greatest timer, that of an idle context. Its flush ended in its
+       first cycle without a release, the cap stayed reached, and the
+       choice ran again, up to 60 times at about 15 cycles, so the
+       operation path waited about 900 cycles and ``FLUSHES`` counted
+       every empty flush. One timer serves both modes of a context, and
+       section 9.4.3 does not limit the choice to contexts holding cells.
+     - minor
+     - The choice is made among the contexts that hold cells and are not
+       releasing.
+     - I 9.4.3
+     - ``reorder/cap_with_idle_contexts`` (idle contexts with old timers
+       beside holding ones, one flush per cap wait, ``FLUSHES`` against
+       the model)
+     - proposed
+   * - 27
+     - Header *x + 1* of context C waited at the cap in R2 while a run of
+       C released *x* in cycle *c* and ended, because *x + 1* was not
+       held. If the waiting header sees the writes of X1 within cycle
+       *c*, as "sees every write to its context as it is made" can be
+       read, it finds *e* = *x + 1* and the run ended, releases its cell
+       at *o* = 0 in *c*, and both paths write *e* in one cycle, which
+       section 9.4.5 rules out. If it sees them from *c + 1*, the cell is
+       released in *c + 1*. The cycle of the cell on ``cout`` and the
+       rate of finding 25 (800 or 889) differ between the two readings.
+     - minor
+     - A waiting header takes its context as it stands at the start of
+       each cycle, as a header that does not wait, so the writes of cycle
+       *c* are seen from *c + 1*, and the same-cycle rules of section
+       9.4.2 apply to it unchanged. Only the held count for the cap
+       includes the release of the same cycle (finding 25).
+     - I 9.4.3, I 9.4.5
+     - ``reorder/wait_at_cap_during_run`` (the cycle of every cell on
+       ``cout`` against the model while a header waits at the cap and its
+       context's run ends)
+     - proposed
+   * - 28
+     - A flush steps over absent numbers one per cycle, so its length is
+       set by the offset of its last held cell and not by the cells it
+       holds. In finding 23 a single cell at offset 1,086 made a first
+       flag's flush last 1,088 cycles. The operation path waited for all
+       of them, the 64 slots filled and no link was given a credit. Any
+       flush of a cell near offset 2,047, after an expiry or the cap,
+       keeps the release path for about 2,049 cycles, with every other
+       context's run queued behind it.
+     - minor
+     - In a flush cycle in which no held cell of the context lies in the
+       aligned block of 64 numbers that holds *e*, *e* moves to the start
+       of the next block, and likewise for the aligned block of 8, ahead
+       of the single step. The X1 compare port makes these tests with its
+       low sequence bits masked, which adds two reduction trees and no
+       comparator, and a flush then takes at most about 33 cycles plus 16
+       for each held cell. Section 9.4.2 gives the flush length by this
+       rule.
+     - I 9.4.2, P 3.5, P 5.6
+     - ``reorder/flush_far_offset`` (one cell held at offset 2,000 and
+       flushed by its expiry, flush cycles and the wait of another
+       context's run against the stated bound)
+     - proposed
+   * - 29
+     - The new engine adds about 740 um2 of cells, and section 5.6 keeps
+       the outline of 230.04 x 115.02 um, so utilization at placement
+       rises from 56.1% (run r11) to about 58.9%, against the 56% per
+       partition of the statement of work. No placement result can bring
+       it back within the same outline.
+     - minor
+     - The outline is recomputed from the first synthesis of the new
+       engine, as in section 5.3. At 56.1% the slice needs about
+       27,780 um2 of core, about 235.7 x 117.9 um at 1:2, and the top of
+       section 5.5 becomes about 955.0 um wide before rounding to the M5
+       pitch. If the outline is kept, the excess is reported with its
+       cause, as the cell count is in section 5.4.
+     - P 5.3, P 5.5, P 5.6
+     - the slice's first placement with the new engine (utilization in
+       the run table and the floorplan check in CI)
+     - proposed
