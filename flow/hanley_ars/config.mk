@@ -217,8 +217,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/scripts/top_global_route.tcl
 export ROUTE_LAYER_RESERVE    = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15
 export GROUTE_HOLD_MARGIN     = -0.5
 
-# Repair cells on link paths are brought back into the link band.
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/scripts/link_band_keep.tcl
+# Repair cells on link paths are brought back into the link band, and the
+# scan mode's tree is repaired for slew and kept.
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/scripts/top_after_global_route.tcl
 
 # -----------------------------------------------------------------------------
 # Detailed route
