@@ -179,7 +179,11 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export PRE_FILLCELL_TCL       = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
 export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
-export ECO_HOLD_MARGIN        = 5
+
+# Hold inside the slice can read a few ps worse in flat timing of the
+# whole block than in the slice's own sign-off, so the slice keeps 8 ps,
+# 3 ps more than the runs up to r63 kept.
+export ECO_HOLD_MARGIN        = 8
 export ECO_ROUNDS             = 3
 
 # -----------------------------------------------------------------------------
