@@ -63,3 +63,13 @@ r66,hanley_ars,global route,,,,,,,
 r67,hanley_ars,route,-38.7,-219.7,9.8,55,0,18964.0,122184
 r67,hanley_ars,signoff,-32.7,-70.6,9.3,,0,,
 r69,hanley_ars,bench,,,,,,,
+r68,hanley_ars,signoff audit,,,,,,,
+r70,hanley_ars,global route,-243.4,-67906.7,-105.6,11837,,,
+r71,hanley_ars,route,9.4,0,10.1,57,0,17064.4,98659
+r71,hanley_ars,signoff,7.1,0,8.9,,,,
+r72,hanley_ars,global route,-22.4,-51.8,,5005,,,
+r73,hanley_ars,route,20.5,0,10.1,36,0,17138.0,99835
+r73,hanley_ars,signoff,23.3,0,9.2,,,,
+r74,hanley_ars,route,20.5,0,10.1,,0,17138.0,99835
+r75,hanley_ars,route,22.0,0,10.1,36,0,17154.4,100145
+r75,hanley_ars,signoff,24.4,0,9.7,,,,
