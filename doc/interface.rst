@@ -331,8 +331,10 @@ Address   Name                    Type  Reset   Function
                                                 bits 31:2 reserved
 0x01      ``LINK_ENABLE``         RW    0xFF    bits 7:0, link *L* may be chosen
 0x02      ``EPOCH_LENGTH``        RW    1024    as the top's
-0x03      ``HOLD_TIMEOUT``        RW    1024    bits 11:0, cycles; 0 is taken as 1
-0x04      ``IDLE_TIMEOUT``        RW    4095    bits 11:0, cycles; 0 is taken as 1
+0x03      ``HOLD_TIMEOUT``        RW    1024    bits 11:0, cycles (section 9.4.4);
+                                                0 is taken as 1
+0x04      ``IDLE_TIMEOUT``        RW    4095    bits 11:0, cycles (section 9.4.4);
+                                                0 is taken as 1
 0x10      ``TX_CELLS``            RO    0       cells started on the slice's links
 0x11      ``RX_CELLS``            RO    0       complete cells received
 0x12      ``RX_DROPS``            RO    0       partial cells discarded, and cells
@@ -650,7 +652,7 @@ released either by the operation path on arrival or by the release path
 from its hold, never by both.
 
 A context is *releasing* from the cycle in which a release of it is
-requested until the release ends. The release path takes requests in the
+requested up to and including the cycle in which the release ends. The release path takes requests in the
 order in which they were made. Each context has at most one request
 queued or in progress.
 
@@ -686,28 +688,40 @@ first flag set, 1 ≤ *o* < 2048, cells held          a flush of the context is 
 1 ≤ *o* < 2048 or releasing, number held            the cell is released (a duplicate); the held
                                                     cell stays
 1 ≤ *o* < 2048, number not held                     the cell is held
+expiry, releasing                                   nothing
 expiry, timer not restarted, cells held             a flush of the context is requested
 expiry, timer restarted or nothing held             nothing
 ==================================================  ==============================================
 
 The first row and the row "1 ≤ *o* < 2048, number not held" are subject
 to the hold cap (section 9.4.3). A cell that joins a release is not. An
-expiry never finds its context releasing with the timer not restarted,
-because a run is requested only as *e* advances, and R2 waits behind the
-header that caused a flush until the flush has advanced *e*. Each flush
+expiry that finds its context releasing does nothing, because the release
+either restarts the timer or ends with nothing held, and a timer that
+still stands at the timeout afterwards queues a new expiry. Each flush
 requested by a first flag counts in ``FLUSHES``. A first flag at *o* = 0 is
 taken like any cell at *e*, so that cell 0 of a new sequence leaves ahead
 of the later cells that opened its context and wait there.
 
-A source starts a new sequence at 0 after every idle gap that has freed
-its context, and only then. A header without the first flag that finds no
-context and is numbered 1 to 35 is therefore taken to have overtaken the
-early cells of a new sequence on other links, and it waits for them in a
-context that expects 0. The bound of 35 is the hold cap, since no more
-early cells could be held. A source that this slice sees in mid-sequence
-after its own reset loses at most one hold timeout this way, and its order
-is kept. So does a source that goes on in mid-sequence after an idle gap,
-against the rule above.
+A source starts a new sequence at 0 only after an idle gap long enough to
+free its context, as given in section 9.4.6. A header without the first
+flag that finds no context and is numbered 1 to 35 is therefore taken to
+have overtaken the early cells of a new sequence on other links, and it
+waits for them in a context that expects 0. The bound of 35 is the hold
+cap, since no more early cells could be held.
+
+A source that this slice first sees in mid-sequence, for example after
+the slice's own reset, is taken by whichever of its headers reaches R2
+first. If that header is numbered 1 to 35, it waits in a context that
+expects 0 until the context's expiry flushes it one hold timeout later,
+and the source's order is kept. If it is numbered above 35, it opens the
+context at its own number, and every cell of the source that it overtook
+leaves late and is counted in ``LATE_CELLS``.
+
+A context that holds cells behind a lost cell (discarded at a restart code
+or dropped for want of a credit) keeps them until its expiry, which is
+queued one hold timeout after the hold that started its timer. The flush
+passes the lost cell's number, and the context is freed ``IDLE_TIMEOUT``
+cycles after the flush ends.
 
 9.4.2 Runs and flushes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -724,49 +738,74 @@ run releases a cell in every one of its cycles.
 A *flush* releases every held cell of its context in increasing offset.
 It takes one cycle to begin, in which it releases nothing. In each
 following cycle it releases the cell at *e* if that number is held, and
-sets *e* one higher whether or not it did, so it passes every number
-that it steps over without a cell. It ends in the cycle in which the
-context is left holding nothing. A flush of a context whose last held
-cell has offset *m* from the *e* at which it began therefore takes
-*m + 2* cycles, its first one included.
+then moves *e* on. Let *n* be *e* + 1. If no cell of the context is held
+in the aligned block of 64 numbers that holds *n*, *e* moves to the last
+number of that block. Otherwise, if none is held in the aligned block of
+8 numbers that holds *n*, *e* moves to the last number of that block.
+Otherwise *e* moves to *n*. The cell at *e* counts as held for these
+tests in the cycle in which it is released. A flush passes every number
+that it moves over without a cell, and it ends in the cycle in which the
+context is left holding nothing.
+
+A flush whose held cells all lie in the aligned block of 8 that holds the
+*e* at which it began takes *m + 2* cycles, its first one included, for a
+last held cell at offset *m*. A flush that releases *k* cells takes at
+most 34 + 15\ *k* cycles at any offsets. At most 32 cycles pass empty
+blocks of 64, at most seven pass empty blocks of 8 in each block of 64
+that holds a cell, at most eight step through each block of 8 that holds
+a cell, and the first and last cycles add two.
 
 A cell that the operation path holds for the context in the same cycle
-counts as held for the end of a run or flush, and one held at the number
-that the run or flush is at, or at the next, is released in turn.
+counts as held for the end of a run or flush and for the block tests of
+a flush, and one held at the number that the run or flush is at, or at
+the next, is released in turn.
 
 9.4.3 Hold cap
 ~~~~~~~~~~~~~~
 
 A header whose outcome is a hold subject to the cap waits in R2 while 35
-or more cells are held in the slice, counting the cells that joined a
-release. In every cycle of its wait it is taken again from its context as
-it then stands, so the release path can change its outcome.
+or more cells are held in the slice. The count includes the cells that
+joined a release and leaves out the cell, if any, that X1 releases in the
+same cycle. In every cycle of its wait the header is taken again from its
+context as the context stood at the start of that cycle (section 9.4.5),
+so a write of the release path changes its outcome from the next cycle.
 
-While such a header waits and the release path has no request queued or
-in progress, the context that has held longest (the greatest hold timer
-value, lowest index on ties) is chosen, which takes N_CTX / 8 cycles, and
-a flush of it is requested. No release request is taken while the choice
-is made. Each such flush counts in ``FLUSHES``. A context that is
-releasing is never chosen, because the choice waits for the release path
-to fall idle first.
+The context to flush at the cap is chosen in every cycle, whether or not
+a header waits. The candidate in cycle *t* is the context with the
+greatest hold timer, lowest index on ties, among the contexts that held
+cells and were not releasing at the start of cycle *t* - 2. There is no
+candidate when no context qualified. In a cycle in which a header waits
+at the cap and the release path has no request queued or in progress, a
+flush of the candidate is requested if it still holds cells and is not
+releasing. Otherwise the header waits on, and the choice is tried again
+in the next cycle. Each such flush counts in ``FLUSHES``. A context that
+holds nothing is never chosen, whatever its timer reads.
 
 9.4.4 Timers, expiries and idle frees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer of a context with cells held counts cycles from the operation
-that held its first cell, and restarts whenever *e* advances while cells
-are still held, whichever path advances it. In every cycle in which it
-stands at or above ``HOLD_TIMEOUT``, the context is not releasing, and no
-expiry of the context is queued, one expiry operation is queued. A timer
-that reaches the timeout while an earlier expiry waits queues its own
-once that one is taken. "Timer restarted" in the outcome table means
-restarted after the expiry was queued. Each expiry that requests a flush
-counts in ``TIMEOUTS``.
+Each context has one 12-bit timer, which stops at 4095. The timer of a
+context with cells held counts cycles from the operation that held its
+first cell, and restarts whenever *e* advances while cells are still
+held, whichever path advances it. In every cycle in which it stands at or
+above ``HOLD_TIMEOUT``, the context is not releasing, and no expiry of the
+context is queued, one expiry operation is queued. An expiry counts as
+queued from the cycle in which it enters the header queue up to and
+including the cycle in which R2 takes it. A timer that reaches the timeout while an earlier expiry is
+queued queues its own once R2 has taken that one. "Timer restarted" in
+the outcome table means restarted after the expiry was queued. Each
+expiry that requests a flush counts in ``TIMEOUTS``.
 
 The timer of a context with nothing held counts cycles since its last
 operation, and a release path cycle on the context counts as one. At
 ``IDLE_TIMEOUT`` the context is freed, unless it is releasing, an expiry
 of it is queued, or an operation in R1 or R2 names it in that cycle.
+
+In a cycle in which the egress read holds a cell and waits for a ``cout``
+credit (section 9.5), no timer advances, no expiry is queued and no
+context is freed. While the egress port is stalled the slots fill and
+the links get no credits, so a cell can wait at its link partner for as
+long as the stall lasts, and the timeouts must not count that time.
 
 9.4.5 Pipeline
 ~~~~~~~~~~~~~~
@@ -794,7 +833,8 @@ X0     the head of the release queue, its    none
        context (*e*, held count, mode)
 X1     its context, the slot table for the   the context (*e*, held count,
        number after the one it releases      timer), the slot table's hold
-                                             mark, the egress queue
+       and, in a flush, for the blocks of    mark, the egress queue
+       8 and 64 that hold that number
 =====  ====================================  ====================================
 
 X0 takes the next request in the cycle in which X1 ends a release, or in
@@ -805,15 +845,16 @@ In a cycle in which both paths act on one context, the operation path
 acts first, and the release path sees the cell that R2 holds and the held
 count that results. The operation path sees the release path's writes of
 a cycle from the next cycle, through R1. An operation that waits in R2
-sees every write to its context as it is made. R2 never changes *e* of a
+takes its context again in every cycle as it stood at the start of that
+cycle, so it too sees the writes of a cycle from the next cycle, and the
+rules of this section apply to it unchanged. R2 never changes *e* of a
 context that is releasing, and the release path never works on a context
 that is not, so only the held count and the timer are written by both
 paths, and their writes of one cycle combine.
 
 The operation path waits in R2 only for a first flag that waits for its
-context's flush, for a header at the hold cap, and while the hold cap's
-choice is made. It never waits for the release path or for ``cout``. The
-release path never waits for the operation path.
+context's release or flush and for a header at the hold cap. It never
+waits for ``cout``. The release path never waits for the operation path.
 
 9.4.6 Order
 ~~~~~~~~~~~
@@ -826,16 +867,42 @@ context is taken by a cell numbered above 35 or with the first flag (or
 none is free), at a first flag with 1 ≤ *o* < 2048, and in a flush after
 the hold cap or an expiry.
 
-Order is kept only if ``IDLE_TIMEOUT`` exceeds the longest time that a
-cell can spend on the fabric's links and in the header queue, a source
-starts a new sequence only after an idle gap longer than ``IDLE_TIMEOUT``
-plus that time, no cell reaches R2 more than ``HOLD_TIMEOUT`` cycles after
-the first later cell of its source and destination was held, and no more
-than 35 cells wait behind gaps in the slice at once. Every cell in flight
-must also lie within 2048 of its source's next sequence number, so that
-offsets of 2048 and more mean late cells. A cell may be overtaken by any
-number of later cells of its own source and destination within these
-bounds.
+Order is kept only if the traffic meets the conditions below. In them,
+*F* is the longest time that a cell can spend on the fabric's links and
+in the header queue, and *Q* the longest time that an expiry can spend in
+the header queue and R0 to R2 and its flush in the release queue and the
+release path. Every time is counted in cycles in which the egress read
+does not wait for a credit (section 9.4.4), so the time that a cell waits
+at its link partner while the slice withholds credits during a stall is
+not part of *F*.
+
+- ``IDLE_TIMEOUT`` exceeds *F*.
+- No cell reaches R2 more than ``HOLD_TIMEOUT`` cycles after the first
+  later cell of its source and destination was held.
+- No more than 35 cells wait behind gaps in the slice at once.
+- Every cell in flight lies within 2048 of its source's next sequence
+  number, so that offsets of 2048 and more mean late cells.
+- A source that pauses goes on in mid-sequence only after a gap shorter
+  than ``IDLE_TIMEOUT`` - *F*, and starts a new sequence only after a gap
+  longer than ``HOLD_TIMEOUT`` + ``IDLE_TIMEOUT`` + *F* + *Q*. A source
+  whose gap falls between the two bounds extends it to the longer one and
+  then starts a new sequence, because it cannot tell whether its context
+  has been freed.
+
+The longer bound covers a context that still holds cells behind a lost
+cell when the source pauses. Its expiry comes one hold timeout after the
+hold that started its timer, waits in the header queue and for its flush,
+and the context is freed ``IDLE_TIMEOUT`` after the flush ends (section
+9.4.1). *Q* is at most about 1,900 cycles. The header queue holds at most
+176 entries at 96 contexts, and the release path works on at most 35 held
+cells in at most 35 flushes, which take at most 34 × 35 + 15 × 35 = 1,715
+cycles (section 9.4.2). With the reset values of the timeouts, a new
+sequence therefore needs a gap of about 7,000 cycles plus *F*.
+
+A cell may be overtaken by any number of later cells of its own source
+and destination within these bounds. Back-pressure on the egress port, of
+any length, keeps the order, because it stops the timers along with the
+egress read.
 
 As an example, one source sends cell *n + k* on link *k mod 8* at the full
 rate, and link 0 delivers cell *n* three cell times (24 cycles) late. Its
@@ -864,6 +931,14 @@ which the run needs it. Every cell leaves in order, one per cycle, 21 or
 positions, the context would have been flushed at offset 17 and cell *n*
 would have left late.
 
+The hold cap sets the one limit on this rate. With link 0 late by *D*
+cycles, the cells of the other seven links that arrive in the *D* cycles
+before each link 0 cell are held, *D* - ⌈*D*/8⌉ of them. This is 34 at
+*D* = 39, so one cell per cycle is received while link 0 is at most 39
+cycles late. At *D* = 40 it is 35, headers wait at the cap for the run to
+release cells, and the rate falls (section 3.5 of the Hanley-ARS Design
+Plan), with every cell still in order.
+
 9.5 Egress
 ----------
 
@@ -881,9 +956,11 @@ A cell that enters an empty egress queue at the end of cycle *t* is read
 from the receive buffer in *t + 1* and is on ``cout`` in *t + 3* if a
 credit is in hand. When no credit is left, one more cell is read, which
 waits at the egress read until a credit returns. Egress back-pressure
-stops only the egress read. Both paths of the engine, the timers and the
-header queue go on, and released cells wait in the egress queue, whose
-slots return to the pool only when they are read.
+stops the egress read and, while a cell waits there, the reorder timers
+(section 9.4.4). Both paths of the engine and the header queue go on, and
+released cells wait in the egress queue, whose slots return to the pool
+only when they are read. Back-pressure of any length keeps the order of
+section 9.4.6.
 
 10. Requests that meet
 ======================
@@ -904,11 +981,22 @@ two ingress ports ranking one slice first           the port earlier in the rota
                                                     its next usable slice or waits
 a header and a hold expiry on one context           the one that entered the header
                                                     queue first is taken first
+a hold expiry and a release of its context          the expiry does nothing, and
+                                                    counts in no register
 the operation path and the release path on one      the operation path acts first; the
 context in one cycle                                release path sees its hold and the
                                                     held count
 a header at *e* of a context that is releasing      the cell joins the release and is
                                                     released in turn
+a header waiting at the hold cap and a release by   the release is left out of the
+X1 in one cycle                                     count, and the header may be held
+                                                    in that cycle
+the hold cap's candidate and a change of its        the candidate is flushed if it
+context in the two cycles before                    still holds cells and is not
+                                                    releasing
+a timer at its timeout and an egress read that      the timer neither advances nor
+waits for a credit                                  queues an expiry or frees its
+                                                    context in that cycle
 two cells released in one cycle                     the release path's cell enters the
                                                     egress queue first
 a restart code during a cell                        the partial cell is discarded and
