@@ -232,14 +232,15 @@ one cell per cycle.
 When a share *h* of the cells is held, each cell that arrives costs the
 operation path one cycle, the release path *h* cycles and the egress read
 one cycle. The receive rate is therefore set by the busiest of the three,
-which is one cell per cycle for any *h* up to 1. The earlier engine spent one
-cycle on every operation and one on every release step, 1 + *h* cycles
-per cell. The rates that follow from the two rule
-sets are given in the following table, in cells per 1,000 cycles with the
-egress always ready. The case of link 0 is the worked case of the
-Interface Specification, section 9.4.6. The figures are derived from the
-rules and have not been measured, because the RTL still carries the
-earlier engine.
+which is one cell per cycle for any *h* up to 1 while fewer than 35 cells
+are held at once. The earlier engine spent one cycle on every operation
+and one on every release step, 1 + *h* cycles per cell. The rates that
+follow from the two rule sets are given in the following table, in cells
+per 1,000 cycles with the egress always ready. The cases of link 0 are
+the worked case of the Interface Specification, section 9.4.6, with one
+source over eight links. The figures are derived from the rules, those
+near the cap by stepping the rules cycle by cycle over 6,000 cycles, and
+have not been measured, because the RTL still carries the earlier engine.
 
 =======================================  ==========  ==========  ========
 Case                                     Operation   Release     Receive
@@ -249,13 +250,55 @@ cells in order                           1.0         0           1,000
 a quarter held                           1.0         0.25        1,000
 half held                                1.0         0.5         1,000
 link 0 late by 24 cycles (7/8 held)      1.0         0.875       1,000
+link 0 late by 39 cycles (34 held)       1.0         0.875       1,000
+link 0 late by 40 cycles (at the cap)    1.0         0.875       889
 earlier engine, a quarter held           1.25        none        800
 =======================================  ==========  ==========  ========
 
-The operation path waits only at a first flag whose context holds cells,
-at the hold cap, and during the hold cap's choice of a context. None of
-these occurs while the hold cap is not reached and sequences run on, so
-they are left out of the steady state.
+The operation path waits only at a first flag whose context holds cells
+or is releasing, and at the hold cap. Neither occurs while fewer than 35
+cells are held and sequences run on, so both are left out of the steady
+state.
+
+The hold cap is the one physical limit on the rate. At one cell per cycle
+a cell held for *w* cycles adds one to the held count in each of those
+*w* cycles, so the count is the number of cells among the last *W*
+received that are still held, where *W* is the longest wait. It stays
+below 35, and the rate at one cell per cycle, while fewer than 35 of any
+*W* consecutive cells are held. A held cell waits at most for the
+difference between its link's delay and that of the earlier cell's link,
+so with link delays that differ by up to 48 cycles the rate holds while
+no more than 34 of any 48 consecutive cells are held, a held share of
+about 70%. The
+workload of the testbench holds about a third of its cells, with waits
+that average well below 48 cycles, so its count averages far below the
+cap. Run r69 reached 35 with the earlier engine, whose slower releases
+kept gaps open longer, and the workload run on the new engine has to
+show its peak. One source at the full rate over eight links, with link 0
+late by *D* cycles, holds *D* - ⌈*D*/8⌉ cells, so *D* may be at most 39.
+At 40 the cap is reached, headers wait at the cap while a run ends and
+the next begins, and 889 cells are received per 1,000 cycles, in order
+and without a flush. Counting the cell that X1 releases in the same cycle
+gains this case one cycle of skew (without it, 889 per 1,000 at 39 cycles
+and 800 at 40).
+
+At the cap, the cost of a hold does not depend on N_CTX. The candidate
+for a flush is kept by a comparison tree over the contexts' hold timers
+in two register stages at every N_CTX, so a header that waits at the cap
+with the release path idle requests the flush at once. It then waits for
+X0, the flush's first cycle, a step over *e* and the release of the
+flushed context's first cell, four cycles more than a hold below the cap
+when that cell lies at offset 1. Where every holding context holds one
+cell, each hold at the cap costs these four cycles at 32, 64 and 96
+contexts alike. The sequential choice that the tree replaces took
+N_CTX / 8 cycles more, 4 at 32 contexts and 12 at 96.
+
+The length of a flush is bounded by its cells, not by their offsets. With
+the block steps of the Interface Specification, section 9.4.2, a flush of
+*k* cells takes at most 34 + 15\ *k* cycles. One cell at offset 2,000
+takes 36 cycles, against 2,002 with single steps, so an expiry or a first
+flag that flushes a far offset keeps the release path for tens of cycles
+rather than thousands while every other context's run waits.
 
 The queues between the paths are sized as follows. Let *L* be the number
 of cells in the egress queue and *H* the number held. Each header adds one
@@ -271,14 +314,17 @@ queue keeps its depth of one entry for every slot and every context, with
 one more for the expiry, rounded up to 16 (112 entries at 32 contexts).
 
 None of these rates or depths depends on N_CTX. R1 matches a header with
-every context in one cycle at 32, 64 and 96 contexts alike, and the only
-step that counts contexts, the hold cap's choice in N_CTX / 8 cycles, is
-not taken in steady state. The slots set the one limit that remains. In
-the worked case of the Interface Specification, section 9.4.6, 21 or 22
-cells are held, and the cells in their beats, the header queue, both paths
-and the egress queue take about 16 slots more at one cell per cycle. About
-26 slots then remain for the links' credits, of which each link can use
-four.
+every context in one cycle at 32, 64 and 96 contexts alike, and the hold
+cap's comparison tree has two register stages at every N_CTX. In the
+worked case of the Interface Specification, section 9.4.6, 21 or 22 cells
+are held, and the cells in their beats, the header queue, both paths and
+the egress queue take about 16 slots more at one cell per cycle. About 26
+slots then remain for the links' credits, of which each link can use
+four. At 39 cycles of skew, 34 cells are held and about 14 slots remain,
+close to two for each link. A link's credit is used about four cycles
+after its grant (Interface Specification, section 5.4), and a link needs
+a new credit only once in its eight-cycle cell time, so the slots do not
+limit the rate before the hold cap does.
 
 4. Clocks, resets and modes
 ===========================
@@ -502,6 +548,17 @@ It has two such compare ports over the 64 slots, one for R2 (the header's
 number, or the next number at *o* = 0) and one for X1 (the number after
 the cell that it releases), each of CONTEXT_W + 12 bits. The engine that
 this one replaces compared the owner and four sequence bits at one port.
+The X1 port's equality terms are grouped so that the owner with sequence
+bits 11:6, and the owner with bits 11:3, are also matched on their own.
+Two OR trees over the 64 slots then give a flush's block tests, so the
+tests add no comparator.
+
+The hold cap's candidate comes from a comparison tree over the contexts'
+12-bit hold timers. Its first register stage keeps the winner of each
+group of eight contexts, and its second the winner of the groups, so it
+has N_CTX - 1 compare nodes in two stages at 32, 64 and 96 contexts. It
+replaces the earlier engine's choice, which compared eight contexts per
+cycle against a running best.
 
 Each context loses its 16-bit window and gains a 6-bit held count and two
 flags, 54 flops in all. The release queue holds a context number and the
@@ -519,20 +576,31 @@ Context flops (window out, count in)         -256        -512        -768
 Release queue flops                          +394        +844        +1,358
 Egress queue flops                           +403        +403        +403
 Release path registers, less window steps    -12         -12         -12
-Flops in all                                 +529        +723        +981
+Choice tree registers, less running best     +54         +135        +224
+Flops in all                                 +583        +858        +1,205
 Compare bits (two ports against one)         +1,600      +1,664      +1,728
-Other gates                                  +2,035      +2,578      +3,185
-Cell area (um2)                              +740        +896        +1,085
+Compare bits (choice tree, less eight)       +276        +660        +1,044
+Compare bits (block tests of R2's hold)      +18         +18         +18
+Other gates (queues, paths)                  +2,035      +2,578      +3,185
+Other gates (choice tree, less eight)        +736        +1,760      +2,784
+Other gates (block tests, cap count)         +210        +210        +210
+Cell area (um2)                              +928        +1,307      +1,723
 ===========================================  ==========  ==========  ==========
 
-At 32 contexts the slice gains about 4,700 cells and 740 um2, 9% of the
-8,094 um2 that synthesis gave (run r10). In the outline of section 5.3,
-which stays at 230.04 x 115.02 um, utilization at placement rises from
-56.1% (run r11) to about 58.9%, and the routed figure from 58.8% (run r64)
-to about 61.6%. The slice then stands about three points above the
-plan's 56%, which the first placement of the new engine has to confirm.
-The egress queue could be cut to 40 entries, with both paths waiting
-while it is full, which would save about 100 um2.
+A compare node of the tree is counted as 12 compare bits and 32 other
+gates (its carry chain and the timer and index multiplexers), and a
+group winner as 12 timer bits, the index and a valid bit.
+
+At 32 contexts the slice gains about 6,000 cells and 930 um2, 11% of the
+8,094 um2 that synthesis gave (run r10). The outline of section 5.3
+stays at 230.04 x 115.02 um (26,459 um2 of core). In it, utilization at
+placement rises from 56.1% (run r11, 14,844 um2) to an estimated 59.6%
+(15,772 um2), about 3.6 points above the 56% of the targets. The excess
+is reported with this cause, as the cell count is in section 5.4. The
+routed figure, 58.8% with the earlier engine (run r64), will come from
+the first layout of the new engine. The egress queue could be cut to 40
+entries, with both paths waiting while it is full, which would save
+about 100 um2.
 
 6. Floorplan
 ============
@@ -540,9 +608,13 @@ while it is full, which would save about 100 um2.
 6.1 Slice
 ---------
 
-The slice's regions are given in the following table. Transmit is on the
-west half and receive on the east half. Macros are placed in R0 or MY
-only, so their pins (all on one M4 edge) stay on a vertical side.
+The slice's outline is 230.04 x 115.02 um (section 5.3). With the
+two-path reorder engine its utilization at placement is estimated at
+59.6% (section 5.6), and the routed figure will come from the first
+layout of that engine. The slice's regions are given in the following
+table. Transmit is on the west half and receive on the east half. Macros
+are placed in R0 or MY only, so their pins (all on one M4 edge) stay on
+a vertical side.
 
 =====================  ========================================  ==========================================
 Region                 Place                                     Contents
@@ -561,10 +633,10 @@ Receive links          south edge, east half                     receive link re
 Receive buffer         east half, above its link band            eight macros as on the west half, receive
                                                                  write crossbar and egress rotation in the
                                                                  channels
-Reorder                north-east, beside ``cout`` and           header queue, contexts, timers, slot table
-                       ``gload``                                 and its compares, both reorder paths,
-                                                                 release and egress queues, ``cout``
-                                                                 register
+Reorder                north-east, beside ``cout`` and           header queue, contexts, timers and their
+                       ``gload``                                 comparison tree, slot table and its
+                                                                 compares, both reorder paths, release
+                                                                 and egress queues, ``cout`` register
 Register node          north edge, middle                        ring node, status and the other registers,
                                                                  beside the reorder timers
 =====================  ========================================  ==========================================
@@ -576,8 +648,10 @@ south edge, next to the receive buffer's channels, with the egress queue
 between them and the receive buffer's read port. The operation path and
 the release path stand north of the slot table, with the release queue
 between them, and the contexts and their timers north of those, beside
-the register node. The spare clusters of section 11 stay between the
-timers and ``STATUS``, where stepping B's second change lands.
+the register node. The timers' comparison tree stands among the timers,
+with its group registers next to their groups of eight contexts. The
+spare clusters of section 11 stay between the timers and ``STATUS``,
+where stepping B's second change lands.
 
 Macros keep a 1 um halo. In each buffer the even macros (0, 2, 4 and 6)
 face each other across one channel and the odd macros across the other
@@ -948,7 +1022,11 @@ Share of cell area (runs r11, r13)      2.8%       3.2%
 ======================================  =========  ===========
 
 A first lattice of 9 x 4 left sites 26 um from a cluster once lattice
-points had moved off the macros, so the lattice was made finer.
+points had moved off the macros, so the lattice was made finer. The
+two-path reorder engine adds about 930 um2 of cells to the slice
+(section 5.6), which lowers its spare share to about 2.6% at placement
+and about 2.1% after a fifth more from the clock tree and repair
+(estimates), still above 2%.
 
 The spares are sized above 2% because the clock tree and repair add up to
 a fifth to the cell area after placement (estimate), and the share must
