@@ -652,9 +652,9 @@ released either by the operation path on arrival or by the release path
 from its hold, never by both.
 
 A context is *releasing* from the cycle in which a release of it is
-requested up to and including the cycle in which the release ends. The release path takes requests in the
-order in which they were made. Each context has at most one request
-queued or in progress.
+requested up to and including the cycle in which the release ends. The
+release path takes requests in the order in which they were made. Each
+context has at most one request queued or in progress.
 
 9.4.1 Operation outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -791,10 +791,11 @@ held, whichever path advances it. In every cycle in which it stands at or
 above ``HOLD_TIMEOUT``, the context is not releasing, and no expiry of the
 context is queued, one expiry operation is queued. An expiry counts as
 queued from the cycle in which it enters the header queue up to and
-including the cycle in which R2 takes it. A timer that reaches the timeout while an earlier expiry is
-queued queues its own once R2 has taken that one. "Timer restarted" in
-the outcome table means restarted after the expiry was queued. Each
-expiry that requests a flush counts in ``TIMEOUTS``.
+including the cycle in which R2 takes it. A timer that reaches the
+timeout while an earlier expiry is queued queues its own once R2 has
+taken that one. "Timer restarted" in the outcome table means restarted
+after the expiry was queued. Each expiry that requests a flush counts in
+``TIMEOUTS``.
 
 The timer of a context with nothing held counts cycles since its last
 operation, and a release path cycle on the context counts as one. At
@@ -894,9 +895,9 @@ cell when the source pauses. Its expiry comes one hold timeout after the
 hold that started its timer, waits in the header queue and for its flush,
 and the context is freed ``IDLE_TIMEOUT`` after the flush ends (section
 9.4.1). *Q* is at most about 1,900 cycles. The header queue holds at most
-176 entries at 96 contexts, and the release path works on at most 35 held
-cells in at most 35 flushes, which take at most 34 × 35 + 15 × 35 = 1,715
-cycles (section 9.4.2). With the reset values of the timeouts, a new
+one entry for every slot and every context, 160 at 96 contexts, and the
+release path works on at most 35 held cells in at most 35 flushes, which
+take at most 34 × 35 + 15 × 35 = 1,715 cycles (section 9.4.2). With the reset values of the timeouts, a new
 sequence therefore needs a gap of about 7,000 cycles plus *F*.
 
 A cell may be overtaken by any number of later cells of its own source
@@ -994,8 +995,8 @@ X1 in one cycle                                     count, and the header may be
 the hold cap's candidate and a change of its        the candidate is flushed if it
 context in the two cycles before                    still holds cells and is not
                                                     releasing
-a timer at its timeout and an egress read that      the timer neither advances nor
-waits for a credit                                  queues an expiry or frees its
+a timer at its timeout and an egress read that      the timer does not advance,
+waits for a credit                                  queue an expiry or free its
                                                     context in that cycle
 two cells released in one cycle                     the release path's cell enters the
                                                     egress queue first

@@ -296,9 +296,10 @@ N_CTX / 8 cycles more, 4 at 32 contexts and 12 at 96.
 The length of a flush is bounded by its cells, not by their offsets. With
 the block steps of the Interface Specification, section 9.4.2, a flush of
 *k* cells takes at most 34 + 15\ *k* cycles. One cell at offset 2,000
-takes 36 cycles, against 2,002 with single steps, so an expiry or a first
-flag that flushes a far offset keeps the release path for tens of cycles
-rather than thousands while every other context's run waits.
+takes 35 to 48 cycles, by the alignment of *e*, against 2,002 with single
+steps, so an expiry or a first flag that flushes a far offset keeps the
+release path for tens of cycles rather than thousands while every other
+context's run waits.
 
 The queues between the paths are sized as follows. Let *L* be the number
 of cells in the egress queue and *H* the number held. Each header adds one
