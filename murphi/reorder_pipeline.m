@@ -24,7 +24,9 @@ const
 
   -- Rules of the specification. Set false, each brings back its
   -- counterexample, except the expiry keeping its context, the late first
-  -- flag and the first flag at e, which only the message model can break.
+  -- flag and the first flag at e, which only the message model can break,
+  -- and the cap's count and the timers' stop, which change rates and
+  -- times that the model does not judge.
 
   -- one expiry of a context is queued at a time, and it acts only if the
   -- timer has not restarted since
@@ -56,6 +58,25 @@ const
 
   -- the hold cap's choice waits for the release path to fall idle
   CAP_AFTER_RELEASES:    true;  -- specified: true
+
+  -- an expiry counts as queued until R2 takes it, not only while it is in
+  -- the header queue
+  EXPIRY_QUEUED_UNTIL_R2: true;  -- specified: true
+
+  -- an expiry counts as queued in the cycle in which R2 takes it, and a
+  -- context as releasing in the cycle of its request
+  EXPIRY_HELD_OFF_SAME_CYCLE: true;  -- specified: true
+
+  -- the cap counts the cells left held after X1's release of the same cycle
+  CAP_COUNTS_X1_RELEASE: true;  -- specified: true
+
+  -- no timer advances, no expiry is queued and no context is freed in a
+  -- cycle in which the egress read waits for a credit
+  TIMERS_STOP_IN_EGRESS_WAIT: true;  -- specified: true
+
+  -- The hold cap's candidate is the longest holder among the contexts that
+  -- hold cells and are not releasing, as they stood CHOICE_LAG cycles ago.
+  CHOICE_LAG:            2;
 
   -- Assumed, as a condition of the order property. IDLE_TIMEOUT outlasts
   -- every cell of the source still on a link.
@@ -139,6 +160,7 @@ var
   contexts:      array [context_id] of reorder_context;
   holding:       array [0..CONTEXTS-1] of context_id;
   holding_count: 0..CONTEXTS;
+  candidate:     array [0..CHOICE_LAG-1] of context_id;
   timer:         array [context_id] of timer_state;
   hold_count:    array [context_id] of 0..HOLD_TIMEOUT;
   pending:       array [context_id] of boolean;
@@ -318,6 +340,7 @@ startstate "after reset"
   end;
   undefine holding;
   holding_count := 0;
+  undefine candidate;
   for k: slot_id do
     slot_used[k] := false;
     undefine slot_data[k];
@@ -351,6 +374,9 @@ var off: seq_value;
     next: seq_value;
 begin
   capped := held_total() >= HOLD_CAP;
+  if CAP_COUNTS_X1_RELEASE & x1.valid & !x1.lead & x1.has then
+    capped := held_total() - 1 >= HOLD_CAP;
+  end;
 
   if !hit then
     found := false;
@@ -501,6 +527,11 @@ var
   old_hold:     array [context_id] of 0..HOLD_TIMEOUT;
   old_requests: 0..CONTEXTS;
   old_x1:       release_stage;
+  old_holding:  array [0..CONTEXTS-1] of context_id;
+  old_holding_count: 0..CONTEXTS;
+  old_pending:  array [context_id] of boolean;
+  egress_waits: boolean;
+  chosen:       boolean;
   pushes:       array [0..1] of slot_id;
   count:        0..2;
   x1_pushes:    array [0..1] of slot_id;
@@ -541,6 +572,10 @@ begin
   old_hold := hold_count;
   old_requests := request_count;
   old_x1 := x1;
+  old_holding := holding;
+  old_holding_count := holding_count;
+  old_pending := pending;
+  egress_waits := TIMERS_STOP_IN_EGRESS_WAIT & stall & egress_count > 0;
   undefine pushes;
   count := 0;
   undefine x1_pushes;
@@ -556,7 +591,8 @@ begin
   x1_wrote := false;
   x1_ends := false;
 
-  -- R2 first. A waiting operation sees its context as it now stands.
+  -- R2 first. A waiting operation looks its context up again as it stood at
+  -- the start of the cycle.
   if r2.valid then
     if r2_waiting & r2.op.kind = OP_HEADER then
       r2.hit := false;
@@ -573,11 +609,16 @@ begin
       r2_stays := r2_header(r2.op, r2.hit, r2.context, r2.view, pushes, count,
                             hold_valid, hold_context, hold_seq, at_cap);
 
-      -- the hold cap's choice, once the release path has fallen idle
+      -- the hold cap's candidate is flushed once the release path has
+      -- fallen idle, if it still holds cells and is not releasing
       if at_cap & (!CAP_AFTER_RELEASES | release_idle()) then
         assert holding_count > 0 "hold cap reached with no context holding";
-        if !contexts[holding[0]].releasing then
-          request_push(holding[0], true, false, 0);
+        if !isundefined(candidate[CHOICE_LAG-1]) then
+          k := candidate[CHOICE_LAG-1];
+          if contexts[k].valid & held_in(contexts[k]) > 0 &
+             !contexts[k].releasing then
+            request_push(k, true, false, 0);
+          end;
         end;
       end;
     case OP_EXPIRY:
@@ -725,13 +766,18 @@ begin
     end;
   end;
 
-  -- Timers, from the values at the start of the cycle
+  -- Timers, from the values at the start of the cycle. A timer that has
+  -- queued an expiry stands at the timeout until it restarts.
   for j: context_id do
-    expire[j] := table[j].valid & old_timer[j] = T_COUNTING &
-                 old_hold[j] + 1 >= HOLD_TIMEOUT &
-                 (EXPIRY_PENDING_BIT -> !pending[j]) &
-                 (NO_EXPIRY_WHILE_RELEASING -> !table[j].releasing);
-    idle_free[j] := table[j].valid & held_in(table[j]) = 0 &
+    expire[j] := table[j].valid & !egress_waits &
+                 ((old_timer[j] = T_COUNTING & old_hold[j] + 1 >= HOLD_TIMEOUT) |
+                  (old_timer[j] = T_EXPIRED & EXPIRY_PENDING_BIT)) &
+                 (EXPIRY_PENDING_BIT ->
+                    !(pending[j] | (EXPIRY_HELD_OFF_SAME_CYCLE & old_pending[j]))) &
+                 (NO_EXPIRY_WHILE_RELEASING ->
+                    !(table[j].releasing |
+                      (EXPIRY_HELD_OFF_SAME_CYCLE & contexts[j].releasing)));
+    idle_free[j] := table[j].valid & held_in(table[j]) = 0 & !egress_waits &
                     !table[j].releasing &
                     idle_count[j] + 1 = IDLE_TIMEOUT &
                     (EXPIRY_PENDING_BIT -> !pending[j]) &
@@ -742,14 +788,14 @@ begin
     if !timer_touched[j] then
       if expire[j] then
         timer[j] := T_EXPIRED;
-      elsif timer[j] = T_COUNTING & hold_count[j] < HOLD_TIMEOUT then
+      elsif timer[j] = T_COUNTING & hold_count[j] < HOLD_TIMEOUT & !egress_waits then
         hold_count[j] := hold_count[j] + 1;
       end;
     end;
     timer_touched[j] := false;
     if idle_touched[j] | !contexts[j].valid | held_in(contexts[j]) > 0 then
       idle_count[j] := 0;
-    elsif idle_count[j] < IDLE_TIMEOUT then
+    elsif idle_count[j] < IDLE_TIMEOUT & !egress_waits then
       idle_count[j] := idle_count[j] + 1;
     end;
     idle_touched[j] := false;
@@ -775,6 +821,9 @@ begin
     if queue_count > 0 then
       r1.valid := true;
       r1.op := queue[0];
+      if !EXPIRY_QUEUED_UNTIL_R2 & queue[0].kind = OP_EXPIRY then
+        pending[queue[0].context] := false;
+      end;
       for i: 0..QUEUE_DEPTH-2 do
         if i + 1 < queue_count then queue[i] := queue[i + 1]; end;
       end;
@@ -845,6 +894,27 @@ begin
       o.source := table[j].source;
       queue_push(o);
       pending[j] := true;
+    end;
+  end;
+
+  -- hold cap's candidate, from the contexts as they stood at the start of
+  -- this cycle
+  for i: 1..CHOICE_LAG-1 do
+    if isundefined(candidate[CHOICE_LAG - i - 1]) then
+      undefine candidate[CHOICE_LAG - i];
+    else
+      candidate[CHOICE_LAG - i] := candidate[CHOICE_LAG - i - 1];
+    end;
+  end;
+  undefine candidate[0];
+  chosen := false;
+  for i: 0..CONTEXTS-1 do
+    if !chosen & i < old_holding_count then
+      k := old_holding[i];
+      if table[k].valid & held_in(table[k]) > 0 & !table[k].releasing then
+        candidate[0] := k;
+        chosen := true;
+      end;
     end;
   end;
 end;
