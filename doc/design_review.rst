@@ -318,6 +318,12 @@ contexts each holding a cell reduces to 35 of them and the cap (findings
 25 and 27 were worked through the rules cycle by cycle for 6,000 cycles.
 They have not been run on the RTL, which still carries the earlier engine.
 
+Each fix below now stands in the Interface Specification and the Design
+Plan. Where a fix changes what the reorder pipeline model carries, the
+model was changed with it and ``make model`` passes (Hanley-ARS Protocol
+Models, section 5). The testbench cases are to be written with the RTL of
+the two-path engine.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 28 8 16 6
@@ -345,16 +351,21 @@ They have not been run on the RTL, which still carries the earlier engine.
        late.
      - serious
      - An expiry counts as queued from the cycle in which it enters the
-       header queue until R2 takes it. The outcome table gains the row
-       "expiry, releasing" with the outcome nothing, above the row that
-       requests a flush, and the sentence saying that an expiry never
-       finds its context releasing is removed.
-     - I 9.4.1, I 9.4.4, P 3.5
+       header queue up to and including the cycle in which R2 takes it,
+       and a context counts as releasing from the cycle of its request.
+       The outcome table has the row "expiry, releasing" with the outcome
+       nothing, above the row that requests a flush, and the sentence that
+       an expiry never finds its context releasing is gone. The pipeline
+       model brought back this case (P10) and its same-cycle form (P11),
+       in which the timer queued a second expiry in the cycle of the first
+       one's flush request.
+     - I 9.4, I 9.4.1, I 9.4.4, I 10
      - ``reorder/expiry_in_pipeline`` (expiries with an empty header
        queue at ``HOLD_TIMEOUT`` 1 and 1024, ``TIMEOUTS`` and ``FLUSHES``
        against the model, and an assertion that no context has two
-       release requests)
-     - proposed
+       release requests), ``reorder/expiry_at_flush_request`` (P11),
+       ``make model`` (P10, P11)
+     - to be written; ``make model`` passes
    * - 22
      - The example of section 9.4.6 ran with ``dev_out`` ready low for
        2,000 cycles from *t + 30*. Released cells filled the egress queue,
@@ -366,16 +377,18 @@ They have not been run on the RTL, which still carries the earlier engine.
        and left late. Every cell had left its source in time, and the gap
        stayed open only because the slice withheld its credits.
      - serious
-     - Hold and idle timers do not advance in a cycle in which the egress
-       read waits for a ``cout`` credit. Section 9.4.6 states that the
-       time a cell waits at the link partner for a credit is not part of
-       the time it bounds, and section 9.5 states that back-pressure of
-       any length keeps the order.
-     - I 9.4.4, I 9.4.6, I 9.5
+     - No timer advances, no expiry is queued and no context is freed in
+       a cycle in which the egress read holds a cell and waits for a
+       ``cout`` credit. The order conditions of section 9.4.6 are counted
+       in cycles without such a wait, so the time a cell waits at its link
+       partner during a stall is not part of *F*, and section 9.5 states
+       that back-pressure of any length keeps the order.
+     - I 6.4, I 9.4.4, I 9.4.6, I 9.5, I 10
      - ``backpressure/long_stall_with_gap`` (the example of section 9.4.6
        with ready low for 2,000 cycles at ``HOLD_TIMEOUT`` 1024, no late
-       cell and every cell in order)
-     - proposed
+       cell and every cell in order), ``make model`` (timers stopped by
+       egress waits in the pipeline model)
+     - to be written; ``make model`` passes
    * - 23
      - A restart code on link 3 discarded cell 1,000 of source A, so
        cells 1,001 to 1,010 were held at *e* = 1,000. Source A then
@@ -391,20 +404,22 @@ They have not been run on the RTL, which still carries the earlier engine.
        been held at offset 1,086, cell 0 would have waited 1,088 cycles
        for the flush (finding 28) and then left late behind cell 1.
      - serious
-     - In section 9.4.6 a source starts a new sequence only after an idle
-       gap longer than ``HOLD_TIMEOUT`` plus ``IDLE_TIMEOUT`` plus the
-       flight time plus the longest wait of an expiry in the header queue
-       and of its flush. Section 9.4.1 states that a context holding
-       cells behind a lost cell (discarded at a restart code or dropped
-       for want of a credit) is freed one hold timeout later, and its
-       rule that a source restarts only after a gap that freed its
-       context is rewritten to this bound.
+     - A source starts a new sequence only after an idle gap longer than
+       ``HOLD_TIMEOUT`` + ``IDLE_TIMEOUT`` + *F* + *Q*, where *Q*, the
+       longest wait of an expiry in the header queue and of its flush, is
+       at most about 1,900 cycles (160 queue entries at 96 contexts, and
+       35 flushes of at most 34 + 15\ *k* cycles each). Section 9.4.1
+       states that a context holding cells behind a lost cell is flushed
+       by its expiry one hold timeout after the hold that started its
+       timer and freed ``IDLE_TIMEOUT`` after the flush, and its rule for
+       a new sequence points to this bound. With the block steps of
+       finding 28, the first flag's flush of this case takes 21 cycles.
      - I 9.4.1, I 9.4.6
      - ``overtaking/restart_after_lost_cell`` (a cell discarded at a
        restart code at the end of a burst, then a new sequence after the
        stated gap, with *e* left in the lower and in the upper half, no
        late cell and every cell in order)
-     - proposed
+     - to be written
    * - 24
      - Source A paused for a gap longer than ``IDLE_TIMEOUT`` but shorter
        than ``IDLE_TIMEOUT`` plus the flight time, too short for a new
@@ -417,18 +432,19 @@ They have not been run on the RTL, which still carries the earlier engine.
        mid-sequence keeps its order, which holds only for numbers 1 to 35.
      - serious
      - Section 9.4.6 gives the source three ranges. It goes on in
-       mid-sequence only after a gap shorter than ``IDLE_TIMEOUT`` less
-       the flight time, starts a new sequence only after a gap longer than
-       the bound of finding 23, and extends any gap between the two to
-       that bound. Section 9.4.1 states that a source first seen in
-       mid-sequence with a number above 35 opens its context at that
-       number, and that its cells overtaken by that one leave late and
-       are counted in ``LATE_CELLS``.
+       mid-sequence only after a gap shorter than ``IDLE_TIMEOUT`` - *F*,
+       starts a new sequence only after a gap longer than the bound of
+       finding 23, and extends any gap between the two to that bound.
+       Section 9.4.1 states that a source first seen in mid-sequence is
+       taken by its first header to reach R2. Numbered 1 to 35, that
+       header waits one hold timeout and the order is kept. Numbered
+       above 35, it opens the context at its number, and the cells that
+       it overtook leave late and are counted in ``LATE_CELLS``.
      - I 9.4.1, I 9.4.6
      - ``overtaking/resume_after_gap`` (gaps just inside and outside each
        limit, numbers 1 to 35 and above 35, order and ``LATE_CELLS``
        against the stated outcome)
-     - proposed
+     - to be written
    * - 25
      - The example of section 9.4.6 with link 0 late by 40 cycles. By
        *t + 39*, 35 cells were held, and *n + 41* waited at the cap in R2
@@ -444,21 +460,29 @@ They have not been run on the RTL, which still carries the earlier engine.
        N_CTX / 8 + 5 cycles (9 at 32 contexts and 17 at 96), so the rate
        at the cap depends on N_CTX.
      - serious
-     - The cap counts the cells left held after the release that X1
-       makes in the same cycle. Section 3.5 of the plan and section 9.4.6
-       state that one cell per cycle is received only while fewer than
-       35 cells are held, which for one source over eight links means a
-       link at most 39 cycles late, and the table of section 3.5 gains
-       that case at 40 cycles. The choice of section 9.4.3 runs
-       continuously and keeps a candidate, which is flushed at once when
-       a header waits if it still holds cells and is not releasing, so
-       the cap costs the same at every N_CTX.
-     - I 9.4.3, I 9.4.6, P 3.5
+     - The cap leaves out the cell that X1 releases in the same cycle.
+       The candidate is the context with the greatest hold timer among
+       those that held cells and were not releasing two cycles earlier,
+       from a comparison tree with two register stages at every N_CTX,
+       and a header that waits at the cap with the release path idle
+       flushes it at once if it still holds cells and is not releasing.
+       This is the proposed background choice made exact, so that the
+       testbench can predict it. A hold at the cap then costs four cycles
+       at 32, 64 and 96 contexts alike. Section 3.5 of the plan derives
+       the limit: one cell per cycle while no more than 34 of any 48
+       consecutive cells are held, and for one source a link at most 39
+       cycles late (*D* - ⌈*D*/8⌉ cells held), with 889 cells per 1,000
+       cycles at 40, in order. The tree costs about 160 um2 at 32
+       contexts (section 5.6 of the plan).
+     - I 9.4.3, I 9.4.6, I 10, P 3.5, P 5.6
      - ``workload/skew_at_cap`` (link 0 late by 38, 39 and 40 cycles,
-       cells per 1,000 cycles against the stated figures),
-       ``workload/one_cell_per_context`` (35 contexts holding one cell
-       each, rate at the cap with N_CTX 32 and 96)
-     - proposed
+       1,000, 1,000 and 889 cells per 1,000 cycles),
+       ``workload/one_cell_per_context`` (contexts holding one cell each
+       up to the cap at N_CTX 32, 64 and 96, four cycles more for each
+       hold at the cap at every N_CTX), ``workload`` (rate and peak held
+       count at 32, 64 and 96 contexts), ``make model`` (the candidate's
+       lag and the cap count in the pipeline model)
+     - to be written; ``make model`` passes
    * - 26
      - With N_CTX 96, 35 cells were held in 20 contexts whose timers
        stood below 1,024, and 60 other contexts held nothing, with idle
@@ -470,13 +494,15 @@ They have not been run on the RTL, which still carries the earlier engine.
        every empty flush. One timer serves both modes of a context, and
        section 9.4.3 does not limit the choice to contexts holding cells.
      - minor
-     - The choice is made among the contexts that hold cells and are not
-       releasing.
+     - The candidate is chosen among the contexts that held cells and
+       were not releasing, and is flushed only if it still holds cells,
+       so a context that holds nothing is never chosen, whatever its
+       timer reads.
      - I 9.4.3
      - ``reorder/cap_with_idle_contexts`` (idle contexts with old timers
        beside holding ones, one flush per cap wait, ``FLUSHES`` against
        the model)
-     - proposed
+     - to be written
    * - 27
      - Header *x + 1* of context C waited at the cap in R2 while a run of
        C released *x* in cycle *c* and ended, because *x + 1* was not
@@ -488,16 +514,19 @@ They have not been run on the RTL, which still carries the earlier engine.
        released in *c + 1*. The cycle of the cell on ``cout`` and the
        rate of finding 25 (800 or 889) differ between the two readings.
      - minor
-     - A waiting header takes its context as it stands at the start of
-       each cycle, as a header that does not wait, so the writes of cycle
-       *c* are seen from *c + 1*, and the same-cycle rules of section
-       9.4.2 apply to it unchanged. Only the held count for the cap
-       includes the release of the same cycle (finding 25).
-     - I 9.4.3, I 9.4.5
+     - A waiting header takes its context in every cycle as it stood at
+       the start of that cycle, as a header that does not wait, so the
+       writes of cycle *c* are seen from *c + 1* and the same-cycle rules
+       of section 9.4.5 apply to it unchanged. With the cap count of
+       finding 25, the header of this case is held in *c* itself, since
+       X1's release in *c* leaves 34 cells counted, and the run goes on
+       through it by the forward of R2's hold, so *x + 1* leaves one
+       cycle after *x*. The pipeline model reads a waiting header so.
+     - I 9.4.3, I 9.4.5, I 10
      - ``reorder/wait_at_cap_during_run`` (the cycle of every cell on
        ``cout`` against the model while a header waits at the cap and its
-       context's run ends)
-     - proposed
+       context's run ends), ``make model``
+     - to be written; ``make model`` passes
    * - 28
      - A flush steps over absent numbers one per cycle, so its length is
        set by the offset of its last held cell and not by the cells it
@@ -508,19 +537,23 @@ They have not been run on the RTL, which still carries the earlier engine.
        keeps the release path for about 2,049 cycles, with every other
        context's run queued behind it.
      - minor
-     - In a flush cycle in which no held cell of the context lies in the
-       aligned block of 64 numbers that holds *e*, *e* moves to the start
-       of the next block, and likewise for the aligned block of 8, ahead
-       of the single step. The X1 compare port makes these tests with its
-       low sequence bits masked, which adds two reduction trees and no
-       comparator, and a flush then takes at most about 33 cycles plus 16
-       for each held cell. Section 9.4.2 gives the flush length by this
-       rule.
-     - I 9.4.2, P 3.5, P 5.6
+     - In each flush cycle after the first, with *n* = *e* + 1, *e*
+       moves to the last number of the aligned block of 64 that holds
+       *n* if no cell of the context is held in that block, else to the
+       last number of the aligned block of 8 that holds *n* if that block
+       holds none, else to *n*. The tests look at the number that X1's
+       compare port already matches and land on a number known to be
+       empty, so X1 keeps its look-ahead and no comparator is added, an
+       adaptation of the proposed tests on the block of *e*. A flush of
+       *k* cells takes at most 34 + 15\ *k* cycles, and one cell at
+       offset 2,000 takes 35 to 48 by the alignment of *e*. The block
+       tests cost about 25 um2.
+     - I 9.4.2, I 9.4.5, P 3.5, P 5.6
      - ``reorder/flush_far_offset`` (one cell held at offset 2,000 and
-       flushed by its expiry, flush cycles and the wait of another
-       context's run against the stated bound)
-     - proposed
+       flushed by its expiry, 36 cycles from *e* = 0, cells spread over
+       several blocks, flush cycles and the wait of another context's run
+       against the rule)
+     - to be written
    * - 29
      - The new engine adds about 740 um2 of cells, and section 5.6 keeps
        the outline of 230.04 x 115.02 um, so utilization at placement
@@ -528,13 +561,52 @@ They have not been run on the RTL, which still carries the earlier engine.
        partition of the statement of work. No placement result can bring
        it back within the same outline.
      - minor
-     - The outline is recomputed from the first synthesis of the new
-       engine, as in section 5.3. At 56.1% the slice needs about
-       27,780 um2 of core, about 235.7 x 117.9 um at 1:2, and the top of
-       section 5.5 becomes about 955.0 um wide before rounding to the M5
-       pitch. If the outline is kept, the excess is reported with its
-       cause, as the cell count is in section 5.4.
-     - P 5.3, P 5.5, P 5.6
-     - the slice's first placement with the new engine (utilization in
-       the run table and the floorplan check in CI)
-     - proposed
+     - The outline stays at 230.04 x 115.02 um. The engine's estimate,
+       with the timer tree and block tests of findings 25 and 28, adds
+       about 928 um2 at 32 contexts, so utilization at placement is
+       estimated at 59.6%, 3.6 points above the 56% of the statement of
+       work. The excess is reported with its cause, as the cell count is,
+       and the routed figure will come from the first layout. Spares fall
+       to about 2.6% of the cell area at placement.
+     - P 5.6, P 6.1, P 11
+     - the slice's first placement and routing with the new engine
+       (utilization in the run table and the floorplan check in CI)
+     - to be run; the estimate misses 56%
+
+The counterexamples of the protocol models that concern the two-path
+engine, and the earlier ones that the testbench still lacks, are listed
+in the following table. Each is to become the testbench case named, and
+each is brought back in its model by one change of a constant (Hanley-ARS
+Protocol Models, section 6).
+
+=====  ======================================  ==============================================
+Case   Testbench case                          What it checks
+=====  ======================================  ==============================================
+P6     ``reorder/run_meets_hold_ahead``        cells 1, 0 and 2 arriving in cycles 1, 2 and
+                                               4: the run that cell 0 requests sees R2's hold
+                                               of cell 2 in the cycle in which it releases
+                                               cell 1, and releases cell 2 in turn
+P7     ``reorder/cell_at_e_during_flush``      cell 0 reaching R2 in the first cycle of its
+                                               context's flush joins the flush and leaves
+                                               ahead of cell 1
+P8     ``reorder/expiry_during_queued_run``    no expiry is queued while the context's run
+                                               waits in the release queue
+P9     ``reorder/hold_cap_behind_run``         a header at the cap while another context's
+                                               run is queued waits for the run, and no
+                                               context is flushed
+P10    ``reorder/expiry_in_pipeline``          an expiry in R0 to R2 counts as queued, so
+                                               the context gets one flush request
+P11    ``reorder/expiry_at_flush_request``     no second expiry is queued in the cycle in
+                                               which R2 takes the first and requests the
+                                               flush
+P2     ``reorder/idle_free_meets_hold``        an idle free in the cycle in which R2 holds
+                                               a cell in the context is held off
+L1     ``aging/report_before_visit``           a report between an epoch boundary and the
+                                               sweep's visit reads an age at most one above
+                                               the sweeps begun since it
+L2     ``aging/late_sweep``                    a byte reported between the visits of a late
+                                               sweep reads an age at most two above the
+                                               epoch boundaries since the report
+=====  ======================================  ==============================================
+
+Every case in this table is to be written.
