@@ -31,9 +31,10 @@ receive message model    ``receive_order.m``      credits, restart code, header 
 reorder pipeline model   ``reorder_pipeline.m``   header queue, R1 and R2 with their
                                                   bypass, release queue, X0 and X1
                                                   with look-ahead and forwarding,
-                                                  egress queue and stalls, hold cap,
-                                                  timers, idle free (9.3 to 9.5),
-                                                  cycle by cycle
+                                                  egress queue and stalls, hold cap
+                                                  and its candidate, timers stopped
+                                                  by egress waits, expiries, idle
+                                                  free (9.3 to 9.5), cycle by cycle
 load-row model           ``load_row.m``           ager and load reports on one row
                                                   (8.3, 10), cycle by cycle
 =======================  =======================  =====================================
@@ -175,11 +176,23 @@ Source 0 sends three cells and source 1 two, which arrive in any order, at
 most one per cycle. Two contexts, four slots, a hold cap of two, a
 sequence space of eight, cells late from offset 4, and ``HOLD_TIMEOUT``
 and ``IDLE_TIMEOUT`` of 2 cycles are used. In any cycle the egress read
-may stall for want of a credit. Links, credits and lost cells are left to
-the message model, and so are two cells completing in one cycle. The hold
-cap's choice takes one cycle, as N_CTX / 8 does at the model's two
-contexts, and R0 is left out, since it only delays every operation by one
-cycle.
+may stall for want of a credit, and in a cycle in which it stalls with a
+cell in the egress queue no timer advances. Links, credits and lost cells
+are left to the message model, and so are two cells completing in one
+cycle. The hold cap's candidate is taken from the contexts as they stood
+two cycles before, as in the specification. R0 is left out, since it only
+delays every operation by one cycle, and an expiry counts as queued until
+R2 takes it. A flush moves *e* by one number per cycle. The block steps
+of section 9.4.2 are left out, because with the model's three cells from
+a source no flush has an empty aligned block ahead of a held cell, even
+with blocks scaled to two and four numbers, and the testbench covers
+them.
+
+The message model takes a header or an expiry whole in one move, and a
+release step in another, so the rules that concern cycles (an expiry
+queued until R2 takes it, the timers stopped by egress waits, the cap
+count of X1's release in the same cycle, and a waiting header reading its
+context as at the start of the cycle) have no counterpart in it.
 
 3.2 Pipeline
 ------------
@@ -191,7 +204,8 @@ the number that X1 is at and to the one that it looks ahead to. R1 looks
 up in the contexts as they stood at the start of the cycle and takes the
 writes of R2 (matched by source and destination) and of X1 (matched by
 context number). A header that waits in R2 looks its context up again in
-every cycle.
+every cycle, as the context stood at the start of that cycle, and its cap
+count leaves out the cell that X1 releases in the same cycle.
 
 The specification leaves the following details to the design, and the
 model fixes them as below.
@@ -221,9 +235,13 @@ be reached.
 The following steps were checked to be reached, each by an invariant that
 fails on it: a flush stepping over a number without its cell, a cell
 joining a release at *e*, a header waiting at the hold cap, a run looking
-ahead to a held cell, a flush after an expiry, and a full egress queue. Two
-release requests queued at once and a first flag that waits for its
-context's flush are not reached at this size.
+ahead to a held cell, a flush after an expiry, a full egress queue, a hold
+let through by X1's release of the same cycle, a flush of the hold cap's
+candidate, a candidate that no longer holds cells when a header waits, an
+expiry held off by an egress wait, and an expiry that finds its context
+releasing with its timer restarted. Two release requests queued at once
+and a first flag that waits for its context's flush are not reached at
+this size.
 
 4. Load-row model
 =================
@@ -250,19 +268,25 @@ tables of the top, where a report is written in one slot in four.
 ==========
 
 The runs of ``make model`` are given in the following table. They were
-made on this machine with two threads (``taskset -c 0,1``), and the whole
-target took 467 s with the builds.
+made on this machine with two threads (``taskset -c 12,13``), and the
+whole target took about 410 s with the builds.
 
 ============================  ==========  ============  ======  ==========
 Run                           States      Rules fired   Time    Result
 ============================  ==========  ============  ======  ==========
-receive_order                 1,438,224   5,059,176     79 s    pass
-reorder_pipeline              446,843     1,197,542     46 s    pass
+receive_order                 1,438,224   5,059,176     85 s    pass
+reorder_pipeline              210,576     597,184       27 s    pass
 load_row                      2,360,528   63,694,944    82 s    pass
-receive_order, specified      1,438,224   5,059,176     85 s    pass
-reorder_pipeline, specified   446,843     1,197,542     48 s    pass
-load_row, specified           2,360,528   63,694,944    84 s    pass
+receive_order, specified      1,438,224   5,059,176     84 s    pass
+reorder_pipeline, specified   210,576     597,184       28 s    pass
+load_row, specified           2,360,528   63,694,944    81 s    pass
 ============================  ==========  ============  ======  ==========
+
+The pipeline model reached 446,843 states before the timers stopped in
+egress waits. With ``TIMERS_STOP_IN_EGRESS_WAIT`` set false it reaches
+442,194 and passes, and with ``CAP_COUNTS_X1_RELEASE`` set false it
+reaches 210,999 and passes, since neither rule guards a property that
+the model checks.
 
 Larger sizes were run once outside ``make model`` and are given in the
 following table. They are left out of the target because they pass its
@@ -271,13 +295,14 @@ limit at two threads.
 =====================================================  ==========  =======  ==========
 Run                                                    States      Time     Result
 =====================================================  ==========  =======  ==========
-reorder_pipeline, three cells from each source         3,663,678   521 s    pass
+reorder_pipeline, three cells from each source         1,889,650   252 s    pass
 receive_order, four cells per source                   over 21     1,200 s  stopped, no
                                                        million              error met
 =====================================================  ==========  =======  ==========
 
-The pipeline run of three cells from each source shared its two cores
-with other runs for part of its time.
+The pipeline run of three cells from each source was made on the model
+as committed with ``SHORT_SOURCE`` set to 2, at two threads. It reached
+3,663,678 states before the timers stopped in egress waits.
 
 6. Counterexamples
 ==================
@@ -373,6 +398,21 @@ P9    Cell 2 of source 0 found the hold cap      the hold cap's choice     ``reo
       and passed cell 0, although the run freed  (9.4.3)
       a place a cycle later, and an expiry of
       that context then found the flush queued.
+P10   Cells 1 and 2 of a source were held in a   an expiry counts as       ``reorder/expiry_in_pipeline``
+      new context at e = 0 and its timer         queued until R2 takes it
+      expired. The expiry left the header queue  (9.4.4)
+      for R1, so a second one was queued in the
+      next cycle. The first requested a flush,
+      and the second reached R2 in the flush's
+      first cycle and found the context
+      releasing with its timer not restarted.
+P11   Cell 1 of each source was held in a new    an expiry counts as       ``reorder/expiry_at_flush_request``
+      context at e = 0, and both timers          queued in the cycle in
+      expired. In the cycle in which R2 took     which R2 takes it, and a
+      context 0's expiry and requested its       context as releasing in
+      flush, the timer, still at the timeout,    the cycle of its request
+      queued a second expiry, which reached R2   (9.4, 9.4.4)
+      before the flush had moved e.
 L1    A report came after an epoch boundary and  the age bound (8.3)       ``aging/report_before_visit``
       before the sweep reached its row, and the
       sweep aged it to 1 with no boundary since
@@ -387,8 +427,8 @@ L3    With only reports after the ager's read    a report in the read      ``agi
       was overwritten with the old load.         (8.3)
 ====  =========================================  ========================  ======================================
 
-The testbench does not yet have the cases of P2, P3, P6 to P9, L1 and
-L2. P6 to P9 need the RTL of the two-path engine, which is not yet
+The testbench does not yet have the cases of P2, P3, P6 to P11, L1 and
+L2. P6 to P11 need the RTL of the two-path engine, which is not yet
 written. P3 belongs to the earlier engine, whose single path made an
 operation wait for a release, and has no counterpart in this one.
 
@@ -417,6 +457,8 @@ P7         ``reorder_pipeline``    ``JOIN_WHILE_RELEASING`` false              h
 P8         ``reorder_pipeline``    ``NO_EXPIRY_WHILE_RELEASING`` false         expiry finds its context releasing
 P9         ``reorder_pipeline``    ``CAP_AFTER_RELEASES`` false                expiry finds its context releasing
 P9         ``receive_order``       ``CAP_AFTER_RELEASES`` false                expiry finds its context releasing
+P10        ``reorder_pipeline``    ``EXPIRY_QUEUED_UNTIL_R2`` false            expiry finds its context releasing
+P11        ``reorder_pipeline``    ``EXPIRY_HELD_OFF_SAME_CYCLE`` false        expiry finds its context releasing
 L1         ``load_row``            ``AGE_SLACK`` set to 0                      age against epoch boundaries
 L2         ``load_row``            ``AGE_SLACK`` set to 1                      age against epoch boundaries
 L3         ``load_row``            ``MASK_FROM_READ_CYCLE`` false              no report lost
@@ -467,6 +509,9 @@ Section     Rule                                                           Cases
             cell at e of a context that is releasing joins the release
 9.4         no expiry is queued for a context that is releasing, and the   P8, P9
             hold cap's choice waits for the release path to fall idle
+9.4.4       an expiry counts as queued up to and including the cycle in    P10, P11
+            which R2 takes it, and a context as releasing from the cycle
+            of its request
 9.4         the order property and its conditions on ``IDLE_TIMEOUT`` and  M6, M7
             on the source's idle gap
 8.3         an age at most one above the sweeps begun since the report,    L1, L2
