@@ -14,7 +14,7 @@ flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_keys    = $(FLOW_BUILD)/$(1)/keys
 
 .PHONY: synth-slice synth-top place-slice place-top cts-slice cts-top grt-slice grt-top \
-        route-slice route-top views-slice views-top gds signoff-slice signoff-top signoff \
+        route-slice route-top views-slice views-top views views-a gds signoff-slice signoff-top signoff \
         ci-flow early check-floorplan flow-force
 
 flow-force:
@@ -245,6 +245,39 @@ TOP_HANDOFF = $(foreach corner,slow fast typical,$(TOP_VIEWS)/hanley_ars_$(corne
               $(foreach kind,lef v spef sdc gds,$(TOP_VIEWS)/hanley_ars.$(kind))
 
 # -----------------------------------------------------------------------------
+# Hand-off folders
+# -----------------------------------------------------------------------------
+
+VIEWS_DIR    := build/views
+VIEW_CORNERS := slow fast typical
+VIEW_MODES   := func shift
+
+# level_folder LEVEL, VIEWS, GDS: one folder with every view of a level, the
+# constraints of both modes among them
+define level_folder
+$(VIEWS_DIR)/$(1)/$(1).gds: $(3)
+	@mkdir -p $$(@D)
+	cp -f $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	cp -f $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1)%: $(2)/$(1)%
+	@mkdir -p $$(@D)
+	cp -f $$< $$@
+endef
+
+level_folder_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .spef \
+                       $(VIEW_MODES:%=.%.sdc) $(VIEW_CORNERS:%=_%.lib))
+
+$(eval $(call level_folder,ars_slice,$(SLICE_VIEWS),$(ars_slice_results)/6_final.gds))
+$(eval $(call level_folder,hanley_ars,$(TOP_VIEWS),$(TOP_VIEWS)/hanley_ars.gds))
+
+VIEWS_A = $(call level_folder_files,ars_slice) $(call level_folder_files,hanley_ars) \
+          $(VIEW_CORNERS:%=$(VIEWS_DIR)/ars_slice/ars_slice_%.insertion)
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
@@ -271,6 +304,11 @@ views-slice: $(call slice_views,$(SLICE_VIEWS)) $(SLICE_VIEWS)/ars_slice.v $(SLI
 gds: $(ars_slice_results)/6_final.gds $(hanley_ars_results)/6_final.gds
 
 views-top: $(TOP_HANDOFF)
+
+# Stepping B's folders will come from the routed databases of its ECO,
+# under build/views/b, and join views beside stepping A's.
+views: views-a
+views-a: $(VIEWS_A)
 
 # -----------------------------------------------------------------------------
 # Sign-off of each level

@@ -164,6 +164,12 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks on the top, the slice's flow through global placement with the equivalence proof
 of its netlist, the early sign-off of both levels, and the floorplan check.
 
+The hand-off views of both levels, with the constraints of both modes,
+one folder a level in build/views (Hanley-ARS Integration Notes,
+section 2):
+
+    make views
+
 Other targets: `make bench` (all testbench runs), `make bench-contexts`
 (the workload at 64 and 96 reorder contexts), `make model` (Murphi),
 `make route-slice`, `make route-top`, `make views-slice` and
