@@ -135,7 +135,7 @@ starts exercises their power-up values.
 |---|---|
 | rtl/ | SystemVerilog RTL: common/ wrappers and ring node, slice/, top/, macros/ (register-file models) |
 | tb/ | testbench, reference model, link partners, device drivers, ring master |
-| doc/ | interface specification, plan, design review, protocol models |
+| doc/ | interface specification, plan, design review, protocol models, integration notes (integration.rst) |
 | murphi/ | Murphi models of the receive protocol, reorder pipeline and ager |
 | constraints/ | SDC of each level and mode |
 | flow/ | OpenROAD-flow-scripts configuration and floorplan, pin, grid, scan and spare scripts |
