@@ -18,14 +18,18 @@ SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) gatesyn --run-record $(2)/run.j
 # simulates
 SYNTHESIS_FAULTS = ! grep -E '\[(SV-003/later|WIR-001)\]' $(1)
 
-# REFERENCE LEVEL, OUT_FILE: the RTL as the equivalence checker's golden,
-# without the scan outputs that the flow stitches
+# REFERENCE LEVEL, OUT_FILE, RTL FOLDER: the RTL (rtl/ unless a copy is
+# named) as the equivalence checker's golden, without the scan outputs
+# that the flow stitches. A copy made in the same make run is globbed by
+# the shell, since make expands the macro before the copy exists.
+reference_rtl = $(if $(1),$(1)/common/*.sv $(1)/slice/*.sv $(if $(filter hanley_ars,$(2)),$(1)/top/*.sv), \
+                  $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv) \
+                         $(if $(filter hanley_ars,$(2)),$(wildcard rtl/top/*.sv))))
 REFERENCE = gatesyn ref --top $(1) --threads $(FLOW_THREADS) \
             $(foreach lib,$(LIBS_slow),--lib $(lib)) \
             $(if $(filter hanley_ars,$(1)),--blackbox ars_slice) \
             --remove-port scan_out --findings $(2).findings -o $(2) \
-            $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv) \
-                   $(if $(filter hanley_ars,$(1)),$(wildcard rtl/top/*.sv)))
+            $(call reference_rtl,$(3),$(1))
 
 # -----------------------------------------------------------------------------
 # Floorplan, power grid and placement
