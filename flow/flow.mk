@@ -317,3 +317,9 @@ early: $(ars_slice_results)/3_3_place_gp.def $(hanley_ars_synth)/hanley_ars.v $(
 	$(PIN) signoff run signoff/ars_slice.toml --early $(ars_slice_results)/3_3_place_gp.def
 	$(PIN) signoff run signoff/hanley_ars.toml -D slice_views=$(SLICE_PLACED) --early \
 	  $(firstword $(wildcard $(hanley_ars_results)/3_5_place_dp.def) $(hanley_ars_synth)/hanley_ars.v)
+
+# -----------------------------------------------------------------------------
+# Stepping B
+# -----------------------------------------------------------------------------
+
+include flow/eco.mk
