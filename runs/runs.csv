@@ -62,3 +62,4 @@ r65,hanley_ars,route,-472.4,-14647.1,-2.3,,0,,
 r66,hanley_ars,global route,,,,,,,
 r67,hanley_ars,route,-38.7,-219.7,9.8,55,0,18964.0,122184
 r67,hanley_ars,signoff,-32.7,-70.6,9.3,,0,,
+r72,ars_slice_b1,route,-68.1,-498.8,7.9,,0,10405.4,63168
