@@ -119,7 +119,7 @@ as this run, aged-load nets weighted 4 or 10 in the refinement  -66.9 to -77.9
 
 B's slice netlist is **not** proved equal to B's RTL, so the equivalence
 check of this stage fails. The tries are given in the following table.
-The first three ran against the reference of B's RTL copy.
+The first four ran against the reference of B's RTL copy.
 
 =====================================================  ==========  ===================================
 Job                                                    Time        Outcome
@@ -131,10 +131,11 @@ stages of a synthesis of B's RTL as hints               43 min      no answer at
                                                                     points unproved
 registers paired by name                                12 min      no answer, registers that no name
                                                                     pairs (``cin_credit`` first)
+A's stages, mode settled in place of the reset          15 min      no answer at the budget
 A's routed netlist against A's RTL, as the first job   50 s        equivalent
 =====================================================  ==========  ===================================
 
-The second to fourth jobs were made by hand and are not in the
+The second to fifth jobs were made by hand and are not in the
 repository. The verdict of the second::
 
   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
