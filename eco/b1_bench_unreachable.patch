@@ -12,7 +12,7 @@
      cell_kind.delete(tag);
      cell_port.delete(tag);
      cell_born.delete(tag);
-@@ -2133,6 +2134,365 @@ module hanley_ars_tb;
+@@ -2133,6 +2134,366 @@ module hanley_ars_tb;
               models.primary().ager_read_races);
    endtask
  
@@ -346,6 +346,7 @@
 +  endtask
 +
 +  task automatic run_unreachable();
++    // +case=NAME runs one case alone, with the reports that it needs
 +    max_cycles = 30000;
 +    void'($value$plusargs("case=%s", only_case));
 +    power_up();
@@ -378,7 +379,7 @@
    // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -2653,6 +3013,7 @@ module hanley_ars_tb;
+@@ -2653,6 +3014,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
