@@ -247,10 +247,16 @@ export ECO_ROUNDS             = 3
 # Buffer of an input port whose loads repair had left on the port's net
 export PORT_BUFFER            = BUFx4f_ASAP7_75t_L
 
-# Hold keeps 3 ps in hand: the sign-off read two device inputs of run r46
-# at -1.5 ps where the router read +1.1 ps. With a margin of 1 ps the
-# repair padded 5,610 ends that met hold (run r44).
-export ECO_HOLD_MARGIN        = 3
+# Hold keeps 12 ps in hand. The device inputs' budgets count from the
+# top's mean arrival here and from the mean of every register in flat
+# timing, which stands about 20 ps earlier at FF. Flat timing read the
+# ingress buffers' inputs at -6.6 ps with 3 ps in hand (run r76) and at
+# -4.7 ps with 12, for 7,000 more cells (run r77). With a margin of 1 ps
+# the repair padded 5,610 ends that met hold (run r44).
+export ECO_HOLD_MARGIN        = 12
+
+# The scan mode's tree is repaired for slew in the last repair as well.
+export ECO_FREE_PORTS         = scan_mode
 
 # Every net is priced exactly, and slew keeps its margin, since the final
 # extraction found a 102 um net of run r44 4 ps over its limit after the
