@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===================================================
-Runs r68 and r70 to r75: The Top's Clock Tree
+Runs r68 and r70 to r77: The Top's Clock Tree
 ===================================================
 
 1. Causes
@@ -75,6 +75,21 @@ r75
   analysis lifted for that step, and then kept
   (flow/scripts/scan_mode_tree.tcl). Slack and the electrical limits
   pass at sign-off.
+
+r76
+  Input ports whose buffer feeds only registers keep 25 ps of hold
+  (PORT_HOLD_MARGIN), since flat timing counts their budgets from the mean
+  of every register, about 20 ps earlier at FF than the top's own mean.
+  19 port buffers became delay cells, and flat hold at FF went from -8.4
+  to -6.6 ps. The sign-off read the scan mode's tree at 552 ps after
+  detailed routing, which no repair after global route had seen.
+
+r77
+  The last repair lifts the scan mode's case analysis in the functional
+  mode, with a false path from the port, and keeps 12 ps of hold. Slack
+  and every electrical limit pass at sign-off (setup +14.0 ps, hold
+  +13.4 ps), for 7,000 more hold buffers (106,663 cells), and flat hold at
+  FF reads -4.7 ps.
 
 3. Figures
 ==========

@@ -73,4 +73,8 @@ r73,hanley_ars,signoff,23.3,0,9.2,,,,
 r74,hanley_ars,route,20.5,0,10.1,,0,17138.0,99835
 r75,hanley_ars,route,22.0,0,10.1,36,0,17154.4,100145
 r75,hanley_ars,signoff,24.4,0,9.7,,,,
+r76,hanley_ars,route,13.2,0,10.5,27,0,17157.6,99657
+r76,hanley_ars,signoff,18.0,0,9.9,,,,
+r77,hanley_ars,route,9.7,0,12.5,27,0,17567.7,106663
+r77,hanley_ars,signoff,14.0,0,13.4,,,,
 r78,ars_slice_b1,route,-68.1,-498.8,7.9,,0,10405.4,63168
