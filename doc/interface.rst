@@ -745,7 +745,8 @@ number of that block. Otherwise, if none is held in the aligned block of
 Otherwise *e* moves to *n*. The cell at *e* counts as held for these
 tests in the cycle in which it is released. A flush passes every number
 that it moves over without a cell, and it ends in the cycle in which the
-context is left holding nothing.
+context is left holding nothing. When it ends, *e* is one past the last
+cell that it released, whatever block its last step reached.
 
 A flush whose held cells all lie in the aligned block of 8 that holds the
 *e* at which it began takes *m + 2* cycles, its first one included, for a
@@ -787,13 +788,16 @@ holds nothing is never chosen, whatever its timer reads.
 Each context has one 12-bit timer, which stops at 4095. The timer of a
 context with cells held counts cycles from the operation that held its
 first cell, and restarts whenever *e* advances while cells are still
-held, whichever path advances it. In every cycle in which it stands at or
-above ``HOLD_TIMEOUT``, the context is not releasing, and no expiry of the
-context is queued, one expiry operation is queued. An expiry counts as
-queued from the cycle in which it enters the header queue up to and
-including the cycle in which R2 takes it. A timer that reaches the
-timeout while an earlier expiry is queued queues its own once R2 has
-taken that one. "Timer restarted" in the outcome table means restarted
+held, whichever path advances it. A timer reads 0 in the cycle after the
+one that restarts it. At most one expiry operation is queued in each
+cycle: that of the lowest-numbered context whose timer stands at or above
+``HOLD_TIMEOUT`` at the start of the cycle, which holds cells, is not
+releasing, has no expiry queued, and whose release is not requested in
+that cycle. Other contexts at the timeout queue theirs in later cycles,
+lowest first. An expiry counts as queued from the cycle in which it
+enters the header queue up to and including the cycle in which R2 takes
+it. A timer that reaches the timeout while an earlier expiry is queued
+queues its own once R2 has taken that one. "Timer restarted" in the outcome table means restarted
 after the expiry was queued. Each expiry that requests a flush counts in
 ``TIMEOUTS``.
 
