@@ -41,18 +41,18 @@ extraction, not the sign-off's.
 | Slew at SS | 320 ps | 0 pins over, worst 265 ps | 0 pins over | r64, r77 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 708 receiving with 32% of cells held, 998 transmitting | | r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
-| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r67 |
-| SLVT share of cells | <= 35% | 0.8% | 3.4% | check on r63, r67 |
+| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r77 |
+| SLVT share of cells | <= 35% | 0.8% | 5.6% | check on r63, r77 |
 | Utilization with spares | 56% at placement | 58.8% routed | | r64 |
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
-| Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.32%, 23.7 um | check on r63, r67 |
+| Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.58%, 23.7 um | check on r63, r77 |
 | Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.93% (VDD), 1.82% (VSS) | r64, r67 |
 | DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes | r64, r67 |
 | Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 49,390 | 48,356 | r64, r67 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 29 of 30, 20 of 20 with the bench of 51ff745 | 28 of 30, 19 of 20 | r64, r67 |
 | Coverage | 90% of lines and branches | 99.9%, 99.6% | | r64 |
-| Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r67 |
+| Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r77 |
 | Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func: passes at SS (blocks within 7 ps of the top's mean); at FF hold -4.7 ps at device inputs, slices 23 to 39 ps early | check on r75, r77 |
 
 The RTL is frozen at commit b8082ab (doc/plan.rst, section 1), with the
@@ -75,7 +75,7 @@ mode's tree repaired once its case analysis is lifted (r77); flat timing
 with every register clocked, the clock gate's "ENA or SE" condition left
 out of the flat sessions' libraries; the project's own checks on the
 routed levels (Vt mix, spares, scan shift and the four-state reset on r63
-and r67); the specification (doc/interface.rst), the plan and its three
+and r77, whose scan chains shift through the clock gates' copies); the specification (doc/interface.rst), the plan and its three
 reviews (doc/design_review.rst, findings 1 to 29), the Murphi models
 (`make model`, all six runs pass, doc/protocol_models.rst); the RTL of
 both levels (frozen); the self-checking testbench with its reference model
