@@ -8,32 +8,42 @@ module ars_rx_context (
   input  logic        scan_en,
   input  logic [17:0] lookup_key,
   output logic        match,
-  input  logic        write,
-  input  logic        write_key,
+  input  logic        allocate,
   input  logic [17:0] key_data,
-  input  logic [11:0] expected_data,
-  input  logic [15:0] window_data,
-  input  logic        restart_timer,
+  input  logic        op_expected_write,
+  input  logic [11:0] op_expected,
+  input  logic        release_expected_write,
+  input  logic [11:0] release_expected,
+  input  logic        hold,
+  input  logic        unhold,
+  input  logic        op_restart,
+  input  logic        release_restart,
+  input  logic        request,
+  input  logic        finish,
   input  logic        queue_expiry,
   input  logic        expiry_taken,
   input  logic        protect,
+  input  logic        egress_wait,
   input  logic [11:0] hold_timeout,
   input  logic [11:0] idle_timeout,
   output logic        valid,
   output logic [11:0] expected,
-  output logic [15:0] window,
-  output logic        holding,
-  output logic [12:0] timer,
+  output logic [5:0]  held,
+  output logic        releasing,
+  output logic [11:0] timer,
   output logic        expired,
-  output logic        expiring
+  output logic        expiring,
+  output logic        qualified
 );
 
   logic [17:0] key;
   logic        pending;
+  logic        holding;
+  logic        restart;
   logic        idle_free;
 
   // --------------------------------------------------------------------------
-  // Fields written by the engine
+  // Key and expected number
   // --------------------------------------------------------------------------
 
   ars_gated_register #(
@@ -41,48 +51,74 @@ module ars_rx_context (
   ) u_key (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (write && write_key),
+    .enable  (allocate),
     .d       (key_data),
     .q       (key)
   );
 
+  // The two paths never write e of one context in the same cycle
   ars_gated_register #(
-    .WIDTH (28)
-  ) u_state (
+    .WIDTH (12)
+  ) u_expected (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (write),
-    .d       ({expected_data, window_data}),
-    .q       ({expected, window})
+    .enable  (op_expected_write || release_expected_write),
+    .d       (release_expected_write ? release_expected : op_expected),
+    .q       (expected)
   );
 
-  assign match   = valid && (key == lookup_key);
-  assign holding = valid && (window != 16'd0);
+  assign match     = valid && (key == lookup_key);
+  assign holding   = (held != 6'd0);
+  assign qualified = valid && holding && !releasing;
 
   // --------------------------------------------------------------------------
-  // Hold and idle timer
+  // Held count, written by both paths
   // --------------------------------------------------------------------------
 
-  // Thirteen bits, so that the hold cap search can tell a timer that has
-  // reached 4095 from one that gets there while the search runs.
   always_ff @(posedge clk) begin
-    if (rst || restart_timer) begin
-      timer <= 13'd0;
-    end else if (timer != 13'h1fff) begin
-      timer <= timer + 13'd1;
+    if (rst) begin
+      held <= 6'd0;
+    end else if (hold && !unhold) begin
+      held <= held + 6'd1;
+    end else if (unhold && !hold) begin
+      held <= held - 6'd1;
     end
   end
 
-  // One expiry per run of the timer, and none while one is queued. A
-  // context with an expiry queued waits for it, and one that an operation
-  // in the engine refers to is kept for that operation.
-  assign expiring  = valid && holding && !pending && !expired && (timer >= {1'b0, hold_timeout});
-  assign idle_free = valid && !holding && !pending && !protect && (timer >= {1'b0, idle_timeout});
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      releasing <= 1'b0;
+    end else if (request) begin
+      releasing <= 1'b1;
+    end else if (finish) begin
+      releasing <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Timer, stopped while the egress read waits for a credit
+  // --------------------------------------------------------------------------
+
+  assign restart = op_restart || release_restart;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      timer <= 12'd0;
+    end else if (!egress_wait && (timer != 12'hfff)) begin
+      timer <= timer + 12'd1;
+    end
+  end
+
+  // One expiry queued at a time, counted until R2 takes it, and none for a
+  // context that is releasing or asks for a release in this cycle.
+  assign expiring  = qualified && !pending && !request && !egress_wait && (timer >= hold_timeout);
+  assign idle_free = valid && !holding && !releasing && !pending && !protect && !egress_wait &&
+                     (timer >= idle_timeout);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= 1'b0;
-    end else if (write) begin
+    end else if (allocate) begin
       valid <= 1'b1;
     end else if (idle_free) begin
       valid <= 1'b0;
@@ -96,7 +132,7 @@ module ars_rx_context (
   // A restart in the cycle that queues the expiry wins, so that expiry
   // finds the timer restarted and does nothing.
   always_ff @(posedge clk) begin
-    if (rst || restart_timer) begin
+    if (rst || restart) begin
       expired <= 1'b0;
     end else if (queue_expiry) begin
       expired <= 1'b1;

@@ -1,5 +1,5 @@
 // ============================================================================
-// ars_rx_reorder.sv : header queue, reorder contexts and release engine
+// ars_rx_reorder.sv : reorder engine, operation and release paths
 // ============================================================================
 
 module ars_rx_reorder #(
@@ -26,9 +26,13 @@ module ars_rx_reorder #(
 
   localparam int CONTEXT_W = $clog2(N_CTX);
   localparam int PAYLOAD_W = (CONTEXT_W > 6) ? CONTEXT_W : 6;
+
   // Seven links at the credit cap hold 28 slots, so 35 held cells still
   // leave a slot for the link that must deliver the cell closing a gap.
   localparam int HOLD_CAP  = 35;
+
+  // A header without the first flag that opens a context at e = 0
+  localparam int EARLY_MAX = 35;
 
   // --------------------------------------------------------------------------
   // Header queue, written at the end of the cycle after beat 7
@@ -76,16 +80,26 @@ module ars_rx_reorder #(
   // --------------------------------------------------------------------------
 
   logic [5:0]           fetch_slot;
-  logic [33:0]          fetch_header;
+  logic [30:0]          fetch_header;
+  logic [5:0]           egress_slot;
+  logic [2:0]           egress_rotation;
   logic                 hold_valid;
   logic [5:0]           hold_slot;
   logic [CONTEXT_W-1:0] hold_context;
   logic                 unhold_valid;
   logic [5:0]           unhold_slot;
-  logic [CONTEXT_W-1:0] search_context;
-  logic [3:0]           search_sequence;
-  logic [5:0]           found_slot;
-  logic [2:0]           found_rotation;
+  logic [CONTEXT_W-1:0] r2_index;
+  logic [11:0]          r2_sequence;
+  logic [11:0]          r2_next;
+  logic                 op_held;
+  logic                 next_held;
+  logic [5:0]           next_slot;
+  logic [CONTEXT_W-1:0] probe_context;
+  logic [11:0]          probe_number;
+  logic                 probe_held;
+  logic [5:0]           probe_slot;
+  logic                 block8_held;
+  logic                 block64_held;
 
   ars_rx_slot_table #(
     .CONTEXT_W (CONTEXT_W)
@@ -98,44 +112,45 @@ module ars_rx_reorder #(
     .store_header    (store_header),
     .fetch_slot      (fetch_slot),
     .fetch_header    (fetch_header),
+    .egress_slot     (egress_slot),
+    .egress_rotation (egress_rotation),
     .hold_valid      (hold_valid),
     .hold_slot       (hold_slot),
     .hold_context    (hold_context),
     .unhold_valid    (unhold_valid),
     .unhold_slot     (unhold_slot),
-    .search_context  (search_context),
-    .search_sequence (search_sequence),
-    .found_slot      (found_slot),
-    .found_rotation  (found_rotation)
+    .op_context      (r2_index),
+    .op_sequence     (r2_sequence),
+    .op_next         (r2_next),
+    .op_held         (op_held),
+    .next_held       (next_held),
+    .next_slot       (next_slot),
+    .release_context (probe_context),
+    .release_probe   (probe_number),
+    .probe_held      (probe_held),
+    .probe_slot      (probe_slot),
+    .block8_held     (block8_held),
+    .block64_held    (block64_held)
   );
 
   // --------------------------------------------------------------------------
   // R0: queue head, then its header from the slot table
   // --------------------------------------------------------------------------
 
+  // The operation path moves as one, and stops only while R2 waits
+  logic                 advance;
   logic                 fetch_valid;
   logic                 fetch_expiry;
   logic [PAYLOAD_W-1:0] fetch_payload;
-  logic                 fetch_move;
 
-  logic                 lookup_valid;
-  logic                 lookup_expiry_op;
-  logic [CONTEXT_W-1:0] lookup_context;
-  logic [5:0]           lookup_slot;
-  logic [33:0]          lookup_header;
-  logic                 accept;
-
-  assign fetch_move = fetch_valid && (lookup_valid ? accept : read_ready);
-  assign pop        = head_valid && (!fetch_valid || fetch_move);
+  assign pop        = head_valid && advance;
   assign fetch_slot = fetch_payload[5:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
-    end else if (pop) begin
-      fetch_valid <= 1'b1;
-    end else if (fetch_move) begin
-      fetch_valid <= 1'b0;
+    end else if (advance) begin
+      fetch_valid <= head_valid;
     end
   end
 
@@ -146,22 +161,30 @@ module ars_rx_reorder #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // R1 registers
+  // --------------------------------------------------------------------------
+
+  logic                 lookup_valid;
+  logic                 lookup_expiry;
+  logic [CONTEXT_W-1:0] lookup_context;
+  logic [5:0]           lookup_slot;
+  logic [30:0]          lookup_header;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_valid <= 1'b0;
-    end else if (fetch_move) begin
-      lookup_valid <= 1'b1;
-    end else if (accept) begin
-      lookup_valid <= 1'b0;
+    end else if (advance) begin
+      lookup_valid <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_move) begin
-      lookup_expiry_op <= fetch_expiry;
-      lookup_context   <= CONTEXT_W'(fetch_payload);
-      lookup_slot      <= fetch_payload[5:0];
-      lookup_header    <= fetch_header;
+    if (advance && fetch_valid) begin
+      lookup_expiry  <= fetch_expiry;
+      lookup_context <= CONTEXT_W'(fetch_payload);
+      lookup_slot    <= fetch_payload[5:0];
+      lookup_header  <= fetch_header;
     end
   end
 
@@ -169,59 +192,77 @@ module ars_rx_reorder #(
   // Contexts
   // --------------------------------------------------------------------------
 
-  logic [17:0]          match_key;
-  logic [N_CTX-1:0]     match;
-  logic [N_CTX-1:0]     valid;
-  logic [N_CTX-1:0]     holding;
-  logic [N_CTX-1:0]     expiring;
-  logic [11:0]          expected [N_CTX];
-  logic [15:0]          window [N_CTX];
-  logic [13*N_CTX-1:0]  timers;
-  logic [N_CTX-1:0]     expired;
-  logic [N_CTX-1:0]     protect;
-  logic [N_CTX-1:0]     queue_expiry;
-  logic                 expiry_taken;
-  logic [N_CTX-1:0]     free_grant;
-  logic [CONTEXT_W-1:0] cur_index;
+  logic [N_CTX-1:0]    match;
+  logic [N_CTX-1:0]    valid;
+  logic [12*N_CTX-1:0] expected;
+  logic [6*N_CTX-1:0]  held;
+  logic [N_CTX-1:0]    releasing;
+  logic [12*N_CTX-1:0] timers;
+  logic [N_CTX-1:0]    expired;
+  logic [N_CTX-1:0]    expiring;
+  logic [N_CTX-1:0]    qualified;
 
-  logic                 write;
-  logic [CONTEXT_W-1:0] write_index;
-  logic                 write_new;
-  logic [11:0]          write_expected;
-  logic [15:0]          write_window;
-  logic                 restart;
-  logic [CONTEXT_W-1:0] restart_index;
-  logic [17:0]          op_key;
+  logic [N_CTX-1:0]    allocate;
+  logic [N_CTX-1:0]    op_target;
+  logic                op_expected_write;
+  logic [11:0]         op_expected;
+  logic                op_hold;
+  logic                op_restart;
+  logic [N_CTX-1:0]    request_select;
+  logic                request;
+  logic [N_CTX-1:0]    queue_expiry;
+  logic                expiry_taken;
+  logic [N_CTX-1:0]    protect;
+  logic                egress_wait;
+  logic [N_CTX-1:0]    r2_select;
+  logic [17:0]         r2_key;
+
+  logic [N_CTX-1:0]    release_active;
+  logic                release_expected_write;
+  logic [11:0]         release_expected;
+  logic                release_valid;
+  logic [5:0]          release_slot;
+  logic                release_finish;
+
+  assign egress_wait = !read_ready;
 
   for (genvar c = 0; c < N_CTX; c++) begin : g_context
     ars_rx_context u_context (
-      .clk           (clk),
-      .rst           (rst),
-      .scan_en       (scan_en),
-      .lookup_key    (match_key),
-      .match         (match[c]),
-      .write         (write && (write_new ? free_grant[c] : (write_index == CONTEXT_W'(c)))),
-      .write_key     (write_new),
-      .key_data      (op_key),
-      .expected_data (write_expected),
-      .window_data   (write_window),
-      .restart_timer (restart && (write_new ? free_grant[c] : (restart_index == CONTEXT_W'(c)))),
-      .queue_expiry  (queue_expiry[c]),
-      .expiry_taken  (expiry_taken && (cur_index == CONTEXT_W'(c))),
-      .protect       (protect[c]),
-      .hold_timeout  (hold_timeout),
-      .idle_timeout  (idle_timeout),
-      .valid         (valid[c]),
-      .expected      (expected[c]),
-      .window        (window[c]),
-      .holding       (holding[c]),
-      .timer         (timers[13*c +: 13]),
-      .expired       (expired[c]),
-      .expiring      (expiring[c])
+      .clk                    (clk),
+      .rst                    (rst),
+      .scan_en                (scan_en),
+      .lookup_key             (lookup_header[17:0]),
+      .match                  (match[c]),
+      .allocate               (allocate[c]),
+      .key_data               (r2_key),
+      .op_expected_write      (op_expected_write && op_target[c]),
+      .op_expected            (op_expected),
+      .release_expected_write (release_expected_write && release_active[c]),
+      .release_expected       (release_expected),
+      .hold                   (op_hold && op_target[c]),
+      .unhold                 (release_valid && release_active[c]),
+      .op_restart             (op_restart && op_target[c]),
+      .release_restart        (release_active[c]),
+      .request                (request && request_select[c]),
+      .finish                 (release_finish && release_active[c]),
+      .queue_expiry           (queue_expiry[c]),
+      .expiry_taken           (expiry_taken && r2_select[c]),
+      .protect                (protect[c]),
+      .egress_wait            (egress_wait),
+      .hold_timeout           (hold_timeout),
+      .idle_timeout           (idle_timeout),
+      .valid                  (valid[c]),
+      .expected               (expected[12*c +: 12]),
+      .held                   (held[6*c +: 6]),
+      .releasing              (releasing[c]),
+      .timer                  (timers[12*c +: 12]),
+      .expired                (expired[c]),
+      .expiring               (expiring[c]),
+      .qualified              (qualified[c])
     );
   end
 
-  // Expiry operations, lowest context first when several expire together
+  // One expiry enters the queue per cycle, lowest context first
   ars_first_set #(
     .WIDTH (N_CTX)
   ) u_expiry (
@@ -233,6 +274,7 @@ module ars_rx_reorder #(
   assign expiry_valid = |expiring;
 
   // Lowest free context
+  logic [N_CTX-1:0]     free_grant;
   logic [CONTEXT_W-1:0] free_index;
   logic                 free_any;
 
@@ -247,496 +289,329 @@ module ars_rx_reorder #(
   assign free_any = !(&valid);
 
   // --------------------------------------------------------------------------
-  // R1: match on source and destination, read the context
+  // R1: match on source and destination
   // --------------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
-    R2_IDLE,
-    R2_OP,
-    R2_STEP,
-    R2_CAP_WAIT,
-    R2_CAP_READ,
-    R2_CAP_START
-  } r2_state_t;
-
-  r2_state_t state;
-
-  logic                 retake;
-  logic                 cap_read;
-  logic                 lookup_by_index;
-  logic [CONTEXT_W-1:0] index_lookup;
-  logic [N_CTX-1:0]     select;
-  logic                 r1_hit;
+  // A header whose key R2 gives a new context in this cycle takes that
+  // context, since the match cannot see it yet.
+  logic                 allocating;
+  logic [N_CTX-1:0]     expiry_select;
+  logic                 key_bypass;
+  logic [N_CTX-1:0]     r1_select;
   logic [CONTEXT_W-1:0] r1_index;
-  logic [11:0]          r1_expected;
-  logic [15:0]          r1_window;
-  logic                 r1_expired;
-  logic [CONTEXT_W-1:0] victim;
-  logic                 victim_last;
 
-  assign cap_read        = (state == R2_CAP_READ);
-  assign match_key       = retake ? op_key : lookup_header[17:0];
-  assign lookup_by_index = cap_read || (!retake && lookup_expiry_op);
-  assign index_lookup    = cap_read ? victim : lookup_context;
-
-  for (genvar c = 0; c < N_CTX; c++) begin : g_select
-    assign select[c] = lookup_by_index ? (valid[c] && (index_lookup == CONTEXT_W'(c))) : match[c];
+  for (genvar c = 0; c < N_CTX; c++) begin : g_expiry_select
+    assign expiry_select[c] = (lookup_context == CONTEXT_W'(c));
   end
 
+  assign key_bypass = !lookup_expiry && allocating && (r2_key == lookup_header[17:0]);
+
   always_comb begin
-    r1_index    = '0;
-    r1_expected = 12'd0;
-    r1_window   = 16'd0;
-    for (int c = 0; c < N_CTX; c++) begin
-      r1_index    = r1_index | ({CONTEXT_W{select[c]}} & CONTEXT_W'(c));
-      r1_expected = r1_expected | ({12{select[c]}} & expected[c]);
-      r1_window   = r1_window | ({16{select[c]}} & window[c]);
+    if (lookup_expiry) begin
+      r1_select = expiry_select;
+    end else if (key_bypass) begin
+      r1_select = free_grant;
+    end else begin
+      r1_select = match;
     end
   end
 
-  assign r1_hit     = |select;
-  assign r1_expired = |(select & expired);
+  always_comb begin
+    r1_index = '0;
+    for (int c = 0; c < N_CTX; c++) begin
+      r1_index = r1_index | ({CONTEXT_W{r1_select[c]}} & CONTEXT_W'(c));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // R2 registers
   // --------------------------------------------------------------------------
 
-  logic                 op_expiry;
-  logic [5:0]           op_slot;
-  logic [33:0]          op_header;
-
-  logic                 st_hit;
-  logic [CONTEXT_W-1:0] st_index;
-  logic [11:0]          st_expected;
-  logic [15:0]          st_window;
-  logic                 st_expired;
-  logic                 st_bypass;
-
-  logic                 last_valid;
-  logic [CONTEXT_W-1:0] last_index;
-  logic [11:0]          last_expected;
-  logic [15:0]          last_window;
-  logic                 last_expired;
-
-  logic [11:0] op_sequence;
-  logic        op_first;
-  logic [2:0]  op_rotation;
-
-  assign op_key      = op_header[17:0];
-  assign op_sequence = op_header[29:18];
-  assign op_first    = op_header[30];
-  assign op_rotation = op_header[33:31];
-
-  logic bypass;
-  logic load_r2;
-
-  assign load_r2 = accept || retake || cap_read;
+  logic       r2_valid;
+  logic       r2_expiry;
+  logic       r2_hit;
+  logic [5:0] r2_slot;
+  logic       r2_first;
 
   always_ff @(posedge clk) begin
-    if (load_r2) begin
-      st_hit      <= r1_hit;
-      st_index    <= r1_index;
-      st_expected <= r1_expected;
-      st_window   <= r1_window;
-      st_expired  <= r1_expired;
-      st_bypass   <= bypass;
+    if (rst) begin
+      r2_valid <= 1'b0;
+    end else if (advance) begin
+      r2_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      op_expiry <= lookup_expiry_op;
-      op_slot   <= lookup_slot;
-      op_header <= lookup_header;
-    end
-  end
-
-  logic                 cur_hit;
-  logic [11:0]          cur_expected;
-  logic [15:0]          cur_window;
-  logic                 cur_expired;
-
-  assign cur_hit      = st_bypass ? last_valid    : st_hit;
-  assign cur_index    = st_bypass ? last_index    : st_index;
-  assign cur_expected = st_bypass ? last_expected : st_expected;
-  assign cur_window   = st_bypass ? last_window   : st_window;
-  assign cur_expired  = st_bypass ? last_expired  : st_expired;
-
-  always_ff @(posedge clk) begin
-    if (write) begin
-      last_valid    <= 1'b1;
-      last_index    <= write_new ? free_index : write_index;
-      last_expected <= write_expected;
-      last_window   <= write_window;
-      last_expired  <= cur_expired && !restart;
-    end else if (state == R2_OP) begin
-      last_valid    <= cur_hit;
-      last_index    <= cur_index;
-      last_expected <= cur_expected;
-      last_window   <= cur_window;
-      last_expired  <= cur_expired && !restart;
+    if (advance && lookup_valid) begin
+      r2_expiry   <= lookup_expiry;
+      r2_hit      <= |r1_select;
+      r2_select   <= r1_select;
+      r2_index    <= r1_index;
+      r2_slot     <= lookup_slot;
+      r2_key      <= lookup_header[17:0];
+      r2_sequence <= lookup_header[29:18];
+      r2_next     <= lookup_header[29:18] + 12'd1;
+      r2_first    <= lookup_header[30];
     end
   end
 
   // --------------------------------------------------------------------------
-  // R2: operation cases
+  // R2: its context as it stands at the start of the cycle
+  // --------------------------------------------------------------------------
+
+  logic [11:0] r2_expected;
+  logic [5:0]  r2_held;
+  logic        r2_releasing;
+  logic        r2_expired;
+
+  always_comb begin
+    r2_expected  = 12'd0;
+    r2_held      = 6'd0;
+    r2_releasing = 1'b0;
+    r2_expired   = 1'b0;
+    for (int c = 0; c < N_CTX; c++) begin
+      r2_expected  = r2_expected | ({12{r2_select[c]}} & expected[12*c +: 12]);
+      r2_held      = r2_held | ({6{r2_select[c]}} & held[6*c +: 6]);
+      r2_releasing = r2_releasing | (r2_select[c] && releasing[c]);
+      r2_expired   = r2_expired | (r2_select[c] && expired[c]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // R2: outcome
   // --------------------------------------------------------------------------
 
   logic [11:0] offset;
   logic        at_expected;
-  logic        in_window;
   logic        behind;
-  logic [3:0]  position;
-  logic        taken;
-  logic        holds;
+  logic        ahead;
+  logic        holding;
+  logic        early;
 
-  assign offset      = st_bypass ? (op_sequence - last_expected) : (op_sequence - st_expected);
-  assign at_expected = (offset == 12'd0);
-  assign in_window   = ((offset[11:4] == 8'd0) && (offset[3:0] != 4'd0)) || (offset == 12'd16);
+  assign offset      = r2_sequence - r2_expected;
+  assign at_expected = (r2_sequence == r2_expected);
   assign behind      = offset[11];
-  assign position    = offset[3:0] - 4'd1;
-  assign taken       = cur_window[position];
-  assign holds       = (cur_window != 16'd0);
+  assign ahead       = !at_expected && !behind;
+  assign holding     = (r2_held != 6'd0);
+  assign early       = !r2_first && (r2_sequence != 12'd0) && (r2_sequence <= 12'(EARLY_MAX));
 
-  logic take_free;
+  logic header;
+  logic hit;
   logic case_open;
   logic case_new;
   logic case_pass;
-  logic case_first;
-  logic case_next;
-  logic case_hold;
-  logic case_duplicate;
-  logic case_jump;
   logic case_late;
+  logic first_ahead;
+  logic case_first_release;
+  logic case_first_wait;
+  logic case_first_flush;
+  logic in_sequence;
+  logic case_next;
+  logic case_join;
+  logic case_duplicate;
+  logic case_hold;
   logic case_expire;
-  logic in_order;
-  logic expiry_acts;
 
-  // A first flag behind e is late like any other cell. One at e is released
-  // like any cell at e, so that cell 0 of a new sequence leaves ahead of
-  // the later cells that opened its context and wait there.
-  assign in_order       = !op_expiry && cur_hit && !op_first;
-  assign take_free      = !op_expiry && !cur_hit && free_any;
-  assign case_open      = take_free && !op_first && in_window;
-  assign case_new       = take_free && !case_open;
-  assign case_pass      = !op_expiry && !cur_hit && !free_any;
-  assign case_first     = !op_expiry && cur_hit && op_first && !behind && !at_expected;
-  assign case_next      = !op_expiry && cur_hit && at_expected;
-  assign case_hold      = (in_order && in_window && !taken) || case_open;
-  assign case_duplicate = in_order && in_window && taken;
-  assign case_jump      = in_order && !at_expected && !in_window && !behind;
-  assign case_late      = !op_expiry && cur_hit && behind;
-  assign case_expire    = op_expiry;
+  assign header             = r2_valid && !r2_expiry;
+  assign hit                = header && r2_hit;
+  assign case_open          = header && !r2_hit && free_any && early;
+  assign case_new           = header && !r2_hit && free_any && !early;
+  assign case_pass          = header && !r2_hit && !free_any;
+  assign case_late          = hit && behind;
+  assign first_ahead        = hit && r2_first && ahead;
+  assign case_first_release = first_ahead && !holding && !r2_releasing;
+  assign case_first_wait    = first_ahead && r2_releasing;
+  assign case_first_flush   = first_ahead && holding && !r2_releasing;
+  assign in_sequence        = hit && !behind && !first_ahead;
+  assign case_next          = in_sequence && at_expected && !r2_releasing;
+  assign case_join          = in_sequence && at_expected && r2_releasing && !op_held;
+  assign case_duplicate     = in_sequence && !(at_expected && !r2_releasing) && op_held;
+  assign case_hold          = in_sequence && ahead && !op_held;
+  assign case_expire        = r2_valid && r2_expiry && !r2_releasing && r2_expired && holding;
 
-  // An expiry acts only on cells held since its timer ran out
-  assign expiry_acts    = case_expire && cur_expired && holds;
+  // Hold cap, leaving out the cell that X1 releases in this cycle
+  logic [6:0] held_total;
+  logic       release_due;
+  logic       cap_full;
+  logic       capped;
+  logic       waiting;
+  logic       done;
 
-  logic [5:0] held_count;
-  logic       op_flush;
-  logic       op_cap;
-  logic       op_hold;
-  logic       op_consecutive;
-  logic       op_release;
-  logic       op_commit;
+  assign cap_full = (held_total > 7'(HOLD_CAP)) || ((held_total == 7'(HOLD_CAP)) && !release_due);
+  assign capped   = (case_open || case_hold) && cap_full;
+  assign waiting  = case_first_wait || case_first_flush || capped;
+  assign done     = r2_valid && !waiting;
+  assign advance  = !r2_valid || !waiting;
 
-  assign op_flush       = ((case_first || case_jump) && holds) || expiry_acts;
-  assign op_cap         = case_hold && (held_count == 6'(HOLD_CAP));
-  assign op_hold        = case_hold && (held_count != 6'(HOLD_CAP));
-  assign op_consecutive = case_next && cur_window[0];
-  assign op_release     = case_new || case_pass || case_duplicate || case_late || case_next ||
-                          ((case_first || case_jump) && !holds);
-  assign op_commit      = (state == R2_OP) && read_ready;
+  logic op_release;
+  logic run;
 
-  // --------------------------------------------------------------------------
-  // R2: release steps
-  // --------------------------------------------------------------------------
-
-  // Consecutive mode: work_expected is the sequence of the next cell and
-  // work_window holds the positions after it. Flush mode: work_expected is
-  // the base, the next cell sits at next_offset past base + 1, and
-  // work_window holds the positions not yet taken.
-  logic                 work_flush;
-  logic [1:0]           work_kind;
-  logic [CONTEXT_W-1:0] work_index;
-  logic [11:0]          work_expected;
-  logic [15:0]          work_window;
-  logic [5:0]           next_slot;
-  logic [2:0]           next_rotation;
-  logic [3:0]           next_offset;
-  logic                 next_header;
-
-  localparam logic [1:0] KIND_HEADER = 2'd0;
-  localparam logic [1:0] KIND_EXPIRY = 2'd1;
-  localparam logic [1:0] KIND_VICTIM = 2'd2;
-
-  logic stepping;
-  logic step_commit;
-  logic step_more;
-  logic step_last_held;
-  logic step_final;
-
-  assign stepping       = (state == R2_STEP);
-  assign step_commit    = stepping && read_ready;
-  assign step_more      = work_flush ? (work_window != 16'd0) : work_window[0];
-  assign step_last_held = !next_header && !step_more;
-  assign step_final     = next_header || (step_last_held && !(work_flush && (work_kind == KIND_HEADER)));
-
-  // Search for the next held cell
-  logic [11:0] search_base;
-  logic [15:0] search_bits;
-  logic        search_flush;
-  logic [15:0] first_bit;
-  logic [3:0]  first_offset;
-
-  assign search_base  = stepping ? work_expected : cur_expected;
-  assign search_bits  = stepping ? work_window : cur_window;
-  assign search_flush = stepping ? work_flush : ((state == R2_CAP_START) || !case_next);
-
-  ars_first_set #(
-    .WIDTH (16)
-  ) u_next_held (
-    .request (search_bits),
-    .grant   (first_bit),
-    .index   (first_offset)
-  );
-
-  assign search_context  = stepping ? work_index : cur_index;
-  assign search_sequence = search_base[3:0] + 4'd1 + (search_flush ? first_offset : 4'd0);
-
-  logic start_steps;
-  logic continue_steps;
-
-  assign start_steps    = (op_commit && (op_flush || op_consecutive)) || (state == R2_CAP_START);
-  assign continue_steps = step_commit && !next_header && step_more;
-
-  always_ff @(posedge clk) begin
-    if (start_steps || continue_steps) begin
-      work_window   <= search_flush ? (search_bits & ~first_bit) : (search_bits >> 1);
-      work_expected <= search_flush ? search_base : (search_base + 12'd1);
-      next_slot     <= found_slot;
-      next_rotation <= found_rotation;
-      next_offset   <= first_offset;
-    end else if (step_commit && step_last_held) begin
-      next_slot     <= op_slot;
-      next_rotation <= op_rotation;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_header <= 1'b0;
-    end else if (start_steps) begin
-      next_header <= 1'b0;
-    end else if (step_commit && step_last_held) begin
-      next_header <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_steps) begin
-      work_flush <= search_flush;
-      work_index <= cur_index;
-      if (state == R2_CAP_START) begin
-        work_kind <= KIND_VICTIM;
-      end else if (case_expire) begin
-        work_kind <= KIND_EXPIRY;
-      end else begin
-        work_kind <= KIND_HEADER;
-      end
-    end
-  end
-
-  // Bypass: an operation whose context R2 works on in the same cycle takes
-  // that context's state at the end of the cycle instead of the one it read.
-  logic                 r2_owns;
-  logic [CONTEXT_W-1:0] r2_context;
-
-  assign r2_owns    = ((state == R2_OP) && cur_hit) || (state == R2_STEP);
-  assign r2_context = (state == R2_STEP) ? work_index : cur_index;
-  assign bypass     = (r1_hit && r2_owns && (r1_index == r2_context)) ||
-                      (!lookup_by_index && !r1_hit && (state == R2_OP) && take_free && (match_key == op_key));
+  assign op_release = done && (case_new || case_pass || case_late || case_first_release || case_next ||
+                               case_duplicate);
+  assign run        = case_next && next_held;
+  assign allocating = done && (case_open || case_new);
 
   // --------------------------------------------------------------------------
-  // R2: context writes, timers, releases
+  // R2: context writes
   // --------------------------------------------------------------------------
 
-  // A header with no context takes the lowest free context through its
-  // one-hot grant (write_new), which keeps the index encoder off the write
-  // and restart enables.
-  always_comb begin
-    write          = 1'b0;
-    write_index    = cur_index;
-    write_new      = 1'b0;
-    write_expected = op_sequence + 12'd1;
-    write_window   = 16'd0;
-    restart        = 1'b0;
-    restart_index  = cur_index;
+  logic advancing;
 
-    if (op_commit) begin
-      write_new = !cur_hit;
-      if (case_new) begin
-        write   = 1'b1;
-        restart = 1'b1;
-      end else if ((case_first || case_jump) && !holds) begin
-        write   = 1'b1;
-        restart = 1'b1;
-      end else if (case_next) begin
-        write        = !op_consecutive;
-        write_window = cur_window >> 1;
-        restart      = 1'b1;
-      end else if (op_hold) begin
-        write          = 1'b1;
-        write_expected = cur_expected;
-        write_window   = cur_window | (16'd1 << position);
-        restart        = !holds;
-      end else if (case_late) begin
-        restart = !holds;
-      end
-    end else if (step_commit) begin
-      write_index   = work_index;
-      restart       = 1'b1;
-      restart_index = work_index;
-      if (!work_flush) begin
-        write          = !step_more;
-        write_expected = work_expected + 12'd1;
-        write_window   = work_window >> 1;
-      end else if (next_header) begin
-        write = 1'b1;
-      end else if (!step_more && (work_kind != KIND_HEADER)) begin
-        write          = 1'b1;
-        write_expected = work_expected + 12'd2 + 12'(next_offset);
-      end
-    end
-  end
+  assign advancing         = case_new || case_first_release || case_next;
+  assign op_target         = r2_hit ? r2_select : free_grant;
+  assign allocate          = allocating ? free_grant : '0;
+  assign op_expected_write = done && (case_open || advancing);
+  assign op_expected       = case_open ? 12'd0 : r2_next;
+  assign op_hold           = done && (case_open || case_hold || case_join);
+  assign op_restart        = done && (!r2_hit || advancing || !holding);
+  assign expiry_taken      = r2_valid && r2_expiry;
 
-  assign read_enable   = (op_commit && op_release) || step_commit;
-  assign read_slot     = stepping ? next_slot : op_slot;
-  assign read_rotation = stepping ? next_rotation : op_rotation;
-
-  assign hold_valid    = op_commit && op_hold;
-  assign hold_slot     = op_slot;
-  assign hold_context  = cur_hit ? cur_index : free_index;
-  assign unhold_valid  = step_commit && !next_header;
-  assign unhold_slot   = next_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held_count <= 6'd0;
-    end else if (hold_valid) begin
-      held_count <= held_count + 6'd1;
-    end else if (unhold_valid) begin
-      held_count <= held_count - 6'd1;
-    end
-  end
+  assign hold_valid   = op_hold;
+  assign hold_slot    = r2_slot;
+  assign hold_context = r2_hit ? r2_index : free_index;
 
   // --------------------------------------------------------------------------
-  // R2 sequence
+  // Release requests, from R2 and the hold cap
   // --------------------------------------------------------------------------
 
-  logic r2_free;
+  // The cap flushes its candidate once the release path has nothing queued
+  // or in progress, and only if it still holds cells and is not releasing.
+  logic                 candidate_valid;
+  logic [CONTEXT_W-1:0] candidate;
+  logic                 candidate_holds;
+  logic                 release_busy;
+  logic                 request_waiting;
+  logic                 cap_request;
+  logic [CONTEXT_W-1:0] request_context;
+  logic                 request_flush;
 
-  assign retake  = step_commit && step_final && (work_kind == KIND_VICTIM);
-  assign r2_free = ((state == R2_IDLE) && read_ready) ||
-                   (op_commit && !op_flush && !op_cap && !op_consecutive) ||
-                   (step_commit && step_final && (work_kind != KIND_VICTIM));
-  assign accept  = lookup_valid && r2_free;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state <= R2_IDLE;
-    end else begin
-      case (state)
-        R2_OP: begin
-          if (op_commit && op_cap) begin
-            state <= R2_CAP_WAIT;
-          end else if (start_steps) begin
-            state <= R2_STEP;
-          end else if (r2_free) begin
-            state <= accept ? R2_OP : R2_IDLE;
-          end
-        end
-        R2_STEP: begin
-          if (retake) begin
-            state <= R2_OP;
-          end else if (r2_free) begin
-            state <= accept ? R2_OP : R2_IDLE;
-          end
-        end
-        R2_CAP_WAIT: begin
-          if (victim_last) begin
-            state <= R2_CAP_READ;
-          end
-        end
-        R2_CAP_READ: begin
-          state <= R2_CAP_START;
-        end
-        R2_CAP_START: begin
-          state <= R2_STEP;
-        end
-        default: begin
-          if (accept) begin
-            state <= R2_OP;
-          end
-        end
-      endcase
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Hold cap victim, the greatest hold timer in the cap cycle
-  // --------------------------------------------------------------------------
-
-  ars_rx_victim #(
+  ars_rx_timer_tree #(
     .N_CTX (N_CTX)
-  ) u_victim (
-    .clk     (clk),
-    .rst     (rst),
-    .start   (op_commit && op_cap),
-    .holding (holding),
-    .timer   (timers),
-    .last    (victim_last),
-    .victim  (victim)
+  ) u_tree (
+    .clk             (clk),
+    .rst             (rst),
+    .qualified       (qualified),
+    .timer           (timers),
+    .candidate_valid (candidate_valid),
+    .candidate       (candidate)
   );
 
+  assign candidate_holds = candidate_valid && qualified[candidate];
+  assign cap_request     = capped && !release_busy && !request_waiting && candidate_holds;
+  assign request         = (done && run) || case_first_flush || (done && case_expire) || cap_request;
+  assign request_context = cap_request ? candidate : r2_index;
+  assign request_flush   = !(done && run);
+
+  for (genvar c = 0; c < N_CTX; c++) begin : g_request
+    assign request_select[c] = (request_context == CONTEXT_W'(c));
+  end
+
   // --------------------------------------------------------------------------
-  // Contexts that operations refer to are kept from the idle free
+  // Release queue and release path
   // --------------------------------------------------------------------------
 
-  // The registers of a context in a release sequence still show its held
-  // cells, so only R1's context, the one in R2's operation and that of a
-  // header waiting through a hold cap flush need the mark.
-  logic                 capping;
-  logic                 cap_hit;
-  logic [CONTEXT_W-1:0] cap_index;
-  logic                 r1_busy;
-  logic                 r2_keeps;
-  logic [CONTEXT_W-1:0] r2_index;
+  logic                 queue_pop;
+  logic [CONTEXT_W-1:0] queue_context;
+  logic                 queue_flush;
+  logic [5:0]           queue_slot;
 
-  assign capping  = (state == R2_CAP_WAIT) || (state == R2_CAP_READ) || (state == R2_CAP_START) ||
-                    (stepping && (work_kind == KIND_VICTIM));
-  assign r1_busy  = lookup_valid || retake || cap_read;
-  assign r2_keeps = (capping && cap_hit) || ((state == R2_OP) && cur_hit);
-  assign r2_index = capping ? cap_index : cur_index;
+  ars_rx_release_queue #(
+    .N_CTX (N_CTX)
+  ) u_release_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .push         (request),
+    .push_context (request_context),
+    .push_flush   (request_flush),
+    .push_slot    (next_slot),
+    .pop          (queue_pop),
+    .head_valid   (request_waiting),
+    .head_context (queue_context),
+    .head_flush   (queue_flush),
+    .head_slot    (queue_slot)
+  );
+
+  ars_rx_release_path #(
+    .N_CTX (N_CTX)
+  ) u_release (
+    .clk             (clk),
+    .rst             (rst),
+    .request_valid   (request_waiting),
+    .request_context (queue_context),
+    .request_flush   (queue_flush),
+    .request_slot    (queue_slot),
+    .request_pop     (queue_pop),
+    .expected        (expected),
+    .held            (held),
+    .probe_context   (probe_context),
+    .probe_number    (probe_number),
+    .probe_held      (probe_held),
+    .probe_slot      (probe_slot),
+    .block8_held     (block8_held),
+    .block64_held    (block64_held),
+    .hold_valid      (hold_valid),
+    .hold_context    (hold_context),
+    .hold_sequence   (r2_sequence),
+    .hold_slot       (r2_slot),
+    .busy            (release_busy),
+    .release_due     (release_due),
+    .active          (release_active),
+    .expected_write  (release_expected_write),
+    .expected_next   (release_expected),
+    .release_valid   (release_valid),
+    .release_slot    (release_slot),
+    .finish          (release_finish)
+  );
+
+  assign unhold_valid = release_valid;
+  assign unhold_slot  = release_slot;
 
   always_ff @(posedge clk) begin
-    if (op_commit && op_cap) begin
-      cap_hit   <= cur_hit;
-      cap_index <= cur_index;
+    if (rst) begin
+      held_total <= 7'd0;
+    end else begin
+      held_total <= held_total + 7'(op_hold) - 7'(release_valid);
     end
   end
 
-  for (genvar c = 0; c < N_CTX; c++) begin : g_protect
-    assign protect[c] = (r1_busy && select[c]) || (r2_keeps && (r2_index == CONTEXT_W'(c)));
-  end
-
   // --------------------------------------------------------------------------
-  // Expiries taken, counter pulses
+  // Contexts named by an operation are kept from the idle free
   // --------------------------------------------------------------------------
 
-  logic expiry_release;
+  logic [N_CTX-1:0] r1_named;
+  logic [N_CTX-1:0] r2_named;
 
-  assign expiry_taken   = op_commit && case_expire;
-  assign expiry_release = op_commit && expiry_acts;
+  assign r1_named = lookup_valid ? (lookup_expiry ? expiry_select : match) : '0;
+  assign r2_named = (r2_valid && r2_hit) ? r2_select : '0;
+  assign protect  = r1_named | r2_named;
+
+  // --------------------------------------------------------------------------
+  // Egress queue and read
+  // --------------------------------------------------------------------------
+
+  logic egress_valid;
+
+  ars_rx_egress_queue u_egress (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .release_push (release_valid),
+    .release_slot (release_slot),
+    .op_push      (op_release),
+    .op_slot      (r2_slot),
+    .pop          (read_enable),
+    .head_valid   (egress_valid),
+    .head_slot    (egress_slot)
+  );
+
+  assign read_enable   = egress_valid && read_ready;
+  assign read_slot     = egress_slot;
+  assign read_rotation = egress_rotation;
+
+  // --------------------------------------------------------------------------
+  // Counter pulses
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -744,12 +619,12 @@ module ars_rx_reorder #(
       timeout <= 1'b0;
       late    <= 1'b0;
     end else begin
-      flush   <= (op_commit && op_flush && !case_expire) || (state == R2_CAP_START);
-      timeout <= expiry_release;
-      late    <= op_commit && case_late;
+      flush   <= case_first_flush || cap_request;
+      timeout <= done && case_expire;
+      late    <= done && case_late;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !hold_valid || (held_count < 6'(HOLD_CAP)));
+  assert property (@(posedge clk) disable iff (rst) !request || !(|(request_select & releasing)));
 
 endmodule
