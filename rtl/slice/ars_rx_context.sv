@@ -110,8 +110,8 @@ module ars_rx_context (
   end
 
   // One expiry queued at a time, counted until R2 takes it, and none for a
-  // context that is releasing or asks for a release in this cycle.
-  assign expiring  = qualified && !pending && !request && !egress_wait && (timer >= hold_timeout);
+  // context that is releasing
+  assign expiring  = qualified && !pending && !egress_wait && (timer >= hold_timeout);
   assign idle_free = valid && !holding && !releasing && !pending && !protect && !egress_wait &&
                      (timer >= idle_timeout);
 

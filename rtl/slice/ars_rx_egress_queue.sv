@@ -22,16 +22,20 @@ module ars_rx_egress_queue (
   logic [6:0] count;
 
   // The release path's cell goes ahead of the operation path's
-  logic [5:0] op_index;
+  logic [5:0] tail_next;
 
-  assign op_index = release_push ? (tail + 6'd1) : tail;
+  assign tail_next = tail + 6'd1;
 
   for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic at_tail;
+    logic after_tail;
     logic first_write;
     logic second_write;
 
-    assign first_write  = release_push && (tail == 6'(i));
-    assign second_write = op_push && (op_index == 6'(i));
+    assign at_tail      = (tail == 6'(i));
+    assign after_tail   = (tail_next == 6'(i));
+    assign first_write  = release_push && at_tail;
+    assign second_write = op_push && (release_push ? after_tail : at_tail);
 
     ars_gated_register #(
       .WIDTH (6)

@@ -58,7 +58,11 @@ module ars_rx_release_queue #(
       if (pop) begin
         head <= next_index(head);
       end
-      count <= count + (INDEX_W+1)'(push) - (INDEX_W+1)'(pop);
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 

@@ -210,6 +210,7 @@ module ars_rx_reorder #(
   logic                op_restart;
   logic [N_CTX-1:0]    request_select;
   logic                request;
+  logic [CONTEXT_W-1:0] request_context;
   logic [N_CTX-1:0]    queue_expiry;
   logic                expiry_taken;
   logic [N_CTX-1:0]    protect;
@@ -262,16 +263,24 @@ module ars_rx_reorder #(
     );
   end
 
-  // One expiry enters the queue per cycle, lowest context first
+  // One expiry enters the queue per cycle, lowest context first. The
+  // choice is made from the state at the start of the cycle, and a release
+  // request of this cycle for the chosen context then cancels it, which
+  // keeps R2's outcome off the queue's data path.
+  logic [N_CTX-1:0] expiry_grant;
+  logic             expiry_cancel;
+
   ars_first_set #(
     .WIDTH (N_CTX)
   ) u_expiry (
     .request (expiring),
-    .grant   (queue_expiry),
+    .grant   (expiry_grant),
     .index   (expiry_context)
   );
 
-  assign expiry_valid = |expiring;
+  assign expiry_cancel = request && (request_context == expiry_context);
+  assign expiry_valid  = (|expiring) && !expiry_cancel;
+  assign queue_expiry  = expiry_valid ? expiry_grant : '0;
 
   // Lowest free context
   logic [N_CTX-1:0]     free_grant;
@@ -446,10 +455,11 @@ module ars_rx_reorder #(
   logic op_release;
   logic run;
 
-  assign op_release = done && (case_new || case_pass || case_late || case_first_release || case_next ||
-                               case_duplicate);
+  // Releases, runs and allocations never wait, so they need no done term,
+  // which keeps the cap count off their paths.
+  assign op_release = case_new || case_pass || case_late || case_first_release || case_next || case_duplicate;
   assign run        = case_next && next_held;
-  assign allocating = done && (case_open || case_new);
+  assign allocating = case_new || (case_open && !cap_full);
 
   // --------------------------------------------------------------------------
   // R2: context writes
@@ -460,10 +470,10 @@ module ars_rx_reorder #(
   assign advancing         = case_new || case_first_release || case_next;
   assign op_target         = r2_hit ? r2_select : free_grant;
   assign allocate          = allocating ? free_grant : '0;
-  assign op_expected_write = done && (case_open || advancing);
+  assign op_expected_write = allocating || case_first_release || case_next;
   assign op_expected       = case_open ? 12'd0 : r2_next;
-  assign op_hold           = done && (case_open || case_hold || case_join);
-  assign op_restart        = done && (!r2_hit || advancing || !holding);
+  assign op_hold           = ((case_open || case_hold) && !cap_full) || case_join;
+  assign op_restart        = allocating || (done && r2_hit && (advancing || !holding));
   assign expiry_taken      = r2_valid && r2_expiry;
 
   assign hold_valid   = op_hold;
@@ -482,7 +492,6 @@ module ars_rx_reorder #(
   logic                 release_busy;
   logic                 request_waiting;
   logic                 cap_request;
-  logic [CONTEXT_W-1:0] request_context;
   logic                 request_flush;
 
   ars_rx_timer_tree #(
@@ -498,9 +507,9 @@ module ars_rx_reorder #(
 
   assign candidate_holds = candidate_valid && qualified[candidate];
   assign cap_request     = capped && !release_busy && !request_waiting && candidate_holds;
-  assign request         = (done && run) || case_first_flush || (done && case_expire) || cap_request;
+  assign request         = run || case_first_flush || case_expire || cap_request;
   assign request_context = cap_request ? candidate : r2_index;
-  assign request_flush   = !(done && run);
+  assign request_flush   = !run;
 
   for (genvar c = 0; c < N_CTX; c++) begin : g_request
     assign request_select[c] = (request_context == CONTEXT_W'(c));
@@ -620,8 +629,8 @@ module ars_rx_reorder #(
       late    <= 1'b0;
     end else begin
       flush   <= case_first_flush || cap_request;
-      timeout <= done && case_expire;
-      late    <= done && case_late;
+      timeout <= case_expire;
+      late    <= case_late;
     end
   end
 
