@@ -42,9 +42,9 @@ module ars_tx_link #(
   logic       take_push;
   logic       take_successor;
 
-  // E(L) as a lead over the current cycle. The cell in the write stage was
-  // chosen in the previous cycle, so its start is this cycle plus the
-  // greater of 1 and the lead.
+  // lead holds E(L) less the current cycle. The cell in the write stage was
+  // chosen in the previous cycle, so it starts lead cycles after this one,
+  // or one cycle after it when lead is 0.
   assign spacing       = (lead == 10'd0) ? 10'd1 : lead;
   assign push_rotation = phase + spacing[2:0] + LINK;
 
