@@ -192,38 +192,38 @@ module ars_rx_reorder #(
   // Contexts
   // --------------------------------------------------------------------------
 
-  logic [N_CTX-1:0]    match;
-  logic [N_CTX-1:0]    valid;
-  logic [12*N_CTX-1:0] expected;
-  logic [6*N_CTX-1:0]  held;
-  logic [N_CTX-1:0]    releasing;
-  logic [12*N_CTX-1:0] timers;
-  logic [N_CTX-1:0]    expired;
-  logic [N_CTX-1:0]    expiring;
-  logic [N_CTX-1:0]    qualified;
+  logic [N_CTX-1:0]     match;
+  logic [N_CTX-1:0]     valid;
+  logic [12*N_CTX-1:0]  expected;
+  logic [6*N_CTX-1:0]   held;
+  logic [N_CTX-1:0]     releasing;
+  logic [12*N_CTX-1:0]  timers;
+  logic [N_CTX-1:0]     expired;
+  logic [N_CTX-1:0]     expiring;
+  logic [N_CTX-1:0]     qualified;
 
-  logic [N_CTX-1:0]    allocate;
-  logic [N_CTX-1:0]    op_target;
-  logic                op_expected_write;
-  logic [11:0]         op_expected;
-  logic                op_hold;
-  logic                op_restart;
-  logic [N_CTX-1:0]    request_select;
-  logic                request;
+  logic [N_CTX-1:0]     allocate;
+  logic [N_CTX-1:0]     op_target;
+  logic                 op_expected_write;
+  logic [11:0]          op_expected;
+  logic                 op_hold;
+  logic                 op_restart;
+  logic [N_CTX-1:0]     request_select;
+  logic                 request;
   logic [CONTEXT_W-1:0] request_context;
-  logic [N_CTX-1:0]    queue_expiry;
-  logic                expiry_taken;
-  logic [N_CTX-1:0]    protect;
-  logic                egress_wait;
-  logic [N_CTX-1:0]    r2_select;
-  logic [17:0]         r2_key;
+  logic [N_CTX-1:0]     queue_expiry;
+  logic                 expiry_taken;
+  logic [N_CTX-1:0]     protect;
+  logic                 egress_wait;
+  logic [N_CTX-1:0]     r2_select;
+  logic [17:0]          r2_key;
 
-  logic [N_CTX-1:0]    release_active;
-  logic                release_expected_write;
-  logic [11:0]         release_expected;
-  logic                release_valid;
-  logic [5:0]          release_slot;
-  logic                release_finish;
+  logic [N_CTX-1:0]     release_active;
+  logic                 release_expected_write;
+  logic [11:0]          release_expected;
+  logic                 release_valid;
+  logic [5:0]           release_slot;
+  logic                 release_finish;
 
   assign egress_wait = !read_ready;
 
