@@ -43,10 +43,21 @@ package ars_model_pkg;
   typedef struct {
     bit    expiry;
     int    ctx_index;
-    int    hold_start;
     cell_t data;
     int    enqueue;
   } queue_op_t;
+
+  // One request of the release path, from R2's request to its last cycle
+  typedef struct {
+    int ctx_index;
+    bit flush;
+    int requested;
+    int started;
+    int ended;
+    int cells;
+    int first_expect;
+    int last_expect;
+  } release_record_t;
 
   typedef struct {
     int dest;
@@ -80,6 +91,15 @@ package ars_model_pkg;
   localparam int REPORT_WRITE_DELAY = 2;   // beat 7 in b, written with the header in b+2
   localparam int DEV_OUT_SLACK      = 12;  // cycles an egress cell may lead its release
   localparam int MAX_CANDIDATES     = 400;
+  localparam int SEQ_SPACE          = 4096;
+  localparam int LATE_FROM          = 2048;
+  localparam int TIMER_MAX          = 4095;
+
+  // A flush that releases its last cell leaves e one past that cell. Read
+  // word for word, the block tests would move e to the end of the next
+  // block of 8 when the last cell closes a block, and pass numbers that
+  // have not yet arrived. Set to 0 for that reading.
+  localparam bit FLUSH_ENDS_AT_NEXT = 1;
 
   // ==========================================================================
   // Model
@@ -127,16 +147,13 @@ package ars_model_pkg;
     int unsigned rx_cells      [SLICES];
     int unsigned rx_drops      [SLICES];
     int unsigned flushes       [SLICES];
-    int unsigned flushes_empty [SLICES];
     int unsigned timeouts      [SLICES];
-    int unsigned timeouts_empty[SLICES];
     int unsigned late_cells    [SLICES];
     int unsigned ager_races    [SLICES];
     int unsigned ager_read_races;
     int unsigned empty_expiries;
-    int unsigned expiries_in_release;
+    int unsigned expiries_releasing;
     int unsigned idle_holds;
-    int unsigned retake_kept [SLICES];
 
     // ------------------------------------------------------------------------
     // Top: ingress pipeline, credits, group-load tables
@@ -227,35 +244,68 @@ package ars_model_pkg;
     queue_op_t   header_queue [SLICES][$];
     queue_op_t   expiry_fired [SLICES][$];
 
-    bit          ctx_valid  [SLICES][CONTEXTS];
-    int          ctx_source [SLICES][CONTEXTS];
-    int          ctx_dest   [SLICES][CONTEXTS];
-    int          ctx_expect [SLICES][CONTEXTS];
-    logic [15:0] ctx_held   [SLICES][CONTEXTS];
-    int          ctx_slot   [SLICES][CONTEXTS][WINDOW];
-    int          ctx_hold_start [SLICES][CONTEXTS];
-    int          ctx_last_op    [SLICES][CONTEXTS];
-    bit          ctx_fired  [SLICES][CONTEXTS];
-    bit          ctx_expiry_queued [SLICES][CONTEXTS];
-    int          ctx_named  [SLICES];
-    int          release_ctx [SLICES];
-    int          release_last [SLICES];
-    int          held_total [SLICES];
-    bit          cap_victim [SLICES][CONTEXTS];
-    cell_t       held_cell  [SLICES][RX_SLOTS];
-    int          held_free  [SLICES][$];
+    // Operation path
+    queue_op_t   r0_op [SLICES];
+    queue_op_t   r1_op [SLICES];
+    queue_op_t   r2_op [SLICES];
+    bit          r0_valid [SLICES];
+    bit          r1_valid [SLICES];
+    bit          r2_valid [SLICES];
+    bit          r2_waiting [SLICES];
+    bit          r2_at_cap [SLICES];
 
-    cell_t       release_list [SLICES][$];
-    int          restart_ctx  [SLICES];
-    int          restart_left [SLICES];
-    bit          retake_valid [SLICES];
-    queue_op_t   retake_op    [SLICES];
+    // Contexts; held cells by context and whole sequence number
+    bit          ctx_valid     [SLICES][CONTEXTS];
+    int          ctx_source    [SLICES][CONTEXTS];
+    int          ctx_dest      [SLICES][CONTEXTS];
+    int          ctx_expect    [SLICES][CONTEXTS];
+    int          ctx_count     [SLICES][CONTEXTS];
+    bit          ctx_releasing [SLICES][CONTEXTS];
+    bit          ctx_pending   [SLICES][CONTEXTS];
+    bit          ctx_expired   [SLICES][CONTEXTS];
+    int          ctx_timer     [SLICES][CONTEXTS];
+    bit          ctx_restart   [SLICES][CONTEXTS];
+    bit          ctx_touch     [SLICES][CONTEXTS];
+    int          ctx_hold_start [SLICES][CONTEXTS];
+    cell_t       held_at       [SLICES][int];
+    int          held_total    [SLICES];
+    bit          cap_victim    [SLICES][CONTEXTS];
+    int          candidate     [SLICES][2];
+
+    // Release path
+    int          request_ctx   [SLICES][$];
+    bit          request_flush [SLICES][$];
+    int          request_rec   [SLICES][$];
+    bit          x1_valid [SLICES];
+    bit          x1_flush [SLICES];
+    bit          x1_lead  [SLICES];
+    int          x1_ctx   [SLICES];
+    int          x1_rec   [SLICES];
+    release_record_t releases [SLICES][$];
+
+    // Egress queue, egress read and cout credits
+    cell_t       egress_queue [SLICES][$];
+    bit          egress_read_valid [SLICES];
+    cell_t       egress_read_cell  [SLICES];
+    bit          egress_wait [SLICES];
     int          egress_credit [SLICES];
-    bit          egress_parked [SLICES];
     int          egress_credit_back [SLICES][$];
     cell_t       expect_out  [SLICES][$];
     cell_t       early_out   [SLICES][$];
     int          early_at    [SLICES][$];
+
+    // Events that cases look for
+    int unsigned cap_waits      [SLICES];
+    int unsigned first_waits    [SLICES];
+    int unsigned joins          [SLICES];
+    int unsigned duplicates     [SLICES];
+    int unsigned passed_numbers [SLICES];
+    int unsigned idle_kept      [SLICES];
+    int unsigned egress_waits   [SLICES];
+    int unsigned expiries_held_off [SLICES];
+    int unsigned forwards       [SLICES];
+    int          last_hold_key  [SLICES];
+    int          last_hold_cycle [SLICES];
 
     // ========================================================================
     // Construction, copy, failure
@@ -330,16 +380,24 @@ package ars_model_pkg;
         rx_cells[s]           = 0;
         rx_drops[s]           = 0;
         flushes[s]            = 0;
-        flushes_empty[s]      = 0;
         timeouts[s]           = 0;
-        timeouts_empty[s]     = 0;
         late_cells[s]         = 0;
         ager_races[s]         = 0;
         ager_read_races       = 0;
         empty_expiries        = 0;
-        expiries_in_release   = 0;
+        expiries_releasing    = 0;
         idle_holds            = 0;
-        retake_kept[s]        = 0;
+        cap_waits[s]          = 0;
+        first_waits[s]        = 0;
+        joins[s]              = 0;
+        duplicates[s]         = 0;
+        passed_numbers[s]     = 0;
+        idle_kept[s]          = 0;
+        egress_waits[s]       = 0;
+        expiries_held_off[s]  = 0;
+        forwards[s]           = 0;
+        last_hold_key[s]      = -1;
+        last_hold_cycle[s]    = -1;
         boundaries[s]         = 0;
         ages_ahead_one[s]     = 0;
         ages_ahead_two[s]     = 0;
@@ -380,25 +438,35 @@ package ars_model_pkg;
         header_wait[s].delete();
         header_queue[s].delete();
         expiry_fired[s].delete();
+        r0_valid[s]   = 0;
+        r1_valid[s]   = 0;
+        r2_valid[s]   = 0;
+        r2_waiting[s] = 0;
+        r2_at_cap[s]  = 0;
         for (int c = 0; c < CONTEXTS; c++) begin
-          ctx_valid[s][c]         = 0;
-          ctx_held[s][c]          = '0;
-          ctx_fired[s][c]         = 0;
-          ctx_expiry_queued[s][c] = 0;
-          cap_victim[s][c]        = 0;
+          ctx_valid[s][c]      = 0;
+          ctx_count[s][c]      = 0;
+          ctx_releasing[s][c]  = 0;
+          ctx_pending[s][c]    = 0;
+          ctx_expired[s][c]    = 0;
+          ctx_timer[s][c]      = 0;
+          ctx_restart[s][c]    = 0;
+          ctx_touch[s][c]      = 0;
+          cap_victim[s][c]     = 0;
         end
-        ctx_named[s]    = -1;
-        release_ctx[s]  = -1;
-        release_last[s] = -1;
+        held_at[s].delete();
         held_total[s]   = 0;
-        held_free[s].delete();
-        for (int k = 0; k < RX_SLOTS; k++) held_free[s].push_back(k);
-        release_list[s].delete();
-        restart_ctx[s]   = -1;
-        restart_left[s]  = 0;
-        retake_valid[s]  = 0;
-        egress_credit[s] = EGRESS_CREDITS;
-        egress_parked[s] = 0;
+        candidate[s][0] = -1;
+        candidate[s][1] = -1;
+        request_ctx[s].delete();
+        request_flush[s].delete();
+        request_rec[s].delete();
+        x1_valid[s] = 0;
+        releases[s].delete();
+        egress_queue[s].delete();
+        egress_read_valid[s] = 0;
+        egress_wait[s]       = 0;
+        egress_credit[s]     = EGRESS_CREDITS;
         egress_credit_back[s].delete();
         expect_out[s].delete();
         early_out[s].delete();
@@ -582,7 +650,6 @@ package ars_model_pkg;
           void'(egress_credit_back[s].pop_front());
           egress_credit[s]++;
         end
-        reorder_timers(s);
 
         // One cin_credit pulse per cycle: slots freed in one cycle by two
         // links leave one pulse each, in following cycles
@@ -1093,7 +1160,6 @@ package ars_model_pkg;
             rx_cells[s]++;
             op.expiry  = 0;
             op.ctx_index  = -1;
-            op.hold_start = 0;
             op.data    = frame_cell[l];
             op.enqueue = cyc + 2;
             header_wait[s].push_back(op);
@@ -1147,13 +1213,17 @@ package ars_model_pkg;
       end
     endfunction
 
-    // Cells that hold a receive slot: frames in progress, complete cells
-    // not yet released, and held cells
+    // Cells that hold a receive slot: frames in progress, complete cells in
+    // the header queue and the operation path, held cells, and released
+    // cells not yet read from the buffer
     function int slots_in_use(int s);
       int count;
-      count = held_total[s] + release_list[s].size() + header_wait[s].size() + retake_valid[s];
+      count = held_total[s] + egress_queue[s].size() + header_wait[s].size();
       for (int L = 0; L < LINKS; L++) count += frame_busy[s*LINKS + L];
       foreach (header_queue[s][j]) count += !header_queue[s][j].expiry;
+      count += r0_valid[s] && !r0_op[s].expiry;
+      count += r1_valid[s] && !r1_op[s].expiry;
+      count += r2_valid[s] && !r2_op[s].expiry;
       return count;
     endfunction
 
@@ -1192,213 +1262,19 @@ package ars_model_pkg;
     endfunction
 
     // ========================================================================
-    // Reorder contexts
+    // Reorder engine
     // ========================================================================
 
-    // Idle frees and hold expiries, on the state at the start of the cycle.
-    // A context with an expiry queued, or named by the operation in R2, at
-    // the head of the queue or waiting through a hold cap flush, is not
-    // freed.
-    function void reorder_timers(int s);
-      int head;
-      int waiting;
-      head    = -1;
-      waiting = -1;
-      if (header_queue[s].size() != 0)
-        head = header_queue[s][0].expiry ? header_queue[s][0].ctx_index
-                                         : find_context(s, cell_source(header_queue[s][0].data),
-                                                        cell_dest(header_queue[s][0].data));
-      if (retake_valid[s]) waiting = find_context(s, cell_source(retake_op[s].data), cell_dest(retake_op[s].data));
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (!ctx_valid[s][c]) continue;
-        if (ctx_held[s][c] == 0) begin
-          if (cyc - ctx_last_op[s][c] >= idle_timeout[s] && !ctx_expiry_queued[s][c] &&
-              c != ctx_named[s] && c != head) begin
-            if (c == waiting) retake_kept[s]++;
-            else ctx_valid[s][c] = 0;
-          end
-        end
-        else if (!ctx_expiry_queued[s][c] && cyc - ctx_hold_start[s][c] >= hold_timeout[s] &&
-                 !ctx_fired[s][c]) begin
-          ctx_fired[s][c]         = 1;
-          ctx_expiry_queued[s][c] = 1;
-          expiry_fired[s].push_back(expiry_op(s, c));
-        end
-      end
+    function int held_key(int c, int q);
+      return c * SEQ_SPACE + (q % SEQ_SPACE);
     endfunction
 
-    // An expiry carries the hold start of the timer that ran out, so that an
-    // R2 write in the same cycle counts as a restart
-    function queue_op_t expiry_op(int s, int c);
-      queue_op_t op;
-      op.expiry     = 1;
-      op.ctx_index  = c;
-      op.hold_start = ctx_hold_start[s][c];
-      op.data       = '0;
-      op.enqueue    = cyc;
-      return op;
+    function bit is_held(int s, int c, int q);
+      return held_at[s].exists(held_key(c, q));
     endfunction
 
-    // One engine cycle: one operation, or one step of a release already
-    // begun, so every operation waits while a release runs, a hold too. The
-    // egress credit count is lowered when a released cell is sent on cout,
-    // the cycle after its release if a credit is left, and the engine waits
-    // while a released cell waits for a credit.
-    function void reorder_step(int s);
-      bit send;
-      bit released;
-      ctx_named[s] = -1;
-      send = egress_parked[s] && egress_credit[s] != 0;
-      if (egress_parked[s] && !send) return;
-      if (release_list[s].size() == 0) begin
-        if (retake_valid[s]) begin
-          retake_valid[s] = 0;
-          reorder_op(s, retake_op[s]);
-        end
-        else if (header_queue[s].size() != 0) begin
-          reorder_op(s, header_queue[s].pop_front());
-        end
-      end
-      if (release_list[s].size() != 0) begin
-        if (tracing()) $display("model %0d: release slice %0d cell %08h", cyc, s, cell_tag(release_list[s][0]));
-        expect_out[s].push_back(release_list[s].pop_front());
-        released        = 1;
-        release_last[s] = cyc;
-        if (restart_ctx[s] >= 0) restart_left[s]--;
-        if (restart_ctx[s] >= 0 && restart_left[s] == 0) begin
-          ctx_hold_start[s][restart_ctx[s]] = cyc + 1;
-          ctx_fired[s][restart_ctx[s]]      = 0;
-          restart_ctx[s]                    = -1;
-        end
-      end
-      else released = 0;
-      if (send) egress_credit[s]--;
-      egress_parked[s] = released || (egress_parked[s] && !send);
-    endfunction
-
-    // The outcome of one operation, written back in R2, the cycle after the
-    // operation is taken; timers count from that cycle
-    function void reorder_op(int s, queue_op_t op);
-      int c;
-      int seq;
-      int offset;
-      int r2;
-      int idle_for;
-      r2 = cyc + 1;
-
-      if (op.expiry) begin
-        c = op.ctx_index;
-        if (tracing()) $display("model %0d: reorder slice %0d expiry of context %0d", cyc, s, c);
-        ctx_expiry_queued[s][c] = 0;
-        ctx_named[s]            = c;
-        // Queued before the last step of a release of its own context, and
-        // taken once that release ended
-        if (release_ctx[s] == c && op.enqueue <= release_last[s]) expiries_in_release++;
-        if (!ctx_valid[s][c] || ctx_held[s][c] == 0 || ctx_hold_start[s][c] != op.hold_start) begin
-          empty_expiries++;
-          return;
-        end
-        timeouts[s]++;
-        release_ctx[s] = c;
-        flush_context(s, c);
-        ctx_last_op[s][c] = r2;
-        return;
-      end
-
-      seq = cell_sequence(op.data);
-      c   = find_context(s, cell_source(op.data), cell_dest(op.data));
-      if (tracing())
-        $display("model %0d: reorder slice %0d header source %0d seq %0d first %0d context %0d expect %0d held %0d (%0d in slice)",
-                 cyc, s, cell_source(op.data), seq, cell_first(op.data), c, (c >= 0) ? ctx_expect[s][c] : -1,
-                 (c >= 0) ? $countones(ctx_held[s][c]) : 0, held_total[s]);
-
-      // A header numbered 1 to 16 without the first flag opens its context
-      // at e = 0 and waits there for the early cells of a new sequence
-      if (c < 0) begin
-        int f;
-        f = free_context(s);
-        if (f < 0) begin
-          release_list[s].push_back(op.data);
-          return;
-        end
-        if (opens_early(op.data) && held_total[s] >= HOLD_CAP) begin
-          cap_flush(s, op);
-          return;
-        end
-        ctx_valid[s][f]         = 1;
-        ctx_source[s][f]        = cell_source(op.data);
-        ctx_dest[s][f]          = cell_dest(op.data);
-        ctx_held[s][f]          = '0;
-        ctx_fired[s][f]         = 0;
-        ctx_expiry_queued[s][f] = 0;
-        ctx_last_op[s][f]       = r2;
-        ctx_named[s]            = f;
-        if (opens_early(op.data)) begin
-          ctx_expect[s][f] = 0;
-          hold_cell(s, f, op.data, r2);
-        end
-        else begin
-          ctx_expect[s][f] = (seq + 1) % 4096;
-          release_list[s].push_back(op.data);
-        end
-        return;
-      end
-
-      idle_for          = cyc - ctx_last_op[s][c];
-      ctx_last_op[s][c] = r2;
-      ctx_named[s]      = c;
-      release_ctx[s]    = c;
-      offset = (seq - ctx_expect[s][c] + 4096) % 4096;
-
-      if (offset >= 2048) begin
-        late_cells[s]++;
-        release_list[s].push_back(op.data);
-      end
-      // A first flag at e takes the o = 0 row, which the table also names:
-      // the cell leaves ahead of the cells of its sequence that overtook it
-      else if (cell_first(op.data) && offset != 0) begin
-        count_flush(s, c);
-        flush_context(s, c);
-        release_list[s].push_back(op.data);
-        ctx_expect[s][c] = (seq + 1) % 4096;
-      end
-      else if (offset == 0) begin
-        release_list[s].push_back(op.data);
-        ctx_expect[s][c] = (ctx_expect[s][c] + 1) % 4096;
-        while (ctx_held[s][c][ctx_expect[s][c] & 15]) begin
-          release_held(s, c, ctx_expect[s][c] & 15);
-          ctx_expect[s][c] = (ctx_expect[s][c] + 1) % 4096;
-        end
-        // e advances again with every held cell released after the cell at
-        // e, one per cycle, so a context that still holds cells restarts its
-        // timer at the last of them as well
-        if (ctx_held[s][c] != 0) begin
-          ctx_hold_start[s][c] = r2;
-          ctx_fired[s][c]      = 0;
-          if (release_list[s].size() > 1) begin
-            restart_ctx[s]  = c;
-            restart_left[s] = release_list[s].size();
-          end
-        end
-      end
-      else if (offset <= WINDOW) begin
-        int pos;
-        pos = seq & 15;
-        if (ctx_held[s][c][pos]) begin
-          release_list[s].push_back(op.data);
-        end
-        else if (held_total[s] >= HOLD_CAP) cap_flush(s, op);
-        else begin
-          if (ctx_held[s][c] == 0 && idle_for >= idle_timeout[s]) idle_holds++;
-          hold_cell(s, c, op.data, r2);
-        end
-      end
-      else begin
-        count_flush(s, c);
-        flush_context(s, c);
-        release_list[s].push_back(op.data);
-        ctx_expect[s][c] = (seq + 1) % 4096;
-      end
+    function int held_count(int s, int c);
+      return ctx_count[s][c];
     endfunction
 
     function int find_context(int s, int source, int dest);
@@ -1414,71 +1290,413 @@ package ars_model_pkg;
     endfunction
 
     function bit opens_early(cell_t data);
-      return !cell_first(data) && cell_sequence(data) >= 1 && cell_sequence(data) <= WINDOW;
+      return !cell_first(data) && cell_sequence(data) >= 1 && cell_sequence(data) <= HOLD_CAP;
     endfunction
 
-    // The cell takes its window position; a context that held nothing
-    // starts its hold timer
-    function void hold_cell(int s, int c, cell_t data, int r2);
-      int slot;
-      int pos;
-      pos  = cell_sequence(data) & 15;
-      slot = held_free[s].pop_front();
-      held_cell[s][slot] = data;
-      if (ctx_held[s][c] == 0) begin
-        ctx_hold_start[s][c] = r2;
-        ctx_fired[s][c]      = 0;
-      end
-      ctx_held[s][c][pos] = 1;
-      ctx_slot[s][c][pos] = slot;
+    // Nothing left to do in the engine of slice s
+    function bit engine_quiet(int s);
+      return r0_valid[s] == 0 && r1_valid[s] == 0 && r2_valid[s] == 0 && !x1_valid[s] &&
+             request_ctx[s].size() == 0 && egress_queue[s].size() == 0 && !egress_read_valid[s] &&
+             expiry_fired[s].size() == 0;
+    endfunction
+
+    // The context named by an operation, on the contexts as they stand
+    function int named_by(int s, queue_op_t op);
+      if (op.expiry) return op.ctx_index;
+      return find_context(s, cell_source(op.data), cell_dest(op.data));
+    endfunction
+
+    // Hold and idle timer restarts from zero at the end of the cycle
+    function void timer_zero(int s, int c);
+      ctx_restart[s][c]    = 1;
+      ctx_expired[s][c]    = 0;
+      ctx_hold_start[s][c] = cyc;
+    endfunction
+
+    function void open_context(int s, int c, cell_t data, int first_number);
+      ctx_valid[s][c]     = 1;
+      ctx_source[s][c]    = cell_source(data);
+      ctx_dest[s][c]      = cell_dest(data);
+      ctx_expect[s][c]    = first_number;
+      ctx_count[s][c]     = 0;
+      ctx_releasing[s][c] = 0;
+      ctx_pending[s][c]   = 0;
+      ctx_touch[s][c]     = 1;
+      timer_zero(s, c);
+    endfunction
+
+    function void hold_cell(int s, int c, cell_t data);
+      if (ctx_count[s][c] == 0) timer_zero(s, c);
+      held_at[s][held_key(c, cell_sequence(data))] = data;
+      last_hold_key[s]   = held_key(c, cell_sequence(data));
+      last_hold_cycle[s] = cyc;
+      ctx_count[s][c]++;
       held_total[s]++;
+      if (tracing()) $display("model %0d: slice %0d context %0d holds %0d (%0d held)", cyc, s, c,
+                              cell_sequence(data), held_total[s]);
     endfunction
 
-    // The 36th held cell: the longest holder releases across its gap, lowest
-    // index on ties, and the header is taken again
-    function void cap_flush(int s, queue_op_t op);
-      int oldest;
-      oldest = -1;
-      for (int x = 0; x < CONTEXTS; x++)
-        if (ctx_valid[s][x] && ctx_held[s][x] != 0 &&
-            (oldest < 0 || ctx_hold_start[s][x] < ctx_hold_start[s][oldest]))
-          oldest = x;
-      flushes[s]++;
-      cap_victim[s][oldest] = 1;
-      release_ctx[s] = oldest;
-      flush_context(s, oldest);
-      retake_valid[s] = 1;
-      retake_op[s]    = op;
+    function void request_release(int s, int c, bit flush);
+      release_record_t rec;
+      if (ctx_releasing[s][c]) fail($sformatf("slice %0d: a second release request for context %0d", s, c));
+      rec.ctx_index    = c;
+      rec.flush        = flush;
+      rec.requested    = cyc;
+      rec.started      = -1;
+      rec.ended        = -1;
+      rec.cells        = 0;
+      rec.first_expect = ctx_expect[s][c];
+      rec.last_expect  = -1;
+      releases[s].push_back(rec);
+      request_ctx[s].push_back(c);
+      request_flush[s].push_back(flush);
+      request_rec[s].push_back(releases[s].size() - 1);
+      ctx_releasing[s][c] = 1;
+      if (tracing()) $display("model %0d: slice %0d requests a %s of context %0d at e %0d", cyc, s,
+                              flush ? "flush" : "run", c, ctx_expect[s][c]);
     endfunction
 
-    function void count_flush(int s, int c);
-      if (ctx_held[s][c] != 0) flushes[s]++;
-      else flushes_empty[s]++;
+    // X1 releases a cell in this cycle
+    function bit x1_releases(int s);
+      return x1_valid[s] && !x1_lead[s] && is_held(s, x1_ctx[s], ctx_expect[s][x1_ctx[s]]);
     endfunction
 
-    // Every held cell in increasing offset; the expected number moves one
-    // past the last one, and stays if nothing was held
-    function void flush_context(int s, int c);
+    // ------------------------------------------------------------------------
+    // R2: the outcome of a header; 1 while it waits in R2
+    // ------------------------------------------------------------------------
+
+    function bit r2_header(int s, cell_t data, ref cell_t released [$], output bit at_cap);
+      int c;
+      int seq;
+      int offset;
+      bit capped;
+      at_cap = 0;
+      seq    = cell_sequence(data);
+      capped = held_total[s] - x1_releases(s) >= HOLD_CAP;
+      c      = find_context(s, cell_source(data), cell_dest(data));
+      if (tracing())
+        $display("model %0d: R2 slice %0d header source %0d seq %0d first %0d context %0d expect %0d held %0d (%0d in slice)%s",
+                 cyc, s, cell_source(data), seq, cell_first(data), c, (c >= 0) ? ctx_expect[s][c] : -1,
+                 (c >= 0) ? ctx_count[s][c] : 0, held_total[s], (c >= 0 && ctx_releasing[s][c]) ? " releasing" : "");
+
+      // No context: an early cell of a new sequence waits at e = 0
+      if (c < 0) begin
+        int f;
+        f = free_context(s);
+        if (f >= 0 && opens_early(data)) begin
+          if (capped) begin
+            at_cap = 1;
+            return 1;
+          end
+          open_context(s, f, data, 0);
+          hold_cell(s, f, data);
+          return 0;
+        end
+        released.push_back(data);
+        if (f >= 0) open_context(s, f, data, (seq + 1) % SEQ_SPACE);
+        return 0;
+      end
+
+      ctx_touch[s][c] = 1;
+      offset = (seq - ctx_expect[s][c] + SEQ_SPACE) % SEQ_SPACE;
+
+      if (offset >= LATE_FROM) begin
+        late_cells[s]++;
+        released.push_back(data);
+        return 0;
+      end
+
+      if (cell_first(data) && offset != 0) begin
+        if (ctx_releasing[s][c]) begin
+          first_waits[s]++;
+          return 1;
+        end
+        if (ctx_count[s][c] != 0) begin
+          request_release(s, c, 1);
+          flushes[s]++;
+          first_waits[s]++;
+          return 1;
+        end
+        released.push_back(data);
+        ctx_expect[s][c] = (seq + 1) % SEQ_SPACE;
+        timer_zero(s, c);
+        return 0;
+      end
+
+      if (offset == 0 && !ctx_releasing[s][c]) begin
+        released.push_back(data);
+        ctx_expect[s][c] = (seq + 1) % SEQ_SPACE;
+        timer_zero(s, c);
+        if (ctx_count[s][c] != 0 && is_held(s, c, seq + 1)) request_release(s, c, 0);
+        return 0;
+      end
+
+      if (is_held(s, c, seq)) begin
+        duplicates[s]++;
+        released.push_back(data);
+        return 0;
+      end
+
+      // A cell at e of a releasing context joins the release, past the cap
+      if (offset != 0 && capped) begin
+        at_cap = 1;
+        return 1;
+      end
+      if (offset == 0) joins[s]++;
+      hold_cell(s, c, data);
+      return 0;
+    endfunction
+
+    function void r2_expiry(int s, int c, bit expired);
+      if (tracing()) $display("model %0d: R2 slice %0d expiry of context %0d (%0d held%s%s)", cyc, s, c,
+                              ctx_count[s][c], expired ? ", timer not restarted" : "",
+                              ctx_releasing[s][c] ? ", releasing" : "");
+      if (!ctx_valid[s][c]) begin
+        fail($sformatf("slice %0d: an expiry reached free context %0d", s, c));
+        return;
+      end
+      ctx_pending[s][c] = 0;
+      ctx_touch[s][c]   = 1;
+      if (ctx_releasing[s][c]) begin
+        expiries_releasing++;
+        return;
+      end
+      if (expired && ctx_count[s][c] != 0) begin
+        request_release(s, c, 1);
+        timeouts[s]++;
+        return;
+      end
+      empty_expiries++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // X1: one cycle of a run or flush
+    // ------------------------------------------------------------------------
+
+    // Any held cell of context c, or the number counted, in the aligned
+    // block of size numbers that holds q
+    function bit block_holds(int s, int c, int q, int size, int counted);
+      int base;
+      base = q - (q % size);
+      for (int j = 0; j < size; j++)
+        if (base + j == counted || is_held(s, c, base + j)) return 1;
+      return 0;
+    endfunction
+
+    // Returns 1 when the release ends in this cycle
+    function bit release_step(int s, ref cell_t released [$]);
+      int k;
+      int e;
+      int n;
       int next;
-      next = ctx_expect[s][c];
-      for (int o = 1; o <= WINDOW; o++) begin
-        int pos;
-        pos = (ctx_expect[s][c] + o) & 15;
-        if (ctx_held[s][c][pos]) begin
-          release_held(s, c, pos);
-          next = ctx_expect[s][c] + o + 1;
+      bit has;
+      bit ends;
+      k = x1_ctx[s];
+      e = ctx_expect[s][k];
+      if (x1_lead[s]) begin
+        x1_lead[s] = 0;
+        return 0;
+      end
+      has = is_held(s, k, e);
+      if (!has && !x1_flush[s]) fail($sformatf("slice %0d: the run of context %0d reaches %0d, which is not held", s, k, e));
+      if (has) begin
+        released.push_back(held_at[s][held_key(k, e)]);
+        held_at[s].delete(held_key(k, e));
+        ctx_count[s][k]--;
+        held_total[s]--;
+        releases[s][x1_rec[s]].cells++;
+      end
+      else passed_numbers[s]++;
+
+      n = (e + 1) % SEQ_SPACE;
+      if (!x1_flush[s] || (ctx_count[s][k] == 0 && FLUSH_ENDS_AT_NEXT)) next = n;
+      else if (!block_holds(s, k, n, 64, has ? e : -1)) next = n - (n % 64) + 63;
+      else if (!block_holds(s, k, n, 8, has ? e : -1)) next = n - (n % 8) + 7;
+      else next = n;
+      ctx_expect[s][k] = next;
+      ctx_touch[s][k]  = 1;
+      timer_zero(s, k);
+      ends = ctx_count[s][k] == 0 || (!x1_flush[s] && !is_held(s, k, next));
+      if (!ends && last_hold_cycle[s] == cyc && last_hold_key[s] == held_key(k, next)) forwards[s]++;
+      if (tracing()) $display("model %0d: X1 slice %0d context %0d %s %0d, e to %0d%s", cyc, s, k,
+                              has ? "releases" : "passes", e, next, ends ? ", ends" : "");
+      if (ends) begin
+        ctx_releasing[s][k] = 0;
+        releases[s][x1_rec[s]].ended       = cyc;
+        releases[s][x1_rec[s]].last_expect = next;
+      end
+      return ends;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One cycle of the engine of slice s
+    // ------------------------------------------------------------------------
+
+    function void reorder_step(int s);
+      bit        v0 [CONTEXTS];
+      int        n0 [CONTEXTS];
+      bit        rel0 [CONTEXTS];
+      bit        pend0 [CONTEXTS];
+      bit        exp0 [CONTEXTS];
+      int        t0 [CONTEXTS];
+      bit        named [CONTEXTS];
+      bit        held_now [CONTEXTS];
+      int        requests0;
+      bit        x1_was;
+      bit        x1_ends;
+      bit        stays;
+      bit        at_cap;
+      int        hold_ctx;
+      cell_t     x1_out [$];
+      cell_t     r2_out [$];
+
+      // Start of the cycle
+      for (int c = 0; c < CONTEXTS; c++) begin
+        v0[c]    = ctx_valid[s][c];
+        n0[c]    = ctx_count[s][c];
+        rel0[c]  = ctx_releasing[s][c];
+        pend0[c] = ctx_pending[s][c];
+        exp0[c]  = ctx_expired[s][c];
+        t0[c]    = ctx_timer[s][c];
+        ctx_restart[s][c] = 0;
+        ctx_touch[s][c]   = 0;
+        named[c]    = 0;
+        held_now[c] = 0;
+      end
+      requests0 = request_ctx[s].size();
+      x1_was    = x1_valid[s];
+
+      // Egress read: the cell read last cycle goes to cout with a credit;
+      // without one it waits, and the next read waits behind it
+      egress_wait[s] = egress_read_valid[s] && egress_credit[s] == 0;
+      if (egress_wait[s]) egress_waits[s]++;
+      if (egress_read_valid[s] && egress_credit[s] != 0) begin
+        if (tracing()) $display("model %0d: cout slice %0d cell %08h next cycle", cyc, s, cell_tag(egress_read_cell[s]));
+        expect_out[s].push_back(egress_read_cell[s]);
+        egress_credit[s]--;
+        egress_read_valid[s] = 0;
+      end
+      if (!egress_read_valid[s] && egress_queue[s].size() != 0) begin
+        egress_read_cell[s]  = egress_queue[s].pop_front();
+        egress_read_valid[s] = 1;
+      end
+
+      // R2 acts first
+      stays = 0;
+      at_cap = 0;
+      if (r2_valid[s]) begin
+        if (r2_op[s].expiry) begin
+          named[r2_op[s].ctx_index] = 1;
+          r2_expiry(s, r2_op[s].ctx_index, exp0[r2_op[s].ctx_index]);
+        end
+        else begin
+          int count_before [CONTEXTS];
+          for (int c = 0; c < CONTEXTS; c++) count_before[c] = ctx_count[s][c];
+          hold_ctx = find_context(s, cell_source(r2_op[s].data), cell_dest(r2_op[s].data));
+          if (hold_ctx >= 0) named[hold_ctx] = 1;
+          stays = r2_header(s, r2_op[s].data, r2_out, at_cap);
+          for (int c = 0; c < CONTEXTS; c++) held_now[c] = ctx_count[s][c] > count_before[c];
+          if (at_cap) begin
+            cap_waits[s]++;
+            if (!x1_was && request_ctx[s].size() == 0) begin
+              int k;
+              k = candidate[s][1];
+              if (k >= 0 && ctx_valid[s][k] && ctx_count[s][k] != 0 && !ctx_releasing[s][k]) begin
+                request_release(s, k, 1);
+                flushes[s]++;
+                cap_victim[s][k] = 1;
+              end
+            end
+          end
         end
       end
-      ctx_expect[s][c] = next % 4096;
-    endfunction
+      r2_waiting[s] = stays;
+      r2_at_cap[s]  = at_cap;
 
-    function void release_held(int s, int c, int pos);
-      int slot;
-      slot = ctx_slot[s][c][pos];
-      release_list[s].push_back(held_cell[s][slot]);
-      held_free[s].push_back(slot);
-      ctx_held[s][c][pos] = 0;
-      held_total[s]--;
+      // X1 on the contexts as R2 left them, then X0
+      x1_ends = 0;
+      if (x1_valid[s]) begin
+        x1_ends = release_step(s, x1_out);
+        if (x1_ends) x1_valid[s] = 0;
+      end
+      if ((!x1_was || x1_ends) && requests0 != 0) begin
+        x1_valid[s] = 1;
+        x1_ctx[s]   = request_ctx[s].pop_front();
+        x1_flush[s] = request_flush[s].pop_front();
+        x1_rec[s]   = request_rec[s].pop_front();
+        x1_lead[s]  = x1_flush[s];
+        releases[s][x1_rec[s]].started = cyc + 1;
+      end
+
+      // R1 looks up on the contexts after this cycle's writes
+      if (r1_valid[s]) begin
+        int c;
+        c = named_by(s, r1_op[s]);
+        if (c >= 0) named[c] = 1;
+      end
+
+      // Expiries, timers and idle frees, from the start of the cycle
+      for (int c = 0; c < CONTEXTS; c++) begin
+        bit expire;
+        bit idle_due;
+        expire = v0[c] && n0[c] != 0 && t0[c] + 1 >= hold_timeout[s] && !egress_wait[s] && !pend0[c] &&
+                 !rel0[c] && !ctx_releasing[s][c];
+        if (v0[c] && n0[c] != 0 && t0[c] + 1 >= hold_timeout[s] && !egress_wait[s] && !pend0[c] && !exp0[c] &&
+            (rel0[c] || ctx_releasing[s][c]))
+          expiries_held_off[s]++;
+        if (expire) begin
+          queue_op_t op;
+          op.expiry    = 1;
+          op.ctx_index = c;
+          op.data      = '0;
+          op.enqueue   = cyc;
+          expiry_fired[s].push_back(op);
+          ctx_pending[s][c] = 1;
+          if (!ctx_restart[s][c]) ctx_expired[s][c] = 1;
+          if (tracing()) $display("model %0d: slice %0d context %0d queues an expiry (timer %0d)", cyc, s, c, t0[c] + 1);
+        end
+
+        if (ctx_valid[s][c]) begin
+          if (ctx_restart[s][c] || (ctx_count[s][c] == 0 && ctx_touch[s][c])) ctx_timer[s][c] = 0;
+          else if (!egress_wait[s] && ctx_timer[s][c] < TIMER_MAX) ctx_timer[s][c]++;
+        end
+
+        // An operation in R1 or R2 that names the context holds the free off
+        idle_due = v0[c] && n0[c] == 0 && !rel0[c] && t0[c] + 1 >= idle_timeout[s] && !egress_wait[s] &&
+                   !pend0[c];
+        if (idle_due && named[c]) begin
+          idle_kept[s]++;
+          if (held_now[c]) idle_holds++;
+        end
+        else if (idle_due && ctx_valid[s][c] && ctx_count[s][c] == 0 && !ctx_releasing[s][c] &&
+                 !ctx_pending[s][c]) begin
+          if (tracing()) $display("model %0d: slice %0d frees context %0d", cyc, s, c);
+          ctx_valid[s][c] = 0;
+          ctx_timer[s][c] = 0;
+        end
+      end
+
+      // The operation path moves on unless R2 waits
+      if (!stays) begin
+        r2_valid[s] = r1_valid[s];
+        r2_op[s]    = r1_op[s];
+        r1_valid[s] = r0_valid[s];
+        r1_op[s]    = r0_op[s];
+        r0_valid[s] = header_queue[s].size() != 0;
+        if (r0_valid[s]) r0_op[s] = header_queue[s].pop_front();
+      end
+
+      // Released cells, X1's ahead of R2's
+      foreach (x1_out[j]) egress_queue[s].push_back(x1_out[j]);
+      foreach (r2_out[j]) egress_queue[s].push_back(r2_out[j]);
+
+      // Hold cap candidate: greatest timer among the contexts that held
+      // cells and were not releasing, used two cycles on
+      candidate[s][1] = candidate[s][0];
+      candidate[s][0] = -1;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (v0[c] && n0[c] != 0 && !rel0[c] && (candidate[s][0] < 0 || t0[c] > t0[candidate[s][0]]))
+          candidate[s][0] = c;
     endfunction
 
     // ========================================================================
@@ -1630,10 +1848,10 @@ package ars_model_pkg;
           what = $sformatf("slice %0d select pipeline still holds cells", s);
           return 0;
         end
-        if (held_total[s] != 0 || release_list[s].size() != 0 || header_queue[s].size() != 0 ||
+        if (held_total[s] != 0 || !engine_quiet(s) || header_queue[s].size() != 0 ||
             header_wait[s].size() != 0 || expect_out[s].size() != 0) begin
           what = $sformatf("slice %0d: %0d held, %0d queued, %0d released and not seen on dev_out%0d",
-                           s, held_total[s], header_queue[s].size(), expect_out[s].size(), s);
+                           s, held_total[s], header_queue[s].size(), expect_out[s].size() + egress_queue[s].size(), s);
           return 0;
         end
       end
@@ -1737,22 +1955,23 @@ package ars_model_pkg;
           for (int r = 0; r < TABLE_ROWS; r++) mix(load_table[s][m][r]);
         end
         mix(header_queue[s].size());
+        mix({r0_valid[s], r1_valid[s], r2_valid[s], r2_waiting[s], x1_valid[s], x1_flush[s], x1_lead[s],
+             egress_read_valid[s], egress_wait[s]});
+        mix(x1_ctx[s]);
         mix(held_total[s]);
-        mix(ctx_named[s]);
-        mix(release_list[s].size());
-        mix(restart_ctx[s]);
-        mix(restart_left[s]);
+        mix(request_ctx[s].size());
+        mix(egress_queue[s].size());
         mix(egress_credit[s]);
-        mix(egress_parked[s]);
         mix(expect_out[s].size());
+        mix(candidate[s][0]);
+        mix(candidate[s][1]);
         for (int c = 0; c < CONTEXTS; c++) begin
           mix(ctx_valid[s][c]);
           if (ctx_valid[s][c]) begin
             mix(ctx_expect[s][c]);
-            mix(ctx_held[s][c]);
-            mix(ctx_hold_start[s][c]);
-            mix(ctx_last_op[s][c]);
-            mix({ctx_fired[s][c], ctx_expiry_queued[s][c]});
+            mix(ctx_count[s][c]);
+            mix(ctx_timer[s][c]);
+            mix({ctx_releasing[s][c], ctx_pending[s][c], ctx_expired[s][c]});
           end
         end
       end

@@ -208,8 +208,10 @@ module hanley_ars_tb;
   int          cut_count;
   int          link_cells [ALL_LINKS];
 
-  // Sequence numbers of watched flows as they leave on dev_out
-  int          departed [int][$];
+  // Sequence numbers of watched flows as they leave on dev_out, and the
+  // cycles in which they leave
+  int          departed    [int][$];
+  int          departed_at [int][$];
 
   // Figures
   int          window_from;
@@ -380,13 +382,25 @@ module hanley_ars_tb;
   endfunction
 
   function automatic void watch_flow(int src, int dest);
-    departed[flow_key(src, dest)] = {};
+    departed[flow_key(src, dest)]    = {};
+    departed_at[flow_key(src, dest)] = {};
   endfunction
 
   function automatic void note_departure(cell_t c);
     int key;
     key = flow_key(cell_source(c), cell_dest(c));
-    if (departed.exists(key)) departed[key].push_back(cell_sequence(c));
+    if (departed.exists(key)) begin
+      departed[key].push_back(cell_sequence(c));
+      departed_at[key].push_back(cycle);
+    end
+  endfunction
+
+  // The cycle in which cell q of a watched flow left, or -1
+  function automatic int departure_cycle(int src, int dest, int q);
+    int key;
+    key = flow_key(src, dest);
+    foreach (departed[key][j]) if (departed[key][j] == q) return departed_at[key][j];
+    return -1;
   endfunction
 
   function automatic number_list_t span(int from, int to);
@@ -460,8 +474,6 @@ module hanley_ars_tb;
       ring_seen_started = u_ring.responses_started;
       models.close_write(ring_must_land);
       void'(models.primary().read_register(ring_node, ring_addr, ring_high));
-      if (ring_node != 0 && ring_addr == SL_FLUSHES) ring_high += models.primary().flushes_empty[ring_node - 1];
-      if (ring_node != 0 && ring_addr == SL_TIMEOUTS) ring_high += models.primary().timeouts_empty[ring_node - 1];
     end
   endfunction
 
@@ -739,6 +751,7 @@ module hanley_ars_tb;
   // used up, the node's verdict on the address and the data of section 6.
   task automatic ring_access(input int node, input bit write, input int addr, input logic [31:0] data,
                              output logic [31:0] value);
+    /*verilator no_inline_task*/
     logic [7:0]  command;
     logic [31:0] want;
     bit          exists;
@@ -797,17 +810,20 @@ module hanley_ars_tb;
   endtask
 
   task automatic ring_write(int node, int addr, logic [31:0] data);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     ring_access(node, 1, addr, data, value);
   endtask
 
   task automatic ring_read(int node, int addr);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     ring_access(node, 0, addr, 0, value);
   endtask
 
   // A frame whose hop count passes every node
   task automatic ring_pass_through(int hop);
+    /*verilator no_inline_task*/
     bit got;
     ring_track = 0;
     u_ring.send({2'b00, 1'b0, 1'b0, 1'b0, 3'(hop)}, 8'h02, 32'h1234_5678);
@@ -822,10 +838,12 @@ module hanley_ars_tb;
   // ==========================================================================
 
   task automatic wait_cycles(int n);
+    /*verilator no_inline_task*/
     repeat (n) @(posedge clk_core);
   endtask
 
   task automatic wait_open();
+    /*verilator no_inline_task*/
     int limit;
     limit = 0;
     while (!(models.primary().open && rst_core_n)) begin
@@ -836,6 +854,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic power_up();
+    /*verilator no_inline_task*/
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     wait_cycles(12);
@@ -849,6 +868,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic core_reset(int cycles);
+    /*verilator no_inline_task*/
     @(posedge clk_core);
     #0.1;
     rst_core_n = 1'b0;
@@ -877,6 +897,7 @@ module hanley_ars_tb;
   // Drain: every cell that went in must come out, and the model must agree
   // that nothing is left inside
   task automatic drain(int limit);
+    /*verilator no_inline_task*/
     string what;
     int    waited;
     stop_traffic();
@@ -931,6 +952,7 @@ module hanley_ars_tb;
 
   // Every register of every node, against the model after reset
   task automatic check_registers();
+    /*verilator no_inline_task*/
     ring_read(0, TOP_STATUS);
     ring_read(0, TOP_EPOCH_LENGTH);
     ring_read(0, TOP_SCRATCH);
@@ -972,12 +994,14 @@ module hanley_ars_tb;
   // Epoch-length writes are made early in an epoch, so that wherever in
   // their window they land, no boundary moves
   task automatic wait_epoch_start();
+    /*verilator no_inline_task*/
     while (!(models.primary().top_epoch_count inside {[20:120]} &&
              models.primary().slice_epoch_count[2] inside {[20:120]}))
       @(posedge clk_core);
   endtask
 
   task automatic check_counters();
+    /*verilator no_inline_task*/
     for (int i = 0; i < PORTS; i++) begin
       ring_read(0, TOP_INGRESS + i);
       ring_read(0, TOP_EGRESS + i);
@@ -990,6 +1014,7 @@ module hanley_ars_tb;
 
   // Isolated cells on an idle fabric, through every port and link
   task automatic run_latency();
+    /*verilator no_inline_task*/
     max_cycles = 20000;
     power_up();
     fork
@@ -1021,6 +1046,7 @@ module hanley_ars_tb;
   // to 48 cycles and drift, so that cells overtake earlier cells of their
   // flow and are held.
   task automatic run_workload();
+    /*verilator no_inline_task*/
     int idle_from;
     int idle_cycles;
     int least_share;
@@ -1076,10 +1102,155 @@ module hanley_ars_tb;
     if (least_share < 25)
       bench_fail($sformatf("only %0d%% of the received cells were held, where the workload holds a quarter",
                            least_share));
+    skew_at_cap();
+    one_cell_per_context();
+    drain(2000);
+  endtask
+
+  // Slice 0's counters that the engine cases judge, read through the ring
+  typedef struct {
+    logic [31:0] flushes;
+    logic [31:0] timeouts;
+    logic [31:0] late;
+  } engine_counts_t;
+
+  task automatic read_engine_counts(output engine_counts_t counts);
+    /*verilator no_inline_task*/
+    ring_access(1, 0, SL_FLUSHES, 0, counts.flushes);
+    ring_access(1, 0, SL_TIMEOUTS, 0, counts.timeouts);
+    ring_access(1, 0, SL_LATE_CELLS, 0, counts.late);
+  endtask
+
+  task automatic expect_counts(string name, engine_counts_t earlier, int flushes, int timeouts, int late);
+    /*verilator no_inline_task*/
+    engine_counts_t after;
+    read_engine_counts(after);
+    if (after.flushes - earlier.flushes != flushes || after.timeouts - earlier.timeouts != timeouts ||
+        after.late - earlier.late != late)
+      bench_fail($sformatf("%s counted %0d flushes, %0d timeouts and %0d late cells, not %0d, %0d and %0d", name,
+                           after.flushes - earlier.flushes, after.timeouts - earlier.timeouts,
+                           after.late - earlier.late, flushes, timeouts, late));
+  endtask
+
+  // Finding 22: the example of the specification's order section, one
+  // source at the full rate over eight links with link 0 late by 24
+  // cycles, while dev_out0 is not ready for 2,000 cycles. The slice keeps
+  // its credits, cells wait at the link partners past the hold timeout,
+  // and every cell must still leave in order, none late and none flushed.
+  task automatic long_stall_with_gap();
+    /*verilator no_inline_task*/
+    localparam int SOURCE = 90;
+    localparam int DEST   = 50;
+    localparam int CELLS  = 320;
+    engine_counts_t counts;
+    int             start_at;
+    announce("backpressure/long_stall_with_gap");
+    ring_write(1, SL_HOLD_TIMEOUT, 1024);
+    watch_flow(SOURCE, DEST);
+    flow_cells(0, SOURCE, DEST, 0, 0, 0);
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    start_at = cycle + 4;
+    for (int k = 1; k <= CELLS; k++)
+      send_rx(k % LINKS, make_rx_cell(SOURCE, DEST, k, 0, 0, 0, 0), start_at + k + ((k % LINKS == 0) ? 24 : 0) - cycle);
+    sink[0].stall_from = start_at + 30;
+    sink[0].stall_to   = start_at + 2030;
+    wait_cycles(2100);
+    wait_quiet(0, 1200);
+    expect_order(SOURCE, DEST, span(0, CELLS));
+    expect_counts("the long stall with a gap", counts, 0, 0, 0);
+  endtask
+
+  // Finding 25: one source at the full rate over the eight links of slice
+  // 0, with link 0 late by 38, 39 and 40 cycles. Up to 39 the held count
+  // stays below the cap and a cell leaves in every cycle. At 40 it reaches
+  // the cap, headers wait for the run, and the rate falls to about 889
+  // cells per 1,000 cycles, all in order and without a flush.
+  task automatic skew_at_cap();
+    /*verilator no_inline_task*/
+    localparam int SOURCE = 96;
+    localparam int DEST   = 62;
+    localparam int CELLS  = 1200;
+    announce("workload/skew_at_cap");
+    for (int skew = 38; skew <= 40; skew++) begin
+      engine_counts_t counts;
+      int             src;
+      int             start_at;
+      int             rate;
+      src = SOURCE + skew - 38;
+      watch_flow(src, DEST);
+      flow_cells(0, src, DEST, 0, 0, 0);
+      wait_quiet(0, 400);
+      read_engine_counts(counts);
+      start_at = cycle + 4;
+      for (int k = 1; k <= CELLS; k++)
+        send_rx(k % LINKS, make_rx_cell(src, DEST, k, 0, 0, 0, 0), start_at + k + ((k % LINKS == 0) ? skew : 0) - cycle);
+      wait_cycles(start_at + CELLS + 200 - cycle);
+      wait_quiet(0, 1500);
+      rate = 0;
+      foreach (departed_at[flow_key(src, DEST)][j])
+        if (departed_at[flow_key(src, DEST)][j] >= start_at + 200 && departed_at[flow_key(src, DEST)][j] < start_at + 1200) rate++;
+      $display("FIGURE skew_%0d_cells_per_kcycle %0d", skew, rate);
+      expect_order(src, DEST, span(0, CELLS));
+      expect_counts($sformatf("a skew of %0d cycles", skew), counts, 0, 0, 0);
+      if (skew < 40 && rate < 995)
+        bench_fail($sformatf("link 0 late by %0d cycles gave %0d cells per 1,000 cycles, not one per cycle", skew, rate));
+      if (skew == 40 && (rate < 870 || rate > 910))
+        bench_fail($sformatf("link 0 late by 40 cycles gave %0d cells per 1,000 cycles, not about 889", rate));
+    end
+  endtask
+
+  // Finding 25: 32 contexts hold one cell each at offset 1 and the three
+  // youngest a second, 35 in all. Each of eight further holds, into the
+  // youngest context, flushes the oldest one-cell context and waits four
+  // cycles at the cap for it: X0, the flush's first cycle, the step over e
+  // and the release. The passed cells 0 of the flushed contexts are late.
+  task automatic one_cell_per_context();
+    /*verilator no_inline_task*/
+    localparam int FIRST = 200;
+    localparam int DEST  = 63;
+    localparam int MORE  = 8;
+    engine_counts_t counts;
+    int             waits;
+    int             victims [$];
+    announce("workload/one_cell_per_context");
+    free_contexts();
+    ring_write(1, SL_HOLD_TIMEOUT, 4095);
+    clear_cap_victims();
+    read_engine_counts(counts);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      watch_flow(FIRST + k, DEST);
+      send_rx(k % LINKS, make_rx_cell(FIRST + k, DEST, 1, 0, 0, 0, 0), 2 + 2 * k);
+    end
+    wait_held(CONTEXTS, "cells held one to a context");
+    for (int k = 0; k < MORE; k++) victims.push_back(models.primary().find_context(0, FIRST + k, DEST));
+    for (int k = CONTEXTS - 3; k < CONTEXTS; k++) flow_cells(k % LINKS, FIRST + k, DEST, 2, 2, 0);
+    wait_held(HOLD_CAP, "cells held up to the cap");
+    waits = models.primary().cap_waits[0];
+    flow_cells(7, FIRST + CONTEXTS - 1, DEST, 3, 2 + MORE, 0);
+    wait_cycles(8 * MORE + 40);
+    wait_held(HOLD_CAP, "cells held after the holds at the cap");
+    if (models.primary().cap_waits[0] - waits != 4 * MORE)
+      bench_fail($sformatf("%0d holds at the cap waited %0d cycles, not four each", MORE,
+                           models.primary().cap_waits[0] - waits));
+    for (int c = 0; c < CONTEXTS; c++)
+      if (models.primary().cap_victim[0][c] != (c inside {victims}))
+        bench_fail($sformatf("context %0d was %0sflushed by the cap", c, models.primary().cap_victim[0][c] ? "" : "not "));
+    for (int k = 0; k < CONTEXTS; k++) flow_cells(k % LINKS, FIRST + k, DEST, 0, 0, 0);
+    wait_quiet(0, 800);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (k < MORE) expect_order(FIRST + k, DEST, '{1, 0});
+      else if (k == CONTEXTS - 1) expect_order(FIRST + k, DEST, span(0, 2 + MORE));
+      else if (k >= CONTEXTS - 3) expect_order(FIRST + k, DEST, span(0, 2));
+      else expect_order(FIRST + k, DEST, span(0, 1));
+    end
+    expect_counts("holds at the cap, one cell to a context", counts, MORE, 0, MORE);
+    ring_write(1, SL_HOLD_TIMEOUT, 1024);
   endtask
 
   // Random egress back-pressure, slow link partners and skewed links
   task automatic run_backpressure();
+    /*verilator no_inline_task*/
     max_cycles = 30000;
     power_up();
     for (int i = 0; i < PORTS; i++) begin
@@ -1101,6 +1272,8 @@ module hanley_ars_tb;
     sink[3].stall_to   = cycle + 500;
     wait_cycles(3000);
     drain(6000);
+    long_stall_with_gap();
+    drain(2000);
     check_counters();
   endtask
 
@@ -1110,11 +1283,13 @@ module hanley_ars_tb;
 
   // Cells of one flow, in the order given, on one link of slice 0
   task automatic flow_cells(int link, int src, int dest, int from, int to, int delay);
+    /*verilator no_inline_task*/
     for (int q = from; q <= to; q++)
       send_rx(link, make_rx_cell(src, dest, q % 4096, q == 0, 0, 0, 0), delay);
   endtask
 
   task automatic wait_quiet(int s, int limit);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (1) begin
@@ -1122,7 +1297,7 @@ module hanley_ars_tb;
       busy = 0;
       for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
       if (!busy && models.primary().header_wait[s].size() == 0 && models.primary().header_queue[s].size() == 0 &&
-          models.primary().release_list[s].size() == 0 && models.primary().expect_out[s].size() == 0 &&
+          models.primary().engine_quiet(s) && models.primary().expect_out[s].size() == 0 &&
           models.primary().held_total[s] == 0)
         break;
       wait_cycles(8);
@@ -1131,7 +1306,289 @@ module hanley_ars_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Two-path engine cases on slice 0
+  // --------------------------------------------------------------------------
+
+  // P10, P11: expiries with the header queue empty. At HOLD_TIMEOUT 1 a
+  // timer stands at the timeout from the cycle after its first hold, so
+  // only the rules that an expiry counts as queued until R2 takes it, and
+  // a context as releasing from its request, keep a second expiry and a
+  // second request away. One source expects 1 and holds 2 and 3, two open
+  // contexts at e = 0 with cell 1. Each context is flushed once, and each
+  // passed cell then leaves late. The same follows at HOLD_TIMEOUT 1024.
+  task automatic expiry_in_pipeline();
+    /*verilator no_inline_task*/
+    localparam int DEST = 19;
+    engine_counts_t counts;
+    int held_off;
+    announce("reorder/expiry_in_pipeline");
+    announce("reorder/expiry_at_flush_request");
+    for (int f = 330; f <= 333; f++) watch_flow(f, DEST);
+    flow_cells(0, 330, DEST, 0, 0, 0);
+    flow_cells(1, 333, DEST, 0, 0, 0);
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    held_off = models.primary().expiries_held_off[0];
+
+    ring_write(1, SL_HOLD_TIMEOUT, 1);
+    flow_cells(1, 330, DEST, 2, 2, 0);
+    flow_cells(2, 330, DEST, 3, 3, 0);
+    flow_cells(3, 331, DEST, 1, 1, 0);
+    flow_cells(4, 332, DEST, 1, 1, 0);
+    wait_quiet(0, 400);
+    if (models.primary().expiries_held_off[0] == held_off)
+      bench_fail("no expiry was held off by its context's own flush request");
+    flow_cells(1, 330, DEST, 1, 1, 0);
+    flow_cells(3, 331, DEST, 0, 0, 0);
+    flow_cells(4, 332, DEST, 0, 0, 0);
+    wait_quiet(0, 400);
+    expect_order(330, DEST, '{0, 2, 3, 1});
+    expect_order(331, DEST, '{1, 0});
+    expect_order(332, DEST, '{1, 0});
+    expect_counts("expiries at HOLD_TIMEOUT 1", counts, 0, 3, 3);
+
+    read_engine_counts(counts);
+    ring_write(1, SL_HOLD_TIMEOUT, 1024);
+    flow_cells(5, 333, DEST, 2, 2, 0);
+    flow_cells(6, 333, DEST, 3, 3, 0);
+    wait_cycles(1100);
+    wait_quiet(0, 400);
+    flow_cells(5, 333, DEST, 1, 1, 0);
+    wait_quiet(0, 400);
+    expect_order(333, DEST, '{0, 2, 3, 1});
+    expect_counts("an expiry at HOLD_TIMEOUT 1024", counts, 0, 1, 1);
+  endtask
+
+  function automatic void clear_cap_victims();
+    foreach (models.cands[i])
+      for (int s = 0; s < SLICES; s++)
+        for (int c = 0; c < CONTEXTS; c++) models.cands[i].cap_victim[s][c] = 0;
+  endfunction
+
+  // Finding 26: twenty idle contexts whose idle timers run well past the
+  // hold timers of five contexts that hold 35 cells. A header at the cap
+  // flushes the oldest holder once, and never an idle context.
+  task automatic cap_with_idle_contexts();
+    /*verilator no_inline_task*/
+    localparam int DEST = 33;
+    engine_counts_t counts;
+    int             oldest;
+    announce("reorder/cap_with_idle_contexts");
+    ring_write(1, SL_HOLD_TIMEOUT, 4095);
+    clear_cap_victims();
+    for (int f = 0; f < 20; f++) flow_cells(f % LINKS, 340 + f, DEST, 0, 0, 0);
+    for (int k = 0; k < 6; k++) begin
+      watch_flow(360 + k, DEST);
+      flow_cells(k, 360 + k, DEST, 0, 0, 0);
+    end
+    wait_quiet(0, 400);
+    wait_cycles(400);
+    read_engine_counts(counts);
+    for (int k = 0; k < 5; k++)
+      for (int q = 2; q <= 8; q++) send_rx((k + q) % LINKS, make_rx_cell(360 + k, DEST, q, 0, 0, 0, 0), 20 * k);
+    wait_held(HOLD_CAP, "cells held by five contexts");
+    oldest = models.primary().find_context(0, 360, DEST);
+    flow_cells(6, 365, DEST, 2, 2, 0);
+    wait_cycles(60);
+    for (int c = 0; c < CONTEXTS; c++)
+      if (models.primary().cap_victim[0][c] && c != oldest)
+        bench_fail($sformatf("the hold cap flushed context %0d, not the oldest holder %0d", c, oldest));
+    if (!models.primary().cap_victim[0][oldest]) bench_fail("the hold cap never flushed the oldest holder");
+    for (int k = 0; k < 6; k++) flow_cells(k, 360 + k, DEST, 1, 1, 0);
+    wait_quiet(0, 600);
+    expect_order(360, DEST, '{0, 2, 3, 4, 5, 6, 7, 8, 1});
+    for (int k = 1; k < 5; k++) expect_order(360 + k, DEST, span(0, 8));
+    expect_order(365, DEST, span(0, 2));
+    expect_counts("the cap beside idle contexts", counts, 1, 0, 1);
+    ring_write(1, SL_HOLD_TIMEOUT, 200);
+  endtask
+
+  // Context D holds 34 cells behind its cell 2, and context C holds one.
+  task automatic fill_to_cap(int d, int c, int dest, int c_number);
+    /*verilator no_inline_task*/
+    for (int q = 3; q <= 36; q++) send_rx(q % LINKS, make_rx_cell(d, dest, q, 0, 0, 0, 0), 0);
+    send_rx(7, make_rx_cell(c, dest, c_number, 0, 0, 0, 0), 40);
+    wait_held(HOLD_CAP, "cells held up to the cap");
+  endtask
+
+  // Finding 27 and P9. C's cell 1 requests a run of its cell 2 while 35
+  // cells are held, and in the next cycle C's cell 3 waits at the cap with
+  // the run queued, so nothing is flushed. In the cycle in which X1
+  // releases cell 2, and the run would end, the cap leaves that release
+  // out, cell 3 is held, and the run takes it in turn: cell 3 leaves in
+  // the cycle after cell 2. Then the same with a header of a third
+  // context G, which waits for C's run and is held, with no flush.
+  task automatic wait_at_cap_during_run();
+    /*verilator no_inline_task*/
+    localparam int D    = 370;
+    localparam int C    = 371;
+    localparam int G    = 372;
+    localparam int DEST = 35;
+    engine_counts_t counts;
+    int             waits;
+    int             at_two;
+    int             at_three;
+    announce("reorder/wait_at_cap_during_run");
+    ring_write(1, SL_HOLD_TIMEOUT, 4095);
+    for (int f = D; f <= G; f++) begin
+      watch_flow(f, DEST);
+      flow_cells(f - D, f, DEST, 0, 0, 0);
+    end
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    fill_to_cap(D, C, DEST, 2);
+    waits = models.primary().cap_waits[0];
+    send_rx(1, make_rx_cell(C, DEST, 1, 0, 0, 0, 0), 4);
+    send_rx(2, make_rx_cell(C, DEST, 3, 0, 0, 0, 0), 4);
+    wait_departed(C, DEST, 4, 200);
+    at_two   = departure_cycle(C, DEST, 2);
+    at_three = departure_cycle(C, DEST, 3);
+    if (models.primary().cap_waits[0] == waits) bench_fail("C's cell 3 never waited at the cap");
+    if (at_three != at_two + 1)
+      bench_fail($sformatf("C's cell 3 left in cycle %0d, cell 2 in cycle %0d", at_three, at_two));
+
+    announce("reorder/hold_cap_behind_run");
+    wait_held(HOLD_CAP - 1, "cells held after C's run");
+    send_rx(7, make_rx_cell(C, DEST, 5, 0, 0, 0, 0), 0);
+    wait_held(HOLD_CAP, "cells held up to the cap");
+    waits = models.primary().cap_waits[0];
+    send_rx(1, make_rx_cell(C, DEST, 4, 0, 0, 0, 0), 4);
+    send_rx(2, make_rx_cell(G, DEST, 2, 0, 0, 0, 0), 4);
+    wait_departed(C, DEST, 6, 200);
+    wait_held(HOLD_CAP, "cells held with G's cell 2");
+    if (models.primary().cap_waits[0] == waits) bench_fail("G's cell 2 never waited at the cap");
+    flow_cells(3, G, DEST, 1, 1, 0);
+    flow_cells(4, D, DEST, 2, 2, 0);
+    wait_quiet(0, 600);
+    expect_order(D, DEST, span(0, 36));
+    expect_order(C, DEST, span(0, 5));
+    expect_order(G, DEST, span(0, 2));
+    expect_counts("holds at the cap behind runs", counts, 0, 0, 0);
+    ring_write(1, SL_HOLD_TIMEOUT, 200);
+  endtask
+
+  // Findings 28 and P8 at HOLD_TIMEOUT 10. F expects 0 and holds cell 2000,
+  // whose expiry flush passes 31 empty blocks of 64 and two of 8 and takes
+  // 36 cycles. Meanwhile G's cell 1 closes its gap, and G's run waits in
+  // the release queue until the flush ends, while its restarted timer
+  // passes the timeout without queuing an expiry. F's second flush holds
+  // cells spread over blocks and ends on a number that closes a block of
+  // 8, and the next number must then leave in order.
+  task automatic flush_far_offset();
+    /*verilator no_inline_task*/
+    localparam int F    = 380;
+    localparam int G    = 381;
+    localparam int DEST = 37;
+    engine_counts_t counts;
+    int             hold_from;
+    int             held_off;
+    int             far;
+    int             run;
+    int             spread;
+    ars_ref_model   m;
+    announce("reorder/flush_far_offset");
+    announce("reorder/expiry_during_queued_run");
+    watch_flow(F, DEST);
+    watch_flow(G, DEST);
+    send_rx(0, make_rx_cell(F, DEST, 4095, 1, 0, 0, 0), 0);
+    flow_cells(1, G, DEST, 0, 0, 0);
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    ring_write(1, SL_HOLD_TIMEOUT, 10);
+    held_off = models.primary().expiries_held_off[0];
+
+    flow_cells(0, F, DEST, 2000, 2000, 0);
+    hold_start_of(F, DEST, hold_from);
+    send_rx(1, make_rx_cell(G, DEST, 2, 0, 0, 0, 0), hold_from + 12 - cycle);
+    send_rx(2, make_rx_cell(G, DEST, 1, 0, 0, 0, 0), hold_from + 12 - cycle);
+    wait_quiet(0, 400);
+    m   = models.primary();
+    far = -1;
+    run = -1;
+    foreach (m.releases[0][j]) begin
+      if (m.releases[0][j].ctx_index == m.find_context(0, F, DEST) && m.releases[0][j].flush) far = j;
+      if (m.releases[0][j].ctx_index == m.find_context(0, G, DEST) && !m.releases[0][j].flush) run = j;
+    end
+    if (far < 0 || run < 0) bench_fail("the far flush or G's run never ran");
+    if (m.releases[0][far].ended - m.releases[0][far].started + 1 != 36 || m.releases[0][far].cells != 1)
+      bench_fail($sformatf("the flush of cell 2000 from e = 0 took %0d cycles for %0d cells, not 36 for one",
+                           m.releases[0][far].ended - m.releases[0][far].started + 1, m.releases[0][far].cells));
+    if (m.releases[0][run].requested >= m.releases[0][far].ended ||
+        m.releases[0][run].started != m.releases[0][far].ended + 1)
+      bench_fail($sformatf("G's run, requested in %0d, started in %0d and not in the cycle after the flush ended (%0d)",
+                           m.releases[0][run].requested, m.releases[0][run].started, m.releases[0][far].ended));
+    if (m.expiries_held_off[0] == held_off) bench_fail("G's timer never reached the timeout while its run waited");
+
+    flow_cells(3, F, DEST, 1000, 1000, 0);
+    flow_cells(3, F, DEST, 2001, 2001, 10);
+    wait_quiet(0, 400);
+    send_rx(4, make_rx_cell(F, DEST, 2007, 0, 0, 0, 0), 0);
+    send_rx(5, make_rx_cell(F, DEST, 2022, 0, 0, 0, 0), 0);
+    send_rx(6, make_rx_cell(F, DEST, 2302, 0, 0, 0, 0), 0);
+    send_rx(7, make_rx_cell(F, DEST, 3015, 0, 0, 0, 0), 0);
+    wait_quiet(0, 600);
+    m      = models.primary();
+    spread = m.releases[0].size() - 1;
+    if (!m.releases[0][spread].flush || m.releases[0][spread].cells != 4 ||
+        m.releases[0][spread].ended - m.releases[0][spread].started + 1 > 34 + 15 * 4)
+      bench_fail($sformatf("the flush of four spread cells took %0d cycles",
+                           m.releases[0][spread].ended - m.releases[0][spread].started + 1));
+    flow_cells(4, F, DEST, 3016, 3016, 0);
+    flow_cells(5, F, DEST, 2003, 2003, 10);
+    wait_quiet(0, 400);
+    expect_order(F, DEST, '{4095, 2000, 1000, 2001, 2007, 2022, 2302, 3015, 3016, 2003});
+    expect_order(G, DEST, span(0, 2));
+    expect_counts("far flushes", counts, 0, 2, 2);
+    ring_write(1, SL_HOLD_TIMEOUT, 200);
+  endtask
+
+  // P6: cells 1, 0 and 2 reach R2 in cycles t, t + 1 and t + 3. Cell 1
+  // opens the context at e = 0, cell 0 requests a run of it, and the run
+  // releases cell 1 in the cycle in which R2 holds cell 2, which it must
+  // see and release in turn.
+  task automatic run_meets_hold_ahead();
+    /*verilator no_inline_task*/
+    localparam int H    = 385;
+    localparam int DEST = 39;
+    int forwards;
+    announce("reorder/run_meets_hold_ahead");
+    watch_flow(H, DEST);
+    forwards = models.primary().forwards[0];
+    send_rx(0, make_rx_cell(H, DEST, 1, 0, 0, 0, 0), 4);
+    send_rx(1, make_rx_cell(H, DEST, 0, 1, 0, 0, 0), 4);
+    send_rx(2, make_rx_cell(H + 1, DEST, 0, 1, 0, 0, 0), 4);
+    send_rx(3, make_rx_cell(H, DEST, 2, 0, 0, 0, 0), 4);
+    wait_quiet(0, 400);
+    expect_order(H, DEST, span(0, 2));
+    if (models.primary().forwards[0] == forwards) bench_fail("the run never saw R2's hold of the same cycle");
+  endtask
+
+  // P7: cell 1 opens a context at e = 0 and expires. Cell 0 reaches R2
+  // while the context is releasing and before the flush passes 0, so it
+  // joins the flush and leaves ahead of cell 1, and nothing is late.
+  task automatic cell_at_e_during_flush();
+    /*verilator no_inline_task*/
+    localparam int J    = 387;
+    localparam int DEST = 41;
+    engine_counts_t counts;
+    int             hold_from;
+    int             joins;
+    announce("reorder/cell_at_e_during_flush");
+    watch_flow(J, DEST);
+    read_engine_counts(counts);
+    joins = models.primary().joins[0];
+    flow_cells(0, J, DEST, 1, 1, 0);
+    hold_start_of(J, DEST, hold_from);
+    send_rx(1, make_rx_cell(J, DEST, 0, 1, 0, 0, 0), hold_from + 200 + 6 - 13 - cycle);
+    wait_quiet(0, 600);
+    expect_order(J, DEST, span(0, 1));
+    if (models.primary().joins[0] == joins) bench_fail("cell 0 did not join the flush of its context");
+    expect_counts("a cell at e during its flush", counts, 0, 1, 0);
+  endtask
+
   task automatic run_reorder();
+    /*verilator no_inline_task*/
     int ctx;
     int hold_from;
     max_cycles = 40000;
@@ -1174,9 +1631,11 @@ module hanley_ars_tb;
     wait_cycles(500);
     wait_quiet(0, 1500);
 
-    // A header and an expiry on one context: the gap is filled while the
-    // egress port stalls, so the header waits in the queue when the timer
-    // expires, and must still be taken first
+    // A hold timer and an egress stall: the gap is filled while dev_out0
+    // stalls past the hold timeout. The timer stands still in every cycle
+    // in which the egress read waits for a credit, so no expiry is queued
+    // and cell 1 releases cells 2 and 3 behind it.
+    watch_flow(310, 15);
     flow_cells(4, 310, 15, 0, 0, 0);
     wait_quiet(0, 400);
     flow_cells(4, 310, 15, 2, 3, 0);
@@ -1184,20 +1643,28 @@ module hanley_ars_tb;
     for (int w = 0; w < 200 && ctx < 0; w++) begin
       wait_cycles(1);
       ctx = models.primary().find_context(0, 310, 15);
-      if (ctx >= 0 && models.primary().ctx_held[0][ctx] == 0) ctx = -1;
+      if (ctx >= 0 && models.primary().held_count(0, ctx) == 0) ctx = -1;
     end
     if (ctx < 0) bench_fail("the expiry case never held its cells");
     hold_from = models.primary().ctx_hold_start[0][ctx];
     wait_cycles(hold_from + 110 - cycle);
-    sink[0].stall_from = cycle + 1;
-    sink[0].stall_to   = hold_from + 330;
-    flow_cells(5, 311, 15, 0, 11, 0);
-    wait_cycles(hold_from + 160 - cycle);
-    flow_cells(6, 310, 15, 1, 1, 0);
-    wait_cycles(hold_from + 200 - cycle);
-    if (models.primary().header_queue[0].size() < 2)
-      bench_fail("the expiry case did not find the header queue full at the expiry");
-    wait_quiet(0, 1500);
+    begin
+      int timeouts_before;
+      int waits_before;
+      timeouts_before = models.primary().timeouts[0];
+      waits_before    = models.primary().egress_waits[0];
+      sink[0].stall_from = cycle + 1;
+      sink[0].stall_to   = hold_from + 330;
+      flow_cells(5, 311, 15, 0, 11, 0);
+      wait_cycles(hold_from + 260 - cycle);
+      flow_cells(6, 310, 15, 1, 1, 0);
+      wait_quiet(0, 1500);
+      expect_order(310, 15, span(0, 3));
+      if (models.primary().egress_waits[0] - waits_before < 100 || models.primary().timeouts[0] != timeouts_before)
+        bench_fail($sformatf("the stall held the egress read %0d cycles and %0d expiries flushed cells",
+                             models.primary().egress_waits[0] - waits_before,
+                             models.primary().timeouts[0] - timeouts_before));
+    end
 
     // Window, late, duplicate and first-flag cases on one flow
     flow_cells(2, 320, 17, 0, 2, 0);
@@ -1221,6 +1688,13 @@ module hanley_ars_tb;
     for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 1, 1, 220);
     wait_quiet(0, 1500);
 
+    run_meets_hold_ahead();
+    cell_at_e_during_flush();
+    expiry_in_pipeline();
+    cap_with_idle_contexts();
+    wait_at_cap_during_run();
+    flush_far_offset();
+
     drain(3000);
     ring_read(1, SL_LATE_CELLS);
     ring_read(1, SL_TX_CELLS);
@@ -1230,6 +1704,7 @@ module hanley_ars_tb;
 
   // A flush or expiry of a context with nothing held may or may not count
   task automatic check_reorder_counters(int s);
+    /*verilator no_inline_task*/
     ring_read(s + 1, SL_FLUSHES);
     ring_read(s + 1, SL_TIMEOUTS);
   endtask
@@ -1245,6 +1720,7 @@ module hanley_ars_tb;
   endfunction
 
   task automatic context_sweep(bit invert);
+    /*verilator no_inline_task*/
     int dest;
     dest = invert ? 0 : 511;
 
@@ -1276,12 +1752,13 @@ module hanley_ars_tb;
 
   // Operations of one slice done, cells held aside
   task automatic wait_settled(int s, int limit);
+    /*verilator no_inline_task*/
     ars_ref_model m;
     for (int waited = 0; ; waited++) begin
       bit busy;
       m    = models.primary();
-      busy = m.header_wait[s].size() != 0 || m.header_queue[s].size() != 0 || m.release_list[s].size() != 0 ||
-             m.retake_valid[s] || m.expect_out[s].size() != 0;
+      busy = m.header_wait[s].size() != 0 || m.header_queue[s].size() != 0 || !m.engine_quiet(s) ||
+             m.expect_out[s].size() != 0;
       for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
       if (!busy) break;
       if (waited > limit) bench_fail($sformatf("slice %0d did not settle within %0d cycles", s, limit));
@@ -1290,6 +1767,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic hold_timeouts(int value);
+    /*verilator no_inline_task*/
     for (int s = 1; s <= SLICES; s++) ring_write(s, SL_HOLD_TIMEOUT, value);
   endtask
 
@@ -1300,7 +1778,7 @@ module hanley_ars_tb;
     int           offset;
     m      = models.primary();
     offset = 1;
-    while (m.ctx_held[s][c][(m.ctx_expect[s][c] + offset) & 15]) offset++;
+    while (m.is_held(s, c, m.ctx_expect[s][c] + offset)) offset++;
     send_rx(s*LINKS + c % LINKS, make_rx_cell(m.ctx_source[s][c], m.ctx_dest[s][c],
                                               (m.ctx_expect[s][c] + offset) % 4096, 0, 0, 0, 0), delay);
   endfunction
@@ -1308,6 +1786,7 @@ module hanley_ars_tb;
   // Every context holds a cell behind a gap and expires; the cell passed
   // by the expiry then arrives late
   task automatic context_expiries();
+    /*verilator no_inline_task*/
     int           timeouts_before [SLICES];
     number_list_t passed [SLICES];
     announce("contexts/every_context_expires");
@@ -1330,30 +1809,30 @@ module hanley_ars_tb;
     for (int s = 0; s < SLICES; s++) wait_quiet(s, 600);
   endtask
 
-  // Every context in turn is the longest holder when a cell would be the
-  // 36th held. Each cell goes to the youngest other holder with room, so
-  // the others keep their hold order, or to an empty context when no
-  // holder has room.
+  // Every context in turn is the cap's candidate when a cell would be the
+  // 36th held. Each cell goes to a context that the cap has emptied, whose
+  // timer then starts last, or else to the youngest holder but the oldest,
+  // whose timer a second cell does not restart.
   function automatic int next_holder(int s);
     ars_ref_model m;
     int           oldest;
     int           youngest;
     m        = models.primary();
+    for (int c = 0; c < CONTEXTS; c++)
+      if (m.ctx_valid[s][c] && m.held_count(s, c) == 0 && !m.ctx_releasing[s][c]) return c;
     oldest   = -1;
     youngest = -1;
     for (int c = 0; c < CONTEXTS; c++)
-      if (m.ctx_held[s][c] != 0 && (oldest < 0 || m.ctx_hold_start[s][c] < m.ctx_hold_start[s][oldest])) oldest = c;
+      if (m.held_count(s, c) != 0 && (oldest < 0 || m.ctx_timer[s][c] > m.ctx_timer[s][oldest])) oldest = c;
     for (int c = 0; c < CONTEXTS; c++)
-      if (m.ctx_held[s][c] != 0 && c != oldest && m.ctx_held[s][c] != 16'hffff &&
-          (youngest < 0 || m.ctx_hold_start[s][c] >= m.ctx_hold_start[s][youngest]))
+      if (m.held_count(s, c) != 0 && c != oldest &&
+          (youngest < 0 || m.ctx_timer[s][c] <= m.ctx_timer[s][youngest]))
         youngest = c;
-    if (youngest >= 0) return youngest;
-    for (int c = 0; c < CONTEXTS; c++)
-      if (m.ctx_valid[s][c] && m.ctx_held[s][c] == 0) return c;
-    return oldest;
+    return (youngest >= 0) ? youngest : oldest;
   endfunction
 
   task automatic cap_victims_in_turn();
+    /*verilator no_inline_task*/
     bit done;
     announce("contexts/every_context_cap_victim");
     hold_timeouts(4095);
@@ -1381,23 +1860,24 @@ module hanley_ars_tb;
       for (int c = 0; c < CONTEXTS; c++) begin
         ars_ref_model m;
         m = models.primary();
-        if (m.ctx_held[s][c] != 0)
+        if (m.held_count(s, c) != 0)
           send_rx(s*LINKS + c % LINKS, make_rx_cell(m.ctx_source[s][c], m.ctx_dest[s][c], m.ctx_expect[s][c], 0, 0, 0, 0), 0);
       end
     for (int s = 0; s < SLICES; s++) wait_quiet(s, 800);
   endtask
 
-  // A header that would be the 36th held cell makes the longest holder
-  // release across its gap, and waits in the engine through that release.
-  // Its own context holds nothing and its idle timeout runs out while the
-  // release stands still behind a stalled egress port. The header names
-  // that context all the while, so the context must stay: the header is
-  // held there when taken again, and its flow leaves in order. Every slice
-  // runs the case at once, each with sources of its own.
+  // A header that would be the 36th held cell waits in R2, and the longest
+  // holder is flushed across its gap. Its own context holds nothing, and
+  // the egress port stalls while the flush runs, which must hold neither
+  // path up: the header is held once the flush releases its first cell,
+  // and its flow leaves in order. Every slice runs the case at once, each
+  // with sources of its own.
   task automatic cap_flush_keeps_waiting_context();
+    /*verilator no_inline_task*/
     localparam int DEST = 60;
     localparam int IDLE = 200;
     int from;
+    int holder [SLICES];
     announce("contexts/cap_flush_keeps_waiting_context");
     for (int s = 0; s < SLICES; s++) ring_write(s + 1, SL_IDLE_TIMEOUT, IDLE);
     wait_cycles(IDLE + 50);
@@ -1426,6 +1906,7 @@ module hanley_ars_tb;
         if (w > 300) bench_fail($sformatf("slice %0d holds %0d cells, not %0d", s, models.primary().held_total[s], HOLD_CAP));
         wait_cycles(1);
       end
+    for (int s = 0; s < SLICES; s++) holder[s] = models.primary().find_context(s, cap_source(s, 1), DEST);
 
     // Cell 99 opens the waiting flow's context with e = 100 and leaves;
     // cell 102 then finds the cap
@@ -1451,8 +1932,8 @@ module hanley_ars_tb;
 
     for (int s = 0; s < SLICES; s++) begin
       number_list_t holder;
-      if (models.primary().retake_kept[s] == 0)
-        bench_fail($sformatf("slice %0d: the idle timeout never ran out during the hold cap release", s));
+      if (holder[s] < 0 || !models.primary().cap_victim[s][holder[s]])
+        bench_fail($sformatf("slice %0d: the longest holder was not the hold cap's candidate", s));
       holder = span(2, 16);
       holder.push_front(0);
       expect_order(cap_source(s, 0), DEST, span(99, 102));
@@ -1469,6 +1950,7 @@ module hanley_ars_tb;
   endfunction
 
   task automatic run_contexts();
+    /*verilator no_inline_task*/
     max_cycles = 30000;
     power_up();
     announce("contexts/every_position_keys_set");
@@ -1490,23 +1972,63 @@ module hanley_ars_tb;
   // --------------------------------------------------------------------------
 
   task automatic announce(string name);
+    /*verilator no_inline_task*/
     $display("case %s from cycle %0d", name, cycle);
   endtask
 
   // The hold start of a context that holds cells, from the model
   task automatic hold_start_of(int src, int dest, output int from);
+    /*verilator no_inline_task*/
     int ctx;
     ctx = -1;
     for (int w = 0; w < 300 && ctx < 0; w++) begin
       wait_cycles(1);
       ctx = models.primary().find_context(0, src, dest);
-      if (ctx >= 0 && models.primary().ctx_held[0][ctx] == 0) ctx = -1;
+      if (ctx >= 0 && models.primary().held_count(0, ctx) == 0) ctx = -1;
     end
     if (ctx < 0) bench_fail($sformatf("source %0d never held a cell", src));
     from = models.primary().ctx_hold_start[0][ctx];
   endtask
 
+  // P2: eight contexts open in consecutive R2 cycles, and each gets cell 2
+  // about one idle timeout later, in the reverse order of links. Whatever
+  // the phase of the links, one context's idle timer runs out in the cycle
+  // in which its cell 2 is in R1 or R2, and the operation must keep it:
+  // the cell is held there and cell 1 then releases both in order.
+  task automatic idle_free_meets_hold();
+    /*verilator no_inline_task*/
+    localparam int IDLE  = 200;
+    localparam int FIRST = 415;
+    localparam int DEST  = 28;
+    int opened;
+    int holds_before;
+    int ctx;
+    announce("reorder/idle_free_meets_hold");
+    ring_write(1, SL_IDLE_TIMEOUT, IDLE);
+    holds_before = models.primary().idle_holds;
+    for (int k = 0; k < LINKS; k++) begin
+      watch_flow(FIRST + k, DEST);
+      flow_cells(k, FIRST + k, DEST, 0, 0, 0);
+    end
+    ctx = -1;
+    for (int w = 0; w < 300 && ctx < 0; w++) begin
+      wait_cycles(1);
+      ctx = models.primary().find_context(0, FIRST, DEST);
+    end
+    if (ctx < 0) bench_fail("the idle case never opened its contexts");
+    opened = models.primary().ctx_hold_start[0][ctx];
+    for (int k = 0; k < LINKS; k++)
+      send_rx(LINKS - 1 - k, make_rx_cell(FIRST + k, DEST, 2, 0, 0, 0, 0), opened + IDLE - 13 - cycle);
+    wait_cycles(opened + IDLE + 40 - cycle);
+    if (models.primary().idle_holds == holds_before)
+      bench_fail("no cell was held in a context in the cycle in which its idle timer ran out");
+    for (int k = 0; k < LINKS; k++) flow_cells(k, FIRST + k, DEST, 1, 1, 0);
+    wait_quiet(0, 600);
+    ring_write(1, SL_IDLE_TIMEOUT, 4095);
+  endtask
+
   task automatic run_protocol();
+    /*verilator no_inline_task*/
     int hold_from;
     max_cycles = 30000;
     power_up();
@@ -1569,69 +2091,58 @@ module hanley_ars_tb;
     wait_cycles(300);
     wait_quiet(0, 600);
 
-    // M3: the gap closes while the expiry waits behind it in the queue; the
-    // queued expiry keeps the idle timer from freeing the context, so no
-    // other source can take it, and the expiry then does nothing
+    // M3: the gap closes while the expiry waits behind it in the queue. Cell
+    // 1's header enters the queue about two edges ahead of the expiry, so
+    // the expiry finds the run that cell 1 requested still going, or its
+    // timer restarted, and does nothing. The queued expiry keeps the short
+    // idle timeout from freeing the context meanwhile.
     announce("reorder/expiry_after_gap_closed");
     ring_write(1, SL_IDLE_TIMEOUT, 4);
     wait_cycles(20);
-    flow_cells(3, 405, 24, 0, 0, 0);
-    flow_cells(4, 405, 24, 2, 6, 0);
-    hold_start_of(405, 24, hold_from);
-    wait_cycles(hold_from + 80 - cycle);
-    sink[0].stall_from = cycle + 1;
-    sink[0].stall_to   = hold_from + 220;
-    // The stall's cells are numbered past the window, so each leaves at once
-    // although the idle timer frees its context between cells
-    flow_cells(0, 411, 24, 100, 104, 0);
-    flow_cells(1, 412, 24, 100, 104, 0);
-    flow_cells(2, 413, 24, 100, 104, 0);
-    flow_cells(5, 407, 24, 100, 104, 0);
-    wait_cycles(hold_from + 115 - cycle);
-    flow_cells(6, 405, 24, 1, 1, 0);
-    flow_cells(7, 406, 24, 0, 0, 0);
-    flow_cells(7, 406, 24, 2, 2, 0);
-    wait_cycles(hold_from + 240 - cycle);
-    flow_cells(7, 406, 24, 1, 1, 0);
-    wait_cycles(300);
-    wait_quiet(0, 800);
-    if (models.primary().empty_expiries == 0)
-      bench_fail("the expiry case never reached a context after its gap closed");
-
-    // P2: an egress stall holds a header in R2 that will hold cell 2, while
-    // the idle timer of its context runs out. Cell 0 and six new sources
-    // take the six egress credits and the cout register, so the stall
-    // starts right in front of it.
-    announce("reorder/idle_free_meets_hold");
-    ring_write(1, SL_IDLE_TIMEOUT, 60);
-    sink[0].stall_from = cycle + 1;
-    sink[0].stall_to   = cycle + 300;
-    flow_cells(0, 415, 28, 0, 0, 0);
-    for (int f = 0; f < 6; f++) flow_cells(1 + f, 416 + f, 28, 0, 0, 20);
-    flow_cells(7, 415, 28, 2, 2, 20);
-    wait_cycles(340);
-    flow_cells(0, 415, 28, 1, 1, 0);
-    flow_cells(0, 415, 28, 3, 3, 0);
-    wait_quiet(0, 600);
-    if (models.primary().idle_holds == 0)
-      bench_fail("no cell was held in a context whose idle timer had run out");
+    begin
+      int quiet_before;
+      quiet_before = models.primary().empty_expiries + models.primary().expiries_releasing;
+      flow_cells(3, 405, 24, 0, 0, 0);
+      flow_cells(4, 405, 24, 2, 6, 0);
+      hold_start_of(405, 24, hold_from);
+      flow_cells(0, 411, 24, 100, 104, 0);
+      flow_cells(1, 412, 24, 100, 104, 0);
+      flow_cells(2, 413, 24, 100, 104, 0);
+      flow_cells(5, 407, 24, 100, 104, 0);
+      send_rx(6, make_rx_cell(405, 24, 1, 0, 0, 0, 0), hold_from + 150 - 11 - cycle);
+      flow_cells(7, 406, 24, 0, 0, 0);
+      flow_cells(7, 406, 24, 2, 2, 0);
+      wait_cycles(hold_from + 240 - cycle);
+      flow_cells(7, 406, 24, 1, 1, 0);
+      wait_cycles(300);
+      wait_quiet(0, 800);
+      if (models.primary().empty_expiries + models.primary().expiries_releasing == quiet_before)
+        bench_fail("the expiry case never reached a context after its gap closed");
+    end
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
 
-    // P3: cell 1 closes the gap before cells 2 and 3 and its header enters
-    // the queue one edge ahead of the expiry; the release restarts the
-    // timer, so the expiry does nothing and cell 5 waits for cell 4
+    idle_free_meets_hold();
+
+    // P3 of the earlier engine: cell 1 closes the gap before cells 2 and 3
+    // and its header enters the queue one edge ahead of the expiry. The
+    // run that cell 1 requests holds the expiry off, or the expiry finds
+    // the context releasing and does nothing, and cell 5 waits for cell 4.
     announce("reorder/expiry_during_release");
-    flow_cells(0, 414, 27, 0, 0, 0);
-    wait_quiet(0, 400);
-    flow_cells(1, 414, 27, 2, 3, 0);
-    flow_cells(1, 414, 27, 5, 5, 0);
-    hold_start_of(414, 27, hold_from);
-    send_rx(2, make_rx_cell(414, 27, 1, 0, 0, 0, 0), hold_from + 150 - 10 - cycle);
-    wait_cycles(hold_from + 200 - cycle);
-    if (models.primary().expiries_in_release == 0)
-      bench_fail("the expiry never met the release of its own context");
-    flow_cells(3, 414, 27, 4, 4, 0);
-    wait_quiet(0, 600);
+    begin
+      int met_before;
+      met_before = models.primary().expiries_releasing + models.primary().expiries_held_off[0];
+      flow_cells(0, 414, 27, 0, 0, 0);
+      wait_quiet(0, 400);
+      flow_cells(1, 414, 27, 2, 3, 0);
+      flow_cells(1, 414, 27, 5, 5, 0);
+      hold_start_of(414, 27, hold_from);
+      send_rx(2, make_rx_cell(414, 27, 1, 0, 0, 0, 0), hold_from + 150 - 10 - cycle);
+      wait_cycles(hold_from + 200 - cycle);
+      if (models.primary().expiries_releasing + models.primary().expiries_held_off[0] == met_before)
+        bench_fail("the expiry never met the release of its own context");
+      flow_cells(3, 414, 27, 4, 4, 0);
+      wait_quiet(0, 600);
+    end
 
     drain(3000);
     ring_read(1, SL_LATE_CELLS);
@@ -1648,10 +2159,12 @@ module hanley_ars_tb;
   // A counter of slice 0, read through the ring and checked against the
   // model on the way
   task automatic read_counter(int addr, output logic [31:0] value);
+    /*verilator no_inline_task*/
     ring_access(1, 0, addr, 0, value);
   endtask
 
   task automatic wait_departed(int src, int dest, int count, int limit);
+    /*verilator no_inline_task*/
     for (int w = 0; departed[flow_key(src, dest)].size() < count; w++) begin
       if (w > limit) bench_fail($sformatf("source %0d never sent %0d cells out", src, count));
       wait_cycles(1);
@@ -1660,6 +2173,7 @@ module hanley_ars_tb;
 
   // Slice 0 holds count cells and has no header queued
   task automatic wait_held(int count, string what);
+    /*verilator no_inline_task*/
     ars_ref_model m;
     m = models.primary();
     for (int w = 0; m.held_total[0] != count || m.header_queue[0].size() != 0; w++) begin
@@ -1673,6 +2187,7 @@ module hanley_ars_tb;
   // none free, so its cell leaves at once, first flag or not, and takes no
   // context; the gaps close after it.
   task automatic contexts_exhausted();
+    /*verilator no_inline_task*/
     ars_ref_model m;
     announce("overtaking/contexts_exhausted");
     for (int f = 0; f < CONTEXTS + 2; f++) watch_flow(f, GAP_DEST);
@@ -1696,6 +2211,7 @@ module hanley_ars_tb;
 
   // Idle contexts are freed by a short idle timeout before the next case
   task automatic free_contexts();
+    /*verilator no_inline_task*/
     ring_write(1, SL_IDLE_TIMEOUT, 32);
     wait_cycles(100);
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
@@ -1704,20 +2220,17 @@ module hanley_ars_tb;
   endtask
 
   // One source at full rate over eight links. Cell 16 waits 24 cycles on
-  // link 0 while links 1 to 7 deliver cells 17 to 37. Cell 33 overruns
-  // the window, which releases cells 17 to 33, and cell 16 is late.
+  // link 0 while links 1 to 7 deliver cells 17 to 37, so 21 cells are held
+  // at offsets up to 21. Every one is held under the cap, and cell 16
+  // releases them in a run: all leave in order, none late, no flush.
   task automatic skew_past_window();
+    /*verilator no_inline_task*/
     localparam int SOURCE = 50;
     localparam int DEST   = GAP_DEST + 1;
-    number_list_t seen;
-    number_list_t rest;
-    number_list_t want;
     logic [31:0]  late_before;
     logic [31:0]  late_after;
     logic [31:0]  flush_before;
     logic [31:0]  flush_after;
-    int           at_late;
-    int           at_overrun;
     announce("overtaking/skew_past_window");
     watch_flow(SOURCE, DEST);
     read_counter(SL_LATE_CELLS, late_before);
@@ -1731,22 +2244,9 @@ module hanley_ars_tb;
     wait_quiet(0, 600);
     read_counter(SL_LATE_CELLS, late_after);
     read_counter(SL_FLUSHES, flush_after);
-
-    // Cell 16 may leave anywhere after cell 33, and the others in order
-    seen       = departed[flow_key(SOURCE, DEST)];
-    at_late    = -1;
-    at_overrun = -1;
-    foreach (seen[j]) begin
-      if (seen[j] == 16) at_late = j;
-      else rest.push_back(seen[j]);
-      if (seen[j] == 33) at_overrun = j;
-    end
-    want = span(0, 37);
-    want.delete(16);
-    if (rest != want || at_late < at_overrun)
-      bench_fail($sformatf("source %0d left as%s, with cell 16 late after cell 33", SOURCE, list_text(seen)));
-    if (late_after - late_before != 1 || flush_after - flush_before != 1)
-      bench_fail($sformatf("the window overrun counted %0d late cells and %0d flushes, not one each",
+    expect_order(SOURCE, DEST, span(0, 37));
+    if (late_after != late_before || flush_after != flush_before)
+      bench_fail($sformatf("a skew of 24 cycles counted %0d late cells and %0d flushes",
                            late_after - late_before, flush_after - flush_before));
   endtask
 
@@ -1754,6 +2254,7 @@ module hanley_ars_tb;
   // then Y10, link 1 carries Y11 to Y18 and then X10, so each link's last
   // cell closes the gap of the cells held from the other link.
   task automatic idle_links_crossed_gaps();
+    /*verilator no_inline_task*/
     localparam int X    = 60;
     localparam int Y    = 61;
     localparam int DEST = GAP_DEST + 2;
@@ -1777,21 +2278,18 @@ module hanley_ars_tb;
     if (timeouts_after != timeouts_before) bench_fail("a hold timeout released the crossed gaps");
   endtask
 
-  // A context expects X10 and holds X11. An egress stall keeps X10 and X13
-  // in the header queue when the hold timer expires, so the expiry queues
-  // behind them. X10 releases X10 and X11, X13 is held behind a new gap,
-  // and the old expiry finds its timer restarted and does nothing.
+  // A context expects X10 and holds X11, and dev_out0 stalls before its
+  // hold timeout. The timer stands still while the egress read waits, and
+  // the operation path goes on: X10 releases X10 and X11 during the stall,
+  // X13 is held behind a new gap, no expiry is queued, and X12 closes the
+  // gap after the stall.
   task automatic expiry_behind_closed_gap();
+    /*verilator no_inline_task*/
     localparam int X    = 70;
     localparam int DEST = GAP_DEST + 3;
     localparam int HOLD = 100;
     ars_ref_model m;
     int          hold_from;
-    int          context_index;
-    int          at_ten;
-    int          at_thirteen;
-    int          at_expiry;
-    int          empty_before;
     logic [31:0] timeouts_before;
     logic [31:0] timeouts_after;
     announce("overtaking/expiry_behind_closed_gap");
@@ -1800,7 +2298,6 @@ module hanley_ars_tb;
     flow_cells(2, X, DEST, 0, 9, 0);
     wait_quiet(0, 400);
     read_counter(SL_TIMEOUTS, timeouts_before);
-    empty_before = models.primary().empty_expiries;
     flow_cells(2, X, DEST, 11, 11, 0);
     hold_start_of(X, DEST, hold_from);
 
@@ -1814,30 +2311,19 @@ module hanley_ars_tb;
     flow_cells(1, X, DEST, 13, 13, 0);
     wait_cycles(hold_from + HOLD + 4 - cycle);
 
-    m             = models.primary();
-    context_index = m.find_context(0, X, DEST);
-    at_ten        = -1;
-    at_thirteen   = -1;
-    at_expiry     = -1;
-    foreach (m.header_queue[0][j]) begin
-      queue_op_t op;
-      op = m.header_queue[0][j];
-      if (op.expiry && op.ctx_index == context_index) at_expiry = j;
-      else if (!op.expiry && cell_source(op.data) == X && cell_sequence(op.data) == 10) at_ten = j;
-      else if (!op.expiry && cell_source(op.data) == X && cell_sequence(op.data) == 13) at_thirteen = j;
-    end
-    if (at_ten < 0 || at_thirteen < 0 || at_expiry < at_ten || at_expiry < at_thirteen)
-      bench_fail($sformatf("the expiry is not queued behind X10 and X13 (queue positions %0d, %0d, %0d)",
-                           at_ten, at_thirteen, at_expiry));
+    m = models.primary();
+    if (m.held_count(0, m.find_context(0, X, DEST)) != 1 || m.ctx_expect[0][m.find_context(0, X, DEST)] != 12)
+      bench_fail("X10 did not release X11 during the stall");
+    foreach (m.header_queue[0][j])
+      if (m.header_queue[0][j].expiry) bench_fail("an expiry was queued while the egress read waited");
 
     wait_cycles(hold_from + 200 - cycle);
     flow_cells(3, X, DEST, 12, 12, 0);
     wait_quiet(0, 600);
     read_counter(SL_TIMEOUTS, timeouts_after);
     expect_order(X, DEST, span(0, 13));
-    if (timeouts_after != timeouts_before || models.primary().empty_expiries == empty_before)
-      bench_fail($sformatf("the expiry behind the closed gap was not empty (%0d expiries released cells)",
-                           timeouts_after - timeouts_before));
+    if (timeouts_after != timeouts_before)
+      bench_fail($sformatf("%0d expiries flushed cells across the stall", timeouts_after - timeouts_before));
     ring_write(1, SL_HOLD_TIMEOUT, 1024);
   endtask
 
@@ -1846,6 +2332,7 @@ module hanley_ars_tb;
   // Then two new sequences cross on links 0 and 1, each cell 0 behind the
   // other source's cells 1 to 8.
   task automatic new_sequence_overtaken();
+    /*verilator no_inline_task*/
     localparam int DEST = GAP_DEST + 4;
     announce("overtaking/new_sequence_cell_one_first");
     watch_flow(85, DEST);
@@ -1873,6 +2360,7 @@ module hanley_ars_tb;
   // that hold, so cell 0 arrives well inside the timeout and no expiry may
   // release cell 1 ahead of it.
   task automatic contexts_opened_after_idle();
+    /*verilator no_inline_task*/
     localparam int FIRST_SOURCE = 100;
     localparam int DEST         = GAP_DEST + 5;
     localparam int HOLD         = 200;
@@ -1899,7 +2387,123 @@ module hanley_ars_tb;
     ring_write(1, SL_HOLD_TIMEOUT, 1024);
   endtask
 
+  // Finding 23: source A expects 1000 and source B 3000 when each loses
+  // that cell to an idle beat inside it, with ten later cells held. The
+  // expiry flushes each context, leaving e at 1011 and at 3011, and the
+  // idle timeout frees it. After the longer gap of the order conditions
+  // each starts a new sequence whose cell 1 overtakes cell 0, and every
+  // cell leaves in order, none late.
+  task automatic restart_after_lost_cell();
+    /*verilator no_inline_task*/
+    localparam int A    = 150;
+    localparam int B    = 151;
+    localparam int DEST = GAP_DEST + 6;
+    localparam int HOLD = 100;
+    localparam int IDLE = 300;
+    localparam int GAP  = HOLD + IDLE + 100 + 1900;
+    engine_counts_t counts;
+    number_list_t   want_a;
+    number_list_t   want_b;
+    announce("overtaking/restart_after_lost_cell");
+    ring_write(1, SL_HOLD_TIMEOUT, HOLD);
+    ring_write(1, SL_IDLE_TIMEOUT, IDLE);
+    watch_flow(A, DEST);
+    watch_flow(B, DEST);
+    flow_cells(0, A, DEST, 999, 999, 0);
+    flow_cells(1, B, DEST, 2999, 2999, 0);
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    partner[3].gap_next = 1;
+    partner[2].gap_next = 1;
+    flow_cells(3, A, DEST, 1000, 1000, 0);
+    flow_cells(2, B, DEST, 3000, 3000, 0);
+    for (int q = 1; q <= 10; q++) begin
+      flow_cells(4 + q % 4, A, DEST, 1000 + q, 1000 + q, 4);
+      flow_cells(4 + q % 4, B, DEST, 3000 + q, 3000 + q, 4);
+    end
+    wait_quiet(0, 800);
+    wait_cycles(GAP);
+    if (models.primary().find_context(0, A, DEST) >= 0 || models.primary().find_context(0, B, DEST) >= 0)
+      bench_fail("a context that lost a cell was not freed within the gap");
+    flow_cells(0, A, DEST, 1, 1, 0);
+    flow_cells(1, A, DEST, 0, 0, 10);
+    flow_cells(6, B, DEST, 1, 1, 0);
+    flow_cells(7, B, DEST, 0, 0, 10);
+    for (int q = 2; q <= 5; q++) begin
+      flow_cells(q, A, DEST, q, q, 20);
+      flow_cells(q, B, DEST, q, q, 30);
+    end
+    wait_quiet(0, 600);
+    want_a = span(1001, 1010);
+    want_a.push_front(999);
+    want_b = span(3001, 3010);
+    want_b.push_front(2999);
+    for (int q = 0; q <= 5; q++) begin
+      want_a.push_back(q);
+      want_b.push_back(q);
+    end
+    expect_order(A, DEST, want_a);
+    expect_order(B, DEST, want_b);
+    expect_counts("a new sequence after a lost cell", counts, 0, 2, 0);
+  endtask
+
+  // Finding 24: R pauses for less than IDLE_TIMEOUT less the flight time
+  // and goes on in mid-sequence with cell 11 ahead of cell 10, so its
+  // context still stands and keeps the order. S and T pause past the idle
+  // timeout and lose their contexts. S goes on with 41 ahead of 40: 41
+  // opens a context at 42 and 40 is late. T goes on with 11 ahead of 10:
+  // 11 opens a context that expects 0, and its expiry flushes 10 to 17 in
+  // order one hold timeout later.
+  task automatic resume_after_gap();
+    /*verilator no_inline_task*/
+    localparam int R    = 152;
+    localparam int S    = 153;
+    localparam int T    = 154;
+    localparam int DEST = GAP_DEST + 7;
+    localparam int HOLD = 100;
+    localparam int IDLE = 300;
+    engine_counts_t counts;
+    number_list_t   want_s;
+    announce("overtaking/resume_after_gap");
+    ring_write(1, SL_HOLD_TIMEOUT, HOLD);
+    ring_write(1, SL_IDLE_TIMEOUT, IDLE);
+    watch_flow(R, DEST);
+    watch_flow(S, DEST);
+    watch_flow(T, DEST);
+    flow_cells(0, R, DEST, 0, 9, 0);
+    flow_cells(4, S, DEST, 0, 9, 0);
+    flow_cells(5, T, DEST, 0, 9, 0);
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    wait_cycles(IDLE - 100);
+    flow_cells(1, R, DEST, 11, 11, 0);
+    flow_cells(2, R, DEST, 10, 10, 10);
+    flow_cells(3, R, DEST, 12, 17, 20);
+    wait_cycles(150);
+    if (models.primary().find_context(0, S, DEST) >= 0 || models.primary().find_context(0, T, DEST) >= 0)
+      bench_fail("an idle context was not freed after its idle timeout");
+    flow_cells(5, S, DEST, 41, 41, 0);
+    flow_cells(6, S, DEST, 40, 40, 10);
+    flow_cells(7, S, DEST, 42, 47, 20);
+    flow_cells(1, T, DEST, 11, 11, 0);
+    flow_cells(2, T, DEST, 10, 10, 10);
+    flow_cells(3, T, DEST, 12, 17, 20);
+    wait_cycles(HOLD + 100);
+    wait_quiet(0, 600);
+    want_s = span(0, 9);
+    want_s.push_back(41);
+    want_s.push_back(40);
+    for (int q = 42; q <= 47; q++) want_s.push_back(q);
+    expect_order(R, DEST, span(0, 17));
+    expect_order(S, DEST, want_s);
+    expect_order(T, DEST, span(0, 17));
+    expect_counts("sources that pause", counts, 0, 1, 1);
+    ring_write(1, SL_HOLD_TIMEOUT, 1024);
+    ring_write(1, SL_IDLE_TIMEOUT, 4095);
+  endtask
+
   task automatic run_overtaking();
+    /*verilator no_inline_task*/
     max_cycles = 20000;
     power_up();
     contexts_exhausted();
@@ -1909,6 +2513,8 @@ module hanley_ars_tb;
     expiry_behind_closed_gap();
     new_sequence_overtaken();
     contexts_opened_after_idle();
+    restart_after_lost_cell();
+    resume_after_gap();
     drain(2000);
     ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);
@@ -1935,6 +2541,7 @@ module hanley_ars_tb;
   endfunction
 
   task automatic report_burst(int s, int dest, logic [7:0] loads_of_15);
+    /*verilator no_inline_task*/
     for (int L = 0; L < LINKS; L++) send_report(s, L, dest, loads_of_15[L] ? 15 : 0);
   endtask
 
@@ -1949,10 +2556,12 @@ module hanley_ars_tb;
   localparam int NEAR_DEST = 470;
 
   task automatic wait_slice_epoch(int count);
+    /*verilator no_inline_task*/
     while (models.primary().slice_epoch_count[0] != count) @(posedge clk_core);
   endtask
 
   task automatic probe_cells(int dest);
+    /*verilator no_inline_task*/
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < PORTS; i++) source[i].queue.push_back(make_tx_cell(dest));
       wait_cycles(24);
@@ -1960,6 +2569,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic aging_directed();
+    /*verilator no_inline_task*/
     ars_ref_model m;
     stop_traffic();
     tx_special_rate = 0;
@@ -2029,6 +2639,7 @@ module hanley_ars_tb;
   localparam int SHORT_DEST = 389;
 
   task automatic epoch_shortened();
+    /*verilator no_inline_task*/
     announce("aging/epoch_shortened");
     ring_write(4, SL_EPOCH_LENGTH, 4096);
     for (int L = 1; L < LINKS; L++) send_report(3, L, SHORT_DEST, 5);
@@ -2054,6 +2665,7 @@ module hanley_ars_tb;
   // The probe's cells, each once the one before has left its slice, must
   // then rank slice 0 last, since any other slice reads at most 14.
   task automatic closed_through_refresh();
+    /*verilator no_inline_task*/
     int dest;
     int slice0_cells;
     announce("aging/closed_destination_by_refresh");
@@ -2081,6 +2693,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_aging();
+    /*verilator no_inline_task*/
     int epoch_start;
     max_cycles = 45000;
     power_up();
@@ -2138,6 +2751,7 @@ module hanley_ars_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_links();
+    /*verilator no_inline_task*/
     logic [7:0] masks [8];
     cell_t      cut;
     max_cycles = 40000;
@@ -2226,6 +2840,7 @@ module hanley_ars_tb;
   localparam int ROW_LINK [2] = '{2, 5};
 
   task automatic held_cells_keep_rows();
+    /*verilator no_inline_task*/
     ars_ref_model m;
     bit           feeding;
     int           sent;
@@ -2270,6 +2885,7 @@ module hanley_ars_tb;
   // Each link cuts a cell at beat 7, or at beat 1 to 6 when at is 0, with
   // two cells of a new source queued behind it
   task automatic arm_cuts(int at, int first_source);
+    /*verilator no_inline_task*/
     int waited;
     for (int l = 0; l < ALL_LINKS; l++) begin
       partner[l].cut_at = (at != 0) ? at : 1 + l % 6;
@@ -2292,6 +2908,7 @@ module hanley_ars_tb;
   // --------------------------------------------------------------------------
 
   task automatic core_reset_case(int length);
+    /*verilator no_inline_task*/
     // A ring write that the top's node holds until the core is back
     fork
       begin
@@ -2307,6 +2924,7 @@ module hanley_ars_tb;
   // Every device port transfers in cycle S, and every link partner sends
   // in the cycle after its first credit
   task automatic first_cycle_ports();
+    /*verilator no_inline_task*/
     wait_cycles(60);
     if (first_transfers != 4'hf)
       bench_fail($sformatf("dev_in ports %b did not transfer in cycle S", ~first_transfers));
@@ -2318,6 +2936,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_core_reset();
+    /*verilator no_inline_task*/
     max_cycles = 40000;
     power_up();
     tx_on = 1;
@@ -2340,6 +2959,7 @@ module hanley_ars_tb;
   // that once traffic resumes the transmit credits bound every link, and a
   // credit lost or given twice moves a link start that the model predicts.
   task automatic long_core_reset();
+    /*verilator no_inline_task*/
     int tx_before;
     int rx_before;
     announce("core_reset/long_reset_partners_run");
@@ -2377,6 +2997,7 @@ module hanley_ars_tb;
   // 3's partner alone restarts. Its credits come back to the pool and to
   // link 3 again, and link 3 then carries cells both ways.
   task automatic one_partner_restarts();
+    /*verilator no_inline_task*/
     cell_t cut;
     int    sent_before;
     announce("core_reset/one_partner_restarts");
@@ -2404,6 +3025,7 @@ module hanley_ars_tb;
   // After the pin rises, settle ring cycles pass before the next access;
   // 2 is the two-flop synchronizer
   task automatic ring_reset_pulse(int ring_cycles, int settle);
+    /*verilator no_inline_task*/
     @(posedge clk_ring);
     #0.2;
     rst_ring_n = 1'b0;
@@ -2414,6 +3036,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_ring_reset();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     max_cycles = 40000;
     power_up();
@@ -2470,6 +3093,7 @@ module hanley_ars_tb;
   endtask
 
   task automatic busy_node_case();
+    /*verilator no_inline_task*/
     int start_count;
     bit got;
     start_count = u_ring.responses;
@@ -2493,6 +3117,7 @@ module hanley_ars_tb;
   // has done and hop clear in its first byte, so a node that took a data
   // byte as a command would swallow it.
   task automatic response_behind_passing_frame();
+    /*verilator no_inline_task*/
     localparam logic [31:0] PASSING = 32'hc3a5_0f69;
     announce("ring_reset/response_behind_passing_frame");
     ring_track = 0;
@@ -2528,6 +3153,7 @@ module hanley_ars_tb;
   // a write to the same register may still land; the value read settles
   // which of the model's candidates stay
   task automatic ring_read_after_reset(int node, int addr);
+    /*verilator no_inline_task*/
     bit          got;
     logic [31:0] value;
     ring_node      = node;
