@@ -18,12 +18,30 @@ bench-build: $(BENCH_BIN)
 
 # The kit's clock gate comes from tb/cells here; the sign-off command
 # brings its own. Lines starting "- " are the simulator's closing report.
+#
+# The test sequencer is one coroutine, alone in the largest root file, and
+# the compiler takes some 20 minutes over it at its usual optimization.
+# That file is built at -O0 and the rest as usual, which takes about six
+# minutes in all. The sequencer only waits between cycles, so the runs
+# lose no speed. The precompiled header is built first with the usual
+# flags, and a copy of its text lets the -O0 file fall back to it.
+BENCH_PCH := Vhanley_ars_tb__pch.h
+
+define bench_compile
+  $(VERILATOR) --main --exe --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+    --top-module hanley_ars_tb -Mdir $(1)/obj -o hanley_ars_tb -j $(CORES) \
+    $(2) > $(1)/build.log 2>&1 \
+  && cp $(1)/obj/$(BENCH_PCH) $(1)/obj/$(BENCH_PCH).fast \
+  && $(MAKE) -C $(1)/obj -f Vhanley_ars_tb.mk $(BENCH_PCH).fast.gch >> $(1)/build.log 2>&1 \
+  && sequencer=$$(ls -S $(1)/obj/Vhanley_ars_tb___024root__*.cpp | grep -v Slow | head -n 1) \
+  && $(MAKE) -C $(1)/obj -f Vhanley_ars_tb.mk OPT_FAST=-O0 $$(basename $$sequencer .cpp).o >> $(1)/build.log 2>&1 \
+  && $(MAKE) -C $(1)/obj -f Vhanley_ars_tb.mk -j $(CORES) >> $(1)/build.log 2>&1 \
+  || { tail -40 $(1)/build.log; exit 1; }
+endef
+
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SV) $(BENCH_CELLS) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
-	  --top-module hanley_ars_tb -Mdir $(BENCH_DIR)/obj -o hanley_ars_tb -j $(CORES) \
-	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SV) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+	$(call bench_compile,$(BENCH_DIR),$(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SV))
 
 bench: $(BENCH_BIN)
 	@fail=0; for run in $(BENCH_RUNS); do \
@@ -43,9 +61,7 @@ bench: $(BENCH_BIN)
 # N_CTX is a parameter of ars_rx_reorder alone, which ars_rx_path places with
 # its default. The simulator's -G and -pvalue set only the top module's
 # parameters, and it takes no defparam across more than one level, so each
-# build reads a copy of that one file with the default changed. The C++ is
-# built without optimization: the test sequencer is one coroutine that the
-# compiler otherwise takes some 20 minutes over.
+# build reads a copy of that one file with the default changed.
 BENCH_CONTEXTS := 64 96
 CONTEXT_BINS   := $(foreach n,$(BENCH_CONTEXTS),$(BENCH_DIR)/contexts_$(n)/obj/hanley_ars_tb)
 
@@ -66,9 +82,5 @@ $(BENCH_DIR)/contexts_%/obj/hanley_ars_tb: $(BENCH_RTL) $(BENCH_SV) $(BENCH_CELL
 	sed 's/^  parameter int N_CTX = 32$$/  parameter int N_CTX = $*/' rtl/slice/ars_rx_reorder.sv \
 	  > $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv
 	grep -q '^  parameter int N_CTX = $*$$' $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
-	  --top-module hanley_ars_tb -Mdir $(BENCH_DIR)/contexts_$*/obj -o hanley_ars_tb -j $(CORES) \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  $(BENCH_CELLS) $(filter-out rtl/slice/ars_rx_reorder.sv,$(BENCH_RTL)) \
-	  $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv $(BENCH_SV) > $(BENCH_DIR)/contexts_$*/build.log 2>&1 \
-	  || { tail -40 $(BENCH_DIR)/contexts_$*/build.log; exit 1; }
+	$(call bench_compile,$(BENCH_DIR)/contexts_$*,$(BENCH_CELLS) \
+	  $(filter-out rtl/slice/ars_rx_reorder.sv,$(BENCH_RTL)) $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv $(BENCH_SV))

@@ -751,7 +751,6 @@ module hanley_ars_tb;
   // used up, the node's verdict on the address and the data of section 6.
   task automatic ring_access(input int node, input bit write, input int addr, input logic [31:0] data,
                              output logic [31:0] value);
-    /*verilator no_inline_task*/
     logic [7:0]  command;
     logic [31:0] want;
     bit          exists;
@@ -810,20 +809,17 @@ module hanley_ars_tb;
   endtask
 
   task automatic ring_write(int node, int addr, logic [31:0] data);
-    /*verilator no_inline_task*/
     logic [31:0] value;
     ring_access(node, 1, addr, data, value);
   endtask
 
   task automatic ring_read(int node, int addr);
-    /*verilator no_inline_task*/
     logic [31:0] value;
     ring_access(node, 0, addr, 0, value);
   endtask
 
   // A frame whose hop count passes every node
   task automatic ring_pass_through(int hop);
-    /*verilator no_inline_task*/
     bit got;
     ring_track = 0;
     u_ring.send({2'b00, 1'b0, 1'b0, 1'b0, 3'(hop)}, 8'h02, 32'h1234_5678);
@@ -838,12 +834,10 @@ module hanley_ars_tb;
   // ==========================================================================
 
   task automatic wait_cycles(int n);
-    /*verilator no_inline_task*/
     repeat (n) @(posedge clk_core);
   endtask
 
   task automatic wait_open();
-    /*verilator no_inline_task*/
     int limit;
     limit = 0;
     while (!(models.primary().open && rst_core_n)) begin
@@ -854,7 +848,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic power_up();
-    /*verilator no_inline_task*/
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     wait_cycles(12);
@@ -868,7 +861,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic core_reset(int cycles);
-    /*verilator no_inline_task*/
     @(posedge clk_core);
     #0.1;
     rst_core_n = 1'b0;
@@ -897,7 +889,6 @@ module hanley_ars_tb;
   // Drain: every cell that went in must come out, and the model must agree
   // that nothing is left inside
   task automatic drain(int limit);
-    /*verilator no_inline_task*/
     string what;
     int    waited;
     stop_traffic();
@@ -952,7 +943,6 @@ module hanley_ars_tb;
 
   // Every register of every node, against the model after reset
   task automatic check_registers();
-    /*verilator no_inline_task*/
     ring_read(0, TOP_STATUS);
     ring_read(0, TOP_EPOCH_LENGTH);
     ring_read(0, TOP_SCRATCH);
@@ -994,14 +984,12 @@ module hanley_ars_tb;
   // Epoch-length writes are made early in an epoch, so that wherever in
   // their window they land, no boundary moves
   task automatic wait_epoch_start();
-    /*verilator no_inline_task*/
     while (!(models.primary().top_epoch_count inside {[20:120]} &&
              models.primary().slice_epoch_count[2] inside {[20:120]}))
       @(posedge clk_core);
   endtask
 
   task automatic check_counters();
-    /*verilator no_inline_task*/
     for (int i = 0; i < PORTS; i++) begin
       ring_read(0, TOP_INGRESS + i);
       ring_read(0, TOP_EGRESS + i);
@@ -1014,7 +1002,6 @@ module hanley_ars_tb;
 
   // Isolated cells on an idle fabric, through every port and link
   task automatic run_latency();
-    /*verilator no_inline_task*/
     max_cycles = 20000;
     power_up();
     fork
@@ -1046,7 +1033,6 @@ module hanley_ars_tb;
   // to 48 cycles and drift, so that cells overtake earlier cells of their
   // flow and are held.
   task automatic run_workload();
-    /*verilator no_inline_task*/
     int idle_from;
     int idle_cycles;
     int least_share;
@@ -1115,14 +1101,12 @@ module hanley_ars_tb;
   } engine_counts_t;
 
   task automatic read_engine_counts(output engine_counts_t counts);
-    /*verilator no_inline_task*/
     ring_access(1, 0, SL_FLUSHES, 0, counts.flushes);
     ring_access(1, 0, SL_TIMEOUTS, 0, counts.timeouts);
     ring_access(1, 0, SL_LATE_CELLS, 0, counts.late);
   endtask
 
   task automatic expect_counts(string name, engine_counts_t earlier, int flushes, int timeouts, int late);
-    /*verilator no_inline_task*/
     engine_counts_t after;
     read_engine_counts(after);
     if (after.flushes - earlier.flushes != flushes || after.timeouts - earlier.timeouts != timeouts ||
@@ -1138,7 +1122,6 @@ module hanley_ars_tb;
   // its credits, cells wait at the link partners past the hold timeout,
   // and every cell must still leave in order, none late and none flushed.
   task automatic long_stall_with_gap();
-    /*verilator no_inline_task*/
     localparam int SOURCE = 90;
     localparam int DEST   = 50;
     localparam int CELLS  = 320;
@@ -1167,11 +1150,11 @@ module hanley_ars_tb;
   // the cap, headers wait for the run, and the rate falls to about 889
   // cells per 1,000 cycles, all in order and without a flush.
   task automatic skew_at_cap();
-    /*verilator no_inline_task*/
     localparam int SOURCE = 96;
     localparam int DEST   = 62;
     localparam int CELLS  = 1200;
     announce("workload/skew_at_cap");
+    free_contexts();
     for (int skew = 38; skew <= 40; skew++) begin
       engine_counts_t counts;
       int             src;
@@ -1206,7 +1189,6 @@ module hanley_ars_tb;
   // cycles at the cap for it: X0, the flush's first cycle, the step over e
   // and the release. The passed cells 0 of the flushed contexts are late.
   task automatic one_cell_per_context();
-    /*verilator no_inline_task*/
     localparam int FIRST = 200;
     localparam int DEST  = 63;
     localparam int MORE  = 8;
@@ -1250,7 +1232,6 @@ module hanley_ars_tb;
 
   // Random egress back-pressure, slow link partners and skewed links
   task automatic run_backpressure();
-    /*verilator no_inline_task*/
     max_cycles = 30000;
     power_up();
     for (int i = 0; i < PORTS; i++) begin
@@ -1283,13 +1264,11 @@ module hanley_ars_tb;
 
   // Cells of one flow, in the order given, on one link of slice 0
   task automatic flow_cells(int link, int src, int dest, int from, int to, int delay);
-    /*verilator no_inline_task*/
     for (int q = from; q <= to; q++)
       send_rx(link, make_rx_cell(src, dest, q % 4096, q == 0, 0, 0, 0), delay);
   endtask
 
   task automatic wait_quiet(int s, int limit);
-    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (1) begin
@@ -1318,7 +1297,6 @@ module hanley_ars_tb;
   // contexts at e = 0 with cell 1. Each context is flushed once, and each
   // passed cell then leaves late. The same follows at HOLD_TIMEOUT 1024.
   task automatic expiry_in_pipeline();
-    /*verilator no_inline_task*/
     localparam int DEST = 19;
     engine_counts_t counts;
     int held_off;
@@ -1370,7 +1348,6 @@ module hanley_ars_tb;
   // hold timers of five contexts that hold 35 cells. A header at the cap
   // flushes the oldest holder once, and never an idle context.
   task automatic cap_with_idle_contexts();
-    /*verilator no_inline_task*/
     localparam int DEST = 33;
     engine_counts_t counts;
     int             oldest;
@@ -1406,7 +1383,6 @@ module hanley_ars_tb;
 
   // Context D holds 34 cells behind its cell 2, and context C holds one.
   task automatic fill_to_cap(int d, int c, int dest, int c_number);
-    /*verilator no_inline_task*/
     for (int q = 3; q <= 36; q++) send_rx(q % LINKS, make_rx_cell(d, dest, q, 0, 0, 0, 0), 0);
     send_rx(7, make_rx_cell(c, dest, c_number, 0, 0, 0, 0), 40);
     wait_held(HOLD_CAP, "cells held up to the cap");
@@ -1420,7 +1396,6 @@ module hanley_ars_tb;
   // the cycle after cell 2. Then the same with a header of a third
   // context G, which waits for C's run and is held, with no flush.
   task automatic wait_at_cap_during_run();
-    /*verilator no_inline_task*/
     localparam int D    = 370;
     localparam int C    = 371;
     localparam int G    = 372;
@@ -1476,7 +1451,6 @@ module hanley_ars_tb;
   // cells spread over blocks and ends on a number that closes a block of
   // 8, and the next number must then leave in order.
   task automatic flush_far_offset();
-    /*verilator no_inline_task*/
     localparam int F    = 380;
     localparam int G    = 381;
     localparam int DEST = 37;
@@ -1548,7 +1522,6 @@ module hanley_ars_tb;
   // releases cell 1 in the cycle in which R2 holds cell 2, which it must
   // see and release in turn.
   task automatic run_meets_hold_ahead();
-    /*verilator no_inline_task*/
     localparam int H    = 385;
     localparam int DEST = 39;
     int forwards;
@@ -1568,7 +1541,6 @@ module hanley_ars_tb;
   // while the context is releasing and before the flush passes 0, so it
   // joins the flush and leaves ahead of cell 1, and nothing is late.
   task automatic cell_at_e_during_flush();
-    /*verilator no_inline_task*/
     localparam int J    = 387;
     localparam int DEST = 41;
     engine_counts_t counts;
@@ -1588,7 +1560,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_reorder();
-    /*verilator no_inline_task*/
     int ctx;
     int hold_from;
     max_cycles = 40000;
@@ -1704,7 +1675,6 @@ module hanley_ars_tb;
 
   // A flush or expiry of a context with nothing held may or may not count
   task automatic check_reorder_counters(int s);
-    /*verilator no_inline_task*/
     ring_read(s + 1, SL_FLUSHES);
     ring_read(s + 1, SL_TIMEOUTS);
   endtask
@@ -1720,7 +1690,6 @@ module hanley_ars_tb;
   endfunction
 
   task automatic context_sweep(bit invert);
-    /*verilator no_inline_task*/
     int dest;
     dest = invert ? 0 : 511;
 
@@ -1752,7 +1721,6 @@ module hanley_ars_tb;
 
   // Operations of one slice done, cells held aside
   task automatic wait_settled(int s, int limit);
-    /*verilator no_inline_task*/
     ars_ref_model m;
     for (int waited = 0; ; waited++) begin
       bit busy;
@@ -1767,7 +1735,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic hold_timeouts(int value);
-    /*verilator no_inline_task*/
     for (int s = 1; s <= SLICES; s++) ring_write(s, SL_HOLD_TIMEOUT, value);
   endtask
 
@@ -1786,7 +1753,6 @@ module hanley_ars_tb;
   // Every context holds a cell behind a gap and expires; the cell passed
   // by the expiry then arrives late
   task automatic context_expiries();
-    /*verilator no_inline_task*/
     int           timeouts_before [SLICES];
     number_list_t passed [SLICES];
     announce("contexts/every_context_expires");
@@ -1832,7 +1798,6 @@ module hanley_ars_tb;
   endfunction
 
   task automatic cap_victims_in_turn();
-    /*verilator no_inline_task*/
     bit done;
     announce("contexts/every_context_cap_victim");
     hold_timeouts(4095);
@@ -1873,7 +1838,6 @@ module hanley_ars_tb;
   // and its flow leaves in order. Every slice runs the case at once, each
   // with sources of its own.
   task automatic cap_flush_keeps_waiting_context();
-    /*verilator no_inline_task*/
     localparam int DEST = 60;
     localparam int IDLE = 200;
     int from;
@@ -1950,7 +1914,6 @@ module hanley_ars_tb;
   endfunction
 
   task automatic run_contexts();
-    /*verilator no_inline_task*/
     max_cycles = 30000;
     power_up();
     announce("contexts/every_position_keys_set");
@@ -1972,13 +1935,11 @@ module hanley_ars_tb;
   // --------------------------------------------------------------------------
 
   task automatic announce(string name);
-    /*verilator no_inline_task*/
     $display("case %s from cycle %0d", name, cycle);
   endtask
 
   // The hold start of a context that holds cells, from the model
   task automatic hold_start_of(int src, int dest, output int from);
-    /*verilator no_inline_task*/
     int ctx;
     ctx = -1;
     for (int w = 0; w < 300 && ctx < 0; w++) begin
@@ -1996,7 +1957,6 @@ module hanley_ars_tb;
   // in which its cell 2 is in R1 or R2, and the operation must keep it:
   // the cell is held there and cell 1 then releases both in order.
   task automatic idle_free_meets_hold();
-    /*verilator no_inline_task*/
     localparam int IDLE  = 200;
     localparam int FIRST = 415;
     localparam int DEST  = 28;
@@ -2028,7 +1988,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_protocol();
-    /*verilator no_inline_task*/
     int hold_from;
     max_cycles = 30000;
     power_up();
@@ -2159,12 +2118,10 @@ module hanley_ars_tb;
   // A counter of slice 0, read through the ring and checked against the
   // model on the way
   task automatic read_counter(int addr, output logic [31:0] value);
-    /*verilator no_inline_task*/
     ring_access(1, 0, addr, 0, value);
   endtask
 
   task automatic wait_departed(int src, int dest, int count, int limit);
-    /*verilator no_inline_task*/
     for (int w = 0; departed[flow_key(src, dest)].size() < count; w++) begin
       if (w > limit) bench_fail($sformatf("source %0d never sent %0d cells out", src, count));
       wait_cycles(1);
@@ -2173,7 +2130,6 @@ module hanley_ars_tb;
 
   // Slice 0 holds count cells and has no header queued
   task automatic wait_held(int count, string what);
-    /*verilator no_inline_task*/
     ars_ref_model m;
     m = models.primary();
     for (int w = 0; m.held_total[0] != count || m.header_queue[0].size() != 0; w++) begin
@@ -2187,7 +2143,6 @@ module hanley_ars_tb;
   // none free, so its cell leaves at once, first flag or not, and takes no
   // context; the gaps close after it.
   task automatic contexts_exhausted();
-    /*verilator no_inline_task*/
     ars_ref_model m;
     announce("overtaking/contexts_exhausted");
     for (int f = 0; f < CONTEXTS + 2; f++) watch_flow(f, GAP_DEST);
@@ -2211,7 +2166,6 @@ module hanley_ars_tb;
 
   // Idle contexts are freed by a short idle timeout before the next case
   task automatic free_contexts();
-    /*verilator no_inline_task*/
     ring_write(1, SL_IDLE_TIMEOUT, 32);
     wait_cycles(100);
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
@@ -2224,7 +2178,6 @@ module hanley_ars_tb;
   // at offsets up to 21. Every one is held under the cap, and cell 16
   // releases them in a run: all leave in order, none late, no flush.
   task automatic skew_past_window();
-    /*verilator no_inline_task*/
     localparam int SOURCE = 50;
     localparam int DEST   = GAP_DEST + 1;
     logic [31:0]  late_before;
@@ -2254,7 +2207,6 @@ module hanley_ars_tb;
   // then Y10, link 1 carries Y11 to Y18 and then X10, so each link's last
   // cell closes the gap of the cells held from the other link.
   task automatic idle_links_crossed_gaps();
-    /*verilator no_inline_task*/
     localparam int X    = 60;
     localparam int Y    = 61;
     localparam int DEST = GAP_DEST + 2;
@@ -2284,7 +2236,6 @@ module hanley_ars_tb;
   // X13 is held behind a new gap, no expiry is queued, and X12 closes the
   // gap after the stall.
   task automatic expiry_behind_closed_gap();
-    /*verilator no_inline_task*/
     localparam int X    = 70;
     localparam int DEST = GAP_DEST + 3;
     localparam int HOLD = 100;
@@ -2332,7 +2283,6 @@ module hanley_ars_tb;
   // Then two new sequences cross on links 0 and 1, each cell 0 behind the
   // other source's cells 1 to 8.
   task automatic new_sequence_overtaken();
-    /*verilator no_inline_task*/
     localparam int DEST = GAP_DEST + 4;
     announce("overtaking/new_sequence_cell_one_first");
     watch_flow(85, DEST);
@@ -2360,7 +2310,6 @@ module hanley_ars_tb;
   // that hold, so cell 0 arrives well inside the timeout and no expiry may
   // release cell 1 ahead of it.
   task automatic contexts_opened_after_idle();
-    /*verilator no_inline_task*/
     localparam int FIRST_SOURCE = 100;
     localparam int DEST         = GAP_DEST + 5;
     localparam int HOLD         = 200;
@@ -2394,7 +2343,6 @@ module hanley_ars_tb;
   // each starts a new sequence whose cell 1 overtakes cell 0, and every
   // cell leaves in order, none late.
   task automatic restart_after_lost_cell();
-    /*verilator no_inline_task*/
     localparam int A    = 150;
     localparam int B    = 151;
     localparam int DEST = GAP_DEST + 6;
@@ -2455,7 +2403,6 @@ module hanley_ars_tb;
   // 11 opens a context that expects 0, and its expiry flushes 10 to 17 in
   // order one hold timeout later.
   task automatic resume_after_gap();
-    /*verilator no_inline_task*/
     localparam int R    = 152;
     localparam int S    = 153;
     localparam int T    = 154;
@@ -2503,7 +2450,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_overtaking();
-    /*verilator no_inline_task*/
     max_cycles = 20000;
     power_up();
     contexts_exhausted();
@@ -2541,7 +2487,6 @@ module hanley_ars_tb;
   endfunction
 
   task automatic report_burst(int s, int dest, logic [7:0] loads_of_15);
-    /*verilator no_inline_task*/
     for (int L = 0; L < LINKS; L++) send_report(s, L, dest, loads_of_15[L] ? 15 : 0);
   endtask
 
@@ -2556,12 +2501,10 @@ module hanley_ars_tb;
   localparam int NEAR_DEST = 470;
 
   task automatic wait_slice_epoch(int count);
-    /*verilator no_inline_task*/
     while (models.primary().slice_epoch_count[0] != count) @(posedge clk_core);
   endtask
 
   task automatic probe_cells(int dest);
-    /*verilator no_inline_task*/
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < PORTS; i++) source[i].queue.push_back(make_tx_cell(dest));
       wait_cycles(24);
@@ -2569,7 +2512,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic aging_directed();
-    /*verilator no_inline_task*/
     ars_ref_model m;
     stop_traffic();
     tx_special_rate = 0;
@@ -2639,7 +2581,6 @@ module hanley_ars_tb;
   localparam int SHORT_DEST = 389;
 
   task automatic epoch_shortened();
-    /*verilator no_inline_task*/
     announce("aging/epoch_shortened");
     ring_write(4, SL_EPOCH_LENGTH, 4096);
     for (int L = 1; L < LINKS; L++) send_report(3, L, SHORT_DEST, 5);
@@ -2665,7 +2606,6 @@ module hanley_ars_tb;
   // The probe's cells, each once the one before has left its slice, must
   // then rank slice 0 last, since any other slice reads at most 14.
   task automatic closed_through_refresh();
-    /*verilator no_inline_task*/
     int dest;
     int slice0_cells;
     announce("aging/closed_destination_by_refresh");
@@ -2693,7 +2633,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_aging();
-    /*verilator no_inline_task*/
     int epoch_start;
     max_cycles = 45000;
     power_up();
@@ -2751,7 +2690,6 @@ module hanley_ars_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_links();
-    /*verilator no_inline_task*/
     logic [7:0] masks [8];
     cell_t      cut;
     max_cycles = 40000;
@@ -2840,7 +2778,6 @@ module hanley_ars_tb;
   localparam int ROW_LINK [2] = '{2, 5};
 
   task automatic held_cells_keep_rows();
-    /*verilator no_inline_task*/
     ars_ref_model m;
     bit           feeding;
     int           sent;
@@ -2885,7 +2822,6 @@ module hanley_ars_tb;
   // Each link cuts a cell at beat 7, or at beat 1 to 6 when at is 0, with
   // two cells of a new source queued behind it
   task automatic arm_cuts(int at, int first_source);
-    /*verilator no_inline_task*/
     int waited;
     for (int l = 0; l < ALL_LINKS; l++) begin
       partner[l].cut_at = (at != 0) ? at : 1 + l % 6;
@@ -2908,7 +2844,6 @@ module hanley_ars_tb;
   // --------------------------------------------------------------------------
 
   task automatic core_reset_case(int length);
-    /*verilator no_inline_task*/
     // A ring write that the top's node holds until the core is back
     fork
       begin
@@ -2924,7 +2859,6 @@ module hanley_ars_tb;
   // Every device port transfers in cycle S, and every link partner sends
   // in the cycle after its first credit
   task automatic first_cycle_ports();
-    /*verilator no_inline_task*/
     wait_cycles(60);
     if (first_transfers != 4'hf)
       bench_fail($sformatf("dev_in ports %b did not transfer in cycle S", ~first_transfers));
@@ -2936,7 +2870,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_core_reset();
-    /*verilator no_inline_task*/
     max_cycles = 40000;
     power_up();
     tx_on = 1;
@@ -2959,7 +2892,6 @@ module hanley_ars_tb;
   // that once traffic resumes the transmit credits bound every link, and a
   // credit lost or given twice moves a link start that the model predicts.
   task automatic long_core_reset();
-    /*verilator no_inline_task*/
     int tx_before;
     int rx_before;
     announce("core_reset/long_reset_partners_run");
@@ -2997,7 +2929,6 @@ module hanley_ars_tb;
   // 3's partner alone restarts. Its credits come back to the pool and to
   // link 3 again, and link 3 then carries cells both ways.
   task automatic one_partner_restarts();
-    /*verilator no_inline_task*/
     cell_t cut;
     int    sent_before;
     announce("core_reset/one_partner_restarts");
@@ -3025,7 +2956,6 @@ module hanley_ars_tb;
   // After the pin rises, settle ring cycles pass before the next access;
   // 2 is the two-flop synchronizer
   task automatic ring_reset_pulse(int ring_cycles, int settle);
-    /*verilator no_inline_task*/
     @(posedge clk_ring);
     #0.2;
     rst_ring_n = 1'b0;
@@ -3036,7 +2966,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic run_ring_reset();
-    /*verilator no_inline_task*/
     logic [31:0] value;
     max_cycles = 40000;
     power_up();
@@ -3093,7 +3022,6 @@ module hanley_ars_tb;
   endtask
 
   task automatic busy_node_case();
-    /*verilator no_inline_task*/
     int start_count;
     bit got;
     start_count = u_ring.responses;
@@ -3117,7 +3045,6 @@ module hanley_ars_tb;
   // has done and hop clear in its first byte, so a node that took a data
   // byte as a command would swallow it.
   task automatic response_behind_passing_frame();
-    /*verilator no_inline_task*/
     localparam logic [31:0] PASSING = 32'hc3a5_0f69;
     announce("ring_reset/response_behind_passing_frame");
     ring_track = 0;
@@ -3153,7 +3080,6 @@ module hanley_ars_tb;
   // a write to the same register may still land; the value read settles
   // which of the model's candidates stay
   task automatic ring_read_after_reset(int node, int addr);
-    /*verilator no_inline_task*/
     bit          got;
     logic [31:0] value;
     ring_node      = node;
