@@ -1641,7 +1641,7 @@ package ars_model_pkg;
         bit idle_due;
         expire = v0[c] && n0[c] != 0 && t0[c] + 1 >= hold_timeout[s] && !egress_wait[s] && !pend0[c] &&
                  !rel0[c] && !ctx_releasing[s][c];
-        if (v0[c] && n0[c] != 0 && t0[c] + 1 >= hold_timeout[s] && !egress_wait[s] && !pend0[c] && !exp0[c] &&
+        if (v0[c] && n0[c] != 0 && t0[c] + 1 >= hold_timeout[s] && !egress_wait[s] && !pend0[c] &&
             (rel0[c] || ctx_releasing[s][c]))
           expiries_held_off[s]++;
         if (expire) begin

@@ -1353,6 +1353,7 @@ module hanley_ars_tb;
     int             oldest;
     announce("reorder/cap_with_idle_contexts");
     ring_write(1, SL_HOLD_TIMEOUT, 4095);
+    ring_write(1, SL_IDLE_TIMEOUT, 4095);
     clear_cap_victims();
     for (int f = 0; f < 20; f++) flow_cells(f % LINKS, 340 + f, DEST, 0, 0, 0);
     for (int k = 0; k < 6; k++) begin
@@ -1379,6 +1380,7 @@ module hanley_ars_tb;
     expect_order(365, DEST, span(0, 2));
     expect_counts("the cap beside idle contexts", counts, 1, 0, 1);
     ring_write(1, SL_HOLD_TIMEOUT, 200);
+    ring_write(1, SL_IDLE_TIMEOUT, 900);
   endtask
 
   // Context D holds 34 cells behind its cell 2, and context C holds one.
