@@ -1352,8 +1352,8 @@ module hanley_ars_tb;
     engine_counts_t counts;
     int             oldest;
     announce("reorder/cap_with_idle_contexts");
+    free_contexts();
     ring_write(1, SL_HOLD_TIMEOUT, 4095);
-    ring_write(1, SL_IDLE_TIMEOUT, 4095);
     clear_cap_victims();
     for (int f = 0; f < 20; f++) flow_cells(f % LINKS, 340 + f, DEST, 0, 0, 0);
     for (int k = 0; k < 6; k++) begin
@@ -1380,7 +1380,6 @@ module hanley_ars_tb;
     expect_order(365, DEST, span(0, 2));
     expect_counts("the cap beside idle contexts", counts, 1, 0, 1);
     ring_write(1, SL_HOLD_TIMEOUT, 200);
-    ring_write(1, SL_IDLE_TIMEOUT, 900);
   endtask
 
   // Context D holds 34 cells behind its cell 2, and context C holds one.
@@ -1407,6 +1406,7 @@ module hanley_ars_tb;
     int             at_two;
     int             at_three;
     announce("reorder/wait_at_cap_during_run");
+    free_contexts();
     ring_write(1, SL_HOLD_TIMEOUT, 4095);
     for (int f = D; f <= G; f++) begin
       watch_flow(f, DEST);
@@ -1465,6 +1465,7 @@ module hanley_ars_tb;
     ars_ref_model   m;
     announce("reorder/flush_far_offset");
     announce("reorder/expiry_during_queued_run");
+    free_contexts();
     watch_flow(F, DEST);
     watch_flow(G, DEST);
     send_rx(0, make_rx_cell(F, DEST, 4095, 1, 0, 0, 0), 0);
@@ -1661,6 +1662,7 @@ module hanley_ars_tb;
     for (int f = 0; f < 8; f++) flow_cells(f, 110 + f, 9, 1, 1, 220);
     wait_quiet(0, 1500);
 
+    free_contexts();
     run_meets_hold_ahead();
     cell_at_e_during_flush();
     expiry_in_pipeline();
@@ -2355,6 +2357,7 @@ module hanley_ars_tb;
     number_list_t   want_a;
     number_list_t   want_b;
     announce("overtaking/restart_after_lost_cell");
+    free_contexts();
     ring_write(1, SL_HOLD_TIMEOUT, HOLD);
     ring_write(1, SL_IDLE_TIMEOUT, IDLE);
     watch_flow(A, DEST);
@@ -2414,6 +2417,7 @@ module hanley_ars_tb;
     engine_counts_t counts;
     number_list_t   want_s;
     announce("overtaking/resume_after_gap");
+    free_contexts();
     ring_write(1, SL_HOLD_TIMEOUT, HOLD);
     ring_write(1, SL_IDLE_TIMEOUT, IDLE);
     watch_flow(R, DEST);
