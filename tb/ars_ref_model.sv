@@ -1293,6 +1293,12 @@ package ars_model_pkg;
       return !cell_first(data) && cell_sequence(data) >= 1 && cell_sequence(data) <= HOLD_CAP;
     endfunction
 
+    // A cell of slice s still arriving on its links
+    function bit receiving(int s);
+      for (int L = 0; L < LINKS; L++) if (frame_busy[s*LINKS + L]) return 1;
+      return 0;
+    endfunction
+
     // Nothing left to do in the engine of slice s
     function bit engine_quiet(int s);
       return r0_valid[s] == 0 && r1_valid[s] == 0 && r2_valid[s] == 0 && !x1_valid[s] &&

@@ -1275,9 +1275,10 @@ module hanley_ars_tb;
       bit busy;
       busy = 0;
       for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
-      if (!busy && models.primary().header_wait[s].size() == 0 && models.primary().header_queue[s].size() == 0 &&
-          models.primary().engine_quiet(s) && models.primary().expect_out[s].size() == 0 &&
-          models.primary().held_total[s] == 0)
+      // A partner is done with a cell a cycle before its last beat arrives
+      if (!busy && !models.primary().receiving(s) && models.primary().header_wait[s].size() == 0 &&
+          models.primary().header_queue[s].size() == 0 && models.primary().engine_quiet(s) &&
+          models.primary().expect_out[s].size() == 0 && models.primary().held_total[s] == 0)
         break;
       wait_cycles(8);
       waited += 8;
@@ -1729,8 +1730,8 @@ module hanley_ars_tb;
     for (int waited = 0; ; waited++) begin
       bit busy;
       m    = models.primary();
-      busy = m.header_wait[s].size() != 0 || m.header_queue[s].size() != 0 || !m.engine_quiet(s) ||
-             m.expect_out[s].size() != 0;
+      busy = m.receiving(s) || m.header_wait[s].size() != 0 || m.header_queue[s].size() != 0 ||
+             !m.engine_quiet(s) || m.expect_out[s].size() != 0;
       for (int L = 0; L < LINKS; L++) if (partner[s*LINKS + L].backlog() != 0) busy = 1;
       if (!busy) break;
       if (waited > limit) bench_fail($sformatf("slice %0d did not settle within %0d cycles", s, limit));
@@ -2132,11 +2133,12 @@ module hanley_ars_tb;
     end
   endtask
 
-  // Slice 0 holds count cells and has no header queued
+  // Slice 0 holds count cells and has no header arriving or queued
   task automatic wait_held(int count, string what);
     ars_ref_model m;
     m = models.primary();
-    for (int w = 0; m.held_total[0] != count || m.header_queue[0].size() != 0; w++) begin
+    for (int w = 0; m.held_total[0] != count || m.receiving(0) || m.header_wait[0].size() != 0 ||
+                    m.header_queue[0].size() != 0 || m.r0_valid[0] || m.r1_valid[0] || m.r2_valid[0]; w++) begin
       if (w > 600) bench_fail($sformatf("only %0d of %0d %s", m.held_total[0], count, what));
       wait_cycles(1);
       m = models.primary();
