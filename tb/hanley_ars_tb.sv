@@ -1383,7 +1383,8 @@ module hanley_ars_tb;
     ring_write(1, SL_HOLD_TIMEOUT, 200);
   endtask
 
-  // Context D holds 34 cells behind its cell 2, and context C holds one.
+  // Context D expects 2 and holds 34 cells behind it, and context C holds
+  // one.
   task automatic fill_to_cap(int d, int c, int dest, int c_number);
     for (int q = 3; q <= 36; q++) send_rx(q % LINKS, make_rx_cell(d, dest, q, 0, 0, 0, 0), 0);
     send_rx(7, make_rx_cell(c, dest, c_number, 0, 0, 0, 0), 40);
@@ -1411,7 +1412,7 @@ module hanley_ars_tb;
     ring_write(1, SL_HOLD_TIMEOUT, 4095);
     for (int f = D; f <= G; f++) begin
       watch_flow(f, DEST);
-      flow_cells(f - D, f, DEST, 0, 0, 0);
+      flow_cells(f - D, f, DEST, 0, (f == D) ? 1 : 0, 0);
     end
     wait_quiet(0, 400);
     read_engine_counts(counts);
