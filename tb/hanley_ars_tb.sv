@@ -1036,6 +1036,7 @@ module hanley_ars_tb;
     int idle_from;
     int idle_cycles;
     int least_share;
+    int peak_held;
     max_cycles = 20000;
     power_up();
     tx_on = 1;
@@ -1071,6 +1072,7 @@ module hanley_ars_tb;
     end
 
     least_share = 100;
+    peak_held   = 0;
     for (int s = 0; s < SLICES; s++) begin
       int share;
       share = (rx_arrived[s] == 0) ? 0 : (100 * rx_held[s]) / rx_arrived[s];
@@ -1079,8 +1081,10 @@ module hanley_ars_tb;
       $display("held at once: slice %0d %0d on average, %0d at most", s, held_sum[s] / (window_to - window_from),
                held_most[s]);
       if (share < least_share) least_share = share;
+      if (held_most[s] > peak_held) peak_held = held_most[s];
     end
     $display("FIGURE held_share_pct %0d", least_share);
+    $display("FIGURE held_peak %0d", peak_held);
     $display("links idle with a receive credit in hand and no cell ready: %0d of %0d link-cycles",
              idle_cycles, ALL_LINKS * (window_to - window_from));
     if (idle_cycles * 100 > ALL_LINKS * (window_to - window_from))
