@@ -114,7 +114,8 @@ module ars_rx_release_path #(
 
   assign finish = step && (empty || (!x1_flush && !ahead));
 
-  // A flush steps over an empty aligned block of 64, then of 8
+  // A flush steps over an empty aligned block of 64, then of 8. Its last
+  // step leaves e one past the cell that it releases, not at a block's end.
   logic [11:0] block64_last;
   logic [11:0] block8_last;
   logic [11:0] next_probe;
@@ -124,10 +125,10 @@ module ars_rx_release_path #(
   assign expected_write = step;
 
   always_comb begin
-    if (x1_flush && !block64) begin
+    if (x1_flush && !empty && !block64) begin
       expected_next = block64_last;
       next_probe    = {x1_probe[11:6] + 6'd1, 6'h00};
-    end else if (x1_flush && !block8) begin
+    end else if (x1_flush && !empty && !block8) begin
       expected_next = block8_last;
       next_probe    = {x1_probe[11:3] + 9'd1, 3'h0};
     end else begin

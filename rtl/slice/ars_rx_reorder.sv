@@ -263,24 +263,24 @@ module ars_rx_reorder #(
     );
   end
 
-  // One expiry enters the queue per cycle, lowest context first. The
-  // choice is made from the state at the start of the cycle, and a release
-  // request of this cycle for the chosen context then cancels it, which
-  // keeps R2's outcome off the queue's data path.
+  // One expiry enters the queue per cycle, lowest context first. A context
+  // whose release is requested in this cycle is passed over, and the next
+  // one at its timeout takes the cycle.
+  logic [N_CTX-1:0] expiry_open;
   logic [N_CTX-1:0] expiry_grant;
-  logic             expiry_cancel;
+
+  assign expiry_open = expiring & ~(request ? request_select : '0);
 
   ars_first_set #(
     .WIDTH (N_CTX)
   ) u_expiry (
-    .request (expiring),
+    .request (expiry_open),
     .grant   (expiry_grant),
     .index   (expiry_context)
   );
 
-  assign expiry_cancel = request && (request_context == expiry_context);
-  assign expiry_valid  = (|expiring) && !expiry_cancel;
-  assign queue_expiry  = expiry_valid ? expiry_grant : '0;
+  assign expiry_valid = |expiry_open;
+  assign queue_expiry = expiry_valid ? expiry_grant : '0;
 
   // Lowest free context
   logic [N_CTX-1:0]     free_grant;
