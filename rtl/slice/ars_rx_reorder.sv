@@ -264,23 +264,38 @@ module ars_rx_reorder #(
   end
 
   // One expiry enters the queue per cycle, lowest context first. A context
-  // whose release is requested in this cycle is passed over, and the next
-  // one at its timeout takes the cycle.
-  logic [N_CTX-1:0] expiry_open;
-  logic [N_CTX-1:0] expiry_grant;
-
-  assign expiry_open = expiring & ~(request ? request_select : '0);
+  // whose release is requested in this cycle is passed over for the next
+  // one at its timeout. The two lowest are found from the timers alone and
+  // the request only picks between them, which keeps R2's outcome off the
+  // priority chain.
+  logic [N_CTX-1:0]     expiry_first;
+  logic [CONTEXT_W-1:0] expiry_first_index;
+  logic [N_CTX-1:0]     expiry_second;
+  logic [CONTEXT_W-1:0] expiry_second_index;
+  logic                 expiry_passed;
+  logic [N_CTX-1:0]     expiry_grant;
 
   ars_first_set #(
     .WIDTH (N_CTX)
-  ) u_expiry (
-    .request (expiry_open),
-    .grant   (expiry_grant),
-    .index   (expiry_context)
+  ) u_expiry_first (
+    .request (expiring),
+    .grant   (expiry_first),
+    .index   (expiry_first_index)
   );
 
-  assign expiry_valid = |expiry_open;
-  assign queue_expiry = expiry_valid ? expiry_grant : '0;
+  ars_first_set #(
+    .WIDTH (N_CTX)
+  ) u_expiry_second (
+    .request (expiring & ~expiry_first),
+    .grant   (expiry_second),
+    .index   (expiry_second_index)
+  );
+
+  assign expiry_passed  = request && (request_context == expiry_first_index);
+  assign expiry_grant   = expiry_passed ? expiry_second : expiry_first;
+  assign expiry_context = expiry_passed ? expiry_second_index : expiry_first_index;
+  assign expiry_valid   = |expiry_grant;
+  assign queue_expiry   = expiry_grant;
 
   // Lowest free context
   logic [N_CTX-1:0]     free_grant;
