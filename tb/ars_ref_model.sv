@@ -95,12 +95,6 @@ package ars_model_pkg;
   localparam int LATE_FROM          = 2048;
   localparam int TIMER_MAX          = 4095;
 
-  // A flush that releases its last cell leaves e one past that cell. Read
-  // word for word, the block tests would move e to the end of the next
-  // block of 8 when the last cell closes a block, and pass numbers that
-  // have not yet arrived. Set to 0 for that reading.
-  localparam bit FLUSH_ENDS_AT_NEXT = 1;
-
   // ==========================================================================
   // Model
   // ==========================================================================
@@ -1515,7 +1509,9 @@ package ars_model_pkg;
       else passed_numbers[s]++;
 
       n = (e + 1) % SEQ_SPACE;
-      if (!x1_flush[s] || (ctx_count[s][k] == 0 && FLUSH_ENDS_AT_NEXT)) next = n;
+      // A flush that empties its context leaves e one past its last cell,
+      // wherever the block tests would have moved it
+      if (!x1_flush[s] || ctx_count[s][k] == 0) next = n;
       else if (!block_holds(s, k, n, 64, has ? e : -1)) next = n - (n % 64) + 63;
       else if (!block_holds(s, k, n, 8, has ? e : -1)) next = n - (n % 8) + 7;
       else next = n;
@@ -1550,6 +1546,7 @@ package ars_model_pkg;
       int        requests0;
       bit        x1_was;
       bit        x1_ends;
+      bit        expiry_queued;
       bit        stays;
       bit        at_cap;
       int        hold_ctx;
@@ -1641,17 +1638,19 @@ package ars_model_pkg;
         if (c >= 0) named[c] = 1;
       end
 
-      // Expiries, timers and idle frees, from the start of the cycle
+      // Expiries, timers and idle frees, from the start of the cycle. Only
+      // the lowest context due queues its expiry, the rest wait their turn.
+      expiry_queued = 0;
       for (int c = 0; c < CONTEXTS; c++) begin
+        bit due;
         bit expire;
         bit idle_due;
-        expire = v0[c] && n0[c] != 0 && t0[c] + 1 >= hold_timeout[s] && !egress_wait[s] && !pend0[c] &&
-                 !rel0[c] && !ctx_releasing[s][c];
-        if (v0[c] && n0[c] != 0 && t0[c] + 1 >= hold_timeout[s] && !egress_wait[s] && !pend0[c] &&
-            (rel0[c] || ctx_releasing[s][c]))
-          expiries_held_off[s]++;
+        due    = v0[c] && n0[c] != 0 && t0[c] >= hold_timeout[s] && !egress_wait[s] && !pend0[c];
+        expire = due && !expiry_queued && !rel0[c] && !ctx_releasing[s][c];
+        if (due && (rel0[c] || ctx_releasing[s][c])) expiries_held_off[s]++;
         if (expire) begin
           queue_op_t op;
+          expiry_queued = 1;
           op.expiry    = 1;
           op.ctx_index = c;
           op.data      = '0;
@@ -1659,7 +1658,7 @@ package ars_model_pkg;
           expiry_fired[s].push_back(op);
           ctx_pending[s][c] = 1;
           if (!ctx_restart[s][c]) ctx_expired[s][c] = 1;
-          if (tracing()) $display("model %0d: slice %0d context %0d queues an expiry (timer %0d)", cyc, s, c, t0[c] + 1);
+          if (tracing()) $display("model %0d: slice %0d context %0d queues an expiry (timer %0d)", cyc, s, c, t0[c]);
         end
 
         if (ctx_valid[s][c]) begin
