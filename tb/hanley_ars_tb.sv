@@ -538,8 +538,8 @@ module hanley_ars_tb;
     end
   endfunction
 
-  // A flow may send cell n only while its oldest cell in flight is n - 16
-  // or later, so that no cell is overtaken by more than 16 of its flow
+  // A flow may send cell n only while its oldest cell in flight is
+  // n - HOLD_CAP or later, since no more cells of it could be held
   function automatic int open_flow(int s);
     int start;
     start = $urandom_range(rx_flows - 1);
@@ -547,7 +547,7 @@ module hanley_ars_tb;
       int f;
       f = (start + k) % rx_flows;
       if (cycle < flow_ready[s][f]) continue;
-      if (flow_out[s][f].size() != 0 && flow_count[s][f] - flow_out[s][f][0] > WINDOW) continue;
+      if (flow_out[s][f].size() != 0 && flow_count[s][f] - flow_out[s][f][0] > HOLD_CAP) continue;
       return f;
     end
     return -1;
@@ -1029,21 +1029,26 @@ module hanley_ars_tb;
   endfunction
 
   // Sustained traffic on every port in both directions. Each slice receives
-  // 32 flows spread over its eight links, whose path delays differ by up
+  // 16 flows spread over its eight links, whose path delays differ by up
   // to 48 cycles and drift, so that cells overtake earlier cells of their
-  // flow and are held.
+  // flow and are held. With 32 flows a flow sends too seldom for its
+  // cells to pass one another, and only 17% are held.
   task automatic run_workload();
     int idle_from;
     int idle_cycles;
     int least_share;
     int peak_held;
+    int flows;
     max_cycles = 20000;
     power_up();
     tx_on = 1;
-    start_receive(0, 32, 1000, 0, 0);
+    flows        = 16;
+    rx_delay_max = 48;
+    void'($value$plusargs("rx_flows=%d", flows));
+    void'($value$plusargs("rx_delay_max=%d", rx_delay_max));
+    start_receive(0, flows, 1000, 0, 0);
     rx_backlog   = 3;
     rx_spread    = 1;
-    rx_delay_max = 48;
     for (int l = 0; l < ALL_LINKS; l++) begin
       rx_delay[l]      = $urandom_range(rx_delay_max);
       rx_delay_goal[l] = rx_delay[l];
