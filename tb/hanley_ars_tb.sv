@@ -2382,10 +2382,13 @@ module hanley_ars_tb;
     ring_write(1, SL_IDLE_TIMEOUT, IDLE);
     watch_flow(A, DEST);
     watch_flow(B, DEST);
+
+    // Counts are read before the first cells, because the three ring
+    // reads take longer than IDLE and would free the contexts mid-sequence
+    read_engine_counts(counts);
     flow_cells(0, A, DEST, 999, 999, 0);
     flow_cells(1, B, DEST, 2999, 2999, 0);
     wait_quiet(0, 400);
-    read_engine_counts(counts);
     partner[3].gap_next = 1;
     partner[2].gap_next = 1;
     flow_cells(3, A, DEST, 1000, 1000, 0);
@@ -2443,11 +2446,11 @@ module hanley_ars_tb;
     watch_flow(R, DEST);
     watch_flow(S, DEST);
     watch_flow(T, DEST);
+    read_engine_counts(counts);
     flow_cells(0, R, DEST, 0, 9, 0);
     flow_cells(4, S, DEST, 0, 9, 0);
     flow_cells(5, T, DEST, 0, 9, 0);
     wait_quiet(0, 400);
-    read_engine_counts(counts);
     wait_cycles(IDLE - 100);
     flow_cells(1, R, DEST, 11, 11, 0);
     flow_cells(2, R, DEST, 10, 10, 10);
