@@ -316,13 +316,13 @@ cap also allows at most 35 contexts to hold cells, so the case of 96
 contexts each holding a cell reduces to 35 of them and the cap (findings
 25 and 26). The other cases gave the findings below. The rates in findings
 25 and 27 were worked through the rules cycle by cycle for 6,000 cycles.
-They have not been run on the RTL, which still carries the earlier engine.
+They were worked before the RTL of the two-path engine existed.
 
 Each fix below now stands in the Interface Specification and the Design
 Plan. Where a fix changes what the reorder pipeline model carries, the
 model was changed with it and ``make model`` passes (Hanley-ARS Protocol
-Models, section 5). The testbench cases are to be written with the RTL of
-the two-path engine.
+Models, section 5). The testbench cases were written with the RTL of the
+two-path engine, and every run of the bench of commit 2e3da59 passes.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ the two-path engine.
        against the model, and an assertion that no context has two
        release requests), ``reorder/expiry_at_flush_request`` (P11),
        ``make model`` (P10, P11)
-     - to be written; ``make model`` passes
+     - passes, bench of 2e3da59; ``make model`` passes
    * - 22
      - The example of section 9.4.6 ran with ``dev_out`` ready low for
        2,000 cycles from *t + 30*. Released cells filled the egress queue,
@@ -388,7 +388,7 @@ the two-path engine.
        with ready low for 2,000 cycles at ``HOLD_TIMEOUT`` 1024, no late
        cell and every cell in order), ``make model`` (timers stopped by
        egress waits in the pipeline model)
-     - to be written; ``make model`` passes
+     - passes, bench of 2e3da59; ``make model`` passes
    * - 23
      - A restart code on link 3 discarded cell 1,000 of source A, so
        cells 1,001 to 1,010 were held at *e* = 1,000. Source A then
@@ -419,7 +419,7 @@ the two-path engine.
        restart code at the end of a burst, then a new sequence after the
        stated gap, with *e* left in the lower and in the upper half, no
        late cell and every cell in order)
-     - to be written
+     - passes, bench of 2e3da59
    * - 24
      - Source A paused for a gap longer than ``IDLE_TIMEOUT`` but shorter
        than ``IDLE_TIMEOUT`` plus the flight time, too short for a new
@@ -444,7 +444,7 @@ the two-path engine.
      - ``overtaking/resume_after_gap`` (gaps just inside and outside each
        limit, numbers 1 to 35 and above 35, order and ``LATE_CELLS``
        against the stated outcome)
-     - to be written
+     - passes, bench of 2e3da59
    * - 25
      - The example of section 9.4.6 with link 0 late by 40 cycles. By
        *t + 39*, 35 cells were held, and *n + 41* waited at the cap in R2
@@ -482,7 +482,7 @@ the two-path engine.
        hold at the cap at every N_CTX), ``workload`` (rate and peak held
        count at 32, 64 and 96 contexts), ``make model`` (the candidate's
        lag and the cap count in the pipeline model)
-     - to be written; ``make model`` passes
+     - passes, bench of 2e3da59; ``make model`` passes
    * - 26
      - With N_CTX 96, 35 cells were held in 20 contexts whose timers
        stood below 1,024, and 60 other contexts held nothing, with idle
@@ -502,7 +502,7 @@ the two-path engine.
      - ``reorder/cap_with_idle_contexts`` (idle contexts with old timers
        beside holding ones, one flush per cap wait, ``FLUSHES`` against
        the model)
-     - to be written
+     - passes, bench of 2e3da59
    * - 27
      - Header *x + 1* of context C waited at the cap in R2 while a run of
        C released *x* in cycle *c* and ended, because *x + 1* was not
@@ -526,7 +526,7 @@ the two-path engine.
      - ``reorder/wait_at_cap_during_run`` (the cycle of every cell on
        ``cout`` against the model while a header waits at the cap and its
        context's run ends), ``make model``
-     - to be written; ``make model`` passes
+     - passes, bench of 2e3da59; ``make model`` passes
    * - 28
      - A flush steps over absent numbers one per cycle, so its length is
        set by the offset of its last held cell and not by the cells it
@@ -553,7 +553,7 @@ the two-path engine.
        flushed by its expiry, 36 cycles from *e* = 0, cells spread over
        several blocks, flush cycles and the wait of another context's run
        against the rule)
-     - to be written
+     - passes, bench of 2e3da59
    * - 29
      - The new engine adds about 740 um2 of cells, and section 5.6 keeps
        the outline of 230.04 x 115.02 um, so utilization at placement
@@ -574,8 +574,8 @@ the two-path engine.
      - to be run; the estimate misses 56%
 
 The counterexamples of the protocol models that concern the two-path
-engine, and the earlier ones that the testbench still lacks, are listed
-in the following table. Each is to become the testbench case named, and
+engine, and earlier ones that the testbench lacked, are listed in the
+following table. Each is now the testbench case named, and
 each is brought back in its model by one change of a constant (Hanley-ARS
 Protocol Models, section 6).
 
@@ -609,4 +609,5 @@ L2     ``aging/late_sweep``                    a byte reported between the visit
                                                epoch boundaries since the report
 =====  ======================================  ==============================================
 
-Every case in this table is to be written.
+Every case in this table is written and passes in the bench of commit
+2e3da59, on the RTL of the two-path engine.

@@ -74,7 +74,11 @@ synthesis had taken for an undriven net of its own, so that no expiry
 after the first reached contexts 2 to 31 in the netlist. The third counts
 a context as holding only while it is valid, since its window has no
 reset and an unwritten context could win the hold-cap flush with its
-power-up bits, which gate simulation from random starts showed. Each level's
+power-up bits, which gate simulation from random starts showed. The
+freeze was lifted at commit 2e3da59 for the two-path reorder engine,
+which keeps one cell per cycle while a third of the cells are held
+(section 3.5), and is declared again once the engine's layout, gate
+simulation and mutants pass. Each level's
 outline, which the flow uses from then on, is given in the following
 table. The slice's is that of 56% utilization. The top's was first
 932.31 x 186.57 um at 5:1, and its strip did not route there (run r33,

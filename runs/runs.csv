@@ -78,3 +78,4 @@ r76,hanley_ars,signoff,18.0,0,9.9,,,,
 r77,hanley_ars,route,9.7,0,12.5,27,0,17567.7,106663
 r77,hanley_ars,signoff,14.0,0,13.4,,,,
 r78,ars_slice_b1,route,-68.1,-498.8,7.9,,0,10405.4,63168
+r79,ars_slice,bench,,,,,,,

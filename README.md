@@ -29,7 +29,8 @@ Each figure names the run that made it (runs/runs.csv and the records in
 runs/). The slice's layout of run r63 was built at commit a8622fb, the
 top's of run r67 at ee0ecc4, where its whole sign-off ran, and the top's
 of run r77 at 0251a1b. "bench" is the testbench of commit 7436fb8 on the
-frozen RTL, and "check" is one of the project's own scripts. Every figure
+frozen RTL of b8082ab, "bench 2e3da59" that of the two-path engine, and
+"check" is one of the project's own scripts. Every figure
 rests on the register files' typical-only timing model, so timing near
 them is an estimate. Figures of the top from the router are its own
 extraction, not the sign-off's.
@@ -39,7 +40,7 @@ extraction, not the sign-off's.
 | Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps, sign-off | +14.0 ps, sign-off | r64, r77 |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps, sign-off | +13.4 ps, sign-off | r64, r77 |
 | Slew at SS | 320 ps | 0 pins over, worst 265 ps | 0 pins over | r64, r77 |
-| Throughput per slice and direction | >= 990 cells per 1,000 cycles | 708 receiving with 32% of cells held, 998 transmitting | | r69 |
+| Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held (two-path engine), 708 on the frozen engine; 998 transmitting | | bench 2e3da59, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r77 |
 | SLVT share of cells | <= 35% | 0.8% | 5.6% | check on r63, r77 |
@@ -55,8 +56,12 @@ extraction, not the sign-off's.
 | Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r77 |
 | Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func: passes at SS (blocks within 7 ps of the top's mean); at FF hold -4.7 ps at device inputs, slices 23 to 39 ps early | check on r75, r77 |
 
-The RTL is frozen at commit b8082ab (doc/plan.rst, section 1), with the
-outlines ars_slice 230.04 x 115.02 um (26,459.2 um2) and hanley_ars
+The RTL was frozen at commit b8082ab, where every layout named above was
+built. The freeze was lifted at commit 2e3da59 for the two-path reorder
+engine, whose bench passes but whose layout, gate simulation and mutants
+have not yet run, and is declared again once they pass (doc/plan.rst,
+section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
+and hanley_ars
 932.364 x 204.66 um (190,817.6 um2). The top's first outline at 5:1 did
 not route (run r33).
 
@@ -100,15 +105,14 @@ command judges it:
   39 ps before the top's, since their trees scale from SS to FF more than
   the top's, and hold at device inputs reads -4.7 ps (r77). The balance is
   made at SS only;
-- receive throughput: the workload receives with a third of its cells
-  held and gives 708 cells per 1,000 cycles (r69), the present engine's
-  limit of 1/(1+h) less its hold-cap searches, and about 5% less again at
-  64 and 96 contexts (`make bench-contexts`). The two-path engine that
-  keeps one cell per cycle is specified and reviewed (interface
-  specification, section 9.4; design review, findings 21 to 29), and its
-  RTL is not yet in;
-- order only while at most 16 later cells of a source overtake a cell,
-  which the two-path engine lifts to the hold cap;
+- the two-path reorder engine (commit 2e3da59): the workload receives
+  997 cells per 1,000 cycles with 29% of its cells held, and every bench
+  run passes, the cases of the third review and of the models included.
+  The workload at 64 and 96 contexts, gate simulation, the mutant check
+  and the engine's layout have not yet run on it. The slice synthesized
+  to 56,702 cells in a trial of the engine's first version (+7,121 on the
+  frozen RTL), and the plan estimates its placement utilization at about
+  59.6% in the kept outline (doc/plan.rst, section 5.6);
 - the slice's mutant 17, which no port can show. The top's mutants 11
   and 92 (r67) and the slice's mutants 99 and 109 now fail the bench on
   copies of the RTL mutated by hand (commits a29b673, b6806c9, 5ea256c
