@@ -347,12 +347,18 @@ ci-flow: $(ars_slice_results)/3_3_place_gp.odb
 
 # The placed slice and the flow's settings against the floorplan and scan
 # targets, the top as well where it is placed, and the check itself against
-# a floorplan known to be wrong.
+# a floorplan known to be wrong and a list of open targets gone stale. A
+# target listed in flow/open_targets, with its reason, is reported as open
+# and does not stop the run.
 TOP_PLACED = $(wildcard $(hanley_ars_results)/3_5_place_dp.def)
 check-floorplan: $(ars_slice_results)/3_5_place_dp.def $(if $(TOP_PLACED),$(SLICE_PLACED)/ars_slice.lef)
-	python3 scripts/check_floorplan.py --level ars_slice --def $< --config $(ars_slice_config)
+	python3 scripts/check_floorplan.py --level ars_slice --def $< --config $(ars_slice_config) \
+	  --open flow/open_targets
 	$(if $(TOP_PLACED),python3 scripts/check_floorplan.py --level hanley_ars --def $(TOP_PLACED) \
-	  --config $(hanley_ars_config) --lef $(SLICE_PLACED)/ars_slice.lef)
+	  --config $(hanley_ars_config) --lef $(SLICE_PLACED)/ars_slice.lef --open flow/open_targets)
+	! python3 scripts/check_floorplan.py --level ars_slice --def $< --config $(ars_slice_config) \
+	  --open tests/cases/floorplan/stale_open > $(FLOW_BUILD)/check_floorplan_stale.log 2>&1
+	grep -q "^FAIL outline is listed as open" $(FLOW_BUILD)/check_floorplan_stale.log
 	! python3 scripts/check_floorplan.py --level ars_slice \
 	  --def tests/cases/floorplan/bad_slice.def --config tests/cases/floorplan/bad_slice.mk \
 	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1

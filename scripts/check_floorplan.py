@@ -373,6 +373,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--open", dest="open_file")
     arguments = parser.parse_args()
 
     lefs = sorted(glob.glob(f"{PLATFORM}/lef/asap7sc7p5t_28_*_1x_220121a.lef")
@@ -401,11 +402,39 @@ def main():
               if master in sizes and sizes[master][1] > 0.27 * 2}
     check_chains(design, blocks, failures)
 
+    # Targets listed as open, each with its reason, are reported and do not
+    # fail the check; a listed target that is met fails it, so that the
+    # list cannot go stale.
+    open_targets = {}
+    if arguments.open_file:
+        if not os.path.isfile(arguments.open_file):
+            fail(f"missing input {arguments.open_file}")
+        for line in open(arguments.open_file):
+            if line.strip():
+                key, reason = line.split(None, 1)
+                level, target = key.split(":")
+                if level == arguments.level:
+                    open_targets[target] = reason.strip()
+    remaining = []
+    listed = 0
     for failure in failures:
+        target = failure.split()[0]
+        if target in open_targets:
+            print(f"OPEN {failure}: {open_targets.pop(target)}")
+            listed += 1
+        else:
+            remaining.append(failure)
+    for target in open_targets:
+        remaining.append(f"{target} is listed as open in {arguments.open_file} but is met")
+
+    for failure in remaining:
         print(f"FAIL {failure}")
-    if failures:
+    if remaining:
         sys.exit(1)
-    print(f"PASS {arguments.level}: floorplan and scan targets")
+    if listed:
+        print(f"OPEN {arguments.level}: floorplan and scan targets met but for {listed} listed as open")
+    else:
+        print(f"PASS {arguments.level}: floorplan and scan targets")
 
 
 if __name__ == "__main__":

@@ -44,7 +44,7 @@ extraction, not the sign-off's.
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r77 |
 | SLVT share of cells | <= 35% | 0.8% | 5.6% | check on r63, r77 |
-| Utilization with spares | 56% at placement | 58.8% routed | | r64 |
+| Utilization with spares | 56% at placement | 58.8% routed (frozen engine); 60.2% at placement and 62.7% routed (two-path engine), listed open in flow/open_targets | | r64, CI on 2e3da59, r80 |
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
 | Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.58%, 23.7 um | check on r63, r77 |
@@ -111,8 +111,11 @@ command judges it:
   The workload at 64 and 96 contexts, gate simulation, the mutant check
   and the engine's layout have not yet run on it. The slice synthesized
   to 56,702 cells in a trial of the engine's first version (+7,121 on the
-  frozen RTL), and the plan estimates its placement utilization at about
-  59.6% in the kept outline (doc/plan.rst, section 5.6);
+  frozen RTL). Its first layout (run r80) passes slack (+58.6 ps setup,
+  +11.9 ps hold) and the electrical limits at sign-off, with 73,151
+  cells. In the outline kept since the RTL freeze the slice's utilization
+  is 60.2% at placement, against 56%; the floorplan check lists that
+  target as open (flow/open_targets);
 - the slice's mutant 17, which no port can show. The top's mutants 11
   and 92 (r67) and the slice's mutants 99 and 109 now fail the bench on
   copies of the RTL mutated by hand (commits a29b673, b6806c9, 5ea256c
