@@ -31,6 +31,15 @@ R2's sequence register to the egress queue's count. The plan's estimate of
 59.6% at placement (section 5.6) stands against the 56% target, and the
 routed 62.7% follows from it.
 
+The sign-off's slack and electrical checks, run alone on r80, pass::
+
+  PASS  electrical   13 of 13 items passed, 872 s
+  PASS  slack        45 of 45 items passed, 875 s
+  figures: period_ns=1.25 setup_slack_ns=0.058552 hold_slack_ns=0.011901
+
+The floorplan check of CI on the same RTL reads 60.2% at placement
+against the 56% target, which flow/open_targets now lists with its reason.
+
 Not run on r80: the sign-off beyond slack and the electrical limits, the
 views, the top on this slice, gate simulation and the project's own
 checks.

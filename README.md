@@ -116,11 +116,13 @@ command judges it:
   cells. In the outline kept since the RTL freeze the slice's utilization
   is 60.2% at placement, against 56%; the floorplan check lists that
   target as open (flow/open_targets);
-- the slice's mutant 17, which no port can show. The top's mutants 11
-  and 92 (r67) and the slice's mutants 99 and 109 now fail the bench on
-  copies of the RTL mutated by hand (commits a29b673, b6806c9, 5ea256c
-  and 51ff745). The mutant check has not been run with the cases of
-  a29b673 and b6806c9;
+- mutants: the mutant check of the CI run on 2e3da59 (the two-path
+  engine) met its bars with survivor 106 in control logic, a context's
+  timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv), which
+  needs a directed case. The slice's mutant 17 of r64 cannot be seen at
+  any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
+  fail the bench on copies of the RTL mutated by hand (commits a29b673,
+  b6806c9, 5ea256c and 51ff745);
 - stepping B: change 1 is specified (interface specification, section
   11.1), its RTL, bench and model stand as patches in eco/, every bench
   run passes on B (`make bench-b`), and its stage on A's routed slice runs
