@@ -18,23 +18,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $port
 
-set kept  0
-set front [list [$block findNet scan_mode]]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A" || \
-          ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      $inst setDoNotTouch 1
-      lappend next [[$inst findITerm Y] getNet]
-      incr kept
-    }
-  }
-  set front $next
-}
+source [file join [file dirname [info script]] tree_keep.tcl]
+set kept [tree_keep [$block findNet scan_mode] 1]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

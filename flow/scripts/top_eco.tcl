@@ -37,21 +37,8 @@ puts "top_eco: $freed scan enable leaf nets given back to repair"
 
 # The scan mode's tree, kept since global route, is given back too: the
 # sign-off read one of its nets at 552 ps after detailed routing (run r76).
-set front [list [$block findNet scan_mode]]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A" || \
-          ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      $inst setDoNotTouch 0
-      lappend next [[$inst findITerm Y] getNet]
-    }
-  }
-  set front $next
-}
+source [file join [file dirname [info script]] tree_keep.tcl]
+tree_keep [$block findNet scan_mode] 0
 
 # Every input port meets a buffer, an inverter or a slice. Setup repair
 # may take a port's buffer off, and hold repair then buffers only some of
