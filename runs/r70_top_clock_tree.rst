@@ -89,7 +89,15 @@ r77
   mode, with a false path from the port, and keeps 12 ps of hold. Slack
   and every electrical limit pass at sign-off (setup +14.0 ps, hold
   +13.4 ps), for 7,000 more hold buffers (106,663 cells), and flat hold at
-  FF reads -4.7 ps.
+  FF reads -4.7 ps::
+
+    PASS  electrical   13 of 13 items passed, 1223 s
+    PASS  slack        45 of 45 items passed, 1228 s
+    figures: period_ns=1.25 setup_slack_ns=0.013962 hold_slack_ns=0.013373
+
+  The hold margin of 12 ps, like the 25 ps at input ports of r76, treats
+  the symptom of a balance made at SS only, and should go back once the
+  balance weighs both corners.
 
 3. Figures
 ==========

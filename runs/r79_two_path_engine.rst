@@ -63,3 +63,8 @@ written. With a skew of 40 cycles the workload's own check reads 1,000
 cells per 1,000 cycles with eight flushes at the cap and eight late cells
 on slice 0, where the plan (section 3.5) derives 889 with every cell in
 order; the difference is not yet understood.
+
+Since then: ``make bench-contexts`` at 2e3da59 gives 997 cells per 1,000
+cycles at 64 and at 96 contexts, CI on 2e3da59 and ab3b1ee passed the
+bench, coverage and mutant checks (survivor 106, a context timer's stop
+at 4095, needs a directed case), and run r80 is the first slice layout.

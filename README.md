@@ -27,8 +27,9 @@ What is open stands in signoff/pending and below.
 
 Each figure names the run that made it (runs/runs.csv and the records in
 runs/). The slice's layout of run r63 was built at commit a8622fb, the
-top's of run r67 at ee0ecc4, where its whole sign-off ran, and the top's
-of run r77 at 0251a1b. "bench" is the testbench of commit 7436fb8 on the
+top's of run r67 at ee0ecc4, where its whole sign-off ran, the top's of
+run r77 at 0251a1b, and the slice's of run r80 on the RTL of 2e3da59 with
+the flow of 5a6dd77. "bench" is the testbench of commit 7436fb8 on the
 frozen RTL of b8082ab, "bench 2e3da59" that of the two-path engine, and
 "check" is one of the project's own scripts. Every figure
 rests on the register files' typical-only timing model, so timing near
@@ -58,9 +59,8 @@ extraction, not the sign-off's.
 
 The RTL was frozen at commit b8082ab, where every layout named above was
 built. The freeze was lifted at commit 2e3da59 for the two-path reorder
-engine, whose bench passes but whose layout, gate simulation and mutants
-have not yet run, and is declared again once they pass (doc/plan.rst,
-section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
+engine, whose bench passes, and is declared again once its layouts, gate
+simulation and mutants pass (doc/plan.rst, section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
 and hanley_ars
 932.364 x 204.66 um (190,817.6 um2). The top's first outline at 5:1 did
 not route (run r33).
@@ -108,14 +108,14 @@ command judges it:
 - the two-path reorder engine (commit 2e3da59): the workload receives
   997 cells per 1,000 cycles with 29% of its cells held, and every bench
   run passes, the cases of the third review and of the models included.
-  The workload at 64 and 96 contexts, gate simulation, the mutant check
-  and the engine's layout have not yet run on it. The slice synthesized
-  to 56,702 cells in a trial of the engine's first version (+7,121 on the
-  frozen RTL). Its first layout (run r80) passes slack (+58.6 ps setup,
-  +11.9 ps hold) and the electrical limits at sign-off, with 73,151
-  cells. In the outline kept since the RTL freeze the slice's utilization
-  is 60.2% at placement, against 56%; the floorplan check lists that
-  target as open (flow/open_targets);
+  The workload gives 997 at 64 and at 96 contexts as well
+  (`make bench-contexts` at 2e3da59). Gate simulation and a whole
+  sign-off have not yet run on it. Its first slice layout (run r80) has
+  56,987 synthesized cells, 7,597 more than the frozen RTL's, passes slack
+  (+58.6 ps setup, +11.9 ps hold) and the electrical limits at sign-off,
+  and has 73,151 cells. In the outline kept since the RTL freeze the
+  slice's utilization is 60.2% at placement, against 56%; the floorplan
+  check lists that target as open (flow/open_targets);
 - mutants: the mutant check of the CI run on 2e3da59 (the two-path
   engine) met its bars with survivor 106 in control logic, a context's
   timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv), which
@@ -132,8 +132,14 @@ command judges it:
   budget). Change 2 waits for the new reorder engine; B's sign-off, the
   XOR report and the release are not started.
 
-Known weaknesses: the scan ports' multicycle paths in func mode are
-exercised only in gate-level simulation, where every scan_in bit toggles
+Known weaknesses: the rule of interface specification section 10 that a
+header and an expiry on one context are taken in the order queued lost
+its only bench case with the two-path engine, whose timers stop during
+egress stalls, and the hold-cap case no longer runs an idle timeout out
+during the cap wait; the model frees an idle context one cycle before
+the RTL does, which no case shows; the bench's runs take 60 to 70 s
+together, over the 40 s that the sign-off asks for; the scan ports'
+multicycle paths in func mode are exercised only in gate-level simulation, where every scan_in bit toggles
 in every run with scan_en asserted low; the bench checks receive credits
 and egress timing within a window; the register files' read data is
 taken to hold while the read enable is low, which their timing view does
