@@ -1082,10 +1082,36 @@ destination, and the cell then leaves on an enabled link that reads 15.
 11.2 Reorder status flag
 ------------------------
 
-Bit 2 of each slice's ``STATUS`` becomes a sticky flag, set when an
-expiry operation requests the flush of a context that still holds cells
-(the event that ``TIMEOUTS`` counts), and cleared by writing 1. The rest
-of this change's specification is to follow.
+Bit 2 of each slice's ``STATUS`` becomes a sticky flag, held lost
+(``HELD_LOST``). It is set by the event that ``TIMEOUTS`` counts: an
+expiry operation that requests the flush of a context which still holds
+cells (section 9.4.1). An expiry that finds its context releasing, its
+timer restarted or nothing held requests no flush, and leaves the flag as
+it leaves ``TIMEOUTS``. The following table gives the bit.
+
+==========  ===  ====  =====  ==========================================
+Register    Bit  Type  Reset  Function
+==========  ===  ====  =====  ==========================================
+``STATUS``  2    W1C   0      an expiry has flushed held cells since the
+                              flag was last cleared
+==========  ===  ====  =====  ==========================================
+
+The flag is set on the clock edge on which ``TIMEOUTS`` counts the
+flush, so a read performed in any later core cycle (section 6.4) returns
+the flag set together with the new count, and no read returns one
+without the other.
+Writing ``STATUS`` with bit 2 at 1 clears the flag in the cycle in which
+the write is performed. Writing 0 to bit 2 leaves it unchanged, and bits
+0 and 1 ignore writes as in A. If a flush is requested in the same cycle
+as a clearing write, the flag stays set, so that no expiry goes unseen.
+``TIMEOUTS`` is not changed by a write.
+
+The core reset clears the flag with every other core register (section
+7.1). The ring reset alone does not disturb it: a clearing write whose
+request reached the core domain before the ring reset is performed, and
+one that had not is not (section 7.2).
+
+Each slice has its own flag. The top's ``STATUS`` is unchanged.
 
 11.3 Telling the steppings apart
 --------------------------------
