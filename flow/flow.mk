@@ -202,7 +202,7 @@ $(SLICE_VIEWS)/ars_slice_%.insertion: $(ars_slice_results)/6_final.odb $(SLICE_V
 	  SDC=$(SLICE_VIEWS)/views.sdc CORNERS=$* LIBS_$*='$(LIBS_$*)' DATABASE=$< CORNER=$* \
 	  WIRES=extracted SPEF=$(ars_slice_results)/6_final.spef CLOCK_TREE=1 INSERTION=$@)
 
-$(hanley_ars_results)/4_1_cts.odb: $(SLICE_VIEWS)/ars_slice_slow.insertion
+$(hanley_ars_results)/4_1_cts.odb: $(SLICE_VIEWS)/ars_slice_slow.insertion $(SLICE_VIEWS)/ars_slice_fast.insertion
 
 $(eval $(call slice_view,$(SLICE_PLACED),$(ars_slice_results)/3_5_place_dp.odb,placement,0))
 $(eval $(call slice_view,$(SLICE_VIEWS),$(ars_slice_results)/6_final.odb,extracted SPEF=$(ars_slice_results)/6_final.spef,1))

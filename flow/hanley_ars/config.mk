@@ -185,9 +185,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_GATE_GROUP       = 64
 
 # Each slice's clock pins are delayed until the slice's flops, by the mean
-# insertion that the slice's own run measured, arrive with the top's.
+# insertion that the slice's own run measured at each corner, arrive with
+# the top's at SS and at FF, as near as one chain allows at both.
 export BLOCK_MASTER           = ars_slice
-export BLOCK_INSERTION        = $(SLICE)/ars_slice_slow.insertion
+export BLOCK_INSERTION        = slow $(SLICE)/ars_slice_slow.insertion \
+                                fast $(SLICE)/ars_slice_fast.insertion
 export BLOCK_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
 export BLOCK_CLOCK_TOLERANCE  = 10
 

@@ -8,15 +8,38 @@
 # gets a short chain of clock buffers until the block's mean arrival, its
 # pin arrival plus the insertion that the block's own run measured, meets
 # the mean arrival of the top's flops.
+#
+# The top's tree has more wire in it than a block's, so its delay falls less
+# from SS to FF: balanced at SS alone, the slices' flops stood 23 to 39 ps
+# ahead of the top's at FF (flat timing, run r77). The chain is therefore
+# sized for every corner that the session has loaded, each with the
+# insertion that the block measured at that corner, and a buffer is kept
+# while it brings the worse corner's offset down.
+#
+# BLOCK_INSERTION lists a corner's name and the block's insertion file at
+# that corner, for each corner.
 
 set block  [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(BLOCK_CLOCK_BUFFER)]
 set tolerance $::env(BLOCK_CLOCK_TOLERANCE)
 
+# {corner {port mean}}
 set insertion {}
-foreach line [split [string trim [read [open $::env(BLOCK_INSERTION)]]] \n] {
-  if {[string match #* $line]} continue
-  dict set insertion [lindex $line 0] [lindex $line 1]
+foreach {corner file} $::env(BLOCK_INSERTION) {
+  if {$corner ni [sta::scenes]} {
+    error "block_clock_balance: corner $corner is not loaded (loaded: [sta::scenes])"
+  }
+  foreach line [split [string trim [read [open $file]]] \n] {
+    if {[string match #* $line]} continue
+    dict set insertion $corner [lindex $line 0] [lindex $line 1]
+  }
+}
+set corners [dict keys $insertion]
+set ports   [dict keys [dict get $insertion [lindex $corners 0]]]
+foreach corner $corners {
+  if {[lsort [dict keys [dict get $insertion $corner]]] ne [lsort $ports]} {
+    error "block_clock_balance: the insertion files name different clock ports"
+  }
 }
 
 set blocks {}
@@ -26,31 +49,93 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc top_mean {clock} {
+# The late rising arrival of a clock at a pin at one corner, in ps
+proc corner_arrival {pin clock corner} {
+  set arrival {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      lassign [$path tag] index scene edge name
+      if {$scene ne $corner || $edge ne "^max" || $name ne $clock} continue
+      set value [sta::time_sta_ui [$path arrival]]
+      if {$arrival eq {} || $value > $arrival} {
+        set arrival $value
+      }
+    }
+    $paths finish
+  }
+  return $arrival
+}
+
+proc top_mean {clock corner} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival) < 1e9} {
+    set arrival [corner_arrival $pin $clock $corner]
+    if {$arrival ne {}} {
       lappend arrivals $arrival
     }
+  }
+  if {![llength $arrivals]} {
+    error "block_clock_balance: no register of $clock has an arrival at $corner"
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# How late the block's flops would have to be made at each corner, and the
+# worse corner's offset
+proc lateness {pin clock targets offsets} {
+  set late {}
+  foreach corner [dict keys $targets] {
+    set arrival [corner_arrival $pin $clock $corner]
+    if {$arrival eq {}} {
+      error "block_clock_balance: [get_full_name $pin] has no arrival of $clock at $corner"
+    }
+    dict set late $corner [expr {[dict get $targets $corner] - $arrival - [dict get $offsets $corner]}]
+  }
+  return $late
+}
+
+proc worst {late} {
+  tcl::mathfunc::max {*}[lmap value [dict values $late] { expr {abs($value)} }]
+}
+
+# True while the corner that is off the most has the block early, which a
+# buffer can mend
+proc early {late} {
+  set worst_corner [lindex [dict keys $late] 0]
+  dict for {corner value} $late {
+    if {abs($value) > abs([dict get $late $worst_corner])} {
+      set worst_corner $corner
+    }
+  }
+  expr {[dict get $late $worst_corner] > 0}
+}
+
+proc describe {late} {
+  join [lmap corner [dict keys $late] { format "%s %+.1f" $corner [expr {-[dict get $late $corner]}] }] ", "
+}
+
 set added 0
-dict for {port block_insertion} $insertion {
-  set target [top_mean $port]
+foreach port $ports {
+  set clock $port
+  set targets {}
+  set offsets {}
+  foreach corner $corners {
+    dict set targets $corner [top_mean $clock $corner]
+    dict set offsets $corner [dict get $insertion $corner $port]
+  }
   foreach inst $blocks {
     set iterm [$inst findITerm $port]
     set pin   [get_pins [$inst getName]/$port]
     lassign [$iterm getAvgXY] found px py
-    set late  [expr {$target - [get_property $pin arrival_max_rise] - $block_insertion}]
+    set late  [lateness $pin $clock $targets $offsets]
     set count 0
 
-    # One buffer at a time, placed beside the pin, while the block is late
-    # by more than the tolerance; a buffer that overshoots by more than it
-    # mends comes out again.
-    while {$late > $tolerance} {
+    # One buffer at a time, placed beside the pin, while the worse corner is
+    # off by more than the tolerance with the block early; a buffer that
+    # leaves the worse corner further off comes out again.
+    while {[worst $late] > $tolerance && [early $late]} {
       set name  [$inst getName]_${port}_delay_$count
       set chain [odb::dbInst_create $block $buffer_master $name]
       set net   [odb::dbNet_create $block ${name}_out]
@@ -64,8 +149,8 @@ dict for {port block_insertion} $insertion {
       $chain setPlacementStatus PLACED
       estimate_parasitics -placement
       set before $late
-      set late   [expr {$target - [get_property $pin arrival_max_rise] - $block_insertion}]
-      if {-$late > $before} {
+      set late   [lateness $pin $clock $targets $offsets]
+      if {[worst $late] > [worst $before]} {
         $iterm disconnect
         $iterm connect $source
         odb::dbInst_destroy $chain
@@ -77,8 +162,8 @@ dict for {port block_insertion} $insertion {
       incr count
       incr added
     }
-    puts [format "block_clock_balance: %s %s %d buffers, %+.1f ps from the top's mean of %.1f ps" \
-      [$inst getName] $port $count [expr {-$late}] $target]
+    puts [format "block_clock_balance: %s %s %d buffers, from the top's mean: %s" \
+      [$inst getName] $port $count [describe $late]]
   }
 }
 puts "block_clock_balance: $added clock buffers added"
