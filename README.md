@@ -20,7 +20,9 @@ longer time-out. The top's whole run r67 passed all but setup on one
 port path, the audit and the levels check. Its clock tree has since been
 rebuilt with copies of its clock gates and the slices balanced to its
 mean arrival, and its layout of run r77 meets setup, hold and the
-electrical limits at sign-off; the other checks have not been run on it.
+electrical limits at sign-off, and passes the four checks of the
+constraints audit, run alone on an otherwise idle machine in 3 h 25 min
+(run r81); the other checks have not been run on it.
 What is open stands in signoff/pending and below.
 
 ## Targets and results
@@ -93,10 +95,6 @@ project's own checks.
 Open, each listed in signoff/pending with its figure where the sign-off
 command judges it:
 
-- the top's constraints audit (sdc, clocks, constrained, exceptions): in
-  run r67 it had not ended after 180 minutes, and alone in run r68, on a
-  machine shared with other runs, it walked ports at 1.9 s each against
-  0.7 s and was stopped. A run on an otherwise idle machine is next;
 - the top's levels check, which finds no whole slice run that passed on
   the slice's GDS (r64 ended FAIL on its audit's time-out alone);
 - the top's whole sign-off on its new clock tree: only slack and the
