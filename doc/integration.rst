@@ -461,10 +461,13 @@ no-usable-link bits of both levels' ``STATUS`` still depend on
 destination reports a group load of 15 and can still be given a cell for
 it.
 
-Change 2 makes bit 2 of each slice's ``STATUS`` a sticky flag, set when
-an expiry requests the flush of a reorder context that still holds cells
-(the event that ``TIMEOUTS`` counts) and cleared by writing 1. The rest
-of this change is to follow, in the specification and in the layout.
+Change 2 makes bit 2 of each slice's ``STATUS`` a sticky flag
+(``HELD_LOST``), set when an expiry requests the flush of a reorder
+context that still holds cells (the event that ``TIMEOUTS`` counts) and
+cleared by writing 1. A flush in the cycle of a clearing write leaves it
+set. The core reset clears it, and the ring reset alone does not. Its
+flop is a spare flop beside the status register. Software that polls
+``TIMEOUTS`` for the same event sees no difference.
 
 No register tells the steppings apart, so the chip must know which it
 holds from outside the block (Hanley-ARS Interface Specification, section
