@@ -421,8 +421,11 @@ table, which any register file put in their place must meet.
 ==========================================  ==========================================
 Condition                                   Where the design relies on it
 ==========================================  ==========================================
-Read data held while the read enable is     all read ports, although the timing model
-low                                         does not state it
+Read data held while the read enable is     the slice's receive and transmit buffers
+low                                         and load table, where runs with the data
+                                            changed at random on such cycles fail
+                                            (``make bench-regfile``); neither the
+                                            kit's timing view nor its model states it
 A read of a row in the cycle of its write   load-table lookup beside a report
 returns the old entry                       (Hanley-ARS Interface Specification,
                                             section 10)

@@ -39,7 +39,8 @@ CHECK_KIT_LEFS       := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                         $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
 CHECK_LEFS_ars_slice  = $(CHECK_KIT_LEFS)
 CHECK_LEFS_hanley_ars = $(CHECK_KIT_LEFS) $(CHECK_SLICE_VIEWS)/ars_slice.lef
-CHECK_MACROS         := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv
+CHECK_MACROS         := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
+                        rtl/macros/fakeregfile_scramble.sv
 
 # Liberty of one corner (SS, FF) for every Vt, with and without the macros
 check_cell_libs = $(filter-out %_250407.lib.gz,$(sort $(wildcard \

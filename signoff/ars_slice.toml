@@ -20,11 +20,11 @@ gds   = "build/flow/ars_slice/results/asap7/ars_slice/base/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
+model = ["rtl/macros/fakeregfile_64x64.sv", "rtl/macros/fakeregfile_scramble.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
+model = ["rtl/macros/fakeregfile_128x64.sv", "rtl/macros/fakeregfile_scramble.sv"]
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -32,11 +32,11 @@ lib  = { slow = "$slice_views/ars_slice_slow.lib", typical = "$slice_views/ars_s
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
+model = ["rtl/macros/fakeregfile_64x64.sv", "rtl/macros/fakeregfile_scramble.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
+model = ["rtl/macros/fakeregfile_128x64.sv", "rtl/macros/fakeregfile_scramble.sv"]
 
 # -----------------------------------------------------------------------------
 # Supply feed points

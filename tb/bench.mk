@@ -84,3 +84,28 @@ $(BENCH_DIR)/contexts_%/obj/hanley_ars_tb: $(BENCH_RTL) $(BENCH_SV) $(BENCH_CELL
 	grep -q '^  parameter int N_CTX = $*$$' $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv
 	$(call bench_compile,$(BENCH_DIR)/contexts_$*,$(BENCH_CELLS) \
 	  $(filter-out rtl/slice/ars_rx_reorder.sv,$(BENCH_RTL)) $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv $(BENCH_SV))
+
+# ---------------------------------------------------------------------------
+# Register files whose read data does not hold
+# ---------------------------------------------------------------------------
+
+# Every run again with the register files' read data changing at random
+# while their read enable is low, which shows that the design does not
+# rely on it holding. The bad input scrambles every read, which must fail.
+.PHONY: bench-regfile
+
+bench-regfile: $(BENCH_BIN)
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/regfile_$$run.log; \
+	  $(BENCH_BIN) +test=$$run +period_ns=1.25 +regfile_scramble > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf 'scrambled %-14s %s\n' $$run "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	    grep -m1 'BENCH FAIL' $$log || tail -n 3 $$log; fail=1; fi; \
+	done; \
+	log=$(BENCH_DIR)/regfile_all.log; \
+	$(BENCH_BIN) +test=workload +period_ns=1.25 +regfile_scramble_all > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "bad input regfile_all: every read scrambled, and the workload passed"; fail=1; \
+	else echo "bad input regfile_all: fails"; fi; \
+	exit $$fail

@@ -17,9 +17,19 @@ module fakeregfile_128x64 (
   logic [63:0] mem [128];
 
   // Read port: registered output, held while ren_in is low
+  bit scramble;
+  bit scramble_all;
+
+  fakeregfile_scramble u_scramble (
+    .scramble     (scramble),
+    .scramble_all (scramble_all)
+  );
+
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && !scramble_all) begin
       rdata_out <= mem[raddr_in];
+    end else if (scramble) begin
+      rdata_out <= {$urandom, $urandom};
     end
   end
 

@@ -101,8 +101,20 @@ command judges it:
   electrical limits have run on r77;
 - flat timing at FF (check on r75 to r77): the slices' flops arrive 23 to
   39 ps before the top's, since their trees scale from SS to FF more than
-  the top's, and hold at device inputs reads -4.7 ps (r77). The balance is
-  made at SS only;
+  the top's, and hold at device inputs reads -4.7 ps (r77). That balance
+  was made at SS only. The slices' clock-pin chains are now sized for SS
+  and FF together, on the slice's insertion measured at each corner (late
+  arrivals at SS, early at FF, as a session with both corners gives
+  them); the top is being laid out again on the slice of r80 with it;
+- the register files' read data: the design relies on it holding while
+  the read enable is low, which neither the kit's timing view nor the
+  kit's model of the part states (that model drives X on a cycle
+  without a read). `make bench-regfile` runs every bench run with the
+  models' read data changing at random on such cycles: 6 of the 11 runs
+  fail (reorder, links, core_reset, backpressure, contexts, overtaking),
+  and per instance the receive buffer, the transmit buffer and the load
+  table each fail a run, while the top's group-load table passes all. The
+  RTL is to stop relying on it; until then the run stays in as a miss;
 - the two-path reorder engine (commit 2e3da59): the workload receives
   997 cells per 1,000 cycles with 29% of its cells held, and every bench
   run passes, the cases of the third review and of the models included.
@@ -139,9 +151,7 @@ the RTL does, which no case shows; the bench's runs take 60 to 70 s
 together, over the 40 s that the sign-off asks for; the scan ports'
 multicycle paths in func mode are exercised only in gate-level simulation, where every scan_in bit toggles
 in every run with scan_en asserted low; the bench checks receive credits
-and egress timing within a window; the register files' read data is
-taken to hold while the read enable is low, which their timing view does
-not state; and the RTL simulator starts the registers without reset at
+and egress timing within a window; and the RTL simulator starts the registers without reset at
 zero, so that only gate simulation from random starts exercises their
 power-up values.
 
