@@ -197,7 +197,7 @@ endef
 
 # Mean clock arrival of the routed slice's flops at each corner, which the
 # top's tree brings its own flops to
-$(SLICE_VIEWS)/ars_slice_%.insertion: $(ars_slice_results)/6_final.odb $(SLICE_VIEWS)/views.sdc
+$(SLICE_VIEWS)/ars_slice_%.insertion: $(ars_slice_results)/6_final.odb $(SLICE_VIEWS)/views.sdc flow/scripts/clock_insertion.tcl
 	$(call ROUTER_SCRIPT,flow/scripts/clock_insertion.tcl,$(SLICE_VIEWS)/insertion_$*.log,\
 	  SDC=$(SLICE_VIEWS)/views.sdc CORNERS=$* LIBS_$*='$(LIBS_$*)' DATABASE=$< CORNER=$* \
 	  WIRES=extracted SPEF=$(ars_slice_results)/6_final.spef CLOCK_TREE=1 INSERTION=$@)

@@ -188,8 +188,8 @@ export CLOCK_GATE_GROUP       = 64
 # insertion that the slice's own run measured at each corner, arrive with
 # the top's at SS and at FF, as near as one chain allows at both.
 export BLOCK_MASTER           = ars_slice
-export BLOCK_INSERTION        = slow $(SLICE)/ars_slice_slow.insertion \
-                                fast $(SLICE)/ars_slice_fast.insertion
+export BLOCK_INSERTION        = slow late  $(SLICE)/ars_slice_slow.insertion \
+                                fast early $(SLICE)/ars_slice_fast.insertion
 export BLOCK_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
 export BLOCK_CLOCK_TOLERANCE  = 10
 

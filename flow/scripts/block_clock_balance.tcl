@@ -16,24 +16,35 @@
 # insertion that the block measured at that corner, and a buffer is kept
 # while it brings the worse corner's offset down.
 #
-# BLOCK_INSERTION lists a corner's name and the block's insertion file at
-# that corner, for each corner.
+# BLOCK_INSERTION lists a corner's name, which arrival the corner is
+# judged by (late or early) and the block's insertion file at that
+# corner. A session with several corners gives each pin's late arrival at
+# the slow corner and its early arrival at the fast one, so the fast
+# corner is judged by early arrivals, the block's included.
 
 set block  [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(BLOCK_CLOCK_BUFFER)]
 set tolerance $::env(BLOCK_CLOCK_TOLERANCE)
 
-# {corner {port mean}}
+# {corner {port mean}} and {corner property}
 set insertion {}
-foreach {corner file} $::env(BLOCK_INSERTION) {
-  if {$corner ni [sta::scenes]} {
-    error "block_clock_balance: corner $corner is not loaded (loaded: [sta::scenes])"
+set property  {}
+set loaded    [lmap scene [sta::scenes] { $scene name }]
+foreach {corner side file} $::env(BLOCK_INSERTION) {
+  if {$corner ni $loaded} {
+    error "block_clock_balance: corner $corner is not loaded (loaded: $loaded)"
   }
+  dict set property $corner [dict get {late arrival_max_rise early arrival_min_rise} $side]
+  set column [dict get {late 1 early 5} $side]
   foreach line [split [string trim [read [open $file]]] \n] {
     if {[string match #* $line]} continue
-    dict set insertion $corner [lindex $line 0] [lindex $line 1]
+    if {[llength $line] <= $column} {
+      error "block_clock_balance: $file gives no $side mean"
+    }
+    dict set insertion $corner [lindex $line 0] [lindex $line $column]
   }
 }
+set ::block_balance_property $property
 set corners [dict keys $insertion]
 set ports   [dict keys [dict get $insertion [lindex $corners 0]]]
 foreach corner $corners {
@@ -49,21 +60,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The late rising arrival of a clock at a pin at one corner, in ps
-proc corner_arrival {pin clock corner} {
-  set arrival {}
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      lassign [$path tag] index scene edge name
-      if {$scene ne $corner || $edge ne "^max" || $name ne $clock} continue
-      set value [sta::time_sta_ui [$path arrival]]
-      if {$arrival eq {} || $value > $arrival} {
-        set arrival $value
-      }
-    }
-    $paths finish
+# A pin's arrival at one corner, in ps
+proc corner_arrival {pin corner} {
+  set arrival [get_property $pin [dict get $::block_balance_property $corner]]
+  if {abs($arrival) > 1e9} {
+    return {}
   }
   return $arrival
 }
@@ -71,7 +72,7 @@ proc corner_arrival {pin clock corner} {
 proc top_mean {clock corner} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set arrival [corner_arrival $pin $clock $corner]
+    set arrival [corner_arrival $pin $corner]
     if {$arrival ne {}} {
       lappend arrivals $arrival
     }
@@ -87,7 +88,7 @@ proc top_mean {clock corner} {
 proc lateness {pin clock targets offsets} {
   set late {}
   foreach corner [dict keys $targets] {
-    set arrival [corner_arrival $pin $clock $corner]
+    set arrival [corner_arrival $pin $corner]
     if {$arrival eq {}} {
       error "block_clock_balance: [get_full_name $pin] has no arrival of $clock at $corner"
     }
