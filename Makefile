@@ -18,6 +18,7 @@ include tb/bench.mk
 include murphi/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/stepping_b.mk
 
 # ---------------------------------------------------------------------------
 # Function checks of the sign-off command
