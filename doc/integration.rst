@@ -469,3 +469,72 @@ of this change is to follow, in the specification and in the layout.
 No register tells the steppings apart, so the chip must know which it
 holds from outside the block (Hanley-ARS Interface Specification, section
 11.3).
+
+10.1 XOR report
+---------------
+
+The XOR report compares B's GDS of one level with A's. It is made by
+``make xor-slice-b`` and ``make xor-top-b`` and written to
+``build/checks/eco/xor_<level>.txt``. B's top is A's routed top, whose
+DEF the flow merges with B's slice GDS in place of A's
+(``make gds-top-b``). The report passes only when every base layer and
+every cell placement of B equals A's. Its parts are given in the
+following table.
+
+============  ================================================================
+Part          Contents
+============  ================================================================
+Cells         the placements of A, counted in every cell of the hierarchy
+              with vias left out, and each placement found in one file
+              only: parent, master, lower-left corner (um), orientation
+Layers        one row for each layer and purpose of either file: kind,
+              polygons of the merged XOR, their area (um2), texts that
+              differ
+Summary       the routing and via layers that differ, with their counts,
+              which give the extent of the change, and the base layers
+              that differ
+Verdict       ``PASS`` or one ``FAIL`` line for each fault
+============  ================================================================
+
+The routing layers are M1 to M9 and V1 to V9, with every purpose. Every
+other layer is a base layer: well, fin, gate, gate cut, active, the
+selects, LIG, LISD, V0, the Vt layers and the cell boundary. A placement
+is the child cell's name, the lower-left corner of its placed box and its
+orientation, so a cell that is moved, turned or swapped for another
+master fails even where its shapes would cancel in the XOR. The XOR
+itself is flat, in tiles of 20 um on two threads.
+
+10.2 Spare-use report
+---------------------
+
+The spare-use report reads A's routed DEF of the slice and the DEF of
+each change in the order the changes are made. It is made by
+``make spare-use-b`` and written to ``build/checks/eco/spare_use.txt``.
+A spare is free when no pin is on the nets of its outputs and every
+signal input is on a net driven by a cell whose Liberty function is 0.
+Clock pins are not counted, since the spare flops hang on the clock
+tree. A spare is found in this way by its connections and not by its
+name, as the change scripts find it. For each change the report gives
+the following.
+
+=================  ===========================================================
+Entry              Contents
+=================  ===========================================================
+Spares used        free before the change and not after it: cell, master,
+                   lower-left corner (um), orientation, and the function
+                   of each output as its Liberty function over the nets of
+                   its pins
+Nets               the nets added, removed, connected to other pins, and
+                   routed again, each routed net by name
+=================  ===========================================================
+
+The report ends with the spares that the last change leaves free within
+25 um, in x plus y, of two groups of cells: the select loop
+(``u_tx.u_select.s2_*`` and ``s3_*``), and the reorder timers and the
+register block (``u_rx.u_reorder.g_context*timer*`` and ``u_regs.*``).
+They are listed by cluster, with the distance to the nearest cell of the
+group, and counted by master. The report fails on a DEF that it cannot
+read in full, that is, one whose COMPONENTS, PINS, NETS or SPECIALNETS
+hold another number of statements than they declare, which lacks
+``END DESIGN``, or one of whose nets names a cell or pin that the DEF or
+its LEF lacks.
