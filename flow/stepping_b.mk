@@ -49,6 +49,7 @@ $(b_top)/6_final.def: $(hanley_ars_results)/6_final.def
 	cp $< $@
 
 $(b_top)/6_final.gds: $(b_top)/6_final.def $(b_last)/6_final.gds
+	@mkdir -p $(FLOW_BUILD)/hanley_ars/logs/asap7/hanley_ars/$(B_TOP_VARIANT)
 	$(call ORFS,hanley_ars,FLOW_VARIANT=$(B_TOP_VARIANT) ADDITIONAL_GDS=$(abspath $(b_last)/6_final.gds) do-gds)
 
 gds-top-b: $(b_top)/6_final.gds
