@@ -149,7 +149,69 @@ proved them equal to the patch's function in under a second. The same miter fail
 ``~all_fifteen`` was taken out of the reference. This covers the new
 logic alone, not the slice, and it is not part of the flow.
 
-5. Open
+5. XOR and Spare Use
+====================
+
+The hand-over reports of stepping B were first run on this old pair of
+run r78, with A's slice of run r63 and B's stage ``b1`` as they stand,
+by ``make xor-slice-b`` and ``make spare-use-b`` on two cores. They are
+not B's final reports, which will come from the slice of run r80 once
+both changes are made on it. B's GDS of this build was streamed at 23:30
+and its DEF and database written at 23:57, so the XOR reads the wiring
+of an earlier try of the stage than the spare-use report does, and its
+routing counts are those of that try.
+
+The XOR took 194 s. The cells and base layers of B equal A's. The
+routing and via layers that differ are listed with the merged polygons
+of the XOR::
+
+  Cells: 144399 placements in 1 parent cells of A, vias aside; 0 only in A and 0 only in B, by master, place and orientation
+  Routing and via layers that differ: 10
+    M2 20/0 506 polygons, 4.829 um2, 0 texts
+    V1 21/0 624 polygons, 0.202 um2, 0 texts
+    V2 25/0 761 polygons, 0.247 um2, 0 texts
+    M3 30/0 421 polygons, 5.126 um2, 0 texts
+    V3 35/0 279 polygons, 0.121 um2, 0 texts
+    M4 40/0 210 polygons, 10.011 um2, 0 texts
+    V4 45/0 150 polygons, 0.086 um2, 0 texts
+    M5 50/0 116 polygons, 5.655 um2, 0 texts
+    V5 55/0 86 polygons, 0.066 um2, 0 texts
+    M6 60/0 42 polygons, 10.014 um2, 0 texts
+  Base layers that differ: 0
+  PASS xor ars_slice: every base layer and cell as in A, 10 routing and via layers differ
+
+M1 does not differ although V1 does, since the new cuts land on the
+cells' own M1 pins. On the bad input, a copy of A with one scan flop
+moved by one site, the XOR fails on the placement and on 14 base
+layers::
+
+  ars_slice    A only u_rx.u_reorder.u_queue.g_bank[10].g_row[0].u_entry.q[6]$_DFF_P_ SDFHx1_ASAP7_75t_R at (114.102, 59.108) N
+  ars_slice    B only u_rx.u_reorder.u_queue.g_bank[10].g_row[0].u_entry.q[6]$_DFF_P_ SDFHx1_ASAP7_75t_R at (114.156, 59.108) N
+  FAIL xor ars_slice: 2 cell placements differ
+  FAIL xor ars_slice: base layer fin 2/0 10 polygons, 0.004 um2, 0 texts
+
+The spare-use report took 35 s. It finds 2,184 free spares in A and the
+same 53 used and 103 nets routed again as the stage's own log, with no
+net whose wires changed but not its pins. Its first lines for the
+change, and the nearest clusters left free beside the select loop::
+
+  Change b1: build/flow/ars_slice/results/asap7/ars_slice/b1/6_final.def
+    spares used: 53, by master: AND3x1_ASAP7_75t_R 10, NAND2x1_ASAP7_75t_R 28, NOR2x1_ASAP7_75t_R 7, OAI22x1_ASAP7_75t_R 8
+    spare_40_2       NAND2x1_ASAP7_75t_R       88.992    66.690 N      eco_b1_net_16 = (!_048818_) | (!_048819_)
+    spare_74_6       NOR2x1_ASAP7_75t_R        83.862    76.680 FS     eco_b1_net_5 = (!eco_b1_net_3 & !eco_b1_net_4)
+    spare_82_19      AND3x1_ASAP7_75t_R       111.132    82.080 S      eco_b1_net_30 = (eco_b1_net_12 & eco_b1_net_22 & eco_b1_net_29)
+    nets: 53 added, 0 removed, 50 with other pins, 103 routed again
+  Free spares within 25 um of select loop (u_tx.u_select.s2_*, u_tx.u_select.s3_*): 84 cells in x 47.3 to 101.9 um, y 73.0 to 84.9 um
+    cluster     x_um     y_um nearest_um  free
+         51     67.1     86.4        2.2    26
+         52     86.3     86.5        2.9    26
+         74     85.0     76.3        3.3    18
+  PASS spare use: 2 DEFs read in full, 53 spares used in all, 2131 left free
+
+The same report on B's DEF cut off halfway fails with ``cannot be read
+in full``.
+
+6. Open
 =======
 
 - Setup misses by 68.1 ps at the eight exclude-mask inputs. A placement
@@ -161,7 +223,6 @@ logic alone, not the slice, and it is not part of the flow.
   no relation there is not known. The committed job was stopped before
   its budget of an hour, and the equivalence target has not yet been
   seen to fail on a bad input, since it has not passed.
-- B has had no sign-off run, no GDS comparison with A's front-end and
-  cell layers, and no run of A's testbench on its netlist.
+- B has had no sign-off run and no run of A's testbench on its netlist.
 - A's layout was copied from the build of run r63, not rebuilt, and make
   was told to take A's final database as built.

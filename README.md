@@ -201,4 +201,10 @@ read with no driver.
 Stepping B is built from A with the patches in eco/: `make rtl-b` and
 `make tb-b` (B's RTL and testbench as patched copies), `make lint-b`,
 `make bench-b` (every run on B), `make eco-b1` (change 1 on A's routed
-slice, from spare cells only) and `make equivalence-b1`.
+slice, from spare cells only) and `make equivalence-b1`. The hand-over
+reports of B (Hanley-ARS Integration Notes, section 10) come from
+`make xor-slice-b` and `make xor-top-b` (B's GDS of each level against
+A's, B's top being A's with B's slice merged in by `make gds-top-b`) and
+`make spare-use-b`. B's sign-off configurations are
+signoff/ars_slice_b.toml and signoff/hanley_ars_b.toml, on B's synthesis
+(`make synth-slice-b`) and B's slice views (`make views-slice-b`).
