@@ -129,8 +129,10 @@ command judges it:
   with no cell moved or added (`make eco-b1`, run r78). B's slice misses
   setup by 68.1 ps on the eight exclude-mask inputs, and its netlist has
   not been proved equal to B's RTL (the checker gave no answer within its
-  budget). Change 2 waits for the new reorder engine; B's sign-off, the
-  XOR report and the release are not started.
+  budget). Change 2 waits for the new reorder engine. B's sign-off
+  configurations stand but have not been run, the XOR and spare-use
+  reports have run on the old pair of run r78 only, and the release is
+  not started.
 
 Known weaknesses: the rule of interface specification section 10 that a
 header and an expiry on one context are taken in the order queued lost
