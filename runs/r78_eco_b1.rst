@@ -211,6 +211,14 @@ change, and the nearest clusters left free beside the select loop::
 The same report on B's DEF cut off halfway fails with ``cannot be read
 in full``.
 
+B's top was made by ``make gds-top-b``, whose merge of A's routed top
+(run r77) with B's slice GDS took 74 s. Its XOR against A's top
+(``make xor-top-b``) found all 545,963 placements of the top and the
+slice as in A, but the flat XOR of its layers, in tiles on two threads,
+had not ended after 24 minutes and was stopped, so the top has no
+verdict. Comparing the slice's cell once, rather than flat in each of
+its four places, is the next try.
+
 6. Open
 =======
 
@@ -224,5 +232,6 @@ in full``.
   its budget of an hour, and the equivalence target has not yet been
   seen to fail on a bad input, since it has not passed.
 - B has had no sign-off run and no run of A's testbench on its netlist.
+- The top's XOR has no verdict on its layers (section 5).
 - A's layout was copied from the build of run r63, not rebuilt, and make
   was told to take A's final database as built.
