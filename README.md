@@ -139,8 +139,10 @@ command judges it:
   with no cell moved or added (`make eco-b1`, run r78). B's slice misses
   setup by 68.1 ps on the eight exclude-mask inputs, and its netlist has
   not been proved equal to B's RTL (the checker gave no answer within its
-  budget). Change 2 waits for the new reorder engine; B's sign-off, the
-  XOR report and the release are not started.
+  budget). Change 2 waits for the new reorder engine. B's sign-off
+  configurations stand but have not been run, the XOR and spare-use
+  reports have run on the old pair of run r78 only, and the release is
+  not started.
 
 Known weaknesses: the rule of interface specification section 10 that a
 header and an expiry on one context are taken in the order queued lost
@@ -209,4 +211,10 @@ read with no driver.
 Stepping B is built from A with the patches in eco/: `make rtl-b` and
 `make tb-b` (B's RTL and testbench as patched copies), `make lint-b`,
 `make bench-b` (every run on B), `make eco-b1` (change 1 on A's routed
-slice, from spare cells only) and `make equivalence-b1`.
+slice, from spare cells only) and `make equivalence-b1`. The hand-over
+reports of B (Hanley-ARS Integration Notes, section 10) come from
+`make xor-slice-b` and `make xor-top-b` (B's GDS of each level against
+A's, B's top being A's with B's slice merged in by `make gds-top-b`) and
+`make spare-use-b`. B's sign-off configurations are
+signoff/ars_slice_b.toml and signoff/hanley_ars_b.toml, on B's synthesis
+(`make synth-slice-b`) and B's slice views (`make views-slice-b`).
