@@ -25,7 +25,7 @@ SYNTHESIS_FAULTS = ! grep -E '\[(SV-003/later|WIR-001)\]' $(1)
 reference_rtl = $(if $(1),$(1)/common/*.sv $(1)/slice/*.sv $(if $(filter hanley_ars,$(2)),$(1)/top/*.sv), \
                   $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv) \
                          $(if $(filter hanley_ars,$(2)),$(wildcard rtl/top/*.sv))))
-REFERENCE = gatesyn ref --top $(1) --threads $(FLOW_THREADS) \
+REFERENCE = $(PIN) gatesyn ref --top $(1) --threads $(FLOW_THREADS) \
             $(foreach lib,$(LIBS_slow),--lib $(lib)) \
             $(if $(filter hanley_ars,$(1)),--blackbox ars_slice) \
             --remove-port scan_out --findings $(2).findings -o $(2) \
@@ -83,6 +83,10 @@ EQUIVALENCE = cd -P $(1) && \
     echo "report_json: 'report.json'"; \
     echo "log_file: 'equivalence.log'"; \
   } > job.yaml && $(PIN) eqcheck --config job.yaml
+
+# STAGES_B FROM, TO: A's synthesis stages with stepping B's changes carried
+# into the netlists that hints.lec names, as hints for B's proof
+STAGES_B = python3 tools/hints_b.py $(1) $(2)
 
 comma := ,
 space := $(subst ,, )
