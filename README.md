@@ -201,4 +201,5 @@ read with no driver.
 Stepping B is built from A with the patches in eco/: `make rtl-b` and
 `make tb-b` (B's RTL and testbench as patched copies), `make lint-b`,
 `make bench-b` (every run on B), `make eco-b1` (change 1 on A's routed
-slice, from spare cells only) and `make equivalence-b1`.
+slice, from spare cells only), `make eco-b2` (change 2 on change 1's
+slice) and `make equivalence-b` (B's slice against B's RTL).
