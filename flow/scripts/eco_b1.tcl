@@ -52,6 +52,16 @@ for {set link 0} {$link < 8} {incr link} {
 # Edit
 # -----------------------------------------------------------------------------
 
+# Each link's detector is built once, true, and the all-fifteen tree
+# from the eight of them, inverted, so that every aged load has one gate
+# more to drive.
+set registers {}
+for {set link 0} {$link < 8} {incr link} {
+  set register [lindex [dict get $exclude_bits $link] 0]
+  lappend registers [$register getLocation]
+  eco_signal fifteen.$link 1 [$register getLocation]
+}
+eco_signal all_fifteen 0 [centre $registers]
 for {set link 0} {$link < 8} {incr link} {
   eco_map exclude.$link [lindex [dict get $exclude_bits $link] 0] D
 }

@@ -102,10 +102,10 @@ set tables {}
 set queue  {}
 foreach name $names index [lsearch -all $names *] {
   set half  [expr {1 << $index}]
-  set value [expr "0b[string repeat [string repeat 1 $half][string repeat 0 $half] [expr {$rows / (2 * $half)}]]"]
-  dict set truth $name $value
+  set pattern [expr "0b[string repeat [string repeat 1 $half][string repeat 0 $half] [expr {$rows / (2 * $half)}]]"]
+  dict set truth $name $pattern
   lassign [dict get $variables $name] inst net polarity
-  dict set tables [$net getName] [expr {$polarity ? $value : $all ^ $value}]
+  dict set tables [$net getName] [expr {$polarity ? $pattern : $all ^ $pattern}]
   lappend queue $net
 }
 

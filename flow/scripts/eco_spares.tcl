@@ -546,6 +546,21 @@ proc eco_map {signal inst pin} {
   $inst setDoNotTouch $keep
 }
 
+# eco_signal NAME POLARITY SINK: a name of the table built once in the
+# given polarity, which later outputs then read as a leaf. The tree mapper
+# does not share across outputs, and left to itself it built both
+# polarities of some signals, loading their late inputs twice.
+proc eco_signal {name polarity sink} {
+  global infinite memo eco_stage
+  lassign [map $name $polarity] cost depth tree
+  if {$cost >= $infinite} {
+    error "$eco_stage: the spare masters cannot form $name"
+  }
+  puts "$eco_stage: [lindex $tree 1] in $cost gates, $depth stages deep"
+  build $tree $sink $name
+  set memo {}
+}
+
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
