@@ -40,7 +40,7 @@ def next_state(ports, params):
 
 
 def set_data(line, data):
-    return re.sub(r"\.D\([^()]*\)", f".D({data})", line, count=1)
+    return re.sub(r"\.D\([^()]*\)", lambda match: f".D({data})", line, count=1)
 
 
 def carry(text):
