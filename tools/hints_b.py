@@ -95,9 +95,14 @@ def carry(text):
                  "& \\u_regs.held_lost );")
     lines[index] = set_data(lines[index], "\\eco_b.response ")
 
-    # The new wires are declared ahead of the cells that read them
-    header = next(i for i, line in enumerate(lines) if line.startswith("module "))
-    return "\n".join(lines[:header + 1] + added + lines[header + 1:])
+    # The new wires are declared with the stage's own, ahead of the cells
+    # that read them, and the new logic follows every declaration, since
+    # eqcheck refuses a name used before it is declared.
+    wires = [line for line in added if line.lstrip().startswith("wire ")]
+    logic = [line for line in added if not line.lstrip().startswith("wire ")]
+    last = max(i for i, line in enumerate(lines) if line.lstrip().startswith(("wire ", "input ", "output ")))
+    end = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
+    return "\n".join(lines[:last + 1] + wires + lines[last + 1:end] + logic + lines[end:])
 
 
 def main():
