@@ -15,7 +15,7 @@ ECO_b2 = ECO_TIMEOUT='u_rx.u_reorder.timeout$$*' ECO_COUNTER='u_regs.timeouts\[0
          ECO_ADDRESS='u_node.reg_addr*' ECO_CLEAR_BIT='u_node.reg_wdata\[2\]*' \
          ECO_RESPONSE='u_node.data_core\[2\]*' ECO_RESET='u_reset_core.u_bypass'
 
-.PHONY: eco-b1 eco-b2 equivalence-b eco-b1-cases
+.PHONY: eco-b1 eco-b2 equivalence-b eco-b-cases
 
 # eco_variant VARIANT, RESULTS IT STARTS FROM
 define eco_variant
@@ -75,9 +75,16 @@ equivalence-b: $(b2_results)/6_final.odb rtl-b tools/hints_b.py
 # Bad inputs
 # -----------------------------------------------------------------------------
 
-# A's slice with one register moved, which the frozen-cell check must refuse
-eco-b1-cases: $(ars_slice_results)/6_final.odb
+# A's slice with one register moved, which the frozen-cell check must
+# refuse, and change 2 pointed at the flush pulse, which does not reach the
+# TIMEOUTS counter
+eco-b-cases: $(ars_slice_results)/6_final.odb $(b1_results)/6_final.odb
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_fail,frozen_cells,moved or changed master,\
 	  ($(call ROUTER_SCRIPT,tests/cases/eco/moved_cell.tcl,$(CHECKS_DIR)/eco_moved_cell.log,\
 	    DATABASE=$< MOVED_CELL='u_tx.u_select.s3_exclude\[0\]$$_DFF_P_')))
+	@$(call expect_fail,eco_b2_pulse,does not reach,\
+	  ($(call ROUTER_SCRIPT,flow/scripts/eco_b2.tcl,$(CHECKS_DIR)/eco_b2_pulse.log,\
+	    $(ars_slice_router) DATABASE=$(b1_results)/6_final.odb WIRES=extracted \
+	    SPEF=$(b1_results)/6_final.spef CLOCK_TREE=1 $(ECO_b2) ECO_TIMEOUT='u_rx.u_reorder.flush$$*' \
+	    ECO_DATABASE=$(CHECKS_DIR)/eco_b2_pulse.odb ECO_REPORTS=$(CHECKS_DIR))))

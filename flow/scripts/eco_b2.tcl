@@ -36,8 +36,9 @@ dict set variables reset [list $inst $net 1]
 # the flag joins its input for bit 2.
 lassign [register_pin $::env(ECO_RESPONSE) D] response_cell response_net
 
-# The timeout pulse must reach the TIMEOUTS counter through a few cells,
-# or the pattern named some other register.
+# The timeout pulse must reach the TIMEOUTS counter through a few gates,
+# or the pattern named some other register. The walk stops at flops, since
+# through them every pulse reaches every counter.
 proc reaches {net pattern steps} {
   set nets [list $net]
   for {set step 0} {$step < $steps} {incr step} {
@@ -49,6 +50,7 @@ proc reaches {net pattern steps} {
         if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
           return 1
         }
+        if {[$inst findITerm CLK] ne "NULL"} continue
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]
