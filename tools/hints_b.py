@@ -39,6 +39,13 @@ def next_state(ports, params):
     return f"({enable} ? {ports['Q']} : {ports['D']})"
 
 
+def plain_flop(line, ports, data):
+    """The flop as one without an enable, loading the given net."""
+    name = FLOP.match(line).group("name")
+    return (f"  \\$dff  #(.CLK_POLARITY(1'h1),.WIDTH(32'd1)) {name} "
+            f"(.CLK({ports['CLK']}),.D({data}),.Q({ports['Q']}));")
+
+
 def set_data(line, data):
     return re.sub(r"\.D\([^()]*\)", lambda match: f".D({data})", line, count=1)
 
@@ -54,21 +61,28 @@ def carry(text):
         return cells[name]
 
     # Change 1: links reading 15 are excluded unless all eight do
-    added.append("  wire [7:0] \\eco_b.fifteen ;")
+    added.append("  wire [7:0] \\u_tx.u_select.reads_fifteen ;")
     added.append("  wire [7:0] \\eco_b.exclude ;")
-    added.append("  wire \\eco_b.all_fifteen ;")
+    added.append("  wire [7:0] \\u_tx.u_select.exclude_enable ;")
+    added.append("  wire \\u_tx.u_select.all_fifteen ;")
+    added.append("  wire [31:0] \\u_tx.u_select.s3_aged_next ;")
+
+    # The aged loads' registers load a net of their own, the one that the
+    # spares read in the layout
+    for bit in range(32):
+        index, ports, params = flop(f"\\u_tx.u_select.s3_aged [{bit}]")
+        added.append(f"  assign \\u_tx.u_select.s3_aged_next [{bit}] = {next_state(ports, params)};")
+        lines[index] = plain_flop(lines[index], ports, f"\\u_tx.u_select.s3_aged_next [{bit}] ")
     for link in range(8):
-        bits = []
-        for bit in range(4 * link, 4 * link + 4):
-            _, ports, params = flop(f"\\u_tx.u_select.s3_aged [{bit}]")
-            bits.append(next_state(ports, params))
-        added.append(f"  assign \\eco_b.fifteen [{link}] = {' & '.join(bits)};")
-    fifteen = " & ".join(f"\\eco_b.fifteen [{link}]" for link in range(8))
-    added.append(f"  assign \\eco_b.all_fifteen = {fifteen};")
+        bits = [f"\\u_tx.u_select.s3_aged_next [{bit}]" for bit in range(4 * link, 4 * link + 4)]
+        added.append(f"  assign \\u_tx.u_select.reads_fifteen [{link}] = {' & '.join(bits)};")
+    fifteen = " & ".join(f"\\u_tx.u_select.reads_fifteen [{link}]" for link in range(8))
+    added.append(f"  assign \\u_tx.u_select.all_fifteen = {fifteen};")
     for link in range(8):
         index, ports, _ = flop(f"\\u_tx.u_select.s3_exclude [{link}]")
         wire = f"\\eco_b.exclude [{link}] "
-        added.append(f"  assign {wire} = {ports['D']} | (\\eco_b.fifteen [{link}] & ~\\eco_b.all_fifteen );")
+        added.append(f"  assign \\u_tx.u_select.exclude_enable [{link}] = ~{ports['D']};")
+        added.append(f"  assign {wire} = ~\\u_tx.u_select.exclude_enable [{link}] | (\\u_tx.u_select.reads_fifteen [{link}] & ~\\u_tx.u_select.all_fifteen );")
         lines[index] = set_data(lines[index], wire)
 
     # Change 2: the held-lost flag in bit 2 of STATUS
@@ -82,18 +96,20 @@ def carry(text):
         "  wire \\eco_b.status ;",
         "  wire \\eco_b.held_next ;",
         "  wire \\u_regs.held_lost ;",
+        "  wire \\u_regs.write ;",
+        "  assign \\u_regs.write = \\u_node.reg_req  & \\u_node.reg_write ;",
         f"  assign \\eco_b.status = {status};",
         f"  assign \\eco_b.held_next = {reset.group(1)} ? 1'h0 : \\u_rx.u_reorder.timeout  ? 1'h1 :"
-        " (\\u_node.reg_req  & \\u_node.reg_write  & \\eco_b.status  & \\u_node.reg_wdata [2]) ? 1'h0 :"
+        " (\\u_regs.write  & \\eco_b.status  & \\u_node.reg_wdata [2]) ? 1'h0 :"
         " \\u_regs.held_lost ;",
         "  \\$dff  #(.CLK_POLARITY(1'h1),.WIDTH(32'd1)) \\eco_b.held_lost  (.CLK(clk_core),"
         ".D(\\eco_b.held_next ),.Q(\\u_regs.held_lost ));",
     ]
-    index, ports, _ = flop("\\u_node.data_core [2]")
+    index, ports, params = flop("\\u_node.data_core [2]")
     added.append("  wire \\eco_b.response ;")
-    added.append(f"  assign \\eco_b.response = {ports['D']} | (~\\u_node.reg_write  & \\eco_b.status "
-                 "& \\u_regs.held_lost );")
-    lines[index] = set_data(lines[index], "\\eco_b.response ")
+    added.append(f"  assign \\eco_b.response = {next_state(ports, params)} | ({ports['EN']} & ~\\u_node.reg_write "
+                 " & \\eco_b.status  & \\u_regs.held_lost );")
+    lines[index] = plain_flop(lines[index], ports, "\\eco_b.response ")
 
     # The new wires are declared with the stage's own, ahead of the cells
     # that read them, and the new logic follows every declaration, since
