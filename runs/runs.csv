@@ -81,3 +81,5 @@ r78,ars_slice_b1,route,-68.1,-498.8,7.9,,0,10405.4,63168
 r79,ars_slice,bench,,,,,,,
 r80,ars_slice,route,38.9,0,12.3,354,0,11489.1,73151
 r80,ars_slice,signoff,58.6,0,11.9,,,,
+r82,ars_slice_b1,route,9.3,0,12.3,,0,11489.1,73151
+r82,ars_slice_b2,route,9.3,0,12.3,,0,11489.1,73151

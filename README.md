@@ -123,14 +123,17 @@ command judges it:
   any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
   fail the bench on copies of the RTL mutated by hand (commits a29b673,
   b6806c9, 5ea256c and 51ff745);
-- stepping B: change 1 is specified (interface specification, section
-  11.1), its RTL, bench and model stand as patches in eco/, every bench
-  run passes on B (`make bench-b`), and its stage on A's routed slice runs
-  with no cell moved or added (`make eco-b1`, run r78). B's slice misses
-  setup by 68.1 ps on the eight exclude-mask inputs, and its netlist has
-  not been proved equal to B's RTL (the checker gave no answer within its
-  budget). Change 2 waits for the new reorder engine; B's sign-off, the
-  XOR report and the release are not started.
+- stepping B: both changes are specified (interface specification,
+  section 11), their RTL, bench and model stand as patches in eco/, and
+  every bench run passes on B (`make bench-b`). Both stages run on the
+  two-path slice of run r80 with no cell moved or added (`make eco-b1`,
+  `make eco-b2`, run r82): change 1 takes 38 spares and change 2 16, one
+  of them a spare flop, and B meets setup with +9.3 ps and hold with
+  +12.3 ps at the router's extraction, against A's +38.9 and +12.3 ps.
+  B's netlist has not been proved equal to B's RTL: the checker leaves the
+  next state of the eight exclude-mask bits and of the response bit
+  undecided and gives no answer. B's sign-off, the XOR report and the
+  release are not started.
 
 Known weaknesses: the rule of interface specification section 10 that a
 header and an expiry on one context are taken in the order queued lost
