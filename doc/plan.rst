@@ -1064,6 +1064,7 @@ flop holds it. It is set by an expiry operation on a context that still
 holds cells, cleared by a ``STATUS`` write with bit 2 set, and read
 through bit 2 of the read data. The set term is one net that A's
 reorder engine has (the pulse that counts ``TIMEOUTS``), and the clear
-term reuses the write select of
-``STATUS``, so the change takes one spare flop and about five spare
-gates next to the reorder timers and the status register.
+term reuses A's write strobe. No net of A decodes the address of
+``STATUS`` alone, so that decode is built from the eight address bits,
+and the change takes one spare flop and 15 spare gates next to the
+status register (run r82).
