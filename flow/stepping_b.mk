@@ -4,7 +4,7 @@
 
 # Each change is a flow variant of the slice made on the one before, and
 # B's slice is the last of them.
-B_CHANGES     ?= $(B1_VARIANT) $(B2_VARIANT)
+B_CHANGES     ?= b1 b2
 B_VARIANT     ?= $(lastword $(B_CHANGES))
 B_TOP_VARIANT := b
 b_slice        = $(FLOW_BUILD)/ars_slice/results/asap7/ars_slice/$(1)
