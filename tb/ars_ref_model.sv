@@ -1598,6 +1598,10 @@ package ars_model_pkg;
           hold_ctx = find_context(s, cell_source(r2_op[s].data), cell_dest(r2_op[s].data));
           if (hold_ctx >= 0) named[hold_ctx] = 1;
           stays = r2_header(s, r2_op[s].data, r2_out, at_cap);
+
+          // A header that waits has not yet operated on its context, so
+          // the context's idle timer runs on through the wait
+          if (stays && hold_ctx >= 0) ctx_touch[s][hold_ctx] = 0;
           for (int c = 0; c < CONTEXTS; c++) held_now[c] = ctx_count[s][c] > count_before[c];
           if (at_cap) begin
             cap_waits[s]++;
@@ -1666,8 +1670,9 @@ package ars_model_pkg;
           else if (!egress_wait[s] && ctx_timer[s][c] < TIMER_MAX) ctx_timer[s][c]++;
         end
 
-        // An operation in R1 or R2 that names the context holds the free off
-        idle_due = v0[c] && n0[c] == 0 && !rel0[c] && t0[c] + 1 >= idle_timeout[s] && !egress_wait[s] &&
+        // Freed in the cycle in which the timer reads IDLE_TIMEOUT; an
+        // operation in R1 or R2 that names the context holds the free off
+        idle_due = v0[c] && n0[c] == 0 && !rel0[c] && t0[c] >= idle_timeout[s] && !egress_wait[s] &&
                    !pend0[c];
         if (idle_due && named[c]) begin
           idle_kept[s]++;
