@@ -747,10 +747,21 @@ module hanley_ars_tb;
     return name;
   endfunction
 
-  // One frame and its response. The response must show done, the hop count
-  // used up, the node's verdict on the address and the data of section 6.
+  // One frame at a time: cases that run side by side take turns
+  bit ring_busy;
+
   task automatic ring_access(input int node, input bit write, input int addr, input logic [31:0] data,
                              output logic [31:0] value);
+    while (ring_busy) @(posedge clk_core);
+    ring_busy = 1;
+    ring_frame(node, write, addr, data, value);
+    ring_busy = 0;
+  endtask
+
+  // One frame and its response. The response must show done, the hop count
+  // used up, the node's verdict on the address and the data of section 6.
+  task automatic ring_frame(input int node, input bit write, input int addr, input logic [31:0] data,
+                            output logic [31:0] value);
     logic [7:0]  command;
     logic [31:0] want;
     bit          exists;
@@ -1102,22 +1113,24 @@ module hanley_ars_tb;
     drain(2000);
   endtask
 
-  // Slice 0's counters that the engine cases judge, read through the ring
+  // The counters of slice s that the engine cases judge, read through the
+  // ring
   typedef struct {
     logic [31:0] flushes;
     logic [31:0] timeouts;
     logic [31:0] late;
   } engine_counts_t;
 
-  task automatic read_engine_counts(output engine_counts_t counts);
-    ring_access(1, 0, SL_FLUSHES, 0, counts.flushes);
-    ring_access(1, 0, SL_TIMEOUTS, 0, counts.timeouts);
-    ring_access(1, 0, SL_LATE_CELLS, 0, counts.late);
+  task automatic read_engine_counts(output engine_counts_t counts, input int s = 0);
+    ring_access(s + 1, 0, SL_FLUSHES, 0, counts.flushes);
+    ring_access(s + 1, 0, SL_TIMEOUTS, 0, counts.timeouts);
+    ring_access(s + 1, 0, SL_LATE_CELLS, 0, counts.late);
   endtask
 
-  task automatic expect_counts(string name, engine_counts_t earlier, int flushes, int timeouts, int late);
+  task automatic expect_counts(string name, engine_counts_t earlier, int flushes, int timeouts, int late,
+                               int s = 0);
     engine_counts_t after;
-    read_engine_counts(after);
+    read_engine_counts(after, s);
     if (after.flushes - earlier.flushes != flushes || after.timeouts - earlier.timeouts != timeouts ||
         after.late - earlier.late != late)
       bench_fail($sformatf("%s counted %0d flushes, %0d timeouts and %0d late cells, not %0d, %0d and %0d", name,
@@ -1581,6 +1594,162 @@ module hanley_ars_tb;
     expect_counts("a cell at e during its flush", counts, 0, 1, 0);
   endtask
 
+  // Place of an operation of slice 0 among R1, R0 and the header queue, in
+  // the order in which R2 will take them, or -1
+  function automatic int queue_place(bit expiry, int ctx, int src, int dest, int number);
+    ars_ref_model m;
+    queue_op_t    ops [$];
+    m = models.primary();
+    if (m.r1_valid[0]) ops.push_back(m.r1_op[0]);
+    if (m.r0_valid[0]) ops.push_back(m.r0_op[0]);
+    foreach (m.header_queue[0][j]) ops.push_back(m.header_queue[0][j]);
+    foreach (ops[j]) begin
+      if (expiry && ops[j].expiry && ops[j].ctx_index == ctx) return j;
+      if (!expiry && !ops[j].expiry && cell_source(ops[j].data) == src && cell_dest(ops[j].data) == dest &&
+          cell_sequence(ops[j].data) == number)
+        return j;
+    end
+    return -1;
+  endfunction
+
+  // Interface section 10: a header and a hold expiry of one context are
+  // taken in the order in which they entered the header queue. G's first
+  // flag waits in R2 while G's flush passes its four far cells, and the
+  // queue fills behind it. C and D each expect 1 and hold 2 and 5. C's
+  // cell 1 enters ahead of C's expiry, and D's behind D's. Cell 1 of C
+  // releases itself and runs 2, and C's expiry then finds C releasing and
+  // does nothing. D's expiry flushes D, cell 1 joins the flush, and D's
+  // cells 3 and 4 then leave late.
+  task automatic expiry_meets_header();
+    localparam int G    = 390;
+    localparam int C    = 391;
+    localparam int D    = 392;
+    localparam int DEST = 43;
+    localparam int HOLD = 100;
+    engine_counts_t counts;
+    ars_ref_model   m;
+    int             sent;
+    int             latency;
+    int             held_g;
+    int             held_c;
+    int             held_d;
+    int             places [4];
+    int             releasing_before;
+    bit             together;
+    announce("reorder/header_and_expiry_in_queue_order");
+    free_contexts();
+    for (int f = G; f <= D; f++) watch_flow(f, DEST);
+    send_rx(0, make_rx_cell(G, DEST, 4095, 1, 0, 0, 0), 0);
+    flow_cells(1, C, DEST, 0, 0, 0);
+    flow_cells(2, D, DEST, 0, 0, 0);
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    ring_write(1, SL_HOLD_TIMEOUT, HOLD);
+    releasing_before = models.primary().expiries_releasing;
+
+    // Holds, G's first
+    sent = cycle;
+    flow_cells(0, G, DEST, 500, 500, 0);
+    flow_cells(1, C, DEST, 2, 2, 0);
+    flow_cells(2, D, DEST, 2, 2, 0);
+    flow_cells(3, G, DEST, 1000, 1000, 0);
+    flow_cells(4, G, DEST, 1500, 1500, 0);
+    flow_cells(5, G, DEST, 2040, 2040, 0);
+    flow_cells(1, C, DEST, 5, 5, 0);
+    flow_cells(2, D, DEST, 5, 5, 0);
+    hold_start_of(G, DEST, held_g);
+    hold_start_of(C, DEST, held_c);
+    hold_start_of(D, DEST, held_d);
+    latency = held_g - sent;
+
+    // G's first flag reaches R2 20 cycles before the expiries; C's cell 1
+    // enters the queue 8 cycles before C's expiry, D's 8 cycles after D's
+    send_rx(6, make_rx_cell(G, DEST, 2045, 1, 0, 0, 0), held_g + HOLD - 20 - latency - cycle);
+    send_rx(1, make_rx_cell(C, DEST, 1, 0, 0, 0, 0), held_c + 1 + HOLD - 5 - latency - cycle);
+    send_rx(2, make_rx_cell(D, DEST, 1, 0, 0, 0, 0), held_d + 1 + HOLD + 11 - latency - cycle);
+
+    together = 0;
+    for (int w = 0; w < HOLD + 150 && !together; w++) begin
+      wait_cycles(1);
+      m         = models.primary();
+      places[0] = queue_place(0, 0, C, DEST, 1);
+      places[1] = queue_place(1, m.find_context(0, C, DEST), 0, 0, 0);
+      places[2] = queue_place(1, m.find_context(0, D, DEST), 0, 0, 0);
+      places[3] = queue_place(0, 0, D, DEST, 1);
+      together  = places[0] >= 0 && places[1] >= 0 && places[2] >= 0 && places[3] >= 0 && m.r2_waiting[0];
+    end
+    if (!together) bench_fail("C's and D's cells 1 and expiries never stood in the header queue together");
+    if (places[0] > places[1] || places[2] > places[3])
+      bench_fail($sformatf("queue places: C's cell 1 %0d, C's expiry %0d, D's expiry %0d, D's cell 1 %0d",
+                           places[0], places[1], places[2], places[3]));
+
+    wait_departed(D, DEST, 4, 300);
+    if (models.primary().expiries_releasing == releasing_before) bench_fail("C's expiry did not find C releasing");
+    flow_cells(3, C, DEST, 3, 4, 0);
+    flow_cells(4, D, DEST, 3, 4, 0);
+    wait_quiet(0, 400);
+    expect_order(G, DEST, '{4095, 500, 1000, 1500, 2040, 2045});
+    expect_order(C, DEST, span(0, 5));
+    expect_order(D, DEST, '{0, 1, 2, 5, 3, 4});
+    expect_counts("a header and an expiry of one context", counts, 1, 1, 2);
+    ring_write(1, SL_HOLD_TIMEOUT, 200);
+  endtask
+
+  // The idle timeout of a context runs out while a header of its own waits
+  // at the hold cap. F expects 0 and holds 2000, the oldest holder, and D
+  // holds 34 cells behind its cell 2. W's cell 99 opens W, and W's cell 102
+  // waits at the cap while the cap's flush of F passes 31 empty blocks of
+  // 64. W's timer reaches IDLE_TIMEOUT during the wait, and the header in
+  // R2 holds the free off: cell 102 is held in W, and 100 and 101 then
+  // release it in order.
+  task automatic idle_timeout_at_cap();
+    localparam int F    = 393;
+    localparam int D    = 394;
+    localparam int W    = 395;
+    localparam int DEST = 45;
+    localparam int IDLE = 16;
+    engine_counts_t counts;
+    int             opened;
+    int             held_at;
+    int             kept;
+    int             waits;
+    announce("reorder/idle_timeout_during_cap_wait");
+    free_contexts();
+    ring_write(1, SL_HOLD_TIMEOUT, 4095);
+    for (int f = F; f <= W; f++) watch_flow(f, DEST);
+    send_rx(0, make_rx_cell(F, DEST, 4095, 1, 0, 0, 0), 0);
+    flow_cells(1, D, DEST, 0, 1, 0);
+    wait_quiet(0, 400);
+    read_engine_counts(counts);
+    flow_cells(0, F, DEST, 2000, 2000, 0);
+    wait_held(1, "cell held by F");
+    for (int q = 3; q <= 36; q++) send_rx(q % LINKS, make_rx_cell(D, DEST, q, 0, 0, 0, 0), 0);
+    wait_held(HOLD_CAP, "cells held up to the cap");
+    ring_write(1, SL_IDLE_TIMEOUT, IDLE);
+
+    kept  = models.primary().idle_kept[0];
+    waits = models.primary().cap_waits[0];
+    flow_cells(4, W, DEST, 99, 99, 0);
+    flow_cells(4, W, DEST, 102, 102, 0);
+    wait_departed(W, DEST, 1, 200);
+    opened = models.primary().ctx_hold_start[0][models.primary().find_context(0, W, DEST)];
+    wait_held(HOLD_CAP, "cells held once cell 102 is held");
+    held_at = models.primary().ctx_hold_start[0][models.primary().find_context(0, W, DEST)];
+    if (held_at - opened <= IDLE + 2 || models.primary().idle_kept[0] == kept)
+      bench_fail($sformatf("cell 102 was held %0d cycles after W opened, after %0d cycles at the cap", held_at - opened,
+                           models.primary().cap_waits[0] - waits));
+    ring_write(1, SL_IDLE_TIMEOUT, 4095);
+
+    flow_cells(5, W, DEST, 100, 101, 0);
+    flow_cells(6, D, DEST, 2, 2, 0);
+    wait_quiet(0, 600);
+    expect_order(F, DEST, '{4095, 2000});
+    expect_order(D, DEST, span(0, 36));
+    expect_order(W, DEST, span(99, 102));
+    expect_counts("the idle timeout during a wait at the cap", counts, 1, 0, 0);
+    ring_write(1, SL_HOLD_TIMEOUT, 200);
+  endtask
+
   task automatic run_reorder();
     int ctx;
     int hold_from;
@@ -1688,6 +1857,8 @@ module hanley_ars_tb;
     cap_with_idle_contexts();
     wait_at_cap_during_run();
     flush_far_offset();
+    expiry_meets_header();
+    idle_timeout_at_cap();
 
     drain(3000);
     ring_read(1, SL_LATE_CELLS);
@@ -2010,6 +2181,65 @@ module hanley_ars_tb;
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
   endtask
 
+  // A context is freed in the cycle in which its idle timer reads
+  // IDLE_TIMEOUT, unless an operation in R1 or R2 names it then. Six
+  // contexts open with cell 99 in consecutive cycles, and cell 101 of each
+  // reaches R2 IDLE_TIMEOUT - 1 to IDLE_TIMEOUT + 4 cycles after its
+  // opening. The timer, restarted by the opening, reads IDLE_TIMEOUT one
+  // cycle later than that offset, so the context still stands for cell 101
+  // up to an offset of IDLE_TIMEOUT + 2, where cell 101 is in R1 at the
+  // timeout. From IDLE_TIMEOUT + 3 on cell 101 opens a new context and
+  // cell 100 then leaves late.
+  task automatic idle_free_boundary();
+    localparam int IDLE  = 60;
+    localparam int FIRST = 423;
+    localparam int DEST  = 29;
+    localparam int FLOWS = 6;
+    engine_counts_t counts;
+    ars_ref_model   m;
+    int             opened [FLOWS];
+    int             offset [FLOWS];
+    int             sent;
+    int             latency;
+    int             freed;
+    int             at_boundary;
+    announce("reorder/idle_free_boundary");
+    read_engine_counts(counts);
+    ring_write(1, SL_IDLE_TIMEOUT, IDLE);
+    for (int k = 0; k < FLOWS; k++) watch_flow(FIRST + k, DEST);
+    sent = cycle;
+    for (int k = 0; k < FLOWS; k++) flow_cells(k, FIRST + k, DEST, 99, 99, 0);
+    wait_departed(FIRST + FLOWS - 1, DEST, 1, 200);
+    m = models.primary();
+    for (int k = 0; k < FLOWS; k++) opened[k] = m.ctx_hold_start[0][m.find_context(0, FIRST + k, DEST)];
+    latency = opened[0] - sent;
+    for (int k = 0; k < FLOWS; k++)
+      flow_cells(k, FIRST + k, DEST, 101, 101, opened[k] + IDLE - 1 + k - latency - cycle);
+    wait_cycles(opened[FLOWS - 1] + IDLE + 2 * FLOWS + 20 - cycle);
+
+    m           = models.primary();
+    freed       = 0;
+    at_boundary = 0;
+    for (int k = 0; k < FLOWS; k++) begin
+      offset[k] = m.ctx_hold_start[0][m.find_context(0, FIRST + k, DEST)] - opened[k];
+      if (offset[k] > IDLE + 2) freed++;
+      if (offset[k] == IDLE + 2 || offset[k] == IDLE + 3) at_boundary++;
+    end
+    if (at_boundary != 2)
+      bench_fail($sformatf("cells 101 reached R2 %0d %0d %0d %0d %0d %0d cycles after their openings", offset[0],
+                           offset[1], offset[2], offset[3], offset[4], offset[5]));
+    for (int k = 0; k < FLOWS; k++) flow_cells(k, FIRST + k, DEST, 100, 100, 0);
+    wait_quiet(0, 400);
+    for (int k = 0; k < FLOWS; k++) begin
+      number_list_t want;
+      want = span(99, 101);
+      if (offset[k] > IDLE + 2) want = '{99, 101, 100};
+      expect_order(FIRST + k, DEST, want);
+    end
+    expect_counts("idle frees at the timeout", counts, 0, 0, freed);
+    ring_write(1, SL_IDLE_TIMEOUT, 4095);
+  endtask
+
   task automatic run_protocol();
     int hold_from;
     max_cycles = 30000;
@@ -2104,6 +2334,7 @@ module hanley_ars_tb;
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
 
     idle_free_meets_hold();
+    idle_free_boundary();
 
     // P3 of the earlier engine: cell 1 closes the gap before cells 2 and 3
     // and its header enters the queue one edge ahead of the expiry. The
@@ -2478,18 +2709,86 @@ module hanley_ars_tb;
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
   endtask
 
+  // A hold timer stops at 4095. Contexts A and B of slice s each hold a
+  // cell while dev_out<s> stalls, so both timers stand at 0 until the
+  // stall ends and then count together. With HOLD_TIMEOUT at 4095 both
+  // reach it in one cycle: the lower context queues its expiry in that
+  // cycle, and the other in the next from a timer stopped at 4095. A timer
+  // that went on past 4095 would wrap to 0 and expire 4096 cycles later.
+  // Both flushes pass cell 1, which then leaves late.
+  task automatic timer_stops_at_limit(int s);
+    localparam int A    = 160;
+    localparam int DEST = GAP_DEST + 8;
+    engine_counts_t counts;
+    ars_ref_model   m;
+    int             held [2];
+    int             requested [2];
+    announce("overtaking/hold_timer_stops_at_4095");
+    for (int k = 0; k < 2; k++) begin
+      watch_flow(A + k, DEST);
+      send_rx(s*LINKS + k, make_rx_cell(A + k, DEST, 0, 1, 0, 0, 0), 0);
+    end
+    wait_quiet(s, 400);
+    read_engine_counts(counts, s);
+    ring_write(s + 1, SL_HOLD_TIMEOUT, 4095);
+
+    // Ten new sources take the egress credits while dev_out<s> stalls
+    sink[s].stall_from = cycle + 1;
+    sink[s].stall_to   = cycle + 1000;
+    for (int f = 0; f < 10; f++) send_rx(s*LINKS + 2 + f % 6, make_rx_cell(A + 2 + f, DEST, 0, 1, 0, 0, 0), 0);
+    for (int w = 0; !models.primary().egress_wait[s]; w++) begin
+      if (w > 300) bench_fail("the egress read never waited for a credit");
+      wait_cycles(1);
+    end
+    for (int k = 0; k < 2; k++) send_rx(s*LINKS + k, make_rx_cell(A + k, DEST, 2, 0, 0, 0, 0), 0);
+    for (int w = 0; ; w++) begin
+      m = models.primary();
+      for (int k = 0; k < 2; k++) held[k] = m.find_context(s, A + k, DEST);
+      if (m.held_count(s, held[0]) == 1 && m.held_count(s, held[1]) == 1) break;
+      if (w > 200) bench_fail("the two contexts never held their cells during the stall");
+      wait_cycles(1);
+    end
+    if (!m.egress_wait[s]) bench_fail("the stall ended before both contexts held their cells");
+    sink[s].stall_to = cycle + 2;
+    wait_cycles(40);
+    if (models.primary().ctx_timer[s][held[0]] != models.primary().ctx_timer[s][held[1]])
+      bench_fail("the two hold timers did not start the stall's end together");
+
+    wait_cycles(4000);
+    for (int k = 0; k < 2; k++) wait_departed(A + k, DEST, 2, 300);
+    m = models.primary();
+    foreach (m.releases[s][j])
+      for (int k = 0; k < 2; k++)
+        if (m.releases[s][j].ctx_index == held[k] && m.releases[s][j].flush) requested[k] = m.releases[s][j].requested;
+    if (requested[1] - requested[0] != 1 && requested[0] - requested[1] != 1)
+      bench_fail($sformatf("the two expiries requested their flushes in cycles %0d and %0d", requested[0], requested[1]));
+
+    for (int k = 0; k < 2; k++) send_rx(s*LINKS + k, make_rx_cell(A + k, DEST, 1, 0, 0, 0, 0), 0);
+    wait_quiet(s, 400);
+    for (int k = 0; k < 2; k++) expect_order(A + k, DEST, '{0, 2, 1});
+    expect_counts("two hold timers at 4095", counts, 0, 2, 2, s);
+    ring_write(s + 1, SL_HOLD_TIMEOUT, 1024);
+  endtask
+
   task automatic run_overtaking();
     max_cycles = 20000;
     power_up();
-    contexts_exhausted();
-    free_contexts();
-    skew_past_window();
-    idle_links_crossed_gaps();
-    expiry_behind_closed_gap();
-    new_sequence_overtaken();
-    contexts_opened_after_idle();
-    restart_after_lost_cell();
-    resume_after_gap();
+
+    // Slice 3's timers run to their limit beside the cases of slice 0
+    fork
+      timer_stops_at_limit(3);
+      begin
+        contexts_exhausted();
+        free_contexts();
+        skew_past_window();
+        idle_links_crossed_gaps();
+        expiry_behind_closed_gap();
+        new_sequence_overtaken();
+        contexts_opened_after_idle();
+        restart_after_lost_cell();
+        resume_after_gap();
+      end
+    join
     drain(2000);
     ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);
@@ -3201,6 +3500,7 @@ module hanley_ars_tb;
     ring_seen_sent    = 0;
     ring_seen_started = 0;
     ring_track        = 0;
+    ring_busy         = 0;
     ring_must_land    = 1;
     scratch           = 0;
     scratch_other     = 0;
