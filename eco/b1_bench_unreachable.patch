@@ -4,7 +4,7 @@
 
 --- a/tb/hanley_ars_tb.sv
 +++ b/tb/hanley_ars_tb.sv
-@@ -362,6 +362,7 @@ module hanley_ars_tb;
+@@ -364,6 +364,7 @@ module hanley_ars_tb;
        if (latency > worst_latency) worst_latency = latency;
        latency_cells++;
      end
@@ -12,7 +12,7 @@
      cell_kind.delete(tag);
      cell_port.delete(tag);
      cell_born.delete(tag);
-@@ -2133,6 +2134,366 @@ module hanley_ars_tb;
+@@ -3013,6 +3014,366 @@ module hanley_ars_tb;
               models.primary().ager_read_races);
    endtask
  
@@ -379,7 +379,7 @@
    // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -2653,6 +3014,7 @@ module hanley_ars_tb;
+@@ -3534,6 +3895,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
