@@ -118,9 +118,10 @@ command judges it:
   check lists that target as open (flow/open_targets);
 - mutants: the mutant check of the CI run on 2e3da59 (the two-path
   engine) met its bars with survivor 106 in control logic, a context's
-  timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv), which
-  needs a directed case. The slice's mutant 17 of r64 cannot be seen at
-  any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
+  timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv). The
+  overtaking run's case hold_timer_stops_at_4095 fails on a copy of the
+  RTL with that mutation made by hand; the mutant check has not been run
+  again. The slice's mutant 17 of r64 cannot be seen at any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
   fail the bench on copies of the RTL mutated by hand (commits a29b673,
   b6806c9, 5ea256c and 51ff745);
 - stepping B: change 1 is specified (interface specification, section
@@ -129,16 +130,15 @@ command judges it:
   with no cell moved or added (`make eco-b1`, run r78). B's slice misses
   setup by 68.1 ps on the eight exclude-mask inputs, and its netlist has
   not been proved equal to B's RTL (the checker gave no answer within its
-  budget). Change 2 waits for the new reorder engine; B's sign-off, the
-  XOR report and the release are not started.
+  budget). Change 2's model and its directed cases (the held_lost run)
+  stand as patches in eco/ as well, and all 13 of B's runs pass on B's
+  RTL; its stage on the layout has not been made. B's sign-off, the XOR
+  report and the release are not started. B's bench list has 13 runs,
+  one more than the sign-off takes for a design.
 
-Known weaknesses: the rule of interface specification section 10 that a
-header and an expiry on one context are taken in the order queued lost
-its only bench case with the two-path engine, whose timers stop during
-egress stalls, and the hold-cap case no longer runs an idle timeout out
-during the cap wait; the model frees an idle context one cycle before
-the RTL does, which no case shows; the bench's runs take 60 to 70 s
-together, over the 40 s that the sign-off asks for; the scan ports'
+Known weaknesses: the bench's runs take about 72 s together (63 s before
+the cases of the two-path engine's timers and idle frees were added),
+over the 40 s that the sign-off asks for; the scan ports'
 multicycle paths in func mode are exercised only in gate-level simulation, where every scan_in bit toggles
 in every run with scan_en asserted low; the bench checks receive credits
 and egress timing within a window; the register files' read data is
