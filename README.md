@@ -128,31 +128,30 @@ command judges it:
   check lists that target as open (flow/open_targets);
 - mutants: the mutant check of the CI run on 2e3da59 (the two-path
   engine) met its bars with survivor 106 in control logic, a context's
-  timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv), which
-  needs a directed case. The slice's mutant 17 of r64 cannot be seen at
-  any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
+  timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv). The
+  overtaking run's case hold_timer_stops_at_4095 fails on a copy of the
+  RTL with that mutation made by hand; the mutant check has not been run
+  again. The slice's mutant 17 of r64 cannot be seen at any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
   fail the bench on copies of the RTL mutated by hand (commits a29b673,
   b6806c9, 5ea256c and 51ff745);
 - stepping B: both changes are specified (interface specification,
   section 11), their RTL, bench and model stand as patches in eco/, and
-  every bench run passes on B (`make bench-b`). Both stages run on the
-  two-path slice of run r80 with no cell moved or added (`make eco-b1`,
-  `make eco-b2`, run r82): change 1 takes 38 spares and change 2 16, one
-  of them a spare flop, and B meets setup with +9.3 ps and hold with
-  +12.3 ps at the router's extraction, against A's +38.9 and +12.3 ps.
-  B's netlist has not been proved equal to B's RTL: the checker leaves the
-  next state of the eight exclude-mask bits and of the response bit
-  undecided and gives no answer. B's sign-off configurations stand but
-  have not been run, the XOR and spare-use reports have run on the old
-  pair of run r78 only, and the release is not started.
+  all 13 of B's runs pass on B's RTL (`make bench-b`; the held_lost run
+  holds change 2's directed cases, whose change-dependent cases fail on
+  A's RTL). B's bench list has 13 runs, one more than the sign-off takes
+  for a design. Both stages run on the two-path slice of run r80 with no
+  cell moved or added (`make eco-b1`, `make eco-b2`, run r82): change 1
+  takes 38 spares and change 2 16, one of them a spare flop, and B meets
+  setup with +9.3 ps and hold with +12.3 ps at the router's extraction,
+  against A's +38.9 and +12.3 ps. B's netlist has not been proved equal to
+  B's RTL: the checker leaves the next state of the eight exclude-mask
+  bits and of the response bit undecided and gives no answer. B's sign-off
+  configurations stand but have not been run, and the release is not
+  started;
 
-Known weaknesses: the rule of interface specification section 10 that a
-header and an expiry on one context are taken in the order queued lost
-its only bench case with the two-path engine, whose timers stop during
-egress stalls, and the hold-cap case no longer runs an idle timeout out
-during the cap wait; the model frees an idle context one cycle before
-the RTL does, which no case shows; the bench's runs take 60 to 70 s
-together, over the 40 s that the sign-off asks for; the scan ports'
+Known weaknesses: the bench's runs take about 72 s together (63 s before
+the cases of the two-path engine's timers and idle frees were added),
+over the 40 s that the sign-off asks for; the scan ports'
 multicycle paths in func mode are exercised only in gate-level simulation, where every scan_in bit toggles
 in every run with scan_en asserted low; the bench checks receive credits
 and egress timing within a window; and the RTL simulator starts the registers without reset at
