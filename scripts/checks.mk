@@ -213,7 +213,9 @@ FLAT_LIB_COPIES = $(filter $(FLAT_LIB_DIR)/%,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast)
 
 ifeq ($(words $(FLAT_ROUTED)),2)
 flat_netlist    = build/signoff/$(1)/layout/final.v
-flat_spef       = build/signoff/$(1)/parasitics/$(2).spef
+flat_spef       = build/signoff/$(1)/parasitics/$(FLAT_SPEF_$(2)).spef
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
 FLAT_CLOCK_TREE = 1
 FLAT_INPUTS     =
 else
