@@ -163,14 +163,31 @@ address and response registers) in the first cycle after the reset, and
 both are rewired at a register input that A's stages hold as an enable or
 a mux, which the spares now read from its output net.
 
-5. Open
+5. Hand-over reports
+====================
+
+``make spare-use-b`` and ``make xor-slice-b`` ran on this pair (A's slice
+of r80 and variant b2), with A's copy and B's variants taken into the
+main build unchanged. The spare-use report reads the three DEFs in full
+and lists 38 spares for change 1 and 16 for change 2, 54 in all, with
+2,130 left free, 84 of them within 25 um of the select loop and 624 near
+the reorder timers and the status register. The XOR report compares the
+two GDS in 259 s::
+
+  Base layers that differ: 0
+  PASS xor ars_slice: every base layer and cell as in A, 10 routing and via layers differ
+
+The layers that differ are M2 to M6 and V1 to V5 (M2 534 polygons, V2
+769, M3 442, M4 223, M6 37). Its bad input, A with one scan flop moved by
+a site, fails with "cell placements differ".
+
+6. Open
 =======
 
 - B's netlist is not proved equal to B's RTL (section 4), and the
   equivalence target has not been seen to fail on a bad input, since it
   has not passed.
-- B has had no sign-off run, no GDS comparison of its front-end and cell
-  layers with A's, and no gate simulation with A's testbench.
+- B has had no sign-off run and no gate simulation with A's testbench.
 - The timing above is the router's own extraction at both corners. The
   sign-off's slack check has not run on B.
 - A's layout was copied from the build of run r80, not rebuilt, and make

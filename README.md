@@ -22,7 +22,11 @@ rebuilt with copies of its clock gates and the slices balanced to its
 mean arrival, and its layout of run r77 meets setup, hold and the
 electrical limits at sign-off, and passes the four checks of the
 constraints audit, run alone on an otherwise idle machine in 3 h 25 min
-(run r81); the other checks have not been run on it.
+(run r81); the other checks have not been run on it. The top has since
+been laid out on the slice with the two-path reorder engine (run r83,
+on the slice of r80), with the slices' clock balanced at SS and FF
+together, and meets setup (+6.6 ps), hold (+6.4 ps) and the electrical
+limits at sign-off; the rest of its sign-off has not run.
 What is open stands in signoff/pending and below.
 
 ## Targets and results
@@ -105,7 +109,12 @@ command judges it:
   was made at SS only. The slices' clock-pin chains are now sized for SS
   and FF together, on the slice's insertion measured at each corner (late
   arrivals at SS, early at FF, as a session with both corners gives
-  them); the top is being laid out again on the slice of r80 with it;
+  them). The top's layout on the slice of r80 (run r83) puts the slices
+  3.7 to 24.3 ps after the top's mean at SS and 6.6 to 21.8 ps ahead of it
+  at FF by the clock step's own estimate. Flat timing of r83 gave no
+  verdict: its func sessions ended without a report and its shift
+  sessions found unannotated drivers and untimed registers on the
+  sign-off's parasitics (runs/r83_top_two_corner_balance.rst);
 - the register files' read data: the design relies on it holding while
   the read enable is low, which neither the kit's timing view nor the
   kit's model of the part states (that model drives X on a cycle
@@ -145,9 +154,12 @@ command judges it:
   setup with +9.3 ps and hold with +12.3 ps at the router's extraction,
   against A's +38.9 and +12.3 ps. B's netlist has not been proved equal to
   B's RTL: the checker leaves the next state of the eight exclude-mask
-  bits and of the response bit undecided and gives no answer. B's sign-off
-  configurations stand but have not been run, and the release is not
-  started;
+  bits and of the response bit undecided and gives no answer. B's slice
+  XORs clean against A's in every base layer and cell, with M2 to M6 and
+  V1 to V5 differing (`make xor-slice-b`), and the spare-use report lists
+  54 spares used and 2,130 left free (`make spare-use-b`, both in run
+  r82's record). B's sign-off configurations stand but have not been run,
+  the top's XOR has not finished, and the release is not started;
 
 Known weaknesses: the bench's runs take about 72 s together (63 s before
 the cases of the two-path engine's timers and idle frees were added),
