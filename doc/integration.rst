@@ -172,28 +172,40 @@ A timing model gives only the earliest and latest register of a clock,
 and the top has to meet the mean. The flow therefore measures the mean on
 the routed slice, with its extracted parasitics and its constraints, one
 corner to a session, and writes it to ``ars_slice_<corner>.insertion``
-beside the models. For each clock it takes the late arrival at the
-clock pin of each edge-triggered register, counted from the clock port, and
-gives their mean, least, greatest and number. The top's clock tree reads
-the SS file and brings each slice's registers, at the slice pin's
-arrival plus that mean, within 10 ps of the mean of its registers. The
-means measured on the routed slice of run r63 are given in the following
-table.
+beside the models. For each clock it takes the late and the early
+arrival at the clock pin of each edge-triggered register, counted from
+the clock port, and gives the mean of the late ones, their least,
+greatest and number, and the mean of the early ones. The top's clock
+tree reads the SS and FF files. A session with both corners loaded gives
+a pin's late arrival at SS and its early arrival at FF, so each slice pin
+gets clock buffers while they bring the worse of the two offsets from
+the top's mean down, SS judged by late means and FF by early ones, until
+both are within 10 ps or a buffer would make the worse one larger. The
+means measured on the routed slices of runs r63 and r80 are given in the
+following table (late means, and the early mean at FF for r80).
 
-=============  ==========  ==========  ==========  ==========
-Clock          Registers   SS          TT          FF
-=============  ==========  ==========  ==========  ==========
-``clk_core``   15,366      317.9 ps    229.5 ps    179.6 ps
-``clk_ring``   67          69.3 ps     51.0 ps     40.6 ps
-=============  ==========  ==========  ==========  ==========
+=============  ==========  ==========  ==========  ==========  ===========
+Clock          Registers   SS          TT          FF          FF, early
+=============  ==========  ==========  ==========  ==========  ===========
+``clk_core``   15,366      317.9 ps    229.5 ps    179.6 ps    none
+``clk_core``   15,883      324.5 ps    233.4 ps    181.5 ps    154.7 ps
+``clk_ring``   67          69.3 ps     51.0 ps     40.6 ps     none
+``clk_ring``   67          72.1 ps     52.9 ps     41.8 ps     36.1 ps
+=============  ==========  ==========  ==========  ==========  ===========
+
+The rows with 15,883 registers and the second ``clk_ring`` row are r80's;
+r63's files gave no early mean.
+On r83 the step left the slices 3.7 to 24.3 ps after the top's mean at SS
+and 6.6 to 21.8 ps ahead of it at FF, by its own estimate with placement
+parasitics.
 
 At SS the slice's ``clk_core`` registers arrive 305 to 378 ps after its
-pin, and these two ends are all that the timing model gives.
+pin (r63; 307 to 382 ps on r80), and these two ends are all that the timing model gives.
 
 The tree builder alone had balanced the slice pins on about 413 ps of
 the slice's insertion, more than its registers see on average, which put
 the top's registers 72 to 93 ps after the slices' at SS (run r67). The
-top's clock tree step depends on the SS file, so a rebuilt slice
+top's clock tree step depends on the SS and FF files, so a rebuilt slice
 rebuilds the top from its clock tree on.
 
 4. Resets

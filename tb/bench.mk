@@ -14,6 +14,12 @@ BENCH_CELLS := $(wildcard tb/cells/*.sv)
 
 .PHONY: bench bench-build
 
+# bench_verdict LOG: a run passes when its last line, the simulator's
+# closing report aside, reads BENCH PASS and no line reads BENCH FAIL
+bench_verdict = last=$$(grep -v '^- ' $(1) | tail -n 1); \
+                if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
+                  grep -m1 'BENCH FAIL' $(1) || tail -n 3 $(1); fail=1; fi
+
 bench-build: $(BENCH_BIN)
 
 # The kit's clock gate comes from tb/cells here; the sign-off command
@@ -48,10 +54,8 @@ bench: $(BENCH_BIN)
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) +test=$$run +period_ns=1.25 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
 	  printf '%-14s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$(grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \
-	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
-	    grep -m1 'BENCH FAIL' $(BENCH_DIR)/$$run.log || tail -n 3 $(BENCH_DIR)/$$run.log; fail=1; fi; \
+	  $(call bench_verdict,$(BENCH_DIR)/$$run.log); \
 	done; exit $$fail
 
 # ---------------------------------------------------------------------------
@@ -71,10 +75,8 @@ bench-contexts: $(CONTEXT_BINS)
 	@fail=0; for n in $(BENCH_CONTEXTS); do \
 	  log=$(BENCH_DIR)/contexts_$$n/workload.log; \
 	  $(BENCH_DIR)/contexts_$$n/obj/hanley_ars_tb +test=workload +period_ns=1.25 > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  printf 'N_CTX %-3s %s\n' $$n "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
-	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
-	    grep -m1 'BENCH FAIL' $$log || tail -n 3 $$log; fail=1; fi; \
+	  $(call bench_verdict,$$log); \
 	done; exit $$fail
 
 $(BENCH_DIR)/contexts_%/obj/hanley_ars_tb: $(BENCH_RTL) $(BENCH_SV) $(BENCH_CELLS) tb/bench.mk
@@ -98,10 +100,8 @@ bench-regfile: $(BENCH_BIN)
 	@fail=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/regfile_$$run.log; \
 	  $(BENCH_BIN) +test=$$run +period_ns=1.25 +regfile_scramble > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  printf 'scrambled %-14s %s\n' $$run "$$last"; \
-	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
-	    grep -m1 'BENCH FAIL' $$log || tail -n 3 $$log; fail=1; fi; \
+	  printf 'scrambled %s\n' $$run; \
+	  $(call bench_verdict,$$log); \
 	done; \
 	log=$(BENCH_DIR)/regfile_all.log; \
 	$(BENCH_BIN) +test=workload +period_ns=1.25 +regfile_scramble_all > $$log 2>&1; \

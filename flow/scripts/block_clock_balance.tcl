@@ -9,8 +9,9 @@
 # pin arrival plus the insertion that the block's own run measured, meets
 # the mean arrival of the top's flops.
 #
-# The top's tree has more wire in it than a block's, so its delay falls less
-# from SS to FF: balanced at SS alone, the slices' flops stood 23 to 39 ps
+# The top's tree delay falls less from SS to FF than a slice's (flat
+# timing of r77: by 33% against 38%), so balanced at SS alone the slices'
+# flops stood 23 to 39 ps
 # ahead of the top's at FF (flat timing, run r77). The chain is therefore
 # sized for every corner that the session has loaded, each with the
 # insertion that the block measured at that corner, and a buffer is kept

@@ -34,8 +34,9 @@ What is open stands in signoff/pending and below.
 Each figure names the run that made it (runs/runs.csv and the records in
 runs/). The slice's layout of run r63 was built at commit a8622fb, the
 top's of run r67 at ee0ecc4, where its whole sign-off ran, the top's of
-run r77 at 0251a1b, and the slice's of run r80 on the RTL of 2e3da59 with
-the flow of 5a6dd77. "bench" is the testbench of commit 7436fb8 on the
+run r77 at 0251a1b, the slice's of run r80 on the RTL of 2e3da59 with
+the flow of 5a6dd77, and the top's of run r83 on that slice with the
+flow of b72a760. "bench" is the testbench of commit 7436fb8 on the
 frozen RTL of b8082ab, "bench 2e3da59" that of the two-path engine, and
 "check" is one of the project's own scripts. Every figure
 rests on the register files' typical-only timing model, so timing near
@@ -44,9 +45,9 @@ extraction, not the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps, sign-off | +14.0 ps, sign-off | r64, r77 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps, sign-off | +13.4 ps, sign-off | r64, r77 |
-| Slew at SS | 320 ps | 0 pins over, worst 265 ps | 0 pins over | r64, r77 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps (r64), +58.6 ps (r80, two-path engine), sign-off | +14.0 ps (r77), +6.6 ps (r83), sign-off | r64, r80, r77, r83 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps (r64), +11.9 ps (r80), sign-off | +13.4 ps (r77), +6.4 ps (r83), sign-off | r64, r80, r77, r83 |
+| Slew at SS | 320 ps | 0 pins over, worst 265 ps (r64); 0 pins over (r80) | 0 pins over (r77, r83) | r64, r80, r77, r83 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held (two-path engine), 708 on the frozen engine; 998 transmitting | | bench 2e3da59, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r77 |
@@ -61,10 +62,10 @@ extraction, not the sign-off's.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 29 of 30, 20 of 20 with the bench of 51ff745 | 28 of 30, 19 of 20 | r64, r67 |
 | Coverage | 90% of lines and branches | 99.9%, 99.6% | | r64 |
 | Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r77 |
-| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func: passes at SS (blocks within 7 ps of the top's mean); at FF hold -4.7 ps at device inputs, slices 23 to 39 ps early | check on r75, r77 |
+| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func: passes at SS (blocks within 7 ps of the top's mean); at FF hold -4.7 ps at device inputs, slices 23 to 39 ps early (r77); no verdict on r83 | check on r75, r77, r83 |
 
-The RTL was frozen at commit b8082ab, where every layout named above was
-built. The freeze was lifted at commit 2e3da59 for the two-path reorder
+The RTL was frozen at commit b8082ab, where every layout up to run r77
+was built; r80 and r83 are on the two-path engine of 2e3da59. The freeze was lifted at commit 2e3da59 for the two-path reorder
 engine, whose bench passes, and is declared again once its layouts, gate
 simulation and mutants pass (doc/plan.rst, section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
 and hanley_ars
