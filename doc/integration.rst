@@ -433,11 +433,10 @@ table, which any register file put in their place must meet.
 ==========================================  ==========================================
 Condition                                   Where the design relies on it
 ==========================================  ==========================================
-Read data held while the read enable is     the slice's receive and transmit buffers
-low                                         and load table, where runs with the data
-                                            changed at random on such cycles fail
-                                            (``make bench-regfile``); neither the
-                                            kit's timing view nor its model states it
+Read data valid in the cycle after the      every read; the design takes the data in
+read, and in that cycle only                that cycle and needs no hold after it, as
+                                            ``make bench-regfile`` shows with the data
+                                            changed at random on every other cycle
 A read of a row in the cycle of its write   load-table lookup beside a report
 returns the old entry                       (Hanley-ARS Interface Specification,
                                             section 10)

@@ -17,19 +17,22 @@ module fakeregfile_64x64 (
   logic [63:0] mem [64];
 
   // Read port: registered output, held while ren_in is low
-  bit scramble;
-  bit scramble_all;
+  bit          scramble;
+  bit          scramble_all;
+  logic [63:0] noise;
 
   fakeregfile_scramble u_scramble (
+    .clk          (rclk),
     .scramble     (scramble),
-    .scramble_all (scramble_all)
+    .scramble_all (scramble_all),
+    .noise        (noise)
   );
 
   always_ff @(posedge rclk) begin
     if (ren_in && !scramble_all) begin
       rdata_out <= mem[raddr_in];
     end else if (scramble) begin
-      rdata_out <= {$urandom, $urandom};
+      rdata_out <= noise;
     end
   end
 

@@ -7,9 +7,16 @@
 // change at random on such clocks, in every instance or, given as
 // +regfile_scramble=TEXT, in those whose path holds TEXT.
 // +regfile_scramble_all scrambles every read too, which no design can pass.
+//
+// The scrambled data comes from a generator of the instance's own
+// (xorshift, advanced on every clock), not from the simulator's random
+// numbers, so that the testbench draws the same traffic with and without
+// scrambling.
 module fakeregfile_scramble (
-  output bit scramble,
-  output bit scramble_all
+  input  logic        clk,
+  output bit          scramble,
+  output bit          scramble_all,
+  output logic [63:0] noise
 );
 
   string pattern;
@@ -31,6 +38,20 @@ module fakeregfile_scramble (
       scramble = $test$plusargs("regfile_scramble");
     end
     scramble = scramble || scramble_all;
+  end
+
+  logic [63:0] state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] shifted_13;
+  logic [63:0] shifted_7;
+
+  assign shifted_13 = state ^ (state << 13);
+  assign shifted_7  = shifted_13 ^ (shifted_13 >> 7);
+  assign noise      = state;
+
+  always_ff @(posedge clk) begin
+    if (scramble) begin
+      state <= shifted_7 ^ (shifted_7 << 17);
+    end
   end
 
 endmodule

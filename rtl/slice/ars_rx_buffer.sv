@@ -70,8 +70,10 @@ module ars_rx_buffer (
   // Egress credits and port register
   // --------------------------------------------------------------------------
 
-  // A read cell waits in the macro output registers, which hold their data
-  // while no read is issued, until a credit lets it out.
+  // A register file holds its read data for one cycle only, so a read
+  // cell is loaded into the cout register in the cycle after its read and
+  // parks there, with cout_valid low, until a credit lets it out.
+  logic       fresh;
   logic       parked;
   logic [2:0] parked_rotation;
   logic [2:0] credits;
@@ -83,11 +85,13 @@ module ars_rx_buffer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      fresh           <= 1'b0;
       parked          <= 1'b0;
       credits         <= 3'd6;
       credit_returned <= 1'b0;
       cout_valid      <= 1'b0;
     end else begin
+      fresh           <= read_enable;
       parked          <= read_enable || (parked && !send);
       credits         <= credits - 3'(send) + 3'(credit_returned);
       credit_returned <= cout_credit;
@@ -117,7 +121,7 @@ module ars_rx_buffer (
   ) u_cout (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (send),
+    .enable  (fresh),
     .d       (unrotated),
     .q       (cout_data)
   );

@@ -92,7 +92,10 @@ reviews (doc/design_review.rst, findings 1 to 29), the Murphi models
 (`make model`, all six runs pass, doc/protocol_models.rst); the RTL of
 both levels (frozen); the self-checking testbench with its reference model
 (eleven runs in lockstep), whose scan inputs toggle in every run with the
-scan enable low; the constraints of both modes; the flow of both levels to
+scan enable low; the register files' read data, which the design takes
+only in the cycle after its read (`make bench-regfile`: every run passes
+with the data changed at random in every other cycle, in every instance,
+and the bad input with every read scrambled fails); the constraints of both modes; the flow of both levels to
 GDS; `make views` and the integration notes (doc/integration.rst); and
 `make signoff`, which rebuilds every level and runs the command and the
 project's own checks.
@@ -116,15 +119,10 @@ command judges it:
   verdict: its func sessions ended without a report and its shift
   sessions found unannotated drivers and untimed registers on the
   sign-off's parasitics (runs/r83_top_two_corner_balance.rst);
-- the register files' read data: the design relies on it holding while
-  the read enable is low, which neither the kit's timing view nor the
-  kit's model of the part states (that model drives X on a cycle
-  without a read). `make bench-regfile` runs every bench run with the
-  models' read data changing at random on such cycles: 6 of the 11 runs
-  fail (reorder, links, core_reset, backpressure, contexts, overtaking),
-  and per instance the receive buffer, the transmit buffer and the load
-  table each fail a run, while the top's group-load table passes all. The
-  RTL is to stop relying on it; until then the run stays in as a miss;
+- the links run fails with seeds 5, 7 and 9 (`+seed=N`; the bench's
+  default seed 1 and seeds 2, 3, 4, 6 and 8 pass): the reference model
+  reports a receive credit granted to a link that did not have the fewest
+  outstanding. Whether the model or the RTL is wrong is not yet known;
 - the two-path reorder engine (commit 2e3da59): the workload receives
   997 cells per 1,000 cycles with 29% of its cells held, and every bench
   run passes, the cases of the third review and of the models included.
