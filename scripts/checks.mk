@@ -189,11 +189,11 @@ check-reset: $(CHECKS_DIR)/ars_slice/layout.v $(CHECKS_DIR)/hanley_ars/layout.v 
 FLAT_MODES     := func shift
 FLAT_CORNERS   := slow fast
 FLAT_LIB_DIR   := $(CHECKS_DIR)/liberty
-flat_libs       = $(filter-out %_SEQ_$(1)_nldm_220123.lib,$(call check_libs,$(2))) \
-                  $(patsubst $(CHECK_PLATFORM)/lib/NLDM/%,$(FLAT_LIB_DIR)/%,\
-                    $(filter %_SEQ_$(1)_nldm_220123.lib,$(call check_libs,$(2))))
-FLAT_LIBS_slow  = $(call flat_libs,SS,SS)
-FLAT_LIBS_fast  = $(call flat_libs,FF,FF)
+flat_sequential = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+flat_libs       = $(filter-out $(call flat_sequential,$(1)),$(1)) \
+                  $(patsubst $(CHECK_PLATFORM)/lib/NLDM/%,$(FLAT_LIB_DIR)/%,$(call flat_sequential,$(1)))
+FLAT_LIBS_slow  = $(call flat_libs,$(call check_libs,SS))
+FLAT_LIBS_fast  = $(call flat_libs,$(call check_libs,FF))
 FLAT_LIBS_kit   = $(call check_libs,SS)
 FLAT_SLICES    := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_ROUTED    := $(strip $(foreach level,$(CHECK_LEVELS),\

@@ -136,6 +136,7 @@ export MACRO_CLOCK_PINS       = rclk wclk
 export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/ars_slice.shift.sdc
+export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The flow's shift mode times the scan enable and scan mode free from here
