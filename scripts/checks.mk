@@ -226,10 +226,13 @@ FLAT_INPUTS     = $(CHECKS_DIR)/ars_slice/layout.v $(CHECKS_DIR)/hanley_ars/layo
 endif
 
 # flat_run MODE, CORNER, SDC, TOP, NETLISTS, TOP_SPEF, BLOCK_SPEFS, CLOCK_TREE
+# The router's timer reads the blocks' parasitics under their instances in
+# about a minute and 2 GB, where the stand-alone timer took 33 minutes and
+# 11 GB a session on the routed top.
 flat_run = MODE=$(strip $(1)) CORNER=$(strip $(2)) SDC=$(strip $(3)) TOP=$(strip $(4)) \
            NETLISTS='$(strip $(5))' TOP_SPEF=$(strip $(6)) BLOCK_SPEFS='$(strip $(7))' \
            CLOCK_TREE=$(strip $(8)) LIBS='$(FLAT_LIBS_$(strip $(2)))' \
-           timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl
+           timeout 1200 $(ROUTER_EXE) -no_init -no_splash -exit scripts/flat_timing.tcl
 
 FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
 
