@@ -606,6 +606,17 @@ than four outstanding and whose receive side does not see the restart
 code. Ties go to the lowest link index. A restart code on link *L* sets
 its outstanding count to zero and returns those slots to the pool.
 
+A credit is granted in the cycle before its pulse, on the counts at the
+start of that cycle. For a pulse on ``lnk_rx_credit[L]`` in cycle *n*,
+the counts hold every earlier pulse and every first beat and restart code
+on ``lnk_rx`` up to cycle *n - 3*, because the beats pass the slice's input
+register (section 2.2) before they reach the counts. Link *L* is passed
+over when ``lnk_rx[L]`` carries the restart code in cycle *n - 2*, which
+the receive side sees in the cycle of the grant. A restart code in cycle
+*x* takes back every pulse up to cycle *x + 1*. A pulse can therefore fall
+in the first two cycles of a restart code, and none is given on that link
+from the third cycle of the code to the second cycle after it.
+
 The cap of four credits keeps idle links from taking the whole pool. Seven
 links at the cap hold 28 slots. At most 35 cells wait behind a gap, since
 the hold cap of section 9.4.3 refuses a hold behind a gap once 35 cells
@@ -616,8 +627,9 @@ free, or on its way out, for the link that must deliver the cell that
 closes a gap. Four credits cover a link's credit loop at one cell per
 eight cycles.
 
-The restart code must last at least two cycles, so that a credit granted
-in the cycle before it is taken back at the partner too.
+The restart code must last at least two cycles, and the partner must not
+count a pulse that arrives while it sends the code. A pulse in the second
+cycle of the code is then taken back at the partner too.
 
 9.3 Header queue
 ----------------

@@ -188,7 +188,9 @@ package ars_link_pkg;
       end
 
       // Transmit side
-      if (rx_credit && restart_left == 0) credits++;
+      // A pulse that arrives while the restart code is sent, in its last
+      // cycle too, was taken back by the receiver and is not counted
+      if (rx_credit && restart_left == 0 && !(first_out && !valid_out)) credits++;
       valid_out = 0;
       first_out = 0;
       data_out  = '0;

@@ -230,9 +230,9 @@ package ars_model_pkg;
     int          frame_beats [ALL_LINKS];
     cell_t       frame_cell  [ALL_LINKS];
     int          outstanding [ALL_LINKS];
-    int          outstanding_hist [4][ALL_LINKS];
-    bit          pulse_hist [4][ALL_LINKS];
-    bit          restart_hist [4][ALL_LINKS];
+    int          outstanding_hist [3][ALL_LINKS];
+    bit          pulse_hist [3][ALL_LINKS];
+    bit          restart_hist [3][ALL_LINKS];
 
     queue_op_t   header_wait [SLICES][$];
     queue_op_t   header_queue [SLICES][$];
@@ -477,7 +477,7 @@ package ars_model_pkg;
         frame_busy[l]   = 0;
         frame_beats[l]  = 0;
         outstanding[l]  = 0;
-        for (int h = 0; h < 4; h++) begin
+        for (int h = 0; h < 3; h++) begin
           outstanding_hist[h][l] = 0;
           pulse_hist[h][l]       = 0;
           restart_hist[h][l]     = 0;
@@ -1175,9 +1175,11 @@ package ars_model_pkg;
         if (tracing() && (o.rx_credit[l] || (o.rx_first[l] && !o.rx_valid[l])))
           $display("model %0d: link %0d%s%s, outstanding %0d", cyc, l, o.rx_credit[l] ? " credit" : "",
                    (o.rx_first[l] && !o.rx_valid[l]) ? " restart" : "", outstanding[l]);
+        // A pulse was granted in the cycle before it, so the restart code in
+        // that cycle or this one takes it back
         if (o.rx_credit[l]) begin
           pulses[s]++;
-          outstanding[l]++;
+          if (!restart_hist[0][l] && !(o.rx_first[l] && !o.rx_valid[l])) outstanding[l]++;
         end
       end
 
@@ -1194,7 +1196,7 @@ package ars_model_pkg;
           fail($sformatf("slice %0d: %0d receive credits outstanding and %0d slots in use", s, granted, slots_in_use(s)));
       end
 
-      for (int h = 3; h > 0; h--)
+      for (int h = 2; h > 0; h--)
         for (int l = 0; l < ALL_LINKS; l++) begin
           outstanding_hist[h][l] = outstanding_hist[h-1][l];
           pulse_hist[h][l]       = pulse_hist[h-1][l];
@@ -1222,37 +1224,36 @@ package ars_model_pkg;
     endfunction
 
     // A credit goes to the link with the fewest outstanding, lowest index on
-    // ties, among links below the cap and not sending the restart code. The design knows its
-    // own grants at once but sees first beats and restart codes through its
-    // port registers, so views one to three cycles old are accepted: the
-    // counts at the end of cycle n-1-h plus the grants made since.
+    // ties, among links below the cap and not sending the restart code. A
+    // pulse in cycle n was granted in cycle n-1 on the counts at the start of
+    // that cycle, which hold every earlier pulse and the first beats and
+    // restart codes on lnk_rx up to cycle n-3. A pulse in n-2 is left out when
+    // the code in n-3 took it back. The receive side sees the code of cycle
+    // n-2 in the grant cycle, and that link is passed over.
     function void check_credit_choice(int l, ars_obs o);
       int s;
-      s = l / LINKS;
-      for (int h = 0; h < 3; h++) begin
-        bit fits;
-        int view [LINKS];
-        bit skip [LINKS];
-        for (int L = 0; L < LINKS; L++) begin
-          int m;
-          m       = s*LINKS + L;
-          view[L] = outstanding_hist[h][m];
-          skip[L] = restart_hist[h][m];
-          for (int g = 0; g < h; g++) begin
-            view[L] += pulse_hist[g][m];
-            skip[L] |= restart_hist[g][m];
-          end
-        end
-        fits = !skip[l % LINKS] && view[l % LINKS] < CREDIT_CAP;
-        for (int L = 0; L < LINKS && fits; L++) begin
-          if (L == l % LINKS || skip[L] || view[L] >= CREDIT_CAP) continue;
-          if (view[L] < view[l % LINKS] || (view[L] == view[l % LINKS] && L < l % LINKS)) fits = 0;
-        end
-        if (fits) return;
+      int own;
+      bit fits;
+      int view [LINKS];
+      bit skip [LINKS];
+      s   = l / LINKS;
+      own = l % LINKS;
+      for (int L = 0; L < LINKS; L++) begin
+        int m;
+        m       = s*LINKS + L;
+        view[L] = outstanding_hist[2][m] + (pulse_hist[1][m] && !restart_hist[2][m]) + pulse_hist[0][m];
+        skip[L] = restart_hist[1][m];
       end
-      fail($sformatf("link %0d got a receive credit but does not have the fewest outstanding (%0d %0d %0d %0d %0d %0d %0d %0d)",
-                     l, outstanding[s*8], outstanding[s*8+1], outstanding[s*8+2], outstanding[s*8+3],
-                     outstanding[s*8+4], outstanding[s*8+5], outstanding[s*8+6], outstanding[s*8+7]));
+
+      fits = !skip[own] && view[own] < CREDIT_CAP;
+      for (int L = 0; L < LINKS && fits; L++) begin
+        if (L == own || skip[L] || view[L] >= CREDIT_CAP) continue;
+        if (view[L] < view[own] || (view[L] == view[own] && L < own)) fits = 0;
+      end
+      if (!fits)
+        fail($sformatf("link %0d got a receive credit but did not have the fewest outstanding when it was granted (%0d %0d %0d %0d %0d %0d %0d %0d, restart %b)",
+                       l, view[0], view[1], view[2], view[3], view[4], view[5], view[6], view[7],
+                       {skip[7], skip[6], skip[5], skip[4], skip[3], skip[2], skip[1], skip[0]}));
     endfunction
 
     // ========================================================================

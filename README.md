@@ -95,7 +95,10 @@ both levels (frozen); the self-checking testbench with its reference model
 scan enable low; the register files' read data, which the design takes
 only in the cycle after its read (`make bench-regfile`: every run passes
 with the data changed at random in every other cycle, in every instance,
-and the bad input with every read scrambled fails); the constraints of both modes; the flow of both levels to
+and the bad input with every read scrambled fails); the receive credit
+choice, which the reference model judges on the counts the slice grants
+on, a cycle before the pulse (doc/interface.rst, section 9.2; the links
+run passes at seeds 1 to 20); the constraints of both modes; the flow of both levels to
 GDS; `make views` and the integration notes (doc/integration.rst); and
 `make signoff`, which rebuilds every level and runs the command and the
 project's own checks.
@@ -119,10 +122,6 @@ command judges it:
   verdict: its func sessions ended without a report and its shift
   sessions found unannotated drivers and untimed registers on the
   sign-off's parasitics (runs/r83_top_two_corner_balance.rst);
-- the links run fails with seeds 5, 7 and 9 (`+seed=N`; the bench's
-  default seed 1 and seeds 2, 3, 4, 6 and 8 pass): the reference model
-  reports a receive credit granted to a link that did not have the fewest
-  outstanding. Whether the model or the RTL is wrong is not yet known;
 - the two-path reorder engine (commit 2e3da59): the workload receives
   997 cells per 1,000 cycles with 29% of its cells held, and every bench
   run passes, the cases of the third review and of the models included.
