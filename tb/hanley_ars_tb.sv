@@ -1127,6 +1127,18 @@ module hanley_ars_tb;
     ring_access(s + 1, 0, SL_LATE_CELLS, 0, counts.late);
   endtask
 
+  // The model's counts, which every ring read of a counter is checked
+  // against, for a case that leaves the ring to the cases beside it
+  function automatic engine_counts_t model_engine_counts(int s);
+    engine_counts_t counts;
+    ars_ref_model   m;
+    m               = models.primary();
+    counts.flushes  = m.flushes[s];
+    counts.timeouts = m.timeouts[s];
+    counts.late     = m.late_cells[s];
+    return counts;
+  endfunction
+
   task automatic expect_counts(string name, engine_counts_t earlier, int flushes, int timeouts, int late,
                                int s = 0);
     engine_counts_t after;
@@ -2709,73 +2721,109 @@ module hanley_ars_tb;
     ring_write(1, SL_IDLE_TIMEOUT, 4095);
   endtask
 
-  // A hold timer stops at 4095. Contexts A and B of slice s each hold a
-  // cell while dev_out<s> stalls, so both timers stand at 0 until the
-  // stall ends and then count together. With HOLD_TIMEOUT at 4095 both
-  // reach it in one cycle: the lower context queues its expiry in that
-  // cycle, and the other in the next from a timer stopped at 4095. A timer
-  // that went on past 4095 would wrap to 0 and expire 4096 cycles later.
-  // Both flushes pass cell 1, which then leaves late.
+  // A hold timer stops at 4095. Source f of slice s takes context f, and
+  // every context holds one cell while dev_out<s> stalls, so every timer
+  // stands at 0 until the stall ends and then all count together. With
+  // HOLD_TIMEOUT at 4095 they reach it in one cycle and queue their
+  // expiries lowest first, one a cycle, so context c waits c cycles on a
+  // timer stopped at 4095. A timer that went on past 4095 would wrap to 0
+  // and expire 4096 cycles late. Context 0 queues its expiry in the cycle
+  // its timer reaches 4095, so its stop is never seen. Every flush passes
+  // cell 1, which then leaves late.
   task automatic timer_stops_at_limit(int s);
-    localparam int A    = 160;
     localparam int DEST = GAP_DEST + 8;
+    int             first_source;
     engine_counts_t counts;
     ars_ref_model   m;
-    int             held [2];
-    int             requested [2];
-    announce("overtaking/hold_timer_stops_at_4095");
-    for (int k = 0; k < 2; k++) begin
-      watch_flow(A + k, DEST);
-      send_rx(s*LINKS + k, make_rx_cell(A + k, DEST, 0, 1, 0, 0, 0), 0);
-    end
-    wait_quiet(s, 400);
-    read_engine_counts(counts, s);
-    ring_write(s + 1, SL_HOLD_TIMEOUT, 4095);
+    int             stall_end;
+    int             requested [CONTEXTS];
+    announce($sformatf("overtaking/hold_timer_stops_at_4095 on slice %0d", s));
+    first_source = 200 + 64 * s;
+    counts       = model_engine_counts(s);
 
-    // Ten new sources take the egress credits while dev_out<s> stalls
+    // First cells in context order, eight to a round in link order, once
+    // every link of the slice holds its credits. The hold timeout is
+    // written meanwhile, while the cases of slice 0 leave the ring free.
+    for (int w = 0; ; w++) begin
+      int short_links;
+      short_links = 0;
+      for (int L = 0; L < LINKS; L++) short_links += (partner[s*LINKS + L].credits < CREDIT_CAP);
+      if (short_links == 0) break;
+      if (w > 200) bench_fail($sformatf("slice %0d: %0d links never held their credits", s, short_links));
+      wait_cycles(1);
+    end
+    for (int f = 0; f < CONTEXTS; f++) begin
+      watch_flow(first_source + f, DEST);
+      send_rx(s*LINKS + f % LINKS, make_rx_cell(first_source + f, DEST, 0, 1, 0, 0, 0), 12 * (f / LINKS));
+    end
+    ring_write(s + 1, SL_HOLD_TIMEOUT, 4095);
+    wait_quiet(s, 600);
+    for (int f = 0; f < CONTEXTS; f++)
+      if (models.primary().find_context(s, first_source + f, DEST) != f)
+        bench_fail($sformatf("slice %0d: source %0d took context %0d, not %0d", s, first_source + f,
+                             models.primary().find_context(s, first_source + f, DEST), f));
+
+    // Ten more sources take the egress credits while dev_out<s> stalls.
+    // They find no free context, so their cells leave at once.
     sink[s].stall_from = cycle + 1;
     sink[s].stall_to   = cycle + 1000;
-    for (int f = 0; f < 10; f++) send_rx(s*LINKS + 2 + f % 6, make_rx_cell(A + 2 + f, DEST, 0, 1, 0, 0, 0), 0);
+    for (int f = 0; f < 10; f++)
+      send_rx(s*LINKS + f % LINKS, make_rx_cell(first_source + CONTEXTS + f, DEST, 0, 1, 0, 0, 0), 0);
     for (int w = 0; !models.primary().egress_wait[s]; w++) begin
-      if (w > 300) bench_fail("the egress read never waited for a credit");
+      if (w > 300) bench_fail($sformatf("slice %0d: the egress read never waited for a credit", s));
       wait_cycles(1);
     end
-    for (int k = 0; k < 2; k++) send_rx(s*LINKS + k, make_rx_cell(A + k, DEST, 2, 0, 0, 0, 0), 0);
+    for (int f = 0; f < CONTEXTS; f++)
+      send_rx(s*LINKS + f % LINKS, make_rx_cell(first_source + f, DEST, 2, 0, 0, 0, 0), 0);
     for (int w = 0; ; w++) begin
-      m = models.primary();
-      for (int k = 0; k < 2; k++) held[k] = m.find_context(s, A + k, DEST);
-      if (m.held_count(s, held[0]) == 1 && m.held_count(s, held[1]) == 1) break;
-      if (w > 200) bench_fail("the two contexts never held their cells during the stall");
+      int holding;
+      m       = models.primary();
+      holding = 0;
+      for (int c = 0; c < CONTEXTS; c++) holding += (m.held_count(s, c) == 1);
+      if (holding == CONTEXTS) break;
+      if (w > 300) bench_fail($sformatf("slice %0d: only %0d contexts held their cells during the stall", s, holding));
       wait_cycles(1);
     end
-    if (!m.egress_wait[s]) bench_fail("the stall ended before both contexts held their cells");
+    if (!m.egress_wait[s]) bench_fail($sformatf("slice %0d: the stall ended before every context held its cell", s));
     sink[s].stall_to = cycle + 2;
+    stall_end        = cycle;
     wait_cycles(40);
-    if (models.primary().ctx_timer[s][held[0]] != models.primary().ctx_timer[s][held[1]])
-      bench_fail("the two hold timers did not start the stall's end together");
-
-    wait_cycles(4000);
-    for (int k = 0; k < 2; k++) wait_departed(A + k, DEST, 2, 300);
     m = models.primary();
-    foreach (m.releases[s][j])
-      for (int k = 0; k < 2; k++)
-        if (m.releases[s][j].ctx_index == held[k] && m.releases[s][j].flush) requested[k] = m.releases[s][j].requested;
-    if (requested[1] - requested[0] != 1 && requested[0] - requested[1] != 1)
-      bench_fail($sformatf("the two expiries requested their flushes in cycles %0d and %0d", requested[0], requested[1]));
+    for (int c = 1; c < CONTEXTS; c++)
+      if (m.ctx_timer[s][c] != m.ctx_timer[s][0])
+        bench_fail($sformatf("slice %0d: the timer of context %0d did not start the stall's end with context 0", s, c));
 
-    for (int k = 0; k < 2; k++) send_rx(s*LINKS + k, make_rx_cell(A + k, DEST, 1, 0, 0, 0, 0), 0);
-    wait_quiet(s, 400);
-    for (int k = 0; k < 2; k++) expect_order(A + k, DEST, '{0, 2, 1});
-    expect_counts("two hold timers at 4095", counts, 0, 2, 2, s);
+    // Flushes in context order, one a cycle
+    wait_cycles(4000);
+    for (int f = 0; f < CONTEXTS; f++) wait_departed(first_source + f, DEST, 2, 300);
+    m = models.primary();
+    for (int c = 0; c < CONTEXTS; c++) requested[c] = -1;
+    foreach (m.releases[s][j])
+      if (m.releases[s][j].flush && m.releases[s][j].requested > stall_end)
+        requested[m.releases[s][j].ctx_index] = m.releases[s][j].requested;
+    for (int c = 1; c < CONTEXTS; c++)
+      if (requested[c] < 0 || requested[c] - requested[0] != c)
+        bench_fail($sformatf("slice %0d: context %0d requested its flush in cycle %0d, context 0 in %0d", s, c,
+                             requested[c], requested[0]));
+
+    for (int f = 0; f < CONTEXTS; f++)
+      send_rx(s*LINKS + f % LINKS, make_rx_cell(first_source + f, DEST, 1, 0, 0, 0, 0), 0);
+    wait_quiet(s, 600);
+    for (int f = 0; f < CONTEXTS; f++) expect_order(first_source + f, DEST, '{0, 2, 1});
+    expect_counts($sformatf("slice %0d with every hold timer at 4095", s), counts, 0, CONTEXTS, CONTEXTS, s);
     ring_write(s + 1, SL_HOLD_TIMEOUT, 1024);
   endtask
 
   task automatic run_overtaking();
-    max_cycles = 20000;
+    max_cycles = 25000;
     power_up();
 
-    // Slice 3's timers run to their limit beside the cases of slice 0
+    // The timers of slices 1 to 3 run to their limit beside the cases of
+    // slice 0. Slice 0's own turn comes last, because those cases set its
+    // timeouts and fill its contexts.
     fork
+      timer_stops_at_limit(1);
+      timer_stops_at_limit(2);
       timer_stops_at_limit(3);
       begin
         contexts_exhausted();
@@ -2789,6 +2837,8 @@ module hanley_ars_tb;
         resume_after_gap();
       end
     join
+    free_contexts();
+    timer_stops_at_limit(0);
     drain(2000);
     ring_read(1, SL_LATE_CELLS);
     check_reorder_counters(0);

@@ -138,12 +138,15 @@ command judges it:
   check lists that target as open (flow/open_targets);
 - mutants: the mutant check of the CI run on 2e3da59 (the two-path
   engine) met its bars with survivor 106 in control logic, a context's
-  timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv). The
-  overtaking run's case hold_timer_stops_at_4095 fails on a copy of the
-  RTL with that mutation made by hand in every context, but the case runs
-  on slice 3 alone, and the mutant check, which mutates context 1 of
-  slice 1 only, still lists survivor 106 (CI run on d330486); the case is
-  to run on every slice. The slice's mutant 17 of r64 cannot be seen at any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
+  timer held from stopping at 4095 (rtl/slice/ars_rx_context.sv), which
+  the check makes in context 1 of slice 1 (CI run on d330486). The
+  overtaking run's case hold_timer_stops_at_4095 now runs on every slice
+  with one cell held in each of the 32 contexts, so that context c waits
+  c cycles at 4095 before its expiry is queued. The overtaking run fails
+  on a copy of the RTL in which only the timer of context 1 in slice 1
+  runs on past 4095, built and run by hand. The mutant check has not
+  been run on this bench. Context 0 queues its expiry in the cycle its
+  timer reaches 4095, so the case cannot see that context's stop. The slice's mutant 17 of r64 cannot be seen at any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
   fail the bench on copies of the RTL mutated by hand (commits a29b673,
   b6806c9, 5ea256c and 51ff745);
 - stepping B: both changes are specified (interface specification,
