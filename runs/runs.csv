@@ -86,3 +86,7 @@ r82,ars_slice_b1,route,9.3,0,12.3,,0,11489.1,73151
 r82,ars_slice_b2,route,9.3,0,12.3,,0,11489.1,73151
 r83,hanley_ars,route,0.8,0,14.7,41,0,17614.9,106522
 r83,hanley_ars,signoff,6.6,0,6.4,,,,
+r84,ars_slice,route,35.0,0,10.4,334,0,11472.1,73332
+r84,ars_slice,signoff,47.2,0,10.2,,,,
+r85,hanley_ars,route,23.7,0,10.8,30,0,17488.1,104207
+r85,hanley_ars,signoff,24.6,0,7.5,,,,

@@ -26,7 +26,14 @@ constraints audit, run alone on an otherwise idle machine in 3 h 25 min
 been laid out on the slice with the two-path reorder engine (run r83,
 on the slice of r80), with the slices' clock balanced at SS and FF
 together, and meets setup (+6.6 ps), hold (+6.4 ps) and the electrical
-limits at sign-off; the rest of its sign-off has not run.
+limits at sign-off. Both levels were laid out again once the receive
+buffer stopped relying on the register files' read data holding: the
+slice of run r84 meets setup (+47.2 ps), hold (+10.2 ps) and the
+electrical limits at sign-off, and the top of run r85 on it meets setup
+(+24.6 ps), hold (+7.5 ps) and the electrical limits. Flat timing of r85
+misses hold at FF by 12.0 ps at input ports, and the clock arrivals miss
+the plan's 30 ps (runs/r85_top_flat.rst). The rest of the top's sign-off
+has not run on r85.
 What is open stands in signoff/pending and below.
 
 ## Targets and results
@@ -35,8 +42,9 @@ Each figure names the run that made it (runs/runs.csv and the records in
 runs/). The slice's layout of run r63 was built at commit a8622fb, the
 top's of run r67 at ee0ecc4, where its whole sign-off ran, the top's of
 run r77 at 0251a1b, the slice's of run r80 on the RTL of 2e3da59 with
-the flow of 5a6dd77, and the top's of run r83 on that slice with the
-flow of b72a760. "bench" is the testbench of commit 7436fb8 on the
+the flow of 5a6dd77, the top's of run r83 on that slice with the
+flow of b72a760, and the slice's of run r84 and the top's of run r85 on
+the RTL of 3b175dc with the flow of 82808b4. "bench" is the testbench of commit 7436fb8 on the
 frozen RTL of b8082ab, "bench 2e3da59" that of the two-path engine, and
 "check" is one of the project's own scripts. Every figure
 rests on the register files' typical-only timing model, so timing near
@@ -45,9 +53,9 @@ extraction, not the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps (r64), +58.6 ps (r80, two-path engine), sign-off | +14.0 ps (r77), +6.6 ps (r83), sign-off | r64, r80, r77, r83 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps (r64), +11.9 ps (r80), sign-off | +13.4 ps (r77), +6.4 ps (r83), sign-off | r64, r80, r77, r83 |
-| Slew at SS | 320 ps | 0 pins over, worst 265 ps (r64); 0 pins over (r80) | 0 pins over (r77, r83) | r64, r80, r77, r83 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps (r64), +58.6 ps (r80, two-path engine), +47.2 ps (r84), sign-off | +14.0 ps (r77), +6.6 ps (r83), +24.6 ps (r85), sign-off | r64, r80, r84, r77, r83, r85 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps (r64), +11.9 ps (r80), +10.2 ps (r84), sign-off | +13.4 ps (r77), +6.4 ps (r83), +7.5 ps (r85), sign-off | r64, r80, r84, r77, r83, r85 |
+| Slew at SS | 320 ps | 0 pins over, worst 265 ps (r64); 0 pins over (r80, r84) | 0 pins over (r77, r83, r85) | r64, r80, r84, r77, r83, r85 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held (two-path engine), 708 on the frozen engine; 998 transmitting | | bench 2e3da59, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r77 |
@@ -62,12 +70,15 @@ extraction, not the sign-off's.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 29 of 30, 20 of 20 with the bench of 51ff745 | 28 of 30, 19 of 20 | r64, r67 |
 | Coverage | 90% of lines and branches | 99.9%, 99.6% | | r64 |
 | Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r77 |
-| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func: passes at SS (blocks within 7 ps of the top's mean); at FF hold -4.7 ps at device inputs, slices 23 to 39 ps early (r77); no verdict on r83 | check on r75, r77, r83 |
+| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | r85, func and shift: setup passes at SS and FF, hold +27.4 ps at SS and -12.0 ps at FF at input ports; slices 21 to 29 ps after the top's mean at SS and 24 to 41 ps before it at FF; port registers up to +48.3 ps from the mean | check on r85 |
 
 The RTL was frozen at commit b8082ab, where every layout up to run r77
-was built; r80 and r83 are on the two-path engine of 2e3da59. The freeze was lifted at commit 2e3da59 for the two-path reorder
-engine, whose bench passes, and is declared again once its layouts, gate
-simulation and mutants pass (doc/plan.rst, section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
+was built; r80 and r83 are on the two-path engine of 2e3da59, and r84
+and r85 on commit 3b175dc, whose receive buffer takes the register
+files' read data in the cycle after the read. The freeze was lifted at
+commit 2e3da59 for the two-path reorder engine, whose bench passes, and
+is declared again once its layouts, gate simulation and mutants pass
+(doc/plan.rst, section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
 and hanley_ars
 932.364 x 204.66 um (190,817.6 um2). The top's first outline at 5:1 did
 not route (run r33).
@@ -110,24 +121,25 @@ command judges it:
   the slice's GDS (r64 ended FAIL on its audit's time-out alone);
 - the top's whole sign-off on its new clock tree: only slack and the
   electrical limits have run on r77;
-- flat timing at FF (check on r75 to r77): the slices' flops arrive 23 to
-  39 ps before the top's, since their trees scale from SS to FF more than
-  the top's, and hold at device inputs reads -4.7 ps (r77). That balance
-  was made at SS only. The slices' clock-pin chains are now sized for SS
-  and FF together, on the slice's insertion measured at each corner (late
-  arrivals at SS, early at FF, as a session with both corners gives
-  them). The top's layout on the slice of r80 (run r83) puts the slices
-  3.7 to 24.3 ps after the top's mean at SS and 6.6 to 21.8 ps ahead of it
-  at FF by the clock step's own estimate. Flat timing of r83 gave no
-  verdict: its func sessions ended without a report and its shift
-  sessions found unannotated drivers and untimed registers on the
-  sign-off's parasitics (runs/r83_top_two_corner_balance.rst);
+- flat timing and the clock arrivals (check on r85): setup passes in
+  both modes at SS and FF, hold passes at SS (+27.4 ps) and misses at FF
+  by 12.0 ps at input ports into the top's ingress and egress registers,
+  whose budgets count from the whole block's mean, which the slices'
+  early registers pull 25 ps ahead of the top's own. The slices' path
+  scales from SS to FF more than the top's (0.61 against 0.68), so the
+  chains at their clock pins end with the slices 21 to 29 ps late at SS
+  and 24 to 41 ps early at FF. Each level's registers also spread over
+  about 90 ps (slice) and 116 ps (top) at SS, so port registers stand up
+  to 48.3 ps from the mean, against the plan's 30 ps
+  (runs/r85_top_flat.rst). The flat check gave no verdict before r85: its
+  library copies were never used and four sessions of the stand-alone
+  timer ran out of memory;
 - the two-path reorder engine (commit 2e3da59): the workload receives
   997 cells per 1,000 cycles with 29% of its cells held, and every bench
   run passes, the cases of the third review and of the models included.
   The workload gives 997 at 64 and at 96 contexts as well
-  (`make bench-contexts` at 2e3da59). Gate simulation and a whole
-  sign-off have not yet run on it. Its first slice layout (run r80) has
+  (`make bench-contexts` at 2e3da59). Gate simulation has not yet
+  run on it. Its first slice layout (run r80) has
   56,987 synthesized cells, 7,597 more than the frozen RTL's, passes slack
   (+58.6 ps setup, +11.9 ps hold) and the electrical limits at sign-off,
   and has 73,151 cells. In the outline kept since the RTL freeze the
@@ -164,12 +176,18 @@ command judges it:
   r82's record). B's sign-off configurations stand but have not been run,
   the top's XOR has not finished, and the release is not started;
 
-Known weaknesses: the bench's runs take about 72 s together (63 s before
-the cases of the two-path engine's timers and idle frees were added),
-over the 40 s that the sign-off asks for; the scan ports'
+Known weaknesses: the bench's runs take about 87 s together (72 s before
+the hold-timer case ran on every slice), over the 40 s that the
+sign-off asks for; the bench's ring accesses have no queue, so cases
+that run side by side delay each other by hundreds of cycles, and waits
+to a cycle counted ahead wait nothing once that cycle has passed; many
+directed checks read the reference model's state, so the RTL's state is
+checked only through the ports; watched flows are keyed by source and
+destination only, so cases on different slices must use distinct
+sources; the scan ports'
 multicycle paths in func mode are exercised only in gate-level simulation, where every scan_in bit toggles
-in every run with scan_en asserted low; the bench checks receive credits
-and egress timing within a window; and the RTL simulator starts the registers without reset at
+in every run with scan_en asserted low; the bench checks egress timing within
+a window; and the RTL simulator starts the registers without reset at
 zero, so that only gate simulation from random starts exercises their
 power-up values.
 
