@@ -51,11 +51,17 @@ set_load 5  [get_ports lnk_*]
 
 set core [at_mean_arrival clk_core]
 
+# The flow can ask for hold at the core inputs against data that changes
+# port_hold_margin ps ahead of the mean arrival. In flat timing the whole
+# block's mean stands up to 25 ps ahead of the top's own at FF, and the
+# top's own sign-off counts from the top's mean.
+set input_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
 set device_inputs  [get_ports {dev_in*_valid dev_in*_data[*] dev_out*_ready}]
 set device_outputs [get_ports {dev_in*_ready dev_out*_valid dev_out*_data[*]}]
 
 set_input_delay  {*}$core -max 680 $device_inputs
-set_input_delay  {*}$core -min 0   $device_inputs
+set_input_delay  {*}$core -min $input_hold $device_inputs
 set_output_delay {*}$core -max 680 $device_outputs
 set_output_delay {*}$core -min 0   $device_outputs
 
@@ -67,7 +73,7 @@ set link_inputs  [get_ports {lnk_rx_data[*] lnk_rx_valid[*] lnk_rx_first[*] lnk_
 set link_outputs [get_ports {lnk_tx_data[*] lnk_tx_valid[*] lnk_tx_first[*] lnk_rx_credit[*]}]
 
 set_input_delay  {*}$core -max 450 $link_inputs
-set_input_delay  {*}$core -min 0   $link_inputs
+set_input_delay  {*}$core -min $input_hold $link_inputs
 set_output_delay {*}$core -max 450 $link_outputs
 set_output_delay {*}$core -min 0   $link_outputs
 
@@ -84,7 +90,7 @@ set core_scan_in  [delete_from_list [get_ports {scan_in[*] scan_en scan_mode}] $
 set core_scan_out [delete_from_list [get_ports {scan_out[*]}] $ring_scan_out]
 
 set_input_delay  {*}$core -max 4000 $core_scan_in
-set_input_delay  {*}$core -min 0    $core_scan_in
+set_input_delay  {*}$core -min $input_hold $core_scan_in
 set_output_delay {*}$core -max 4000 $core_scan_out
 set_output_delay {*}$core -min 0    $core_scan_out
 

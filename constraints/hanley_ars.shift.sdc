@@ -63,8 +63,11 @@ set core_outputs [delete_from_list [all_outputs] $ring_outputs]
 
 set core [at_mean_arrival clk_core]
 
+# The flow's margin at the core inputs, as in the functional mode
+set input_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
 set_input_delay  {*}$core -max 4000 $core_inputs
-set_input_delay  {*}$core -min 0    $core_inputs
+set_input_delay  {*}$core -min $input_hold $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 

@@ -200,10 +200,11 @@ export CTS_ARGS               = -max_skew 30 -max_slew 50
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 6
 
-# Registers behind input ports keep 25 ps of hold. The port budgets count
-# from the top's mean arrival here, and from the mean of every register in
-# flat timing, which at FF stands 21 ps earlier, since the slices' trees
-# scale down from SS more than the top's (run r75).
+# The core inputs are repaired for hold as if their data changed 25 ps
+# ahead of the mean arrival. The port budgets count from the top's mean
+# here, and from the mean of every register in flat timing, which at FF
+# stands up to 25 ps earlier, since the slices' paths scale down from SS
+# more than the top's (run r85, where inputs missed hold flat by 12 ps).
 export PORT_HOLD_MARGIN       = 25
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
                                 HB4xp67_ASAP7_75t_R

@@ -144,9 +144,6 @@ report_clock_skew -hold
 # place of a hold buffer in front of each register.
 set delay_cells [lmap name $::env(HOLD_DELAY_CELLS) { [ord::get_db] findMaster $name }]
 set margin  $::env(HOLD_SLACK_MARGIN)
-if {[info exists ::env(PORT_HOLD_MARGIN)]} {
-  set margin $::env(PORT_HOLD_MARGIN)
-}
 set slowed  0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue

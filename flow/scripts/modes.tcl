@@ -8,6 +8,9 @@
 # against the clocks. The first mode that is named takes the place of the
 # one that the stage read, with its scenes.
 set ::clock_tree_built 1
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
 read_sdc -mode func $::env(FLOW_SDC)
 read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
 
