@@ -77,8 +77,11 @@ reset and an unwritten context could win the hold-cap flush with its
 power-up bits, which gate simulation from random starts showed. The
 freeze was lifted at commit 2e3da59 for the two-path reorder engine,
 which keeps one cell per cycle while a third of the cells are held
-(section 3.5), and is declared again once the engine's layout, gate
-simulation and mutants pass. Each level's
+(section 3.5). It was declared again at commit 3b175dc, whose receive
+buffer takes the register files' read data only in the cycle after the
+read, since no register file is known to hold it longer. The slice's
+whole sign-off on that RTL (run r84) passed its bench, gate simulation
+from random starts and the mutant check. Each level's
 outline, which the flow uses from then on, is given in the following
 table. The slice's is that of 56% utilization. The top's was first
 932.31 x 186.57 um at 5:1, and its strip did not route there (run r33,

@@ -90,3 +90,5 @@ r84,ars_slice,route,35.0,0,10.4,334,0,11472.1,73332
 r84,ars_slice,signoff,47.2,0,10.2,,,,
 r85,hanley_ars,route,23.7,0,10.8,30,0,17488.1,104207
 r85,hanley_ars,signoff,24.6,0,7.5,,,,
+r86,hanley_ars,route,14.0,0,11.5,26,0,18068.5,110980
+r86,hanley_ars,signoff,11.7,0,3.9,,,,

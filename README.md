@@ -32,8 +32,12 @@ slice of run r84 meets setup (+47.2 ps), hold (+10.2 ps) and the
 electrical limits at sign-off, and the top of run r85 on it meets setup
 (+24.6 ps), hold (+7.5 ps) and the electrical limits. Flat timing of r85
 misses hold at FF by 12.0 ps at input ports, and the clock arrivals miss
-the plan's 30 ps (runs/r85_top_flat.rst). The rest of the top's sign-off
-has not run on r85.
+the plan's 30 ps (runs/r85_top_flat.rst). The top of run r86, whose core
+inputs are repaired for hold against the whole block's mean, meets setup
+(+11.7 ps), hold (+3.9 ps) and the electrical limits at sign-off, and
+misses flat setup at SS by 8.4 ps and flat hold at FF by 1.0 ps
+(runs/r86_top_port_hold.rst). The rest of the top's sign-off has not run
+on r86.
 What is open stands in signoff/pending and below.
 
 ## Targets and results
@@ -43,8 +47,9 @@ runs/). The slice's layout of run r63 was built at commit a8622fb, the
 top's of run r67 at ee0ecc4, where its whole sign-off ran, the top's of
 run r77 at 0251a1b, the slice's of run r80 on the RTL of 2e3da59 with
 the flow of 5a6dd77, the top's of run r83 on that slice with the
-flow of b72a760, and the slice's of run r84 and the top's of run r85 on
-the RTL of 3b175dc with the flow of 82808b4. "bench" is the testbench of commit 7436fb8 on the
+flow of b72a760, the slice's of run r84 and the top's of run r85 on
+the RTL of 3b175dc with the flow of 82808b4, and the top's of run r86
+with the flow of 332495a. "bench" is the testbench of commit 7436fb8 on the
 frozen RTL of b8082ab, "bench 2e3da59" that of the two-path engine, and
 "check" is one of the project's own scripts. Every figure
 rests on the register files' typical-only timing model, so timing near
@@ -53,9 +58,9 @@ extraction, not the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps (r64), +58.6 ps (r80, two-path engine), +47.2 ps (r84), sign-off | +14.0 ps (r77), +6.6 ps (r83), +24.6 ps (r85), sign-off | r64, r80, r84, r77, r83, r85 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps (r64), +11.9 ps (r80), +10.2 ps (r84), sign-off | +13.4 ps (r77), +6.4 ps (r83), +7.5 ps (r85), sign-off | r64, r80, r84, r77, r83, r85 |
-| Slew at SS | 320 ps | 0 pins over, worst 265 ps (r64); 0 pins over (r80, r84) | 0 pins over (r77, r83, r85) | r64, r80, r84, r77, r83, r85 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +37.3 ps (r64), +58.6 ps (r80, two-path engine), +47.2 ps (r84), sign-off | +14.0 ps (r77), +6.6 ps (r83), +24.6 ps (r85), +11.7 ps (r86), sign-off | r64, r80, r84, r77, r83, r85, r86 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.8 ps (r64), +11.9 ps (r80), +10.2 ps (r84), sign-off | +13.4 ps (r77), +6.4 ps (r83), +7.5 ps (r85), +3.9 ps (r86), sign-off | r64, r80, r84, r77, r83, r85, r86 |
+| Slew at SS | 320 ps | 0 pins over, worst 265 ps (r64); 0 pins over (r80, r84) | 0 pins over (r77, r83, r85, r86) | r64, r80, r84, r77, r83, r85, r86 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held (two-path engine), 708 on the frozen engine; 998 transmitting | | bench 2e3da59, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r77 |
@@ -70,15 +75,16 @@ extraction, not the sign-off's.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 29 of 30, 20 of 20 with the bench of 51ff745 | 28 of 30, 19 of 20 | r64, r67 |
 | Coverage | 90% of lines and branches | 99.9%, 99.6% | | r64 |
 | Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r77 |
-| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | r85, func and shift: setup passes at SS and FF, hold +27.4 ps at SS and -12.0 ps at FF at input ports; slices 21 to 29 ps after the top's mean at SS and 24 to 41 ps before it at FF; port registers up to +48.3 ps from the mean | check on r85 |
+| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | r85: setup +6.8 ps at SS, hold -12.0 ps at FF at input ports; r86: setup -8.4 ps at SS at device inputs, hold -1.0 ps at FF from a slice into the top; both: slices 21 to 29 ps after the top's mean at SS and 24 to 41 ps before it at FF, port registers up to +48.3 ps from the mean | check on r85, r86 |
 
 The RTL was frozen at commit b8082ab, where every layout up to run r77
 was built; r80 and r83 are on the two-path engine of 2e3da59, and r84
 and r85 on commit 3b175dc, whose receive buffer takes the register
 files' read data in the cycle after the read. The freeze was lifted at
-commit 2e3da59 for the two-path reorder engine, whose bench passes, and
-is declared again once its layouts, gate simulation and mutants pass
-(doc/plan.rst, section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
+commit 2e3da59 for the two-path reorder engine and declared again at
+commit 3b175dc, once the slice's whole sign-off on it (run r84) had
+passed the bench, gate simulation and the mutant check (doc/plan.rst,
+section 1). The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2)
 and hanley_ars
 932.364 x 204.66 um (190,817.6 um2). The top's first outline at 5:1 did
 not route (run r33).
@@ -131,7 +137,10 @@ command judges it:
   and 24 to 41 ps early at FF. Each level's registers also spread over
   about 90 ps (slice) and 116 ps (top) at SS, so port registers stand up
   to 48.3 ps from the mean, against the plan's 30 ps
-  (runs/r85_top_flat.rst). The flat check gave no verdict before r85: its
+  (runs/r85_top_flat.rst). Repairing the top's core inputs for hold against
+  the whole block's mean (r86) moves the miss to setup at SS (-8.4 ps)
+  and leaves -1.0 ps of hold at FF from a slice's register into the top's
+  (runs/r86_top_port_hold.rst). The flat check gave no verdict before r85: its
   library copies were never used and four sessions of the stand-alone
   timer ran out of memory;
 - the two-path reorder engine (commit 2e3da59): the workload receives
