@@ -88,6 +88,30 @@ EQUIVALENCE = cd -P $(1) && \
 # into the netlists that hints.lec names, as hints for B's proof
 STAGES_B = python3 tools/hints_b.py $(1) $(2)
 
+# EQUIVALENCE_PAIRED DIR, TOP, CLOCKS: DIR holds gold/gold.v and net/net.v,
+# two netlists whose registers pair one to one by name and polarity,
+# compared register by register.
+EQUIVALENCE_PAIRED = cd -P $(1) && \
+  { echo "input_paths:"; \
+    echo "  - ['gold/gold.v']"; \
+    echo "  - ['net/net.v']"; \
+    echo "verilog_design1_top: '$(2)'"; \
+    echo "verilog_design2_top: '$(2)'"; \
+    echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+    echo "registers: paired"; \
+    echo "clock: [$(subst $(space),$(comma) ,$(strip $(3)))]"; \
+    echo "control_rule: off"; \
+    echo "constants: {scan_en: 0, scan_mode: 0}"; \
+    echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
+    echo "budget_wall_s: 3600"; \
+    echo "threads: $(FLOW_THREADS)"; \
+    echo "report_json: 'report.json'"; \
+    echo "log_file: 'equivalence.log'"; \
+  } > job.yaml && $(PIN) eqcheck --config job.yaml
+
+# The verdict of a job that found a difference
+EQUIVALENCE_DIFFERS := NOT-EQUIVALENT
+
 comma := ,
 space := $(subst ,, )
 EQUIV_LIBS = $(LIBS_slow)
