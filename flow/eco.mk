@@ -13,7 +13,8 @@ ECO_b1 = ECO_AGED='u_tx.u_select.s3_aged*' ECO_EXCLUDE='u_tx.u_select.s3_exclude
 ECO_b2 = ECO_TIMEOUT='u_rx.u_reorder.timeout$$*' ECO_COUNTER='u_regs.timeouts\[0\]*' \
          ECO_REQUEST='u_node.reg_req$$*' ECO_WRITE='u_node.reg_write$$*' \
          ECO_ADDRESS='u_node.reg_addr*' ECO_CLEAR_BIT='u_node.reg_wdata\[2\]*' \
-         ECO_RESPONSE='u_node.data_core\[2\]*' ECO_RESET='u_reset_core.u_bypass'
+         ECO_RESPONSE='u_node.data_core\[2\]*' ECO_RESET='u_reset_core.u_bypass' \
+         ECO_FLAG=u_regs.held_lost
 
 .PHONY: eco-b1 eco-b2 equivalence-b eco-b-cases
 
@@ -57,19 +58,33 @@ $(eval $(call eco_variant,b2,$(b1_results)))
 # B's slice netlist against B's RTL
 # -----------------------------------------------------------------------------
 
-# The netlist loses its scan outputs, as the reference does, and the
-# spares that the changes left free. The proof is guided by A's synthesis
-# stages with both changes carried into them.
+# Two proofs in a row. B's RTL against B's own synthesis, guided by that
+# synthesis' stages, and then B's synthesis against B's slice netlist,
+# register by register, since both keep every register under its RTL name
+# and polarity. The slice netlist loses its scan outputs, as the reference
+# does, and the spares that the changes left free. A direct proof of the
+# slice netlist against B's RTL gave no answer in an hour (r82, r86). The
+# bad input is B's slice netlist in which the gate before one exclude-mask
+# register takes an input of its neighbour's.
 b_checks := $(FLOW_BUILD)/ars_slice/b_equivalence
 
-equivalence-b: $(b2_results)/6_final.odb rtl-b tools/hints_b.py
-	@rm -rf $(b_checks) && mkdir -p $(b_checks)/net $(b_checks)/ref
+equivalence-b: $(b2_results)/6_final.odb rtl-b synth-slice-b
+	@rm -rf $(b_checks) && mkdir -p $(b_checks)/rtl/net $(b_checks)/rtl/ref $(b_checks)/layout/net $(b_checks)/layout/gold
+	python3 scripts/drop_port.py --module ars_slice --port scan_out $(SYNTH_B)/ars_slice.v $(b_checks)/rtl/net/net.v
+	cp -r $(SYNTH_B)/stages $(b_checks)/rtl/net/stages
+	cp $(b_checks)/rtl/net/net.v $(b_checks)/layout/gold/gold.v
 	$(call ROUTER_SCRIPT,flow/scripts/equivalence_netlist.tcl,$(b_checks)/netlist.log,\
-	  DATABASE=$< NETLIST=$(b_checks)/net/net.v)
-	$(call STAGES_B,$(ars_slice_synth)/stages,$(b_checks)/net/stages)
-	$(call REFERENCE,ars_slice,$(b_checks)/ref/ref.v,$(RTL_B)) > $(b_checks)/reference.log 2>&1 || \
+	  DATABASE=$< NETLIST=$(b_checks)/layout/net/net.v)
+	$(call REFERENCE,ars_slice,$(b_checks)/rtl/ref/ref.v,$(RTL_B)) > $(b_checks)/reference.log 2>&1 || \
 	  { tail -40 $(b_checks)/reference.log; exit 1; }
-	$(call EQUIVALENCE,$(b_checks),ars_slice,clk_core clk_ring)
+	$(call EQUIVALENCE,$(b_checks)/rtl,ars_slice,clk_core clk_ring)
+	$(call EQUIVALENCE_PAIRED,$(b_checks)/layout,ars_slice,clk_core clk_ring)
+	@mkdir -p $(b_checks)/crossed/net $(b_checks)/crossed/gold
+	@cp $(b_checks)/layout/gold/gold.v $(b_checks)/crossed/gold/
+	@python3 tests/cases/eco/crossed_input.py $(b_checks)/layout/net/net.v $(b_checks)/crossed/net/net.v \
+	  'u_tx.u_select.s3_exclude[3]' 'u_tx.u_select.s3_exclude[4]'
+	@$(call expect_fail,equivalence_b_crossed,$(EQUIVALENCE_DIFFERS),\
+	  ($(call EQUIVALENCE_PAIRED,$(b_checks)/crossed,ars_slice,clk_core clk_ring)))
 
 # -----------------------------------------------------------------------------
 # Bad inputs

@@ -84,9 +84,11 @@ dict set functions status      [list and upper_zero {*}[lrange $status 0 2]]
 dict set functions clear       [list and strobe status clear_bit]
 dict set functions status_read [list and request {not write_bit} status]
 
-# The flop has QN alone, so it holds the complement of the flag, and its
-# input is the complement of the next flag.
-dict set functions flag_input  {or reset {and {not timeout} {or {not held} clear}}}
+# The flop holds the flag itself, as the reference's register does, and
+# its QN gives the complement. The equivalence check pairs registers by
+# name and polarity, and found no partner for a flop that held the
+# complement.
+dict set functions flag_input  {and {not reset} {or timeout {and held {not clear}}}}
 dict set functions response    {or read_data {and status_read held}}
 
 # -----------------------------------------------------------------------------
@@ -242,7 +244,8 @@ foreach name [concat $names strobe upper_zero status clear status_read] {
 eco_leaf read_data $response_net [get_property [eco_pin $response_cell D] slack_max]
 
 # The flag's flop: the free spare flop nearest to the middle, which the
-# clock tree already reaches
+# clock tree already reaches. It keeps the flag's RTL name as a property,
+# which the equivalence check's netlist gives it as its name.
 set flop ""
 dict for {master cells} $spares {
   lassign [master_pins [[lindex $cells 0] getMaster]] inputs output
@@ -256,7 +259,9 @@ if {$flop eq "" || [[$flop findITerm CLK] getNet] eq "NULL"} {
 }
 set held [eco_net]
 [$flop findITerm $output] connect $held
-eco_leaf held $held ""
+odb::dbStringProperty_create $flop register $::env(ECO_FLAG)
+set master [[$flop getMaster] getName]
+eco_leaf [expr {[string match {IQN*} [lib_function $master $output]] ? "!held" : "held"}] $held ""
 eco_depths
 
 # -----------------------------------------------------------------------------

@@ -40,5 +40,16 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-puts "equivalence_netlist: $free free spares and $physical physical cells left out"
+# A spare that a change made a register of takes that register's RTL name,
+# so that the check pairs it by name.
+set named 0
+foreach inst [$block getInsts] {
+  set register [odb::dbStringProperty_find $inst register]
+  if {$register ne "NULL"} {
+    $inst rename [$register getValue]
+    incr named
+  }
+}
+
+puts "equivalence_netlist: $free free spares and $physical physical cells left out, $named spares named as registers"
 write_verilog $::env(NETLIST)
