@@ -35,6 +35,44 @@ $(SYNTH_B)/ars_slice.v: $(RTL_B)/.patched tools/synth.tcl constraints/ars_slice.
 synth-slice-b: $(SYNTH_B)/ars_slice.v
 
 # -----------------------------------------------------------------------------
+# B's testbench on B's slice netlist
+# -----------------------------------------------------------------------------
+
+include tools/bench_sim.mk
+
+# The slice's own module gives way to the netlist of B's last change, read
+# with the kit's cell models, in all four slices of the top. The top still
+# reads two modules of the slice's folder. The runs are those that reach
+# the two changes. The bad input is A's netlist, on which B's held_lost
+# run must fail.
+GATES_DIR  := $(CHECKS_DIR)/bench_gates
+GATES_RUNS ?= links aging unreachable held_lost
+
+# gates_files LIST, NETLIST
+gates_files = mkdir -p $(dir $(1)) && \
+              printf '%s\n' $(CHECK_KIT_MODELS) $(CHECK_KIT_COPIES) \
+                $(filter-out %/ars_slice.sv,$(call eco_rtl,$(RTL_B))) $(2) \
+                $(patsubst tb/%,$(TB_B)/%,$(BENCH_SV)) > $(1)
+
+.PHONY: bench-b-gates
+
+bench-b-gates: $(RTL_B)/.patched $(TB_B)/.patched $(b_last)/6_final.v $(ars_slice_results)/6_final.v \
+               $(CHECK_KIT_COPIES)
+	@$(call gates_files,$(GATES_DIR)/files.f,$(b_last)/6_final.v)
+	@fail=0; for run in $(GATES_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(call GATE_BENCH,$(GATES_DIR)/files.f,$(GATES_DIR)/cache,$$run) > $(GATES_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  printf '%-14s %6.1f s\n' $$run $$(echo "$$end - $$start" | bc); \
+	  grep -v '$(GATE_BENCH_NOTES)' $(GATES_DIR)/$$run.log > $(GATES_DIR)/$$run.bench; \
+	  $(call bench_verdict,$(GATES_DIR)/$$run.bench); \
+	done; \
+	$(call gates_files,$(GATES_DIR)/a/files.f,$(ars_slice_results)/6_final.v); \
+	$(call expect_fail,bench_gates_a,BENCH FAIL,\
+	  $(call GATE_BENCH,$(GATES_DIR)/a/files.f,$(GATES_DIR)/a/cache,held_lost)) || fail=1; \
+	exit $$fail
+
+# -----------------------------------------------------------------------------
 # B's slice views and top
 # -----------------------------------------------------------------------------
 
