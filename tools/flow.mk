@@ -84,10 +84,6 @@ EQUIVALENCE = cd -P $(1) && \
     echo "log_file: 'equivalence.log'"; \
   } > job.yaml && $(PIN) eqcheck --config job.yaml
 
-# STAGES_B FROM, TO: A's synthesis stages with stepping B's changes carried
-# into the netlists that hints.lec names, as hints for B's proof
-STAGES_B = python3 tools/hints_b.py $(1) $(2)
-
 # EQUIVALENCE_PAIRED DIR, TOP, CLOCKS: DIR holds gold/gold.v and net/net.v,
 # two netlists whose registers pair one to one by name and polarity,
 # compared register by register.
