@@ -86,3 +86,4 @@ r82,ars_slice_b1,route,9.3,0,12.3,,0,11489.1,73151
 r82,ars_slice_b2,route,9.3,0,12.3,,0,11489.1,73151
 r83,hanley_ars,route,0.8,0,14.7,41,0,17614.9,106522
 r83,hanley_ars,signoff,6.6,0,6.4,,,,
+r86,ars_slice_b2,route,9.3,0,12.3,,0,11489.1,73151

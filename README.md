@@ -152,17 +152,18 @@ command judges it:
   holds change 2's directed cases, whose change-dependent cases fail on
   A's RTL). B's bench list has 13 runs, one more than the sign-off takes
   for a design. Both stages run on the two-path slice of run r80 with no
-  cell moved or added (`make eco-b1`, `make eco-b2`, run r82): change 1
-  takes 38 spares and change 2 16, one of them a spare flop, and B meets
-  setup with +9.3 ps and hold with +12.3 ps at the router's extraction,
-  against A's +38.9 and +12.3 ps. B's netlist has not been proved equal to
-  B's RTL: the checker leaves the next state of the eight exclude-mask
-  bits and of the response bit undecided and gives no answer. B's slice
-  XORs clean against A's in every base layer and cell, with M2 to M6 and
-  V1 to V5 differing (`make xor-slice-b`), and the spare-use report lists
-  54 spares used and 2,130 left free (`make spare-use-b`, both in run
-  r82's record). B's sign-off configurations stand but have not been run,
-  the top's XOR has not finished, and the release is not started;
+  cell moved or added (`make eco-b1`, `make eco-b2`, runs r82 and r86):
+  change 1 takes 38 spares and change 2 15, one of them a spare flop that
+  holds the flag in its own polarity, and B meets setup with +9.3 ps and
+  hold with +12.3 ps at the router's extraction, against A's +38.9 and
+  +12.3 ps. B's slice netlist is proved equal to B's RTL through B's own
+  synthesis (`make equivalence-b`, run r86), and all 13 of B's runs pass
+  with it in place of the slice's RTL (`make bench-b-gates`). The spare-use
+  report lists 53 spares used and 2,131 left free (`make spare-use-b`).
+  The slice of r82 XORs clean against A's in every base layer and cell,
+  with M2 to M6 and V1 to V5 differing (`make xor-slice-b`); that of r86
+  has not been XORed. B's sign-off configurations stand but have not been
+  run, the top's XOR has not finished, and the release is not started;
 
 Known weaknesses: the bench's runs take about 72 s together (63 s before
 the cases of the two-path engine's timers and idle frees were added),
@@ -228,8 +229,9 @@ Stepping B is built from A with the patches in eco/: `make rtl-b` and
 `make tb-b` (B's RTL and testbench as patched copies), `make lint-b`,
 `make bench-b` (every run on B), `make eco-b1` (change 1 on A's routed
 slice, from spare cells only), `make eco-b2` (change 2 on change 1's
-slice) and `make equivalence-b` (B's slice against B's RTL). The
-hand-over reports of B (Hanley-ARS Integration Notes, section 10) come
+slice), `make equivalence-b` (B's RTL against B's synthesis, and that
+against B's slice netlist) and `make bench-b-gates` (B's runs that reach
+the changes with B's slice netlist in the bench). The hand-over reports of B (Hanley-ARS Integration Notes, section 10) come
 from `make xor-slice-b` and `make xor-top-b` (B's GDS of each level
 against A's, B's top being A's with B's slice merged in by `make
 gds-top-b`) and `make spare-use-b`. B's sign-off configurations are
