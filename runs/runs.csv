@@ -92,3 +92,4 @@ r85,hanley_ars,route,23.7,0,10.8,30,0,17488.1,104207
 r85,hanley_ars,signoff,24.6,0,7.5,,,,
 r86,hanley_ars,route,14.0,0,11.5,26,0,18068.5,110980
 r86,hanley_ars,signoff,11.7,0,3.9,,,,
+r87,ars_slice_b2,route,9.3,0,12.3,,0,11489.1,73151
