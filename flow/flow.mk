@@ -316,13 +316,16 @@ views-a: $(VIEWS_A)
 
 # One whole run at a time, since a run of the top takes most of the memory.
 # The top's run needs the slice's own run on the same GDS.
-SIGNOFF_OUT := build/signoff
+# The release's run writes its figures to runs/signoff.csv with
+# SIGNOFF_FLAGS=--record, and later runs are held to them.
+SIGNOFF_OUT   := build/signoff
+SIGNOFF_FLAGS ?=
 
 signoff-slice: route-slice views-slice
-	$(PIN) signoff run signoff/ars_slice.toml --out $(SIGNOFF_OUT)/ars_slice
+	$(PIN) signoff run signoff/ars_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ars_slice
 
 signoff-top: route-top gds
-	$(PIN) signoff run signoff/hanley_ars.toml --out $(SIGNOFF_OUT)/hanley_ars
+	$(PIN) signoff run signoff/hanley_ars.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hanley_ars
 
 # Every level to GDS, then the command on each level and the project's own
 # checks; every step runs, and the first failure does not hide the others.

@@ -64,3 +64,35 @@ Electrical limits      pass            pass
 
 The flow ran at commit 82808b4 with eight threads on eight cores, and
 the sign-off's slack and electrical checks ran alone on the result.
+
+4. Whole sign-off
+=================
+
+One whole run of the command on this layout (``make signoff-slice``,
+patience 3, CPUs 4 to 14) took 2 h 27 min and ended ``SIGNOFF FAIL`` on
+one check, ``record``, whose figures differ from runs/signoff.csv, last
+written before the two-path engine::
+
+    FAIL  record       8 of 13 items passed, 0 s
+          fail cell_area_um2: 11521, recorded as 10454 (within 209)
+          fail synth_cells: 57245, recorded as 49561 (within 991)
+    SIGNOFF FAIL ars_slice (not signed off): 28 passed; failed: record
+
+Every other check passed, the constraints audit among them (``sdc``,
+``clocks``, ``constrained`` and ``exceptions``, 8,834 s, within the
+patience), and the function checks on the RTL of 3b175dc: bench 15 of 15,
+gate simulation 22 of 22, coverage, and the mutant check with 27 of 30
+and 20 of 20 in control logic caught. Its survivors are 9 (the expiry
+flag of context 13 held set), 20 (the release path's expected sequence
+not taken back in the lead cycle) and 22 (load-table macro 2 read in
+every cycle). The record is written only by a run with ``--record``
+(``make signoff SIGNOFF_FLAGS=--record``), which the release's run is to
+be.
+
+Two things changed under the run while it went. The testbench gained
+the hold-timer case on every slice about 40 minutes in, so the bench,
+gate simulation and mutant check, which ended after that, may have read
+either version. All three pass. The slice's last flow
+stages ran again at 13:35 for the top of run r86, with scripts whose
+changes do not reach the slice, and their DEF from ``COMPONENTS`` on
+equals the one that the run exported at its start.

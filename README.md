@@ -9,35 +9,19 @@ per-destination group loads, drives the 4 x 512-bit ingress crossbar and
 holds the egress buffers. On receive, each slice restores per-source order
 before the cell leaves on its egress device port.
 
-![Routed slice, run r63](runs/r63_slice_routed.png)
+![Routed slice, run r84](runs/r84_slice_routed.png)
 
-The design is **not signed off**. Both levels are routed, streamed to GDS
-and have run through a whole sign-off in both modes at every corner. Every
-check of the slice passes on its layout of run r63: the whole run r64
-passes all but the four checks of the constraints audit, which it
-stopped at the hour, and those four pass in a run of their own with a
-longer time-out. The top's whole run r67 passed all but setup on one
-port path, the audit and the levels check. Its clock tree has since been
-rebuilt with copies of its clock gates and the slices balanced to its
-mean arrival, and its layout of run r77 meets setup, hold and the
-electrical limits at sign-off, and passes the four checks of the
-constraints audit, run alone on an otherwise idle machine in 3 h 25 min
-(run r81); the other checks have not been run on it. The top has since
-been laid out on the slice with the two-path reorder engine (run r83,
-on the slice of r80), with the slices' clock balanced at SS and FF
-together, and meets setup (+6.6 ps), hold (+6.4 ps) and the electrical
-limits at sign-off. Both levels were laid out again once the receive
-buffer stopped relying on the register files' read data holding: the
-slice of run r84 meets setup (+47.2 ps), hold (+10.2 ps) and the
-electrical limits at sign-off, and the top of run r85 on it meets setup
-(+24.6 ps), hold (+7.5 ps) and the electrical limits. Flat timing of r85
-misses hold at FF by 12.0 ps at input ports, and the clock arrivals miss
-the plan's 30 ps (runs/r85_top_flat.rst). The top of run r86, whose core
-inputs are repaired for hold against the whole block's mean, meets setup
-(+11.7 ps), hold (+3.9 ps) and the electrical limits at sign-off, and
-misses flat setup at SS by 8.4 ps and flat hold at FF by 1.0 ps
-(runs/r86_top_port_hold.rst). The rest of the top's sign-off has not run
-on r86.
+The design is **not signed off**. The current layouts are the slice of
+run r84 and the top of run r86, on the RTL frozen at commit 3b175dc. The
+slice's whole sign-off on r84 passes every design check, the constraints
+audit included, and fails only `record`, whose recorded figures predate
+the current RTL. The top of r86 meets setup (+11.7 ps), hold (+3.9 ps)
+and the electrical limits at sign-off. The rest of its whole sign-off
+has not run on it: the top's last whole run (r67) failed on setup at one
+port, its audit and its levels check, and the audit alone passed on the
+layout of r77 (run r81). Flat timing of the two levels misses setup at SS
+by 8.4 ps and hold at FF by 1.0 ps, and the clock arrivals miss the
+plan's 30 ps (runs/r85_top_flat.rst, runs/r86_top_port_hold.rst).
 What is open stands in signoff/pending and below.
 
 ## Targets and results
@@ -124,9 +108,13 @@ Open, each listed in signoff/pending with its figure where the sign-off
 command judges it:
 
 - the top's levels check, which finds no whole slice run that passed on
-  the slice's GDS (r64 ended FAIL on its audit's time-out alone);
-- the top's whole sign-off on its new clock tree: only slack and the
-  electrical limits have run on r77;
+  the slice's GDS: the slice's whole run on r84 passed every check but
+  `record`, whose figures date from before the two-path engine and are
+  written only by a run with `--record` (`make signoff
+  SIGNOFF_FLAGS=--record`; runs/r84_slice_regfile_read.rst);
+- the top's whole sign-off on its current layout: only slack and the
+  electrical limits have run on r86, and its audit (3 h 25 min alone on
+  r77) is to run early in a session on an otherwise idle machine;
 - flat timing and the clock arrivals (check on r85): setup passes in
   both modes at SS and FF, hold passes at SS (+27.4 ps) and misses at FF
   by 12.0 ps at input ports into the top's ingress and egress registers,
@@ -183,7 +171,11 @@ command judges it:
   report lists 53 spares used and 2,131 left free (`make spare-use-b`).
   The slice of r82 XORs clean against A's in every base layer and cell,
   with M2 to M6 and V1 to V5 differing (`make xor-slice-b`); that of r87
-  has not been XORed. Both ran on A's slice of r80, not yet on r84. B's sign-off configurations stand but have not been
+  has not been XORed. On A's slice of r84 (run r88) both stages route
+  clean and both proofs pass, but change 1 misses setup by 67.7 ps at the
+  exclude-mask registers, since A's placement left the nearest spare
+  clusters further from the select loop; A's next slice is to carry a
+  dense group of clusters there. B's sign-off configurations stand but have not been
   run, the top's XOR has not finished, and the release is not started;
 
 Known weaknesses: the bench's runs take about 87 s together (72 s before
