@@ -38,6 +38,15 @@ spare clusters that its placement happened to leave between the two
 groups of aged-load registers. A's placement of r84 left them further
 off.
 
+The XOR report of B's slice against A's (``make xor-slice-b``, 262 s)
+passes: no base layer and no cell differs (155,841 placements), and ten
+routing and via layers do (M2 505 polygons, V1 595, V2 675, M3 378, V3
+238, M4 171, V4 112, M5 80, V5 48, M6 24). Its bad input, A with one
+scan flop moved by a site, fails with "cell placements differ". The
+spare-use report lists 58 spares used and 2,126 left free, 84 of them
+within 25 um of the select loop and 624 near the reorder timers and the
+status register.
+
 3. Next
 =======
 

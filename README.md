@@ -128,7 +128,11 @@ command judges it:
   (runs/r85_top_flat.rst). Repairing the top's core inputs for hold against
   the whole block's mean (r86) moves the miss to setup at SS (-8.4 ps)
   and leaves -1.0 ps of hold at FF from a slice's register into the top's
-  (runs/r86_top_port_hold.rst). The flat check gave no verdict before r85: its
+  (runs/r86_top_port_hold.rst). The cause is the trees' Vt: the top's is
+  built of SLVT buffers and the slices' of RVT. An RVT tree at the top
+  balanced both corners within 12 ps at the clock step but broke setup
+  and routing (run r89), so the slices' trees are to be built of SLVT.
+  The flat check gave no verdict before r85: its
   library copies were never used and four sessions of the stand-alone
   timer ran out of memory;
 - the two-path reorder engine (commit 2e3da59): the workload receives
@@ -172,8 +176,9 @@ command judges it:
   The slice of r82 XORs clean against A's in every base layer and cell,
   with M2 to M6 and V1 to V5 differing (`make xor-slice-b`); that of r87
   has not been XORed. On A's slice of r84 (run r88) both stages route
-  clean and both proofs pass, but change 1 misses setup by 67.7 ps at the
-  exclude-mask registers, since A's placement left the nearest spare
+  clean, both proofs pass, the XOR against A passes (no base layer or
+  cell differs) and 58 spares are used with 2,126 left free, but change 1
+  misses setup by 67.7 ps at the exclude-mask registers, since A's placement left the nearest spare
   clusters further from the select loop; A's next slice is to carry a
   dense group of clusters there. B's sign-off configurations stand but have not been
   run, the top's XOR has not finished, and the release is not started;
