@@ -95,3 +95,4 @@ r86,hanley_ars,signoff,11.7,0,3.9,,,,
 r87,ars_slice_b2,route,9.3,0,12.3,,0,11489.1,73151
 r88,ars_slice_b2,route,-67.7,-389.2,10.4,,0,11472.1,73332
 r89,hanley_ars,groute,-360.3,-448743.4,6.2,464256,,,
+r90,ars_slice,cts,0,0,6.0,,,,

@@ -131,7 +131,10 @@ command judges it:
   (runs/r86_top_port_hold.rst). The cause is the trees' Vt: the top's is
   built of SLVT buffers and the slices' of RVT. An RVT tree at the top
   balanced both corners within 12 ps at the clock step but broke setup
-  and routing (run r89), so the slices' trees are to be built of SLVT.
+  and routing (run r89), so the slices' trees are to be built of SLVT: at the slice's clock
+  step that takes its insertion from 339 to 208 ps at SS and its FF
+  delay from 0.57 to 0.64 of its SS delay, against the top's 0.68 (run
+  r90).
   The flat check gave no verdict before r85: its
   library copies were never used and four sessions of the stand-alone
   timer ran out of memory;
