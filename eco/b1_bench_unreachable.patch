@@ -12,7 +12,7 @@
      cell_kind.delete(tag);
      cell_port.delete(tag);
      cell_born.delete(tag);
-@@ -3063,6 +3064,366 @@ module hanley_ars_tb;
+@@ -3154,6 +3155,366 @@ module hanley_ars_tb;
               models.primary().ager_read_races);
    endtask
  
@@ -379,7 +379,7 @@
    // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -3584,6 +3945,7 @@ module hanley_ars_tb;
+@@ -3675,6 +4036,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();

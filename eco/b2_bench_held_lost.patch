@@ -43,7 +43,7 @@
      else if (model_register(node, addr)) begin
        // Candidates that differ only in when an earlier write landed are
        // settled by the value read
-@@ -3424,6 +3433,280 @@ module hanley_ars_tb;
+@@ -3515,6 +3524,280 @@ module hanley_ars_tb;
      check_counters();
    endtask
  
@@ -324,7 +324,7 @@
    // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -3946,6 +4229,7 @@ module hanley_ars_tb;
+@@ -4037,6 +4320,7 @@ module hanley_ars_tb;
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
        "unreachable":  run_unreachable();

@@ -297,6 +297,7 @@ package ars_model_pkg;
     int unsigned idle_kept      [SLICES];
     int unsigned egress_waits   [SLICES];
     int unsigned expiries_held_off [SLICES];
+    int unsigned expiries_restarted [SLICES];
     int unsigned forwards       [SLICES];
     int          last_hold_key  [SLICES];
     int          last_hold_cycle [SLICES];
@@ -389,6 +390,7 @@ package ars_model_pkg;
         idle_kept[s]          = 0;
         egress_waits[s]       = 0;
         expiries_held_off[s]  = 0;
+        expiries_restarted[s] = 0;
         forwards[s]           = 0;
         last_hold_key[s]      = -1;
         last_hold_cycle[s]    = -1;
@@ -1467,6 +1469,7 @@ package ars_model_pkg;
         timeouts[s]++;
         return;
       end
+      if (ctx_count[s][c] != 0) expiries_restarted[s]++;
       empty_expiries++;
     endfunction
 

@@ -1762,6 +1762,95 @@ module hanley_ars_tb;
     ring_write(1, SL_HOLD_TIMEOUT, 200);
   endtask
 
+  // An expiry whose timer restarts while it waits in the header queue
+  // does nothing, in every context. Each of 32 sources takes a context,
+  // expects 1 and holds 3, the holds in consecutive cycles. Each cell 1
+  // enters the header queue two cycles before its context's expiry and
+  // reaches R2 ahead of it, once the expiry is queued. Cell 1 leaves at e
+  // and restarts the timer, and with cell 2 missing no run starts, so
+  // every expiry finds its context holding 3 and not releasing. Nothing
+  // is flushed, and cell 2 then releases 3 in order.
+  task automatic expiry_after_timer_restart();
+    localparam int FIRST = 420;
+    localparam int DEST  = 47;
+    engine_counts_t counts;
+    int             hold;
+    int             sent;
+    int             held_first;
+    int             latency;
+    int             restarted;
+    announce("reorder/expiry_after_timer_restart");
+    free_contexts();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      watch_flow(FIRST + c, DEST);
+      flow_cells(c % LINKS, FIRST + c, DEST, 0, 0, 0);
+    end
+    wait_quiet(0, 400);
+    counts    = model_engine_counts(0);
+    hold      = models.primary().hold_timeout[0];
+    restarted = models.primary().expiries_restarted[0];
+
+    // Context c queues its expiry at the end of cycle held_first + c +
+    // hold + 1. Cells 3 and 1 wait at their partners for a later cycle, so
+    // that both take the same time to reach R2.
+    sent = cycle + 2;
+    for (int c = 0; c < CONTEXTS; c++) flow_cells(c % LINKS, FIRST + c, DEST, 3, 3, 2);
+    hold_start_of(FIRST, DEST, held_first);
+    latency = held_first - sent;
+    for (int c = 0; c < CONTEXTS; c++)
+      send_rx(c % LINKS, make_rx_cell(FIRST + c, DEST, 1, 0, 0, 0, 0), held_first + hold + 3 - latency - cycle);
+    wait_cycles(held_first + hold - cycle);
+    for (int w = 0; w < 4 * CONTEXTS && models.primary().expiries_restarted[0] - restarted < CONTEXTS; w++)
+      wait_cycles(1);
+    if (models.primary().expiries_restarted[0] - restarted != CONTEXTS)
+      bench_fail($sformatf("%0d expiries found their timers restarted with cell 3 held, not %0d",
+                           models.primary().expiries_restarted[0] - restarted, CONTEXTS));
+
+    for (int c = 0; c < CONTEXTS; c++) flow_cells(c % LINKS, FIRST + c, DEST, 2, 2, 0);
+    wait_quiet(0, 400);
+    for (int c = 0; c < CONTEXTS; c++) expect_order(FIRST + c, DEST, span(0, 3));
+    expect_counts("expiries after their timers restarted", counts, 0, 0, 0);
+  endtask
+
+  // A cell at the number at which a flush stands joins it and leaves in
+  // that cycle, at every step of the flush. J expects 1 and holds the even
+  // cells 2 to 16. Its expiry reaches R2 in cycle t, so its flush stands
+  // at n in cycle t + 2 + n. The odd cells 3 to 17 reach R2 on links 0 to
+  // 7 in consecutive cycles from t + 8, and cell 9 meets the flush at 9.
+  // Arriving up to three cycles earlier or four later, another odd cell
+  // would meet the flush at its own number. Cells 3, 5 and 7 come after the
+  // flush has passed them and leave late, and 11 to 17 are held ahead of
+  // it and released in turn.
+  task automatic join_at_later_flush_step();
+    localparam int J    = 410;
+    localparam int DEST = 49;
+    engine_counts_t counts;
+    int             hold;
+    int             sent;
+    int             held_j;
+    int             latency;
+    int             joins;
+    announce("reorder/join_at_later_flush_step");
+    watch_flow(J, DEST);
+    flow_cells(0, J, DEST, 0, 0, 0);
+    wait_quiet(0, 400);
+    counts = model_engine_counts(0);
+    hold  = models.primary().hold_timeout[0];
+    joins = models.primary().joins[0];
+
+    sent = cycle + 2;
+    for (int k = 0; k < LINKS; k++) send_rx(k, make_rx_cell(J, DEST, 2 + 2 * k, 0, 0, 0, 0), 2);
+    hold_start_of(J, DEST, held_j);
+    latency = held_j - sent;
+    for (int k = 0; k < LINKS; k++)
+      send_rx(k, make_rx_cell(J, DEST, 3 + 2 * k, 0, 0, 0, 0), held_j + hold + 13 - latency - cycle);
+    wait_quiet(0, hold + 400);
+    if (models.primary().joins[0] != joins + 1)
+      bench_fail($sformatf("%0d odd cells joined J's flush, not one", models.primary().joins[0] - joins));
+    expect_order(J, DEST, '{0, 2, 4, 6, 3, 5, 8, 7, 9, 10, 11, 12, 13, 14, 15, 16, 17});
+    expect_counts("a cell joining a flush at 9", counts, 0, 1, 3);
+  endtask
+
   task automatic run_reorder();
     int ctx;
     int hold_from;
@@ -1871,6 +1960,8 @@ module hanley_ars_tb;
     flush_far_offset();
     expiry_meets_header();
     idle_timeout_at_cap();
+    join_at_later_flush_step();
+    expiry_after_timer_restart();
 
     drain(3000);
     ring_read(1, SL_LATE_CELLS);

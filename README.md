@@ -153,9 +153,25 @@ command judges it:
   with one cell held in each of the 32 contexts, so that context c waits
   c cycles at 4095 before its expiry is queued. The overtaking run fails
   on a copy of the RTL in which only the timer of context 1 in slice 1
-  runs on past 4095, built and run by hand. The mutant check has not
-  been run on this bench. Context 0 queues its expiry in the cycle its
-  timer reaches 4095, so the case cannot see that context's stop. The slice's mutant 17 of r64 cannot be seen at any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
+  runs on past 4095, built and run by hand. Context 0 queues its expiry
+  in the cycle its timer reaches 4095, so the case cannot see that
+  context's stop. The slice's mutant check on the RTL of 3b175dc, with
+  the bench of 1b2d716, caught 27 of 30 mutants and all 20 in control
+  logic. Two of its three survivors now fail the reorder run on copies
+  of the RTL mutated by hand. Survivor 9 holds the expired flag of
+  context 13 set (rtl/slice/ars_rx_context.sv), so that an expiry whose
+  timer restarted after it was queued still flushes. The case
+  expiry_after_timer_restart makes that race in each of the 32 contexts.
+  Survivor 20 keeps the release path's copy of *e* at its value from the
+  start of each release (rtl/slice/ars_rx_release_path.sv), so that a
+  cell that joins a flush after its first step is not released. In the
+  case join_at_later_flush_step a cell joins a flush that began at 1
+  when it stands at 9.
+  Survivor 22 stays listed. It makes macro 2 of the load table read in
+  every cycle (rtl/slice/ars_load_table.sv), but every reader of the
+  table takes the read data only in the cycle after a read of its own,
+  when the read enable was already high for the same row, so only the
+  macro's power changes. The slice's mutant 17 of r64 cannot be seen at any port. The top's mutants 11 and 92 (r67) and the slice's 99 and 109
   fail the bench on copies of the RTL mutated by hand (commits a29b673,
   b6806c9, 5ea256c and 51ff745);
 - stepping B: both changes are specified (interface specification,
