@@ -49,14 +49,14 @@ extraction, not the sign-off's.
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 323, shift passes | 288 chains of 63 to 323, shift passes | check on r63, r77 |
 | SLVT share of cells | <= 35% | 0.8% | 5.6% | check on r63, r77 |
-| Utilization with spares | 56% at placement | 58.8% routed (frozen engine); 60.2% at placement and 62.7% routed (two-path engine), listed open in flow/open_targets | | r64, CI on 2e3da59, r80 |
+| Utilization with spares | 56% at placement | 58.8% routed (frozen engine); 60.2% at placement and 62.7% routed (two-path engine); 62.8% routed (r84), listed open in flow/open_targets | | r64, CI on 2e3da59, r80, r84 |
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
 | Spare cells | >= 2% of cell area, every site within 25 um | 2.64%, 20.1 um | 3.58%, 23.7 um | check on r63, r77 |
-| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) | 1.93% (VDD), 1.82% (VSS) | r64, r67 |
+| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.44% (VSS) (r64); 0.47% (r84) | 1.93% (VDD), 1.82% (VSS) | r64, r84, r67 |
 | DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes | r64, r67 |
 | Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 49,390 | 48,356 | r64, r67 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 29 of 30, 20 of 20 with the bench of 51ff745 | 28 of 30, 19 of 20 | r64, r67 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (r64); 27 of 30, 20 of 20 (r84, whole run) | 28 of 30, 19 of 20 (r67); 30 of 30, 20 of 20 (CI on 3a1d2e3) | r64, r84, r67, CI |
 | Coverage | 90% of lines and branches | 99.9%, 99.6% | | r64 |
 | Four-state reset, control outputs known | after reset | passes on the RTL and both routed netlists | | check on r63, r77 |
 | Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | r85: setup +6.8 ps at SS, hold -12.0 ps at FF at input ports; r86: setup -8.4 ps at SS at device inputs, hold -1.0 ps at FF from a slice into the top; both: slices 21 to 29 ps after the top's mean at SS and 24 to 41 ps before it at FF, port registers up to +48.3 ps from the mean | check on r85, r86 |
