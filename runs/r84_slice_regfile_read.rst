@@ -20,7 +20,7 @@ egress wait keep their cycles, so the reference model needed no change
 
 ``make bench-regfile`` had failed 6 of its 11 runs. Two causes stood
 behind that count. The receive buffer was one. The other was the test
-itself: the models drew their scrambled data from the simulator's shared
+itself: the models drew their scrambled data from the simulator's global
 random numbers, which changed the bench's traffic, and the transmit-side
 failures followed the traffic, not the data. With the models drawing
 from a generator of their own, every run passes with read data scrambled
@@ -84,7 +84,7 @@ patience), and the function checks on the RTL of 3b175dc: bench 15 of 15,
 gate simulation 22 of 22, coverage, and the mutant check with 27 of 30
 and 20 of 20 in control logic caught. Its survivors are 9 (the expiry
 flag of context 13 held set), 20 (the release path's expected sequence
-not taken back in the lead cycle) and 22 (load-table macro 2 read in
+left at its value from the start of each release) and 22 (load-table macro 2 read in
 every cycle). The record is written only by a run with ``--record``
 (``make signoff SIGNOFF_FLAGS=--record``), which the release's run is to
 be.

@@ -27,6 +27,12 @@ Sign-off hold          +6.4 ps         +7.5 ps
 Electrical limits      pass            pass
 =====================  ==============  ==============
 
+The sign-off's slack and electrical checks, run alone, gave::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        45 of 45 items passed
+    figures: period_ns=1.25 setup_slack_ns=0.024637 hold_slack_ns=0.007537
+
 The clock step gave the slices' ``clk_core`` pins four or five buffers,
 17 in all, and estimated the slices' registers at +21.7 to +31.0 ps from
 the top's mean at SS and -21.1 to -33.8 ps at FF.

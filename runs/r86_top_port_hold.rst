@@ -42,6 +42,12 @@ Flat hold, FF               -12.0 ps        -1.0 ps
 Port registers over 30 ps   26 SS, 1,581 FF  9 SS, 763 FF
 ==========================  ==============  ==============
 
+The sign-off's slack and electrical checks, run alone, gave::
+
+    PASS  electrical   13 of 13 items passed, 796 s
+    PASS  slack        45 of 45 items passed, 802 s
+    figures: period_ns=1.25 setup_slack_ns=0.011735 hold_slack_ns=0.003886
+
 The input ports' hold at FF now passes flat. The last hold miss at FF,
 -1.0 ps, runs from a slice's ``cout`` register into the top's egress
 buffer, a slice register that stands 41 ps ahead of the top's at FF. The

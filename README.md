@@ -202,9 +202,9 @@ command judges it:
   dense group of clusters there. B's sign-off configurations stand but have not been
   run, the top's XOR has not finished, and the release is not started;
 
-Known weaknesses: the bench's runs take about 87 s together (72 s before
-the hold-timer case ran on every slice), over the 40 s that the
-sign-off asks for; the bench's ring accesses have no queue, so cases
+Known weaknesses: the bench's runs take about 87 s together at commit
+183a8db (`make bench`, three cores, 72 s at d666e96), over the 40 s that
+the sign-off asks for; the bench's ring accesses have no queue, so cases
 that run side by side delay each other by hundreds of cycles, and waits
 to a cycle counted ahead wait nothing once that cycle has passed; many
 directed checks read the reference model's state, so the RTL's state is
