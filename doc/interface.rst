@@ -161,7 +161,8 @@ time and must hold the cell until the transfer. ``dev_in<i>_ready`` comes
 from a register and does not depend on ``dev_in<i>_valid`` in the same
 cycle. It is low while the core is in reset and until cycle *S*. A
 two-entry buffer behind the port lets ready stay high at one cell per
-cycle when nothing waits.
+cycle when nothing waits. From cycle *S*, ready is high exactly in the
+cycles in which the buffer holds fewer than two cells.
 
 4.2 Egress
 ----------
@@ -209,7 +210,8 @@ idle                       a partial cell in progress is discarded
 
 A cell is complete when its beat 7 arrives. Only complete cells are
 delivered. A first beat that arrives when the link has no credit
-outstanding is a protocol error: the cell is dropped and counted.
+outstanding is a protocol error: the cell is dropped and counted. A
+dropped or discarded cell gives no load report.
 
 5.3 Reset and restart
 ---------------------
@@ -231,8 +233,12 @@ credit pulse on ``lnk_tx_credit[L]`` in cycle *x*        usable from *x+2*
 word 0 of a cell read from the transmit buffer in *t*    beat 0 in *t+2*
 beat 7 of a cell on ``lnk_rx`` in cycle *b*              header queued at
                                                          the end of *b+2*
-slot of a received cell freed in cycle *f*               credit pulse in
-                                                         *f+1* or later
+slot read by the egress read in cycle *f*                in the pool from
+                                                         *f+1*, so its
+                                                         credit pulse can
+                                                         fall from *f+2*
+beat on ``lnk_rx`` in cycle *x* that discards a cell     its slot in the
+                                                         pool from *x+2*
 restart code on ``lnk_rx[L]`` in cycle *x*               transmit credits
                                                          of link *L* zero
                                                          from *x+2*; a
@@ -291,8 +297,10 @@ sends the frame on with done set. A read replaces the four data bytes
 with the register's value. A write keeps them. An address that the node
 does not hold sets error and returns data 0. The response leaves the node
 a few ``clk_ring`` cycles after the frame's last byte, because the access
-crosses into ``clk_core`` through a four-phase handshake. A frame with hop
-5 or more passes every node and leaves with done = 0.
+crosses into ``clk_core`` through a four-phase handshake. The core side
+performs the access in a cycle after the node has taken the frame's last
+byte and before its response leaves; which cycle is free. A frame with
+hop 5 or more passes every node and leaves with done = 0.
 
 The ring master must send one frame and wait for it at ``ring_out``
 before it sends the next. A frame sent while another is on the ring may
@@ -332,9 +340,9 @@ Address   Name                    Type  Reset   Function
 0x01      ``LINK_ENABLE``         RW    0xFF    bits 7:0, link *L* may be chosen
 0x02      ``EPOCH_LENGTH``        RW    1024    as the top's
 0x03      ``HOLD_TIMEOUT``        RW    1024    bits 11:0, cycles (section 9.4.4);
-                                                0 is taken as 1
+                                                a write of 0 is stored as 1
 0x04      ``IDLE_TIMEOUT``        RW    4095    bits 11:0, cycles (section 9.4.4);
-                                                0 is taken as 1
+                                                a write of 0 is stored as 1
 0x10      ``TX_CELLS``            RO    0       cells started on the slice's links
 0x11      ``RX_CELLS``            RO    0       complete cells received
 0x12      ``RX_DROPS``            RO    0       partial cells discarded, and cells
@@ -347,10 +355,12 @@ Address   Name                    Type  Reset   Function
                                                 expected number
 ========  ======================  ====  ======  ==========================================
 
-Counters wrap at 2^32. ``STATUS`` bits that are sticky are cleared by
-writing 1. Stepping A has none. A write to a register takes effect in the
-core cycle in which the core side of the handshake performs it, and a
-read samples the register in that cycle.
+Counters wrap at 2^32. A counter shows an event by the third cycle after
+the event's cycle at the ports or in R2; which cycle is free. ``STATUS``
+bits that are sticky are cleared by writing 1. Stepping A has none. A
+write to a register takes effect in the core cycle in which the core side
+of the handshake performs it, and a read samples the register in that
+cycle.
 
 7. Resets
 =========
@@ -462,8 +472,9 @@ Boundaries therefore fall at cycles *S + m * EPOCH_LENGTH - 1* while the
 register is unchanged. At each level an
 ager sweeps every macro of its tables once per epoch, adding one to every
 age, saturating at 15. A macro's sweep starts at the epoch boundary, or
-when its previous sweep ends if that is later. The sweep of one macro
-proceeds one row at a time, rows 0 to 127:
+when its previous sweep ends if that is later. The first read of a sweep
+falls in the cycle after the boundary at the earliest. The sweep of one
+macro proceeds one row at a time, rows 0 to 127:
 
 - The ager reads a row in a cycle *c* in which no lookup (G1 or S1) and no
   refresh read (section 8.6) uses that macro's read port, and its
@@ -514,7 +525,8 @@ cycle *a + 2*.
 S1, in the cycle after ``cin_valid``, reads the load-table row of the
 cell's destination *d*: macro *d[8:7]*, row *d[6:0]*, byte *L* for link
 *L* (load in bits 3:0, age in bits 7:4). It sees every report written in
-earlier cycles and none of its own cycle.
+earlier cycles and none of its own cycle. A cell that waits in S1 keeps the
+row that it read in its first cycle there.
 
 S2 computes the aged load *A(L)* of each link (section 8.3). A link whose
 ``LINK_ENABLE`` bit is 0 in that cycle reads 15 and is excluded.
@@ -810,11 +822,13 @@ lowest first. An expiry counts as queued from the cycle in which it
 enters the header queue up to and including the cycle in which R2 takes
 it. A timer that reaches the timeout while an earlier expiry is queued
 queues its own once R2 has taken that one. "Timer restarted" in the outcome table means restarted
-after the expiry was queued. Each expiry that requests a flush counts in
+after the expiry was queued. A restart in the cycle in which the expiry is
+queued counts as after it. Each expiry that requests a flush counts in
 ``TIMEOUTS``.
 
 The timer of a context with nothing held counts cycles since its last
-operation, and a release path cycle on the context counts as one. At
+operation, and a release path cycle on the context counts as one. An
+expiry that does nothing counts as an operation for the idle timer. At
 ``IDLE_TIMEOUT`` the context is freed, unless it is releasing, an expiry
 of it is queued, or an operation in R1 or R2 names it in that cycle.
 
@@ -829,9 +843,10 @@ long as the stall lasts, and the timeouts must not count that time.
 
 The stages of both paths are given in the following table. An operation
 that reaches the head of an empty pipeline in cycle *q* is in R0 in
-*q + 1*, R1 in *q + 2* and R2 in *q + 3*. A request that R2 makes in
-cycle *t* is in X0 in *t + 1* at the earliest and releases its first cell
-from X1 in *t + 2*.
+*q + 1*, R1 in *q + 2* and R2 in *q + 3*. An entry reaches the head of an
+empty queue in the cycle after the edge that queues it. A request that R2
+makes in cycle *t* is in X0 in *t + 1* at the earliest and releases its
+first cell from X1 in *t + 2*.
 
 =====  ====================================  ====================================
 Stage  Reads                                 Writes
@@ -1022,8 +1037,9 @@ a ring access during a core reset                   performed after the reset
                                                     (section 7.3)
 a ring access during a ring reset                   lost, or performed without a
                                                     response (section 7.2)
-two reports for one destination in one cycle        the later in link order
-                                                    overwrites the earlier
+two reports for one destination in one cycle        each is written into its own
+                                                    link's byte, one per cycle, in
+                                                    link order
 a refresh read and the ager on one macro            the refresh read goes first
 ==================================================  ====================================
 
@@ -1114,8 +1130,9 @@ the flag set together with the new count, and no read returns one
 without the other.
 Writing ``STATUS`` with bit 2 at 1 clears the flag in the cycle in which
 the write is performed. Writing 0 to bit 2 leaves it unchanged, and bits
-0 and 1 ignore writes as in A. If a flush is requested in the same cycle
-as a clearing write, the flag stays set, so that no expiry goes unseen.
+0 and 1 ignore writes as in A. ``TIMEOUTS`` counts the flush, and the flag
+is set, on the edge that ends the cycle after R2 requests it, so a clearing
+write performed in the request's cycle or the next leaves the flag set.
 ``TIMEOUTS`` is not changed by a write.
 
 The core reset clears the flag with every other core register (section
