@@ -246,21 +246,20 @@ follow from the two rule sets are given in the following table, in cells
 per 1,000 cycles with the egress always ready. The cases of link 0 are
 the worked case of the Interface Specification, section 9.4.6, with one
 source over eight links. The figures are derived from the rules, those
-near the cap by stepping the rules cycle by cycle over 6,000 cycles, and
-have not been measured, because the RTL still carries the earlier engine.
+near the cap by stepping the rules cycle by cycle over 6,000 cycles.
 
-=======================================  ==========  ==========  ========
-Case                                     Operation   Release     Receive
-                                         path load   path load   rate
-=======================================  ==========  ==========  ========
-cells in order                           1.0         0           1,000
-a quarter held                           1.0         0.25        1,000
-half held                                1.0         0.5         1,000
-link 0 late by 24 cycles (7/8 held)      1.0         0.875       1,000
-link 0 late by 39 cycles (34 held)       1.0         0.875       1,000
-link 0 late by 40 cycles (at the cap)    1.0         0.875       889
-earlier engine, a quarter held           1.25        none        800
-=======================================  ==========  ==========  ========
+========================================================  ==========  ==========  ========
+Case                                                      Operation   Release     Receive
+                                                          path load   path load   rate
+========================================================  ==========  ==========  ========
+cells in order                                            1.0         0           1,000
+a quarter held                                            1.0         0.25        1,000
+half held                                                 1.0         0.5         1,000
+link 0 late by 24 cycles (7/8 held)                       1.0         0.875       1,000
+link 0 late by 39 cycles (34 held)                        1.0         0.875       1,000
+link 0 late by 40 cycles (at the cap), cells on schedule  1.0         0.875       889
+earlier engine, a quarter held                            1.25        none        800
+========================================================  ==========  ==========  ========
 
 The operation path waits only at a first flag whose context holds cells
 or is releasing, and at the hold cap. Neither occurs while fewer than 35
@@ -285,9 +284,12 @@ show its peak. One source at the full rate over eight links, with link 0
 late by *D* cycles, holds *D* - ⌈*D*/8⌉ cells, so *D* may be at most 39.
 At 40 the cap is reached, headers wait at the cap while a run ends and
 the next begins, and 889 cells are received per 1,000 cycles, in order
-and without a flush. Counting the cell that X1 releases in the same cycle
-gains this case one cycle of skew (without it, 889 per 1,000 at 39 cycles
-and 800 at 40).
+and without a flush. This rate assumes a partner whose cells arrive on
+schedule whatever the credits. A partner that waits for the slice's
+credits falls behind instead (by up to 28 cycles), and the slice then
+receives one cell per cycle in order. Counting the cell that X1 releases
+in the same cycle gains this case one cycle of skew (without it, 889 per
+1,000 at 39 cycles and 800 at 40).
 
 At the cap, the cost of a hold does not depend on N_CTX. The candidate
 for a flush is kept by a comparison tree over the contexts' hold timers
