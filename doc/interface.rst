@@ -529,7 +529,10 @@ earlier cycles and none of its own cycle. A cell that waits in S1 keeps the
 row that it read in its first cycle there.
 
 S2 computes the aged load *A(L)* of each link (section 8.3). A link whose
-``LINK_ENABLE`` bit is 0 in that cycle reads 15 and is excluded.
+``LINK_ENABLE`` bit is 0 in that cycle reads 15 and is excluded. A cell
+that waits in S2 keeps the aged loads and enables of its first cycle there
+for its choice. Its report (section 8.6) takes those aged loads with the
+enables of the cycle before the report.
 
 S3 takes, for each link not excluded, *depth(L) + A(L)*, and chooses the
 least. Ties go to the first link at or after the rotating start *r*, in
