@@ -110,48 +110,97 @@ module ars_rx_credit (
   // --------------------------------------------------------------------------
 
   // Each link with a credit outstanding holds one free slot ahead of its next
-  // first beat. Two spares are handed out per cycle, links without a cell in
-  // progress first, so a new credit has its slot before the partner can use it.
+  // first beat. A new credit can be used three cycles after its grant, also
+  // by a link with a cell in progress, so every link that needs a spare takes
+  // one in the same cycle: the n-th needing link takes the n-th free slot.
   logic [7:0]  need;
-  logic [15:0] order;
-  logic [15:0] first_pick;
-  logic [15:0] second_pick;
-  logic [7:0]  give_low;
-  logic [7:0]  give_high;
-  logic [63:0] low_slot;
-  logic [63:0] free_reversed;
-  logic [63:0] high_reversed;
-  logic [63:0] high_slot;
-  logic [5:0]  low_index;
-  logic [5:0]  high_index;
+  logic [7:0]  drained;
+  logic [2:0]  need_rank [8];
+  logic [3:0]  need_count;
 
-  assign need        = ~spare_valid & credit_held & ~restart & ~consume;
-  assign order       = {need & cell_active, need & ~cell_active};
-  assign first_pick  = order & (~order + 16'd1);
-  assign second_pick = (order & ~first_pick) & (~(order & ~first_pick) + 16'd1);
-  assign give_low    = first_pick[7:0] | first_pick[15:8];
-  assign give_high   = second_pick[7:0] | second_pick[15:8];
+  assign need = ~spare_valid & credit_held & ~restart & ~consume;
 
-  ars_first_set #(
-    .WIDTH (64)
-  ) u_low (
-    .request (free_map),
-    .grant   (low_slot),
-    .index   (low_index)
-  );
+  // A cut that uses the last credit leaves the spare with no credit behind it
+  for (genvar l = 0; l < 8; l++) begin : g_drained
+    assign drained[l] = consume[l] && reuse[l] && (outstanding[l] == 7'd1) && !grant[l];
+  end
 
-  ars_first_set #(
-    .WIDTH (64)
-  ) u_high (
-    .request (free_reversed),
-    .grant   (high_reversed),
-    .index   (high_index)
-  );
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      need_rank[l] = 3'($countones(need & ((8'd1 << l) - 8'd1)));
+    end
+  end
 
-  // The highest free slot, found as the lowest of the reversed map
-  for (genvar s = 0; s < 64; s++) begin : g_reverse
-    assign free_reversed[s]  = free_map[63 - s];
-    assign high_slot[63 - s] = high_reversed[s];
+  assign need_count = 4'($countones(need));
+
+  // One-hot rank of each free slot among the free slots, none from rank 8 on.
+  // It is the rank within its group of eight plus the free slots below the
+  // group, capped at 8.
+  logic [3:0] group_count [8];
+  logic [3:0] group_prefix [4][8];
+  logic [8:0] group_base [8];
+  logic [7:0] local_rank [64];
+  logic [7:0] free_rank [64];
+
+  function automatic logic [3:0] capped_sum(input logic [3:0] a, input logic [3:0] b);
+    logic [4:0] sum;
+    sum = 5'(a) + 5'(b);
+    return (sum > 5'd8) ? 4'd8 : sum[3:0];
+  endfunction
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_count[g]     = 4'($countones(free_map[8*g +: 8]));
+      group_prefix[0][g] = group_count[g];
+    end
+    for (int level = 1; level < 4; level++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (g >= (1 << (level - 1))) begin
+          group_prefix[level][g] = capped_sum(group_prefix[level-1][g],
+                                              group_prefix[level-1][g - (1 << (level - 1))]);
+        end else begin
+          group_prefix[level][g] = group_prefix[level-1][g];
+        end
+      end
+    end
+    group_base[0] = 9'd1;
+    for (int g = 1; g < 8; g++) begin
+      group_base[g] = 9'd1 << group_prefix[3][g-1];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      local_rank[s] = 8'd1 << $countones(free_map[8*(s/8) +: 8] & ((8'd1 << (s % 8)) - 8'd1));
+      for (int k = 0; k < 8; k++) begin
+        free_rank[s][k] = 1'b0;
+        for (int j = 0; j <= k; j++) begin
+          free_rank[s][k] = free_rank[s][k] | (group_base[s/8][j] && local_rank[s][k-j]);
+        end
+      end
+      free_rank[s] = free_rank[s] & {8{free_map[s]}};
+    end
+  end
+
+  // Slot of each rank, and the ranks handed out
+  logic [7:0]  handed;
+  logic [5:0]  ranked_slot [8];
+  logic [63:0] allocated;
+
+  for (genvar k = 0; k < 8; k++) begin : g_handed
+    assign handed[k] = (need_count > 4'(k));
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      ranked_slot[k] = 6'd0;
+      for (int s = 0; s < 64; s++) begin
+        ranked_slot[k] = ranked_slot[k] | ({6{free_rank[s][k]}} & 6'(s));
+      end
+    end
+    for (int s = 0; s < 64; s++) begin
+      allocated[s] = |(free_rank[s] & handed);
+    end
   end
 
   for (genvar l = 0; l < 8; l++) begin : g_spare
@@ -160,18 +209,16 @@ module ars_rx_credit (
     always_ff @(posedge clk) begin
       if (rst) begin
         spare_valid[l] <= 1'b0;
-      end else if (restart[l] || (consume[l] && !reuse[l])) begin
+      end else if (restart[l] || (consume[l] && !reuse[l]) || drained[l]) begin
         spare_valid[l] <= 1'b0;
-      end else if (give_low[l] || give_high[l]) begin
+      end else if (need[l]) begin
         spare_valid[l] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (give_low[l]) begin
-        slot <= low_index;
-      end else if (give_high[l]) begin
-        slot <= ~high_index;
+      if (need[l]) begin
+        slot <= ranked_slot[need_rank[l]];
       end
     end
 
@@ -183,7 +230,6 @@ module ars_rx_credit (
   // --------------------------------------------------------------------------
 
   logic [63:0] freed;
-  logic [63:0] allocated;
 
   always_comb begin
     freed = 64'd0;
@@ -194,13 +240,11 @@ module ars_rx_credit (
       if (release_valid[l]) begin
         freed[release_slot[6*l +: 6]] = 1'b1;
       end
-      if (restart[l] && spare_valid[l]) begin
+      if ((restart[l] || drained[l]) && spare_valid[l]) begin
         freed[spare_slot[6*l +: 6]] = 1'b1;
       end
     end
   end
-
-  assign allocated = ((|give_low) ? low_slot : 64'd0) | ((|give_high) ? high_slot : 64'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,5 +255,6 @@ module ars_rx_credit (
   end
 
   assert property (@(posedge clk) disable iff (rst) ((consume & ~reuse) & ~spare_valid) == 8'h00);
+  assert property (@(posedge clk) disable iff (rst) $countones(free_map) >= $countones(need));
 
 endmodule
