@@ -603,8 +603,12 @@ outstanding credit form the free pool.
 In each cycle from *S*, if the pool is not empty, one credit is granted
 on the link with the fewest outstanding among the links that have fewer
 than four outstanding and whose receive side does not see the restart
-code. Ties go to the lowest link index. A restart code on link *L* sets
-its outstanding count to zero and returns those slots to the pool.
+code. Ties go to the first of those links in turn from the link after the
+last grant. After a grant on link *L*, the turn is *L + 1*, *L + 2* and
+so on up to link 7, then link 0 up to link *L*. The turn moves only when a
+credit is granted. After reset the last grant is taken to be on link 7,
+so link 0 comes first. A restart code on link *L* sets its outstanding
+count to zero and returns those slots to the pool.
 
 A credit is granted in the cycle before its pulse, on the counts at the
 start of that cycle. For a pulse on ``lnk_rx_credit[L]`` in cycle *n*,
@@ -617,15 +621,32 @@ the receive side sees in the cycle of the grant. A restart code in cycle
 in the first two cycles of a restart code, and none is given on that link
 from the third cycle of the code to the second cycle after it.
 
-The cap of four credits keeps idle links from taking the whole pool. Seven
-links at the cap hold 28 slots. At most 35 cells wait behind a gap, since
-the hold cap of section 9.4.3 refuses a hold behind a gap once 35 cells
-are held. Every other slot in use holds a cell in the header queue, a cell
-that joins a release in progress, or a released cell, and each of these
-is freed without any further cell arriving. One slot is therefore always
-free, or on its way out, for the link that must deliver the cell that
-closes a gap. Four credits cover a link's credit loop at one cell per
-eight cycles.
+The cap of four credits keeps idle links from taking the whole pool. Let
+link *G* be the link that must deliver the cell that closes a gap, at a
+time when it has no credit outstanding (with one, its partner can send).
+The seven other links hold at most 28 credits and so reserve at most 28
+slots. At most 35 cells wait behind a gap, since the hold cap of section
+9.4.3 refuses a hold behind a gap once 35 cells are held. Every other slot
+in use holds a cell in the header queue, a cell that joins a release in
+progress, or a released cell, and each of these is freed without any
+further cell arriving. At most 63 slots are therefore reserved or held,
+and one slot is always free or on its way out, so the pool is never empty
+for good.
+
+The rule of ties decides which link receives that slot. While link *G*
+has none outstanding, no link has fewer, so each grant goes to the first
+link in turn that has none outstanding and does not see the restart code.
+A grant on another link is on a link between the last grant and link *G*
+in the turn, and it moves the turn closer to link *G*. Link *G* therefore
+receives a credit with at most the eighth grant after its count falls to
+zero. A slot granted to another link counts again among the 28 reserved,
+the 35 held or those on their way out, so the bound of 63 holds after
+every grant and the next grant follows. One slot is therefore always free,
+or on its way out, for the link that must deliver the cell that closes a
+gap. Back-pressure on the egress port delays the grants, but does not
+change which links receive them, so this holds for back-pressure of any
+length. Four credits cover a link's credit loop at one cell per eight
+cycles.
 
 The restart code must last at least two cycles, and the partner must not
 count a pulse that arrives while it sends the code. A pulse in the second

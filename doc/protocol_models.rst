@@ -268,18 +268,18 @@ tables of the top, where a report is written in one slot in four.
 ==========
 
 The runs of ``make model`` are given in the following table. They were
-made on this machine with two threads (``taskset -c 12,13``), and the
-whole target took about 410 s with the builds.
+made on this machine with two threads (``taskset -c 8-10``), and the
+whole target took about 490 s with the builds.
 
 ============================  ==========  ============  ======  ==========
 Run                           States      Rules fired   Time    Result
 ============================  ==========  ============  ======  ==========
-receive_order                 1,438,224   5,059,176     85 s    pass
-reorder_pipeline              210,576     597,184       27 s    pass
-load_row                      2,360,528   63,694,944    82 s    pass
-receive_order, specified      1,438,224   5,059,176     84 s    pass
-reorder_pipeline, specified   210,576     597,184       28 s    pass
-load_row, specified           2,360,528   63,694,944    81 s    pass
+receive_order                 2,310,710   8,005,493     99 s    pass
+reorder_pipeline              210,576     597,184       17 s    pass
+load_row                      2,360,528   63,694,944    102 s   pass
+receive_order, specified      2,310,710   8,005,493     114 s   pass
+reorder_pipeline, specified   210,576     597,184       23 s    pass
+load_row, specified           2,360,528   63,694,944    68 s    pass
 ============================  ==========  ============  ======  ==========
 
 The pipeline model reached 446,843 states before the timers stopped in

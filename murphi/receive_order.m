@@ -133,6 +133,7 @@ var
 
   -- receive buffer and credits
   outstanding:     array [link_id] of slot_count;
+  last_grant:      link_id;
   pool:            slot_count;
   restart_seen:    array [link_id] of boolean;
   slots:           array [slot_id] of slot_state;
@@ -557,18 +558,22 @@ begin
 end;
 
 -- Credits go out as soon as a slot is in the pool. The model leaves out
--- the spacing of one grant per cycle.
+-- the spacing of one grant per cycle. Ties go to the first link in turn
+-- from the one after the last grant.
 procedure grant_credits();
 var best: 0..LINKS;
+var l: link_id;
 begin
   while grant_ready() do
     best := LINKS;
-    for l: link_id do
+    for step := 1 to LINKS do
+      l := (last_grant + step) % LINKS;
       if !restart_seen[l] & outstanding[l] < CREDIT_CAP &
          (best = LINKS | outstanding[l] < outstanding[best]) then
         best := l;
       end;
     end;
+    last_grant := best;
     outstanding[best] := outstanding[best] + 1;
     pool := pool - 1;
     if !partner_reset[best] then
@@ -597,6 +602,7 @@ startstate "after reset"
     restart_seen[l] := false;
   end;
   resets_left := RESETS;
+  last_grant := LINKS - 1;
   pool := SLOTS;
   for s: slot_id do
     slots[s] := S_FREE;

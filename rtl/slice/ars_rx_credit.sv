@@ -29,7 +29,7 @@ module ars_rx_credit (
   end
 
   // --------------------------------------------------------------------------
-  // Grant: fewest outstanding, lowest link on ties
+  // Grant: fewest outstanding, ties in turn after the last grant
   // --------------------------------------------------------------------------
 
   localparam int CREDIT_CAP = 4;
@@ -44,14 +44,23 @@ module ars_rx_credit (
 
   assign eligible = ready ? (~restart & below_cap) : 8'h00;
 
+  // Ties go first to the links above the last grant, then to the rest, each
+  // in index order
+  logic [2:0] last_grant;
+  logic [7:0] after_last;
+
+  assign after_last = 8'hFE << last_grant;
+
   for (genvar l = 0; l < 8; l++) begin : g_grant
     logic [7:0] beats;
 
     for (genvar m = 0; m < 8; m++) begin : g_pair
       if (m < l) begin : g_before
-        assign beats[m] = !eligible[m] || (outstanding[l] < outstanding[m]);
+        assign beats[m] = !eligible[m] || (outstanding[l] < outstanding[m]) ||
+                          ((outstanding[l] == outstanding[m]) && after_last[l] && !after_last[m]);
       end else if (m > l) begin : g_after
-        assign beats[m] = !eligible[m] || (outstanding[l] <= outstanding[m]);
+        assign beats[m] = !eligible[m] || (outstanding[l] < outstanding[m]) ||
+                          ((outstanding[l] == outstanding[m]) && (after_last[l] || !after_last[m]));
       end else begin : g_self
         assign beats[m] = 1'b1;
       end
@@ -60,11 +69,25 @@ module ars_rx_credit (
     assign grant[l] = eligible[l] && (pool != 7'd0) && (&beats);
   end
 
+  logic [2:0] grant_index;
+
+  always_comb begin
+    grant_index = 3'd0;
+    for (int l = 0; l < 8; l++) begin
+      grant_index = grant_index | ({3{grant[l]}} & 3'(l));
+    end
+  end
+
+  // Link 7 after reset, so link 0 is first
   always_ff @(posedge clk) begin
     if (rst) begin
       lnk_rx_credit <= 8'h00;
+      last_grant    <= 3'd7;
     end else begin
       lnk_rx_credit <= grant;
+      if (|grant) begin
+        last_grant <= grant_index;
+      end
     end
   end
 
