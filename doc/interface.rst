@@ -215,11 +215,14 @@ outstanding is a protocol error: the cell is dropped and counted.
 ---------------------
 
 While ``clk_core`` logic is in reset, and from then until cycle *S*, every
-``lnk_tx`` link sends the restart code, no ``lnk_rx_credit`` pulse is
-given, and ``lnk_rx`` beats are ignored. From cycle *S*, credits are
-granted on each link whose receive side does not see the restart code in
-that cycle (section 9.2). Transmit credits start at zero and are built
-only from the partner's pulses.
+``lnk_tx`` link sends the restart code and no ``lnk_rx_credit`` pulse is
+given. Beats with ``valid`` high on ``lnk_rx`` before cycle *S* are
+ignored. The restart code on ``lnk_rx`` is taken as in section 5.2 in
+every cycle after the core leaves reset, so a code in cycle *S - 1* passes
+the link over in cycle *S*. From cycle *S*, credits are granted on each
+link whose receive side does not see the restart code in that cycle
+(section 9.2). Transmit credits start at zero and are built only from the
+partner's pulses.
 
 5.4 Timing at the link ports
 ----------------------------
@@ -368,7 +371,8 @@ in reset and until cycle *S*:
 
 - ``dev_in<i>_ready`` is low, and ``dev_out<e>_valid`` is low.
 - Every ``lnk_tx`` link sends the restart code, and no ``lnk_rx_credit``
-  pulse is given. ``lnk_rx`` beats are ignored.
+  pulse is given. Beats with ``valid`` high on ``lnk_rx`` are ignored, and
+  the restart code is taken once the core has left reset (section 5.3).
 - Every core register, counter and queue returns to its reset value.
   Cells inside the design are lost.
 - The ring keeps running. A frame taken by a node waits in the node until

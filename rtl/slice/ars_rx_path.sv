@@ -28,7 +28,7 @@ module ars_rx_path (
 );
 
   // --------------------------------------------------------------------------
-  // Link input registers; beats before cycle S are ignored
+  // Link input registers; only the restart code passes before cycle S
   // --------------------------------------------------------------------------
 
   logic [511:0] beat_data;
@@ -41,7 +41,7 @@ module ars_rx_path (
       beat_first <= 8'h00;
     end else begin
       beat_valid <= ready ? lnk_rx_valid : 8'h00;
-      beat_first <= ready ? lnk_rx_first : 8'h00;
+      beat_first <= ready ? lnk_rx_first : (lnk_rx_first & ~lnk_rx_valid);
     end
   end
 
