@@ -44,11 +44,11 @@ module ars_tx_port (
     .data_out (crossed)
   );
 
-  // Link registers. Data is zero between beats, and the restart code goes
-  // out until cycle S.
+  // Link registers. Data is zero between beats and from the first cycle of
+  // a reset, and the restart code goes out until cycle S.
   always_comb begin
     for (int link = 0; link < 8; link++) begin
-      beat_mask[64*link +: 64] = {64{beat_valid[link]}};
+      beat_mask[64*link +: 64] = {64{beat_valid[link] && !rst}};
     end
   end
 
