@@ -403,7 +403,8 @@ A frame taken while the core side of its node is in reset is performed
 once the core leaves reset (registers hold their reset values by then).
 If the core reset arrives while an access is in the handshake, the access
 may be performed once before the reset and once after it. Every register
-write is idempotent, so the outcome is the written value.
+write is idempotent, so the outcome is the written value. A read returns
+the value of the first time that it is performed.
 
 8. Transmit
 ===========

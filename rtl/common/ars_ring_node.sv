@@ -194,10 +194,13 @@ module ars_ring_node (
 
   logic request_core;
   logic start_core;
+  logic answered;
 
+  // The request synchronizer is left out of the core reset, so that the core
+  // side sees the ring side withdraw a request at any time.
   ars_sync_bit u_sync_request (
     .clk      (clk_core),
-    .rst      (rst_core),
+    .rst      (1'b0),
     .in_async (request),
     .out_sync (request_core)
   );
@@ -227,9 +230,19 @@ module ars_ring_node (
     end
   end
 
-  // Response, stable while the acknowledge is high
+  // Response, stable until the request falls. A core reset clears the
+  // acknowledge while the ring side may still sample the response, and the
+  // access is then performed again, so only its first result is kept.
   always_ff @(posedge clk_core) begin
-    if (reg_req) begin
+    if (!request_core) begin
+      answered <= 1'b0;
+    end else if (reg_req) begin
+      answered <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reg_req && !answered) begin
       error_core <= reg_error;
       if (reg_error) begin
         data_core <= 32'd0;
