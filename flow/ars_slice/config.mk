@@ -116,6 +116,7 @@ export SPARE_REACH           = 25.0
 export SPARE_CLOCK           = clk_core
 export SPARE_DENSE_SPACING   = 4.0
 export SPARE_DENSE           = {u_tx.u_select.s2_* u_tx.u_select.s3_*} 6 \
+                               {u_tx.u_select.s3_exclude*} 2 \
                                {u_rx.u_reorder.g_context*timer*} 3 {u_regs.*} 3
 
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
@@ -142,7 +143,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The flow's shift mode times the scan enable and scan mode free from here
 # on, so that repair sees the slews of their trees.
 export SCAN_FREE_PORTS        = scan_en scan_mode
-export CTS_ARGS               = -max_skew 30 -max_slew 50
+# The tree is built of SLVT buffers, as the top's is, so that both levels'
+# insertion scales alike from SS to FF. RVT buffers gave the slice 339 ps
+# at SS and 0.57 of that at FF, against the top's 0.68.
+export CTS_ARGS               = -max_skew 30 -max_slew 50 \
+                                -buf_list {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 6
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
