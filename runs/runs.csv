@@ -96,3 +96,7 @@ r87,ars_slice_b2,route,9.3,0,12.3,,0,11489.1,73151
 r88,ars_slice_b2,route,-67.7,-389.2,10.4,,0,11472.1,73332
 r89,hanley_ars,groute,-360.3,-448743.4,6.2,464256,,,
 r90,ars_slice,cts,0,0,6.0,,,,
+r91,ars_slice,route,5.7,0,11.5,419,0,11279.6,71296
+r91,ars_slice,signoff,17.8,0,11.4,,,,
+r92,hanley_ars,route,-10.2,-339.7,6.3,38,0,18294.1,115992
+r92,hanley_ars,signoff,-5.9,,-0.6,,,,
