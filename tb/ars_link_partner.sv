@@ -43,6 +43,8 @@ package ars_link_pkg;
     int         send_beat;
     cell_t      send_cell;
     int         restart_left;
+    int         restart_at;
+    int         restart_for;
     bit         gap_next;
     bit         gap_now;
     int         grace;
@@ -74,6 +76,8 @@ package ars_link_pkg;
       credits      = 0;
       sending      = 0;
       restart_left = 0;
+      restart_at   = -1;
+      restart_for  = 0;
       gap_next     = 0;
       gap_now      = 0;
       grace        = 0;
@@ -132,6 +136,13 @@ package ars_link_pkg;
       bit restart_in;
       bit cut_now;
       bit start_ok;
+      cell_t cut;
+
+      // A restart whose code starts in a given cycle
+      if (restart_at == n + 1) begin
+        if (restart(restart_for, cut)) cut_cells.push_back(cut);
+        restart_at = -1;
+      end
 
       // Receive framing
       // The restart code discards a partial cell, whose slot returns with

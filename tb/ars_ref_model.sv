@@ -612,6 +612,9 @@ package ars_model_pkg;
                        o.tx_first, o.tx_valid));
       if (o.rx_credit != '0)
         fail($sformatf("lnk_rx_credit %h before cycle S", o.rx_credit));
+      for (int l = 0; l < ALL_LINKS; l++)
+        if (o.tx_data[l] != '0)
+          fail($sformatf("link %0d: lnk_tx_data %h with lnk_tx_valid low before cycle S", l, o.tx_data[l]));
     endfunction
 
     function void run_cycle(ars_obs o);

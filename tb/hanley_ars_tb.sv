@@ -193,6 +193,9 @@ module hanley_ars_tb;
   logic [3:0]  first_transfers;
   int          first_credit [ALL_LINKS];
   int          first_beat   [ALL_LINKS];
+  int          code_last    [ALL_LINKS];
+  int          busy_at_reset;
+  int          released_at;
   int unsigned next_tag;
   bit          finishing;
 
@@ -416,12 +419,22 @@ module hanley_ars_tb;
     return text;
   endfunction
 
+  // A long list is shown from a few places before its first difference
   function automatic void expect_order(int src, int dest, number_list_t want);
     number_list_t seen;
+    int           from;
     seen = departed[flow_key(src, dest)];
-    if (seen != want)
+    if (seen == want) return;
+    from = 0;
+    while (from < seen.size() && from < want.size() && seen[from] == want[from]) from++;
+    from = (from > 4) ? from - 4 : 0;
+    if (seen.size() + want.size() <= 64)
       bench_fail($sformatf("source %0d destination %0d left as%s, expected%s", src, dest, list_text(seen),
                            list_text(want)));
+    else
+      bench_fail($sformatf("source %0d destination %0d: %0d cells left, %0d expected, from place %0d as%s, expected%s",
+                           src, dest, seen.size(), want.size(), from, list_text(seen[from:from + 11]),
+                           list_text(want[from:from + 11])));
   endfunction
 
   function automatic void lose_in_flight();
@@ -680,8 +693,12 @@ module hanley_ars_tb;
     end
 
     // A core reset loses every cell inside the design
-    if (obs.rst && !reset_seen) lose_in_flight();
+    if (obs.rst && !reset_seen) begin
+      lose_in_flight();
+      busy_at_reset = $countones(obs.tx_valid);
+    end
     reset_seen = obs.rst;
+    for (int l = 0; l < ALL_LINKS; l++) if (obs.rx_first[l] && !obs.rx_valid[l]) code_last[l] = cycle;
 
     // First transfers after cycle S
     if (obs.rst) begin
@@ -877,7 +894,8 @@ module hanley_ars_tb;
     rst_core_n = 1'b0;
     wait_cycles(cycles);
     #0.1;
-    rst_core_n = 1'b1;
+    rst_core_n  = 1'b1;
+    released_at = cycle;
   endtask
 
   // Receive traffic on the slices from first_slice up
@@ -1297,7 +1315,159 @@ module hanley_ars_tb;
     drain(6000);
     long_stall_with_gap();
     drain(2000);
+    spare_for_late_credit();
+    spare_kept_by_cut();
+    order_under_stalls();
+    drain(2000);
     check_counters();
+  endtask
+
+  // Waits until the partners of the given links of slice s have used every
+  // credit and still hold cells, which leaves the slot pool empty
+  task automatic wait_pool_used(int s, int first, int last);
+    int still;
+    int waited;
+    still  = 0;
+    waited = 0;
+    while (still < 40) begin
+      bit settled;
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        string list;
+        list = "";
+        for (int L = first; L <= last; L++)
+          list = {list, $sformatf(" link %0d %0d credits %0d queued", s*LINKS + L, partner[s*LINKS + L].credits,
+                                  partner[s*LINKS + L].backlog())};
+        bench_fail($sformatf("slice %0d never used up its slot pool:%s", s, list));
+      end
+      settled = 1;
+      for (int L = first; L <= last; L++)
+        if (partner[s*LINKS + L].credits != 0 || partner[s*LINKS + L].sending ||
+            partner[s*LINKS + L].backlog() == 0)
+          settled = 0;
+      still = settled ? still + 1 : 0;
+    end
+  endtask
+
+  task automatic wait_partner_idle(int l);
+    for (int w = 0; partner[l].backlog() != 0; w++) begin
+      if (w > 400) bench_fail($sformatf("link %0d never sent its cells", l));
+      wait_cycles(1);
+    end
+  endtask
+
+  // Slice 2 with dev_out2 stalled and the slot pool empty. Links 0 to 4
+  // and 7 are idle, link 4 down to one credit. Link 4 starts cell A in T
+  // on that credit, link 7's partner restarts in T+4 and returns its four
+  // credits, links 0 to 3 start cells in T+5, and link 4 is granted a
+  // credit in T+6, while A is in its last beats. Link 4 needs a spare in
+  // T+7 and T+8, when links 0 to 3 and then link 5 need spares too, and B
+  // follows A back to back on the new credit.
+  task automatic spare_for_late_credit();
+    localparam int S    = 2;
+    localparam int SRC  = 320;
+    localparam int DEST = 70;
+    int base;
+    int start;
+    announce("backpressure/spare_for_late_credit");
+    base = S * LINKS;
+    for (int L = 0; L < 7; L++) watch_flow(SRC + L, DEST);
+    sink[S].stall_from = cycle + 1;
+    sink[S].stall_to   = 1 << 30;
+    flow_cells(base + 5, SRC + 5, DEST, 0, 39, 0);
+    flow_cells(base + 6, SRC + 6, DEST, 0, 39, 0);
+    wait_pool_used(S, 5, 6);
+    flow_cells(base + 4, SRC + 4, DEST, 0, 2, 0);
+    wait_partner_idle(base + 4);
+    wait_cycles(20);
+    if (partner[base + 4].credits != 1) bench_fail($sformatf("link %0d holds %0d credits before cell A, not one",
+                                                             base + 4, partner[base + 4].credits));
+
+    start = cycle + 10;
+    send_rx(base + 4, make_rx_cell(SRC + 4, DEST, 3, 0, 0, 0, 0), start - cycle);
+    send_rx(base + 4, make_rx_cell(SRC + 4, DEST, 4, 0, 0, 0, 0), 0);
+    for (int L = 0; L < 4; L++) send_rx(base + L, make_rx_cell(SRC + L, DEST, 0, 1, 0, 0, 0), start + 5 - cycle);
+    partner[base + 7].restart_for = 2;
+    partner[base + 7].restart_at  = start + 4;
+    wait_cycles(100);
+    sink[S].stall_to = cycle;
+    wait_quiet(S, 3000);
+    for (int L = 0; L < 4; L++) expect_order(SRC + L, DEST, '{0});
+    expect_order(SRC + 4, DEST, span(0, 4));
+    expect_order(SRC + 5, DEST, span(0, 39));
+    expect_order(SRC + 6, DEST, span(0, 39));
+  endtask
+
+  // Slice 3 with dev_out3 stalled and the slot pool empty, links 0 to 6
+  // holding no credit and link 7 two. Link 7 sends cell A and cuts it at
+  // beat 5 with the first beat of B, on its last credit. The cut returns a
+  // slot to the pool, whose credit goes to another link with the free map
+  // otherwise empty, so link 7's spare must come back with it.
+  task automatic spare_kept_by_cut();
+    localparam int S    = 3;
+    localparam int SRC  = 330;
+    localparam int DEST = 71;
+    int base;
+    announce("backpressure/spare_kept_by_cut");
+    base = S * LINKS;
+    for (int L = 0; L < LINKS + 3; L++) watch_flow(SRC + L, DEST);
+    sink[S].stall_from = cycle + 1;
+    sink[S].stall_to   = 1 << 30;
+    for (int L = 0; L < 7; L++) flow_cells(base + L, SRC + L, DEST, 0, 15, 0);
+    wait_pool_used(S, 0, 6);
+    flow_cells(base + 7, SRC + 7, DEST, 0, 1, 0);
+    wait_partner_idle(base + 7);
+    wait_cycles(20);
+    if (partner[base + 7].credits != 2) bench_fail($sformatf("link %0d holds %0d credits before the cut, not two",
+                                                             base + 7, partner[base + 7].credits));
+    partner[base + 7].cut_at = 5;
+    send_rx(base + 7, make_rx_cell(SRC + 8, DEST, 0, 1, 0, 0, 0), 0);
+    send_rx(base + 7, make_rx_cell(SRC + 9, DEST, 0, 1, 0, 0, 0), 0);
+    wait_partner_idle(base + 7);
+    if (partner[base + 7].cut_at != 0) bench_fail("link 7 of slice 3 never cut its cell");
+    wait_cycles(100);
+    sink[S].stall_to = cycle;
+    wait_quiet(S, 3000);
+    for (int L = 0; L < 7; L++) expect_order(SRC + L, DEST, span(0, 15));
+    expect_order(SRC + 7, DEST, span(0, 1));
+    if (departed[flow_key(SRC + 8, DEST)].size() != 0) bench_fail("the cell cut on link 7 of slice 3 came out");
+    expect_order(SRC + 9, DEST, '{0});
+  endtask
+
+  // One source on each slice, cell j on link j mod 8 and due in cycle
+  // t0 + j, while dev_out stalls in bursts. Each slot freed during a
+  // stall must not go to the same low links every time, or cells wait
+  // behind the higher links' cells until the hold cap flushes past them.
+  task automatic order_under_stalls();
+    localparam int SRC   = 73;
+    localparam int DEST  = 80;
+    localparam int CELLS = 800;
+    engine_counts_t counts [SLICES];
+    int             start_at;
+    announce("backpressure/order_under_stalls");
+    for (int s = 0; s < SLICES; s++) begin
+      watch_flow(SRC, DEST + s);
+      counts[s] = model_engine_counts(s);
+    end
+    start_at = cycle + 4;
+    for (int j = 0; j < CELLS; j++)
+      for (int s = 0; s < SLICES; s++)
+        send_rx(s*LINKS + j % LINKS, make_rx_cell(SRC, DEST + s, j, j == 0, 0, 0, 0), start_at + j - cycle);
+    sink[0].rate = 500;
+    sink[1].rate = 300;
+    for (int t = 0; t < CELLS + 400; t += 200) begin
+      sink[2].stall_from = start_at + t;
+      sink[2].stall_to   = start_at + t + 20 + 8 * (t % 23);
+      sink[3].stall_from = start_at + t + 60;
+      sink[3].stall_to   = start_at + t + 180;
+      wait_cycles(200);
+    end
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 4000);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_order(SRC, DEST + s, span(0, CELLS - 1));
+      expect_counts($sformatf("order under stalls on slice %0d", s), counts[s], 0, 0, 0, s);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -3321,6 +3491,8 @@ module hanley_ars_tb;
       end
       core_reset(length);
     join
+    if (busy_at_reset < 8)
+      bench_fail($sformatf("only %0d links were sending when the core reset fell", busy_at_reset));
     wait_open();
     first_cycle_ports();
   endtask
@@ -3341,6 +3513,7 @@ module hanley_ars_tb;
   task automatic run_core_reset();
     max_cycles = 40000;
     power_up();
+    read_meets_core_reset();
     tx_on = 1;
     for (int i = 0; i < PORTS; i++) sink[i].rate = 900;
     start_receive(0, 12, 900, 3, 0);
@@ -3354,6 +3527,7 @@ module hanley_ars_tb;
     drain(4000);
     check_counters();
     one_partner_restarts();
+    restart_code_through_start();
   endtask
 
   // The block alone stays in reset for 500 cycles in mid-traffic while the
@@ -3416,6 +3590,98 @@ module hanley_ars_tb;
     if (link_cells[3] == sent_before) bench_fail("link 3 sent no cell after its partner restarted");
     wait_cycles(60);
     check_credits_settled();
+  endtask
+
+  // The partner of link 0 of every slice sends the restart code from the
+  // core reset through cycle S, as a second device released a cycle later
+  // would, and the other partners end theirs at S-20. Link 0 is passed
+  // over in S and S+1, so its first pulse comes in S+3 or later. Ten cells
+  // then follow on every link while dev_out stalls for 800 cycles, and a
+  // pulse that the partner counts but the slice does not would drop one.
+  task automatic restart_code_through_start();
+    localparam int SRC  = 340;
+    localparam int DEST = 72;
+    int          start_delay;
+    int          last_code;
+    logic [31:0] drops;
+    cell_t       cut;
+    announce("core_reset/restart_code_through_start");
+    start_delay = models.primary().start_cycle - released_at;
+    fork
+      core_reset(20);
+      begin
+        wait_cycles(2);
+        for (int l = 0; l < ALL_LINKS; l++) void'(partner[l].restart(1000, cut));
+      end
+    join
+    last_code = released_at + start_delay;
+    for (int l = 0; l < ALL_LINKS; l++)
+      partner[l].restart_left = last_code - ((l % LINKS == 0) ? 0 : 20) - cycle;
+    wait_open();
+    for (int l = 0; l < ALL_LINKS; l++)
+      if (code_last[l] != models.primary().start_cycle - ((l % LINKS == 0) ? 0 : 20))
+        bench_fail($sformatf("link %0d: the partner's restart code ended in cycle %0d, S is %0d", l, code_last[l],
+                             models.primary().start_cycle));
+
+    for (int i = 0; i < PORTS; i++) begin
+      sink[i].stall_from = cycle;
+      sink[i].stall_to   = cycle + 800;
+    end
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      watch_flow(SRC + l, DEST);
+      flow_cells(l, SRC + l, DEST, 0, 9, 0);
+    end
+    wait_cycles(60);
+    for (int s = 0; s < SLICES; s++)
+      if (first_credit[s*LINKS] < models.primary().start_cycle + 3)
+        bench_fail($sformatf("link %0d: first receive credit in cycle %0d, S is %0d", s*LINKS, first_credit[s*LINKS],
+                             models.primary().start_cycle));
+    wait_cycles(800);
+    for (int s = 0; s < SLICES; s++) wait_quiet(s, 2000);
+    for (int l = 0; l < ALL_LINKS; l++) expect_order(SRC + l, DEST, span(0, 9));
+    for (int s = 0; s < SLICES; s++) begin
+      ring_access(s + 1, 0, SL_RX_DROPS, 0, drops);
+      if (drops != 0) bench_fail($sformatf("slice %0d counted %0d receive drops", s, drops));
+    end
+  endtask
+
+  // A read of HOLD_TIMEOUT on slice 1 meets a core reset of six cycles
+  // that falls in one of the cycles after the node's acknowledge, so that
+  // the read is performed before the reset and again after it while the
+  // ring side waits for the acknowledge. The response must carry the value
+  // written before the reset or the reset value.
+  task automatic read_meets_core_reset();
+    announce("core_reset/read_meets_core_reset");
+    for (int k = 27; k <= 30; k++) begin
+      logic [31:0] written;
+      logic [31:0] reset_value;
+      logic [31:0] value;
+      bit          got;
+      written = 600 + k;
+      ring_write(2, SL_HOLD_TIMEOUT, written);
+      while (ring_busy) @(posedge clk_core);
+      ring_busy  = 1;
+      ring_track = 0;
+      ring_node  = 2;
+      ring_addr  = SL_HOLD_TIMEOUT;
+      u_ring.send({5'b00000, 3'd2}, 8'(SL_HOLD_TIMEOUT), 0);
+      fork
+        begin
+          wait_cycles(k);
+          core_reset(6);
+        end
+        u_ring.wait_response(200, got);
+      join
+      if (!got) bench_fail("no ring response to a read that met a core reset");
+      wait_open();
+      value = {u_ring.response[5], u_ring.response[4], u_ring.response[3], u_ring.response[2]};
+      void'(models.primary().read_register(2, SL_HOLD_TIMEOUT, reset_value));
+      $display("case core_reset/read_meets_core_reset: reset %0d cycles after the frame, read %0d", k, value);
+      if (value != written && value != reset_value)
+        bench_fail($sformatf("HOLD_TIMEOUT read across a core reset %0d cycles after the frame gave %h, not %h or %h", k,
+                             value, written, reset_value));
+      ring_busy = 0;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -3582,6 +3848,7 @@ module hanley_ars_tb;
       rx_link_pause[l] = 0;
       first_credit[l]  = -1;
       first_beat[l]    = -1;
+      code_last[l]     = -1;
     end
     for (int i = 0; i < PORTS; i++) begin
       source[i]  = new(i);
@@ -3614,6 +3881,8 @@ module hanley_ars_tb;
     cycle             = 0;
     reset_seen        = 0;
     reset_edges       = 0;
+    busy_at_reset     = 0;
+    released_at       = 0;
     next_tag          = 32'h0100_0000;
     finishing         = 0;
     tx_out            = 0;
