@@ -88,6 +88,30 @@ $(BENCH_DIR)/contexts_%/obj/hanley_ars_tb: $(BENCH_RTL) $(BENCH_SV) $(BENCH_CELL
 	  $(filter-out rtl/slice/ars_rx_reorder.sv,$(BENCH_RTL)) $(BENCH_DIR)/contexts_$*/ars_rx_reorder.sv $(BENCH_SV))
 
 # ---------------------------------------------------------------------------
+# Ring node responses held while the ring side loads them
+# ---------------------------------------------------------------------------
+
+# The core reset run again with a checker bound into every ring node, which
+# the sign-off's bench may not do, since it reaches inside the design. The
+# simulator shows no metastable bit, so the checker watches the core side's
+# response for a change while the ring side may load it.
+NODE_HOLD_DIR := $(BENCH_DIR)/node_hold
+NODE_HOLD_BIN := $(NODE_HOLD_DIR)/obj/hanley_ars_tb
+
+.PHONY: bench-node-hold
+
+bench-node-hold: $(NODE_HOLD_BIN)
+	@fail=0; log=$(NODE_HOLD_DIR)/core_reset.log; \
+	$(NODE_HOLD_BIN) +test=core_reset +period_ns=1.25 > $$log 2>&1; \
+	echo "node hold: core_reset"; \
+	$(call bench_verdict,$$log); \
+	exit $$fail
+
+$(NODE_HOLD_BIN): $(BENCH_RTL) $(BENCH_SV) $(BENCH_CELLS) tb/ars_node_hold_check.sv tb/bench.mk
+	mkdir -p $(NODE_HOLD_DIR)
+	$(call bench_compile,$(NODE_HOLD_DIR),$(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SV) tb/ars_node_hold_check.sv)
+
+# ---------------------------------------------------------------------------
 # Register files whose read data does not hold
 # ---------------------------------------------------------------------------
 

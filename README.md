@@ -259,7 +259,9 @@ section 2):
     make views
 
 Other targets: `make bench` (all testbench runs), `make bench-contexts`
-(the workload at 64 and 96 reorder contexts), `make model` (Murphi),
+(the workload at 64 and 96 reorder contexts), `make bench-node-hold`
+(the core reset run with a checker in every ring node that the response
+holds while the ring side may load it), `make model` (Murphi),
 `make route-slice`, `make route-top`, `make views-slice` and
 `make views-top` (hand-off views: LEF, Liberty at each corner, netlist,
 parasitics, constraints and GDS), `make checks` (the project's own
