@@ -233,6 +233,7 @@ package ars_model_pkg;
     int          outstanding_hist [3][ALL_LINKS];
     bit          pulse_hist [3][ALL_LINKS];
     bit          restart_hist [3][ALL_LINKS];
+    int          grant_last [SLICES];
 
     queue_op_t   header_wait [SLICES][$];
     queue_op_t   header_queue [SLICES][$];
@@ -463,6 +464,7 @@ package ars_model_pkg;
         egress_read_valid[s] = 0;
         egress_wait[s]       = 0;
         egress_credit[s]     = EGRESS_CREDITS;
+        grant_last[s]        = LINKS - 1;
         egress_credit_back[s].delete();
         expect_out[s].delete();
         early_out[s].delete();
@@ -591,6 +593,7 @@ package ars_model_pkg;
         if (!was_reset) return;
         if (!o.in_ready[0]) begin
           check_closed(o);
+          shift_codes(o);
           return;
         end
         open        = 1;
@@ -615,6 +618,14 @@ package ars_model_pkg;
       for (int l = 0; l < ALL_LINKS; l++)
         if (o.tx_data[l] != '0)
           fail($sformatf("link %0d: lnk_tx_data %h with lnk_tx_valid low before cycle S", l, o.tx_data[l]));
+    endfunction
+
+    // The receive side sees restart codes before cycle S, and a code in
+    // S-1 passes its link over in S. Other beats before S are ignored.
+    function void shift_codes(ars_obs o);
+      for (int h = 2; h > 0; h--)
+        for (int l = 0; l < ALL_LINKS; l++) restart_hist[h][l] = restart_hist[h-1][l];
+      for (int l = 0; l < ALL_LINKS; l++) restart_hist[0][l] = o.rx_first[l] && !o.rx_valid[l];
     endfunction
 
     function void run_cycle(ars_obs o);
@@ -1228,16 +1239,19 @@ package ars_model_pkg;
       return count;
     endfunction
 
-    // A credit goes to the link with the fewest outstanding, lowest index on
-    // ties, among links below the cap and not sending the restart code. A
-    // pulse in cycle n was granted in cycle n-1 on the counts at the start of
-    // that cycle, which hold every earlier pulse and the first beats and
-    // restart codes on lnk_rx up to cycle n-3. A pulse in n-2 is left out when
-    // the code in n-3 took it back. The receive side sees the code of cycle
-    // n-2 in the grant cycle, and that link is passed over.
+    // A credit goes to the link with the fewest outstanding among links below
+    // the cap and not sending the restart code. Ties go to the first such
+    // link counting from the one after the last grant's, link 7 after reset.
+    // A pulse in cycle n was granted in cycle n-1 on the counts at the start
+    // of that cycle, which hold every earlier pulse and the first beats and
+    // restart codes on lnk_rx up to cycle n-3. A pulse in n-2 is left out
+    // when the code in n-3 took it back. The receive side sees the code of
+    // cycle n-2 in the grant cycle, and that link is passed over, from the
+    // code in S-1 on.
     function void check_credit_choice(int l, ars_obs o);
       int s;
       int own;
+      int rank [LINKS];
       bit fits;
       int view [LINKS];
       bit skip [LINKS];
@@ -1248,17 +1262,20 @@ package ars_model_pkg;
         m       = s*LINKS + L;
         view[L] = outstanding_hist[2][m] + (pulse_hist[1][m] && !restart_hist[2][m]) + pulse_hist[0][m];
         skip[L] = restart_hist[1][m];
+        rank[L] = (L - grant_last[s] - 1 + LINKS) % LINKS;
       end
 
       fits = !skip[own] && view[own] < CREDIT_CAP;
       for (int L = 0; L < LINKS && fits; L++) begin
         if (L == own || skip[L] || view[L] >= CREDIT_CAP) continue;
-        if (view[L] < view[own] || (view[L] == view[own] && L < own)) fits = 0;
+        if (view[L] < view[own] || (view[L] == view[own] && rank[L] < rank[own])) fits = 0;
       end
       if (!fits)
-        fail($sformatf("link %0d got a receive credit but did not have the fewest outstanding when it was granted (%0d %0d %0d %0d %0d %0d %0d %0d, restart %b)",
+        fail($sformatf("link %0d got a receive credit but was not first by the grant rule (outstanding %0d %0d %0d %0d %0d %0d %0d %0d, restart %b, last grant on link %0d)",
                        l, view[0], view[1], view[2], view[3], view[4], view[5], view[6], view[7],
-                       {skip[7], skip[6], skip[5], skip[4], skip[3], skip[2], skip[1], skip[0]}));
+                       {skip[7], skip[6], skip[5], skip[4], skip[3], skip[2], skip[1], skip[0]},
+                       s*LINKS + grant_last[s]));
+      grant_last[s] = own;
     endfunction
 
     // ========================================================================
