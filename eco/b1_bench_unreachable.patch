@@ -4,7 +4,7 @@
 
 --- a/tb/hanley_ars_tb.sv
 +++ b/tb/hanley_ars_tb.sv
-@@ -364,6 +364,7 @@ module hanley_ars_tb;
+@@ -367,6 +367,7 @@ module hanley_ars_tb;
        if (latency > worst_latency) worst_latency = latency;
        latency_cells++;
      end
@@ -12,7 +12,7 @@
      cell_kind.delete(tag);
      cell_port.delete(tag);
      cell_born.delete(tag);
-@@ -3154,6 +3155,366 @@ module hanley_ars_tb;
+@@ -3324,6 +3325,366 @@ module hanley_ars_tb;
               models.primary().ager_read_races);
    endtask
  
@@ -379,7 +379,7 @@
    // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -3675,6 +4036,7 @@ module hanley_ars_tb;
+@@ -3944,6 +4305,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();

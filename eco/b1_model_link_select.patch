@@ -33,7 +33,7 @@
  
      bit          s2_last_valid [SLICES];
      int          s2_last_dest  [SLICES];
-@@ -751,6 +764,7 @@ package ars_model_pkg;
+@@ -765,6 +778,7 @@ package ars_model_pkg;
      function void slice_decide(int s, int k);
        bit          used [4];
        logic [7:0]  excluded;
@@ -41,7 +41,7 @@
        int          d;
  
        for (int m = 0; m < 4; m++) used[m] = 0;
-@@ -761,6 +775,7 @@ package ars_model_pkg;
+@@ -775,6 +789,7 @@ package ars_model_pkg;
          int best;
          int best_value;
          excluded = s3_new[s] ? s3[s].excluded : ~link_enable_prev1[s];
@@ -49,7 +49,7 @@
          s3_new[s] = 0;
          best       = -1;
          best_value = 1 << 30;
-@@ -778,6 +793,20 @@ package ars_model_pkg;
+@@ -792,6 +807,20 @@ package ars_model_pkg;
          if (best >= 0) begin
            link_job_t job;
            int        start;
@@ -70,7 +70,7 @@
            start                 = (cyc + 2 > earliest[s][best]) ? cyc + 2 : earliest[s][best];
            job.data              = s3[s].data;
            job.start             = start;
-@@ -838,11 +867,18 @@ package ars_model_pkg;
+@@ -852,11 +881,18 @@ package ars_model_pkg;
  
        for (int m = 0; m < 4; m++) load_port_used[s][m] = used[m];
  
@@ -92,7 +92,7 @@
          s2_new[s] = 0;
        end
  
-@@ -1808,6 +1844,7 @@ package ars_model_pkg;
+@@ -1828,6 +1864,7 @@ package ars_model_pkg;
          c.row      = '0;
          c.aged     = '0;
          c.excluded = '0;

@@ -4,7 +4,7 @@
 
 --- a/tb/hanley_ars_tb.sv
 +++ b/tb/hanley_ars_tb.sv
-@@ -264,6 +264,7 @@ module hanley_ars_tb;
+@@ -267,6 +267,7 @@ module hanley_ars_tb;
    // Ring accesses as the core side sees them
    int          ring_seen_sent;
    int          ring_seen_started;
@@ -12,7 +12,7 @@
    bit          ring_track;
    int          ring_node;
    int          ring_addr;
-@@ -465,6 +466,7 @@ module hanley_ars_tb;
+@@ -478,6 +479,7 @@ module hanley_ars_tb;
    function automatic void ring_events_before();
      if (u_ring.frames_sent != ring_seen_sent) begin
        ring_seen_sent = u_ring.frames_sent;
@@ -20,7 +20,7 @@
        if (ring_track && !models.window_open) models.open_write(ring_node, ring_addr, ring_data);
        void'(models.primary().read_register(ring_node, ring_addr, ring_low));
      end
-@@ -732,7 +734,7 @@ module hanley_ars_tb;
+@@ -749,7 +751,7 @@ module hanley_ars_tb;
  
    function automatic bit model_register(int node, int addr);
      if (node == 0) return addr == TOP_EPOCH_LENGTH;
@@ -29,7 +29,7 @@
             addr == SL_HOLD_TIMEOUT || addr == SL_IDLE_TIMEOUT;
    endfunction
  
-@@ -808,6 +810,13 @@ module hanley_ars_tb;
+@@ -825,6 +827,13 @@ module hanley_ars_tb;
          bench_fail($sformatf("SCRATCH reads %h, expected %h", value, scratch));
        scratch = value;
      end
@@ -43,7 +43,7 @@
      else if (model_register(node, addr)) begin
        // Candidates that differ only in when an earlier write landed are
        // settled by the value read
-@@ -3515,6 +3524,280 @@ module hanley_ars_tb;
+@@ -3685,6 +3694,280 @@ module hanley_ars_tb;
      check_counters();
    endtask
  
@@ -324,7 +324,7 @@
    // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -4037,6 +4320,7 @@ module hanley_ars_tb;
+@@ -4306,6 +4589,7 @@ module hanley_ars_tb;
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
        "unreachable":  run_unreachable();

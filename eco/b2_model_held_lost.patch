@@ -13,7 +13,7 @@
      int unsigned ager_races    [SLICES];
      int unsigned ager_read_races;
      int unsigned empty_expiries;
-@@ -390,6 +392,8 @@ package ars_model_pkg;
+@@ -391,6 +393,8 @@ package ars_model_pkg;
          flushes[s]            = 0;
          timeouts[s]           = 0;
          late_cells[s]         = 0;
@@ -22,7 +22,7 @@
          ager_races[s]         = 0;
          ager_read_races       = 0;
          empty_expiries        = 0;
-@@ -513,6 +517,8 @@ package ars_model_pkg;
+@@ -515,6 +519,8 @@ package ars_model_pkg;
        end
        s = node - 1;
        case (addr)
@@ -31,7 +31,7 @@
          SL_LINK_ENABLE:  link_enable[s] = data[7:0];
          SL_EPOCH_LENGTH: slice_epoch_length[s] = (data[15:0] < MIN_EPOCH) ? MIN_EPOCH : int'(data[15:0]);
          SL_HOLD_TIMEOUT: hold_timeout[s] = (data[11:0] == 0) ? 1 : int'(data[11:0]);
-@@ -551,6 +557,7 @@ package ars_model_pkg;
+@@ -553,6 +559,7 @@ package ars_model_pkg;
          SL_STATUS: begin
            value[0] = open;
            value[1] = !open || (link_enable_prev1[s] == 0);
@@ -39,7 +39,7 @@
          end
          SL_LINK_ENABLE:  value = link_enable[s];
          SL_EPOCH_LENGTH: value = slice_epoch_length[s];
-@@ -567,6 +574,15 @@ package ars_model_pkg;
+@@ -569,6 +576,15 @@ package ars_model_pkg;
        return 1;
      endfunction
  
@@ -55,7 +55,7 @@
      // ========================================================================
      // Landing probes
      // ========================================================================
-@@ -1503,6 +1519,8 @@ package ars_model_pkg;
+@@ -1523,6 +1539,8 @@ package ars_model_pkg;
        if (expired && ctx_count[s][c] != 0) begin
          request_release(s, c, 1);
          timeouts[s]++;
@@ -64,7 +64,7 @@
          return;
        end
        if (ctx_count[s][c] != 0) expiries_restarted[s]++;
-@@ -1966,6 +1984,8 @@ package ars_model_pkg;
+@@ -1986,6 +2004,8 @@ package ars_model_pkg;
          mix({link_enable[s], link_enable_prev1[s], link_enable_prev2[s]});
          mix(hold_timeout[s]);
          mix(idle_timeout[s]);
@@ -73,7 +73,7 @@
          mix(top_credit[s]);
          mix(top_credit_back[s].size());
          mix(slot_free_at[s].size());
-@@ -2110,6 +2130,19 @@ package ars_model_pkg;
+@@ -2130,6 +2150,19 @@ package ars_model_pkg;
        merge();
      endfunction
  
