@@ -54,7 +54,7 @@
       "+test=protocol",
       "+test=contexts",
       "+test=overtaking",
-      "+test=unreachable"
+      "+test=stepping_b"
     ]
   },
   "spec": "doc/interface.rst",

@@ -347,7 +347,7 @@
 +
 +  task automatic run_unreachable();
 +    // +case=NAME runs one case alone, with the reports that it needs
-+    max_cycles = 30000;
++    max_cycles = cycle + 30000;
 +    void'($value$plusargs("case=%s", only_case));
 +    power_up();
 +    foreach (models.cands[i])

@@ -310,7 +310,7 @@
 +
 +  task automatic run_held_lost();
 +    // +case=NAME runs one case alone
-+    max_cycles = 45000;
++    max_cycles = cycle + 45000;
 +    void'($value$plusargs("case=%s", only_case));
 +    power_up();
 +    if (runs_case("expiry_flushes_held_cells")) flag_set_by_expiry();
@@ -324,11 +324,12 @@
    // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -4306,6 +4589,7 @@ module hanley_ars_tb;
+@@ -4306,6 +4589,8 @@ module hanley_ars_tb;
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
        "unreachable":  run_unreachable();
 +      "held_lost":    run_held_lost();
++      "stepping_b":   begin run_held_lost(); run_unreachable(); end
        default:        bench_fail($sformatf("no run named %s", test));
      endcase
      print_summary();

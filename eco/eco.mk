@@ -8,7 +8,7 @@ ECO_PATCHES    := $(filter-out $(ECO_TB_PATCHES),$(sort $(wildcard eco/*.patch))
 ECO_CASES      := tests/cases/eco
 BENCH_B_DIR    := $(BUILD)/tb_b
 TB_B           := $(BENCH_B_DIR)/tb
-BENCH_RUNS_B   := $(BENCH_RUNS) unreachable held_lost
+BENCH_RUNS_B   := $(BENCH_RUNS) stepping_b
 
 .PHONY: rtl-b lint-b tb-b bench-b eco-cases
 
