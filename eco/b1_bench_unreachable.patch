@@ -12,11 +12,10 @@
      cell_kind.delete(tag);
      cell_port.delete(tag);
      cell_born.delete(tag);
-@@ -3324,6 +3325,366 @@ module hanley_ars_tb;
-              models.primary().ager_read_races);
+@@ -3325,6 +3326,370 @@ module hanley_ars_tb;
    endtask
  
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
 +  // Unreachable destinations: links whose aged load reads 15 are skipped
 +  // unless all eight do
 +  // --------------------------------------------------------------------------
@@ -347,9 +346,13 @@
 +
 +  task automatic run_unreachable();
 +    // +case=NAME runs one case alone, with the reports that it needs
-+    max_cycles = cycle + 30000;
 +    void'($value$plusargs("case=%s", only_case));
 +    power_up();
++    unreachable_cases();
++  endtask
++
++  task automatic unreachable_cases();
++    max_cycles = cycle + 30000;
 +    foreach (models.cands[i])
 +      foreach (CASE_DESTS[j]) models.cands[i].choice_watch[CASE_DESTS[j]] = 1;
 +
@@ -376,10 +379,11 @@
 +    check_counters();
 +  endtask
 +
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -3944,6 +4305,7 @@ module hanley_ars_tb;
+ 
+@@ -3944,6 +4309,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();

@@ -43,11 +43,10 @@
      else if (model_register(node, addr)) begin
        // Candidates that differ only in when an earlier write landed are
        // settled by the value read
-@@ -3685,6 +3694,280 @@ module hanley_ars_tb;
-     check_counters();
+@@ -3690,6 +3699,280 @@ module hanley_ars_tb;
    endtask
  
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
 +  // HELD_LOST: bit 2 of a slice's STATUS, set by an expiry that flushes
 +  // held cells and cleared by writing 1
 +  // --------------------------------------------------------------------------
@@ -321,15 +320,16 @@
 +    check_reorder_counters(0);
 +  endtask
 +
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
-@@ -4306,6 +4589,8 @@ module hanley_ars_tb;
+ 
+@@ -4310,6 +4593,8 @@ module hanley_ars_tb;
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
        "unreachable":  run_unreachable();
 +      "held_lost":    run_held_lost();
-+      "stepping_b":   begin run_held_lost(); run_unreachable(); end
++      "stepping_b":   begin run_held_lost(); unreachable_cases(); end
        default:        bench_fail($sformatf("no run named %s", test));
      endcase
      print_summary();
