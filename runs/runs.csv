@@ -100,3 +100,11 @@ r91,ars_slice,route,5.7,0,11.5,419,0,11279.6,71296
 r91,ars_slice,signoff,17.8,0,11.4,,,,
 r92,hanley_ars,route,-10.2,-339.7,6.3,38,0,18294.1,115992
 r92,hanley_ars,signoff,-5.9,,-0.6,,,,
+r93,ars_slice,route,9.0,0,10.6,374,0,11611.4,74212
+r93,ars_slice,signoff,20.9,0,10.5,,,,
+r94,hanley_ars,route,16.6,0,14.0,27,0,18414.9,116455
+r94,hanley_ars,signoff,16.3,0,13.0,,,,
+r95,hanley_ars,groute,,,,390646,,,
+r96,hanley_ars,groute,,,,498934,,,
+r97,ars_slice_b1,route,-75.1,-382.1,10.6,,0,11611.4,74212
+r97,ars_slice_b2,route,-75.1,-381.9,10.6,,0,11611.4,74212
