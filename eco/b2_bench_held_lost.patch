@@ -43,7 +43,7 @@
      else if (model_register(node, addr)) begin
        // Candidates that differ only in when an earlier write landed are
        // settled by the value read
-@@ -3690,6 +3699,280 @@ module hanley_ars_tb;
+@@ -3690,6 +3699,284 @@ module hanley_ars_tb;
    endtask
  
    // --------------------------------------------------------------------------
@@ -309,9 +309,13 @@
 +
 +  task automatic run_held_lost();
 +    // +case=NAME runs one case alone
-+    max_cycles = cycle + 45000;
 +    void'($value$plusargs("case=%s", only_case));
 +    power_up();
++    held_lost_cases();
++  endtask
++
++  task automatic held_lost_cases();
++    max_cycles = cycle + 45000;
 +    if (runs_case("expiry_flushes_held_cells")) flag_set_by_expiry();
 +    if (runs_case("expiries_without_flush")) flag_kept_clear();
 +    if (runs_case("read_and_clear_at_the_flush")) flag_sweep();
@@ -324,12 +328,12 @@
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
  
-@@ -4310,6 +4593,8 @@ module hanley_ars_tb;
+@@ -4310,6 +4597,8 @@ module hanley_ars_tb;
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
        "unreachable":  run_unreachable();
 +      "held_lost":    run_held_lost();
-+      "stepping_b":   begin run_held_lost(); unreachable_cases(); end
++      "stepping_b":   begin run_unreachable(); held_lost_cases(); end
        default:        bench_fail($sformatf("no run named %s", test));
      endcase
      print_summary();

@@ -43,8 +43,8 @@ include tools/bench_sim.mk
 # The slice's own module gives way to the netlist of B's last change, read
 # with the kit's cell models, in all four slices of the top. The top still
 # reads two modules of the slice's folder. The runs are those that reach
-# the two changes. The bad input is A's netlist, on which B's own run
-# must fail in change 2's cases, which it runs first.
+# the two changes. The bad input is A's netlist, which must fail B's own
+# run, and change 2's cases alone at a read of STATUS.
 GATES_DIR  := $(CHECKS_DIR)/bench_gates
 GATES_RUNS ?= links aging stepping_b
 
@@ -68,8 +68,10 @@ bench-b-gates: $(RTL_B)/.patched $(TB_B)/.patched $(b_last)/6_final.v $(ars_slic
 	  $(call bench_verdict,$(GATES_DIR)/$$run.bench); \
 	done; \
 	$(call gates_files,$(GATES_DIR)/a/files.f,$(ars_slice_results)/6_final.v); \
-	$(call expect_fail,bench_gates_a,STATUS reads,\
+	$(call expect_fail,bench_gates_a,BENCH FAIL,\
 	  $(call GATE_BENCH,$(GATES_DIR)/a/files.f,$(GATES_DIR)/a/cache,stepping_b)) || fail=1; \
+	$(call expect_fail,bench_gates_a_flag,STATUS reads,\
+	  $(call GATE_BENCH,$(GATES_DIR)/a/files.f,$(GATES_DIR)/a/cache,held_lost)) || fail=1; \
 	exit $$fail
 
 # -----------------------------------------------------------------------------
