@@ -81,7 +81,12 @@ which keeps one cell per cycle while a third of the cells are held
 buffer takes the register files' read data only in the cycle after the
 read, since no register file is known to hold it longer. The slice's
 whole sign-off on that RTL (run r84) passed its bench, gate simulation
-from random starts and the mutant check. Each level's
+from random starts and the mutant check. It was lifted once more for
+five mends of the receive side and the resets (the spare-slot hand-out,
+the tie rule of the receive credits, the restart code before cycle *S*,
+the link data in a core reset and the ring node's response) and
+declared again at commit 0aeabf4, whose slice's whole sign-off (run r93)
+passed the same checks. Each level's
 outline, which the flow uses from then on, is given in the following
 table. The slice's is that of 56% utilization. The top's was first
 932.31 x 186.57 um at 5:1, and its strip did not route there (run r33,
