@@ -46,10 +46,17 @@ spare clusters now lie beside the loop. The path shows the cause::
                              -75.1   slack (VIOLATED)
 
 The load-table register file that launches the path is clocked 125 ps
-after the exclude-mask register that captures it. The register files
-hang on leaf buffers of their own, fed from a leaf net of the register
-tree; why that branch arrives so late was not traced. The spare gates of
-change 1 add some 300 ps to the path.
+after the exclude-mask register that captures it. Its clock path, read
+at SS on A's slice alone, shows why::
+
+     65.6  200.6 ^ clkbuf_3_9__f_clk_core/Y (BUFx6f_ASAP7_75t_SL)
+    106.6  307.2 ^ clkbuf_macro_16/Y (BUFx6f_ASAP7_75t_R)
+      4.9  312.1 ^ u_tx.u_table.g_macro[0].u_ram.u_macro/rclk (fakeregfile_128x64)
+
+The register file's own leaf buffer (MACRO_CLOCK_BUFFER, an RVT BUFx6f)
+takes 107 ps to drive its two clock pins, where a register's leaf buffer
+of the SLVT tree takes about 30 ps. The spare gates of change 1 add some
+300 ps to the path.
 
 B's gate-level runs (``make bench-b-gates``, B's slice netlist in all
 four slices) pass links, aging and stepping_b, B's twelfth run, which
@@ -69,6 +76,7 @@ was not found, so change 1's cases run first.
 3. Next
 =======
 
-The register files' clock is to arrive with the registers', which also
-gives A's read paths the 125 ps back. The XOR of B's slice against A's
+The register files' leaf buffers are to be SLVT and strong enough to
+arrive with the registers' leaves, which also gives A's read paths that
+time back. The XOR of B's slice against A's
 was not run on r97.
