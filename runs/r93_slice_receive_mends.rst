@@ -66,7 +66,28 @@ The new spare hand-out is 30 cells deep from the free map, against 16,
 and synthesis estimated the slice's clock met with 2 ps to spare. After
 layout the slice's worst paths are still in the reorder engine.
 
-3. Open
+3. Whole sign-off runs
+======================
+
+The slice's whole run with ``--record`` (``make signoff-slice
+SIGNOFF_FLAGS=--record``, CPUs 0 to 7, 42 min) passed all 28 design
+checks and wrote its figures to runs/signoff.csv. It failed only
+``record``, whose pending row had nothing left to excuse; with the row
+removed, the run again gave::
+
+    SIGNOFF PASS ars_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant check caught 29 of 30 mutants and all 20 in control logic,
+coverage reached 99.9% of lines and 99.8% of branches, and IR drop was
+0.52% (VDD). The top's whole run on r94 (CPUs 0 to 13) passed the 23
+checks that reported, among them slack, electrical, bench, gate
+simulation (22 of 22), coverage, mutants (49 caught, 1 proved
+equivalent, survivor 109 in control logic), LVS, DRC (64 min) and IR
+drop (1.92% VDD, 1.82% VSS). Its constraints audit, in the func and shift
+modes at SS, had not finished after 100 minutes, when the run was
+stopped, so the audit, levels and record checks gave no verdict.
+
+4. Open
 =======
 
 Seven link data registers of ``u_slice2`` stand up to 30.1 ps after the

@@ -14,9 +14,12 @@ before the cell leaves on its egress device port.
 The design is **not signed off**. The current layouts are the slice of
 run r93 and the top of run r94, on the RTL of commit 0aeabf4 with the
 flow of commit 61592cb. The slice's whole sign-off on r93 gives SIGNOFF
-PASS. The top of r94 meets setup (+16.3 ps), hold (+13.0 ps) and the
-electrical limits at sign-off; the rest of its whole sign-off has not
-run on it. Flat timing of both levels passes setup and hold in both
+PASS. The top's whole sign-off on r94 passed each of the 23 checks that
+reported (slack at +16.3 ps setup and +13.0 ps hold, the electrical
+limits, bench, gate simulation, coverage, mutants, LVS, DRC and IR drop
+among them); its constraints audit had not finished after 100 minutes
+when the run was stopped, so the audit, levels and record checks gave no
+verdict. Flat timing of both levels passes setup and hold in both
 modes, and seven port registers of one slice stand 0.1 ps outside the
 plan's 30 ps of the mean clock arrival. What is open stands in
 signoff/pending and below.
@@ -44,11 +47,11 @@ the sign-off's.
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
 | Spare cells | >= 2% of cell area, every site within 25 um | 2.42%, but a site 39.8 um from the nearest cluster (listed open) | 3.42%, 22.6 um | check on r93, r94 |
-| Static IR drop | slice 1%, top 2% | 0.52% (VDD), 0.44% (VSS) | 1.93% (VDD), 1.82% (VSS) | r93, r67 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes | r93, r67 |
-| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,283 | 48,356 | r93, r67 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | r93, CI on 3a1d2e3 |
-| Coverage | 90% of lines and branches | 99.9%, 99.8% | | r93 |
+| Static IR drop | slice 1%, top 2% | 0.52% (VDD), 0.44% (VSS) | 1.92% (VDD), 1.82% (VSS) | r93, r94 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes | r93, r94 |
+| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,283 | 48,126 | r93, r94 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 49 caught, 1 proved equivalent, 1 survivor in control logic | r93, r94 |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% | passes | r93, r94 |
 | Four-state reset, control outputs known | after reset | passes on the RTL and on both levels' routed netlists together | | check on r93, r94 |
 | Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | setup +10.6 ps at SS, hold +10.5 ps at FF; 7 port registers of u_slice2 up to +30.1 ps from the mean at SS, none over at FF | check on r94 |
 
@@ -75,8 +78,10 @@ level and runs the command and the project's own checks.
 
 Open, each listed in signoff/pending with its figure:
 
-- the top's whole sign-off on r94, and with it the levels check: only
-  slack and the electrical limits have run on r94;
+- the top's whole sign-off on r94: its constraints audit (exceptions,
+  clocks, constrained, sdc), levels and record checks gave no verdict,
+  since the audit had not finished after 100 minutes when the run was
+  stopped;
 - the clock arrivals (check on r94): seven link data registers of
   `u_slice2` stand up to +30.1 ps from the whole block's mean at SS,
   against the plan's 30 ps, since each level's registers still spread
@@ -88,11 +93,14 @@ Open, each listed in signoff/pending with its figure:
   in flow/open_targets;
 - the bench's time: the sign-off measured its runs at 54 s together,
   against 40 s;
-- the slice's one surviving mutant of r93 (survivor 23), which makes
+- the surviving mutants: the slice's survivor 23 of r93 makes
   macro 2 of the load table read in every cycle
   (rtl/slice/ars_load_table.sv): every reader takes the table's data
   only in the cycle after a read of its own, so only the macro's power
-  changes and no port can show it. The hold-timer case of the
+  changes and no port can show it. The top's mutant check on r94 left
+  survivor 109 in control logic, the releasing flag of context 0 in
+  slice 3 held at 0 (rtl/slice/ars_rx_context.sv), which still wants a
+  test that fails on it. The hold-timer case of the
   overtaking run cannot see context 0's stop at 4095, since that
   context queues its expiry in the cycle its timer reaches 4095;
 - stepping B: both changes are specified (interface specification,
