@@ -82,7 +82,7 @@ coverage reached 99.9% of lines and 99.8% of branches, and IR drop was
 0.52% (VDD). The top's whole run on r94 (CPUs 0 to 13) passed the 23
 checks that reported, among them slack, electrical, bench, gate
 simulation (22 of 22), coverage, mutants (49 caught, 1 proved
-equivalent, survivor 109 in control logic), LVS, DRC (64 min) and IR
+equivalent, survivor 109 in control logic), LVS, DRC and IR
 drop (1.92% VDD, 1.82% VSS). Its constraints audit, in the func and shift
 modes at SS, had not finished after 100 minutes, when the run was
 stopped, so the audit, levels and record checks gave no verdict.
