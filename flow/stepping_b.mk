@@ -68,7 +68,7 @@ bench-b-gates: $(RTL_B)/.patched $(TB_B)/.patched $(b_last)/6_final.v $(ars_slic
 	  $(call bench_verdict,$(GATES_DIR)/$$run.bench); \
 	done; \
 	$(call gates_files,$(GATES_DIR)/a/files.f,$(ars_slice_results)/6_final.v); \
-	$(call expect_fail,bench_gates_a,BENCH FAIL,\
+	$(call expect_fail,bench_gates_a,BENCH FAIL: stepping_b,\
 	  $(call GATE_BENCH,$(GATES_DIR)/a/files.f,$(GATES_DIR)/a/cache,stepping_b)) || fail=1; \
 	$(call expect_fail,bench_gates_a_flag,STATUS reads,\
 	  $(call GATE_BENCH,$(GATES_DIR)/a/files.f,$(GATES_DIR)/a/cache,held_lost)) || fail=1; \

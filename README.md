@@ -70,13 +70,14 @@ runs in lockstep, `make bench`), which judges the receive credits by the
 exact grant rule (doc/interface.rst, section 9.2); the register files'
 read data, which the design takes only in the cycle after its read
 (`make bench-regfile`); the constraints of both modes; the flow of both
-levels to GDS; the clock trees of both levels, whose slices now stand on
-the same side of the top's mean at SS and FF (runs/r92_slvt_slice_under_top.rst,
+levels to GDS; the balance of the slices' clock trees against the top's,
+with each slice on the same side of the top's mean at SS and FF (runs/r92_slvt_slice_under_top.rst,
 runs/r93_slice_receive_mends.rst); `make views` and the integration
 notes (doc/integration.rst); and `make signoff`, which rebuilds every
 level and runs the command and the project's own checks.
 
-Open, each listed in signoff/pending with its figure:
+Open (each miss that a check judges stands with its figure in
+signoff/pending, or in flow/open_targets for the floorplan check):
 
 - the top's whole sign-off on r94: its constraints audit (exceptions,
   clocks, constrained, sdc), levels and record checks gave no verdict,
@@ -91,8 +92,8 @@ Open, each listed in signoff/pending with its figure:
   files, so one site lies 39.8 um from a cluster, against 25 um;
 - the slice's utilization, 63.2% routed against 56% at placement, listed
   in flow/open_targets;
-- the bench's time: the sign-off measured its runs at 54 s together,
-  against 40 s;
+- the bench's time: the slice's whole sign-off on r93 measured its runs
+  at 54 s together, against 40 s;
 - the surviving mutants: the slice's survivor 23 of r93 makes
   macro 2 of the load table read in every cycle
   (rtl/slice/ars_load_table.sv): every reader takes the table's data
