@@ -2218,7 +2218,11 @@ module hanley_ars_tb;
   endfunction
 
   // Every context holds a cell behind a gap and expires; the cell passed
-  // by the expiry then arrives late
+  // by the expiry then arrives late. Context 0 holds last of its group of
+  // eight, so its flush waits in the release queue behind seven others
+  // while its timer stays past the timeout. Only its releasing flag then
+  // keeps a second expiry from counting in TIMEOUTS, which each slice's
+  // counter shows.
   task automatic context_expiries();
     int           timeouts_before [SLICES];
     number_list_t passed [SLICES];
@@ -2229,8 +2233,9 @@ module hanley_ars_tb;
       for (int c = 0; c < CONTEXTS; c++) passed[s].push_back(models.primary().ctx_expect[s][c]);
     end
     for (int c = 0; c < CONTEXTS; c++)
-      for (int s = 0; s < SLICES; s++) hold_in(s, c, 12 * (c / LINKS));
+      for (int s = 0; s < SLICES; s++) hold_in(s, c, 12 * (c / LINKS) + ((c == 0) ? LINKS : 0));
     wait_cycles(12 * (CONTEXTS / LINKS) + 64 + 80);
+    for (int s = 0; s < SLICES; s++) ring_read(s + 1, SL_TIMEOUTS);
     for (int s = 0; s < SLICES; s++) begin
       ars_ref_model m;
       m = models.primary();
