@@ -12,7 +12,7 @@
      cell_kind.delete(tag);
      cell_port.delete(tag);
      cell_born.delete(tag);
-@@ -3325,6 +3326,370 @@ module hanley_ars_tb;
+@@ -3330,6 +3331,370 @@ module hanley_ars_tb;
    endtask
  
    // --------------------------------------------------------------------------
@@ -383,7 +383,7 @@
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
  
-@@ -3944,6 +4309,7 @@ module hanley_ars_tb;
+@@ -3949,6 +4314,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
