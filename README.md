@@ -100,8 +100,9 @@ signoff/pending, or in flow/open_targets for the floorplan check):
   only in the cycle after a read of its own, so only the macro's power
   changes and no port can show it. The top's mutant check on r94 left
   survivor 109 in control logic, the releasing flag of context 0 in
-  slice 3 held at 0 (rtl/slice/ars_rx_context.sv), which still wants a
-  test that fails on it. The hold-timer case of the
+  slice 3 held at 0 (rtl/slice/ars_rx_context.sv). The contexts run now
+  fails on it (the sign-off's mutated design of r94, run alone with that
+  mutant); the top's mutant check has not run again on the new bench. The hold-timer case of the
   overtaking run cannot see context 0's stop at 4095, since that
   context queues its expiry in the cycle its timer reaches 4095;
 - stepping B: both changes are specified (interface specification,
