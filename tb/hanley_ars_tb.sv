@@ -2221,8 +2221,8 @@ module hanley_ars_tb;
   // by the expiry then arrives late. Context 0 holds last of its group of
   // eight, so its flush waits in the release queue behind seven others
   // while its timer stays past the timeout. Only its releasing flag then
-  // keeps a second expiry from counting in TIMEOUTS, which each slice's
-  // counter shows.
+  // keeps a second expiry off it. The cells' order and each slice's
+  // TIMEOUTS are checked after.
   task automatic context_expiries();
     int           timeouts_before [SLICES];
     number_list_t passed [SLICES];

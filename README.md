@@ -102,8 +102,9 @@ signoff/pending, or in flow/open_targets for the floorplan check):
   survivor 109 in control logic, the releasing flag of context 0 in
   slice 3 held at 0 (rtl/slice/ars_rx_context.sv). The contexts run now
   fails on it (the sign-off's mutated design of r94, run alone with that
-  mutant); the top's mutant check has not run again on the new bench. The hold-timer case of the
-  overtaking run cannot see context 0's stop at 4095, since that
+  mutant); the top's mutant check has not run again on the new bench.
+  The same mutant on context 1 is likely to survive. The hold-timer
+  case of the overtaking run cannot see context 0's stop at 4095, since that
   context queues its expiry in the cycle its timer reaches 4095;
 - stepping B: both changes are specified (interface specification,
   section 11) and stand as patches in eco/; all twelve of B's runs pass
