@@ -412,9 +412,14 @@ taken and performed. The core domain is not disturbed.
 A frame taken while the core side of its node is in reset is performed
 once the core leaves reset (registers hold their reset values by then).
 If the core reset arrives while an access is in the handshake, the access
-may be performed once before the reset and once after it. Every register
-write is idempotent, so the outcome is the written value. A read returns
-the value of the first time that it is performed.
+may be performed before the reset and again after it. A write that the
+core side had performed when the reset arrived is performed again once the
+core leaves reset, ahead of any frame taken during the reset, even if its
+response has already left the node. Every register write is idempotent,
+so the outcome is the written value. A read returns the value of the
+first time that it is performed. A ring reset that arrives before the
+core leaves reset cancels the repeated write, as it does at power-up,
+when both resets are asserted.
 
 8. Transmit
 ===========

@@ -82,8 +82,8 @@ reason = "in scan mode the synchronizers' bypass drives the registers from the p
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_node.request", "u_node.ack_core"]
-reason = "request and acknowledge of the ring node's four-phase handshake"
+from   = ["u_node.request", "u_node.ack_core", "u_node.ring_running"]
+reason = "request and acknowledge of the ring node's four-phase handshake, and the ring side's reset state, which clears the core side's repeated-write flag"
 
 [[crossing]]
 scheme = "qualified"

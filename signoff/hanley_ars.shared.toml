@@ -83,8 +83,8 @@ reason = "in scan mode the synchronizers' bypass drives the registers from the p
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.request", "u_ring_node.ack_core"]
-reason = "request and acknowledge of the ring node's four-phase handshake"
+from   = ["u_ring_node.request", "u_ring_node.ack_core", "u_ring_node.ring_running"]
+reason = "request and acknowledge of the ring node's four-phase handshake, and the ring side's reset state, which clears the core side's repeated-write flag"
 
 [[crossing]]
 scheme = "qualified"

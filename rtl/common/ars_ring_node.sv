@@ -188,13 +188,23 @@ module ars_ring_node (
     .out_sync (ack_ring)
   );
 
+  // Ring side out of reset, for the core side's repeated write
+  logic ring_running;
+
+  always_ff @(posedge clk_ring) begin
+    ring_running <= !rst_ring;
+  end
+
   // --------------------------------------------------------------------------
   // Core side
   // --------------------------------------------------------------------------
 
   logic request_core;
+  logic ring_running_core;
   logic start_core;
+  logic repeat_start;
   logic answered;
+  logic rewrite;
 
   // The request synchronizer is left out of the core reset, so that the core
   // side sees the ring side withdraw a request at any time.
@@ -205,19 +215,44 @@ module ars_ring_node (
     .out_sync (request_core)
   );
 
-  assign start_core = request_core && !ack_core && !reg_req;
+  ars_sync_bit u_sync_running (
+    .clk      (clk_core),
+    .rst      (1'b0),
+    .in_async (ring_running),
+    .out_sync (ring_running_core)
+  );
+
+  assign start_core   = request_core && !ack_core && !reg_req && !rewrite;
+  assign repeat_start = rewrite && !reg_req;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       reg_req  <= 1'b0;
       ack_core <= 1'b0;
     end else begin
-      reg_req <= start_core;
-      if (reg_req) begin
+      reg_req <= start_core || repeat_start;
+      if (reg_req && !rewrite) begin
         ack_core <= 1'b1;
       end else if (!request_core) begin
         ack_core <= 1'b0;
       end
+    end
+  end
+
+  // A core reset undoes a write that the core side has already answered,
+  // and the ring side may finish the handshake during the reset. Such a
+  // write is performed again from the core side's copy of its fields once
+  // the reset ends, ahead of the next request and with no acknowledge. The
+  // ring reset clears the flag, which gives it its value at power-up.
+  always_ff @(posedge clk_core) begin
+    if (!ring_running_core) begin
+      rewrite <= 1'b0;
+    end else if (rst_core) begin
+      if (ack_core && reg_write) begin
+        rewrite <= 1'b1;
+      end
+    end else if (reg_req) begin
+      rewrite <= 1'b0;
     end
   end
 
@@ -236,13 +271,13 @@ module ars_ring_node (
   always_ff @(posedge clk_core) begin
     if (!request_core) begin
       answered <= 1'b0;
-    end else if (reg_req) begin
+    end else if (reg_req && !rewrite) begin
       answered <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (reg_req && !answered) begin
+    if (reg_req && !answered && !rewrite) begin
       error_core <= reg_error;
       if (reg_error) begin
         data_core <= 32'd0;
