@@ -81,8 +81,12 @@ $$($(1)_synth)/$(1).v: $$($(1)_keys)/synth.key $(filter %_slow.lib,$(4))
 $$($(1)_results)/1_2_yosys.v: $$($(1)_synth)/$(1).v
 	@$$(call copy_if_changed,$$<,$$@)
 
-$$($(1)_results)/1_2_yosys.sdc: constraints/$(1).func.sdc
-	@$$(call copy_if_changed,$$<,$$@)
+# The layout reads the functional mode and the level's layout margins, if
+# it has any. The later stages read the same file from the level's folder.
+$$($(1)_results)/1_2_yosys.sdc: constraints/$(1).func.sdc $$(wildcard constraints/$(1).layout.sdc)
+	@mkdir -p $$(dir $$@) && cat $$^ > $$@.new && \
+	  { cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@; }
+	@$$(call copy_if_changed,$$@,$$(call flow_dir,$(1))/layout.sdc)
 
 # Stage keys: the design's settings, the stage's settings and its scripts
 $$($(1)_keys)/%.key: flow-force

@@ -134,8 +134,12 @@ export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/scripts/clock_tree_before.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/scripts/clock_tree_after.tcl
 export MACRO_CLOCK_CELLS      = fakeregfile_*
 export MACRO_CLOCK_PINS       = rclk wclk
-export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
-export FLOW_SDC               = $(SDC_FILE)
+# The register files' leaf buffer is an SLVT one: through the RVT buffer
+# their clock pins stood 264 to 293 ps at SS against the registers' mean
+# of 217 ps, which cost stepping B's exclude-mask paths from the load
+# tables 107 ps.
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_SL
+export FLOW_SDC               = $(FLOW_ROOT)/build/flow/ars_slice/layout.sdc
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/ars_slice.shift.sdc
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1

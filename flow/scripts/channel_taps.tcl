@@ -26,7 +26,7 @@ foreach row [$block getRows] {
     set inst [odb::dbInst_create $block $tap TAP_channel_$added]
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
     dict lappend standing $y $x
     incr added
   }
