@@ -53,8 +53,12 @@ proc link_anchor {inst members} {
   return $anchor
 }
 
-# Chains of hold buffers join one cell at a time, from the band outwards
-global_route -start_incremental
+# Chains of hold buffers join one cell at a time, from the band outwards.
+# Before the first global route there are no routes to mend.
+set band_routed [expr {![info exists ::link_band_before_route]}]
+if {$band_routed} {
+  global_route -start_incremental
+}
 set adopted 0
 set moved 0
 set changed 1
@@ -79,5 +83,7 @@ while {$changed} {
   }
 }
 detailed_placement
-global_route -end_incremental
+if {$band_routed} {
+  global_route -end_incremental
+}
 puts "link_band_keep: $adopted repair cells joined the link band, $moved of them moved into it"
