@@ -12,7 +12,7 @@ ECO_SCRIPTS := flow/scripts/eco_spares.tcl flow/scripts/frozen_cells.tcl flow/sc
 ECO_b1 = ECO_AGED='u_tx.u_select.s3_aged*' ECO_EXCLUDE='u_tx.u_select.s3_exclude*'
 ECO_b2 = ECO_TIMEOUT='u_rx.u_reorder.timeout$$*' ECO_COUNTER='u_regs.timeouts\[0\]*' \
          ECO_REQUEST='u_node.reg_req$$*' ECO_WRITE='u_node.reg_write$$*' \
-         ECO_ANSWERED='u_node.answered$$*' \
+         ECO_ANSWERED='u_node.answered$$*' ECO_REWRITE='u_node.rewrite$$*' \
          ECO_ADDRESS='u_node.reg_addr*' ECO_CLEAR_BIT='u_node.reg_wdata\[2\]*' \
          ECO_RESPONSE='u_node.data_core\[2\]*' ECO_RESET='u_reset_core.u_bypass' \
          ECO_FLAG=u_regs.held_lost

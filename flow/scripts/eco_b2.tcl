@@ -23,7 +23,7 @@ proc register_pin {pattern pin} {
 set variables {}
 foreach {name pattern} [list request $::env(ECO_REQUEST) write_bit $::env(ECO_WRITE) \
                              clear_bit $::env(ECO_CLEAR_BIT) timeout $::env(ECO_TIMEOUT) \
-                             answered $::env(ECO_ANSWERED)] {
+                             answered $::env(ECO_ANSWERED) rewrite $::env(ECO_REWRITE)] {
   lassign [register_pin $pattern QN] inst net
   dict set variables $name [list $inst $net 0]
 }
@@ -33,9 +33,10 @@ dict for {bit entry} [eco_register_bits $::env(ECO_ADDRESS) QN 8] {
 lassign [register_pin $::env(ECO_RESET) Y] inst net
 dict set variables reset [list $inst $net 1]
 
-# The response register takes the read data in the cycle of a read that
-# has not yet been answered, so the flag joins its input for bit 2 only
-# then. A read performed again after a core reset keeps the first response.
+# The response register loads in a request's cycle that is neither
+# answered nor a write repeated after a core reset, so the flag joins its
+# input for bit 2 only in such a cycle of a read. A read performed again
+# after a core reset keeps the first response.
 lassign [register_pin $::env(ECO_RESPONSE) D] response_cell response_net
 
 # The timeout pulse must reach the TIMEOUTS counter through a few gates,
@@ -84,7 +85,7 @@ dict set functions strobe      [list and request write_bit]
 dict set functions upper_zero  [list and {*}$upper]
 dict set functions status      [list and upper_zero {*}[lrange $status 0 2]]
 dict set functions clear       [list and strobe status clear_bit]
-dict set functions status_read [list and request {not write_bit} {not answered} status]
+dict set functions status_read [list and request {not write_bit} {not answered} {not rewrite} status]
 
 # The flop holds the flag itself, as the reference's register does, and
 # its QN gives the complement. The equivalence check pairs registers by
