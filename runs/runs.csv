@@ -108,3 +108,8 @@ r95,hanley_ars,groute,,,,390646,,,
 r96,hanley_ars,groute,,,,498934,,,
 r97,ars_slice_b1,route,-75.1,-382.1,10.6,,0,11611.4,74212
 r97,ars_slice_b2,route,-75.1,-381.9,10.6,,0,11611.4,74212
+r99,ars_slice,route,6.3,0,11.2,661,0,11628.1,74129
+r99,ars_slice_b1,route,6.3,0,11.2,,0,11628.1,74129
+r99,ars_slice_b2,route,6.0,0,11.2,,0,11628.1,74129
+r100,hanley_ars,groute,,,,4036,,,
+r101,hanley_ars,route,3.4,0,14.7,595,0,17976.0,110380
