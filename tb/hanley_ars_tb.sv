@@ -3519,6 +3519,7 @@ module hanley_ars_tb;
     max_cycles = 40000;
     power_up();
     read_meets_core_reset();
+    write_meets_core_reset();
     tx_on = 1;
     for (int i = 0; i < PORTS; i++) sink[i].rate = 900;
     start_receive(0, 12, 900, 3, 0);
@@ -3687,6 +3688,106 @@ module hanley_ars_tb;
                              value, written, reset_value));
       ring_busy = 0;
     end
+  endtask
+
+  // Ring writes to slice 2's IDLE_TIMEOUT and HOLD_TIMEOUT and to the top's
+  // SCRATCH, each met by a core reset of 40 to 120 cycles. The write's
+  // response must carry the data written, and after cycle S the register
+  // must read it.
+  task automatic write_meets_core_reset();
+    int after  [9] = '{2, 3, 4, 6, 7, 9, 11, 12, 13};
+    int length [9] = '{40, 65, 90, 120, 40, 65, 90, 120, 40};
+    int left_in_reset;
+    announce("core_reset/write_meets_core_reset");
+    left_in_reset = 0;
+    for (int i = 0; i < 9; i++) begin
+      int          node;
+      int          addr;
+      int          delay;
+      int          started;
+      int          waited;
+      logic [31:0] written;
+      logic [31:0] value;
+      bit          got;
+      bit          in_reset;
+      string       name;
+      string       when;
+
+      case (i % 3)
+        0: begin
+          node    = 3;
+          addr    = SL_IDLE_TIMEOUT;
+          name    = "slice 2 IDLE_TIMEOUT";
+          written = 192 + i;
+        end
+        1: begin
+          node    = 3;
+          addr    = SL_HOLD_TIMEOUT;
+          name    = "slice 2 HOLD_TIMEOUT";
+          written = 700 + i;
+        end
+        default: begin
+          node    = 0;
+          addr    = TOP_SCRATCH;
+          name    = "SCRATCH";
+          written = 32'h5ca7_0000 + i;
+        end
+      endcase
+
+      // The node performs the write 7 + 8 x hop cycles after the frame at
+      // this ring period, so the reset falls after[i] cycles after it
+      while (ring_busy) @(posedge clk_core);
+      ring_busy  = 1;
+      ring_track = 0;
+      ring_node  = node;
+      ring_addr  = addr;
+      delay      = 5 + 8 * node + after[i];
+      started    = u_ring.responses_started;
+      u_ring.send({5'b00001, 3'(node)}, 8'(addr), written);
+      fork
+        begin
+          wait_cycles(delay);
+          core_reset(length[i]);
+        end
+        u_ring.wait_response(200, got);
+        begin
+          waited = 0;
+          while (u_ring.responses_started == started && waited < 1600) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          in_reset = !rst_core_n;
+        end
+      join
+      if (!got) bench_fail($sformatf("no ring response to a write of %s that met a core reset", name));
+      value = {u_ring.response[5], u_ring.response[4], u_ring.response[3], u_ring.response[2]};
+      if (u_ring.response[0] != 8'h18 || u_ring.response[1] != 8'(addr) || value != written)
+        bench_fail($sformatf("write of %h to %s met by a core reset: response %02h %02h data %h", written, name,
+                             u_ring.response[0], u_ring.response[1], value));
+      when = "after it";
+      if (in_reset) begin
+        when = "in it";
+        left_in_reset++;
+      end
+
+      // Read back after cycle S
+      wait_open();
+      u_ring.send({5'b00000, 3'(node)}, 8'(addr), 0);
+      u_ring.wait_response(200, got);
+      if (!got) bench_fail($sformatf("no ring response to a read of %s", name));
+      value = {u_ring.response[5], u_ring.response[4], u_ring.response[3], u_ring.response[2]};
+      $display("case core_reset/write_meets_core_reset: %s, reset %0d cycles after the frame for %0d cycles, response %s, read %h",
+               name, delay + 1, length[i], when, value);
+      if (u_ring.response[0] != 8'h10 || u_ring.response[1] != 8'(addr) || value != written)
+        bench_fail($sformatf("%s reads %h after a write of %h met a core reset %0d cycles after the frame (response %02h %02h)",
+                             name, value, written, delay + 1, u_ring.response[0], u_ring.response[1]));
+      ring_busy = 0;
+
+      // Model and bench follow the register
+      if (node == 0) scratch = written;
+      else foreach (models.cands[c]) models.cands[c].apply_write(node, addr, written);
+    end
+    if (left_in_reset == 0) bench_fail("no write's response left during its core reset");
   endtask
 
   // --------------------------------------------------------------------------
