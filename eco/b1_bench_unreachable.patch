@@ -383,7 +383,7 @@
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
  
-@@ -4050,6 +4415,7 @@ module hanley_ars_tb;
+@@ -4057,6 +4422,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();

@@ -328,7 +328,7 @@
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
  
-@@ -4416,6 +4703,8 @@ module hanley_ars_tb;
+@@ -4423,6 +4710,8 @@ module hanley_ars_tb;
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
        "unreachable":  run_unreachable();

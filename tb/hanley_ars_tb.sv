@@ -3691,16 +3691,17 @@ module hanley_ars_tb;
   endtask
 
   // Ring writes to slice 2's IDLE_TIMEOUT and HOLD_TIMEOUT and to the top's
-  // SCRATCH, each met by a core reset of 40 to 120 cycles. The write's
-  // response must carry the data written, and after cycle S the register
-  // must read it.
+  // SCRATCH, then one to IDLE_TIMEOUT of each other slice, each met by a
+  // core reset of 40 to 120 cycles. The write's response must carry the
+  // data written, and after cycle S the register must read it.
   task automatic write_meets_core_reset();
-    int after  [9] = '{2, 3, 4, 6, 7, 9, 11, 12, 13};
-    int length [9] = '{40, 65, 90, 120, 40, 65, 90, 120, 40};
+    int after  [12] = '{2, 3, 4, 6, 7, 9, 11, 12, 13, 7, 7, 7};
+    int length [12] = '{40, 65, 90, 120, 40, 65, 90, 120, 40, 65, 65, 65};
+    int other  [3]  = '{1, 2, 4};
     int left_in_reset;
     announce("core_reset/write_meets_core_reset");
     left_in_reset = 0;
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 12; i++) begin
       int          node;
       int          addr;
       int          delay;
@@ -3713,7 +3714,7 @@ module hanley_ars_tb;
       string       name;
       string       when;
 
-      case (i % 3)
+      case (i < 9 ? i % 3 : 3)
         0: begin
           node    = 3;
           addr    = SL_IDLE_TIMEOUT;
@@ -3726,11 +3727,17 @@ module hanley_ars_tb;
           name    = "slice 2 HOLD_TIMEOUT";
           written = 700 + i;
         end
-        default: begin
+        2: begin
           node    = 0;
           addr    = TOP_SCRATCH;
           name    = "SCRATCH";
           written = 32'h5ca7_0000 + i;
+        end
+        default: begin
+          node    = other[i - 9];
+          addr    = SL_IDLE_TIMEOUT;
+          name    = $sformatf("slice %0d IDLE_TIMEOUT", node - 1);
+          written = 192 + i;
         end
       endcase
 
