@@ -86,7 +86,9 @@ five mends of the receive side and the resets (the spare-slot hand-out,
 the tie rule of the receive credits, the restart code before cycle *S*,
 the link data in a core reset and the ring node's response) and
 declared again at commit 0aeabf4, whose slice's whole sign-off (run r93)
-passed the same checks. Each level's
+passed the same checks. It was lifted for the ring node's write repeated
+after a core reset and declared again at commit 16ec91b, whose slice's
+whole sign-off (run r99) passed them too. Each level's
 outline, which the flow uses from then on, is given in the following
 table. The slice's is that of 56% utilization. The top's was first
 932.31 x 186.57 um at 5:1, and its strip did not route there (run r33,

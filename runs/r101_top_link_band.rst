@@ -51,3 +51,40 @@ Cells                              116,455       110,380
 
 The worst setup path ends at an ingress cell register of port 3
 (``g_port[3].u_ingress.u_cell_g1.g_inverted.q_n[482]``).
+
+3. Sign-off
+===========
+
+The top's whole sign-off has not run on r101. Its timing checks ran
+alone (``signoff run signoff/hanley_ars.toml --only
+slack,electrical,parasitics,corners``) and passed::
+
+  PASS  slack        45 of 45 items passed, 1573 s
+  figures: period_ns=1.25 setup_slack_ns=0.006577 hold_slack_ns=0.014349
+
+Its logic and layout checks then ran alone (``--only
+drc,lvs,ir,power,placement,grid,routing,macros,structure,size,equiv,crossings``).
+Size, structure, placement, equivalence, crossings (the ring node's new
+synchronizer among them), grid and macros passed. Routing, DRC, LVS,
+power and IR drop had given no verdict after 37 minutes, with other runs
+beside them, and are unchecked on r101.
+
+4. Flat timing
+==============
+
+``make check-flat`` read both levels' sign-off netlists and parasitics
+(the slice's whole run on r99 and the top's timing run on r101)::
+
+  FLAT func slow setup 4.9 hold 29.1      PASS func slow
+  FLAT func fast setup 268.2 hold 10.6    PASS func fast
+  ARRIVAL func slow clk_core port registers 13031 mean 589.4 worst ... +23.0, 0 over 30 ps
+  ARRIVAL shift slow clk_core port registers 21034 mean 589.4
+          worst u_slice0/u_tx.u_table.g_macro[1].u_ager.row[0]$_SDFF_PP0_ +47.2, 189 over 30 ps
+  FAIL shift slow: clock arrival ... is +47.2 ps from its clock's mean, over 30 ps
+  FLAT shift fast setup 1110.7 hold 10.6  PASS shift fast
+
+Setup and hold pass in both modes at both corners, and the func mode's
+port registers all stand within 30 ps of the mean, where r94 had seven
+at up to +30.1 ps. The shift mode's port registers, which include the
+scan chains' ends, do not: 189 stand over 30 ps at SS. Their paths were
+not read, so the cause is open.

@@ -113,3 +113,5 @@ r99,ars_slice_b1,route,6.3,0,11.2,,0,11628.1,74129
 r99,ars_slice_b2,route,6.0,0,11.2,,0,11628.1,74129
 r100,hanley_ars,groute,,,,4036,,,
 r101,hanley_ars,route,3.4,0,14.7,595,0,17976.0,110380
+r99,ars_slice,signoff,19.2,0,10.6,,,,
+r101,hanley_ars,signoff,6.6,0,14.3,,,,

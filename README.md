@@ -9,26 +9,29 @@ per-destination group loads, drives the 4 x 512-bit ingress crossbar and
 holds the egress buffers. On receive, each slice restores per-source order
 before the cell leaves on its egress device port.
 
-![Routed slice, run r93](runs/r93_slice_routed.png)
+![Routed slice, run r99](runs/r99_slice_routed.png)
 
 The design is **not signed off**. The current layouts are the slice of
-run r93 and the top of run r94, on the RTL of commit 0aeabf4 with the
-flow of commit 61592cb. The slice's whole sign-off on r93 gives SIGNOFF
-PASS. The top's whole sign-off on r94 passed each of the 23 checks that
-reported (slack at +16.3 ps setup and +13.0 ps hold, the electrical
-limits, bench, gate simulation, coverage, mutants, LVS, DRC and IR drop
-among them); its constraints audit had not finished after 100 minutes
-when the run was stopped, so the audit, levels and record checks gave no
-verdict. Flat timing of both levels passes setup and hold in both
-modes, and seven port registers of one slice stand 0.1 ps outside the
-plan's 30 ps of the mean clock arrival. What is open stands in
-signoff/pending and below.
+run r99 and the top of run r101, on the RTL of commit 16ec91b, whose
+ring node performs a write again after a core reset that met its
+handshake. The slice's whole sign-off on r99, recorded in
+runs/signoff.csv, gives SIGNOFF PASS. The top's whole sign-off on r101
+has not run: its constraints audit alone takes some 3.4 hours
+(runs/r81_top_audit.rst), more than was left after the slice's runs, so
+the top's levels check has no verdict. The top's timing checks, its logic
+checks and its placement, grid and macro checks ran alone on r101 and
+pass, and so do its bench, mutant and coverage checks on the testbench
+of commit cd9c646. Its routing, DRC, LVS, power and IR drop checks have
+no verdict on r101. Flat timing of both
+levels passes setup and hold in both modes, but in shift mode 189 port
+registers stand up to +47.2 ps from the mean clock arrival at SS, over
+the plan's 30 ps. What is open stands in signoff/pending and below.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.csv and the records in
-runs/). Runs r93 and r94 were built at commit 61592cb, on the RTL of
-0aeabf4. "bench" is the testbench of commit 182bf7c on that RTL, and
+runs/). Run r99 was built at commit 2dcefae and r101 at 4457197, both on
+the RTL of 16ec91b. "bench" is the testbench of commit 34d8372, and
 "check" is one of the project's own scripts. Every figure rests on the
 register files' typical-only timing model, so timing near them is an
 estimate. Figures of the top from the router are its own extraction, not
@@ -36,24 +39,24 @@ the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +20.9 ps, sign-off | +16.3 ps, sign-off | r93, r94 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +10.5 ps, sign-off | +13.0 ps, sign-off | r93, r94 |
-| Slew, capacitance and fanout | library and SDC limits | pass, sign-off | pass, sign-off | r93, r94 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +19.2 ps, sign-off | +6.6 ps, sign-off timing checks alone | r99, r101 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +10.6 ps, sign-off | +14.3 ps, sign-off timing checks alone | r99, r101 |
+| Slew, capacitance and fanout | library and SDC limits | pass, sign-off | pass, sign-off timing checks alone | r99, r101 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held; 998 transmitting | | bench, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
-| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 63 to 334, shift passes | 288 chains of 63 to 334, shift passes | check on r93, r94 |
-| SLVT share of cells | <= 35% | 3.5% | 5.3% | check on r93, r94 |
-| Utilization with spares | 56% at placement | 63.2% routed, listed open in flow/open_targets | | r93 |
+| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 64 to 334, shift passes | 288 chains of 64 to 334, shift passes | check on r99, r101 |
+| SLVT share of cells | <= 35% | 2.7% | 6.0% | check on r99, r101 |
+| Utilization with spares | 56% at placement | 63.2% routed, listed open in flow/open_targets | | r99 |
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
-| Spare cells | >= 2% of cell area, every site within 25 um | 2.42%, but a site 39.8 um from the nearest cluster (listed open) | 3.42%, 22.6 um | check on r93, r94 |
-| Static IR drop | slice 1%, top 2% | 0.52% (VDD), 0.44% (VSS) | 1.92% (VDD), 1.82% (VSS) | r93, r94 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes | r93, r94 |
-| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,283 | 48,126 | r93, r94 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 49 caught, 1 proved equivalent, 1 survivor in control logic | r93, r94 |
-| Coverage | 90% of lines and branches | 99.9%, 99.8% | passes | r93, r94 |
-| Four-state reset, control outputs known | after reset | passes on the RTL and on both levels' routed netlists together | | check on r93, r94 |
-| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | setup +10.6 ps at SS, hold +10.5 ps at FF; 7 port registers of u_slice2 up to +30.1 ps from the mean at SS, none over at FF | check on r94 |
+| Spare cells | >= 2% of cell area, every site within 25 um | 2.42%, 20.0 um | 3.50%, 22.8 um | check on r99, r101 |
+| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.50% (VSS) | not run on r101 (r94: 1.92% VDD, 1.82% VSS) | r99 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations; DRC and LVS not run on r101 | r99, r101 |
+| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,678 | 48,136 (synthesis log) | r99, r101 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30 (1 proved equivalent), 20 of 20 | r99; top on the bench of cd9c646 |
+| Coverage | 90% of lines and branches | 99.7%, 99.5% | 99.9%, 99.8% | r99; top on the bench of cd9c646 |
+| Four-state reset, control outputs known | after reset | passes on the RTL and on both levels' routed netlists together | | check on r99, r101 |
+| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func setup +4.9 ps at SS, hold +10.6 ps at FF, port registers within +23.0 ps; shift mode passes slack, but 189 port registers stand over 30 ps at SS, worst +47.2 ps (listed open) | check on r99, r101 |
 
 The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2) and
 hanley_ars 932.364 x 204.66 um (190,817.6 um2). The slice synthesizes to
@@ -79,48 +82,53 @@ level and runs the command and the project's own checks.
 Open (each miss that a check judges stands with its figure in
 signoff/pending, or in flow/open_targets for the floorplan check):
 
-- the top's whole sign-off on r94: its constraints audit (exceptions,
-  clocks, constrained, sdc), levels and record checks gave no verdict,
-  since the audit had not finished after 100 minutes when the run was
-  stopped;
-- the clock arrivals (check on r94): seven link data registers of
-  `u_slice2` stand up to +30.1 ps from the whole block's mean at SS,
-  against the plan's 30 ps, since each level's registers still spread
-  over about 95 ps at SS (runs/r93_slice_receive_mends.rst);
-- the slice's spare reach (check on r93): the clock step's legalization
-  moved four lattice clusters out of the channel between the register
-  files, so one site lies 39.8 um from a cluster, against 25 um;
+- the top's whole sign-off on r101, with its constraints audit (sdc,
+  clocks, constrained, exceptions), routing, DRC, LVS, power, IR drop,
+  gate simulation, rtl, levels and record checks, which have no verdict
+  on it;
+- the clock arrivals of flat timing (check on r99 and r101): in shift
+  mode 189 port registers, the scan chains' ends among them, stand over
+  30 ps from the whole block's mean at SS, worst +47.2 ps at a load-table
+  ager register of `u_slice0`, against the plan's 30 ps, while the func
+  mode's stand within +23.0 ps. On r94 only seven func-mode registers
+  stood over it, at up to +30.1 ps, so this figure is worse in shift
+  mode. Its cause has not been read from the paths; the chains are
+  stitched by location, not by clock arrival, and the slice's registers
+  spread over some 70 ps at SS;
 - the slice's utilization, 63.2% routed against 56% at placement, listed
   in flow/open_targets;
-- the bench's time: the slice's whole sign-off on r93 measured its runs
-  at 54 s together, against 40 s;
-- the surviving mutants: the slice's survivor 23 of r93 makes
+- the bench's time: the slice's whole sign-off on r99 measured its runs
+  at 85 s together with the machine loaded by other runs, and r93's at
+  54 s on a quieter one, against 40 s;
+- the surviving mutants: the slice's survivor 23 (r99, as on r93) makes
   macro 2 of the load table read in every cycle
   (rtl/slice/ars_load_table.sv): every reader takes the table's data
   only in the cycle after a read of its own, so only the macro's power
-  changes and no port can show it. The top's mutant check on r94 left
-  survivor 109 in control logic, the releasing flag of context 0 in
-  slice 3 held at 0 (rtl/slice/ars_rx_context.sv). The contexts run now
-  fails on it (the sign-off's mutated design of r94, run alone with that
-  mutant); the top's mutant check has not run again on the new bench.
-  The same mutant on context 1 is likely to survive. The hold-timer
-  case of the overtaking run cannot see context 0's stop at 4095, since that
+  changes and no port can show it. The top's mutant check in CI on
+  34d8372 left survivor 5, the repeated write of slice 1's ring node
+  held off (rtl/common/ars_ring_node.sv); the core reset run now writes
+  to every node's registers across a core reset, and the top's mutant
+  check on the bench of cd9c646 catches all 30 mutants. The top's
+  survivor 109 of r94, the releasing flag of context 0 in slice 3 held
+  at 0 (rtl/slice/ars_rx_context.sv), fails the contexts run (the
+  sign-off's mutated design of r94, run alone with that mutant). The
+  same mutant on context 1 is likely to survive. The hold-timer case of
+  the overtaking run cannot see context 0's stop at 4095, since that
   context queues its expiry in the cycle its timer reaches 4095;
 - stepping B: both changes are specified (interface specification,
   section 11) and stand as patches in eco/; all twelve of B's runs pass
   on B's RTL (`make bench-b`), the twelfth, stepping_b, holding both
-  changes' directed cases. On A's slice of r93 (run r97) both stages
-  route clean from spares alone (62 used, 2,174 left free), and B's
-  slice netlist is proved equal to B's RTL through B's own synthesis
-  (`make equivalence-b`), but change 1 misses setup by 75.1 ps at the
-  exclude-mask registers, on paths from a load-table register file
-  clocked 125 ps after them (runs/r97_eco_b_on_r93.rst). B's gate-level
-  runs pass with B's slice netlist, and A's netlist fails stepping_b and
-  change 2's cases alone (`make bench-b-gates`). Change 2's cases run
-  after change 1's in stepping_b, since in the other order B's netlist
+  changes' directed cases. On A's slice of r99 both stages route clean
+  from spares alone (67 used, 2,169 left free), change 1's exclude-mask
+  registers meet setup by 18.8 ps and change 2's slice by 6.0 ps at the
+  router's extraction, and B's slice netlist is proved equal to B's RTL
+  through B's own synthesis (`make equivalence-b`,
+  runs/r99_slice_ring_rewrite.rst). Change 2's cases run after change
+  1's in stepping_b, since in the other order B's slice netlist of r97
   failed change 1's link_disabled case at gate level, for a reason not
-  found. The XOR against A has not run on r97, B's sign-off
-  configurations have not run, and the release is not started.
+  found. B's gate-level runs and the XOR
+  against A have not run on r99, B's sign-off configurations have not
+  run, and the release is not started.
 
 Known weaknesses: the bench's runs take about 79 s together (`make
 bench` at 182bf7c, four cores), over the 40 s that the sign-off asks
@@ -145,11 +153,15 @@ that the response is one of the outcomes of the specification. The
 credit argument of doc/interface.rst, section 9.2, shows that the link
 that closes a gap always receives a slot, not that the hold cap is never
 reached first: order under stalls rests on the backpressure run's
-order_under_stalls case. If the ring side takes an acknowledge that a
-core reset cuts short and ends the access while the core is still in
-reset, a write performed before the reset is not performed again after
-it, against section 7.3 of the specification; no test covers that
-case.
+order_under_stalls case. The core reset run's write_meets_core_reset
+case places each reset by a count of cycles after the frame, measured
+for the node's latency at the run's ring period, since no port shows the
+cycle in which the node performs a write; a later reset than it allows
+would let the write be lost legitimately and fail the case. The case
+checks only the final value of each register, on slice 2's node and the
+top's, so it does not tell a write performed once after the reset from
+one performed twice. No case checks that a repeated write goes ahead of
+a frame taken during the reset, or that a ring reset cancels it.
 
 ## Layout of the repository
 
