@@ -65,9 +65,14 @@ slack,electrical,parasitics,corners``) and passed::
 Its logic and layout checks then ran alone (``--only
 drc,lvs,ir,power,placement,grid,routing,macros,structure,size,equiv,crossings``).
 Size, structure, placement, equivalence, crossings (the ring node's new
-synchronizer among them), grid and macros passed. Routing, DRC, LVS,
-power and IR drop had given no verdict after 37 minutes, with other runs
-beside them, and are unchecked on r101.
+synchronizer among them), grid, macros, LVS, power and routing passed::
+
+  PASS  lvs          7 of 7 items passed, 2298 s
+  PASS  power        4 of 4 items passed, 2372 s
+  PASS  routing      6 of 6 items passed, 2455 s
+
+DRC and IR drop had given no verdict when the run was stopped, and are
+unchecked on r101.
 
 4. Flat timing
 ==============

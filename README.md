@@ -19,10 +19,10 @@ runs/signoff.csv, gives SIGNOFF PASS. The top's whole sign-off on r101
 has not run: its constraints audit alone takes some 3.4 hours
 (runs/r81_top_audit.rst), more than was left after the slice's runs, so
 the top's levels check has no verdict. The top's timing checks, its logic
-checks and its placement, grid and macro checks ran alone on r101 and
-pass, and so do its bench, mutant and coverage checks on the testbench
-of commit cd9c646. Its routing, DRC, LVS, power and IR drop checks have
-no verdict on r101. Flat timing of both
+checks and its placement, grid, macro, routing, LVS and power checks
+ran alone on r101 and pass, and so do its bench, mutant and coverage
+checks on the testbench of commit cd9c646. Its DRC and IR drop checks
+have no verdict on r101. Flat timing of both
 levels passes setup and hold in both modes, but in shift mode 189 port
 registers stand up to +47.2 ps from the mean clock arrival at SS, over
 the plan's 30 ps. What is open stands in signoff/pending and below.
@@ -51,7 +51,7 @@ the sign-off's.
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
 | Spare cells | >= 2% of cell area, every site within 25 um | 2.42%, 20.0 um | 3.50%, 22.8 um | check on r99, r101 |
 | Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.50% (VSS) | not run on r101 (r94: 1.92% VDD, 1.82% VSS) | r99 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations; DRC and LVS not run on r101 | r99, r101 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations, LVS passes; DRC not run on r101 | r99, r101 |
 | Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,678 | 48,136 (synthesis log) | r99, r101 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30 (1 proved equivalent), 20 of 20 | r99; top on the bench of cd9c646 |
 | Coverage | 90% of lines and branches | 99.7%, 99.5% | 99.9%, 99.8% | r99; top on the bench of cd9c646 |
@@ -83,9 +83,8 @@ Open (each miss that a check judges stands with its figure in
 signoff/pending, or in flow/open_targets for the floorplan check):
 
 - the top's whole sign-off on r101, with its constraints audit (sdc,
-  clocks, constrained, exceptions), routing, DRC, LVS, power, IR drop,
-  gate simulation, rtl, levels and record checks, which have no verdict
-  on it;
+  clocks, constrained, exceptions), DRC, IR drop, gate simulation, rtl,
+  levels and record checks, which have no verdict on it;
 - the clock arrivals of flat timing (check on r99 and r101): in shift
   mode 189 port registers, the scan chains' ends among them, stand over
   30 ps from the whole block's mean at SS, worst +47.2 ps at a load-table
