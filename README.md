@@ -18,9 +18,9 @@ handshake. The slice's whole sign-off on r99, recorded in
 runs/signoff.csv, gives SIGNOFF PASS. The top's whole sign-off on r101
 has not run: its constraints audit alone takes some 3.4 hours
 (runs/r81_top_audit.rst), more than was left after the slice's runs, so
-the top's levels check has no verdict. The top's timing checks, its logic
-checks and its placement, grid, macro, routing, LVS and power checks
-ran alone on r101 and pass, and so do its bench, mutant and coverage
+the top's levels check has no verdict. The top's timing checks, its size, structure, equivalence and
+crossing checks and its placement, grid, macro, routing, LVS and power
+checks ran alone on r101 and pass, and so do its bench, mutant and coverage
 checks on the testbench of commit cd9c646. Its DRC and IR drop checks
 have no verdict on r101. Flat timing of both
 levels passes setup and hold in both modes, but in shift mode 189 port
@@ -125,9 +125,11 @@ signoff/pending, or in flow/open_targets for the floorplan check):
   runs/r99_slice_ring_rewrite.rst). Change 2's cases run after change
   1's in stepping_b, since in the other order B's slice netlist of r97
   failed change 1's link_disabled case at gate level, for a reason not
-  found. B's gate-level runs and the XOR
-  against A have not run on r99, B's sign-off configurations have not
-  run, and the release is not started.
+  found. B's gate-level runs pass with B's slice netlist of r99 and A's netlist
+  fails them (`make bench-b-gates`, on the testbench of 34d8372), and the
+  XOR against A finds every base layer and cell as in A (`make
+  xor-slice-b`). B's sign-off configurations have not run, and the
+  release is not started.
 
 Known weaknesses: the bench's runs take about 79 s together (`make
 bench` at 182bf7c, four cores), over the 40 s that the sign-off asks
@@ -156,9 +158,7 @@ order_under_stalls case. The core reset run's write_meets_core_reset
 case places each reset by a count of cycles after the frame, measured
 for the node's latency at the run's ring period, since no port shows the
 cycle in which the node performs a write; a later reset than it allows
-would let the write be lost legitimately and fail the case. The case
-checks only the final value of each register, on slice 2's node and the
-top's, so it does not tell a write performed once after the reset from
+would let the write be lost legitimately and fail the case. The case checks only the final value of each register, so it does not tell a write performed once after the reset from
 one performed twice. No case checks that a repeated write goes ahead of
 a frame taken during the reset, or that a ring reset cancels it.
 
