@@ -417,9 +417,10 @@ core side had performed when the reset arrived is performed again once the
 core leaves reset, ahead of any frame taken during the reset, even if its
 response has already left the node. Every register write is idempotent,
 so the outcome is the written value. A read returns the value of the
-first time that it is performed. A ring reset that arrives before the
-core leaves reset cancels the repeated write, as it does at power-up,
-when both resets are asserted.
+first time that it is performed. A ring reset that arrives at least one
+``clk_ring`` cycle and three ``clk_core`` cycles before the core leaves
+reset cancels the repeated write, as at power-up, when both resets are
+asserted; one that arrives later may leave it.
 
 8. Transmit
 ===========
