@@ -139,6 +139,10 @@ export MACRO_CLOCK_PINS       = rclk wclk
 # of 217 ps, which cost stepping B's exclude-mask paths from the load
 # tables 107 ps.
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_SL
+# The buffers that a net feeding register files' leaf buffers may be driven
+# by, so that the builder's own leaves on it keep their arrival.
+export CLOCK_FEED_BUFFERS     = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export FLOW_SDC               = $(FLOW_ROOT)/build/flow/ars_slice/layout.sdc
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/ars_slice.shift.sdc
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R

@@ -174,6 +174,10 @@ export POST_CTS_TCL           = $(FLOW_ROOT)/flow/scripts/clock_tree_after.tcl
 export MACRO_CLOCK_CELLS      = fakeregfile_*
 export MACRO_CLOCK_PINS       = rclk wclk
 export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
+# The buffers that a net feeding register files' leaf buffers may be driven
+# by, so that the builder's own leaves on it keep their arrival.
+export CLOCK_FEED_BUFFERS     = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_SHIFT_SDC         = $(FLOW_ROOT)/constraints/hanley_ars.shift.sdc
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R

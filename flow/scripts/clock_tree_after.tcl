@@ -76,7 +76,14 @@ foreach entry $::macro_clock_pins {
 
 set db     [ord::get_db]
 set leaf_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
-set added 0
+
+# The latest clock arrival over some pins, the slow corner's
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+# The nearest leaf of each register file, and the net that feeds it
+set feeds {}
 dict for {inst_name pins} $macros {
   set inst [$block findInst $inst_name]
   lassign [lindex $pins 0] pin_name net_name
@@ -95,13 +102,38 @@ dict for {inst_name pins} $macros {
       set sibling  $candidate
     }
   }
+  dict set feeds $inst_name [list [[$sibling findITerm A] getNet] $px $py]
+}
 
+# The tree builder sized each feeding net's driver for its own loads alone.
+# Their latest arrival now is what the new leaves must not delay.
+estimate_parasitics -placement
+set parents {}
+foreach feed [dict values $feeds] {
+  set net [lindex $feed 0]
+  if {[dict exists $parents [$net getName]]} continue
+  set loads {}
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  dict set parents [$net getName] [list $driver $loads [latest_arrival $loads]]
+}
+
+set added 0
+dict for {inst_name feed} $feeds {
+  lassign $feed feed_net px py
+  set inst   [$block findInst $inst_name]
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$added]
   set net    [odb::dbNet_create $block clknet_macro_$added]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
+  foreach pin [dict get $macros $inst_name] {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
   $buffer setLocation [expr {$px - [$leaf_master getWidth] / 2}] $py
@@ -110,6 +142,41 @@ dict for {inst_name pins} $macros {
 }
 puts "clock_tree_after: $added register files on leaf buffers of their own"
 global_connect
+detailed_placement
+
+# A register file's leaf buffer loads its feeding net with about as much
+# as the builder's own leaves on it together, so that branch, and the flops
+# under it, came 20 to 50 ps after the rest of the tree at SS. Each feeding
+# net's driver takes the smallest of the given buffers that brings its own
+# leaves back to their arrival before (2 ps allowed), or else the one that
+# comes nearest.
+estimate_parasitics -placement
+set strengths [lmap name $::env(CLOCK_FEED_BUFFERS) { $db findMaster $name }]
+dict for {net_name parent} $parents {
+  lassign $parent driver loads before
+  set master  [$driver getMaster]
+  if {![string match BUF* [$master getName]]} {
+    puts "clock_tree_after: $net_name is driven by [$master getName], left as it is"
+    continue
+  }
+  set best    $master
+  set best_at [latest_arrival $loads]
+  set first   $best_at
+  foreach candidate $strengths {
+    if {$best_at <= $before + 2.0} break
+    if {[$candidate getWidth] <= [$master getWidth]} continue
+    $driver swapMaster $candidate
+    estimate_parasitics -placement
+    set at [latest_arrival $loads]
+    if {$at < $best_at} {
+      set best    $candidate
+      set best_at $at
+    }
+  }
+  $driver swapMaster $best
+  puts [format "clock_tree_after: %s %s to %s, its leaves at %.1f ps before the register files, %.1f with them, %.1f resized" \
+    [$driver getName] [$master getName] [$best getName] $before $first $best_at]
+}
 detailed_placement
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
