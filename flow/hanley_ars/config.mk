@@ -251,6 +251,11 @@ export ROUTED_REPAIR          = $(FLOW_ROOT)/tools/hooks/routed_repair.tcl
 export ECO_SETUP_MARGIN       = 5
 export ECO_ROUNDS             = 3
 
+# The sign-off's timer read the far end of net58014 (83 um, 39 fF) in the
+# routed top of r102 at 342 ps against the 320 ps limit, and the router's
+# timer at 240 ps, inside its 15% margin: its driver takes twice the drive.
+export ECO_DRIVERS            = load_slew58558 BUFx6f_ASAP7_75t_R
+
 # Buffer of an input port whose loads repair had left on the port's net
 export PORT_BUFFER            = BUFx4f_ASAP7_75t_L
 

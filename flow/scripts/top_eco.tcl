@@ -89,8 +89,33 @@ foreach bterm [$block getBTerms] {
     incr kept
   }
 }
+
+# Drivers that the sign-off's timer read over a limit where the router's
+# timer did not take a stronger cell, given by instance name in
+# ECO_DRIVERS; their nets are routed again. A name that the database
+# lacks stops the stage, since the list belongs to one layout.
+set resized 0
+if {[info exists ::env(ECO_DRIVERS)]} {
+  foreach {inst_name master_name} $::env(ECO_DRIVERS) {
+    set inst   [$block findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "top_eco: no instance $inst_name or cell $master_name"
+    }
+    $inst swapMaster $master
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    incr resized
+  }
+}
 detailed_placement
 global_route -end_incremental
-puts "top_eco: $buffered input ports given a buffer of their own, $kept port nets kept"
+puts "top_eco: $buffered input ports given a buffer of their own, $kept port nets kept, $resized drivers resized"
 
 source [file join [file dirname [info script]] eco_repair.tcl]
