@@ -199,11 +199,13 @@ FLAT_SLICES    := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_ROUTED    := $(strip $(foreach level,$(CHECK_LEVELS),\
                     $(wildcard build/signoff/$(level)/layout/final.v)))
 
-# The kit's clock gate passes its clock only "when ENA or SE", which the
-# timer reads as never once case analysis holds SE at 1, as the shift mode
-# does: every gated register was then left untimed. The flat sessions read
-# copies of the sequential libraries without that condition. The enable
-# keeps its own setup and hold checks.
+# The kit's clock gate passes its clock only "when ENA or SE". An earlier
+# version of the timer read that as never once case analysis holds SE at 1,
+# as the shift mode does, and left every gated register untimed; the
+# version of tools/README.rst times them (the gated case below, on the
+# kit's own libraries, passes). The flat sessions still read copies of the
+# sequential libraries without that condition. The enable keeps its own
+# setup and hold checks.
 $(FLAT_LIB_DIR)/%.lib: $(CHECK_PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	grep -q 'when : "(ENA) + (!ENA \* SE)";' $<
@@ -258,8 +260,14 @@ check-flat: $(FLAT_INPUTS) $(FLAT_LIB_COPIES)
 	  $(call flat_run,func,slow,tests/cases/flat/skewed.sdc,skewed_top,\
 	    tests/cases/flat/short_block.v tests/cases/flat/skewed_top.v,tests/cases/flat/skewed_top.spef,\
 	    u_block0 tests/cases/flat/short_block.spef u_block1 tests/cases/flat/short_block.spef,1)) || status=1; \
-	$(call expect_fail,flat_gated,reached by no edge,\
-	  $(call flat_run,shift,kit,tests/cases/flat/gated.sdc,gated_top,\
+	{ $(call flat_run,shift,kit,tests/cases/flat/gated.sdc,gated_top,\
+	    tests/cases/flat/short_block.v tests/cases/flat/gated_top.v,tests/cases/flat/short_top.spef,\
+	    u_block0 tests/cases/flat/short_block.spef u_block1 tests/cases/flat/short_block.spef,0); } \
+	  > $(CHECKS_DIR)/cases/flat_gated.log 2>&1 && grep -q '^PASS shift kit' $(CHECKS_DIR)/cases/flat_gated.log && \
+	  echo "good input flat_gated: the gate's test enable held at 1 on the kit's libraries passes" || \
+	  { echo "FAIL flat_gated: the kit's libraries left the gated block untimed"; status=1; }; \
+	$(call expect_fail,flat_gate_shut,reached by no edge,\
+	  $(call flat_run,shift,kit,tests/cases/flat/gate_shut.sdc,gated_top,\
 	    tests/cases/flat/short_block.v tests/cases/flat/gated_top.v,tests/cases/flat/short_top.spef,\
 	    u_block0 tests/cases/flat/short_block.spef u_block1 tests/cases/flat/short_block.spef,0)) || status=1; \
 	exit $$status
