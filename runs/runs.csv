@@ -115,3 +115,10 @@ r100,hanley_ars,groute,,,,4036,,,
 r101,hanley_ars,route,3.4,0,14.7,595,0,17976.0,110380
 r99,ars_slice,signoff,19.2,0,10.6,,,,
 r101,hanley_ars,signoff,6.6,0,14.3,,,,
+r102,ars_slice,route,15.6,0,10.6,178,0,11604.1,73364
+r102,ars_slice_b1,route,15.6,0,10.6,,0,11604.1,73364
+r102,ars_slice_b2,route,15.6,0,10.6,,0,11604.1,73364
+r102,hanley_ars,route,7.3,0,14.9,6787,0,18095.9,112249
+r103,hanley_ars,route,7.3,0,14.9,6787,0,18096.6,112261
+r102,ars_slice,signoff,32.0,0,10.2,,,,
+r103,hanley_ars,signoff,7.4,0,14.4,,,,

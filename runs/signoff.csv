@@ -6,20 +6,20 @@ ars_slice,bench_held_share_pct,29
 ars_slice,bench_skew_38_cells_per_kcycle,1000
 ars_slice,bench_skew_39_cells_per_kcycle,1000
 ars_slice,bench_skew_40_cells_per_kcycle,889
-ars_slice,cell_area_um2,11676.9
+ars_slice,cell_area_um2,11652.8
 ars_slice,core_area_um2,26335
 ars_slice,die_area_um2,26459.2
 ars_slice,excepted_endpoints,512
 ars_slice,exceptions,16
-ars_slice,hold_slack_ns,0.010559
+ars_slice,hold_slack_ns,0.010167
 ars_slice,max_delays_ns,1.25
 ars_slice,multicycles,15
 ars_slice,period_ns,1.25
-ars_slice,power_mw,130.534
-ars_slice,setup_slack_ns,0.019175
+ars_slice,power_mw,130.467
+ars_slice,setup_slack_ns,0.03201
 ars_slice,synth_cells,60678
 ars_slice,timed_endpoints,69808
-ars_slice,wire_length_um,646944
+ars_slice,wire_length_um,649081
 hanley_ars,bench_cells_per_kcycle,998
 hanley_ars,bench_first_word_cycles,12
 hanley_ars,cell_area_um2,18972.5

@@ -9,29 +9,27 @@ per-destination group loads, drives the 4 x 512-bit ingress crossbar and
 holds the egress buffers. On receive, each slice restores per-source order
 before the cell leaves on its egress device port.
 
-![Routed slice, run r99](runs/r99_slice_routed.png)
+![Routed slice, run r102](runs/r102_slice_routed.png)
 
 The design is **not signed off**. The current layouts are the slice of
-run r99 and the top of run r101, on the RTL of commit 16ec91b, whose
+run r102 and the top of run r103, on the RTL of commit 16ec91b, whose
 ring node performs a write again after a core reset that met its
-handshake. The slice's whole sign-off on r99, recorded in
-runs/signoff.csv, gives SIGNOFF PASS. The top's whole sign-off on r101
-has not run: its constraints audit alone takes some 3.4 hours
-(runs/r81_top_audit.rst), more than was left after the slice's runs, so
-the top's levels check has no verdict. The top's timing checks, its size, structure, equivalence and
-crossing checks and its placement, grid, macro, routing, LVS and power
-checks ran alone on r101 and pass, and so do its bench, mutant and coverage
-checks on the testbench of commit cd9c646. Its DRC and IR drop checks
-have no verdict on r101. Flat timing of both
-levels passes setup and hold in both modes, but in shift mode 189 port
-registers stand up to +47.2 ps from the mean clock arrival at SS, over
-the plan's 30 ps. What is open stands in signoff/pending and below.
+handshake. In both, the net that feeds a register file's clock buffer has
+a driver sized for that load (runs/r102_clock_feed.rst). The slice's
+whole sign-off on r102, recorded in runs/signoff.csv, gives SIGNOFF PASS.
+The top's whole sign-off on r103 has no verdict yet: its constraints
+audit alone takes some 3.4 hours (runs/r81_top_audit.rst). The top's
+timing checks ran alone on r103 and pass. Flat timing of both levels
+passes setup, hold and the plan's 30 ps bound on port registers' clock
+arrivals, in both modes at both corners. What is open stands in
+signoff/pending and below.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.csv and the records in
-runs/). Run r99 was built at commit 2dcefae and r101 at 4457197, both on
-the RTL of 16ec91b. "bench" is the testbench of commit 34d8372, and
+runs/). Runs r102 (both levels) were built at commit 3a414eb and r103
+(the top's ECO stage again on r102) at 09843b0, all on the RTL of
+16ec91b. "bench" is the testbench of commit 34d8372, and
 "check" is one of the project's own scripts. Every figure rests on the
 register files' typical-only timing model, so timing near them is an
 estimate. Figures of the top from the router are its own extraction, not
@@ -39,24 +37,24 @@ the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +19.2 ps, sign-off | +6.6 ps, sign-off timing checks alone | r99, r101 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +10.6 ps, sign-off | +14.3 ps, sign-off timing checks alone | r99, r101 |
-| Slew, capacitance and fanout | library and SDC limits | pass, sign-off | pass, sign-off timing checks alone | r99, r101 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +32.0 ps, sign-off | +7.4 ps, sign-off timing checks alone | r102, r103 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +10.2 ps, sign-off | +14.4 ps, sign-off timing checks alone | r102, r103 |
+| Slew, capacitance and fanout | library and SDC limits | pass, sign-off | pass, sign-off timing checks alone | r102, r103 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held; 998 transmitting | | bench, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 64 to 334, shift passes | 288 chains of 64 to 334, shift passes | check on r99, r101 |
-| SLVT share of cells | <= 35% | 2.7% | 6.0% | check on r99, r101 |
-| Utilization with spares | 56% at placement | 63.2% routed, listed open in flow/open_targets | | r99 |
+| SLVT share of cells | <= 35% | 3.2% | 5.0% | check on r102, r103 |
+| Utilization with spares | 56% at placement | 63.1% routed, listed open in flow/open_targets | | r102 |
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
-| Spare cells | >= 2% of cell area, every site within 25 um | 2.42%, 20.0 um | 3.50%, 22.8 um | check on r99, r101 |
-| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.50% (VSS) | not run on r101 (r94: 1.92% VDD, 1.82% VSS) | r99 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations, LVS passes; DRC not run on r101 | r99, r101 |
-| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,678 | 48,136 (synthesis log) | r99, r101 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30 (1 proved equivalent), 20 of 20 | r99; top on the bench of cd9c646 |
-| Coverage | 90% of lines and branches | 99.7%, 99.5% | 99.9%, 99.8% | r99; top on the bench of cd9c646 |
+| Spare cells | >= 2% of cell area, every site within 25 um | 2.42%, 20.0 um | 3.48%, 22.5 um | check on r102, r103 |
+| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.46% (VSS) | no verdict yet on r103 (r94: 1.92% VDD, 1.82% VSS) | r102 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations; sign-off DRC and LVS no verdict yet on r103 | r102, r103 |
+| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,678 | 48,136 (synthesis log) | r102 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30 (1 proved equivalent), 20 of 20 | r102; top on the bench of cd9c646 |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% | 99.9%, 99.8% | r102; top on the bench of cd9c646 |
 | Four-state reset, control outputs known | after reset | passes on the RTL and on both levels' routed netlists together | | check on r99, r101 |
-| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func setup +4.9 ps at SS, hold +10.6 ps at FF, port registers within +23.0 ps; shift mode passes slack, but 189 port registers stand over 30 ps at SS, worst +47.2 ps (listed open) | check on r99, r101 |
+| Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func setup +7.2 ps at SS, hold +10.2 ps at FF; port registers within +27.6 ps (func) and +29.1 ps (shift) at SS, +25.4 ps at FF | check on r102, r103 |
 
 The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2) and
 hanley_ars 932.364 x 204.66 um (190,817.6 um2). The slice synthesizes to
@@ -82,24 +80,19 @@ level and runs the command and the project's own checks.
 Open (each miss that a check judges stands with its figure in
 signoff/pending, or in flow/open_targets for the floorplan check):
 
-- the top's whole sign-off on r101, with its constraints audit (sdc,
+- the top's whole sign-off on r103, with its constraints audit (sdc,
   clocks, constrained, exceptions), DRC, IR drop, gate simulation, rtl,
-  levels and record checks, which have no verdict on it;
-- the clock arrivals of flat timing (check on r99 and r101): in shift
-  mode 189 port registers, the scan chains' ends among them, stand over
-  30 ps from the whole block's mean at SS, worst +47.2 ps at a load-table
-  ager register of `u_slice0`, against the plan's 30 ps, while the func
-  mode's stand within +23.0 ps. On r94 only seven func-mode registers
-  stood over it, at up to +30.1 ps, so this figure is worse in shift
-  mode. Its cause has not been read from the paths; the chains are
-  stitched by location, not by clock arrival, and the slice's registers
-  spread over some 70 ps at SS;
-- the slice's utilization, 63.2% routed against 56% at placement, listed
+  levels and record checks, which have no verdict on it yet;
+- the top's global route on r102 ends 6,787 tracks over the capacity that
+  it keeps back for detailed routing (r101: 595), in the top's logic
+  above slices 1 and 2; detailed routing ends with no violation, and the
+  cause was not read;
+- the slice's utilization, 63.1% routed against 56% at placement, listed
   in flow/open_targets;
-- the bench's time: the slice's whole sign-off on r99 measured its runs
-  at 85 s together with the machine loaded by other runs, and r93's at
+- the bench's time: the slice's whole sign-off on r102 measured its runs
+  at 115 s together with the machine loaded by other runs, and r93's at
   54 s on a quieter one, against 40 s;
-- the surviving mutants: the slice's survivor 23 (r99, as on r93) makes
+- the surviving mutants: the slice's survivor 23 (r102, as on r99) makes
   macro 2 of the load table read in every cycle
   (rtl/slice/ars_load_table.sv): every reader takes the table's data
   only in the cycle after a read of its own, so only the macro's power
@@ -117,18 +110,18 @@ signoff/pending, or in flow/open_targets for the floorplan check):
 - stepping B: both changes are specified (interface specification,
   section 11) and stand as patches in eco/; all twelve of B's runs pass
   on B's RTL (`make bench-b`), the twelfth, stepping_b, holding both
-  changes' directed cases. On A's slice of r99 both stages route clean
-  from spares alone (67 used, 2,169 left free), change 1's exclude-mask
-  registers meet setup by 18.8 ps and change 2's slice by 6.0 ps at the
+  changes' directed cases. On A's slice of r102 both stages route clean
+  from spares alone (63 used, 2,173 left free), change 1's exclude-mask
+  registers meet setup by 33.3 ps and change 2's slice by 15.6 ps at the
   router's extraction, and B's slice netlist is proved equal to B's RTL
   through B's own synthesis (`make equivalence-b`,
-  runs/r99_slice_ring_rewrite.rst). Change 2's cases run after change
+  runs/r102_clock_feed.rst). Change 2's cases run after change
   1's in stepping_b, since in the other order B's slice netlist of r97
   failed change 1's link_disabled case at gate level, for a reason not
   found. B's gate-level runs pass with B's slice netlist of r99 and A's netlist
-  fails them (`make bench-b-gates`, on the testbench of 34d8372), and the
-  XOR against A finds every base layer and cell as in A (`make
-  xor-slice-b`). B's sign-off configurations have not run, and the
+  fails them (`make bench-b-gates`, on the testbench of 34d8372; not yet
+  run on r102), and the XOR against A on r102 finds every base layer and
+  cell as in A (`make xor-slice-b`). B's sign-off configurations have not run, and the
   release is not started.
 
 Known weaknesses: the bench's runs take about 79 s together (`make
