@@ -118,9 +118,9 @@ signoff/pending, or in flow/open_targets for the floorplan check):
   runs/r102_clock_feed.rst). Change 2's cases run after change
   1's in stepping_b, since in the other order B's slice netlist of r97
   failed change 1's link_disabled case at gate level, for a reason not
-  found. B's gate-level runs pass with B's slice netlist of r99 and A's netlist
-  fails them (`make bench-b-gates`, on the testbench of 34d8372; not yet
-  run on r102), and the XOR against A on r102 finds every base layer and
+  found. B's gate-level runs pass with B's slice netlist of r102 and A's
+  netlist fails them (`make bench-b-gates`, on the testbench of
+  cd9c646), and the XOR against A on r102 finds every base layer and
   cell as in A (`make xor-slice-b`). B's sign-off configurations have not run, and the
   release is not started.
 
