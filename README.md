@@ -42,7 +42,7 @@ the sign-off's.
 | Slew, capacitance and fanout | library and SDC limits | pass, sign-off | pass, sign-off timing checks alone | r102, r103 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held; 998 transmitting | | bench, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
-| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 64 to 334, shift passes | 288 chains of 64 to 334, shift passes | check on r99, r101 |
+| Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 64 to 334, shift passes | 288 chains of 64 to 334, shift passes | check on r102, r103 |
 | SLVT share of cells | <= 35% | 3.2% | 5.0% | check on r102, r103 |
 | Utilization with spares | 56% at placement | 63.1% routed, listed open in flow/open_targets | | r102 |
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
@@ -53,7 +53,7 @@ the sign-off's.
 | Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,678 | 48,136 (synthesis log) | r102 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30 (1 proved equivalent), 20 of 20 | r102; top on the bench of cd9c646 |
 | Coverage | 90% of lines and branches | 99.9%, 99.8% | 99.9%, 99.8% | r102; top on the bench of cd9c646 |
-| Four-state reset, control outputs known | after reset | passes on the RTL and on both levels' routed netlists together | | check on r99, r101 |
+| Four-state reset, control outputs known | after reset | passes on the RTL and on both levels' routed netlists together | | check on r102, r103 |
 | Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func setup +7.2 ps at SS, hold +10.2 ps at FF; port registers within +27.6 ps (func) and +29.1 ps (shift) at SS, +25.4 ps at FF | check on r102, r103 |
 
 The outlines are ars_slice 230.04 x 115.02 um (26,459.2 um2) and
