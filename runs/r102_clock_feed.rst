@@ -97,8 +97,11 @@ Spare reach, farthest site           22.8 um          22.5 um
 
 The top's overflow is against the capacity that the global router keeps
 back for detailed routing (every edge over it still had free tracks),
-in the top's logic above slices 1 and 2; detailed routing ended with no
-violation. Its cause was not read.
+in the top's logic above slices 1 and 2 (x from 300 to 500 um, y from 100
+to 175 um); detailed routing ended with no violation. Of the forty nets
+that cross the most of its edges, most join chains of the setup repair's
+buffers and inverters (``rebuffer*``, ``load_slew*``); why the repair
+strung more of them there than in r101 was not read.
 
 The slice alone, from the router's netlist and extraction in shift mode
 at SS (the project's flat timing script with the slice as the top), put

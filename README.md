@@ -85,8 +85,9 @@ signoff/pending, or in flow/open_targets for the floorplan check):
   levels and record checks, which have no verdict on it yet;
 - the top's global route on r102 ends 6,787 tracks over the capacity that
   it keeps back for detailed routing (r101: 595), in the top's logic
-  above slices 1 and 2; detailed routing ends with no violation, and the
-  cause was not read;
+  above slices 1 and 2, mostly on chains of the setup repair's buffers;
+  detailed routing ends with no violation, and why the repair strung more
+  of them there than in r101 was not read;
 - the slice's utilization, 63.1% routed against 56% at placement, listed
   in flow/open_targets;
 - the bench's time: the slice's whole sign-off on r102 measured its runs
