@@ -144,11 +144,23 @@ beside it) passed every check and wrote its figures to runs/signoff.csv::
 
 The bench's runs took 115 s together, with the machine loaded.
 
-The top's timing checks, run alone on r103, pass::
+The top's timing checks, run alone on r103, passed first. Its whole
+sign-off (``make signoff-top SIGNOFF_FLAGS=--record``, CPUs 0 to 11,
+with the project's checks and a local CI run beside it) then ran from
+05:07 to 08:45, the constraints audit most of that, and passed every
+check, the levels check on the slice's passing run among them::
 
-  PASS  electrical   13 of 13 items passed, 804 s
-  PASS  slack        45 of 45 items passed, 813 s
-  figures: period_ns=1.25 setup_slack_ns=0.007436 hold_slack_ns=0.014431
+  SIGNOFF PASS hanley_ars: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: setup_slack_ns=0.007436 hold_slack_ns=0.014431 power_mw=612.47 synth_cells=48124 excepted_endpoints=1488
+  ir           drop/VDD 1.9227 % (at most 2), drop/VSS 1.8196 % (at most 2)
+  clocks       port_skew/func/SS/clk_core 0.01503 ns (at most 0.0625), 0 of 8395 port registers over
+  mutants      30 of 30 caught (1 others proved equivalent), 20 of 20 in control logic
+  coverage     lines 99.917 %, branches 99.819 %
+  levels       ars_slice: build/signoff/ars_slice/report.json says PASS
+
+Both runs used the testbench of commit cd9c646. A first start of the
+top's run was stopped after a few minutes, since the pending list still
+held the levels row, which a passing levels check would have failed.
 
 6. Stepping B on r102
 =====================

@@ -11,35 +11,33 @@ before the cell leaves on its egress device port.
 
 ![Routed slice, run r102](runs/r102_slice_routed.png)
 
-The design is **not signed off**. The current layouts are the slice of
-run r102 and the top of run r103, on the RTL of commit 16ec91b, whose
-ring node performs a write again after a core reset that met its
-handshake. In both, the net that feeds a register file's clock buffer has
-a driver sized for that load (runs/r102_clock_feed.rst). The slice's
-whole sign-off on r102, recorded in runs/signoff.csv, gives SIGNOFF PASS.
-The top's whole sign-off on r103 has no verdict yet: its constraints
-audit alone takes some 3.4 hours (runs/r81_top_audit.rst). The top's
-timing checks ran alone on r103 and pass. Flat timing of both levels
-passes setup, hold and the plan's 30 ps bound on port registers' clock
-arrivals, in both modes at both corners. What is open stands in
-signoff/pending and below.
+Stepping A is **signed off at both levels**: the slice's whole sign-off
+on run r102 and the top's on run r103 each give SIGNOFF PASS, with their
+figures recorded in runs/signoff.csv (runs/r102_clock_feed.rst). Both
+layouts are on the RTL of commit 16ec91b, whose ring node performs a
+write again after a core reset that met its handshake, and in both the
+net that feeds a register file's clock buffer has a driver sized for that
+load. Flat timing of both levels passes setup, hold and the plan's 30 ps
+bound on port registers' clock arrivals, in both modes at both corners.
+Stepping B's sign-off configurations have not run, and the release is
+not started. What is open stands in signoff/pending and below.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.csv and the records in
 runs/). Runs r102 (both levels) were built at commit 3a414eb and r103
 (the top's ECO stage again on r102) at 09843b0, all on the RTL of
-16ec91b. "bench" is the testbench of commit 34d8372, and
-"check" is one of the project's own scripts. Every figure rests on the
+16ec91b. "bench" is the testbench of commit cd9c646, which both
+sign-offs ran, and "check" is one of the project's own scripts. Every figure rests on the
 register files' typical-only timing model, so timing near them is an
 estimate. Figures of the top from the router are its own extraction, not
 the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +32.0 ps, sign-off | +7.4 ps, sign-off timing checks alone | r102, r103 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +10.2 ps, sign-off | +14.4 ps, sign-off timing checks alone | r102, r103 |
-| Slew, capacitance and fanout | library and SDC limits | pass, sign-off | pass, sign-off timing checks alone | r102, r103 |
+| Setup at SS, 1.25 ns, 38 ps uncertainty, 5% OCV | slack >= 0 | +32.0 ps, sign-off | +7.4 ps, sign-off | r102, r103 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +10.2 ps, sign-off | +14.4 ps, sign-off | r102, r103 |
+| Slew, capacitance and fanout | library and SDC limits | pass, sign-off | pass, sign-off | r102, r103 |
 | Throughput per slice and direction | >= 990 cells per 1,000 cycles | 997 receiving with 29% of cells held; 998 transmitting | | bench, r69 |
 | Ingress to first link word, idle | <= 16 cycles | 12 | | bench |
 | Scan chains, shift at 100 MHz | <= 400 flops | 48 chains of 64 to 334, shift passes | 288 chains of 64 to 334, shift passes | check on r102, r103 |
@@ -48,11 +46,11 @@ the sign-off's.
 | Channels between slices | <= 8 um | | 4.056 um | r45 on |
 | Outline | slice 1:2, top about 5:1 | 230.04 x 115.02 um | 932.364 x 204.66 um (4.56:1) | r61, r34 on |
 | Spare cells | >= 2% of cell area, every site within 25 um | 2.42%, 20.0 um | 3.48%, 22.5 um | check on r102, r103 |
-| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.46% (VSS) | no verdict yet on r103 (r94: 1.92% VDD, 1.82% VSS) | r102 |
-| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router violations; sign-off DRC and LVS no verdict yet on r103 | r102, r103 |
-| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,678 | 48,136 (synthesis log) | r102 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30 (1 proved equivalent), 20 of 20 | r102; top on the bench of cd9c646 |
-| Coverage | 90% of lines and branches | 99.9%, 99.8% | 99.9%, 99.8% | r102; top on the bench of cd9c646 |
+| Static IR drop | slice 1%, top 2% | 0.47% (VDD), 0.46% (VSS) | 1.92% (VDD), 1.82% (VSS) | r102, r103 |
+| DRC and LVS | clean | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes | r102, r103 |
+| Synthesized logic cells | slice 81,000 (1.5 x planned), top 87,400 (twice the top's 43,700) | 60,678 | 48,124 (sign-off) | r102, r103 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 30 of 30 (1 proved equivalent), 20 of 20 | r102, r103 |
+| Coverage | 90% of lines and branches | 99.9%, 99.8% | 99.9%, 99.8% | r102, r103 |
 | Four-state reset, control outputs known | after reset | passes on the RTL and on both levels' routed netlists together | | check on r102, r103 |
 | Flat timing and clock arrivals | slack >= 0, arrivals within 30 ps | | func setup +7.2 ps at SS, hold +10.2 ps at FF; port registers within +27.6 ps (func) and +29.1 ps (shift) at SS, +25.4 ps at FF | check on r102, r103 |
 
@@ -74,15 +72,14 @@ read data, which the design takes only in the cycle after its read
 levels to GDS; the balance of the slices' clock trees against the top's,
 with each slice on the same side of the top's mean at SS and FF (runs/r92_slvt_slice_under_top.rst,
 runs/r93_slice_receive_mends.rst); `make views` and the integration
-notes (doc/integration.rst); and `make signoff`, which rebuilds every
-level and runs the command and the project's own checks.
+notes (doc/integration.rst); `make signoff`, which rebuilds every
+level and runs the command and the project's own checks; and the whole
+sign-off of both levels of stepping A (slice r102, top r103), with the
+project's own checks on both.
 
 Open (each miss that a check judges stands with its figure in
 signoff/pending, or in flow/open_targets for the floorplan check):
 
-- the top's whole sign-off on r103, with its constraints audit (sdc,
-  clocks, constrained, exceptions), DRC, IR drop, gate simulation, rtl,
-  levels and record checks, which have no verdict on it yet;
 - the top's global route on r102 ends 6,787 tracks over the capacity that
   it keeps back for detailed routing (r101: 595), in the top's logic
   above slices 1 and 2, mostly on chains of the setup repair's buffers;
