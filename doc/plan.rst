@@ -872,9 +872,9 @@ flops around them on the same tree, because an early SRAM clock shifts
 time into hold and a late one into the read path. They join the tree once
 it stands, each SRAM through a leaf buffer of its own on the net that
 feeds the nearest leaf of flops, and that net's driver is then sized so
-that the flops' leaves on it keep the arrival that the tree gave them. The macros' 50 ps input
-hold is then met by hold repair, at about two buffers per active input at
-FF (estimate). Port registers are kept near the mean arrival, inside the
+that the flops' leaves on it keep the arrival that the tree gave them.
+The macros' 50 ps input hold is then met by hold repair, at about two
+buffers per active input at FF (estimate). Port registers are kept near the mean arrival, inside the
 sign-off bound on port skew. The slice builds its ``clk_ring`` tree the
 same way.
 

@@ -103,6 +103,10 @@ that cross the most of its edges, most join chains of the setup repair's
 buffers and inverters (``rebuffer*``, ``load_slew*``); why the repair
 strung more of them there than in r101 was not read.
 
+The project's Vt-mix and spare checks, run again on r103's DEF, give the
+top 5.0% SLVT and 3.48% spares with every site within 22.5 um, as on
+r102.
+
 The slice alone, from the router's netlist and extraction in shift mode
 at SS (the project's flat timing script with the slice as the top), put
 its latest register 22.2 ps after the slice's mean, where r99's stood
