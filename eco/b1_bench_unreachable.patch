@@ -12,7 +12,7 @@
      cell_kind.delete(tag);
      cell_port.delete(tag);
      cell_born.delete(tag);
-@@ -3330,6 +3331,370 @@ module hanley_ars_tb;
+@@ -3337,6 +3338,370 @@ module hanley_ars_tb;
    endtask
  
    // --------------------------------------------------------------------------
@@ -383,7 +383,7 @@
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
  
-@@ -4057,6 +4422,7 @@ module hanley_ars_tb;
+@@ -4064,6 +4429,7 @@ module hanley_ars_tb;
        "protocol":     run_protocol();
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();

@@ -43,7 +43,7 @@
      else if (model_register(node, addr)) begin
        // Candidates that differ only in when an earlier write landed are
        // settled by the value read
-@@ -3695,6 +3704,284 @@ module hanley_ars_tb;
+@@ -3702,6 +3711,284 @@ module hanley_ars_tb;
    endtask
  
    // --------------------------------------------------------------------------
@@ -328,7 +328,7 @@
    // Links disabled one by one and enabled again in mid-traffic
    // --------------------------------------------------------------------------
  
-@@ -4423,6 +4710,8 @@ module hanley_ars_tb;
+@@ -4430,6 +4717,8 @@ module hanley_ars_tb;
        "contexts":     run_contexts();
        "overtaking":   run_overtaking();
        "unreachable":  run_unreachable();

@@ -990,6 +990,13 @@ module hanley_ars_tb;
     ring_write(3, SL_EPOCH_LENGTH, 32'd1536);
     ring_read(3, SL_EPOCH_LENGTH);
     ring_write(0, TOP_EPOCH_LENGTH, 32'd2048);
+    // The epoch length keeps its value through the node's other accesses,
+    // whose data differ from it: a SCRATCH write whose low half would be a
+    // valid epoch length, and reads, whose frames carry data 0
+    ring_write(0, TOP_SCRATCH, 32'h3C5A_0C00);
+    ring_read(0, TOP_EPOCH_LENGTH);
+    ring_read(0, TOP_SCRATCH);
+    ring_read(0, TOP_EPOCH_LENGTH);
     ring_write(3, SL_STATUS, 32'hffff_ffff);
     ring_read(3, SL_STATUS);
     ring_read(4, 8'h3c);
