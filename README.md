@@ -31,13 +31,14 @@ runs/). Runs r102 (both levels) were built at commit 3a414eb and r103
 sign-offs ran, and "check" is one of the project's own scripts. The
 testbench of 62fea48 adds one case to the latency run, which reads the
 top's EPOCH_LENGTH back after a SCRATCH write and a read of its node;
-on it the top's function checks of `make test` (lock, design, bench,
-mutants, coverage) pass, with 30 of 30 mutants and 20 of 20 in control
-logic caught and coverage 99.9% of lines and 99.8% of branches, and all
-twelve of B's runs pass (`make bench-b`); neither whole sign-off has run
-on it. Every figure rests on the register files' typical-only timing
-model, so timing near them is an estimate. Figures of the top from the router are its own extraction, not
-the sign-off's.
+on it the top's function checks (`make signoff-function` at 62fea48:
+lock, design, bench, mutants, coverage) pass, with 30 of 30 mutants and
+20 of 20 in control logic caught and coverage 99.9% of lines and 99.8%
+of branches, and all twelve of B's runs pass (`make bench-b` at
+62fea48); neither whole sign-off has run on it. Every figure rests on
+the register files' typical-only timing model, so timing near them is
+an estimate. Figures of the top from the router are its own extraction,
+not the sign-off's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
